@@ -1,0 +1,28 @@
+// Reset synchronizer: asynchronous assertion, synchronous release
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic raw_n;
+  logic stage1;
+  logic stage2;
+
+  // shift mode holds every asynchronous reset inactive
+  assign raw_n = rst_n_in | test_mode;
+
+  always_ff @(posedge clk or negedge raw_n) begin
+    if (!raw_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  assign rst_n_out = stage2 | test_mode;
+
+endmodule
