@@ -20,10 +20,42 @@ package ocr_pkg;
 
   // sequencing
   localparam int CLEAR_CYCLES = 512;
-  localparam int ENGINE_LATENCY = 0;
-  localparam int CANCEL_LATENCY = 0;
-  localparam int BLOCK_SPACING = 800;
-  localparam int PLAY_OFFSET = 0;
+  localparam int ENGINE_LATENCY = 273;
+  localparam int TMUL_LATENCY = 3;
+  localparam int CANCEL_LATENCY = 11;
+  localparam int BLOCK_SPACING = ENGINE_LATENCY + CANCEL_LATENCY + 493;
+  localparam int PLAY_OFFSET = ENGINE_LATENCY + 450;
+
+  // channel parameter set, as committed by the host
+  typedef struct packed {
+    logic       bypass;
+    logic [7:0] bulk_delay;
+    logic [7:0] first_bin0;
+    logic [7:0] last_bin0;
+    logic [7:0] step0;
+    logic [9:0] gain0;
+    logic [4:0] delay0;
+    logic [7:0] first_bin1;
+    logic [7:0] last_bin1;
+    logic [7:0] step1;
+    logic [9:0] gain1;
+    logic [4:0] delay1;
+  } param_set_t;
+
+  localparam param_set_t PARAM_DEFAULT = '{
+    bypass: 1'b0,
+    bulk_delay: 8'd0,
+    first_bin0: 8'd160,
+    last_bin0: 8'd255,
+    step0: 8'd32,
+    gain0: 10'd256,
+    delay0: 5'd0,
+    first_bin1: 8'd0,
+    last_bin1: 8'd95,
+    step1: 8'd32,
+    gain1: 10'd256,
+    delay1: 5'd0
+  };
 
   // register file
   localparam logic [15:0] ID_VALUE = 16'h4F43;

@@ -1,0 +1,132 @@
+// Second butterfly of a radix-2^2 stage pair, single-path delay feedback
+//
+// It works like the first butterfly with half the delay, but in the second half of every
+// sub-block of 4*DELAY samples the current sample is first turned by -j (forward) or +j
+// (inverse). The turn is a swap of the rails with the add and subtract exchanged, so the
+// sums stay exact. Forward transforms scale by one half here, inverse transforms do not.
+module fft_bf2ii #(
+  parameter int W = 14,
+  parameter int DELAY = 64,
+  parameter int TAG_W = 6
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             in_first,
+  input  logic             in_inverse,
+  input  logic [TAG_W-1:0] in_tag,
+  input  logic [W-1:0]     in_re,
+  input  logic [W-1:0]     in_im,
+  output logic             out_first_next,
+  output logic             out_first,
+  output logic             out_inverse,
+  output logic [TAG_W-1:0] out_tag,
+  output logic [W-1:0]     out_re,
+  output logic [W-1:0]     out_im,
+  output logic [W-1:0]     delay_write_re,
+  output logic [W-1:0]     delay_write_im,
+  input  logic [W-1:0]     delay_read_re,
+  input  logic [W-1:0]     delay_read_im
+);
+
+  localparam int PHASE_BIT = $clog2(DELAY);
+
+  logic [7:0] position;
+  logic inverse;
+
+  fft_stage_control #(
+    .DELAY(DELAY),
+    .TAG_W(TAG_W)
+  ) u_control (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_first(in_first),
+    .in_inverse(in_inverse),
+    .in_tag(in_tag),
+    .position(position),
+    .inverse(inverse),
+    .out_first_next(out_first_next),
+    .out_first(out_first),
+    .out_tag(out_tag)
+  );
+
+  assign out_inverse = inverse;
+
+  // fill or butterfly, with the turn in the last quarter
+  logic butterfly;
+  logic turn;
+
+  assign butterfly = position[PHASE_BIT];
+  assign turn = butterfly && position[PHASE_BIT+1];
+
+  // exact sums with the rails swapped for the turn
+  logic [W-1:0] operand_re;
+  logic [W-1:0] operand_im;
+  logic signed [W:0] plus_re;
+  logic signed [W:0] plus_im;
+  logic signed [W:0] minus_re;
+  logic signed [W:0] minus_im;
+
+  assign operand_re = turn ? in_im : in_re;
+  assign operand_im = turn ? in_re : in_im;
+  assign plus_re = (W+1)'($signed(delay_read_re)) + (W+1)'($signed(operand_re));
+  assign plus_im = (W+1)'($signed(delay_read_im)) + (W+1)'($signed(operand_im));
+  assign minus_re = (W+1)'($signed(delay_read_re)) - (W+1)'($signed(operand_re));
+  assign minus_im = (W+1)'($signed(delay_read_im)) - (W+1)'($signed(operand_im));
+
+  // -j*c adds (c.im, -c.re) and +j*c adds (-c.im, c.re)
+  logic signed [W:0] sum_re;
+  logic signed [W:0] sum_im;
+  logic signed [W:0] difference_re;
+  logic signed [W:0] difference_im;
+
+  always_comb begin
+    if (turn && !inverse) begin
+      sum_re = plus_re;
+      sum_im = minus_im;
+      difference_re = minus_re;
+      difference_im = plus_im;
+    end else if (turn) begin
+      sum_re = minus_re;
+      sum_im = plus_im;
+      difference_re = plus_re;
+      difference_im = minus_im;
+    end else begin
+      sum_re = plus_re;
+      sum_im = plus_im;
+      difference_re = minus_re;
+      difference_im = minus_im;
+    end
+  end
+
+  // scaling and saturation
+  logic [W-1:0] scaled_sum_re;
+  logic [W-1:0] scaled_sum_im;
+  logic [W-1:0] scaled_difference_re;
+  logic [W-1:0] scaled_difference_im;
+
+  fft_scale #(.W(W)) u_scale_sum_re (.value(sum_re), .halve(!inverse), .result(scaled_sum_re));
+  fft_scale #(.W(W)) u_scale_sum_im (.value(sum_im), .halve(!inverse), .result(scaled_sum_im));
+  fft_scale #(.W(W)) u_scale_difference_re (.value(difference_re), .halve(!inverse), .result(scaled_difference_re));
+  fft_scale #(.W(W)) u_scale_difference_im (.value(difference_im), .halve(!inverse), .result(scaled_difference_im));
+
+  always_comb begin
+    if (butterfly) begin
+      delay_write_re = scaled_difference_re;
+      delay_write_im = scaled_difference_im;
+    end else begin
+      delay_write_re = in_re;
+      delay_write_im = in_im;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (butterfly) begin
+      out_re <= scaled_sum_re;
+      out_im <= scaled_sum_im;
+    end else begin
+      out_re <= delay_read_re;
+      out_im <= delay_read_im;
+    end
+  end
+
+endmodule
