@@ -1,0 +1,28 @@
+// DDR capture of one ADC lane
+module ddr_in (
+  input  logic rx_clk,
+  input  logic rx_clk_n,
+  input  logic lane,
+  output logic rise_q,
+  output logic fall_q
+);
+
+  logic lane_delayed;
+
+  // Both capture registers sit behind one chain, so the rising and the
+  // falling register see the same data delay and the chain sets the hold
+  // margin of both.
+  delay_line u_delay (
+    .a(lane),
+    .x(lane_delayed)
+  );
+
+  always_ff @(posedge rx_clk) begin
+    rise_q <= lane_delayed;
+  end
+
+  always_ff @(posedge rx_clk_n) begin
+    fall_q <= lane_delayed;
+  end
+
+endmodule

@@ -1,0 +1,249 @@
+// Maewo-OCR top level: pad ring cells, test clock multiplexers, resets and units
+module maewo_ocr
+  import ocr_pkg::*;
+(
+  input  wire       core_clk,
+  input  wire       rst_n,
+  input  wire       spi_clk,
+  input  wire       spi_cs_n,
+  input  wire       spi_mosi,
+  output wire       spi_miso,
+  input  wire       rx_clk,
+  input  wire [5:0] adc_data,
+  input  wire       adc_frame,
+  output wire       dac_clk,
+  output wire [5:0] dac_data,
+  output wire       dac_frame,
+  input  wire       test_mode,
+  input  wire       scan_en,
+  input  wire [3:0] scan_in,
+  output wire [3:0] scan_out
+);
+
+  // core side of the signal pads
+  logic       core_clk_in;
+  logic       rst_n_in;
+  logic       spi_clk_in;
+  logic       spi_cs_n_in;
+  logic       spi_mosi_in;
+  logic       spi_miso_out;
+  logic       rx_clk_in;
+  logic [5:0] adc_data_in;
+  logic       adc_frame_in;
+  logic       dac_clk_out;
+  logic [5:0] dac_data_out;
+  logic       dac_frame_out;
+  logic       test_mode_in;
+  logic       scan_en_in;
+  logic [3:0] scan_in_in;
+  logic [3:0] scan_out_out;
+
+  // north signal pads
+  sg13g2_IOPadIn pad_core_clk (.iovdd(), .iovss(), .vdd(), .vss(), .pad(core_clk), .p2c(core_clk_in));
+  sg13g2_IOPadIn pad_rst_n (.iovdd(), .iovss(), .vdd(), .vss(), .pad(rst_n), .p2c(rst_n_in));
+  sg13g2_IOPadIn pad_spi_clk (.iovdd(), .iovss(), .vdd(), .vss(), .pad(spi_clk), .p2c(spi_clk_in));
+  sg13g2_IOPadIn pad_spi_cs_n (.iovdd(), .iovss(), .vdd(), .vss(), .pad(spi_cs_n), .p2c(spi_cs_n_in));
+  sg13g2_IOPadIn pad_spi_mosi (.iovdd(), .iovss(), .vdd(), .vss(), .pad(spi_mosi), .p2c(spi_mosi_in));
+  sg13g2_IOPadOut16mA pad_spi_miso (.iovdd(), .iovss(), .vdd(), .vss(), .pad(spi_miso), .c2p(spi_miso_out));
+
+  // west signal pads
+  sg13g2_IOPadIn pad_rx_clk (.iovdd(), .iovss(), .vdd(), .vss(), .pad(rx_clk), .p2c(rx_clk_in));
+  sg13g2_IOPadIn pad_adc_data0 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(adc_data[0]), .p2c(adc_data_in[0]));
+  sg13g2_IOPadIn pad_adc_data1 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(adc_data[1]), .p2c(adc_data_in[1]));
+  sg13g2_IOPadIn pad_adc_data2 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(adc_data[2]), .p2c(adc_data_in[2]));
+  sg13g2_IOPadIn pad_adc_data3 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(adc_data[3]), .p2c(adc_data_in[3]));
+  sg13g2_IOPadIn pad_adc_data4 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(adc_data[4]), .p2c(adc_data_in[4]));
+  sg13g2_IOPadIn pad_adc_data5 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(adc_data[5]), .p2c(adc_data_in[5]));
+  sg13g2_IOPadIn pad_adc_frame (.iovdd(), .iovss(), .vdd(), .vss(), .pad(adc_frame), .p2c(adc_frame_in));
+
+  // east signal pads
+  sg13g2_IOPadOut16mA pad_dac_clk (.iovdd(), .iovss(), .vdd(), .vss(), .pad(dac_clk), .c2p(dac_clk_out));
+  sg13g2_IOPadOut16mA pad_dac_data0 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(dac_data[0]), .c2p(dac_data_out[0]));
+  sg13g2_IOPadOut16mA pad_dac_data1 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(dac_data[1]), .c2p(dac_data_out[1]));
+  sg13g2_IOPadOut16mA pad_dac_data2 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(dac_data[2]), .c2p(dac_data_out[2]));
+  sg13g2_IOPadOut16mA pad_dac_data3 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(dac_data[3]), .c2p(dac_data_out[3]));
+  sg13g2_IOPadOut16mA pad_dac_data4 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(dac_data[4]), .c2p(dac_data_out[4]));
+  sg13g2_IOPadOut16mA pad_dac_data5 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(dac_data[5]), .c2p(dac_data_out[5]));
+  sg13g2_IOPadOut16mA pad_dac_frame (.iovdd(), .iovss(), .vdd(), .vss(), .pad(dac_frame), .c2p(dac_frame_out));
+
+  // south signal pads
+  sg13g2_IOPadIn pad_test_mode (.iovdd(), .iovss(), .vdd(), .vss(), .pad(test_mode), .p2c(test_mode_in));
+  sg13g2_IOPadIn pad_scan_en (.iovdd(), .iovss(), .vdd(), .vss(), .pad(scan_en), .p2c(scan_en_in));
+  sg13g2_IOPadIn pad_scan_in0 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(scan_in[0]), .p2c(scan_in_in[0]));
+  sg13g2_IOPadIn pad_scan_in1 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(scan_in[1]), .p2c(scan_in_in[1]));
+  sg13g2_IOPadIn pad_scan_in2 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(scan_in[2]), .p2c(scan_in_in[2]));
+  sg13g2_IOPadIn pad_scan_in3 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(scan_in[3]), .p2c(scan_in_in[3]));
+  sg13g2_IOPadOut16mA pad_scan_out0 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(scan_out[0]), .c2p(scan_out_out[0]));
+  sg13g2_IOPadOut16mA pad_scan_out1 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(scan_out[1]), .c2p(scan_out_out[1]));
+  sg13g2_IOPadOut16mA pad_scan_out2 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(scan_out[2]), .c2p(scan_out_out[2]));
+  sg13g2_IOPadOut16mA pad_scan_out3 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(scan_out[3]), .c2p(scan_out_out[3]));
+
+  // Scan chains are stitched after placement, so the outputs are tied low
+  // here and scan_in has no load yet.
+  assign scan_out_out = '0;
+
+  // supply pads
+  (* keep *) sg13g2_IOPadVdd pad_vdd_n0 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadVss pad_vss_n0 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadIOVdd pad_iovdd_n0 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadIOVss pad_iovss_n0 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadVdd pad_vdd_e0 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadVss pad_vss_e0 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadIOVdd pad_iovdd_e0 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadIOVss pad_iovss_e0 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadIOVdd pad_iovdd_e1 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadIOVss pad_iovss_e1 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadVdd pad_vdd_s0 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadVss pad_vss_s0 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadIOVdd pad_iovdd_s0 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadIOVss pad_iovss_s0 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadVdd pad_vdd_w0 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadVss pad_vss_w0 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadIOVdd pad_iovdd_w0 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadIOVss pad_iovss_w0 (.iovdd(), .iovss(), .vdd(), .vss());
+
+  // test clock multiplexers
+  logic rx_clock;
+  logic spi_clock;
+
+  clock_mux rx_clock_mux (
+    .clk0(rx_clk_in),
+    .clk1(core_clk_in),
+    .select(test_mode_in),
+    .clk_out(rx_clock)
+  );
+
+  clock_mux spi_clock_mux (
+    .clk0(spi_clk_in),
+    .clk1(core_clk_in),
+    .select(test_mode_in),
+    .clk_out(spi_clock)
+  );
+
+  // resets
+  logic core_rst_n;
+  logic rx_rst_n;
+  logic datapath_rst_n;
+  logic dp_rst_n;
+  logic rx_reset_n;
+
+  reset_sync u_core_reset_sync (
+    .clk(core_clk_in),
+    .rst_n_in(rst_n_in),
+    .test_mode(test_mode_in),
+    .rst_n_out(core_rst_n)
+  );
+
+  // The host rx reset is a register in the core domain and enters the rx
+  // synchronizer as a second asynchronous reset source.
+  reset_sync u_rx_reset_sync (
+    .clk(rx_clock),
+    .rst_n_in(rst_n_in & rx_reset_n),
+    .test_mode(test_mode_in),
+    .rst_n_out(rx_rst_n)
+  );
+
+  assign datapath_rst_n = dp_rst_n | test_mode_in;
+
+  // units
+  param_set_t  active_params;
+  logic        commit_pending;
+  logic        commit_take;
+  logic [15:0] block_number;
+  logic        block_start;
+  logic        clearing;
+  logic        playing;
+  logic [15:0] block_cycles;
+  logic [15:0] block_cycles_max;
+  logic        block_cycles_max_clear;
+  logic        fence;
+  logic        core_fifo_clear;
+  logic        rx_enable;
+  logic        rx_active;
+  logic        adc_empty;
+  logic        adc_pop;
+  logic [23:0] adc_sample;
+  logic        dac_full;
+  logic        dac_push;
+  logic [23:0] dac_sample;
+  logic        dac_underflow;
+  logic        adc_overflow;
+
+  rx_port u_rx_port (
+    .rx_clk(rx_clock),
+    .rx_rst_n(rx_rst_n),
+    .adc_lanes(adc_data_in),
+    .adc_frame(adc_frame_in),
+    .dac_lanes(dac_data_out),
+    .dac_frame(dac_frame_out),
+    .dac_clk_out(dac_clk_out),
+    .rx_enable(rx_enable),
+    .rx_active(rx_active),
+    .core_clk(core_clk_in),
+    .core_rst_n(core_rst_n),
+    .fence(fence),
+    .core_fifo_clear(core_fifo_clear),
+    .adc_empty(adc_empty),
+    .adc_pop(adc_pop),
+    .adc_sample(adc_sample),
+    .dac_full(dac_full),
+    .dac_push(dac_push),
+    .dac_sample(dac_sample),
+    .dac_underflow(dac_underflow),
+    .adc_overflow(adc_overflow)
+  );
+
+  spi_regs u_spi_regs (
+    .clk(core_clk_in),
+    .rst_n(core_rst_n),
+    .test_enable(scan_en_in),
+    .spi_clk(spi_clock),
+    .spi_rst_n(rst_n_in),
+    .test_mode(test_mode_in),
+    .spi_cs_n(spi_cs_n_in),
+    .spi_mosi(spi_mosi_in),
+    .spi_miso(spi_miso_out),
+    .active_params(active_params),
+    .commit_pending(commit_pending),
+    .commit_take(commit_take),
+    .block_number(block_number),
+    .block_start(block_start),
+    .clearing(clearing),
+    .playing(playing),
+    .block_cycles(block_cycles),
+    .block_cycles_max(block_cycles_max),
+    .block_cycles_max_clear(block_cycles_max_clear),
+    .dac_underflow(dac_underflow),
+    .adc_overflow(adc_overflow),
+    .fence(fence),
+    .core_fifo_clear(core_fifo_clear),
+    .rx_enable(rx_enable),
+    .rx_active(rx_active),
+    .dp_rst_n(dp_rst_n),
+    .rx_reset_n(rx_reset_n)
+  );
+
+  ocr_core u_core (
+    .clk(core_clk_in),
+    .rst_n(datapath_rst_n),
+    .test_enable(scan_en_in),
+    .adc_empty(adc_empty),
+    .adc_pop(adc_pop),
+    .adc_sample(adc_sample),
+    .dac_full(dac_full),
+    .dac_push(dac_push),
+    .dac_sample(dac_sample),
+    .fence(fence),
+    .active_params(active_params),
+    .commit_pending(commit_pending),
+    .commit_take(commit_take),
+    .block_number(block_number),
+    .block_start(block_start),
+    .clearing(clearing),
+    .playing(playing),
+    .block_cycles(block_cycles),
+    .block_cycles_max(block_cycles_max),
+    .block_cycles_max_clear(block_cycles_max_clear)
+  );
+
+endmodule
