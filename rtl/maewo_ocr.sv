@@ -69,10 +69,10 @@ module maewo_ocr
   // south signal pads
   sg13g2_IOPadIn pad_test_mode (.iovdd(), .iovss(), .vdd(), .vss(), .pad(test_mode), .p2c(test_mode_in));
   sg13g2_IOPadIn pad_scan_en (.iovdd(), .iovss(), .vdd(), .vss(), .pad(scan_en), .p2c(scan_en_in));
-  sg13g2_IOPadIn pad_scan_in0 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(scan_in[0]), .p2c(scan_in_in[0]));
-  sg13g2_IOPadIn pad_scan_in1 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(scan_in[1]), .p2c(scan_in_in[1]));
-  sg13g2_IOPadIn pad_scan_in2 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(scan_in[2]), .p2c(scan_in_in[2]));
-  sg13g2_IOPadIn pad_scan_in3 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(scan_in[3]), .p2c(scan_in_in[3]));
+  (* keep *) sg13g2_IOPadIn pad_scan_in0 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(scan_in[0]), .p2c(scan_in_in[0]));
+  (* keep *) sg13g2_IOPadIn pad_scan_in1 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(scan_in[1]), .p2c(scan_in_in[1]));
+  (* keep *) sg13g2_IOPadIn pad_scan_in2 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(scan_in[2]), .p2c(scan_in_in[2]));
+  (* keep *) sg13g2_IOPadIn pad_scan_in3 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(scan_in[3]), .p2c(scan_in_in[3]));
   sg13g2_IOPadOut16mA pad_scan_out0 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(scan_out[0]), .c2p(scan_out_out[0]));
   sg13g2_IOPadOut16mA pad_scan_out1 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(scan_out[1]), .c2p(scan_out_out[1]));
   sg13g2_IOPadOut16mA pad_scan_out2 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(scan_out[2]), .c2p(scan_out_out[2]));
