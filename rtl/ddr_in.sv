@@ -1,13 +1,20 @@
 // DDR capture of one ADC lane
 module ddr_in (
   input  logic rx_clk,
-  input  logic rx_clk_n,
   input  logic lane,
   output logic rise_q,
   output logic fall_q
 );
 
   logic lane_delayed;
+  logic rx_clk_n;
+
+  // Each lane inverts its own clock, so the falling-edge register's insertion
+  // follows the rising one's instead of hanging on one shared inverter.
+  clock_inverter u_clock_inverter (
+    .clk(rx_clk),
+    .clk_n(rx_clk_n)
+  );
 
   // Both capture registers sit behind one chain, so the rising and the
   // falling register see the same data delay and the chain sets the hold

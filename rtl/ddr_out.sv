@@ -8,7 +8,6 @@
 // edge.
 module ddr_out (
   input  logic rx_clk,
-  input  logic rx_clk_n,
   input  logic zero,
   input  logic rise_value,
   input  logic fall_value,
@@ -17,6 +16,14 @@ module ddr_out (
 
   logic rise_q;
   logic fall_q;
+  logic rx_clk_n;
+
+  // Each launch pair inverts its own clock, so the falling-edge register's
+  // insertion follows the rising one's instead of hanging on one shared inverter.
+  clock_inverter u_clock_inverter (
+    .clk(rx_clk),
+    .clk_n(rx_clk_n)
+  );
 
   always_ff @(posedge rx_clk) begin
     rise_q <= (rise_value & ~zero) ^ fall_q;

@@ -1,6 +1,6 @@
 // Chain of kit delay cells in front of the ADC capture registers
 module delay_line #(
-  parameter int STAGES = 8
+  parameter int STAGES = 12
 ) (
   input  logic a,
   output logic x

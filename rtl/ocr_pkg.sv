@@ -2,7 +2,7 @@
 package ocr_pkg;
 
   // engine word length per rail
-  localparam int RAIL_WIDTH = 14;
+  localparam int RAIL_WIDTH = 12;
 
   // tag carried through the engine: {block[TAG_W-3:0], kind[1:0]}
   localparam int TAG_W = 6;

@@ -39,7 +39,10 @@ module rx_port (
 
   logic rx_clk_n;
 
-  assign rx_clk_n = ~rx_clk;
+  clock_inverter u_clock_inverter (
+    .clk(rx_clk),
+    .clk_n(rx_clk_n)
+  );
 
   // fence handshake
   logic rx_running;
@@ -59,7 +62,6 @@ module rx_port (
 
   ddr_in u_adc_lane0 (
     .rx_clk(rx_clk),
-    .rx_clk_n(rx_clk_n),
     .lane(adc_lanes[0]),
     .rise_q(adc_rise[0]),
     .fall_q(adc_fall[0])
@@ -67,7 +69,6 @@ module rx_port (
 
   ddr_in u_adc_lane1 (
     .rx_clk(rx_clk),
-    .rx_clk_n(rx_clk_n),
     .lane(adc_lanes[1]),
     .rise_q(adc_rise[1]),
     .fall_q(adc_fall[1])
@@ -75,7 +76,6 @@ module rx_port (
 
   ddr_in u_adc_lane2 (
     .rx_clk(rx_clk),
-    .rx_clk_n(rx_clk_n),
     .lane(adc_lanes[2]),
     .rise_q(adc_rise[2]),
     .fall_q(adc_fall[2])
@@ -83,7 +83,6 @@ module rx_port (
 
   ddr_in u_adc_lane3 (
     .rx_clk(rx_clk),
-    .rx_clk_n(rx_clk_n),
     .lane(adc_lanes[3]),
     .rise_q(adc_rise[3]),
     .fall_q(adc_fall[3])
@@ -91,7 +90,6 @@ module rx_port (
 
   ddr_in u_adc_lane4 (
     .rx_clk(rx_clk),
-    .rx_clk_n(rx_clk_n),
     .lane(adc_lanes[4]),
     .rise_q(adc_rise[4]),
     .fall_q(adc_fall[4])
@@ -99,7 +97,6 @@ module rx_port (
 
   ddr_in u_adc_lane5 (
     .rx_clk(rx_clk),
-    .rx_clk_n(rx_clk_n),
     .lane(adc_lanes[5]),
     .rise_q(adc_rise[5]),
     .fall_q(adc_fall[5])
@@ -107,7 +104,6 @@ module rx_port (
 
   ddr_in u_adc_frame (
     .rx_clk(rx_clk),
-    .rx_clk_n(rx_clk_n),
     .lane(adc_frame),
     .rise_q(frame_rise),
     .fall_q(frame_fall)
@@ -318,7 +314,6 @@ module rx_port (
   // DAC launch
   ddr_out u_dac_lane0 (
     .rx_clk(rx_clk),
-    .rx_clk_n(rx_clk_n),
     .zero(lanes_off),
     .rise_value(rise_bits[0]),
     .fall_value(fall_bits[0]),
@@ -327,7 +322,6 @@ module rx_port (
 
   ddr_out u_dac_lane1 (
     .rx_clk(rx_clk),
-    .rx_clk_n(rx_clk_n),
     .zero(lanes_off),
     .rise_value(rise_bits[1]),
     .fall_value(fall_bits[1]),
@@ -336,7 +330,6 @@ module rx_port (
 
   ddr_out u_dac_lane2 (
     .rx_clk(rx_clk),
-    .rx_clk_n(rx_clk_n),
     .zero(lanes_off),
     .rise_value(rise_bits[2]),
     .fall_value(fall_bits[2]),
@@ -345,7 +338,6 @@ module rx_port (
 
   ddr_out u_dac_lane3 (
     .rx_clk(rx_clk),
-    .rx_clk_n(rx_clk_n),
     .zero(lanes_off),
     .rise_value(rise_bits[3]),
     .fall_value(fall_bits[3]),
@@ -354,7 +346,6 @@ module rx_port (
 
   ddr_out u_dac_lane4 (
     .rx_clk(rx_clk),
-    .rx_clk_n(rx_clk_n),
     .zero(lanes_off),
     .rise_value(rise_bits[4]),
     .fall_value(fall_bits[4]),
@@ -363,7 +354,6 @@ module rx_port (
 
   ddr_out u_dac_lane5 (
     .rx_clk(rx_clk),
-    .rx_clk_n(rx_clk_n),
     .zero(lanes_off),
     .rise_value(rise_bits[5]),
     .fall_value(fall_bits[5]),
@@ -372,7 +362,6 @@ module rx_port (
 
   ddr_out u_dac_frame (
     .rx_clk(rx_clk),
-    .rx_clk_n(rx_clk_n),
     .zero(lanes_off),
     .rise_value(~q_next),
     .fall_value(frame_bit),
@@ -382,7 +371,6 @@ module rx_port (
   // dac_clk runs whenever rx_clk runs and is never reset.
   ddr_out u_dac_clock (
     .rx_clk(rx_clk),
-    .rx_clk_n(rx_clk_n),
     .zero(1'b0),
     .rise_value(1'b1),
     .fall_value(1'b0),

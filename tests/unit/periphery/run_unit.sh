@@ -14,7 +14,7 @@ lint_off -file "*/ihp-sg13g2/libs.ref/*"
 VLT
 
 rtl="$root/rtl/ocr_pkg.sv $root/rtl/sync_2ff.sv $root/rtl/reset_sync.sv $root/rtl/clock_gate.sv
-     $root/rtl/delay_line.sv $root/rtl/ddr_in.sv $root/rtl/ddr_out.sv $root/rtl/async_fifo.sv
+     $root/rtl/clock_inverter.sv $root/rtl/delay_line.sv $root/rtl/ddr_in.sv $root/rtl/ddr_out.sv $root/rtl/async_fifo.sv
      $root/rtl/rx_port.sv $root/rtl/spi_slave.sv $root/rtl/spi_regs.sv"
 models="$cells/sg13g2_stdcell/verilog/sg13g2_stdcell.v $cells/sg13g2_stdcell/verilog/sg13g2_udp.v"
 
