@@ -5,8 +5,12 @@
 // rise_value after a rising edge and fall_value after a falling edge, and only
 // one XOR input changes at a time. There is no reset: while zero is asserted
 // both registers load the pin value 0, so every transition stays on an rx_clk
-// edge.
-module ddr_out (
+// edge. The XOR and the pad driver are kit cells, so every lane and dac_clk
+// leave through the same cells, and a lane can add a short delay chain that
+// centres its edges in the window after the forwarded clock.
+module ddr_out #(
+  parameter int DELAY_STAGES = 0
+) (
   input  logic rx_clk,
   input  logic zero,
   input  logic rise_value,
@@ -17,6 +21,8 @@ module ddr_out (
   logic rise_q;
   logic fall_q;
   logic rx_clk_n;
+  logic combined;
+  logic delayed;
 
   // Each launch pair inverts its own clock, so the falling-edge register's
   // insertion follows the rising one's instead of hanging on one shared inverter.
@@ -33,6 +39,26 @@ module ddr_out (
     fall_q <= (fall_value & ~zero) ^ rise_q;
   end
 
-  assign pin = rise_q ^ fall_q;
+  // pin path
+  (* keep *)
+  sg13g2_xor2_1 combine_cell (
+    .A(rise_q),
+    .B(fall_q),
+    .X(combined)
+  );
+
+  delay_line #(
+    .STAGES(DELAY_STAGES),
+    .CELL(2)
+  ) u_lane_delay (
+    .a(combined),
+    .x(delayed)
+  );
+
+  (* keep *)
+  sg13g2_buf_8 driver_cell (
+    .A(delayed),
+    .X(pin)
+  );
 
 endmodule

@@ -39,68 +39,68 @@ module maewo_ocr
   logic [3:0] scan_out_out;
 
   // north signal pads
-  sg13g2_IOPadIn pad_core_clk (.iovdd(), .iovss(), .vdd(), .vss(), .pad(core_clk), .p2c(core_clk_in));
-  sg13g2_IOPadIn pad_rst_n (.iovdd(), .iovss(), .vdd(), .vss(), .pad(rst_n), .p2c(rst_n_in));
-  sg13g2_IOPadIn pad_spi_clk (.iovdd(), .iovss(), .vdd(), .vss(), .pad(spi_clk), .p2c(spi_clk_in));
-  sg13g2_IOPadIn pad_spi_cs_n (.iovdd(), .iovss(), .vdd(), .vss(), .pad(spi_cs_n), .p2c(spi_cs_n_in));
-  sg13g2_IOPadIn pad_spi_mosi (.iovdd(), .iovss(), .vdd(), .vss(), .pad(spi_mosi), .p2c(spi_mosi_in));
-  sg13g2_IOPadOut16mA pad_spi_miso (.iovdd(), .iovss(), .vdd(), .vss(), .pad(spi_miso), .c2p(spi_miso_out));
+  sg13g2_IOPadIn pad_core_clk (.pad(core_clk), .p2c(core_clk_in));
+  sg13g2_IOPadIn pad_rst_n (.pad(rst_n), .p2c(rst_n_in));
+  sg13g2_IOPadIn pad_spi_clk (.pad(spi_clk), .p2c(spi_clk_in));
+  sg13g2_IOPadIn pad_spi_cs_n (.pad(spi_cs_n), .p2c(spi_cs_n_in));
+  sg13g2_IOPadIn pad_spi_mosi (.pad(spi_mosi), .p2c(spi_mosi_in));
+  sg13g2_IOPadOut16mA pad_spi_miso (.pad(spi_miso), .c2p(spi_miso_out));
 
   // west signal pads
-  sg13g2_IOPadIn pad_rx_clk (.iovdd(), .iovss(), .vdd(), .vss(), .pad(rx_clk), .p2c(rx_clk_in));
-  sg13g2_IOPadIn pad_adc_data0 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(adc_data[0]), .p2c(adc_data_in[0]));
-  sg13g2_IOPadIn pad_adc_data1 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(adc_data[1]), .p2c(adc_data_in[1]));
-  sg13g2_IOPadIn pad_adc_data2 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(adc_data[2]), .p2c(adc_data_in[2]));
-  sg13g2_IOPadIn pad_adc_data3 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(adc_data[3]), .p2c(adc_data_in[3]));
-  sg13g2_IOPadIn pad_adc_data4 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(adc_data[4]), .p2c(adc_data_in[4]));
-  sg13g2_IOPadIn pad_adc_data5 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(adc_data[5]), .p2c(adc_data_in[5]));
-  sg13g2_IOPadIn pad_adc_frame (.iovdd(), .iovss(), .vdd(), .vss(), .pad(adc_frame), .p2c(adc_frame_in));
+  sg13g2_IOPadIn pad_rx_clk (.pad(rx_clk), .p2c(rx_clk_in));
+  sg13g2_IOPadIn pad_adc_data0 (.pad(adc_data[0]), .p2c(adc_data_in[0]));
+  sg13g2_IOPadIn pad_adc_data1 (.pad(adc_data[1]), .p2c(adc_data_in[1]));
+  sg13g2_IOPadIn pad_adc_data2 (.pad(adc_data[2]), .p2c(adc_data_in[2]));
+  sg13g2_IOPadIn pad_adc_data3 (.pad(adc_data[3]), .p2c(adc_data_in[3]));
+  sg13g2_IOPadIn pad_adc_data4 (.pad(adc_data[4]), .p2c(adc_data_in[4]));
+  sg13g2_IOPadIn pad_adc_data5 (.pad(adc_data[5]), .p2c(adc_data_in[5]));
+  sg13g2_IOPadIn pad_adc_frame (.pad(adc_frame), .p2c(adc_frame_in));
 
   // east signal pads
-  sg13g2_IOPadOut16mA pad_dac_clk (.iovdd(), .iovss(), .vdd(), .vss(), .pad(dac_clk), .c2p(dac_clk_out));
-  sg13g2_IOPadOut16mA pad_dac_data0 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(dac_data[0]), .c2p(dac_data_out[0]));
-  sg13g2_IOPadOut16mA pad_dac_data1 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(dac_data[1]), .c2p(dac_data_out[1]));
-  sg13g2_IOPadOut16mA pad_dac_data2 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(dac_data[2]), .c2p(dac_data_out[2]));
-  sg13g2_IOPadOut16mA pad_dac_data3 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(dac_data[3]), .c2p(dac_data_out[3]));
-  sg13g2_IOPadOut16mA pad_dac_data4 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(dac_data[4]), .c2p(dac_data_out[4]));
-  sg13g2_IOPadOut16mA pad_dac_data5 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(dac_data[5]), .c2p(dac_data_out[5]));
-  sg13g2_IOPadOut16mA pad_dac_frame (.iovdd(), .iovss(), .vdd(), .vss(), .pad(dac_frame), .c2p(dac_frame_out));
+  sg13g2_IOPadOut16mA pad_dac_clk (.pad(dac_clk), .c2p(dac_clk_out));
+  sg13g2_IOPadOut16mA pad_dac_data0 (.pad(dac_data[0]), .c2p(dac_data_out[0]));
+  sg13g2_IOPadOut16mA pad_dac_data1 (.pad(dac_data[1]), .c2p(dac_data_out[1]));
+  sg13g2_IOPadOut16mA pad_dac_data2 (.pad(dac_data[2]), .c2p(dac_data_out[2]));
+  sg13g2_IOPadOut16mA pad_dac_data3 (.pad(dac_data[3]), .c2p(dac_data_out[3]));
+  sg13g2_IOPadOut16mA pad_dac_data4 (.pad(dac_data[4]), .c2p(dac_data_out[4]));
+  sg13g2_IOPadOut16mA pad_dac_data5 (.pad(dac_data[5]), .c2p(dac_data_out[5]));
+  sg13g2_IOPadOut16mA pad_dac_frame (.pad(dac_frame), .c2p(dac_frame_out));
 
   // south signal pads
-  sg13g2_IOPadIn pad_test_mode (.iovdd(), .iovss(), .vdd(), .vss(), .pad(test_mode), .p2c(test_mode_in));
-  sg13g2_IOPadIn pad_scan_en (.iovdd(), .iovss(), .vdd(), .vss(), .pad(scan_en), .p2c(scan_en_in));
-  (* keep *) sg13g2_IOPadIn pad_scan_in0 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(scan_in[0]), .p2c(scan_in_in[0]));
-  (* keep *) sg13g2_IOPadIn pad_scan_in1 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(scan_in[1]), .p2c(scan_in_in[1]));
-  (* keep *) sg13g2_IOPadIn pad_scan_in2 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(scan_in[2]), .p2c(scan_in_in[2]));
-  (* keep *) sg13g2_IOPadIn pad_scan_in3 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(scan_in[3]), .p2c(scan_in_in[3]));
-  sg13g2_IOPadOut16mA pad_scan_out0 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(scan_out[0]), .c2p(scan_out_out[0]));
-  sg13g2_IOPadOut16mA pad_scan_out1 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(scan_out[1]), .c2p(scan_out_out[1]));
-  sg13g2_IOPadOut16mA pad_scan_out2 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(scan_out[2]), .c2p(scan_out_out[2]));
-  sg13g2_IOPadOut16mA pad_scan_out3 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(scan_out[3]), .c2p(scan_out_out[3]));
+  sg13g2_IOPadIn pad_test_mode (.pad(test_mode), .p2c(test_mode_in));
+  sg13g2_IOPadIn pad_scan_en (.pad(scan_en), .p2c(scan_en_in));
+  (* keep *) sg13g2_IOPadIn pad_scan_in0 (.pad(scan_in[0]), .p2c(scan_in_in[0]));
+  (* keep *) sg13g2_IOPadIn pad_scan_in1 (.pad(scan_in[1]), .p2c(scan_in_in[1]));
+  (* keep *) sg13g2_IOPadIn pad_scan_in2 (.pad(scan_in[2]), .p2c(scan_in_in[2]));
+  (* keep *) sg13g2_IOPadIn pad_scan_in3 (.pad(scan_in[3]), .p2c(scan_in_in[3]));
+  sg13g2_IOPadOut16mA pad_scan_out0 (.pad(scan_out[0]), .c2p(scan_out_out[0]));
+  sg13g2_IOPadOut16mA pad_scan_out1 (.pad(scan_out[1]), .c2p(scan_out_out[1]));
+  sg13g2_IOPadOut16mA pad_scan_out2 (.pad(scan_out[2]), .c2p(scan_out_out[2]));
+  sg13g2_IOPadOut16mA pad_scan_out3 (.pad(scan_out[3]), .c2p(scan_out_out[3]));
 
   // Scan chains are stitched after placement, so the outputs are tied low
   // here and scan_in has no load yet.
   assign scan_out_out = '0;
 
   // supply pads
-  (* keep *) sg13g2_IOPadVdd pad_vdd_n0 (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadVss pad_vss_n0 (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIOVdd pad_iovdd_n0 (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIOVss pad_iovss_n0 (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadVdd pad_vdd_e0 (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadVss pad_vss_e0 (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIOVdd pad_iovdd_e0 (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIOVss pad_iovss_e0 (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIOVdd pad_iovdd_e1 (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIOVss pad_iovss_e1 (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadVdd pad_vdd_s0 (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadVss pad_vss_s0 (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIOVdd pad_iovdd_s0 (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIOVss pad_iovss_s0 (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadVdd pad_vdd_w0 (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadVss pad_vss_w0 (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIOVdd pad_iovdd_w0 (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIOVss pad_iovss_w0 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadVdd pad_vdd_n0 ();
+  (* keep *) sg13g2_IOPadVss pad_vss_n0 ();
+  (* keep *) sg13g2_IOPadIOVdd pad_iovdd_n0 ();
+  (* keep *) sg13g2_IOPadIOVss pad_iovss_n0 ();
+  (* keep *) sg13g2_IOPadVdd pad_vdd_e0 ();
+  (* keep *) sg13g2_IOPadVss pad_vss_e0 ();
+  (* keep *) sg13g2_IOPadIOVdd pad_iovdd_e0 ();
+  (* keep *) sg13g2_IOPadIOVss pad_iovss_e0 ();
+  (* keep *) sg13g2_IOPadIOVdd pad_iovdd_e1 ();
+  (* keep *) sg13g2_IOPadIOVss pad_iovss_e1 ();
+  (* keep *) sg13g2_IOPadVdd pad_vdd_s0 ();
+  (* keep *) sg13g2_IOPadVss pad_vss_s0 ();
+  (* keep *) sg13g2_IOPadIOVdd pad_iovdd_s0 ();
+  (* keep *) sg13g2_IOPadIOVss pad_iovss_s0 ();
+  (* keep *) sg13g2_IOPadVdd pad_vdd_w0 ();
+  (* keep *) sg13g2_IOPadVss pad_vss_w0 ();
+  (* keep *) sg13g2_IOPadIOVdd pad_iovdd_w0 ();
+  (* keep *) sg13g2_IOPadIOVss pad_iovss_w0 ();
 
   // test clock multiplexers
   logic rx_clock;

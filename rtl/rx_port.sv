@@ -312,7 +312,14 @@ module rx_port (
   assign rise_bits = q_next ? dac_word[11:6] : dac_word[23:18];
 
   // DAC launch
-  ddr_out u_dac_lane0 (
+  // The lanes reach the pins through the same cells as dac_clk plus this
+  // chain, which moves their edges from before the forwarded clock edge into
+  // the window after it (about 0.36 ns a stage at the slow corner).
+  localparam int DAC_LANE_DELAY = 2;
+
+  ddr_out #(
+    .DELAY_STAGES(DAC_LANE_DELAY)
+  ) u_dac_lane0 (
     .rx_clk(rx_clk),
     .zero(lanes_off),
     .rise_value(rise_bits[0]),
@@ -320,7 +327,9 @@ module rx_port (
     .pin(dac_lanes[0])
   );
 
-  ddr_out u_dac_lane1 (
+  ddr_out #(
+    .DELAY_STAGES(DAC_LANE_DELAY)
+  ) u_dac_lane1 (
     .rx_clk(rx_clk),
     .zero(lanes_off),
     .rise_value(rise_bits[1]),
@@ -328,7 +337,9 @@ module rx_port (
     .pin(dac_lanes[1])
   );
 
-  ddr_out u_dac_lane2 (
+  ddr_out #(
+    .DELAY_STAGES(DAC_LANE_DELAY)
+  ) u_dac_lane2 (
     .rx_clk(rx_clk),
     .zero(lanes_off),
     .rise_value(rise_bits[2]),
@@ -336,7 +347,9 @@ module rx_port (
     .pin(dac_lanes[2])
   );
 
-  ddr_out u_dac_lane3 (
+  ddr_out #(
+    .DELAY_STAGES(DAC_LANE_DELAY)
+  ) u_dac_lane3 (
     .rx_clk(rx_clk),
     .zero(lanes_off),
     .rise_value(rise_bits[3]),
@@ -344,7 +357,9 @@ module rx_port (
     .pin(dac_lanes[3])
   );
 
-  ddr_out u_dac_lane4 (
+  ddr_out #(
+    .DELAY_STAGES(DAC_LANE_DELAY)
+  ) u_dac_lane4 (
     .rx_clk(rx_clk),
     .zero(lanes_off),
     .rise_value(rise_bits[4]),
@@ -352,7 +367,9 @@ module rx_port (
     .pin(dac_lanes[4])
   );
 
-  ddr_out u_dac_lane5 (
+  ddr_out #(
+    .DELAY_STAGES(DAC_LANE_DELAY)
+  ) u_dac_lane5 (
     .rx_clk(rx_clk),
     .zero(lanes_off),
     .rise_value(rise_bits[5]),
@@ -360,7 +377,9 @@ module rx_port (
     .pin(dac_lanes[5])
   );
 
-  ddr_out u_dac_frame (
+  ddr_out #(
+    .DELAY_STAGES(DAC_LANE_DELAY)
+  ) u_dac_frame (
     .rx_clk(rx_clk),
     .zero(lanes_off),
     .rise_value(~q_next),

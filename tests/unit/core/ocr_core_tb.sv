@@ -8,7 +8,8 @@ module ocr_core_tb;
   localparam longint LINE_SAMPLE_PERIOD = 62500;
   localparam longint FAST_SAMPLE_PERIOD = 56818;
   localparam int POP_TO_PUSH = 3;
-  localparam int TOLERANCE = 2;
+  // the transforms round at every stage, and narrower rails keep fewer guard bits
+  localparam int TOLERANCE = (ocr_pkg::RAIL_WIDTH >= 14) ? 2 : 2 << (14 - ocr_pkg::RAIL_WIDTH);
   localparam int MAX_SAMPLES = 16384;
 
   logic        clk;
