@@ -1,0 +1,125 @@
+# Maewo-OCR build
+
+TOP := maewo_ocr
+THREADS ?= 8
+BUILD ?= build/flow
+
+RTL_FILES ?= rtl/ocr_pkg.sv $(filter-out rtl/ocr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC ?= constraints/func.sdc
+
+include tools/flow.mk
+
+# kit views
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAMS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+
+TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+PAD_LEF := $(KIT)/sg13g2_io/lef/sg13g2_io.lef
+BONDPAD_LEF := $(PLATFORM_DIR)/lef/bondpad_70x70.lef
+SRAM_LEFS := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(m).lef)
+LIB_SLOW_CELLS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+LIB_SLOW_PADS := $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+LIB_SLOW_SRAMS := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+LIB_FAST_CELLS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+LIB_FAST_PADS := $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+LIB_FAST_SRAMS := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+
+export TOP THREADS PDK_ROOT FLOW_HOME PLATFORM_DIR TECH_LEF CELL_LEF PAD_LEF BONDPAD_LEF SRAM_LEFS
+export LIB_SLOW_CELLS LIB_SLOW_PADS LIB_SLOW_SRAMS LIB_FAST_CELLS LIB_FAST_PADS LIB_FAST_SRAMS
+
+# Each stage has a key, the hash of its scripts, settings and the key of the stage before.
+# A key file is rewritten only when its content changes, so make restarts from the first
+# stage whose inputs changed, whatever the file dates say. The key before is brought up to
+# date first, so that one run settles every key.
+define stage_key
+$(BUILD)/$(1).key: FORCE $(filter %.key,$(3))
+	@mkdir -p $(BUILD)
+	@{ echo '$(2)'; sha256sum $(3); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stage $(1) changed"; fi
+endef
+
+SYNTH_SETTINGS := $(TOP) $(SYNTH_DONT_USE) $(RTL_FILES)
+$(eval $(call stage_key,synth,$(SYNTH_SETTINGS),$(RTL_FILES) $(SDC) tools/synth.tcl tools/flow.mk))
+$(eval $(call stage_key,floorplan,$(THREADS),$(BUILD)/synth.key $(SDC) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl))
+$(eval $(call stage_key,pdn,$(THREADS),$(BUILD)/floorplan.key flow/setup.tcl flow/pdn.tcl))
+$(eval $(call stage_key,place,$(THREADS),$(BUILD)/pdn.key flow/setup.tcl flow/place.tcl flow/stitch.tcl flow/checks.tcl))
+$(eval $(call stage_key,clock,$(THREADS),$(BUILD)/place.key flow/setup.tcl flow/clock.tcl))
+$(eval $(call stage_key,global_route,$(THREADS),$(BUILD)/clock.key flow/setup.tcl flow/global_route.tcl))
+
+# synthesis
+$(BUILD)/synth/done: $(BUILD)/synth.key
+	@mkdir -p $(@D)
+	@test -f $(SDC) || { echo "missing constraints $(SDC)"; exit 1; }
+	SYNTH_DIR=$(@D) SYNTH_SDC=$(SDC) RTL_FILES="$(RTL_FILES)" DONT_USE="$(SYNTH_DONT_USE)" \
+	  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(@D)/synth.log
+	@$(SYNTH_COUNT) $(@D)/cells.rpt | tee $(@D)/count.rpt
+	cp $< $@
+
+# layout stages, each from the database of the stage before
+$(BUILD)/floorplan/done: $(BUILD)/floorplan.key $(BUILD)/synth/done
+$(BUILD)/pdn/done: $(BUILD)/pdn.key $(BUILD)/floorplan/done
+$(BUILD)/place/done: $(BUILD)/place.key $(BUILD)/pdn/done
+$(BUILD)/clock/done: $(BUILD)/clock.key $(BUILD)/place/done
+$(BUILD)/global_route/done: $(BUILD)/global_route.key $(BUILD)/clock/done
+
+$(BUILD)/floorplan/done: export FLOW_INPUT = $(BUILD)/synth/$(TOP).v
+$(BUILD)/pdn/done: export FLOW_INPUT = $(BUILD)/floorplan/$(TOP).odb
+$(BUILD)/place/done: export FLOW_INPUT = $(BUILD)/pdn/$(TOP).odb
+$(BUILD)/clock/done: export FLOW_INPUT = $(BUILD)/place/$(TOP).odb
+$(BUILD)/global_route/done: export FLOW_INPUT = $(BUILD)/clock/$(TOP).odb
+
+$(BUILD)/%/done:
+	@mkdir -p $(@D)
+	FLOW_SDC=$(SDC) FLOW_STAGE=$* FLOW_OUTPUT=$(@D) $(PNR_RUN) flow/$*.tcl > $(@D)/$*.log 2>&1 \
+	  || { tail -30 $(@D)/$*.log; exit 1; }
+	cp $(BUILD)/$*.key $@
+
+synth: $(BUILD)/synth/done
+floorplan: $(BUILD)/floorplan/done
+pdn: $(BUILD)/pdn/done
+place: $(BUILD)/place/done
+clock: $(BUILD)/clock/done
+global_route: $(BUILD)/global_route/done
+
+# placed design held to the floorplan and scan targets
+check-floorplan: $(BUILD)/place/done
+	CHECK_DEF=$(BUILD)/place/$(TOP).def $(VIEW_RUN) scripts/check_floorplan.tcl
+
+# the placed netlist, scan chains included, against the RTL
+equiv: $(BUILD)/place/done
+	RTL_FILES="$(RTL_FILES)" $(EQUIV_RUN) $(BUILD)/place/$(TOP).v $(BUILD)/equiv
+
+ci-flow: place check-floorplan equiv
+
+pictures: $(BUILD)/place/done
+	PICTURE_DIR=$(BUILD)/place $(VIEW_RUN) flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
+
+# OpenROAD database of a stage for sign-off, which can't read the router's own
+DB_STAGE ?= place
+$(BUILD)/%/$(TOP).openroad.odb: $(BUILD)/%/done
+	STAGE_DIR=$(BUILD)/$* $(VIEW_RUN) flow/openroad_db.tcl > $(BUILD)/$*/openroad_db.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/openroad_db.log; exit 1; }
+
+openroad-db: $(BUILD)/$(DB_STAGE)/$(TOP).openroad.odb
+
+# ADC and DAC lane windows, clock insertion and skew, on the latest stage with a clock tree
+TIMING_STAGE ?= clock
+lane-table: $(BUILD)/$(TIMING_STAGE)/done
+	LANE_DESIGN=$(BUILD)/$(TIMING_STAGE)/$(TOP).def $(VIEW_RUN) scripts/lane_table.tcl
+
+clock-report: $(BUILD)/$(TIMING_STAGE)/done
+	CLOCK_DESIGN=$(BUILD)/$(TIMING_STAGE)/$(TOP).def $(VIEW_RUN) scripts/clock_report.tcl
+
+# testbench, simulation checks of the netlist
+include tools/sim.mk
+include tools/checks.mk
+
+clean-flow:
+	rm -rf $(BUILD)
+
+.PHONY: synth floorplan pdn place clock global_route check-floorplan equiv ci-flow pictures openroad-db lane-table clock-report clean-flow FORCE

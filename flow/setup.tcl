@@ -1,0 +1,59 @@
+# Setup common to every stage
+
+set top $::env(TOP)
+set_thread_count $::env(THREADS)
+
+# slow corner for setup, fast corner for hold
+define_corners slow fast
+foreach lib [concat $::env(LIB_SLOW_CELLS) $::env(LIB_SLOW_PADS) $::env(LIB_SLOW_SRAMS)] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(LIB_FAST_CELLS) $::env(LIB_FAST_PADS) $::env(LIB_FAST_SRAMS)] {
+  read_liberty -corner fast $lib
+}
+
+# netlist for the floorplan, the database of the stage before for the others
+if {[file extension $::env(FLOW_INPUT)] eq ".v"} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(CELL_LEF)
+  read_lef $::env(PAD_LEF)
+  read_lef $::env(BONDPAD_LEF)
+  foreach lef $::env(SRAM_LEFS) {
+    read_lef $lef
+  }
+  read_verilog $::env(FLOW_INPUT)
+  link_design $top
+} else {
+  read_db $::env(FLOW_INPUT)
+}
+
+# Stages after the clock tree time propagated clocks, by this flag of the SDC.
+set stages {floorplan pdn place clock global_route}
+set ::clock_tree_built [expr {[lsearch $stages $::env(FLOW_STAGE)] > [lsearch $stages clock]}]
+
+# the messages are kept for the checks at the end of placement
+tee -variable sdc_messages [list read_sdc $::env(FLOW_SDC)]
+
+# wire values fitted to the kit's extraction
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Signals route on Metal2 to Metal5. The floorplan sets the layers again once it has tracks.
+set signal_layers Metal2-Metal5
+if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
+  set_routing_layers -signal $signal_layers -clock $signal_layers
+}
+
+# Routing capacity as global routing sees it. Metal2 holds most pin access, so it is cut the
+# most, and the placer makes room for wires where it is crowded.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# instances of kit cells in the RTL, by their names in the wrappers
+set hand_placed {\.(delay_cell|combine_cell|driver_cell|inverter_cell|mux_cell|gate_cell)$}
+
+# pads and cells kept out of repair
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp}
+
+set stage_dir $::env(FLOW_OUTPUT)
+file mkdir $stage_dir
