@@ -49,6 +49,9 @@ $(eval $(call stage_key,pdn,$(THREADS),$(BUILD)/floorplan.key flow/setup.tcl flo
 $(eval $(call stage_key,place,$(THREADS),$(BUILD)/pdn.key flow/setup.tcl flow/place.tcl flow/stitch.tcl flow/checks.tcl))
 $(eval $(call stage_key,clock,$(THREADS),$(BUILD)/place.key flow/setup.tcl flow/clock.tcl))
 $(eval $(call stage_key,global_route,$(THREADS),$(BUILD)/clock.key flow/setup.tcl flow/global_route.tcl))
+$(eval $(call stage_key,route,$(THREADS),$(BUILD)/global_route.key flow/setup.tcl flow/route.tcl))
+$(eval $(call stage_key,eco,$(THREADS),$(BUILD)/route.key flow/setup.tcl flow/eco.tcl))
+$(eval $(call stage_key,final,$(THREADS),$(BUILD)/eco.key flow/setup.tcl flow/final.tcl flow/openroad_db.tcl flow/gds.py flow/fill.py))
 
 # synthesis
 $(BUILD)/synth/done: $(BUILD)/synth.key
@@ -66,12 +69,16 @@ $(BUILD)/pdn/done: $(BUILD)/pdn.key $(BUILD)/floorplan/done
 $(BUILD)/place/done: $(BUILD)/place.key $(BUILD)/pdn/done
 $(BUILD)/clock/done: $(BUILD)/clock.key $(BUILD)/place/done
 $(BUILD)/global_route/done: $(BUILD)/global_route.key $(BUILD)/clock/done
+$(BUILD)/route/done: $(BUILD)/route.key $(BUILD)/global_route/done
+$(BUILD)/eco/done: $(BUILD)/eco.key $(BUILD)/route/done
 
 $(BUILD)/floorplan/done: export FLOW_INPUT = $(BUILD)/synth/$(TOP).v
 $(BUILD)/pdn/done: export FLOW_INPUT = $(BUILD)/floorplan/$(TOP).odb
 $(BUILD)/place/done: export FLOW_INPUT = $(BUILD)/pdn/$(TOP).odb
 $(BUILD)/clock/done: export FLOW_INPUT = $(BUILD)/place/$(TOP).odb
 $(BUILD)/global_route/done: export FLOW_INPUT = $(BUILD)/clock/$(TOP).odb
+$(BUILD)/route/done: export FLOW_INPUT = $(BUILD)/global_route/$(TOP).odb
+$(BUILD)/eco/done: export FLOW_INPUT = $(BUILD)/route/$(TOP).odb
 
 $(BUILD)/%/done:
 	@mkdir -p $(@D)
@@ -85,6 +92,9 @@ pdn: $(BUILD)/pdn/done
 place: $(BUILD)/place/done
 clock: $(BUILD)/clock/done
 global_route: $(BUILD)/global_route/done
+route: $(BUILD)/route/done
+eco: $(BUILD)/eco/done
+final: $(BUILD)/final/done
 
 # placed design held to the floorplan and scan targets
 check-floorplan: $(BUILD)/place/done
@@ -122,4 +132,20 @@ include tools/checks.mk
 clean-flow:
 	rm -rf $(BUILD)
 
-.PHONY: synth floorplan pdn place clock global_route check-floorplan equiv ci-flow pictures openroad-db lane-table clock-report clean-flow FORCE
+.PHONY: synth floorplan pdn place clock global_route route eco final check-floorplan equiv ci-flow pictures openroad-db lane-table clock-report clean-flow FORCE
+
+# Continuous integration: the sign-off command's function checks, the flow through
+# placement with its checks, equivalence, and the early sign-off of the placed design
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+CI_CHECKS ?= lock,design,bench,mutants
+
+ci-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff-function
+
+ci-early: $(BUILD)/place/done
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff-early
+
+ci: ci-function ci-flow ci-early
+
+.PHONY: ci ci-function ci-early

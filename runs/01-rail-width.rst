@@ -6,16 +6,15 @@ top (pads, nine SRAMs, every unit) at the slow corner with the functional constr
 RAIL_WIDTH = 12 and once at 14, from the RTL of commit ded3efb with only the width changed.
 The units had been synthesized alone before at 12, 14 and 16 bits.
 
-=========== ======== ========================= =========== ==================
-RAIL_WIDTH  cells    cells without buffers     registers   source
-                     and ties
-=========== ======== ========================= =========== ==================
-12          34,710   33,448                    5,394       whole chip
-14          41,080   39,724                    5,890       whole chip
-16          about 46,000 (estimate)            about 6,400 engine 21,634 and
-                                                           canceller 20,693
-                                                           cells alone
-=========== ======== ========================= =========== ==================
+=========== =============== ======================= =========== ============================
+RAIL_WIDTH  cells           cells without buffers   registers   source
+                            and ties
+=========== =============== ======================= =========== ============================
+12          34,710          33,448                  5,394       whole chip
+14          41,080          39,724                  5,890       whole chip
+16          about 46,000    not synthesized         not known   engine (21,634 cells) and
+                                                                canceller (20,693) alone
+=========== =============== ======================= =========== ============================
 
 The engine and the canceller hold 97% of the cells. Each of them has its cost in the
 multipliers (three twiddle multipliers in the engine, eleven real products and a twiddle

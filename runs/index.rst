@@ -1,0 +1,15 @@
+Runs
+====
+
+Every run that decided something, newest last. Slacks are at the slow corner with 5% derates
+unless the record says otherwise; hold is the worst over the corners that the run timed.
+
+===== ============================ =========== ========== ========= ========= ========== ====== =========== ========
+run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) overflow   DRC    core (um)   record
+===== ============================ =========== ========== ========= ========= ========== ====== =========== ========
+01    synthesis, 12 and 14 bits    ded3efb     n/a        n/a       n/a       n/a        n/a    n/a         `01 <01-rail-width.rst>`_
+02    detailed placement           d94a807     +0.43 (a)  0 (a)     -0.59 (b) n/a        n/a    1602.7 sq.  `02 <02-placement.rst>`_
+===== ============================ =========== ========== ========= ========= ========== ====== =========== ========
+
+(a) core_clk with ideal clocks. The DDR port groups are not judged before the tree.
+(b) before the clock tree and hold repair.
