@@ -109,7 +109,7 @@ module canceller
     end
   end
 
-  assign clock_enable = t1_request || bin_request || clear_enable || pipeline_busy;
+  assign clock_enable = t1_request || bin_request || clear_enable || pipeline_busy || !rst_n;
 
   clock_gate u_clock_gate (
     .clk(clk),

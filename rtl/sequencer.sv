@@ -149,14 +149,14 @@ module sequencer
 
   clock_gate slot0_gate (
     .clk(clk),
-    .enable(load_slot & ~block_number[0]),
+    .enable((load_slot & ~block_number[0]) | ~rst_n),
     .test_enable(test_enable),
     .gated_clk(slot0_clock)
   );
 
   clock_gate slot1_gate (
     .clk(clk),
-    .enable(load_slot & block_number[0]),
+    .enable((load_slot & block_number[0]) | ~rst_n),
     .test_enable(test_enable),
     .gated_clk(slot1_clock)
   );

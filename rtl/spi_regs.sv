@@ -170,9 +170,11 @@ module spi_regs
 
   assign bulk_limited = (write_data[7:0] > 8'(BULK_MAX)) ? 8'(BULK_MAX) : write_data[7:0];
 
+  // The gates also open while reset is asserted, so that their registers take the reset
+  // value on a clock edge even where a simulator starts the reset low without an edge.
   clock_gate u_shadow_gate (
     .clk(clk),
-    .enable(shadow_write),
+    .enable(shadow_write | ~rst_n),
     .test_enable(test_enable),
     .gated_clk(shadow_clk)
   );
@@ -206,7 +208,7 @@ module spi_regs
 
   clock_gate u_pending_gate (
     .clk(clk),
-    .enable(write_commit),
+    .enable(write_commit | ~rst_n),
     .test_enable(test_enable),
     .gated_clk(pending_clk)
   );
