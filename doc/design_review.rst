@@ -1,0 +1,170 @@
+=========================
+Maewo-OCR design review
+=========================
+
+The plan was reviewed against the requirements before design work, by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across clock domains and
+corners, and the design's own hazards. Each row is a fault that such a case showed, with the
+fix that the Maewo-OCR specification now carries and the bench run, assertion or flow script
+that would fail if the fault came back. A row says what covers the case, not whether it passes
+today.
+
+Plan review
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - After rst_n, T1(0) reads an unwritten half of rx_block_ram, T3(-1) plays an unwritten
+       reorder_ram, T2(0) reads unwritten history, and W and P start from the macros'
+       power-up contents. With P = 0 the first update is unbounded, and no bench can predict
+       the output of a netlist that starts from random memory.
+     - serious
+     - A clearing pass of 512 cycles after rst_n and after every soft reset writes zeros,
+       W = 0 and P = 16, and the datapath counts as in reset meanwhile.
+     - bench runs reset_rst_n, reset_dp and reset_rx, which match the model exactly from the
+       first block after each reset. The sign-off command repeats every run on the netlists
+       from random and all-ones starts.
+   * - R2
+     - The framer took the bulk delay at the next T2 and the canceller the rest at its next
+       first bin, about L cycles later. A commit in between split one block between two
+       parameter sets, and a later shadow write could slip into the commit.
+     - serious
+     - A commit copies the shadow set into a pending set at once. The next block start takes
+       it and tags the block, and both units apply it by block number. STATUS has a
+       commit-pending bit.
+     - bench run commit_sweep: commits at twelve points around block starts, each applied by
+       the model at APPLIED_BLOCK, COMMIT_PENDING read after each commit, and a second
+       commit that replaces the first
+   * - R3
+     - Macros of 0.811 mm2 and cells of about 0.6 mm2 give a core of about 1,587 um at 56%.
+       A row of spectrum_ram, reorder_ram and power_ram is 1,826 um wide.
+     - serious
+     - power_ram stands alone at the west end of the lower band, and the other eight macros
+       stand in four rows of two.
+     - floorplan check in CI (make check-floorplan): nine macros in their rows and
+       orientations, square core, 56% utilization
+   * - R4
+     - With a clock-select launch, rx_clk is data at the mux and gets no common-path credit.
+       The 5% derates on the 7 ns path from the rx_clk pin leave a lane delay range of 0.39
+       to 0.59 ns at 2.5 ns of insertion, none at 3.35 ns, and uneven stubs use most of it.
+     - serious
+     - Lanes and dac_clk are launched alike by a rising and a falling register and an XOR,
+       which earns common-path credit. One launch cell sits at each pad with equal stubs,
+       insertion at the launch cells is at most 2.5 ns, and the lanes carry a matched
+       added delay.
+     - per-lane table (make lane-table), first on the placed design with a clock tree, then
+       from the routed database, at both corners
+   * - R5
+     - The input pad falls 0.57 ns slower than it rises. A falling-edge capture register
+       against a rising lane with a 3 ns chain has -0.39 ns of hold slack at the slow corner
+       and -0.34 ns at the fast, against the 0.8 ns needed.
+     - moderate
+     - Delay chains sized at the fast corner, where this pair binds, with the window stated
+       with the pad's rise and fall arcs: 12 cells per lane, about 7.2 ns at the slow corner
+       and 2.8 ns at the fast.
+     - per-lane table (make lane-table) from the routed database at both corners
+   * - R6
+     - A history copy starting at cycle 768, when the T2 reads end, reads out_half_ram word 15
+       at cycle 783. At L = 285 that is the cycle of its write, and beyond it the word is
+       stale.
+     - moderate
+     - The copy starts after T3's last kept write.
+     - framer assertion in every run that each out_half_ram read of the copy finds the
+       sample it expects, and bench run workload with the model's reference blocks
+   * - R7
+     - A two-flop reset synchronizer on spi_clk needs two rising edges, which come only
+       inside the first frame after reset, so that frame loses two bits.
+     - moderate
+     - The frame logic is cleared asynchronously by spi_cs_n high or rst_n with no
+       synchronizer, the write toggle by rst_n alone, and spi_cs_n is high while rst_n is
+       released.
+     - bench run spi (write in the first frame after rst_n, frames cut short by spi_cs_n)
+       and reset_rst_n (write in the first frame after release)
+   * - R8
+     - A datapath reset cleared the core write pointer while the rx side still compared its
+       old read pointer through the synchronizers. It saw up to 13 entries and sent a stale
+       sample while the datapath was in reset.
+     - moderate
+     - Both sides are fenced and the rx side acknowledges before the core side clears its
+       pointers and the reset is asserted. Each side resumes on the other side's ready.
+     - bench runs reset_dp and reset_rx: DAC lanes zero from 400 ns after the CONTROL write,
+       then an exact restart against the model
+   * - R9
+     - An asynchronous clear of the DAC launch registers 9 ns after a dac_clk edge moves a
+       lane at +9 ns, outside the -0.5 to +1.5 ns window, and the DAC can latch half a
+       sample.
+     - moderate
+     - The launch registers load zero synchronously and the dac_clk launch pair is never
+       reset. The four-state runs start these 16 registers at random values, a listed
+       exception of the reset check.
+     - the bench's lane monitor in every run (each DAC lane transition within 1.5 ns after a
+       dac_clk edge), with resets in reset_rst_n, reset_dp, reset_rx and phase_sweep
+   * - R10
+     - At the line rate a block comes every 920 cycles, so the ports never show the
+       840-cycle block time, and a playback count derived at 920 cycles reads kept word 7
+       about 4.6 cycles too early at 836.
+     - moderate
+     - A run at rx_clk = 35.2 MHz (a block every 836 cycles) must play out exactly,
+       PLAY_OFFSET is derived for both periods, and BLOCK_CYCLES comes from the sequencer's
+       counter.
+     - bench run fast_rate: exact playback, BLOCK_CYCLES and BLOCK_CYCLES_MAX read over SPI
+       against 128 sample periods and the 840-cycle limit, FIGURE block_cycles
+
+Second review
+=============
+
+The normalisation, the rx reset, the delay ramp and the DAC FIFO start were changed or added
+after the plan review, so they were reviewed again in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 9 24 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Outcome
+     - Fix
+     - Covered by
+   * - S1
+     - A channel goes off air and P in a bin decays to 100. It comes back with a power of
+       60,000 and STEP = 128. Divided by the stored P the normalised step is about 300, and
+       about 8 after smoothing, so W saturates and the repeater adds feedback.
+     - serious
+     - fixed
+     - The update divides by the next power of two above max(Pn, pw, 16), so the effective
+       step stays below STEP/256, which is below 1.
+     - bench run quiet_to_full
+   * - S2
+     - An rx reset alone clears the rx side and the FIFO pointers only. The DAC sends zeros
+       that the history never records, and the next sample is stored as if it followed the
+       last one before the reset, so history and coefficients no longer match the air.
+     - serious
+     - fixed
+     - Every rx reset includes the datapath reset and its clearing pass.
+     - bench run reset_rx
+   * - S3
+     - The phase ramp had no range. An advance of 4 samples fills the end of every kept half
+       from the oldest samples, and a delay of 60 samples adds 3.75 us, above 26 us in all.
+     - moderate
+     - fixed
+     - DELAY allows delays of 0 to 31 samples only (DELAY_MAX). The latency budget carries
+       the ramp, about 24.6 us at the maximum.
+     - bench run max_delay
+   * - S4
+     - The rx side read the DAC FIFO from the first non-empty slot. Depending on the phase
+       of rx_clk against core_clk, a push one core cycle late misses its slot, and every
+       later sample leaves one period late, a 135 degree error at 6 MHz.
+     - serious
+     - fixed
+     - The rx side starts reading at a level of 2 samples after every reset. The latency and
+       playback budgets carry the extra 62.5 ns, and an underflow sets a sticky status bit.
+     - bench run phase_sweep (four starting phases, exact playback, constant latency)

@@ -1,0 +1,1088 @@
+========================
+Maewo-OCR specification
+========================
+
+Maewo-OCR is the repeater processor of a two-channel on-channel TV translator. It takes a
+16 MS/s complex band from a 12-bit ADC, removes the feedback from the transmit antenna into
+the receive antenna bin by bin in the frequency domain, and sends the band on to a DAC. The
+chip is one flat level, ``maewo_ocr``, in IHP SG13G2 with its pad ring, about 35,000 cells
+and nine SRAMs, and its core runs at 115 MHz.
+
+Cancellation is by overlap-save. Every 128 new samples are transformed together with the
+previous 128. Alongside, the chip transforms a reference block of 256 samples that it sent
+itself earlier, and in each bin it subtracts a coefficient times the reference. The
+coefficient follows the feedback path by normalised LMS. The cleaned spectrum gets its
+channel's gain and delay ramp and is transformed back, and the second half of that block
+becomes the next 128 output samples.
+
+The band holds up to two adjacent 6 MHz channels. A bin is 62.5 kHz wide (16 MHz over 256
+points), so a 6 MHz channel covers 96 bins. Bin k stands for k times 62.5 kHz for k below 128
+and for (k - 256) times 62.5 kHz above. By default channel 0 takes bins 160 to 255 (-6 MHz to
+just below 0) and channel 1 takes bins 0 to 95 (0 to 6 MHz). Bins outside both channels are
+sent as zero.
+
+The ports, the registers and every case where two requests meet on one resource are
+specified in the Maewo-OCR interface document. The board-side view is in the Maewo-OCR
+integration notes.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 18 44
+
+   * - Clock
+     - Source
+     - Frequency
+     - Clocks
+   * - core_clk
+     - pad at the centre of the north edge, board oscillator
+     - 115 MHz (8.695 ns)
+     - framer, sequencer, engine, canceller, register file, core side of both FIFOs
+   * - rx_clk
+     - pad on the west edge, forwarded by the ADC
+     - 32 MHz (31.25 ns), both edges
+     - ADC capture, DAC launch, rx side of both FIFOs
+   * - dac_clk
+     - made from rx_clk, leaves on the east edge
+     - 32 MHz
+     - nothing inside, it is forwarded with the DAC lanes
+   * - spi_clk
+     - pad on the north edge
+     - 10 MHz or less, only inside frames
+     - SPI frame logic
+
+core_clk, rx_clk and spi_clk are asynchronous to each other. dac_clk has a fixed phase to
+rx_clk. Data crosses between core_clk and rx_clk only through the two asynchronous FIFOs
+(eight entries, Gray-coded pointers) and the reset handshakes, and between spi_clk and
+core_clk only as a synchronized toggle with the address and data held stable. The
+constraints bound every crossing by one core_clk period of maximum delay with no hold check.
+
+The chip has two modes. In the functional mode (``func``) test_mode and scan_en are 0. In
+shift mode (``shift``) test_mode and scan_en are 1, the clock muxes rx_clock_mux and
+spi_clock_mux put every rx_clk and spi_clk register on core_clk, every clock gate is opened
+through its test input, asynchronous resets are held inactive, and the four scan chains
+shift on core_clk at 25 MHz. Each mode has its own constraint set in which test_mode is a
+case-analysis constant. Each test mux then passes exactly one clock, so no exclusive clock
+groups are needed on the mux outputs.
+
+
+Resets
+======
+
+rst_n is the chip reset. It is asynchronous and active low. Each clock domain has its own
+reset synchronizer, so assertion is asynchronous and release is synchronous to that domain.
+The host can also reset two parts alone through CONTROL (Maewo-OCR interface, section
+Registers). The table gives what each reset holds and what the ports do meanwhile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 30 34
+
+   * - Reset
+     - Asserted by
+     - Logic held
+     - On release
+   * - chip reset
+     - rst_n low
+     - everything: both domains, the register file, the SPI frame logic
+     - each domain leaves reset through its synchronizer, the registers hold their reset
+       values, the clearing pass runs, then the next sample accepted is x[0]
+   * - datapath reset
+     - CONTROL.DP_RESET = 1
+     - framer, sequencer, engine and canceller. The core sides of the FIFOs are cleared by
+       the reset sequence instead.
+     - on writing 0, the clearing pass runs, then sample index and block number restart
+       at 0
+   * - rx reset
+     - CONTROL.RX_RESET = 1
+     - all rx_clk logic and the datapath. The DAC launch registers load zero instead.
+     - on writing 0, the rx side restarts, the datapath runs its clearing pass, and both
+       restart together at x[0]
+   * - SPI frame reset
+     - spi_cs_n high, or rst_n
+     - bit counter, shift register, MISO register
+     - the next frame starts at its first bit
+
+While any logic is in reset, the port in front of it accepts nothing. ADC samples are
+dropped, the DAC data and frame lanes are 0 on every edge while dac_clk keeps running, and
+SPI accesses are ignored while rst_n is low. The register file is reset by rst_n alone, so the
+host keeps full access during a datapath or rx reset, and the shadow, pending and active
+parameter sets survive both. A commit that is pending when a soft reset begins is taken at
+the first block start after it (block 0).
+
+A soft reset never clears one side of a FIFO while the other side still compares pointers.
+The register file steps a small sequence, and every output of it is a register:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 64
+
+   * - State
+     - fence
+     - datapath reset
+     - Leaves when
+   * - idle
+     - 0
+     - no
+     - CONTROL is non-zero
+   * - fence
+     - 1
+     - no
+     - the rx side reports, through a synchronizer, that it has stopped and its DAC lanes
+       are off
+   * - hold
+     - 1
+     - yes
+     - CONTROL is 0. Meanwhile the core side clears its FIFO pointers, and the rx side is
+       held in reset while RX_RESET is set.
+   * - wake
+     - 1
+     - no
+     - the clearing pass has ended
+   * - resume
+     - 1
+     - no
+     - the rx side reports that it runs again
+
+While the fence is up, the rx side drops ADC samples, stops reading the DAC FIFO and turns its
+DAC lanes off, and the core side neither pops nor pushes. The rx side also holds its own FIFO
+pointers clear for as long as it sees the fence, so both sides are clear before the datapath
+leaves the hold state. rst_n puts the sequence into the wake state, so after rst_n too the rx
+side stays fenced until the clearing pass is over. The first sample accepted afterwards, x[0],
+is the first whose I cycle starts after the rx side sees the fence drop. A soft reset needs
+rx_clk running to pass the fence and resume states. Without it the sequence waits, and only
+rst_n recovers.
+
+The rx reset always includes the datapath reset and its clearing pass. If the rx side
+restarted alone, the DAC would send zeros that the history never recorded, samples cleared
+from the DAC FIFO would stand in the history as sent, and the framer would store the first
+sample after release next to the last one before it as if they were consecutive. The
+canceller would then subtract echoes of samples that were never sent at those times. With
+one restart, sample count, playback, history and coefficients start again together.
+
+The DAC launch registers have no asynchronous reset. The data and frame lanes load zero
+synchronously while rst_n, the rx reset or the fence is active. The register that switches them
+changes only on the falling edge of a Q cycle, so the pins go off and on at the next rising
+edge, which starts an I cycle. Every transition at the pins stays on a dac_clk edge, and a fence
+never cuts a sample. The lanes are off about 4 to 7 rx_clk cycles (at most 250 ns) after the
+fence rises. rst_n is the exception. It turns the lanes off within 4 rx_clk periods whatever the
+sample, so it can cut the sample in flight, still on a dac_clk edge. The dac_clk launch pair is
+never reset and starts itself from any state on its first two edges. Outside the fence and the
+rx reset, dac_frame always marks I and Q cycles, also while zero samples are sent.
+
+spi_clk only runs inside frames, so the SPI frame logic has no synchronizer on spi_clk. It
+is cleared asynchronously by spi_cs_n high or by rst_n, and its release when spi_cs_n falls
+is a recovery check against the first rising spi_clk edge. The write toggle with its held
+address and data is reset by rst_n alone. spi_cs_n must be high while rst_n is released.
+
+Clearing pass
+-------------
+
+After rst_n and after every datapath or rx reset, the sequencer runs a clearing pass of
+512 core cycles (CLEAR_CYCLES) before it accepts samples. It writes zero into history_ram,
+reorder_ram, out_half_ram, rx_block_ram and spectrum_ram, W = 0 into every coef_ram word and
+P = 16 (POWER_FLOOR) into every power_ram word. The pass takes 512 cycles because history_ram
+is the deepest memory and has one port. The datapath counts as in reset during the pass
+(STATUS.DP_IN_RESET stays 1). Without the pass the output after reset would depend on the
+power-up contents of the macros. Block 0 then reads zeros for x[-128] to x[-1], T3(-1) inverts
+a cleared reorder_ram, and the first reference blocks come from a cleared history.
+
+
+Units and pipeline
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Unit
+     - Clock
+     - Function
+   * - rx_port
+     - rx_clk
+     - DDR capture of the ADC lanes through matched delay chains, sample assembly, DDR
+       launch of the DAC lanes and dac_clk, rx side of the ADC and DAC FIFOs
+   * - framer
+     - core_clk
+     - writes new samples into rx_block_ram, feeds the received and reference blocks to the
+       engine, keeps the second half of each inverse output in out_half_ram, pushes one
+       output sample into the DAC FIFO per ADC sample, copies each output half into
+       history_ram
+   * - sequencer
+     - core_clk
+     - starts a block when 128 new samples are in and at least S cycles have passed, steps
+       the per-block schedule, runs the clearing pass, takes pending commits
+   * - fft_engine
+     - core_clk
+     - one radix-2^2 single-path delay-feedback pipeline, 256 points, forward or inverse per
+       transform, one complex sample per cycle, RAIL_WIDTH bits per rail
+   * - canceller
+     - core_clk
+     - per bin E = X - W R, normalised LMS update of W, power smoothing, gain and delay
+       ramp, writes reorder_ram
+   * - spi_regs
+     - spi_clk, core_clk
+     - SPI mode 0 frame logic, register file with shadow, pending and active parameter
+       sets, reset controller with the fence
+
+The engine word length is RAIL_WIDTH (W) bits per rail, and every unit takes any width from 12
+to 16 bits. Trial synthesis of the whole chip gave 34,710 cells at W = 12 and 41,080 at W = 14
+(run record 01), so the design uses W = 12, the width nearest the planned 32,000 cells. No width
+in the range reaches 32,000. Throughput does not depend on W. The engine has exactly three
+complex multipliers, one after each of the first three stage pairs. Its 128- and 64-word delay
+lines are in SRAM (delay128_ram and delay64_ram), and the 32- to 1-word lines are in registers.
+
+The engine shifts every cycle, with invalid samples between transforms, because a single-path
+delay-feedback pipeline only empties while it is fed. A first marker travels with the first
+sample of every transform, and each stage takes the direction and a tag (transform kind and the
+low 4 bits of the block number) when that marker reaches it. A stage therefore changes its
+twiddles and scaling exactly with the first sample of the next transform. The output valid flag
+and stream position are rebuilt from the marker at the last stage, since a transform is always
+256 consecutive samples. The delay lines are never cleared, because a stage only ever combines
+samples of one transform.
+
+
+Transform engine arithmetic
+===========================
+
+This section defines the engine's output bit for bit. The reference model implements it on
+arrays, and the RTL must match it exactly.
+
+Notation
+--------
+
+Every rounding right shift rounds half up, ``rnd(v, s) = (v + 2^(s-1)) >>> s`` for s of 1 or
+more, with an arithmetic shift. ``sat_n(v)`` clamps v to the range -2^(n-1) to 2^(n-1) - 1.
+Intermediate sums and products are exact. A complex word in RAM is {re, im}, with re in bits
+[2W-1:W] and im in bits [W-1:0], and any upper bits are zero. ``br8`` reverses the 8 bits of
+an index and ``br2`` maps 0, 1, 2, 3 to 0, 2, 1, 3.
+
+Input and output scaling
+------------------------
+
+A 12-bit sample enters the engine as ``x << (W-12)``. The inverse output returns to 12 bits as
+``sat_12(rnd(v, W-12))``, or ``sat_12(v)`` for W = 12.
+
+Stages
+------
+
+The transform is radix-2^2 decimation in frequency in eight stages, grouped in four stage
+pairs m = 0 to 3. Stage pair m works on sub-blocks of N = 256 / 4^m consecutive positions,
+with Q = N/4, and each sub-block is processed alone.
+
+* BF2I (stage s = 2m). For n = 0 to N/2 - 1, ``u[n] = f(x[n] + x[n+N/2])`` and
+  ``u[n+N/2] = f(x[n] - x[n+N/2])``.
+* BF2II (stage s = 2m + 1). For each half h of 0 or 1 with base b = h N/2, and n = 0 to Q - 1,
+  take a = u[b+n] and c = u[b+n+Q]. In the second half (h = 1), c is multiplied by -j for a
+  forward transform and by +j for an inverse one. These are exact swaps and negations
+  (``-j(cr + j ci) = ci - j cr`` and ``+j(cr + j ci) = -ci + j cr``) on W + 1 bits. Then
+  ``v[b+n] = f(a + c)`` and ``v[b+n+Q] = f(a - c)``.
+* ``f()`` takes the exact sum on W + 1 bits, applies ``rnd(v, 1)`` if the stage scales, and
+  then ``sat_W``. A forward transform scales at the BF2II stages (s = 1, 3, 5, 7), and an
+  inverse one at the BF2I stages (s = 0, 2, 4, 6). Each direction divides by 16 in all, so a
+  forward and an inverse transform in turn divide by 256, which is the 1/N of the inverse
+  DFT.
+
+Twiddles
+--------
+
+After stage pairs 0, 1 and 2 (not after 3) every position p of a sub-block is multiplied by a
+twiddle. With quarter q = p / Q and n = p mod Q, the exponent is
+``e = (n * br2(q) * (256/N)) mod 256``, and ``v[p] = tmul(v[p], e)``.
+
+``tmul(a, e)`` takes (c, s) from a table T[e] with ``c = round(cos(2 pi e/256) * 2^(W-2))``
+and ``s = round(-sin(2 pi e/256) * 2^(W-2))``, where round() rounds half away from zero. A
+forward transform uses (c, s) and an inverse one (c, -s). The products
+``re = a.re c - a.im s`` and ``im = a.re s + a.im c`` are exact, and the result is
+``sat_W(rnd(re, W-2))`` and ``sat_W(rnd(im, W-2))``. The table is generated for W = 12 to 16
+by a script that is kept with it. The multiplier has a latency of 3 cycles (TMUL_LATENCY).
+
+Order and latency
+-----------------
+
+After the last stage, stream position p (0 to 255) holds bin k = br8(p) of a forward
+transform, or time index t = br8(p) of an inverse one. A transform is 256 consecutive valid
+input cycles starting with ``in_first``, and transforms may follow back to back or with any
+gap. The first output of a transform is in the engine's output register ENGINE_LATENCY = 273
+cycles after its first input is in the engine input register (the register that the core's
+input multiplexer loads), for every W from 12 to 16. We call this latency L below.
+
+Signal level
+------------
+
+The forward transform keeps the input level. A 256-point transform of noise grows by 16 in rms
+and the engine divides by 16, so a bin carries about the rms of the band. At W = 12 a sample
+enters the engine with no headroom, and the BF2I stages of a forward transform add two words
+without halving them. On noise-like signals such a sum has about 1.4 times the input rms, and
+its peaks reach 4 to 5 times its rms. The forward transform therefore saturates on band-limited
+noise in both channels (75% of the band) above about -16 dBFS rms per rail (about 325 LSB rms
+against the 12-bit full scale of 2048). The board must keep the band below that with room for
+its peaks. The testbench drives each channel at 100 LSB rms per rail (about -26 dBFS), which is
+about -23 dBFS for the two channels together, and the uncancelled feedback adds up to 4 dB.
+
+Even below that level the transform pair is not exactly transparent, because every rounding
+shift rounds half up. In the bypass run at W = 12 the output differs from the input by at most
+7 LSB, most at the end of the kept half.
+
+
+Canceller arithmetic
+====================
+
+The canceller takes the output of T2(n), the reference transform of block n, bin by bin in
+stream order p, with bin k = br8(p). For each bin it reads:
+
+* R, the reference spectrum from T2(n), W bits per rail,
+* X, the received spectrum of block n from spectrum_ram, written there by T1(n) at address p,
+* Wc, the coefficient from coef_ram, 16 bits per rail in Q2.14,
+* P, the smoothed reference power from power_ram, 16 bits unsigned.
+
+Bin classes
+-----------
+
+Bin k belongs to channel 0 if FIRST0 <= k <= LAST0, otherwise to channel 1 if
+FIRST1 <= k <= LAST1, otherwise to no channel. A channel with FIRST above LAST is empty.
+Channel 0 wins where the two ranges overlap.
+
+* With BYPASS set in the block's parameter set, Y = X, and Wc and P stay unchanged.
+* In a bin of no channel, Y = 0, and Wc and P stay unchanged.
+* In a channel bin the steps below run with that channel's STEP mu (0 to 255, the step
+  size is mu/256), GAIN g (0 to 1023, the gain is g/256) and DELAY d (0 to 31).
+
+Steps
+-----
+
+1. ``WR.re = Wc.re R.re - Wc.im R.im`` and ``WR.im = Wc.re R.im + Wc.im R.re``, exact.
+2. ``E = sat_W(X - rnd(WR, 14))`` per rail.
+3. ``pw = min(65535, (R.re^2 + R.im^2) >> (2W-17))``, a floor shift.
+4. ``Pn = P + ((pw - P) >>> 4)``, with a signed difference and an arithmetic (floor) shift.
+5. ``D = max(Pn, pw, 16)``, and sb is the bit length of D (``2^(sb-1) <= D < 2^sb``), 5 to
+   16.
+6. ``G.re = E.re R.re + E.im R.im`` and ``G.im = E.im R.re - E.re R.im``, which is E times
+   the conjugate of R, exact.
+7. ``dW = rnd(mu G, sb + 2W - 23)`` per rail.
+8. ``Wn = sat_16(Wc + dW)`` per rail. Wn and Pn are written back to coef_ram and power_ram.
+9. ``Yg = sat_W(rnd(E g, 8))`` per rail.
+10. ``Y = tmul(Yg, e)`` with the forward table and ``e = (k d) mod 256``.
+
+Y is written to reorder_ram at address k (natural order), where T3(n) reads it in natural
+order in the next block. The clearing pass writes Wc = 0 and P = 16 in every bin.
+
+Normalisation
+-------------
+
+The update is normalised LMS per bin. In the units above, an exact NLMS step would be
+``2^14 (mu/256) G / |R|^2``. Step 7 divides by ``2^sb`` instead, which is the next power of
+two above D. Because D is at least the current power pw, the effective step size on the
+coefficient error is ``(mu/256) pw / 2^sb``, which is below mu/256 and so below 1 for every
+STEP value. NLMS needs a step below 2 to converge, so the bound holds in every block, not
+only after reset. The smoothed power Pn (time constant 16 blocks, about 128 us) keeps the step
+small while the reference fades, and the floor of 16 keeps it bounded when the reference is
+almost zero.
+
+For example, let a channel go off air so that P in a bin decays to 100, and let it return at
+full level with pw = 60,000 and STEP = 128 (a step size of 0.5). Then Pn is about 3,840 and
+D = 60,000, so sb = 16 and the effective step is ``0.5 * 60000 / 65536 = 0.46``. The
+coefficient error shrinks by a factor of 0.54 in that block. Dividing by the stored P alone
+would have given a step of about 300, and dividing by Pn about 8, and either drives W into
+saturation.
+
+Gain and delay ramp
+-------------------
+
+The gain applies to E before the ramp. The ramp multiplies bin k by exp(-j 2 pi k d / 256),
+which delays the channel's time signal by d samples. On a 256-point block this delay is
+circular, so the first d positions of the inverse output come from its last d positions. Only
+delays are allowed, 0 to 31 samples (DELAY_MAX), for two reasons. An advance would wrap the
+oldest samples of the block into the end of the kept half, which is always wrong. A delay d
+moves the start of the kept half back to position 128 - d of the cancelled block, so the
+part of the block that overlap-save leaves valid must begin there (section History
+alignment). Each step of d adds 62.5 ns of latency at the line rate, which the latency budget
+carries at d = 31.
+
+
+Per-block schedule
+==================
+
+Block n uses input samples x[128(n-1)] to x[128n+127], oldest first. It starts when
+x[128n+127] is stored and at least S cycles have passed since the previous block start. The
+engine runs three transforms per block, back to back.
+
+Cycle numbers count from the block start (cycle 0, the cycle of the block_start strobe). A
+value is said to be in cycle t when the register holding it is loaded at the clock edge that
+starts cycle t. The sequencer steps a slot counter s from 0 to 767. Every source RAM gets its
+read address registered at the end of slot cycle s, so the address is at the macro pins in
+cycle s + 1, the data is in the wrapper's output register in cycle s + 3, and the engine
+input register holds it in cycle s + 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 38 34
+
+   * - Slots
+     - Engine input
+     - Transform
+     - Engine output goes to
+   * - 0 to 255
+     - 4 to 259
+     - T1(n), received block from rx_block_ram, forward
+     - spectrum_ram (X of block n, address p)
+   * - 256 to 511
+     - 260 to 515
+     - T3(n-1), reorder_ram in natural order, inverse
+     - out_half_ram, odd stream positions only
+   * - 512 to 767
+     - 516 to 771
+     - T2(n), reference block from history_ram, forward
+     - canceller, then reorder_ram (Y of block n, address k)
+
+The samples in rx_block_ram, out_half_ram and history_ram are 12-bit pairs
+({8'b0, I[11:0], Q[11:0]}), and both T1 and T2 scale them into the engine as ``x << (W-12)``.
+The inverse of block n runs in the next block because Y(n) is complete only at about cycle
+516 + L + C + 255, too late for the slot at 256.
+
+Block spacing S
+---------------
+
+Three limits set S. The engine takes 768 input cycles per block, so S >= 768. The throughput
+requirement allows at most 840 cycles, and the fast-rate run needs a block every 836.4 cycles
+(rx_clk at 35.2 MHz, 128 samples of 2 rx_clk cycles each, times 115/35.2), so S <= 836.
+
+The reorder_ram read of bin k by T3(n) must follow its write by T2(n). Let C be
+CANCEL_LATENCY, the cycles from the engine's output of stream position p to the cycle in which
+the reorder_ram write of bin br8(p) is at the macro pins. Then
+
+* bin k is written in cycle 516 + L + C + br8(k),
+* bin k is read in cycle S + 257 + k (address at the pins for slot 256 + k),
+
+and the write must come in an earlier cycle. For 8-bit bit reversal br8(k) - k is at most 225
+(at k = 15, br8(15) = 240). So
+``S >= 516 + L + C + 225 + 1 - 257 = 485 + L + C``.
+
+With L = 273 and C = 11 this gives S >= 769, so the engine bound and the reorder bound nearly
+coincide. The design uses S = BLOCK_SPACING = L + C + 493 = 777, which leaves 8 cycles on the
+reorder bound and 59 cycles below the 836-cycle fast rate. The sequencer refuses to elaborate
+with S below 768 or above 836. At S = 768 the reorder read and write of bin 15 meet, and the
+canceller's assertion fires in simulation. At the line rate a block comes every 920 cycles,
+so S only binds when samples are waiting.
+
+History copy window
+-------------------
+
+history_ram has one port. T2(n) reads it at one word per cycle, with the addresses at the pins
+in cycles 513 to 768, and nothing else may use it then. In block n + 1, once T3(n) has written
+its last kept word into out_half_ram, the framer copies that half (y[128n] to y[128n+127]) into
+the history. It uses the out_half_ram read port in the cycles that the DAC feed leaves free, and
+writes each word 4 cycles after it issues the read. The last kept word (stream position 255)
+leaves the engine in cycle 515 + L = 788 and is written in cycle 789, after the T2 reads have
+ended. The copy takes 128 words plus at most about 25 cycles lost to the DAC feed, and ends near
+cycle 950, long before the next T2 reads at S + 513 = 1290. A guard in the framer also holds the
+copy back around the T2 reads, so no copy write can meet a T2 read even with a different L.
+Starting the copy when the T2 reads end would read words that T3 has not written yet once L
+passes about 285, so the copy start is tied to T3's last write and not to T2.
+
+
+History alignment
+=================
+
+The history RAM holds output sample y[j] at address j mod 512, so it spans 512 samples or
+32 us. The reference block of T2(n) is
+
+``ref[i] = y[128(n-1) - HIST_LAG - BULK + i]``, for i = 0 to 255,
+
+with HIST_LAG = 352 and BULK the block's BULK_DELAY (0 to 143). y[j] is 0 for j < 0. The
+received block of block n starts at x[128(n-1)], so the reference lags the received block by
+H = 352 + BULK samples.
+
+When T2(n) runs, the history holds output halves up to y[128(n-1) - 1]. The newest word that
+T2(n) needs is y[128(n-1) - 97] (BULK = 0) and the oldest y[128(n-1) - 495] (BULK = 143), and
+both lie in the 512 words present.
+
+The echo in x[i] is y[i - D0 - A], where D0 is the chip's pin-to-pin latency in samples at
+DELAY = 0 and A is the board's antenna path from the DAC pins back to the ADC pins. DELAY does
+not change D0, because the ramp changes what y[j] holds, not when y[j] is played. With a lag
+difference dL = D0 + A - H and an echo response of length Le samples, block position t of the
+cancelled block is free of circular wrap for t >= dL + Le - 1. The kept half with DELAY d
+starts at position 128 - d, so
+
+``dL + Le <= 129 - d``, which is 98 samples (6.1 us) at d = 31.
+
+The host therefore sets ``BULK_DELAY = D0 + A - 352 - m``, where m is a few samples of margin
+for the early part of the echo response, limited to 0 to 143. With D0 = 361 samples (from the
+latency budget) and m = 4, a board path of up to 138 samples (8.6 us) can be aligned. HIST_LAG
+sits just below D0 for this reason, so that the BULK_DELAY range starts at a board path of
+zero. The Maewo-OCR integration notes give the procedure.
+
+
+Playback
+========
+
+y[j] is pushed into the DAC FIFO one per ADC sample arrival. Pushing starts at the first
+arrival after the start of block 1 plus PLAY_OFFSET cycles and then runs without a gap. It is
+tied to the ADC arrivals and not to block starts, so the latency is constant once running.
+
+Output word y[128n + m] (m = 0 to 127) is inverse position t = 128 + m of T3(n), which runs in
+block n + 1. Its stream position is p = br8(128 + m) = 2 br7(m) + 1, so the odd positions are
+the kept half. It leaves the engine in cycle B(n+1) + 260 + L + p, where B(n+1) is the start
+of block n + 1, and is written into out_half_ram one cycle later, in cycle
+
+``B(n+1) + 262 + L + 2 br7(m)``.
+
+A playback pop in cycle c reads out_half_ram at the pins in cycle c + 1 and pushes in cycle
+c + 3. Pops come every P core cycles (the sample period), the pop for y[128n + m] comes at or
+after ``B(1) + PLAY_OFFSET + (128n + m) P``, and B(n+1) = B(1) + 128 n P within a cycle or two
+of pop jitter. Every word must be written before it is read, so
+
+``PLAY_OFFSET >= 262 + L + max over m of (2 br7(m) - m P) + pop jitter``.
+
+The maximum is at m = 7 (p = 225): 173.7 cycles at the line rate (P = 7.19) and 178.3 cycles at
+836 cycles per block (P = 6.53). A count derived at the line rate alone would read word 7 about
+4.6 cycles too early at the fast rate, so the count is derived at 836 cycles and holds at both.
+With L = 273 the bound is 713.3 cycles plus about 4 cycles of pop jitter. The design uses
+PLAY_OFFSET = L + 450 = 723, about 6 cycles above the bound with its jitter. The sequencer
+refuses PLAY_OFFSET >= S at elaboration. A word is overwritten two blocks later, more than 500
+cycles after its push.
+
+The rx side starts reading the DAC FIFO only once it holds at least 2 samples, after every
+reset, and then reads one sample per two rx_clk cycles without a gap. A push can arrive up to
+one core cycle later against rx_clk than the block schedule suggests, because ADC samples
+cross into the core with one cycle of uncertainty. Starting at a level of 1 would turn such a
+late push into an empty slot, a sample lost and every later sample sent one period late
+while the history addressing stays the same. At 6 MHz this is a phase error of 135 degrees in
+the learned coefficient. The level of 2 gives one sample period (62.5 ns) of slack and costs
+that much latency. If the FIFO is ever empty at a read slot, the rx side sends a zero sample,
+sets STATUS.DAC_UNDERFLOW, which stays set until the host clears it, and waits again for a
+level of 2.
+
+
+Latency budget
+==============
+
+The limit is 26 us from ADC pin to DAC pin, set by the guard interval of the single-frequency
+network. The rows follow sample x[128n], the first new sample of a block, at the line rate.
+Cycle figures are core cycles of 8.696 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Part
+     - At DELAY = 0 (us)
+     - At DELAY = 31 (us)
+   * - capture, assembly and ADC FIFO into the core (estimate)
+     - 0.15
+     - 0.15
+   * - wait for the other 127 samples, 127 x 62.5 ns
+     - 7.94
+     - 7.94
+   * - block start to the next block start, 920 cycles
+     - 8.00
+     - 8.00
+   * - block start delay (2 cycles), PLAY_OFFSET (723 cycles) and the wait for the next pop
+     - 6.36
+     - 6.36
+   * - DAC FIFO start level of 2 samples
+     - 0.06
+     - 0.06
+   * - DAC FIFO crossing, launch and pad (estimate)
+     - 0.14
+     - 0.14
+   * - delay ramp, d x 62.5 ns
+     - 0
+     - 1.94
+   * - total (estimate)
+     - 22.65
+     - 24.59
+
+The three core rows add up to 22.30 us and follow from the schedule. The port rows are
+estimates. The bypass run (DELAY = 0, line rate) measures 22,562.5 ns from pin to pin, the same
+for every compared sample, so the port rows take about 0.26 us together and 1.5 us of margin
+remains at DELAY = 31 (24.5 us). The FIGURE latency_ns lines of the workload and max_delay runs
+replace the total. Each cycle added to L or PLAY_OFFSET costs 8.7 ns. In samples, the
+pin-to-pin latency at DELAY = 0 is D0 = 22,562.5 ns / 62.5 ns = 361.
+
+
+Parameter changes
+=================
+
+Host writes go to a shadow set. A write to COMMIT copies the whole shadow set in one core cycle
+into a pending set and sets STATUS.COMMIT_PENDING. At the next block start the pending set
+becomes that block's set, APPLIED_BLOCK takes the block number and the flag clears. The framer
+applies BULK_DELAY at that block's T2 and the canceller the rest at that block's first bin, each
+by the block number that travels with the data. The sequencer keeps two slot copies of the
+active set, indexed by the block number's least significant bit. The slot of block n is loaded
+one cycle after its start and holds until block n + 2 starts, which is after the last canceller
+write of block n (about cycle 1,060). So a later take never changes a block in flight and a
+block never mixes two parameter sets. Same-cycle cases are specified in the Maewo-OCR interface
+document, section Ordering where requests meet.
+
+The canceller's read-modify-write of W and P for bin k in block n is written back long before
+block n + 1 reads bin k, because blocks are at least S cycles apart and the loop is 8 cycles
+deep (read at the pins one cycle after the engine output, write-back 9 cycles after it). An
+assertion checks this for every bin.
+
+
+Memories
+========
+
+All nine memories are IHP kit macros behind wrappers that tie the BIST inputs off and A_DLY
+and B_DLY to 1. Every SRAM output is registered directly at the macro, because its
+clock-to-output takes about 5.3 ns (two-port) or 6.5 ns (history_ram) of the 8.7 ns period
+at the slow corner. A read is therefore two cycles from address to data. A two-port macro
+has no collision handling, and the Maewo-OCR interface document states per RAM why a read and
+a write never meet on one address.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 12 38
+
+   * - Instance
+     - Macro
+     - Unit
+     - Contents
+   * - rx_block_ram
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - framer
+     - the last 256 received samples, circular, address i mod 256
+   * - delay128_ram
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - fft_engine
+     - delay-feedback line of stage 0, 128 words
+   * - delay64_ram
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - fft_engine
+     - delay-feedback line of stage 1, 64 words
+   * - spectrum_ram
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - canceller
+     - received spectrum X of the current block, stream order p
+   * - reorder_ram
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - canceller
+     - output spectrum Y, written at bin k, read in natural order by T3
+   * - out_half_ram
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - framer
+     - two halves of 128 output samples, ping-pong on the block number
+   * - coef_ram
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - canceller
+     - complex coefficient W per bin, Q2.14 per rail
+   * - power_ram
+     - RM_IHPSG13_2P_256x16_c2_bm_bist
+     - canceller
+     - smoothed reference power P per bin
+   * - history_ram
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - framer
+     - sent samples y[j] at address j mod 512, 32 us
+
+The timing figures of the macros come from the kit's Liberty models, which are abstract, so
+every SRAM figure here is an estimate.
+
+
+Floorplan
+=========
+
+Size
+----
+
+The macro area is 0.811 mm2: seven 702.83 x 136.97 um two-port macros (0.674 mm2), one 419.95 x
+136.97 um (0.058 mm2) and one 416.64 x 191.34 um (0.080 mm2). The floorplan script takes the
+standard-cell area after the scan swap (a scan flop takes 64 against 49 um2), adds the macros
+and divides by the starting utilization of 56%. At W = 12 synthesis gives about 34,950 standard
+cells and 0.623 mm2 after the swap, so
+
+``core area = (0.623 + 0.811) / 0.56 = 2.56 mm2``, a square core of 1,600 um,
+
+which rounds up to 424 rows of 3.78 um, a core of 1,602.72 um a side (3,339 sites of 0.48 um).
+The core sits 362.88 um inside the die edge (70 um seal ring, 70 um bond pads, 180 um pad cells
+and 42.88 um for the core ring and pad wires), so the die is 2,328.48 um a side. Placement
+repair adds buffers, and the placed design stands at 57.2% (run record 02).
+
+Macro rows
+----------
+
+Two 702.83 um macros leave less than 200 um of a 1,602.7 um row, so no row can take a third.
+The macros stand in four rows of two, and the logic lies in two bands between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Row, north to south
+     - Macros, west to east
+     - Pins face
+   * - north edge
+     - delay128_ram, delay64_ram
+     - south, into the upper band
+   * - upper band
+     - engine, framer input side, ADC FIFO at the west end, SPI and register file under the
+       north gap
+     -
+   * - spine, upper half
+     - rx_block_ram, history_ram
+     - north, into the upper band
+   * - spine, lower half
+     - spectrum_ram, reorder_ram
+     - south, into the lower band
+   * - lower band
+     - power_ram alone at the west end, canceller, output side of the framer, DAC FIFO at
+       the east end
+     - power_ram north, into the lower band
+   * - south edge
+     - coef_ram, out_half_ram
+     - north, into the lower band
+
+Every macro keeps its pins on one long horizontal edge (Metal2 shapes at the bottom edge in
+R0), so macros are placed R0 when their pins face south and MX when they face north. The two
+spine rows stand back to back, so no pins face each other. Each row leaves a gap of about 197
+um at the centre of the die, and the gaps line up. The north gap lies under the clock, reset
+and SPI pins and takes the SPI and register file logic, the spine gap carries the signals
+between the bands (engine output, reorder write, history read, channel parameters, clocks, scan
+and control) and holds no standard cells, and the south gap takes the test and control logic
+under the test pins. The column of macro heights is 137 + 191 + 137 + 137 = 602 um, which
+leaves about 1,000 um of the core height for the two bands and the halos. The bands come out
+about 500 um high each. Each macro has a hard halo of 30 um on its pin edge and 5 um on the
+others, and beyond the pin halo a 30 um channel at 50% placement density takes the hold buffers
+on every SRAM input. A hard placement blockage covers the spine gap.
+
+Congestion is judged at global routing. The tightest places are the mouths of the spine gap,
+where about 280 signals cross between the bands, and the corner east of power_ram where the
+canceller meets the power_ram channel.
+
+Pins
+----
+
+The ADC lanes and rx_clk are on the west edge at the height of the upper band, with rx_clk in
+the middle of its group. The DAC lanes and dac_clk are on the east edge at the height of the
+lower band, with dac_clk in the middle of its group. Host, clock and reset pins are on the
+north edge with core_clk at its centre, and the test pins are on the south edge. The
+Maewo-OCR integration notes list the pads per edge. The floorplan script places macros and
+pins by query from these rules, and a check in CI holds the placed design to them
+(utilization, keep-outs, pin sides, macro orientation, scan chains, routing layers).
+
+
+Power grid
+==========
+
+The requirements allow Metal1 to Metal5 for signals. The router uses Metal2 to Metal5, since
+Metal1 holds the cell pins and rails, and only Metal5 crosses a macro, whose obstructions cover
+Metal1 to Metal4. A core ring of TopMetal1 and TopMetal2, 8 um wide with 5 um spacing, is fed
+from the VDD and VSS pads of all four edges. Straps of 4 um run on TopMetal1 at a 30 um pitch
+and on TopMetal2 at a 60 um pitch. Over every SRAM, Metal5 stripes of 2 um at a 20 um pitch
+cross its Metal4 supply pins (VDD!, VDDARRAY! and VSS!), with via stacks up to TopMetal1, so
+every macro is fed from the grid above it.
+
+The static IR drop must stay at or under 3% per rail (36 mV at 1.2 V). An early estimate at the
+slow corner, with an input activity of 0.2 (225 mW including 22 mW of pads) and the sources at
+the four VDD and four VSS pads, gave about 4% on VDD with TopMetal1 straps at a 60 um pitch and
+about 2% at 30 um, so the grid uses 30 um. The sign-off run with the activity of the workload
+run decides.
+
+
+Clocking
+========
+
+Trees and limits
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 28 14 14
+
+   * - Clock
+     - Root
+     - Sinks
+     - Insertion
+     - Skew
+   * - core_clk
+     - north centre pad
+     - about 5,000 registers and 17 SRAM clock pins
+     - 3.5 ns or less
+     - 0.6 ns or less
+   * - rx_clk
+     - west pad
+     - capture registers at the west edge, launch registers at the east edge, FIFO rx sides
+     - 3.5 ns or less, 2.5 ns or less at the launch registers
+     - 0.5 ns or less
+   * - spi_clk
+     - north pad
+     - SPI frame logic near the north gap
+     - no limit
+     - no limit
+
+Insertion is measured from the pad at both corners. Setup uncertainty is 0.3 ns on core_clk,
+0.5 ns on rx_clk, 3 ns on spi_clk and 0.05 ns on dac_clk, whose source jitter is common to
+the clock and the lanes. Hold uncertainty is 0.05 ns on every clock. Setup is checked at the
+slow corner (1.08 V, 125 C) and hold at the slow and fast corners, with 5% OCV derates.
+
+The clock report of the flow (make clock-report) gives insertion and skew per clock and edge at
+both corners, and the run records keep its figures. Until a tree of the flow meets these
+limits, the open items of the sign-off list the best figures.
+
+ADC capture and delay chains
+----------------------------
+
+Each ADC lane passes a matched delay chain of kit delay cells before its two capture
+registers. A falling-edge register captures the bits launched at the rising edge (bits 11 to
+6), and a rising-edge register the bits launched at the falling edge (bits 5 to 0). The ADC
+changes the lanes 0.6 to 5.9 ns after each rx_clk edge at the pins, and every lane must keep
+0.8 ns of setup and of hold slack, so the constraints use input delays of -0.2 and 6.7 ns.
+
+The hold case is the falling-edge register against a rising data lane, because the input pad
+falls much slower than it rises. The constraints give every input a 0.5 ns board edge, and the
+pad arcs from the kit's Liberty at that edge are
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - sg13g2_IOPadIn, pad to core, 0.5 ns edge
+     - Slow corner (ns)
+     - Fast corner (ns)
+   * - rise
+     - 0.10
+     - 0.04
+   * - fall
+     - 0.85
+     - 0.56
+
+The falling-edge register sees rx_clk through the pad's slow fall and the whole tree, while a
+rising data lane has only its pad's rise. The chain is built from sg13g2_dlygate4sd3_1 cells,
+about 0.60 ns each at the slow corner and 0.24 ns at the fast. These cells slow down far more
+than the pad and the tree between the fast and the slow corner, so the hold case binds at the
+fast corner. There, with about 0.95 ns of tree (estimate), hold with the 0.8 ns margin, the
+hold uncertainty and derates needs
+
+``-0.2 + 0.04 + 0.95 chain >= 1.05 x (0.56 + 0.95) + 0.05``, so a chain of at least 1.9 ns
+at the fast corner plus the register's hold time, which is about 8 cells.
+
+The setup case is the rising-edge register against a falling lane, half a period later, at
+the slow corner. With n cells and about 1.9 ns of tree it needs
+
+``6.7 + 0.85 + 1.05 x 0.60 n <= 15.63 + 0.10 + 0.95 x 1.9 - 0.5``, so about 15 cells at
+most.
+
+A timing run on the synthesized rx_port cells without wires, with the tree modelled by
+buffers, gives these slacks beyond the 0.8 ns margin (estimates):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - rx_clk insertion at the rising registers, slow (early / late)
+     - Cells
+     - Hold, falling register, fast (ns)
+     - Setup, rising register, slow (ns)
+   * - 1.89 / 2.12 ns
+     - 8
+     - -0.005
+     - 4.22
+   * - 1.89 / 2.12 ns
+     - 12
+     - 0.914
+     - 1.73
+   * - 2.59 / 2.91 ns
+     - 10
+     - 0.084
+     - 3.68
+   * - 2.59 / 2.91 ns
+     - 12
+     - 0.543
+     - 2.44
+
+The design uses 12 cells per lane, about 7.2 ns at the slow corner and 2.8 ns at the fast,
+which keeps both sides clear of the margin with room for the real tree and the wires. This is
+longer than the 3.8 ns first estimated at the slow corner, because the chain must be sized at
+the fast corner. The chains are identical, each capture pair sits next to its pad, and the
+data-minus-clock pin-to-flop delay may spread by at most 0.5 ns across the seven lanes. The
+per-lane table from the routed database shows every lane's setup and hold slack and the spread
+at both corners.
+
+Every ddr_in and ddr_out lane cell has its own clock inverter (sg13g2_inv_2) next to its
+registers for the falling edge, and so has the register that switches the DAC lanes off. With
+one shared inverter for all 16 falling-edge registers, a trial clock tree put them about 3 ns
+behind the rising ones (4.9 ns at the slow corner), and the fall-capture hold then needed 14
+delay cells while the rise-capture setup allowed 13, so no chain length met the ADC window.
+With local inverters the falling-edge registers are still clocked about 0.75 ns later than the
+rising ones at the slow corner, counted from the pad edge that clocks them, because the pad
+falls slower. The rx_clk insertion at the rising registers must therefore stay at or under
+about 2.6 ns (late, slow corner), or the falling ones pass the 3.5 ns insertion limit.
+
+DAC launch
+----------
+
+Each DAC lane, dac_frame and dac_clk is launched by a pair of registers and an XOR
+(``ddr_out``). rise_q is loaded on the rising edge and fall_q on the falling edge, and the pin
+is rise_q XOR fall_q. Each register loads its new pin value XOR the other register, so only one
+XOR input changes at a time. The pin takes bits 11 to 6 at a rising edge and bits 5 to 0 at a
+falling edge. dac_clk uses the same structure with the pin value 1 on the rising edge and 0 on
+the falling edge, so it is edge-aligned with the lanes. One launch cell sits at each pad with
+equal stubs.
+
+The window is -0.5 to +1.5 ns between each lane's switching and its dac_clk edge at the pins,
+with 8 pF on every pin. Because the forwarded clock and the lanes are launched alike from the
+same rx_clk tree, the timer removes the pessimism of the shared tree, and the derates act only
+on the unshared part (the last clock branch, the registers, the XOR, the stub and the 16 mA
+pad), about 4.8 ns at the slow corner and 2.0 ns at the fast (estimates). With a clock-select
+mux instead, rx_clk would be data at the mux, no common-path credit would apply, and the
+derates on the whole 7 ns path from the rx_clk pin would leave a range only about 0.2 ns wide
+for the lane delay. The rx_clk insertion at the launch registers is still kept at or under
+2.5 ns and matched.
+
+An identical lane and clock path is still centred on zero, and the window is not. A lane that
+falls while dac_clk rises is early by the pad's fall-minus-rise gap (about 0.20 ns at the
+slow corner and 0.34 ns at the fast into 8 pF), by the XOR's own gap and by the derates, and a
+lane that rises while dac_clk falls is late by the same amounts. The early side misses
+-0.5 ns, so the seven data and frame lanes carry an added delay that dac_clk does not. Each
+launch cell is a kit XOR (sg13g2_xor2_1), then a chain of DELAY_STAGES sg13g2_dlygate4sd2_1
+cells (2 for the lanes, 0 for dac_clk), then a sg13g2_buf_8 that drives the pad. A timing run
+on the synthesized launch cells without wires or clock tree gives these worst slacks against
+the window (estimates):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Launch path after each XOR
+     - Slow corner (ns)
+     - Fast corner (ns)
+   * - straight into the pad
+     - -0.73
+     - -0.26
+   * - buffer, no added delay
+     - -0.35
+     - -0.11
+   * - buffer, lanes with about 0.4 ns added (slow corner)
+     - +0.13
+     - +0.085
+
+A second trial with a 0.4 ns lane delay on the placed design and a first, untuned clock tree
+gave early offsets of -0.42 to -0.59 ns on rising edges and late offsets up to +1.35 ns on
+falling edges at the slow corner (-0.43 to -0.55 and up to +0.87 ns at the fast). Five lanes
+still missed the early edge by up to 0.14 ns, because that tree clocked the lane launch cells
+0.1 to 0.45 ns after the dac_clk pair, and later still on the falling edge. The eight launch
+cells must therefore be matched in the clock tree. The RTL has DELAY_STAGES = 2 on the lanes,
+about 0.36 ns a cell at the slow corner and 0.15 ns at the fast (Liberty, estimate). The final
+count is set from the slow-corner timing run on the placed design with the flow's own tree, and
+the per-lane table from the routed database gives every lane's offset at both corners. The flow
+must keep every launch cell and every ADC and DAC delay cell as synthesis wrote it, with no
+removal or resizing, because a placement that treated the delay cells as buffers once removed
+the ADC chains.
+
+
+Lane table
+----------
+
+The per-lane table (make lane-table) reports, from the latest stage with a clock tree, the
+setup and hold slack of every ADC lane beyond the 0.8 ns margin, the data-minus-clock spread,
+and every DAC lane's offset from its dac_clk edge at both edges, at the slow and fast corners.
+The exit criteria take it from the routed database. It has not yet been met on a clock tree of
+the flow, and the open items of the sign-off carry its best figures.
+
+
+Scan and clock gates
+--------------------
+
+The core_clk logic has clock gates (sg13g2_slgcp_1 behind a wrapper), for example one for all
+canceller registers that opens while a transform or the clearing pass feeds it. Every gate
+opens through its test input, which scan_en drives. Full scan uses four chains from
+scan_in[3:0] to scan_out[3:0], stitched by location after the first global placement. They
+cover every register of the core_clk, rx_clk and spi_clk domains, about 1,350 registers each at
+W = 12. The falling-edge registers lead each chain, so no chain needs a lockup latch, and no
+chain ends on the first stage of a synchronizer. scan_en reaches the registers through a buffer
+tree. In the RTL, scan_out is tied low until the chains are stitched.
+
+Constraints by mode
+-------------------
+
+The constraints are arranged by clock and interface, one set per mode. dac_clk is a generated
+clock at its port that pairs rising rx_clk edges with rising dac_clk edges and falling with
+falling, so the timer credits the shared tree. In ``func`` the DAC lanes carry an output delay
+of -1.5 ns maximum and 0.5 ns minimum against dac_clk at both edges, the SPI inputs 40 ns after
+the falling edge and spi_miso 5 ns before the rising edge. test_mode is a case-analysis
+constant. scan_in stays timed in ``func`` at 30% of the core_clk period, while scan_out has no
+setup check there because the chains shift only in ``shift``. Its hold is still checked. Each
+DAC lane is compared only with the dac_clk edge that comes from the same rx_clk edge (a
+multicycle of 0 for setup and -1 for hold), and the opposite-edge pairs are dropped. This
+exception inside one clock rests on the testbench check that every DAC lane transition falls on
+a dac_clk edge, at both edges. The crossings between rx_clk, spi_clk and core_clk, and rst_n,
+get a maximum delay of one core_clk period without clock latency and no hold check. In ``shift``
+every clock is core_clk at 40 ns. scan_in and scan_out take 30% of the period with 8 pF loads,
+and the other data ports are false paths there, because scan_en selects the scan input of every
+register and the tester watches only scan_out. Every exception has its reason written next to
+it.
+
+
+Limitations
+===========
+
+* The usable input level ends at about -16 dBFS rms per rail for band-limited noise, where the
+  forward transform starts to saturate (section Signal level).
+* BYPASS passes the band through the transform pair, not bit for bit. The error stays within a
+  few LSB below that level (section Signal level).
+* The 16 DAC launch registers are never reset (section Resets), so a four-state simulation
+  from an unknown start keeps dac_clk, dac_data and dac_frame unknown. The four-state runs
+  therefore start these registers, and only these, at random two-state values. This is a listed
+  exception of the reset check.
+* A datapath or rx reset needs rx_clk running, and only rst_n recovers from a reset started
+  without it.
+
+
+Verification
+============
+
+The reference model implements the arithmetic and schedule above on arrays and is the
+testbench's scoreboard. The testbench drives and watches the pins only. In every run it
+compares every DAC sample with the model exactly, from the first block after each reset, and
+checks every DAC lane transition against its dac_clk edge. At the line rate a block comes
+every 920 cycles, so the block time of at most 840 cycles is shown by the fast_rate run. The
+runs are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it shows
+   * - workload
+     - sustained two-channel workload at the line rate with a feedback path that the
+       canceller must learn, prints FIGURE latency_ns, gives the activity for power
+   * - fast_rate
+     - rx_clk at 35.2 MHz (a block every 836 cycles) plays out with no gap or wrong sample,
+       BLOCK_CYCLES read over SPI matches, prints FIGURE block_cycles
+   * - bypass
+     - BYPASS = 1, output within 10 LSB of the input, latency of the plain transform path
+   * - max_delay
+     - DELAY = 31 on both channels, latency measured at that maximum
+   * - commit_sweep
+     - commits at many points of the block schedule, each applied at APPLIED_BLOCK
+   * - reset_rst_n
+     - rst_n in mid-traffic, a write during rst_n ignored, a write in the first frame after
+       release
+   * - reset_dp
+     - datapath reset in mid-traffic, DAC zeros from the fence on, exact restart
+   * - reset_rx
+     - rx reset in mid-traffic, same checks
+   * - spi
+     - register access, reset values, unmapped addresses, W1C, short and long frames, a
+       write in the first frame after reset, DAC_UNDERFLOW from missing ADC samples
+   * - quiet_to_full
+     - a channel off air and then back at full level, W stays bounded
+   * - phase_sweep
+     - several starting phases of rx_clk against core_clk, gapless playback and constant
+       latency
+
+Assertions in the RTL check that each bin's coefficient write-back for block n comes before
+the read of that bin for block n + 1, that every T3 read of reorder_ram follows the write of
+the same bin, that no two-port SRAM sees a read and a write of one address in one cycle, that
+every history write follows the out_half_ram write of the same word, that the history copy
+never meets a T2 read, that no block starts after its 128th sample has been overwritten, and
+that the engine input keeps the 256-sample framing.
+
+The four-state runs start the 16 DAC launch registers at random two-state values and
+everything else unknown (section Limitations). The sign-off command repeats every run on the
+synthesized and the final netlist from random and all-ones starts.
