@@ -1,0 +1,74 @@
+# Simulator commands of the testbench runs and of the reference model check
+
+VERILATOR ?= verilator
+BENCH_SIM ?= poppy
+BENCH_SEED ?= 1
+BENCH_BUILD ?= build/bench
+BENCH_TOP := maewo_ocr_tb
+BENCH_FILES := tb/ocr_tb_pkg.sv tb/model/ocr_model_pkg.sv tb/maewo_ocr_tb.sv
+BENCH_RUNS := workload fast_rate bypass max_delay commit_sweep reset_rst_n reset_dp reset_rx spi quiet_to_full phase_sweep
+BENCH_PERIOD_NS := 8.695
+BENCH_RTL ?= rtl/ocr_pkg.sv $(filter-out rtl/ocr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# kit models: cells, pads and the three SRAM macros with their cores
+BENCH_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+BENCH_KIT_MODELS := $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(BENCH_KIT)/sg13g2_io/verilog/sg13g2_io.v \
+  $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+  $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+  $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# Verilator: the pad models drive their pad pin as inout, which Verilator reports as
+# an assignment to an input port of the top; the warning is waived for them.
+BENCH_VERILATOR_FLAGS := --binary --timing -j 2 -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ASSIGNIN
+
+$(BENCH_BUILD)/verilator/V$(BENCH_TOP): $(BENCH_RTL) $(BENCH_FILES)
+	@mkdir -p $(@D)
+	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) --top-module $(BENCH_TOP) -Mdir $(@D) \
+	  $(BENCH_RTL) $(BENCH_KIT_MODELS) $(BENCH_FILES) > $(@D)/build.log 2>&1 || { grep -m 5 '%Error' $(@D)/build.log; exit 1; }
+
+# every run, each judged by its last line before Verilator's closing report
+bench: $(BENCH_BUILD)/verilator/V$(BENCH_TOP)
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  start=$$(date +%s.%N); \
+	  timeout 120 $< +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/verilator/$$run.log 2>&1; status=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  last=$$(grep -v -e '^- ' -e '^FIGURE ' $(BENCH_BUILD)/verilator/$$run.log | tail -n 1); \
+	  if [ $$status = 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e '%Warning' $(BENCH_BUILD)/verilator/$$run.log; then echo "$$run: pass, $$seconds s"; \
+	  else echo "$$run: FAIL, exit $$status, $$seconds s, $$(grep -m 1 -e 'BENCH FAIL' -e '%Error' -e '%Warning' $(BENCH_BUILD)/verilator/$$run.log)"; failed=1; fi; \
+	  grep '^FIGURE' $(BENCH_BUILD)/verilator/$$run.log | sed "s/^/  /"; \
+	done; exit $$failed
+
+# The team's simulator is four-state. The DAC launch registers have no reset, so they start
+# at random values there, as in silicon; everything else starts unknown. The fast form of the
+# two-state part halves the run time and gave the same results as the plain one.
+BENCH_SIM_PACE ?= --two-state-fast
+bench-sim: $(BENCH_RTL) $(BENCH_FILES)
+	@mkdir -p $(BENCH_BUILD)/sim
+	@printf '%s\n' $(abspath $(BENCH_RTL) $(BENCH_FILES)) $(BENCH_KIT_MODELS) > $(BENCH_BUILD)/sim/files.f
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  start=$$(date +%s.%N); \
+	  timeout 300 $(BENCH_SIM) sim -f $(BENCH_BUILD)/sim/files.f -DFUNCTIONAL --top $(BENCH_TOP) --seed $(BENCH_SEED) \
+	    --two-state=random:$(BENCH_SEED) --two-state-module ddr_out $(BENCH_SIM_PACE) --cache $(abspath $(BENCH_BUILD)/sim/cache) \
+	    +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/sim/$$run.log 2>&1; status=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  last=$$(grep -v -e '^FIGURE ' $(BENCH_BUILD)/sim/$$run.log | tail -n 1); \
+	  if [ $$status = 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '^ERROR' $(BENCH_BUILD)/sim/$$run.log; then \
+	    echo "$$run: pass, $$seconds s"; \
+	  else echo "$$run: FAIL, exit $$status, $$seconds s, $$(grep -m 1 -e 'BENCH FAIL' -e '^ERROR' $(BENCH_BUILD)/sim/$$run.log)"; failed=1; fi; \
+	  grep '^FIGURE' $(BENCH_BUILD)/sim/$$run.log | sed "s/^/  /"; \
+	done; exit $$failed
+
+# reference model alone: transforms against a DFT, bypass, and learning of a feedback path
+model-check:
+	@mkdir -p $(BENCH_BUILD)/model
+	$(VERILATOR) --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module ocr_model_check \
+	  -Mdir $(BENCH_BUILD)/model rtl/ocr_pkg.sv tb/ocr_tb_pkg.sv tb/model/ocr_model_pkg.sv tb/model/ocr_model_check.sv \
+	  > $(BENCH_BUILD)/model/build.log 2>&1 || { grep -m 5 '%Error' $(BENCH_BUILD)/model/build.log; exit 1; }
+	$(BENCH_BUILD)/model/Vocr_model_check | tee $(BENCH_BUILD)/model/run.log | grep -v '^-'
+	@! grep -q 'MODEL FAIL' $(BENCH_BUILD)/model/run.log && grep -q '^MODEL PASS' $(BENCH_BUILD)/model/run.log
+
+.PHONY: bench bench-sim model-check
