@@ -300,7 +300,7 @@ proc pad_pin_net {pad pin} {
   }
   return [[$inst findITerm $pin] getNet]
 }
-# The scan input that a net reaches, also through buffers that repair put in
+# The scan input that a net reaches, also through buffers that repair put in and lockup latches
 proc scan_load {net depth} {
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "SCD"} {
@@ -310,7 +310,8 @@ proc scan_load {net depth} {
   if {$depth < 8} {
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
-      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
+      if {[regexp {^sg13g2_(buf|dlygate)} [$master getName]] && [$iterm isInputSignal]
+          || [string match sg13g2_dllrq_* [$master getName]] && [[$iterm getMTerm] getName] eq "D"} {
         foreach output [[$iterm getInst] getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             set found [scan_load [$output getNet] [expr {$depth + 1}]]
@@ -325,14 +326,34 @@ proc scan_load {net depth} {
   return NULL
 }
 
-# Whether a net drives the given net, directly or through buffers
+# Whether a net is test_mode, directly or behind buffers
+proc test_mode_net {net} {
+  set test_mode [pad_pin_net pad_test_mode p2c]
+  for {set depth 0} {$depth < 8 && $net ne "NULL" && $net ne $test_mode} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [expr {$net ne "NULL" && $net eq $test_mode}]
+}
+
+# Whether a net drives the given net, directly or through buffers, lockup latches and the AND
+# gate with test_mode in front of the scan output
 proc reaches {net end depth} {
   if {$net eq $end} {
     return 1
   }
   if {$depth < 8} {
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^sg13g2_(buf|dlygate)} $master] && [$iterm isInputSignal]
+          || [string match sg13g2_dllrq_* $master] && $pin eq "D"
+          || [string match sg13g2_and2_* $master] && $pin in {A B}
+             && [test_mode_net [[$inst findITerm [expr {$pin eq "A" ? "B" : "A"}]] getNet]]} {
         foreach output [[$iterm getInst] getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [reaches [$output getNet] $end [expr {$depth + 1}]]} {
             return 1
@@ -397,7 +418,7 @@ for {set chain 0} {$chain < 4} {incr chain} {
     fail "scan chain $chain does not run from scan_in\[$chain\] to scan_out\[$chain\] (after $length flops)"
     continue
   }
-  if {[regexp {\.stage1(\[[0-9]+\])?\$} [$last getName]]} {
+  if {[regexp {\.stage1(\\?\[[0-9]+\\?\])?(\$|$)} [$last getName]]} {
     fail "scan chain $chain ends on the synchronizer stage [$last getName]"
   }
   puts "scan chain $chain: $length flops"

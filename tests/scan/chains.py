@@ -15,6 +15,7 @@ PIN = re.compile(r"\.(\w+)\(\s*((?:\\\S+\s|[^()\\])*?)\s*\)")
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "p2c", "L_HI", "L_LO"}
 PASS_CELLS = re.compile(r"sg13g2_(buf|dlygate)")
 LATCH_CELLS = re.compile(r"sg13g2_dl[hl]")
+AND_CELLS = re.compile(r"sg13g2_and2")
 
 
 class Netlist:
@@ -84,9 +85,18 @@ def read_report(path):
     return chains
 
 
+# Net behind buffers and delay cells
+def source_net(netlist, net):
+    while net in netlist.driver and PASS_CELLS.match(netlist.cell(netlist.driver[net][0])):
+        net = netlist.pin(netlist.driver[net][0], "A")
+    return net
+
+
 # Scan path from a net to the next scan input or scan output pad, through
-# buffers, delay cells, inverters and lockup latches.
+# buffers, delay cells, inverters, lockup latches and an AND gate whose other
+# input is test_mode.
 def next_element(netlist, net):
+    test_mode = netlist.pin("pad_test_mode", "p2c")
     found = []
     visited = set()
     pending = [(net, False, [])]
@@ -107,6 +117,9 @@ def next_element(netlist, net):
                 pending.append((netlist.pin(name, "Y"), not inverted, latches))
             elif LATCH_CELLS.match(cell) and pin == "D":
                 pending.append((netlist.pin(name, "Q"), inverted, latches + [name]))
+            elif AND_CELLS.match(cell) and pin in ("A", "B") \
+                    and source_net(netlist, netlist.pin(name, "B" if pin == "A" else "A")) == test_mode:
+                pending.append((netlist.pin(name, "X"), inverted, latches))
     return found
 
 
@@ -127,7 +140,7 @@ def trace_chain(netlist, index):
         name, inverted, passed = found[0]
         if inverted:
             raise ValueError(f"chain {index}: the scan path into {name} is inverted")
-        latches += passed
+        latches.append(passed)
         if name == end:
             return flops, latches
         if name in flops or len(flops) > len(netlist.cells):
@@ -136,13 +149,30 @@ def trace_chain(netlist, index):
         net = netlist.pin(name, "Q")
 
 
+# A test multiplexer's tree goes by the pad of its functional clock, which a
+# copy made by the tree builder shares with its original.
+def functional_clock(netlist, mux):
+    net = netlist.pin(mux, "A0")
+    for _ in range(100):
+        if net not in netlist.driver:
+            break
+        name, _ = netlist.driver[net]
+        cell = netlist.cell(name)
+        if cell == "sg13g2_IOPadIn":
+            return name
+        if not (PASS_CELLS.match(cell) or cell.startswith("sg13g2_inv")):
+            break
+        net = netlist.pin(name, "A")
+    return mux
+
+
 # Clock edge and clock tree of a flop in shift mode. The clock is followed
 # back to core_clk through buffers, inverters and clock gates, and through a
 # test multiplexer on the input that test_mode selects, which puts the flop on
 # that multiplexer's tree.
-def clock_edge(netlist, flop):
+def clock_edge(netlist, flop, clock_pin="CLK"):
     test_mode = netlist.pin("pad_test_mode", "p2c")
-    net = netlist.pin(flop, "CLK")
+    net = netlist.pin(flop, clock_pin)
     inverted = False
     tree = "core_clk"
     for _ in range(100):
@@ -168,7 +198,7 @@ def clock_edge(netlist, flop):
             if select != test_mode:
                 raise ValueError(f"clock of {flop} passes {name}, not selected by test_mode")
             if tree == "core_clk":
-                tree = name
+                tree = functional_clock(netlist, name)
             net = netlist.pin(name, "A1")
             if net is None:
                 raise ValueError(f"clock of {flop} passes {name}, whose test input A1 is unconnected")
@@ -260,10 +290,35 @@ def main():
             errors.append(f"chain {index}: a falling-edge flop follows a rising-edge flop")
         if flops and first_stage(flops[-1]):
             errors.append(f"chain {index} ends on a synchronizer's first stage, {flops[-1]}")
+        # Between two trees on the same edge a lockup latch must hold the bit
+        # while the launching clock is high, so its gate is on the launching
+        # flop's tree and edge. latches[k] lies in front of flops[k], and the
+        # last entry in front of the scan output.
         trees = [tree for _, tree in clocks]
         crossings = sum(1 for a, b in zip(trees, trees[1:]) if a != b)
+        latch_count = sum(len(passed) for passed in latches)
+        missing = []
+        for k in range(1, len(latches)):
+            launch = clocks[k - 1]
+            for latch in latches[k]:
+                try:
+                    gate = clock_edge(netlist, latch, "GATE_N")
+                except (ValueError, KeyError) as error:
+                    errors.append(f"chain {index}: {error}")
+                    continue
+                if gate != launch:
+                    errors.append(f"chain {index}: lockup latch {latch} is gated by the {gate[0]} edge "
+                                  f"of {gate[1]}, behind a flop on the {launch[0]} edge of {launch[1]}")
+            if k < len(clocks) and trees[k] != trees[k - 1] and edges[k] == edges[k - 1] and not latches[k]:
+                missing.append(k)
+        if missing:
+            k = missing[0]
+            errors.append(f"chain {index}: {len(missing)} crossings between clock trees without a lockup "
+                          f"latch, first from {flops[k - 1]} on {trees[k - 1]} to {flops[k]} on {trees[k]}")
+        if latches and latches[0]:
+            errors.append(f"chain {index}: lockup latch {latches[0][0]} in front of the first flop")
         print(f"chain {index}: {len(flops)} flops, {falling} on the falling edge, "
-              f"{crossings} crossings between clock trees, {len(latches)} lockup latches, "
+              f"{crossings} crossings between clock trees, {latch_count} lockup latches, "
               f"last {flops[-1] if flops else 'none'}", file=sys.stderr)
 
         plusargs.append(f"+chain_length{index}={len(flops)}")
