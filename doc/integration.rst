@@ -187,7 +187,7 @@ rx_clk and spi_clk domains is on one of them. rx_clk and spi_clk are not used in
 because test muxes put their registers on core_clk, and rst_n is held inactive inside.
 scan_in changes within 12 ns after the rising core_clk edge, and scan_out leaves the tester
 12 ns of the period (30% each). In the functional mode test_mode and scan_en must be tied to 0
-on the board, and scan_out carries no meaning.
+on the board, and scan_out stays low.
 
 The falling-edge registers lead each chain. With scan_in changed within 12 ns after the rising
 edge, the first falling-edge register takes the bit in the same cycle, so a chain of N

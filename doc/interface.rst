@@ -103,8 +103,8 @@ at the slow corner). Times are at the pins.
      - out
      - sg13g2_IOPadOut16mA
      - south
-     - shift mode, 12 ns of the 40 ns period left to the tester (30%), 8 pF, no meaning
-       in the functional mode
+     - shift mode, 12 ns of the 40 ns period left to the tester (30%), 8 pF, held low in
+       the functional mode
 
 The supply pads are listed in the Maewo-OCR integration notes.
 

@@ -992,9 +992,14 @@ canceller registers that opens while a transform or the clearing pass feeds it. 
 opens through its test input, which scan_en drives. Full scan uses four chains from
 scan_in[3:0] to scan_out[3:0], stitched by location after the first global placement. They
 cover every register of the core_clk, rx_clk and spi_clk domains, about 1,350 registers each at
-W = 12. The falling-edge registers lead each chain, so no chain needs a lockup latch, and no
-chain ends on the first stage of a synchronizer. scan_en reaches the registers through a buffer
-tree. In the RTL, scan_out is tied low until the chains are stitched.
+W = 12. Within a chain the registers of one clock branch (core_clk, or rx_clk or spi_clk behind
+its test mux) and edge stay together, with the falling-edge registers at the head, so the
+falling-to-rising step needs no latch. Where a chain passes from one branch to another on the
+same edge, a lockup latch (sg13g2_dllrq_1, transparent while the launching clock is low) holds
+the bit for half a period. The four chains hold four such latches. No chain ends on the first
+stage of a synchronizer. scan_en reaches the registers through a buffer tree. Each scan_out
+passes an AND with test_mode, so the scan outputs stay low in the functional mode and the
+16 mA pads stay quiet. In the RTL, scan_out is tied low until the chains are stitched.
 
 Constraints by mode
 -------------------
