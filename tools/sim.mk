@@ -30,7 +30,7 @@ $(BENCH_BUILD)/verilator/V$(BENCH_TOP): $(BENCH_RTL) $(BENCH_FILES)
 	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) --top-module $(BENCH_TOP) -Mdir $(@D) \
 	  $(BENCH_RTL) $(BENCH_KIT_MODELS) $(BENCH_FILES) > $(@D)/build.log 2>&1 || { grep -m 5 '%Error' $(@D)/build.log; exit 1; }
 
-# every run, each judged by its last line before Verilator's closing report
+# every run, judged by its exit status, its error lines and its last line before Verilator's closing report
 bench: $(BENCH_BUILD)/verilator/V$(BENCH_TOP)
 	@failed=0; for run in $(BENCH_RUNS); do \
 	  start=$$(date +%s.%N); \
@@ -42,9 +42,10 @@ bench: $(BENCH_BUILD)/verilator/V$(BENCH_TOP)
 	  grep '^FIGURE' $(BENCH_BUILD)/verilator/$$run.log | sed "s/^/  /"; \
 	done; exit $$failed
 
-# The team's simulator is four-state. The DAC launch registers have no reset, so they start
-# at random values there, as in silicon; everything else starts unknown. The fast form of the
-# two-state part halves the run time and gave the same results as the plain one.
+# The team's simulator is four-state, and every register starts unknown except the DAC launch
+# registers (module ddr_out). They have no reset, so they start at random two-state values as in
+# silicon, the exception listed in the Maewo-OCR specification, section Limitations. The fast
+# form of that two-state part halves the run time and gave the same results as the plain one.
 BENCH_SIM_PACE ?= --two-state-fast
 bench-sim: $(BENCH_RTL) $(BENCH_FILES)
 	@mkdir -p $(BENCH_BUILD)/sim
