@@ -10,7 +10,7 @@ module maewo_ocr_tb;
   logic core_clk = 1'b0;
   logic rst_n = 1'b1;
   logic spi_clk = 1'b0;
-  logic spi_cs_n = 1'b1;
+  logic spi_cs_n = 1'b0;
   logic spi_mosi = 1'b0;
   wire spi_miso;
   logic rx_clk = 1'b0;
@@ -91,6 +91,7 @@ module maewo_ocr_tb;
   real core_period = 8.695;
   real rx_period = 31.25;
   real rx_stretch = 0.0;
+  real core_hold = 0.0;
   real watchdog_ns = 1500000.0;
 
   // ----------------------------------------------------------------------------
@@ -120,6 +121,10 @@ module maewo_ocr_tb;
       forever begin
         #(core_period / 2.0);
         core_clk = ~core_clk;
+        if (core_hold > 0.0 && !core_clk) begin
+          #(core_hold);
+          core_hold = 0.0;
+        end
       end
       begin
         #3.1;
@@ -165,9 +170,17 @@ module maewo_ocr_tb;
   int adc_clipped = 0;
   event adc_event;
 
-  bit adc_pause = 1'b0;
+  bit adc_full_scale = 1'b0;
   bit adc_cycle_i = 1'b0;
   bit adc_sending = 1'b0;
+
+  // While adc_broken is set, no cycle pair makes a sample: an I cycle is followed by a cycle
+  // with mixed frame bits, or a mixed cycle by a Q cycle. Frame bits per slot, in the order
+  // first cycle rising, first falling, second rising, second falling.
+  bit adc_broken = 1'b0;
+  int broken_slot = 0;
+  logic [3:0] broken_frames[4] = '{4'b1110, 4'b1101, 4'b1000, 4'b0100};
+  logic [3:0] slot_frames = 4'b0000;
   logic [11:0] drive_i = 12'd0;
   logic [11:0] drive_q = 12'd0;
 
@@ -187,6 +200,10 @@ module maewo_ocr_tb;
     upper_channel.next(part_re, part_im);
     re += part_re;
     im += part_im;
+    if (adc_full_scale) begin
+      re = real'($urandom_range(4095)) - 2048.0;
+      im = real'($urandom_range(4095)) - 2048.0;
+    end
     wanted_re.push_back(re);
     wanted_im.push_back(im);
     tap = dac_re.size() - 1 - feedback_lag;
@@ -217,18 +234,24 @@ module maewo_ocr_tb;
   always @(posedge rx_clk) begin
     adc_cycle_i = !adc_cycle_i;
     if (adc_cycle_i) begin
-      adc_sending = !adc_pause;
+      adc_sending = !adc_broken;
+      slot_frames = adc_broken ? broken_frames[broken_slot % 4] : {4{adc_sending}} & 4'b1100;
+      broken_slot++;
       if (adc_sending) begin
         build_adc_sample();
+      end else begin
+        drive_i = 12'($urandom());
+        drive_q = 12'($urandom());
       end
     end
     #3.0;
-    adc_frame = adc_sending && adc_cycle_i;
+    adc_frame = adc_cycle_i ? slot_frames[3] : slot_frames[1];
     adc_data = adc_cycle_i ? drive_i[11:6] : drive_q[11:6];
   end
 
   always @(negedge rx_clk) begin
     #3.0;
+    adc_frame = adc_cycle_i ? slot_frames[2] : slot_frames[0];
     adc_data = adc_cycle_i ? drive_i[5:0] : drive_q[5:0];
   end
 
@@ -354,6 +377,10 @@ module maewo_ocr_tb;
   int spi_frames = 0;
   real spi_last_edge = 0.0;
 
+  // spi_clk held low for spi_stall_ns after this many rising edges of the next frame
+  int spi_stall_bits = 0;
+  real spi_stall_ns = 0.0;
+
   task automatic spi_frame(input bit read, input logic [6:0] address, input logic [15:0] write_data,
                            input int bits, output logic [15:0] read_data);
     logic [31:0] word;
@@ -381,6 +408,10 @@ module maewo_ocr_tb;
       end
       #(SPI_HALF);
       spi_clk = 1'b0;
+      if (b + 1 == spi_stall_bits) begin
+        #(spi_stall_ns);
+        spi_stall_bits = 0;
+      end
     end
     #(SPI_HALF);
     spi_cs_n = 1'b1;
@@ -485,8 +516,9 @@ module maewo_ocr_tb;
   params_t set_value[$];
   bit commit_open = 1'b0;
   int last_applied = 0;
+  // DAC samples of epoch judge_stop_epoch from judge_stop_from on are not judged
+  int judge_stop_epoch = -1;
   real judge_stop_from = 1.0e30;
-  real judge_stop_until = 1.0e30;
 
   // state of the epoch being judged
   int current = -1;
@@ -501,7 +533,6 @@ module maewo_ocr_tb;
   real latency_low = 1.0e30;
   real latency_high = -1.0;
   real latency_worst = -1.0;
-  int max_delay_setting = 0;
   event aligned_event;
 
   function automatic void begin_epoch(params_t initial_set);
@@ -672,7 +703,7 @@ module maewo_ocr_tb;
         first_nonzero = -1;
         epoch_first_dac = position;
       end
-      if (current < 0 || (t >= judge_stop_from && t < judge_stop_until)) begin
+      if (current < 0 || (current == judge_stop_epoch && t >= judge_stop_from)) begin
         position++;
         continue;
       end
@@ -833,8 +864,6 @@ module maewo_ocr_tb;
     end
     active = set;
     last_applied = int'(applied);
-    if (set.delay0 > max_delay_setting) max_delay_setting = set.delay0;
-    if (set.delay1 > max_delay_setting) max_delay_setting = set.delay1;
     $display("commit taken by block %0d: %s", applied, params_text(set));
     commit_open = 1'b0;
   endtask
@@ -983,6 +1012,18 @@ module maewo_ocr_tb;
     end
   endtask
 
+  function automatic int largest_output(int from_j);
+    int largest;
+    largest = 0;
+    for (int j = from_j; j < compared; j++) begin
+      if (model.y_re[j] > largest) largest = model.y_re[j];
+      if (-model.y_re[j] > largest) largest = -model.y_re[j];
+      if (model.y_im[j] > largest) largest = model.y_im[j];
+      if (-model.y_im[j] > largest) largest = -model.y_im[j];
+    end
+    return largest;
+  endfunction
+
   // residual of the output against the wanted signal, per block, relative to the signal
   function automatic real residual(int first_block, int blocks);
     real error;
@@ -1049,10 +1090,14 @@ module maewo_ocr_tb;
   endtask
 
   // Power-up takes two rst_n pulses. The reset synchronizers start at 0 in a two-state
-  // simulator, so only the second pulse gives the flops on gated clocks a reset edge, and the
-  // first keeps a four-state start from running on unknown state.
+  // simulator, so the first pulse lets them rise and the second gives every asynchronous reset
+  // a falling edge. Opening with a low pulse keeps a four-state start off unknown state.
+  //
+  // spi_cs_n starts low and rises with the first pulse, because it clears the SPI frame logic
+  // asynchronously and a two-state start gets no clearing edge otherwise.
   task automatic start_traffic();
     monitor_on = 1'b0;
+    spi_cs_n = 1'b1;
     rst_n = 1'b0;
     #(4.0 * rx_period);
     rst_n = 1'b1;
@@ -1159,6 +1204,13 @@ module maewo_ocr_tb;
     end
     measure_latency(0);
     check_quiet_status("in bypass");
+
+    // two blocks of full-scale noise drive the butterflies and twiddle products into saturation
+    adc_full_scale = 1'b1;
+    wait_adc_samples(256);
+    adc_full_scale = 1'b0;
+    wait_compared(adc_i.size() - align_adc + 256);
+    $display("bypass: %0d ADC samples clipped, largest output rail %0d", adc_clipped, largest_output(128 * last_applied));
   endtask
 
   task automatic run_max_delay();
@@ -1177,27 +1229,60 @@ module maewo_ocr_tb;
     $display("FIGURE latency_ns %0d", int'($ceil(latency_worst)));
   endtask
 
-  // one or two registers changed per commit, so a set taken by the wrong block shows in the output
+  // A few registers change per commit, so a set taken by the wrong block shows in the output.
+  // Over the sweep every bit of every field is committed as 0 and as 1 outside bypass.
   function automatic params_t sweep_set(params_t set, int step);
     case (step % 12)
-      0: set.gain0 = 300;
-      1: set.delay1 = 5;
-      2: set.step0 = 64;
+      0: begin
+        set.gain0 = 579;
+        set.gain1 = 200;
+      end
+      1: begin
+        set.delay0 = 31;
+        set.delay1 = 26;
+      end
+      2: begin
+        set.step0 = 255;
+        set.step1 = 16;
+      end
       3: begin
         set.first_bin1 = 4;
-        set.last_bin1 = 90;
+        set.last_bin1 = 160;
       end
-      4: set.bulk_delay = set.bulk_delay + 3;
-      5: set.gain1 = 200;
+      4: set.bulk_delay = 143;
+      5: begin
+        set.first_bin0 = 95;
+        set.last_bin0 = 170;
+        set.gain0 = 300;
+      end
       6: set.bypass = 1'b1;
       7: begin
         set.bypass = 1'b0;
+        set.first_bin0 = 64;
+        set.last_bin0 = 85;
+        set.bulk_delay = 112;
         set.delay0 = 3;
       end
-      8: set.step1 = 16;
-      9: set.last_bin0 = 250;
-      10: set.gain0 = 256;
-      default: set.delay1 = 0;
+      8: begin
+        set.step0 = 64;
+        set.step1 = 255;
+        set.gain1 = 600;
+      end
+      9: begin
+        set.first_bin0 = 160;
+        set.last_bin0 = 250;
+        set.first_bin1 = 251;
+        set.last_bin1 = 255;
+      end
+      10: begin
+        set.gain0 = 256;
+        set.delay1 = 5;
+        set.bulk_delay = 11;
+      end
+      default: begin
+        set.delay1 = 0;
+        set.gain1 = 256;
+      end
     endcase
     return set;
   endfunction
@@ -1320,7 +1405,11 @@ module maewo_ocr_tb;
 
   task automatic run_spi();
     logic [15:0] value;
+    logic [15:0] later;
     logic [15:0] status;
+    real pause_start;
+    real pause_end;
+    int zero_samples;
     logic [6:0] unmapped[12] = '{7'h09, 7'h0A, 7'h0F, 7'h12, 7'h1F, 7'h25, 7'h27, 7'h2D, 7'h2F, 7'h30, 7'h44, 7'h7F};
     params_t defaults;
     int block;
@@ -1335,6 +1424,22 @@ module maewo_ocr_tb;
     expect_register(REG_STATUS, 16'h0000, "STATUS after the clearing pass, before playback");
     expect_register(REG_BLOCK_CYCLES, 16'h0000, "BLOCK_CYCLES reset value");
     expect_register(REG_BLOCK_CYCLES_MAX, 16'h0000, "BLOCK_CYCLES_MAX reset value");
+
+    // ADC overflow before playback: core_clk stops for 20 sample periods while samples arrive.
+    // The core loses samples, so this epoch is not judged, and a datapath reset follows.
+    judge_stop_epoch = 0;
+    judge_stop_from = 0.0;
+    core_hold = 40.0 * rx_period;
+    #(44.0 * rx_period);
+    read_status(status);
+    if (status != 16'h0010) begin
+      fail($sformatf("STATUS 0x%04h after core_clk stopped for 20 samples, expected 0x0010 (ADC_OVERFLOW)", status));
+    end
+    spi_write(REG_STATUS, 16'h0010);
+    read_status(status);
+    if (status[STATUS_ADC_OVERFLOW] || status[STATUS_DAC_UNDERFLOW]) begin
+      fail($sformatf("STATUS 0x%04h after writing one to ADC_OVERFLOW", status));
+    end
     expect_register(REG_APPLIED_BLOCK, 16'h0000, "APPLIED_BLOCK reset value");
     expect_register(REG_SCRATCH, 16'hA5C3, "SCRATCH written in the first frame after rst_n");
     expect_register(REG_ID, 16'h4F43, "ID");
@@ -1399,7 +1504,8 @@ module maewo_ocr_tb;
     expect_register(REG_SCRATCH, 16'h4444, "SCRATCH after a cut read frame");
 
     // traffic, a commit, and the counters
-    wait_aligned(0);
+    soft_reset(16'h0001, 1000.0, active, 1'b0);
+    wait_aligned(1);
     start_feedback(default_params(), onset);
     read_status(status);
     if (status != 16'h0020) begin
@@ -1427,22 +1533,50 @@ module maewo_ocr_tb;
       fail($sformatf("BLOCK_COUNT reads %0d after a write, the write must be ignored", value));
     end
 
-    // DAC underflow: no ADC samples for 24 sample periods
+    // A read answers with the register as it stood at the eighth rising edge, so a frame held
+    // for 18 us after that edge misses the two or more block starts that the next read sees.
+    spi_stall_bits = 8;
+    spi_stall_ns = 18000.0;
+    spi_read(REG_BLOCK_COUNT, value);
+    spi_read(REG_BLOCK_COUNT, later);
+    if (int'(later) < int'(value) + 2) begin
+      fail($sformatf("BLOCK_COUNT read %0d in a frame held 18 us after its eighth edge, then %0d in the next frame",
+                     value, later));
+    end
+
+    // DAC underflow: 24 sample periods of broken frames, which make no sample
     wait_compared(compared + 512);
+    judge_stop_epoch = 1;
     judge_stop_from = $realtime;
-    adc_pause = 1'b1;
+    pause_start = $realtime;
+    adc_broken = 1'b1;
     #(48.0 * rx_period);
-    adc_pause = 1'b0;
+    adc_broken = 1'b0;
+    pause_end = $realtime;
     #(8.0 * rx_period);
     read_status(status);
     if (!status[STATUS_DAC_UNDERFLOW] || status[STATUS_ADC_OVERFLOW]) begin
-      fail($sformatf("STATUS 0x%04h after 24 missing ADC samples, DAC_UNDERFLOW expected", status));
+      fail($sformatf("STATUS 0x%04h after 24 broken ADC samples, DAC_UNDERFLOW expected", status));
+    end
+
+    // once the DAC FIFO has run dry, only zero samples leave
+    zero_samples = 0;
+    for (int i = dac_time.size() - 1; i >= 0 && dac_time[i] >= pause_start + 12.0 * rx_period; i--) begin
+      if (dac_time[i] <= pause_end) begin
+        if (!dac_is_zero(i)) begin
+          fail($sformatf("DAC sample %0d at %.1f ns is (%0d, %0d) while the ADC frames were broken", i, dac_time[i],
+                         dac_re[i], dac_im[i]));
+        end
+        zero_samples++;
+      end
+    end
+    if (zero_samples < 16) begin
+      fail($sformatf("only %0d DAC samples while the ADC frames were broken", zero_samples));
     end
 
     // sticky through a datapath reset, cleared by writing one
     soft_reset(16'h0001, 1000.0, active, 1'b0);
-    judge_stop_until = epoch_release[1];
-    wait_aligned(1);
+    wait_aligned(2);
     wait_compared(256);
     read_status(status);
     if (status != 16'h0028) begin
