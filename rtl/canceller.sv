@@ -539,9 +539,19 @@ module canceller
       else $fatal(1, "CANCEL_LATENCY %0d differs from the canceller depth %0d", CANCEL_LATENCY, REORDER_STAGE + 1);
   end
 
+  // Checks start after the first reset: from a random start the registered reset can read
+  // high until the first clock edge, with the state behind it still random.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // no read and write of one address in one cycle, no clearing while a write is due
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(spectrum_write_enable && valid[1] && spectrum_write_address == position))
         else $error("spectrum_ram read and write of address %0d in one cycle", position);
       assert (!(coef_write_enable && valid[1] && coef_write_address == bin[1]))

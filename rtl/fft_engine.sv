@@ -289,11 +289,21 @@ module fft_engine
     end
   end
 
-  input_framing: assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks start after the first reset: from a random start the registered reset can read
+  // high until the first clock edge, with the state behind it still random.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  input_framing: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     in_valid == (in_first || input_remaining != 9'd0))
   else $error("engine input breaks the 256-sample framing");
 
-  first_during_transform: assert property (@(posedge clk) disable iff (!rst_n)
+  first_during_transform: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(in_valid && in_first && input_remaining != 9'd0))
   else $error("engine input starts a transform inside another");
 `endif

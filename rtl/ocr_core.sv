@@ -259,6 +259,16 @@ module ocr_core
     end
   end
 
+  // Checks start after the first reset: from a random start the registered reset can read
+  // high until the first clock edge, with the state behind it still random.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
     cycle = cycle + 1;
     if (!rst_n) begin
@@ -268,7 +278,7 @@ module ocr_core
         reorder_block[bin] = -1;
       end
     end else begin
-      if (t3_read_enable) begin
+      if (t3_read_enable && reset_seen) begin
         if (reorder_block[t3_read_address] != t3_read_block || reorder_write_cycle[t3_read_address] >= cycle) begin
           $error("T3 of block %0d reads bin %0d before its reorder write", t3_read_block, t3_read_address);
         end
