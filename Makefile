@@ -50,7 +50,7 @@ $(eval $(call stage_key,place,$(THREADS),$(BUILD)/pdn.key flow/setup.tcl flow/pl
 $(eval $(call stage_key,clock,$(THREADS),$(BUILD)/place.key flow/setup.tcl flow/clock.tcl))
 $(eval $(call stage_key,global_route,$(THREADS),$(BUILD)/clock.key flow/setup.tcl flow/global_route.tcl))
 $(eval $(call stage_key,route,$(THREADS),$(BUILD)/global_route.key flow/setup.tcl flow/route.tcl))
-$(eval $(call stage_key,eco,$(THREADS),$(BUILD)/route.key flow/setup.tcl flow/eco.tcl))
+$(eval $(call stage_key,eco,$(THREADS),$(BUILD)/route.key flow/setup.tcl flow/eco.tcl constraints/shift.sdc))
 $(eval $(call stage_key,final,$(THREADS),$(BUILD)/eco.key flow/setup.tcl flow/final.tcl flow/openroad_db.tcl flow/gds.py flow/fill.py))
 
 # synthesis
@@ -79,12 +79,38 @@ $(BUILD)/clock/done: export FLOW_INPUT = $(BUILD)/place/$(TOP).odb
 $(BUILD)/global_route/done: export FLOW_INPUT = $(BUILD)/clock/$(TOP).odb
 $(BUILD)/route/done: export FLOW_INPUT = $(BUILD)/global_route/$(TOP).odb
 $(BUILD)/eco/done: export FLOW_INPUT = $(BUILD)/route/$(TOP).odb
+$(BUILD)/final/done: export FLOW_INPUT = $(BUILD)/eco/$(TOP).odb
 
 $(BUILD)/%/done:
 	@mkdir -p $(@D)
 	FLOW_SDC=$(SDC) FLOW_STAGE=$* FLOW_OUTPUT=$(@D) $(PNR_RUN) flow/$*.tcl > $(@D)/$*.log 2>&1 \
 	  || { tail -30 $(@D)/$*.log; exit 1; }
 	cp $(BUILD)/$*.key $@
+
+# Final stage: fill cells in the router, then the GDS from the kit's layouts, with the seal ring and
+# density fill added to it alone
+KLAYOUT ?= klayout
+KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+CELL_LAYOUTS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
+  $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(m).gds)
+die_size = $$(awk '/^DIEAREA/ { print $$$(1) / 1000; exit }' $(BUILD)/final/$(TOP).def)
+
+$(BUILD)/final/done: $(BUILD)/final.key $(BUILD)/eco/done
+	@mkdir -p $(@D)
+	FLOW_SDC=$(SDC) FLOW_STAGE=final FLOW_OUTPUT=$(@D) $(PNR_RUN) flow/final.tcl > $(@D)/final.log 2>&1 \
+	  || { tail -30 $(@D)/final.log; exit 1; }
+	STAGE_DIR=$(@D) $(VIEW_RUN) flow/openroad_db.tcl > $(@D)/openroad_db.log 2>&1 \
+	  || { tail -20 $(@D)/openroad_db.log; exit 1; }
+	$(KLAYOUT) -b -r flow/gds.py -rd design=$(@D)/$(TOP).def -rd output=$(@D)/$(TOP).routed.gds \
+	  -rd map=$(PLATFORM_DIR)/sg13g2.map -rd lefs="$(TECH_LEF) $(CELL_LEF) $(PAD_LEF) $(BONDPAD_LEF) $(SRAM_LEFS)" \
+	  -rd gds="$(CELL_LAYOUTS)" > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) $(KLAYOUT) -n sg13g2 -zz -r $(KLAYOUT_TECH)/tech/scripts/sealring.py \
+	  -rd width=$(call die_size,7) -rd height=$(call die_size,8) \
+	  -rd input=$(@D)/$(TOP).routed.gds -rd output=$(@D)/$(TOP).sealed.gds > $(@D)/sealring.log 2>&1 \
+	  || { tail -20 $(@D)/sealring.log; exit 1; }
+	$(KLAYOUT) -b -r flow/fill.py -rd input=$(@D)/$(TOP).sealed.gds -rd output=$(@D)/$(TOP).gds \
+	  -rd threads=$(THREADS) > $(@D)/fill.log 2>&1 || { tail -20 $(@D)/fill.log; exit 1; }
+	cp $(BUILD)/final.key $@
 
 synth: $(BUILD)/synth/done
 floorplan: $(BUILD)/floorplan/done
@@ -104,10 +130,20 @@ check-floorplan: $(BUILD)/place/done
 equiv: $(BUILD)/place/done
 	RTL_FILES="$(RTL_FILES)" $(EQUIV_RUN) $(BUILD)/place/$(TOP).v $(BUILD)/equiv
 
-ci-flow: place check-floorplan equiv
+# The check must fail on a placed design with one macro turned away from its logic
+check-floorplan-bad-input: $(BUILD)/place/done
+	@mkdir -p $(BUILD)/bad_input
+	sed -f tests/cases/floorplan_flipped_macro.sed $(BUILD)/place/$(TOP).def > $(BUILD)/bad_input/$(TOP).def
+	@! cmp -s $(BUILD)/place/$(TOP).def $(BUILD)/bad_input/$(TOP).def || { echo "bad input unchanged"; exit 1; }
+	@if CHECK_DEF=$(BUILD)/bad_input/$(TOP).def $(VIEW_RUN) scripts/check_floorplan.tcl > $(BUILD)/bad_input/check.log 2>&1; then \
+	  echo "check_floorplan passed a flipped macro"; exit 1; \
+	else grep -m 1 'power_ram' $(BUILD)/bad_input/check.log; fi
 
-pictures: $(BUILD)/place/done
-	PICTURE_DIR=$(BUILD)/place $(VIEW_RUN) flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
+ci-flow: place check-floorplan check-floorplan-bad-input equiv
+
+PICTURE_STAGE ?= place
+pictures: $(BUILD)/$(PICTURE_STAGE)/done
+	PICTURE_DIR=$(BUILD)/$(PICTURE_STAGE) $(VIEW_RUN) flow/picture.tcl > $(BUILD)/$(PICTURE_STAGE)/picture.log 2>&1
 
 # OpenROAD database of a stage for sign-off, which can't read the router's own
 DB_STAGE ?= place
@@ -117,13 +153,55 @@ $(BUILD)/%/$(TOP).openroad.odb: $(BUILD)/%/done
 
 openroad-db: $(BUILD)/$(DB_STAGE)/$(TOP).openroad.odb
 
-# ADC and DAC lane windows, clock insertion and skew, on the latest stage with a clock tree
-TIMING_STAGE ?= clock
-lane-table: $(BUILD)/$(TIMING_STAGE)/done
-	LANE_DESIGN=$(BUILD)/$(TIMING_STAGE)/$(TOP).def $(VIEW_RUN) scripts/lane_table.tcl
+# Hand-off views of the final layout. The SPEF of each corner is the extraction with the
+# capacitance scaled as the sign-off corners take it (maximum +12%, minimum -12%). Each Liberty
+# model is written in a session of its own corner.
+HANDOFF := $(BUILD)/handoff
+VIEW_CORNERS := slow typ fast
 
-clock-report: $(BUILD)/$(TIMING_STAGE)/done
-	CLOCK_DESIGN=$(BUILD)/$(TIMING_STAGE)/$(TOP).def $(VIEW_RUN) scripts/clock_report.tcl
+$(HANDOFF)/done: $(BUILD)/final/done flow/views.tcl constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(@D)
+	cp $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).v $(@D)/
+	cp constraints/func.sdc $(@D)/$(TOP)_func.sdc
+	cp constraints/shift.sdc $(@D)/$(TOP)_shift.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  case $$corner in slow) scale=1.12;; typ) scale=1;; fast) scale=0.88;; esac; \
+	  sed "s/^\*C_UNIT 1 PF$$/*C_UNIT $$scale PF/" $(BUILD)/final/$(TOP).spef > $(@D)/$(TOP)_$$corner.spef; \
+	  grep -q "^\*C_UNIT $$scale PF$$" $(@D)/$(TOP)_$$corner.spef || { echo "no capacitance unit in the SPEF"; exit 1; }; \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(@D) VIEW_DB=$(BUILD)/final/$(TOP).odb $(PNR_RUN) flow/views.tcl \
+	    > $(@D)/views_$$corner.log 2>&1 || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
+	done
+	@ls $(@D)
+	touch $@
+
+handoff: $(HANDOFF)/done
+
+# ADC and DAC lane windows, clock insertion and skew, on the routed layout with the hand-off
+# parasitics of each corner. TIMING_STAGE=clock gives a placement estimate before routing.
+TIMING_STAGE ?= final
+TIMING_SPEF = $(if $(filter final,$(TIMING_STAGE)),$(HANDOFF)/$(TOP)_$(1).spef)
+lane-table: $(BUILD)/$(TIMING_STAGE)/done $(if $(filter final,$(TIMING_STAGE)),$(HANDOFF)/done)
+	LANE_DESIGN=$(BUILD)/$(TIMING_STAGE)/$(TOP).def LANE_SPEF_SLOW=$(call TIMING_SPEF,slow) \
+	  LANE_SPEF_FAST=$(call TIMING_SPEF,fast) LANE_OUT=$(BUILD)/lanes $(VIEW_RUN) scripts/lane_table.tcl
+
+clock-report: $(BUILD)/$(TIMING_STAGE)/done $(if $(filter final,$(TIMING_STAGE)),$(HANDOFF)/done)
+	CLOCK_DESIGN=$(BUILD)/$(TIMING_STAGE)/$(TOP).def CLOCK_SPEF_SLOW=$(call TIMING_SPEF,slow) \
+	  CLOCK_SPEF_FAST=$(call TIMING_SPEF,fast) CLOCK_OUT=$(BUILD)/clocks $(VIEW_RUN) scripts/clock_report.tcl
+
+# Sign-off of the whole chip from this checkout: every stage to the GDS, the sign-off command with
+# every check, then the project's own checks of the routed layout. Each runs even if one before
+# it fails, and the target fails if any did.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_OUT ?= build/signoff-full
+SIGNOFF_ARGS ?=
+SIGNOFF_OWN_CHECKS := scan-shift xcheck lane-table clock-report
+signoff: $(BUILD)/final/done $(HANDOFF)/done
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check CHECK_STAGE=final TIMING_STAGE=final || { echo "$$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # testbench, simulation checks of the netlist
 include tools/sim.mk
@@ -132,13 +210,13 @@ include tools/checks.mk
 clean-flow:
 	rm -rf $(BUILD)
 
-.PHONY: synth floorplan pdn place clock global_route route eco final check-floorplan equiv ci-flow pictures openroad-db lane-table clock-report clean-flow FORCE
+.PHONY: synth floorplan pdn place clock global_route route eco final check-floorplan check-floorplan-bad-input equiv ci-flow pictures openroad-db handoff lane-table clock-report signoff clean-flow FORCE
 
 # Continuous integration: the sign-off command's function checks, the flow through
 # placement with its checks, equivalence, and the early sign-off of the placed design
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff-function

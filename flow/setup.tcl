@@ -28,7 +28,7 @@ if {[file extension $::env(FLOW_INPUT)] eq ".v"} {
 }
 
 # Stages after the clock tree time propagated clocks, by this flag of the SDC.
-set stages {floorplan pdn place clock global_route}
+set stages {floorplan pdn place clock global_route route eco final}
 set ::clock_tree_built [expr {[lsearch $stages $::env(FLOW_STAGE)] > [lsearch $stages clock]}]
 
 # the messages are kept for the checks at the end of placement
