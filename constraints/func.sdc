@@ -100,11 +100,10 @@ set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay -clock core_clk -max 2.61 $scan_inputs
 set_input_delay -clock core_clk -min 0.0 $scan_inputs
+# The stitched chains reach scan_out through an AND with test_mode, so the scan outputs are
+# constant low in this mode and are timed only in shift.
 set_output_delay -clock core_clk -max 2.61 $scan_outputs
 set_output_delay -clock core_clk -min 0.0 $scan_outputs
-# Chain data leaves the chip only in shift mode, where setup is timed at the 40 ns shift period.
-# Hold stays, since it does not depend on the period.
-set_false_path -setup -to $scan_outputs
 
 # Crossings
 # Gray pointers, synchronized handshakes and the words that they qualify must settle within one

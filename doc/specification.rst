@@ -1009,8 +1009,8 @@ clock at its port that pairs rising rx_clk edges with rising dac_clk edges and f
 falling, so the timer credits the shared tree. In ``func`` the DAC lanes carry an output delay
 of -1.5 ns maximum and 0.5 ns minimum against dac_clk at both edges, the SPI inputs 40 ns after
 the falling edge and spi_miso 5 ns before the rising edge. test_mode is a case-analysis
-constant. scan_in stays timed in ``func`` at 30% of the core_clk period, while scan_out has no
-setup check there because the chains shift only in ``shift``. Its hold is still checked. Each
+constant. scan_in stays timed in ``func`` at 30% of the core_clk period, while scan_out is constant
+low there, held by its AND with test_mode. Each
 DAC lane is compared only with the dac_clk edge that comes from the same rx_clk edge (a
 multicycle of 0 for setup and -1 for hold), and the opposite-edge pairs are dropped. This
 exception inside one clock rests on the testbench check that every DAC lane transition falls on
