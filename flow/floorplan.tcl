@@ -32,7 +32,10 @@ foreach inst [$block getInsts] {
 set site_width 0.48
 set row_height 3.78
 set side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
-set rows [expr {int(ceil($side / $row_height))}]
+
+# The outline is frozen with the RTL at the 424 rows that 56% gave then. A later netlist keeps it,
+# and its own starting utilization is printed below.
+set rows 424
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {ceil($core_height / $site_width) * $site_width}]
 
@@ -61,8 +64,9 @@ set cx0 [expr {[$core xMin] / double($dbu)}]
 set cy0 [expr {[$core yMin] / double($dbu)}]
 set cx1 [expr {[$core xMax] / double($dbu)}]
 set cy1 [expr {[$core yMax] / double($dbu)}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, start %.1f%% (%.0f rows at 56%%)" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {ceil($side / $row_height)}]]
 
 # pad supplies
 add_global_connection -net VDD -pin_pattern {^vdd$} -power
