@@ -126,9 +126,10 @@ final: $(BUILD)/final/done
 check-floorplan: $(BUILD)/place/done
 	CHECK_DEF=$(BUILD)/place/$(TOP).def $(VIEW_RUN) scripts/check_floorplan.tcl
 
-# the placed netlist, scan chains included, against the RTL
-equiv: $(BUILD)/place/done
-	RTL_FILES="$(RTL_FILES)" $(EQUIV_RUN) $(BUILD)/place/$(TOP).v $(BUILD)/equiv
+# the placed netlist, scan chains included, against the RTL; EQUIV_STAGE=final for the layout
+EQUIV_STAGE ?= place
+equiv: $(BUILD)/$(EQUIV_STAGE)/done
+	RTL_FILES="$(RTL_FILES)" $(EQUIV_RUN) $(BUILD)/$(EQUIV_STAGE)/$(TOP).v $(BUILD)/equiv$(if $(filter-out place,$(EQUIV_STAGE)),-$(EQUIV_STAGE))
 
 # The check must fail on a placed design with one macro turned away from its logic
 check-floorplan-bad-input: $(BUILD)/place/done
@@ -191,7 +192,9 @@ clock-report: $(BUILD)/$(TIMING_STAGE)/done $(if $(filter final,$(TIMING_STAGE))
 # Sign-off of the whole chip from this checkout: every stage to the GDS, the sign-off command with
 # every check, then the project's own checks of the routed layout. Each runs even if one before
 # it fails, and the target fails if any did.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv. The checks go through SUBMAKE, not MAKE itself, so
+# that make -n prints this recipe rather than running it.
+SUBMAKE = $(MAKE) --no-print-directory
 SIGNOFF_OUT ?= build/signoff-full
 SIGNOFF_ARGS ?=
 SIGNOFF_OWN_CHECKS := scan-shift xcheck lane-table clock-report
@@ -199,7 +202,7 @@ signoff: $(BUILD)/final/done $(HANDOFF)/done
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check CHECK_STAGE=final TIMING_STAGE=final || { echo "$$check failed"; status=1; }; \
+	  $(SUBMAKE) $$check CHECK_STAGE=final TIMING_STAGE=final || { echo "$$check failed"; status=1; }; \
 	done; \
 	exit $$status
 

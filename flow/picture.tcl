@@ -11,7 +11,9 @@ foreach lef $::env(SRAM_LEFS) {
 }
 read_def $stage_dir/$top.def
 
-save_image -resolution 1.2 \
+# microns per pixel; about 3.9 gives the 600 pixels of a run record
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 1.2}]
+save_image -resolution $resolution \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} -display_option {Blockages/Placement true} \
   $stage_dir/$top.png
