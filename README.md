@@ -9,60 +9,99 @@ sets the two channels' bins, step sizes, gains and delays over SPI. The chip is 
 `maewo_ocr`, with its pad ring, about 35,000 cells and nine SRAMs, and its core clock runs at
 115 MHz.
 
-<img src="runs/02-placement.png" width="300" alt="placed maewo_ocr">
+<img src="runs/03-route.png" width="300" alt="routed maewo_ocr">
 
-The picture shows the placed chip of run 02: the nine SRAMs in their four rows, power_ram alone
+The picture shows the routed chip of run 03: the nine SRAMs in their four rows, power_ram alone
 at the west end of the lower band, the logic in the two bands between them, and the pad ring
-with ADC lanes on the west edge and DAC lanes on the east.
+with the ADC lanes on the west edge and the DAC lanes on the east.
 
-**Status: not signed off.** The chip is placed and timed through global routing. Detailed
-routing, the GDS and the full sign-off run are open; see "Open items" below.
+**Status: not signed off.** The last full sign-off run (run 03, commit 051be4b) ended
+SIGNOFF OPEN: every check passed in both modes at the three corners except `rtl`, which stands in
+`signoff/pending` with its figure. The project's own scripts passed on the same layout.
 
 ## Targets and measured results
 
-Figures come from the run records in [runs/](runs/index.rst) and from `make bench`; the
-column "from" names the run and the commit.
+All figures below come from run 03 on commit 051be4b (`make signoff THREADS=8`), recorded in
+[runs/03-route.rst](runs/03-route.rst) and `runs/signoff.csv`, unless the row says otherwise.
 
-| Target | Limit | Measured | From |
-|---|---|---|---|
-| Core clock at the slow corner, 5% OCV | 8.695 ns (115 MHz) | +0.43 ns slack with ideal clocks after placement | run 02, d94a807 |
-| Cells | about 32,000 | 35,006 at RAIL_WIDTH = 12 (34,710 in run 01; 41,080 at 14 bits) | synthesis at 28493c5; run 01 |
-| Block time | at most 840 core cycles | 837 (BLOCK_CYCLES read over SPI) | bench run fast_rate, 28493c5 |
-| Latency, ADC pin to DAC pin | at most 26 us | 22.563 us (delay ramp 0), 24.501 us (maximum delay of 31 samples) | bench runs workload and max_delay, 28493c5 |
-| Core utilization at the start | 56%, square core | 56%, core 1602.7 um, die 2328.5 um; 57.2% after placement | run 02, d94a807 |
-| Setup and hold, every mode and corner | met | not yet judged on a routed layout | open |
-| Clock insertion / skew | 3.5 ns; 0.6 ns core_clk, 0.5 ns rx_clk | not yet measured on the final tree | open |
-| ADC lane slack, DAC edge offset | 0.8 ns each side; -0.5 to +1.5 ns | not yet measured on the routed database | open |
-| Static IR drop | at most 3% per rail | not yet measured by sign-off | open |
-| DRC, LVS | clean, no waivers | not yet run | open |
+| Target | Limit | Measured |
+|---|---|---|
+| Core clock, slow corner with 5% OCV | 8.695 ns (115 MHz) | +0.216 ns worst setup slack over both modes and three corners |
+| Hold, every mode and corner | met | +0.116 ns worst (fast corner) |
+| Block time | at most 840 core cycles | 837 (BLOCK_CYCLES read over SPI, bench run fast_rate) |
+| Latency, ADC pin to DAC pin | at most 26 us | 22.563 us at delay 0, 24.501 us at the maximum delay of 31 samples |
+| Cells | about 32,000 | 34,800 after synthesis at RAIL_WIDTH = 12 (41,080 at 14 bits, run 01) |
+| Core utilization at the start | 56%, square core | core 1602.72 um square, die 2328.48 um; 58.7% after routing and repair |
+| Clock insertion from the pad | at most 3.5 ns | 2.04 ns on core_clk, 2.59 ns on rx_clk (falling-edge registers), slow corner |
+| Clock skew | 0.6 ns core_clk, 0.5 ns rx_clk | 0.142 ns core_clk, 0.297 ns rx_clk, slow corner |
+| ADC lanes: setup and hold slack | at least 0.8 ns each | met on all 14 lane edges; least extra slack 0.655 ns setup (adc_frame, slow) |
+| ADC lanes: data minus clock spread | at most 0.5 ns | 0.323 ns (slow corner) |
+| DAC lanes: edge offset from dac_clk | -0.5 to +1.5 ns | -0.342 to +1.320 ns over both corners |
+| Static IR drop | at most 3% per rail | 0.38% |
+| DRC, LVS | clean, no waivers | 0 markers (main and density rules), LVS clean |
+| Testbench coverage | 90% of lines and branches | 100% of lines and branches, three reasoned exclusions |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 29 of 30, 19 of 20 |
+
+Power on the workload run is 76.7 mW at the typical corner.
+
+## RTL freeze
+
+The RTL is frozen at commit a05b8d6, with the outline that the 56% starting utilization gave:
+a square core of 1602.72 um (424 rows) inside a die of 2328.48 um. The floorplan script holds
+that outline for later netlists. A later RTL change needs a reason from a report, a review or a
+failing test.
+
+## Open items
+
+| Item | Figure | Cause |
+|---|---|---|
+| Sign-off `rtl` check | 1118 of 5418 registers and 6 SRAM enable pins of the canceller read as differing | Not settled. Every such register sits behind the canceller's clock gate or feeds its enable. The equivalence check proves the final netlist equal to the RTL and stands in. |
+| DRC extra rules | not run | The kit's extra rules are left out at this size (`[decks] extra_rules = false`), as a release run leaves them out. |
+
+Other known weaknesses:
+
+- At 12-bit rails the forward transform saturates on band-limited noise above about -16 dBFS.
+  The testbench drives about -23 dBFS with both channels present.
+- The DAC launch registers have no reset by design (they are zeroed synchronously). The
+  four-state simulations start them at random two-state values, a listed exception.
+- The four-state testbench runs fit 40 s only in the simulator's fast two-state pace (28.5 s).
+  The plain pace takes 46 s.
+- BLOCK_CYCLES saturation at 65,535 cycles is not exercised (a coverage exclusion).
+- Two mutants survive the default draw: the ADC FIFO write-pointer synchronizer without reset,
+  and a redundant term of the canceller's clock-gate enable. A second draw (seed 2) catches 25
+  of 30, one short of the bar.
+- The DAC window is held by a delay cell that the ECO stage puts in front of the dac_clk launch
+  registers, rather than by the clock tree itself.
+- The density fill's coupling is not in the extracted parasitics, and the hand-off SPEF of the
+  slow and fast corners scales the extracted capacitance by +12% and -12% only.
 
 ## Using it
 
-The tools that the build needs are the synthesis, place-and-route, simulation and
-equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD and KLayout for the
-checks and pictures, Verilator, the IHP SG13G2 kit under `$PDK_ROOT` (default `/opt/pdk`), and
-the `signoff` command, which is this project's sign-off: only its SIGNOFF PASS counts as signed
-off.
+The tools that the build needs are the synthesis, place-and-route, simulation and equivalence
+tools named in [tools/README.rst](tools/README.rst), OpenROAD and KLayout, Verilator, the IHP
+SG13G2 kit under `$PDK_ROOT` (default `/opt/pdk`), and the `signoff` command, which is this
+project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 The test command, which CI runs through `.ci/run`:
 
     make ci THREADS=8
 
-It runs the sign-off command's function checks (configuration lock, design, testbench and
-mutants), synthesis and the flow through detailed placement with the floorplan check
-(`make check-floorplan`), the equivalence check of the placed netlist against the RTL, and the
-sign-off command's early run on the placed DEF.
-
-Other targets:
+It runs the sign-off command's function checks (configuration lock, design, testbench, coverage
+and mutants), synthesis and the flow through detailed placement, the floorplan check
+(`make check-floorplan`) and its failure on a bad input, the equivalence check of the placed
+netlist against the RTL, and the sign-off command's early run on the placed DEF. It takes about
+five minutes.
 
 | Target | What it does |
 |---|---|
-| `make synth`, `floorplan`, `pdn`, `place`, `clock`, `global_route` | one stage of the flow each, from the database of the stage before; a stage reruns only when the content of its inputs changes |
+| `make synth`, `floorplan`, `pdn`, `place`, `clock`, `global_route`, `route`, `eco`, `final` | one stage each, from the database of the stage before; a stage reruns only when the content of its inputs changes |
+| `make signoff` | every stage to the filled GDS, the hand-off views, the sign-off command with every check, then the scan shift, reset, lane and clock scripts on the final layout (about 50 minutes on 8 threads) |
+| `make handoff` | GDS, netlist, SDC by mode, SPEF and Liberty for each corner, LEF abstract |
 | `make bench`, `make bench-sim` | every testbench run in Verilator, and in the four-state simulator |
 | `make model-check` | the reference model alone against a DFT and a learned feedback path |
 | `make lane-table`, `make clock-report` | per-lane ADC and DAC windows, clock insertion and skew, at both corners |
 | `make scan-shift`, `make xcheck` | scan shift simulation of the stitched netlist, four-state reset simulation |
-| `make pictures` | layout pictures of the placed design |
+| `make equiv` | equivalence of the placed netlist (or `EQUIV_STAGE=final`) with the RTL |
 
 `build/` holds every result. Make it a link to a folder outside the checkout before a long run
 (`ln -s /var/cache/maewo/build build`).
@@ -74,25 +113,10 @@ Other targets:
 | rtl/ | SystemVerilog of every unit, one module a file, with wrappers for SRAMs, clock gates, clock muxes and synchronizers |
 | tb/ | top-level testbench and the bit-accurate reference model |
 | constraints/ | SDC for the functional and shift modes |
-| flow/ | the Tcl flow library: setup, floorplan, scan, power grid, placement, clock tree, routing, ECO |
+| flow/ | the Tcl flow library: setup, floorplan, scan, power grid, placement, clock tree, routing, ECO, final layout |
 | scripts/ | floorplan check, lane table, clock report, scan shift and reset simulations |
 | signoff/ | sign-off configuration, the locked limits and the list of open items |
 | doc/ | specification, interface, integration notes, design review table |
-| runs/ | run table and records |
+| runs/ | run table, records and the sign-off figures |
+| tests/ | unit benches, scan and reset simulation benches, bad-input cases |
 | tools/ | tool commands, versions and which tool runs each step |
-
-## Open items
-
-- Detailed routing, antenna repair, fill, seal ring, GDS and the full sign-off run in both
-  modes.
-- The per-lane table and the clock report on the routed database (`signoff/pending`).
-- Coverage in CI.
-- RTL freeze.
-
-## Known limitations
-
-- At 12-bit rails the forward transform saturates on band-limited noise above about -16 dBFS.
-  The testbench drives about -23 dBFS with both channels present.
-- The DAC launch registers have no reset by design (they are zeroed synchronously). The
-  four-state simulations start them at random two-state values, a listed exception of the
-  reset check.
