@@ -100,7 +100,9 @@ module canceller
   logic coef_write_enable;
   logic power_write_enable;
   logic reorder_write_enable;
-  logic valid [1:FINAL_STAGE];
+  // The stage pipelines of valid and bin are packed vectors, so that synthesis and the sign-off
+  // reader give their registers the same names.
+  logic [FINAL_STAGE:1] valid;
 
   always_comb begin
     pipeline_busy = spectrum_write_enable || coef_write_enable || power_write_enable || reorder_write_enable;
@@ -119,7 +121,7 @@ module canceller
   );
 
   // bin and block parity along the pipeline
-  logic [7:0] bin [1:FINAL_STAGE];
+  logic [FINAL_STAGE:1][7:0] bin;
   logic odd_block [1:6];
   logic [7:0] position;
 
