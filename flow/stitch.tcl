@@ -140,19 +140,27 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set keys [concat $falling $rising]
 
-  set last_group [dict get $groups [lindex $keys end]]
-  if {[first_stage [lindex $last_group end]]} {
-    set moved 0
-    foreach candidate [lreverse [lrange $last_group 0 end-1]] {
-      if {![first_stage $candidate]} {
-        set last_group [concat [lsearch -all -inline -not -exact $last_group $candidate] [list $candidate]]
-        dict set groups [lindex $keys end] $last_group
-        set moved 1
-        break
-      }
+  # A group that ends the chain or feeds a lockup latch must not end on a synchronizer's first
+  # stage, since that stage may drive nothing but the next flop of its own clock.
+  for {set index 0} {$index < [llength $keys]} {incr index} {
+    set key [lindex $keys $index]
+    set next [lindex $keys [expr {$index + 1}]]
+    if {$next ne "" && ([lindex $next 0] eq [lindex $key 0] || [lindex $next 1] ne [lindex $key 1])} {
+      continue
     }
-    if {!$moved} {
-      error "scan: chain $chain can only end on a synchronizer's first stage"
+    set members [dict get $groups $key]
+    if {[first_stage [lindex $members end]]} {
+      set moved 0
+      foreach candidate [lreverse [lrange $members 0 end-1]] {
+        if {![first_stage $candidate]} {
+          dict set groups $key [concat [lsearch -all -inline -not -exact $members $candidate] [list $candidate]]
+          set moved 1
+          break
+        }
+      }
+      if {!$moved} {
+        error "scan: chain $chain, group $key holds only synchronizer first stages"
+      }
     }
   }
 
