@@ -996,10 +996,10 @@ W = 12. Within a chain the registers of one clock branch (core_clk, or rx_clk or
 its test mux) and edge stay together, with the falling-edge registers at the head, so the
 falling-to-rising step needs no latch. Where a chain passes from one branch to another on the
 same edge, a lockup latch (sg13g2_dllrq_1, transparent while the launching clock is low) holds
-the bit for half a period. The four chains hold four such latches. No chain ends on the first
-stage of a synchronizer. scan_en reaches the registers through a buffer tree. Each scan_out
-passes an AND with test_mode, so the scan outputs stay low in the functional mode and the
-16 mA pads stay quiet. In the RTL, scan_out is tied low until the chains are stitched.
+the bit for half a period. The four chains hold four such latches. Neither a chain nor a group
+ahead of a lockup latch ends on the first stage of a synchronizer. scan_en reaches the
+registers through a buffer tree. Each scan_out passes an AND with test_mode, so the scan
+outputs stay low in the functional mode and the 16 mA pads stay quiet. In the RTL, scan_out is tied low until the chains are stitched.
 
 Constraints by mode
 -------------------
