@@ -99,11 +99,17 @@ failure is logic, not layout::
 
 Every register that the check reads as differing sits behind the canceller's clock gate or feeds
 its enable, and the netlist's gate enable reads ``valid[1]`` to ``valid[10]`` as the RTL's
-``pipeline_busy`` does. The canceller declares its stage arrays from index 1, so a naming offset
-was suspected, but a trial with the arrays declared from index 0 still gave 1,120 differing
-registers, and the trial was dropped. The cause is not settled. The equivalence check, which
-does not pair registers by name, proves the final netlist equal to the RTL
-(``make equiv EQUIV_STAGE=final``: EQUIVALENT, exit 0), and stands in on the pending list.
+``pipeline_busy`` does. Reading the RTL as the check does shows the cause: the reader turns
+``valid [1:FINAL_STAGE]`` into a 10-bit vector indexed 0 to 9 in reverse stage order, so the
+RTL's ``valid[1]`` is its ``valid[9]``, and it leaves the registers of the ``bin`` pipeline
+without names. Synthesis names both by stage, so the check pairs each register with another
+stage. A trial with the arrays declared from index 0 kept the reverse order (1,120 differing
+registers) and was dropped. Declaring ``valid`` as a packed vector ``[FINAL_STAGE:1]`` gives the
+reader the synthesis names, and so does a packed ``[FINAL_STAGE:1][7:0] bin``. The equivalence
+check, which does not pair registers by name, proves the final netlist equal to the RTL
+(``make equiv EQUIV_STAGE=final``: EQUIVALENT, exit 0), and stood in on the pending list until
+commit c4cd15f made both pipelines packed vectors. The rtl check then passed on the placed
+netlist, and run 04 repeats the sign-off.
 
 =============================== ================== ================== ================== ==================
 figure                          routed, before ECO first ECO          final, this run    final, 051be4b

@@ -10,9 +10,13 @@ run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) ov
 01    synthesis, 12 and 14 bits    ded3efb     n/a        n/a       n/a       n/a        n/a    n/a         `01 <01-rail-width.rst>`_
 02    detailed placement           d94a807     +0.43 (a)  0 (a)     -0.59 (b) n/a        n/a    1602.7 sq.  `02 <02-placement.rst>`_
 03    final GDS, full sign-off     051be4b     +0.216 (c) 0         +0.116    2 tracks   0      1602.7 sq.  `03 <03-route.rst>`_
+04    sign-off, stopped (d)        c561e9f     met        0         met       n/a        n/a    1602.7 sq.  `04 <04-signoff.rst>`_
+05    SIGNOFF PASS                 9db32b2     +0.244     0         +0.119    6 tracks   0      1602.7 sq.  `05 <04-signoff.rst>`_
 ===== ============================ =========== ========== ========= ========= ========== ====== =========== ========
 
 (a) core_clk with ideal clocks. The DDR port groups are not judged before the tree.
 (b) before the clock tree and hold repair.
 (c) sign-off's, over both modes and all three corners; SIGNOFF OPEN with the rtl check on the
     pending list. Without the ECO's dac_clk launch delay the run before gave +0.045 ns.
+(d) crossing check failed on a synchronizer's first stage ahead of a lockup latch; stopped
+    during DRC and LVS.

@@ -11,55 +11,52 @@ sets the two channels' bins, step sizes, gains and delays over SPI. The chip is 
 
 <img src="runs/03-route.png" width="300" alt="routed maewo_ocr">
 
-The picture shows the routed chip of run 03: the nine SRAMs in their four rows, power_ram alone
+The picture shows the routed chip of run 03 (run 05 has the same floorplan): the nine SRAMs in their four rows, power_ram alone
 at the west end of the lower band, the logic in the two bands between them, and the pad ring
 with the ADC lanes on the west edge and the DAC lanes on the east.
 
-**Status: not signed off.** The last full sign-off run (run 03, commit 051be4b) ended
-SIGNOFF OPEN: every check passed in both modes at the three corners except `rtl`, which stands in
-`signoff/pending` with its figure. The project's own scripts passed on the same layout.
+**Status: signed off.** The full sign-off run 05 (commit 9db32b2, `make signoff`) ended
+SIGNOFF PASS: every check of the sign-off command passed in both modes at the slow, typical and
+fast corners, and the project's own scripts (scan shift, four-state reset, lane table, clock
+report) passed on the same layout. `signoff/pending` is empty.
 
 ## Targets and measured results
 
-All figures below come from run 03 on commit 051be4b (`make signoff THREADS=8`), recorded in
-[runs/03-route.rst](runs/03-route.rst) and `runs/signoff.csv`, unless the row says otherwise.
+All figures below come from run 05 on commit 9db32b2 (`make signoff THREADS=8`), recorded in
+[runs/04-signoff.rst](runs/04-signoff.rst) and `runs/signoff.csv`, unless the row says otherwise.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Core clock, slow corner with 5% OCV | 8.695 ns (115 MHz) | +0.216 ns worst setup slack over both modes and three corners |
-| Hold, every mode and corner | met | +0.116 ns worst (fast corner) |
+| Core clock, slow corner with 5% OCV | 8.695 ns (115 MHz) | +0.244 ns worst setup slack over both modes and three corners |
+| Hold, every mode and corner | met | +0.119 ns worst (fast corner) |
 | Block time | at most 840 core cycles | 837 (BLOCK_CYCLES read over SPI, bench run fast_rate) |
 | Latency, ADC pin to DAC pin | at most 26 us | 22.563 us at delay 0, 24.501 us at the maximum delay of 31 samples |
-| Cells | about 32,000 | 34,800 after synthesis at RAIL_WIDTH = 12 (41,080 at 14 bits, run 01) |
-| Core utilization at the start | 56%, square core | core 1602.72 um square, die 2328.48 um; 58.7% after routing and repair |
-| Clock insertion from the pad | at most 3.5 ns | 2.04 ns on core_clk, 2.59 ns on rx_clk (falling-edge registers), slow corner |
-| Clock skew | 0.6 ns core_clk, 0.5 ns rx_clk | 0.142 ns core_clk, 0.297 ns rx_clk, slow corner |
-| ADC lanes: setup and hold slack | at least 0.8 ns each | met on all 14 lane edges; least extra slack 0.655 ns setup (adc_frame, slow) |
-| ADC lanes: data minus clock spread | at most 0.5 ns | 0.323 ns (slow corner) |
-| DAC lanes: edge offset from dac_clk | -0.5 to +1.5 ns | -0.342 to +1.320 ns over both corners |
+| Cells | about 32,000 | 34,946 after synthesis at RAIL_WIDTH = 12 (41,080 at 14 bits, run 01) |
+| Core utilization at the start | 56%, square core | core 1602.72 um square, die 2328.48 um; 58.8% after routing and repair |
+| Clock insertion from the pad | at most 3.5 ns | 1.98 ns on core_clk, 2.60 ns on rx_clk (falling-edge registers), slow corner |
+| Clock skew | 0.6 ns core_clk, 0.5 ns rx_clk | 0.158 ns core_clk registers (0.313 ns to the SRAMs), 0.267 ns rx_clk, slow corner |
+| ADC lanes: setup and hold slack | at least 0.8 ns each | met on all 14 lane edges at both corners; least slack beyond the 0.8 ns is 0.581 ns (setup, slow) |
+| ADC lanes: data minus clock spread | at most 0.5 ns | 0.299 ns (slow corner) |
+| DAC lanes: edge offset from dac_clk | -0.5 to +1.5 ns | -0.354 to +1.287 ns over both corners |
 | Static IR drop | at most 3% per rail | 0.38% |
 | DRC, LVS | clean, no waivers | 0 markers (main and density rules), LVS clean |
 | Testbench coverage | 90% of lines and branches | 100% of lines and branches, three reasoned exclusions |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 29 of 30, 19 of 20 |
 
-Power on the workload run is 76.7 mW at the typical corner.
+Power on the workload run is 76.4 mW at the typical corner.
 
 ## RTL freeze
 
-The RTL is frozen at commit a05b8d6, with the outline that the 56% starting utilization gave:
-a square core of 1602.72 um (424 rows) inside a die of 2328.48 um. The floorplan script holds
-that outline for later netlists. A later RTL change needs a reason from a report, a review or a
-failing test.
+The RTL is frozen, with the outline that the 56% starting utilization gave: a square core of
+1602.72 um (424 rows) inside a die of 2328.48 um. The floorplan script holds that outline for
+later netlists. A later RTL change needs a reason from a report, a review or a failing test.
+The last one, commit c4cd15f, made the canceller's valid and bin stage pipelines packed vectors,
+because the sign-off rtl check of run 03 paired their registers with the wrong stages.
 
-## Open items
+## Open items and known weaknesses
 
-| Item | Figure | Cause |
-|---|---|---|
-| Sign-off `rtl` check | 1118 of 5418 registers and 6 SRAM enable pins of the canceller read as differing | Not settled. Every such register sits behind the canceller's clock gate or feeds its enable. The equivalence check proves the final netlist equal to the RTL and stands in. |
-| DRC extra rules | not run | The kit's extra rules are left out at this size (`[decks] extra_rules = false`), as a release run leaves them out. |
-
-Other known weaknesses:
-
+- The kit's extra DRC rules are left out at this size (`[decks] extra_rules = false`), as a
+  release run leaves them out.
 - At 12-bit rails the forward transform saturates on band-limited noise above about -16 dBFS.
   The testbench drives about -23 dBFS with both channels present.
 - The DAC launch registers have no reset by design (they are zeroed synchronously). The
