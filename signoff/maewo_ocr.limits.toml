@@ -131,3 +131,9 @@ max = 840
 [[goal]]
 figure = "bench_max_latency_ns"
 max = 26000
+
+# Outline frozen with the RTL: a 1602.72 um square core at 56% starting utilization inside a
+# 2328.48 um square die with its pad ring and seal ring
+[[goal]]
+figure = "die_area_um2"
+max = 5422000
