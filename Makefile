@@ -47,7 +47,7 @@ $(eval $(call stage_key,synth,$(SYNTH_SETTINGS),$(RTL_FILES) $(SDC) tools/synth.
 $(eval $(call stage_key,floorplan,$(THREADS),$(BUILD)/synth.key $(SDC) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl))
 $(eval $(call stage_key,pdn,$(THREADS),$(BUILD)/floorplan.key flow/setup.tcl flow/pdn.tcl))
 $(eval $(call stage_key,place,$(THREADS),$(BUILD)/pdn.key flow/setup.tcl flow/place.tcl flow/stitch.tcl flow/checks.tcl))
-$(eval $(call stage_key,clock,$(THREADS),$(BUILD)/place.key flow/setup.tcl flow/clock.tcl))
+$(eval $(call stage_key,clock,$(THREADS),$(BUILD)/place.key flow/setup.tcl flow/clock.tcl constraints/shift.sdc))
 $(eval $(call stage_key,global_route,$(THREADS),$(BUILD)/clock.key flow/setup.tcl flow/global_route.tcl))
 $(eval $(call stage_key,route,$(THREADS),$(BUILD)/global_route.key flow/setup.tcl flow/route.tcl))
 $(eval $(call stage_key,eco,$(THREADS),$(BUILD)/route.key flow/setup.tcl flow/eco.tcl constraints/shift.sdc))

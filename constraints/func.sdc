@@ -89,11 +89,9 @@ set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Test pins
-# Sign-off's functional mode holds scan_en low, so that chains between domains are not taken for
-# crossings. The flow leaves it free to have the shift paths repaired for hold.
-if {[info exists ::SIGNOFF_MODE]} {
-  set_case_analysis 0 [get_ports scan_en]
-}
+# scan_en is low in functional operation, so that the chains between domains are not taken for
+# crossings. The shift paths are timed and repaired in the shift mode.
+set_case_analysis 0 [get_ports scan_en]
 set_input_delay -clock core_clk -max 2.61 [get_ports scan_en]
 set_input_delay -clock core_clk -min 0.0 [get_ports scan_en]
 set scan_inputs [get_ports {scan_in[*]}]

@@ -974,14 +974,61 @@ removal or resizing, because a placement that treated the delay cells as buffers
 the ADC chains.
 
 
+Port clock leaves
+-----------------
+
+The tree builder clusters sinks by place and depth, and left to itself it hung the dac_clk
+launch pair on an earlier branch of the rx_clk tree than the lane pairs (0.17 ns on the rising
+edge and 0.25 ns on the falling edge at the slow corner, run record 03). The clock stage
+therefore gives each port group one leaf buffer per rx_clk edge before the tree is built:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Leaf
+     - Drives
+   * - adc_rise_leaf
+     - the seven rising-edge capture registers
+   * - adc_fall_leaf
+     - the clock inverters of the seven capture pairs
+   * - dac_rise_leaf
+     - the rising-edge register of dac_clk, and a second buffer that drives the seven rising-edge
+       lane registers
+   * - dac_fall_leaf
+     - the clock inverters of the seven lane pairs, and a second buffer that drives the clock
+       inverter of dac_clk
+
+The builder balances each leaf as a single sink, so every register of one group and edge is
+clocked from one net. The leaves, the two offset buffers and the nets of every launch and
+capture cell are kept out of timing repair. The repair runs in a session with both corners, where
+the generated dac_clk gets the slow corner's latency at the fast corner, and it once padded the
+lanes between their launch registers and the XOR for hold misses that no single corner has.
+
+The two offset buffers come from the output pads, which rise slower than they fall into 8 pF. A
+lane that falls while dac_clk rises is early in its window, most at the fast corner, and a lane
+that rises while dac_clk falls is late, most at the slow corner. With one clock arrival for the
+whole group, the routed layout of run 06 (before the offset buffers) had rising-edge offsets of
+-0.37 to -0.28 ns at the fast corner and falling-edge offsets of up to +1.35 ns at the slow corner
+for the lanes whose launch cells sat at their pads, which left about 0.09 and 0.1 ns of slack.
+One buffer behind the rising leaf makes the lanes' rising edges later than dac_clk's, and one
+behind the falling leaf makes dac_clk's falling edge later than the lanes'. A buffer slows down
+with the corner as the pad does, so both binding sides gain at the corner where they bind, while
+the other two sides (rising edge late, falling edge early) have about 0.4 ns to give.
+
+Each launch cell, with its two registers and its clock inverter, is placed next to its pad at
+the core edge after global placement, in the same order from the edge inwards for every lane.
+The placer had pulled the dac_frame launch cell 260 um along the edge towards the logic that
+feeds it, which made that lane alone 0.2 ns late.
+
 Lane table
 ----------
 
-The per-lane table (make lane-table) reports, from the latest stage with a clock tree, the
-setup and hold slack of every ADC lane beyond the 0.8 ns margin, the data-minus-clock spread,
-and every DAC lane's offset from its dac_clk edge at both edges, at the slow and fast corners.
-The exit criteria take it from the routed database. It has not yet been met on a clock tree of
-the flow, and the open items of the sign-off carry its best figures.
+The per-lane table (make lane-table, and the hand-off view lane_table.txt) reports, from the
+latest stage with a clock tree, the setup and hold slack of every ADC lane beyond the 0.8 ns
+margin, the data-minus-clock spread, and every DAC lane's offset from its dac_clk edge at both
+edges, at the slow and fast corners, each row marked met or missed. The windows must be met on
+the routed layout before the ECO.
 
 
 Scan and clock gates
@@ -999,17 +1046,34 @@ same edge, a lockup latch (sg13g2_dllrq_1, transparent while the launching clock
 the bit for half a period. The four chains hold four such latches. Neither a chain nor a group
 ahead of a lockup latch ends on the first stage of a synchronizer. scan_en reaches the
 registers through a buffer tree. Each scan_out passes an AND with test_mode, so the scan
-outputs stay low in the functional mode and the 16 mA pads stay quiet. In the RTL, scan_out is tied low until the chains are stitched.
+outputs stay low in the functional mode and the 16 mA pads stay quiet. In the RTL, scan_out is
+tied low until the chains are stitched.
+
+In shift the test muxes give the rx_clk and spi_clk registers core_clk. Taken straight from the
+pad, it reached them up to 0.8 ns before the core registers at the slow corner, since their own
+trees are shallower than the core_clk tree. Every functional path from those registers into the
+core, such as a synchronizer's first stage or a FIFO word, then missed hold in shift, because
+the kit's scan flops check hold at D whatever SCE selects. In run 05 the ECO bought this back
+with 800 hold buffers on 106 such D pins, and those buffers also slow the functional crossings.
+The clock stage now feeds each test mux through a chain of clock buffers, grown one buffer at a
+time until the median arrival of the branch's registers in shift meets that of the core
+registers at the slow corner. Buffers slow down with the corner as the tree does, so the branches
+stay together at the fast corner too. The chain links themselves need no such care, because
+each change of branch passes a lockup latch.
 
 Constraints by mode
 -------------------
 
-The constraints are arranged by clock and interface, one set per mode. dac_clk is a generated
+The constraints are arranged by clock and interface, one file per mode, and every reader takes
+the same file: synthesis, each layout stage, sign-off and the hand-off. Placement times the
+functional mode, and from the clock tree on every stage times and repairs both modes at the slow
+and fast corners, so shift hold is repaired in shift and never by leaving scan_en free in
+``func``. dac_clk is a generated
 clock at its port that pairs rising rx_clk edges with rising dac_clk edges and falling with
 falling, so the timer credits the shared tree. In ``func`` the DAC lanes carry an output delay
 of -1.5 ns maximum and 0.5 ns minimum against dac_clk at both edges, the SPI inputs 40 ns after
-the falling edge and spi_miso 5 ns before the rising edge. test_mode is a case-analysis
-constant. scan_in stays timed in ``func`` at 30% of the core_clk period, while scan_out is constant
+the falling edge and spi_miso 5 ns before the rising edge. test_mode and scan_en are
+case-analysis constants (0). scan_in stays timed in ``func`` at 30% of the core_clk period, while scan_out is constant
 low there, held by its AND with test_mode. Each
 DAC lane is compared only with the dac_clk edge that comes from the same rx_clk edge (a
 multicycle of 0 for setup and -1 for hold), and the opposite-edge pairs are dropped. This

@@ -2,11 +2,106 @@
 
 source flow/setup.tcl
 
+set block [ord::get_db_block]
+
+# Port clock leaves
+# The eight DAC launch pairs and the seven ADC capture pairs each get one buffer per rx_clk edge,
+# which drives the rising-edge registers or the pairs' own clock inverters, and nothing else. The
+# tree builder balances each leaf as one sink and can no longer spread the registers of one
+# edge over branches of different depth, so the lanes and dac_clk leave, and the lanes are
+# captured, on one clock arrival per edge. The leaves are kept out of repair.
+proc port_clock_leaf {name pins} {
+  set block [ord::get_db_block]
+  set insts {}
+  foreach pin $pins {
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} {
+      error "clock: no instance for the port clock pin $pin"
+    }
+    lappend insts $inst
+    $inst setDoNotTouch 0
+  }
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pins] \
+    -buffer_name $name -net_name ${name}_net]
+  foreach inst $insts {
+    $inst setDoNotTouch [regexp $::hand_placed [$inst getName]]
+  }
+  set leaf [$block findInst [get_full_name $buffer]]
+  $leaf setDoNotTouch 1
+  lappend ::port_leaves $leaf
+  puts "clock: [get_full_name $buffer] drives [llength $pins] pins"
+}
+
+set port_leaves {}
+set dac_cells {u_dac_lane0 u_dac_lane1 u_dac_lane2 u_dac_lane3 u_dac_lane4 u_dac_lane5 u_dac_frame u_dac_clock}
+set adc_cells {u_adc_lane0 u_adc_lane1 u_adc_lane2 u_adc_lane3 u_adc_lane4 u_adc_lane5 u_adc_frame}
+foreach {kind cells} [list dac $dac_cells adc $adc_cells] {
+  set rising {}
+  set falling {}
+  foreach cell $cells {
+    lappend rising [get_full_name [get_pins u_rx_port.$cell.rise_q*/CLK]]
+    lappend falling u_rx_port.$cell.u_clock_inverter.inverter_cell/A
+  }
+  port_clock_leaf ${kind}_rise_leaf $rising
+  port_clock_leaf ${kind}_fall_leaf $falling
+}
+
+# DAC edge offsets
+# The output pads rise slower than they fall into 8 pF, so a lane that falls while dac_clk rises
+# comes early in its window, most at the fast corner, and a lane that rises while dac_clk falls
+# comes late, most at the slow corner. One buffer between the rising leaf and the lanes' rising
+# registers, and one between the falling leaf and the clock inverter of dac_clk, move both edges
+# towards the middle of the -0.5 to +1.5 ns window. A buffer slows down with the corner as the
+# pad does.
+set lane_rise_pins [lmap cell [lrange $dac_cells 0 end-1] {get_full_name [get_pins u_rx_port.$cell.rise_q*/CLK]}]
+port_clock_leaf dac_rise_lane_offset $lane_rise_pins
+port_clock_leaf dac_fall_clock_offset [list u_rx_port.u_dac_clock.u_clock_inverter.inverter_cell/A]
+foreach leaf $port_leaves {
+  [[$leaf findITerm X] getNet] setDoNotTouch 1
+}
+
+# Launch register outputs
+# The output of each DAC launch register drives the XOR and, behind one buffer, its partner's
+# feedback and the scan chain, so that every lane's register sees the same load.
+foreach cell $dac_cells {
+  foreach register {rise_q fall_q} {
+    set output [get_pins u_rx_port.$cell.$register*/Q]
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      if {![string match u_rx_port.$cell.combine_cell/* [get_full_name $pin]]} {
+        lappend loads [get_full_name $pin]
+      }
+    }
+    if {[llength $loads] > 0} {
+      insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins $loads] \
+        -buffer_name ${cell}_${register}_tap -net_name ${cell}_${register}_tap
+    }
+  }
+}
+
+# Port lane paths
+# Timing repair in a session with both corners sees dac_clk, a generated clock, with the slow
+# corner's latency at the fast one, and pads the DAC lanes between their launch registers and the
+# XOR for hold misses that no single corner has. Those cells push the lanes late in their window.
+# The nets of every launch and capture cell are therefore kept as synthesis wrote them.
+set lane_nets 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_rx_port\.u_(dac|adc)_(lane[0-9]|frame|clock)\.} [$inst getName]] || ![regexp $hand_placed [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      incr lane_nets
+    }
+  }
+}
+puts "clock: $lane_nets nets of the port lanes kept out of repair"
+
 # The test clock muxes pass core_clk to the rx_clk and spi_clk registers in shift mode only. Their
 # test inputs are taken off core_clk while the trees are built, or the builder follows core_clk
-# through them and hangs those registers on the core_clk tree. They go back on the root of the
-# core_clk tree afterwards, since shift runs at 25 MHz.
-set block [ord::get_db_block]
+# through them and hangs those registers on the core_clk tree.
 set core_clock_net NULL
 foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
   if {[string match sg13g2_IOPadIn [[[$iterm getInst] getMaster] getName]]} {
@@ -33,46 +128,111 @@ foreach inst $test_muxes {
 
 # The cells' fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8 sinks.
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.3
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
 
 # The builder copies a mux that drives many sinks, and a copy has no test input either. A copy
-# shares the functional clock input of its original.
-set restored 0
+# belongs to the test mux whose functional clock reaches it through the buffers and inverters of
+# the tree.
+proc clock_source {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+set mux_groups [dict create]
+foreach original $test_muxes {
+  dict set mux_groups [$original getName] {}
+}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_mux2_* [[$inst getMaster] getName]] || [[$inst findITerm A1] getNet] ne "NULL"} {
     continue
   }
-  set clock_input [[$inst findITerm A0] getNet]
+  set source [clock_source [[$inst findITerm A0] getNet]]
   foreach original $test_muxes {
-    if {[[$original findITerm A0] getNet] eq $clock_input} {
-      [$inst findITerm A1] connect $core_clock_net
-      $inst setDoNotTouch 1
-      incr restored
+    if {$source eq [clock_source [[$original findITerm A0] getNet]]} {
+      dict lappend mux_groups [$original getName] $inst
       break
     }
   }
 }
-puts "clock: test input restored on $restored muxes, [llength $test_muxes] of them before the tree"
-set_propagated_clock [all_clocks]
+
+# Test clock chains
+# In shift mode the test muxes would take core_clk straight from the pad, ahead of the core_clk
+# tree, and clock the rx_clk and spi_clk registers up to 0.8 ns before the core registers at the
+# slow corner. Every functional path from those registers into the core then misses hold in
+# shift, since the kit's flops check hold at D whatever the scan enable selects. Each mux group
+# therefore takes its test clock through a chain of clock buffers, grown until the median
+# arrival of its registers meets the median of the core registers. Buffers slow down with the
+# corner as the tree does, so the chain keeps the branches together at both corners.
+read_shift_mode
+estimate_parasitics -placement
+
+proc median_arrival {pins} {
+  set arrivals [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
+  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+# rising-edge register clock pins of each functional clock, measured in shift at the slow corner
+set clock_pins [dict create]
+foreach clock {core_clk rx_clk spi_clk} {
+  dict set clock_pins $clock [all_registers -rise_clock $clock -clock_pins -edge_triggered]
+}
+set_mode shift
+
+dict for {original muxes} $mux_groups {
+  set branch [lindex [split $original .] 0]
+  set branch_pins [dict get $clock_pins [expr {$branch eq "rx_clock_mux" ? "rx_clk" : "spi_clk"}]]
+  foreach inst $muxes {
+    $inst setDoNotTouch 0
+    [$inst findITerm A1] connect $core_clock_net
+  }
+  set stages 0
+  while {1} {
+    set core_arrival [median_arrival [dict get $clock_pins core_clk]]
+    set branch_arrival [median_arrival $branch_pins]
+    set gap [expr {$core_arrival - $branch_arrival}]
+    puts [format "clock: %s branch %.3f ns, core %.3f ns, gap %.3f ns after %d buffers" \
+      $branch $branch_arrival $core_arrival $gap $stages]
+    if {$stages > 0 && ($gap < 0.06 || $stages >= 12)} {
+      break
+    }
+    set loads [lmap inst $muxes {get_full_name [get_pins [$inst getName]/A1]}]
+    set name ${branch}_test_clock_$stages
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $loads] -buffer_name $name -net_name $name]
+    [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+    incr stages
+    estimate_parasitics -placement
+  }
+  foreach inst $muxes {
+    $inst setDoNotTouch 1
+  }
+  puts "clock: [llength $muxes] muxes of $branch take the test clock through $stages buffers"
+}
+set_mode func
 
 report_clock_skew -setup > $stage_dir/skew.rpt
 report_clock_latency > $stage_dir/latency.rpt
 
-# Hold into the SRAM inputs needs about 0.1 ns in hand to survive extraction.
+# Hold into the SRAM inputs needs about 0.1 ns in hand to survive extraction. Only the ends under
+# that margin are padded, since the repair otherwise keeps slack in hand at every narrow end.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.1
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.1 -hold_missed_only
 detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $stage_dir/setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $stage_dir/hold.rpt
-report_checks -path_delay max -group_path_count 1 -format end
-report_checks -path_delay min -group_path_count 1 -format end
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
+report_timing_by_scene $stage_dir
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt
 report_design_area
 

@@ -8,8 +8,9 @@ global_route -congestion_report_file $stage_dir/congestion.rpt
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05
-# Hold into the SRAM inputs needs about 0.1 ns in hand to survive extraction.
-repair_timing -hold -hold_margin 0.1
+# Hold into the SRAM inputs needs about 0.1 ns in hand to survive extraction. Only the ends under
+# that margin are padded.
+repair_timing -hold -hold_margin 0.1 -hold_missed_only
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
 
@@ -32,13 +33,6 @@ write_verilog $stage_dir/$top.v
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
 write_spef $stage_dir/$top.spef
 read_spef $stage_dir/$top.spef
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $stage_dir/setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $stage_dir/hold.rpt
-report_checks -path_delay max -group_path_count 1 -format end
-report_checks -path_delay min -group_path_count 1 -format end
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
+report_timing_by_scene $stage_dir
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt
 report_design_area

@@ -31,8 +31,36 @@ if {[file extension $::env(FLOW_INPUT)] eq ".v"} {
 set stages {floorplan pdn place clock global_route route eco final}
 set ::clock_tree_built [expr {[lsearch $stages $::env(FLOW_STAGE)] > [lsearch $stages clock]}]
 
-# the messages are kept for the checks at the end of placement
-tee -variable sdc_messages [list read_sdc $::env(FLOW_SDC)]
+# Functional mode at both corners. The messages are kept for the checks at the end of placement.
+tee -variable sdc_messages [list read_sdc -mode func $::env(FLOW_SDC)]
+
+# Shift mode at both corners, once the clock tree is built. In shift the rx_clk and spi_clk
+# registers run on core_clk through the test muxes, so their paths into core registers are
+# repaired in this mode only.
+proc read_shift_mode {} {
+  read_sdc -mode shift constraints/shift.sdc
+  define_scene shift_slow -mode shift -liberty [concat $::env(LIB_SLOW_CELLS) $::env(LIB_SLOW_PADS) $::env(LIB_SLOW_SRAMS)]
+  define_scene shift_fast -mode shift -liberty [concat $::env(LIB_FAST_CELLS) $::env(LIB_FAST_PADS) $::env(LIB_FAST_SRAMS)]
+  set_mode func
+}
+if {$::clock_tree_built} {
+  read_shift_mode
+}
+
+# Setup and hold of every mode and corner: worst paths to files, one line per group to the log
+proc report_timing_by_scene {stage_dir} {
+  set scenes {slow fast}
+  if {$::clock_tree_built} {
+    lappend scenes shift_slow shift_fast
+  }
+  foreach scene $scenes {
+    puts "scene $scene"
+    report_checks -path_delay max -scenes $scene -group_path_count 5 -format full_clock_expanded > $stage_dir/setup_$scene.rpt
+    report_checks -path_delay min -scenes $scene -group_path_count 5 -format full_clock_expanded > $stage_dir/hold_$scene.rpt
+    report_checks -path_delay max -scenes $scene -group_path_count 1 -format end
+    report_checks -path_delay min -scenes $scene -group_path_count 1 -format end
+  }
+}
 
 # wire values fitted to the kit's extraction
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -33,7 +33,6 @@ if {[file extension $design] eq ".odb"} {
 }
 
 # Constraints with the tree built
-set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
 read_sdc [file dirname [file dirname [file normalize [info script]]]]/constraints/func.sdc
 
