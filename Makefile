@@ -154,40 +154,8 @@ $(BUILD)/%/$(TOP).openroad.odb: $(BUILD)/%/done
 
 openroad-db: $(BUILD)/$(DB_STAGE)/$(TOP).openroad.odb
 
-# Hand-off views of the final layout. The SPEF of each corner is the extraction with the
-# capacitance scaled as the sign-off corners take it (maximum +12%, minimum -12%). Each Liberty
-# model is written in a session of its own corner.
-HANDOFF := $(BUILD)/handoff
-VIEW_CORNERS := slow typ fast
-
-$(HANDOFF)/done: $(BUILD)/final/done flow/views.tcl constraints/func.sdc constraints/shift.sdc
-	@mkdir -p $(@D)
-	cp $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).v $(@D)/
-	cp constraints/func.sdc $(@D)/$(TOP)_func.sdc
-	cp constraints/shift.sdc $(@D)/$(TOP)_shift.sdc
-	for corner in $(VIEW_CORNERS); do \
-	  case $$corner in slow) scale=1.12;; typ) scale=1;; fast) scale=0.88;; esac; \
-	  sed "s/^\*C_UNIT 1 PF$$/*C_UNIT $$scale PF/" $(BUILD)/final/$(TOP).spef > $(@D)/$(TOP)_$$corner.spef; \
-	  grep -q "^\*C_UNIT $$scale PF$$" $(@D)/$(TOP)_$$corner.spef || { echo "no capacitance unit in the SPEF"; exit 1; }; \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(@D) VIEW_DB=$(BUILD)/final/$(TOP).odb $(PNR_RUN) flow/views.tcl \
-	    > $(@D)/views_$$corner.log 2>&1 || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
-	done
-	@ls $(@D)
-	touch $@
-
-handoff: $(HANDOFF)/done
-
-# ADC and DAC lane windows, clock insertion and skew, on the routed layout with the hand-off
-# parasitics of each corner. TIMING_STAGE=clock gives a placement estimate before routing.
-TIMING_STAGE ?= final
-TIMING_SPEF = $(if $(filter final,$(TIMING_STAGE)),$(HANDOFF)/$(TOP)_$(1).spef)
-lane-table: $(BUILD)/$(TIMING_STAGE)/done $(if $(filter final,$(TIMING_STAGE)),$(HANDOFF)/done)
-	LANE_DESIGN=$(BUILD)/$(TIMING_STAGE)/$(TOP).def LANE_SPEF_SLOW=$(call TIMING_SPEF,slow) \
-	  LANE_SPEF_FAST=$(call TIMING_SPEF,fast) LANE_OUT=$(BUILD)/lanes $(VIEW_RUN) scripts/lane_table.tcl
-
-clock-report: $(BUILD)/$(TIMING_STAGE)/done $(if $(filter final,$(TIMING_STAGE)),$(HANDOFF)/done)
-	CLOCK_DESIGN=$(BUILD)/$(TIMING_STAGE)/$(TOP).def CLOCK_SPEF_SLOW=$(call TIMING_SPEF,slow) \
-	  CLOCK_SPEF_FAST=$(call TIMING_SPEF,fast) CLOCK_OUT=$(BUILD)/clocks $(VIEW_RUN) scripts/clock_report.tcl
+# hand-off views, lane table and clock report
+include flow/handoff.mk
 
 # Sign-off of the whole chip from this checkout: every stage to the GDS, the sign-off command with
 # every check, then the project's own checks of the routed layout. Each runs even if one before
@@ -213,7 +181,7 @@ include tools/checks.mk
 clean-flow:
 	rm -rf $(BUILD)
 
-.PHONY: synth floorplan pdn place clock global_route route eco final check-floorplan check-floorplan-bad-input equiv ci-flow pictures openroad-db handoff lane-table clock-report signoff clean-flow FORCE
+.PHONY: synth floorplan pdn place clock global_route route eco final check-floorplan check-floorplan-bad-input equiv ci-flow pictures openroad-db signoff clean-flow FORCE
 
 # Continuous integration: the sign-off command's function checks, the flow through
 # placement with its checks, equivalence, and the early sign-off of the placed design
@@ -227,6 +195,6 @@ ci-function:
 ci-early: $(BUILD)/place/done
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff-early
 
-ci: ci-function ci-flow ci-early
+ci: ci-function ci-flow ci-early check-handoff-bad-input
 
 .PHONY: ci ci-function ci-early

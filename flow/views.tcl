@@ -20,13 +20,42 @@ read_db $::env(VIEW_DB)
 
 # Functional mode with the tree built, as sign-off times it. The SDC has no driving cell, whose
 # delay would otherwise go into every arc of the model.
-set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 read_spef $view_dir/${top}_$corner.spef
 
 write_timing_model -library_name ${top}_$corner $view_dir/${top}_$corner.lib
 
-if {$corner eq "typ"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/$top.lef
+if {$corner ne "typ"} {
+  exit
 }
+
+# LEF abstract
+# Each port is pinned on TopMetal2 over every bond pad that it has, where the bond wire lands.
+# The layout gives the supply ports the core grid's straps as pins too, and the signal ports a
+# Metal5 pin for the router's check, so this session's copy drops all of them first.
+set block [ord::get_db_block]
+set top_metal [[ord::get_db_tech] findLayer TopMetal2]
+set bond_pads [dict create]
+foreach inst [$block getInsts] {
+  set pad [$inst findITerm pad]
+  if {[[$inst getMaster] getType] eq "COVER" && $pad ne "NULL" && [$pad getNet] ne "NULL"} {
+    dict lappend bond_pads [[$pad getNet] getName] $inst
+  }
+}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![dict exists $bond_pads $name]} {
+    error "views: port $name has no bond pad"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  foreach bond_pad [dict get $bond_pads $name] {
+    set box [$bond_pad getBBox]
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $top_metal [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    $bpin setPlacementStatus FIRM
+  }
+}
+write_abstract_lef -bloat_occupied_layers $view_dir/$top.lef

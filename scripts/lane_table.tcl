@@ -153,7 +153,23 @@ proc need {path keys where} {
   }
 }
 
+# Every row is marked against its window and goes to the table as well as to the log
 set failed 0
+set table {}
+proc row {text} {
+  global table
+  lappend table $text
+  puts $text
+}
+proc verdict {missed} {
+  global failed
+  if {$missed} {
+    incr failed
+    return missed
+  }
+  return met
+}
+
 foreach file $reports {
   if {[catch {
     set handle [open $file]
@@ -189,11 +205,18 @@ foreach file $reports {
       error "$file: the report ends early"
     }
     set corner [lindex [dict get $header corner] 0]
-    puts "\nLane table at the $corner corner ([lindex [dict get $header corner] 1]), parasitics [dict get $header parasitics]"
+    # The SPEF goes by its name alone, so that the table does not depend on the build folder.
+    regsub {\((.*/)?([^/]*)\)$} [dict get $header parasitics] {(\2)} parasitics
+    if {[llength $table]} {
+      row ""
+    }
+    row "Lane table at the $corner corner ([lindex [dict get $header corner] 1]), parasitics $parasitics"
 
     # ADC lanes
-    puts "\nADC capture (slack includes the 0.8 ns margin; data and clock delays from the pins, ns)"
-    puts [format "%-12s %-5s %9s %9s %9s %9s %9s %9s" lane edge setup hold data_max clock_max data_min clock_min]
+    row ""
+    row "ADC capture. Slacks count beyond the 0.8 ns that every lane must keep, and the data and clock"
+    row "delays run from the pins to the capture register (ns)."
+    row [format "%-12s %-5s %9s %9s %9s %9s %9s %9s  %s" lane edge setup hold data_max clock_max data_min clock_min window]
     set spreads [dict create]
     foreach lane $adc_ports {
       need $header [list endpoints,$lane] $file
@@ -220,33 +243,36 @@ foreach file $reports {
         }
         lassign [dict get $found $edge max] setup data_max clock_max
         lassign [dict get $found $edge min] hold data_min clock_min
-        set mark ""
-        if {$setup < 0 || $hold < 0} {
-          set mark "  MISS"
-          incr failed
-        }
-        puts [format "%-12s %-5s %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f%s" $lane $edge $setup $hold $data_max $clock_max $data_min $clock_min $mark]
+        set mark [verdict [expr {$setup < 0 || $hold < 0}]]
+        row [format "%-12s %-5s %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f  %s" $lane $edge $setup $hold $data_max $clock_max $data_min $clock_min $mark]
       }
     }
+
+    # Spread of data minus clock over the lanes
+    row ""
+    row "Data minus clock delay over the seven ADC lanes, limit $adc_spread_limit ns"
+    row [format "%-18s %-5s %9s %9s %9s  %s" registers paths lowest highest spread window]
     foreach key [lsort [dict keys $spreads]] {
       set values [dict get $spreads $key]
       if {[llength $values] != [llength $adc_ports]} {
         error "$file: [llength $values] lanes for $key"
       }
-      set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
-      set mark [expr {$spread > $adc_spread_limit ? "  MISS" : ""}]
-      if {$mark ne ""} {
-        incr failed
-      }
-      puts [format "data minus clock spread, %s-edge registers, %s paths: %.3f ns (limit %.1f)%s" {*}[split $key ,] $spread $adc_spread_limit $mark]
+      lassign [split $key ,] edge side
+      set lowest [tcl::mathfunc::min {*}$values]
+      set highest [tcl::mathfunc::max {*}$values]
+      set spread [expr {$highest - $lowest}]
+      row [format "%-18s %-5s %9.3f %9.3f %9.3f  %s" "$edge-edge" $side $lowest $highest $spread [verdict [expr {$spread > $adc_spread_limit}]]]
     }
 
     # DAC lanes
-    puts "\nDAC launch (offset = lane edge minus dac_clk edge at the pins, window $dac_early_limit to +$dac_late_limit ns)"
-    puts [format "%-12s %-5s %9s %9s %9s %9s %11s %11s" lane edge early late hold setup rx_at_lane rx_at_clock]
+    row ""
+    row "DAC launch. The offset is the lane's edge minus its dac_clk edge at the pins, window $dac_early_limit to"
+    row "+$dac_late_limit ns. The slacks are those of the output checks, and rx_clk runs from its pin to the launch"
+    row "registers of the lane and of dac_clk (ns)."
+    row [format "%-12s %-5s %9s %9s %9s %9s %11s %11s  %s" lane edge early late hold setup rx_at_lane rx_at_clock window]
     foreach lane $dac_ports {
       foreach edge {rise fall} {
-        set row [dict create]
+        set values [dict create]
         foreach side {max min} {
           set name "dac $lane $edge $side"
           if {![dict exists $sections $name]} {
@@ -256,20 +282,17 @@ foreach file $reports {
           need $path {slack arrival launch.edge_time launch.clock_pin capture.dac_clk capture.edge_time capture.clock_pin capture.common} "$file: $name"
           # The shared part of rx_clk moves lane and dac_clk together, so its derate is credited back
           set clock_edge [expr {[dict get $path capture.dac_clk] + [dict get $path capture.common]}]
-          dict set row $side offset [expr {[dict get $path arrival] - $clock_edge}]
-          dict set row $side slack [dict get $path slack]
-          dict set row $side launch [expr {[dict get $path launch.clock_pin] - [dict get $path launch.edge_time]}]
-          dict set row $side clock [expr {[dict get $path capture.clock_pin] - [dict get $path capture.edge_time]}]
+          dict set values $side offset [expr {[dict get $path arrival] - $clock_edge}]
+          dict set values $side slack [dict get $path slack]
+          dict set values $side launch [expr {[dict get $path launch.clock_pin] - [dict get $path launch.edge_time]}]
+          dict set values $side clock [expr {[dict get $path capture.clock_pin] - [dict get $path capture.edge_time]}]
         }
-        set early [dict get $row min offset]
-        set late [dict get $row max offset]
-        set mark ""
-        if {$early < $dac_early_limit || $late > $dac_late_limit || [dict get $row min slack] < 0 || [dict get $row max slack] < 0} {
-          set mark "  MISS"
-          incr failed
-        }
-        puts [format "%-12s %-5s %9.3f %9.3f %9.3f %9.3f %11.3f %11.3f%s" $lane $edge $early $late \
-          [dict get $row min slack] [dict get $row max slack] [dict get $row max launch] [dict get $row max clock] $mark]
+        set early [dict get $values min offset]
+        set late [dict get $values max offset]
+        set mark [verdict [expr {$early < $dac_early_limit || $late > $dac_late_limit \
+          || [dict get $values min slack] < 0 || [dict get $values max slack] < 0}]]
+        row [format "%-12s %-5s %9.3f %9.3f %9.3f %9.3f %11.3f %11.3f  %s" $lane $edge $early $late \
+          [dict get $values min slack] [dict get $values max slack] [dict get $values max launch] [dict get $values max clock] $mark]
       }
     }
   } message]} {
@@ -278,9 +301,19 @@ foreach file $reports {
   }
 }
 
-if {$failed} {
-  puts "\nlane_table: $failed windows missed"
-  exit 1
+row ""
+if {$failed == 1} {
+  row "One row misses its window."
+} elseif {$failed} {
+  row "$failed rows miss their window."
+} else {
+  row "Every row meets its window."
 }
-puts "\nlane_table: every lane meets its window"
-exit 0
+
+# The table file is written only once every report has been read.
+if {[info exists ::env(LANE_TABLE)]} {
+  set handle [open $::env(LANE_TABLE) w]
+  puts $handle [join $table "\n"]
+  close $handle
+}
+exit [expr {$failed > 0}]

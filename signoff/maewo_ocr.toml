@@ -131,3 +131,23 @@ reason = "the reset sequence has five states in a three-bit register, and the th
 module = "sequencer"
 text = ["if (since_start != 16'hffff) begin", "assign measured_cycles = (since_start == 16'hffff) ? since_start : since_start + 16'd1;"]
 reason = "BLOCK_CYCLES saturates only after 65,535 core cycles (570 us) without a block start. A gap that long would add about a third to the four-state simulation time of the testbench, so the saturation is not exercised"
+
+# Hand-off views that repeat exactly: the pin list and the lane table committed for the board team,
+# and the constraint set, copied unchanged. The header of the two tables names the layout by its
+# run and by the last commit that changed the layout's sources, so it rebuilds the same from the
+# same layout.
+[[rebuilt]]
+committed = "doc/pin_list.txt"
+built = "build/flow/handoff/pin_list.txt"
+
+[[rebuilt]]
+committed = "doc/lane_table.txt"
+built = "build/flow/handoff/lane_table.txt"
+
+[[rebuilt]]
+committed = "constraints/func.sdc"
+built = "build/flow/handoff/maewo_ocr_func.sdc"
+
+[[rebuilt]]
+committed = "constraints/shift.sdc"
+built = "build/flow/handoff/maewo_ocr_shift.sdc"

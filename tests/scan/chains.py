@@ -222,6 +222,27 @@ def first_stage(flop):
     return re.search(r"\.stage1(\[\d+\])?\$", flop) is not None
 
 
+# Shift order of one chain for the hand-off: registers numbered from
+# scan_in, each with its edge and clock, and the lockup latches between them.
+def chain_listing(netlist, index, flops, latches, clocks):
+    def clock_name(tree):
+        port = netlist.pin(tree, "pad") if tree in netlist.cells else None
+        return port or tree
+
+    edges = [edge for edge, _ in clocks]
+    latch_count = sum(len(passed) for passed in latches)
+    lines = [f"chain {index}: scan_in[{index}] to scan_out[{index}], {len(flops)} registers, "
+             f"{edges.count('fall')} on the falling edge, {latch_count} lockup "
+             f"latch{'' if latch_count == 1 else 'es'}"]
+    width = max((len(flop) for flop in flops), default=8)
+    lines.append(f"{'':6}  {'register':{width}}  edge  branch")
+    for position, (flop, (edge, tree)) in enumerate(zip(flops, clocks), 1):
+        lines += [f"{'':6}  lockup latch {latch}" for latch in latches[position - 1]]
+        lines.append(f"{position:6}  {flop:{width}}  {edge:4}  {clock_name(tree)}")
+    lines += [f"{'':6}  lockup latch {latch}" for latch in latches[len(flops)]]
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report")
@@ -231,7 +252,11 @@ def main():
     parser.add_argument("--strobe-ns", type=int, default=28)
     parser.add_argument("--report-order", action="store_true",
                         help="cycles from the report's order, without tracing the netlist")
+    parser.add_argument("--list", metavar="FILE",
+                        help="write every chain in shift order, once all chains check out")
     args = parser.parse_args()
+    if args.list and args.report_order:
+        parser.error("--list needs the netlist trace")
 
     try:
         chains = read_report(args.report)
@@ -253,6 +278,7 @@ def main():
                       f"{len(scan - set(listed))} of them missing, {len(set(listed) - scan)} unknown")
 
     plusargs = []
+    listing = []
     for index in range(args.chains):
         if index not in chains:
             errors.append(f"no chain {index} in the report")
@@ -321,11 +347,19 @@ def main():
               f"{crossings} crossings between clock trees, {latch_count} lockup latches, "
               f"last {flops[-1] if flops else 'none'}", file=sys.stderr)
 
+        if args.list:
+            listing += chain_listing(netlist, index, flops, latches, clocks) + [""]
         plusargs.append(f"+chain_length{index}={len(flops)}")
         plusargs.append(f"+chain_cycles{index}={shift_cycles(edges, args.input_ns, args.strobe_ns)}")
 
     if errors:
         sys.exit("\n".join(f"chains: {error}" for error in errors))
+    if args.list:
+        preamble = ["Registers are numbered from scan_in. The edge is the core_clk edge on which a register takes",
+                    "its bit in shift mode. The branch is the functional clock whose tree the register sits on, and",
+                    "the test muxes put every branch on core_clk while shifting.", ""]
+        with open(args.list, "w") as output:
+            output.write("\n".join(preamble + listing[:-1]) + "\n")
     print(" ".join(plusargs))
 
 
