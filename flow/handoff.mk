@@ -57,9 +57,9 @@ $(HANDOFF)/$(TOP)_typ.lib $(HANDOFF)/$(TOP).lef &: $(HANDOFF)/$(TOP)_typ.spef \
 
 # Header of the pin list, the chain report and the lane table
 # It names the layout by its run and by the last commit that changed the layout's sources (the
-# RTL, the constraints, the flow scripts and the synthesis settings), not by the commit checked out. A later commit that leaves the sources alone, such as the one that
-# commits the pin list, then rebuilds the same header, so the committed copies can be compared
-# with the built ones. RUN defaults to the run table's row for that commit. The file is rewritten
+# RTL, the constraints, the flow scripts and the synthesis settings), not by the commit checked
+# out. A later commit that leaves the sources alone, such as the one that commits the pin list,
+# then rebuilds the same header, so the committed copies can be compared with the built ones. RUN defaults to the run table's row for that commit. The file is rewritten
 # only when its content changes, and the views take a new header without new timing sessions.
 LAYOUT_SOURCES := rtl constraints flow tools/synth.tcl tools/flow.mk
 LAYOUT_COMMIT ?= $(shell git log -1 --format=%h -- $(LAYOUT_SOURCES))$(if \
