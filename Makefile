@@ -174,6 +174,10 @@ signoff: $(BUILD)/final/done $(HANDOFF)/done
 	done; \
 	exit $$status
 
+# Release: the same run with the sign-off command's release bars, under which nothing may stay open
+signoff-release:
+	$(SUBMAKE) signoff SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)"
+
 # testbench, simulation checks of the netlist
 include tools/sim.mk
 include tools/checks.mk
@@ -181,7 +185,7 @@ include tools/checks.mk
 clean-flow:
 	rm -rf $(BUILD)
 
-.PHONY: synth floorplan pdn place clock global_route route eco final check-floorplan check-floorplan-bad-input equiv ci-flow pictures openroad-db signoff clean-flow FORCE
+.PHONY: synth floorplan pdn place clock global_route route eco final check-floorplan check-floorplan-bad-input equiv ci-flow pictures openroad-db signoff signoff-release clean-flow FORCE
 
 # Continuous integration: the sign-off command's function checks, the flow through
 # placement with its checks, equivalence, and the early sign-off of the placed design
