@@ -4,15 +4,17 @@ Runs
 Every run that decided something, newest last. Slacks are at the slow corner with 5% derates
 unless the record says otherwise; hold is the worst over the corners that the run timed.
 
-===== ============================ =========== ========== ========= ========= ========== ====== =========== ========
-run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) overflow   DRC    core (um)   record
-===== ============================ =========== ========== ========= ========= ========== ====== =========== ========
-01    synthesis, 12 and 14 bits    ded3efb     n/a        n/a       n/a       n/a        n/a    n/a         `01 <01-rail-width.rst>`_
-02    detailed placement           d94a807     +0.43 (a)  0 (a)     -0.59 (b) n/a        n/a    1602.7 sq.  `02 <02-placement.rst>`_
-03    final GDS, full sign-off     051be4b     +0.216 (c) 0         +0.116    2 tracks   0      1602.7 sq.  `03 <03-route.rst>`_
-04    sign-off, stopped (d)        c561e9f     met        0         met       n/a        n/a    1602.7 sq.  `04 <04-signoff.rst>`_
-05    SIGNOFF PASS                 9db32b2     +0.244     0         +0.119    6 tracks   0      1602.7 sq.  `05 <04-signoff.rst>`_
-===== ============================ =========== ========== ========= ========= ========== ====== =========== ========
+===== ============================ =========== ========== ========= ========= ========= ========== ====== =========== ========
+run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) hold bufs overflow   DRC    core (um)   record
+===== ============================ =========== ========== ========= ========= ========= ========== ====== =========== ========
+01    synthesis, 12 and 14 bits    ded3efb     n/a        n/a       n/a       n/a       n/a        n/a    n/a         `01 <01-rail-width.rst>`_
+02    detailed placement           d94a807     +0.43 (a)  0 (a)     -0.59 (b) n/a       n/a        n/a    1602.7 sq.  `02 <02-placement.rst>`_
+03    final GDS, full sign-off     051be4b     +0.216 (c) 0         +0.116    (e)       2 tracks   0      1602.7 sq.  `03 <03-route.rst>`_
+04    sign-off, stopped (d)        c561e9f     met        0         met       n/a       n/a        n/a    1602.7 sq.  `04 <04-signoff.rst>`_
+05    SIGNOFF PASS                 9db32b2     +0.244     0         +0.119    1,723     6 tracks   0      1602.7 sq.  `05 <04-signoff.rst>`_
+06    SIGNOFF PASS (f)             8ddde8e     +0.234     0         +0.033    840       1 track    0      1602.7 sq.  `06 <06-closure.rst>`_
+07    final GDS, slack only (g)    f381d82     +0.234     0         +0.082    855       1 track    n/a    1602.7 sq.  `07 <06-closure.rst>`_
+===== ============================ =========== ========== ========= ========= ========= ========== ====== =========== ========
 
 (a) core_clk with ideal clocks. The DDR port groups are not judged before the tree.
 (b) before the clock tree and hold repair.
@@ -20,3 +22,8 @@ run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) ov
     pending list. Without the ECO's dac_clk launch delay the run before gave +0.045 ns.
 (d) crossing check failed on a synchronizer's first stage ahead of a lockup latch; stopped
     during DRC and LVS.
+(e) not counted; the ECO of that run inserted 932.
+(f) layout sources of commit a87b680, run in a clone without the locked limits beside it, so
+    the lock check had nothing to compare.
+(g) ``signoff --only slack,electrical`` on the final layout; the full sign-off of the same
+    layout is the release run.
