@@ -313,17 +313,68 @@ input multiplexer loads), for every W from 12 to 16. We call this latency L belo
 Signal level
 ------------
 
-The forward transform keeps the input level. A 256-point transform of noise grows by 16 in rms
-and the engine divides by 16, so a bin carries about the rms of the band. At W = 12 a sample
-enters the engine with no headroom, and the BF2I stages of a forward transform add two words
-without halving them. On noise-like signals such a sum has about 1.4 times the input rms, and
-its peaks reach 4 to 5 times its rms. The forward transform therefore saturates on band-limited
-noise in both channels (75% of the band) above about -16 dBFS rms per rail (about 325 LSB rms
-against the 12-bit full scale of 2048). The board must keep the band below that with room for
-its peaks. The testbench drives each channel at 100 LSB rms per rail (about -26 dBFS), which is
-about -23 dBFS for the two channels together, and the uncancelled feedback adds up to 4 dB.
+The forward transform keeps the level of noise. A 256-point transform of noise grows by 16 in
+rms and the engine divides by 16, so a bin carries about the rms of the band. At W = 12 a
+sample enters the engine with no headroom. The BF2I stages of a forward transform add two words
+without halving them and the BF2II stages halve, so on noise the words after every BF2I stage
+have about 1.4 times the input rms. In the last stage pair the words are already bins, and with
+noise in both channels (75% of the band) an occupied bin carries 1/sqrt(0.75) = 1.15 times the
+band rms. The last BF2I stage therefore carries about 1.6 times the input rms, and most clamps
+happen there.
 
-Even below that level the transform pair is not exactly transparent, because every rounding
+Noise peaks are random, so we take as the saturation level the input below which a clamp is
+rarer than one forward transform in 1,000 (8 ms at the line rate). For band-limited noise in both
+channels the reference model gives these rates, from 20,000 transforms at each level:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Noise, rms per rail
+     - LSB rms
+     - Forward transforms with a clamped value
+   * - -19 dBFS
+     - 230
+     - 1 in 20,000
+   * - -18 dBFS
+     - 258
+     - 1 in 7,000
+   * - -17 dBFS
+     - 289
+     - 1 in 180
+   * - -16 dBFS
+     - 325
+     - 1 in 25
+   * - -15 dBFS
+     - 364
+     - 1 in 5
+   * - -14 dBFS
+     - 409
+     - 6 in 10
+   * - -12 dBFS
+     - 514
+     - nearly every one
+
+Band-limited noise in both channels therefore saturates the transform from about -18 dBFS rms per
+rail (260 LSB rms against the 12-bit full scale of 2048).
+
+A single carrier, such as a vision carrier or a pilot, is not spread over the bins. On a bin
+centre each BF2I stage doubles it and each BF2II stage keeps it, so the last stage holds 16 times
+the carrier amplitude A in one word, turned by the phase phi that the carrier has at the block
+start. One rail of that word reaches ``16 A max(|cos phi|, |sin phi|)``, and the transform clamps
+once this passes 2047. At the worst phase, with the bin value on a rail, that happens at A = 128
+LSB, which is -24.1 dBFS of carrier amplitude per rail (-27.1 dBFS rms per rail). At the best
+phase (45 degrees) it happens at 181 LSB (-21.1 dBFS). A carrier between two bin centres spreads
+over both and clamps up to 3.9 dB later, at half a bin off. A carrier that is not locked to the
+bin grid passes through every phase from block to block, so the worst phase is the one to plan
+for. In rms, a single carrier saturates the transform about 9 dB below noise.
+
+The board must keep the band below both levels, with room for its own peaks. A carrier on top of
+noise leaves less room for either, because their words add. The testbench drives each channel at
+100 LSB rms per rail (about -26 dBFS), which is about -23 dBFS for the two channels together, and
+the uncancelled feedback adds up to 4 dB.
+
+Even below these levels the transform pair is not exactly transparent, because every rounding
 shift rounds half up. In the bypass run at W = 12 the output differs from the input by at most
 7 LSB, most at the end of the kept half.
 
@@ -1089,10 +1140,11 @@ it.
 Limitations
 ===========
 
-* The usable input level ends at about -16 dBFS rms per rail for band-limited noise, where the
-  forward transform starts to saturate (section Signal level).
+* The usable input level ends where the forward transform starts to saturate (section Signal
+  level). That is about -18 dBFS rms per rail for band-limited noise in both channels, and
+  -24 dBFS of amplitude per rail (128 LSB, -27 dBFS rms) for a single carrier.
 * BYPASS passes the band through the transform pair, not bit for bit. The error stays within a
-  few LSB below that level (section Signal level).
+  few LSB below these levels (section Signal level).
 * The 16 DAC launch registers are never reset (section Resets), so a four-state simulation
   from an unknown start keeps dac_clk, dac_data and dac_frame unknown. The four-state runs
   therefore start these registers, and only these, at random two-state values. This is a listed
@@ -1124,7 +1176,10 @@ runs are:
      - rx_clk at 35.2 MHz (a block every 836 cycles) plays out with no gap or wrong sample,
        BLOCK_CYCLES read over SPI matches, prints FIGURE block_cycles
    * - bypass
-     - BYPASS = 1, output within 10 LSB of the input, latency of the plain transform path
+     - BYPASS = 1, output within 10 LSB of the input, latency of the plain transform path.
+       Then GAIN = 1023 outside bypass, first with a lone carrier in bin 20, which lifts the
+       smoothed power P of its bin above 32768, then with full-scale noise, which saturates
+       the input of the inverse transform while that P normalises the step of bin 20
    * - max_delay
      - DELAY = 31 on both channels, latency measured at that maximum
    * - commit_sweep
@@ -1138,12 +1193,16 @@ runs are:
      - rx reset in mid-traffic, same checks
    * - spi
      - register access, reset values, unmapped addresses, W1C, short and long frames, a
-       write in the first frame after reset, DAC_UNDERFLOW from missing ADC samples
+       write in the first frame after reset, DAC_UNDERFLOW from missing ADC samples. Ends with
+       test_mode = 1 and scan_en = 0: an SPI read of ID shifted on core_clk, dac_clk following
+       core_clk, and MISO at 0 while spi_cs_n is high and the frame logic runs
    * - quiet_to_full
      - a channel off air and then back at full level, W stays bounded
    * - phase_sweep
      - several starting phases of rx_clk against core_clk, gapless playback and constant
-       latency
+       latency. Then core_clk stalls for four sample periods late in a block: zero samples
+       while the DAC FIFO is empty, DAC_UNDERFLOW, and afterwards every sample in order from a
+       FIFO that holds five or six
 
 Assertions in the RTL check that each bin's coefficient write-back for block n comes before
 the read of that bin for block n + 1, that every T3 read of reorder_ram follows the write of
@@ -1155,3 +1214,82 @@ that the engine input keeps the 256-sample framing.
 The four-state runs start the 16 DAC launch registers at random two-state values and
 everything else unknown (section Limitations). The sign-off command repeats every run on the
 synthesized and the final netlist from random and all-ones starts.
+
+Model check
+-----------
+
+The model check (make model-check) runs the reference model alone. It compares both transform
+directions with a floating-point DFT, checks bypass and the learning of a feedback path, and
+checks the two saturation levels of section Signal level, which it holds as its stated levels.
+It counts the values that the model's own forward transform clamps:
+
+* Noise. With band-limited noise in both default channels, 2,000 forward transforms at 1 dB
+  below the stated level clamp no value, and 2,000 at 1 dB above it clamp at least one.
+* Carrier. A carrier on a bin centre 0.2 dB below the stated level clamps nothing in any of
+  8 bins at 32 phases, and one 0.2 dB above it clamps at phase 0 in each of those bins.
+
+A stated level that is off by more than about 1 dB (noise) or 0.2 dB (carrier) fails the check.
+make model-check-bad-input runs it with both levels stated 3 dB too high and then 3 dB too low,
+and passes only when both level checks fail both times. CI runs both targets.
+
+Mutants
+-------
+
+The sign-off command draws 30 mutants over all modules and 20 in control logic. The high-gain
+part of the bypass run, the core_clk stall of phase_sweep and the test-mode part of the spi run
+catch mutants of the default draw and of seeds 2 and 3 that the other runs miss. The survivors of
+those draws in the table below have no test. The first five change nothing that the pins can
+show, for the reason given. The last three do change the pins, but no short run against this
+document can show it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Survivor
+     - Reason
+   * - q of u_rx_port.u_adc_fifo.u_write_gray_sync never reset
+     - q loads stage1 on every core_clk edge, and the same reset holds stage1 at zero. The
+       core_clk reset synchronizer needs two edges to release, so q is zero before the read
+       side leaves reset. Before the first edge the reset has already raised the fence, which
+       stays up through the clearing pass, and the framer pops nothing while it is up.
+   * - 'pipeline_busy || valid[stage]' stuck at 0 at stage 4 in the canceller
+     - pipeline_busy then holds only valid[5] to valid[10]. Bins enter the pipeline as one
+       unbroken run, so some stage above 4 stays valid until the last bin has drained. What is
+       lost is the gated edge after the drain that clears the registered write enables. The
+       macros, on the ungated clock, then write the last word again at the same address until
+       the next request opens the gate, and no read of that address comes before then.
+   * - enable of u_spi_regs.u_shadow_gate stuck at 1
+     - The shadow set then loads the field named by write_address from write_data on every
+       core_clk edge. Both are held registers of the SPI frame logic that change only with the
+       write toggle at the 32nd bit of a write, so the field takes the written value two or
+       three cycles before the write strobe would write the same value. Only a later frame can
+       read or commit the shadow set, and with test_mode = 1 the frame logic still runs one
+       frame per entry.
+   * - u_core.u_framer.out_write_enable never reset
+     - While the datapath reset is held, the register then loads clearing, which the reset
+       holds at 1, so out_half_ram gets zero written at address 0, and a kept word in flight
+       when the reset began is still written. The clearing pass after every datapath reset
+       writes every out_half_ram word before playback or the history copy reads one.
+   * - condition of the out_tag load inverted in u_core.u_engine.g_pair[3].u_bf2ii.u_control
+     - out_tag then follows in_tag in every cycle but the first of a transform. The engine
+       output register takes it only one cycle after that first cycle, and in_tag, the tag of
+       stage 6, has held the new transform's tag since two cycles before it, so the output
+       register gets the same tag.
+   * - u_core.u_sequencer.block_number[13] stuck at 0
+     - Shows only in APPLIED_BLOCK for a commit taken at block 8,192 or later, 65 ms after a
+       datapath reset at the line rate, far longer than any run.
+   * - 'since_start == 16'(BLOCK_SPACING - 2)' inverted in the sequencer
+     - spacing_met then returns to 1 right after each block start, so S is not kept. This
+       matters only for a block whose 128th sample comes less than S cycles after the previous
+       start. That needs samples faster than one in S / 128 core cycles (rx_clk above 37.9 MHz
+       at 115 MHz), or about twenty ADC samples held back and taken at once. That lies outside
+       the range in which the rx_block_ram and playback timing are guaranteed (Maewo-OCR
+       interface, section Ordering where requests meet, and section Playback above), so there
+       is no specified outcome to test against.
+   * - '(reset_state_next == RESET_HOLD) && control[1]' stuck at 0 in u_spi_regs.rx_reset_n
+     - An rx reset then only fences the rx side. Fenced, it drops ADC samples, keeps the DAC
+       lanes at zero and holds its FIFO pointers clear as it would in reset, and RX_IN_RESET
+       still reads 1. Only the I and Q phase of the DAC lanes after the release differs: the
+       reset restarts it and the fence keeps it running. That phase depends on where the
+       release falls against rx_clk, and this document leaves it open.

@@ -171,6 +171,9 @@ module maewo_ocr_tb;
   event adc_event;
 
   bit adc_full_scale = 1'b0;
+
+  // carrier on the centre of bin 20 (1.25 MHz), at the same phase in every block
+  real carrier_amplitude = 0.0;
   bit adc_cycle_i = 1'b0;
   bit adc_sending = 1'b0;
 
@@ -203,6 +206,10 @@ module maewo_ocr_tb;
     if (adc_full_scale) begin
       re = real'($urandom_range(4095)) - 2048.0;
       im = real'($urandom_range(4095)) - 2048.0;
+    end
+    if (carrier_amplitude > 0.0) begin
+      re += carrier_amplitude * $cos(2.0 * PI * real'((20 * adc_i.size()) % 256) / 256.0 + PI / 4.0);
+      im += carrier_amplitude * $sin(2.0 * PI * real'((20 * adc_i.size()) % 256) / 256.0 + PI / 4.0);
     end
     wanted_re.push_back(re);
     wanted_im.push_back(im);
@@ -348,6 +355,12 @@ module maewo_ocr_tb;
       assemble(high_bits, dac_data, high_frame, dac_frame, high_time);
     end
     have_high = 1'b0;
+  end
+
+  int dac_clk_rises = 0;
+
+  always @(posedge dac_clk) begin
+    dac_clk_rises++;
   end
 
   // dac_clk must run and be known whenever the monitor is on
@@ -519,6 +532,12 @@ module maewo_ocr_tb;
   // DAC samples of epoch judge_stop_epoch from judge_stop_from on are not judged
   int judge_stop_epoch = -1;
   real judge_stop_from = 1.0e30;
+
+  // Between these times the DAC FIFO may run dry: a zero sample where the model has a non-zero
+  // one is then taken as sent in an empty slot, and the samples after it must follow in order.
+  real underflow_from = 1.0e30;
+  real underflow_until = -1.0;
+  int inserted_zeros = 0;
 
   // state of the epoch being judged
   int current = -1;
@@ -702,6 +721,7 @@ module maewo_ocr_tb;
         latency_high = -1.0;
         first_nonzero = -1;
         epoch_first_dac = position;
+        inserted_zeros = 0;
       end
       if (current < 0 || (current == judge_stop_epoch && t >= judge_stop_from)) begin
         position++;
@@ -732,7 +752,7 @@ module maewo_ocr_tb;
       end
 
       // playback: exact match with the model
-      j = position - align_dac;
+      j = position - align_dac - inserted_zeros;
       if (fenced) begin
         if (!dac_is_zero(position)) begin
           fail($sformatf("DAC sample %0d is (%0d, %0d) after the fence, expected zero", position, dac_re[position],
@@ -742,6 +762,14 @@ module maewo_ocr_tb;
         continue;
       end
       model_upto(j);
+      if (in_window(t, underflow_from, underflow_until) && dac_is_zero(position)
+          && (model.y_re[j] != 0 || model.y_im[j] != 0)) begin
+        inserted_zeros++;
+        latency_low = 1.0e30;
+        latency_high = -1.0;
+        position++;
+        continue;
+      end
       if (dac_re[position] != model.y_re[j] || dac_im[position] != model.y_im[j]) begin
         // at the reset request the output turns to zero, possibly inside a sample
         if (t >= epoch_request[current] && (dac_re[position] == 0 || dac_re[position] == model.y_re[j])
@@ -1178,7 +1206,8 @@ module maewo_ocr_tb;
     params_t set;
     int worst;
     int error;
-    watchdog_ns = 400000.0;
+    int first_gain_block;
+    watchdog_ns = 600000.0;
     start_traffic();
     set = default_params();
     set.bypass = 1'b1;
@@ -1211,6 +1240,40 @@ module maewo_ocr_tb;
     adc_full_scale = 1'b0;
     wait_compared(adc_i.size() - align_adc + 256);
     $display("bypass: %0d ADC samples clipped, largest output rail %0d", adc_clipped, largest_output(128 * last_applied));
+
+    // Outside bypass at the largest gain, a lone carrier in bin 20 with the noise and the feedback
+    // off. The gain saturates the carrier's bin and nothing else, so the output is a clean carrier
+    // at the largest amplitude that one bin can carry, and its reference power lifts P of bin 20
+    // into the upper half of its 16-bit range. STEP1 = 0 keeps the carrier from being cancelled.
+    set = default_params();
+    set.gain0 = 1023;
+    set.gain1 = 1023;
+    set.step1 = 0;
+    commit(set);
+    first_gain_block = last_applied;
+    feedback_on = 1'b0;
+    lower_channel.level = 0.0;
+    upper_channel.level = 0.0;
+    carrier_amplitude = 110.0;
+    wait_adc_samples(128 * 16);
+
+    // Then STEP1 = 255 and two blocks of full-scale noise, which saturate the canceller output in
+    // most bins, so the inverse transform takes rails at full scale. With the carrier gone, the
+    // step of bin 20 is normalised by its large P while that decays.
+    set.step1 = 255;
+    commit(set);
+    carrier_amplitude = 0.0;
+    adc_full_scale = 1'b1;
+    wait_adc_samples(256);
+    adc_full_scale = 1'b0;
+    lower_channel.level = 1.0;
+    upper_channel.level = 1.0;
+    wait_compared(128 * (last_applied + 8));
+    $display("gain 1023: largest output rail %0d, largest smoothed power %0d", largest_output(128 * first_gain_block),
+             model.power_peak);
+    if (model.power_peak < 32768) begin
+      fail($sformatf("the smoothed power reached only %0d, short of the upper half of its range", model.power_peak));
+    end
   endtask
 
   task automatic run_max_delay();
@@ -1588,6 +1651,65 @@ module maewo_ocr_tb;
     expect_register(REG_STATUS, 16'h0020, "STATUS after writing one to DAC_UNDERFLOW");
     wait_compared(compared + 256);
     expect_register(REG_STATUS, 16'h0020, "STATUS two blocks after the clear");
+    check_test_mode();
+  endtask
+
+  // With test_mode at 1 and scan_en at 0, the test multiplexers put the rx_clk and spi_clk
+  // registers on core_clk and the asynchronous resets are held off. The frame logic then shifts
+  // on core_clk, and only spi_cs_n still gates MISO. The run ends here, because the rx side has
+  // run on core_clk.
+  task automatic check_test_mode();
+    logic [31:0] word;
+    logic [15:0] value;
+    int rises;
+    monitor_on = 1'b0;
+    word = {1'b1, REG_ID, 8'h5A, 16'h0000};
+
+    // a read of ID clocked by core_clk, spi_cs_n low
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    spi_cs_n = 1'b0;
+    value = 16'h0000;
+    for (int b = 0; b < 32; b++) begin
+      spi_mosi = word[31 - b];
+      @(posedge core_clk);
+      if (b < 16 && spi_miso !== 1'b0) begin
+        fail($sformatf("MISO is %b at bit %0d of a read in test mode, before the read data", spi_miso, b));
+      end
+      if (b >= 16) begin
+        value[31 - b] = spi_miso;
+      end
+      @(negedge core_clk);
+    end
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    if (value !== 16'h4F43) begin
+      fail($sformatf("a read of ID on core_clk in test mode returned 0x%04h", value));
+    end
+
+    // dac_clk follows core_clk
+    rises = dac_clk_rises;
+    repeat (32) @(negedge core_clk);
+    rises = dac_clk_rises - rises;
+    if (rises < 31 || rises > 33) begin
+      fail($sformatf("dac_clk rose %0d times in 32 core_clk periods in test mode", rises));
+    end
+
+    // the same read with spi_cs_n high: the frame logic runs, MISO stays 0
+    test_mode = 1'b0;
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    for (int b = 0; b < 40; b++) begin
+      spi_mosi = (b < 32) ? word[31 - b] : 1'b0;
+      @(posedge core_clk);
+      if (spi_miso !== 1'b0) begin
+        fail($sformatf("MISO is %b at bit %0d of a read in test mode while spi_cs_n is high", spi_miso, b));
+      end
+      @(negedge core_clk);
+    end
+    test_mode = 1'b0;
+    $display("test mode: ID read on core_clk, dac_clk rose %0d times in 32 core_clk periods, MISO 0 with spi_cs_n high",
+             rises);
   endtask
 
   task automatic run_quiet_to_full();
@@ -1635,6 +1757,36 @@ module maewo_ocr_tb;
     check_quiet_status("after the quiet channel");
   endtask
 
+  // core_clk stands still for four sample periods while the ADC goes on. The DAC FIFO runs dry and
+  // sends zero samples, then the core takes the four waiting ADC samples at once and their outputs
+  // refill the FIFO to five or six samples. No sample may be lost or repeated. The stall comes about
+  // 800 cycles into a block, after T3 has written its last kept word, because the samples taken at
+  // once move the playback reads that many sample periods ahead of the block schedule.
+  task automatic check_core_stall();
+    int block;
+    int zeros;
+    logic [15:0] status;
+    block = block_now() + 1;
+    wait_until(block_start_estimate(block) + 800.0 * core_period);
+    zeros = inserted_zeros;
+    underflow_from = $realtime;
+    underflow_until = $realtime + 24.0 * rx_period;
+    core_hold = 8.0 * rx_period;
+    wait_compared(compared + 384);
+    zeros = inserted_zeros - zeros;
+    $display("core_clk stall: %0d zero samples sent while the DAC FIFO was empty", zeros);
+    if (zeros < 1 || zeros > 5) begin
+      fail($sformatf("%0d zero samples around a stall of four sample periods, 1 to 5 expected", zeros));
+    end
+    read_status(status);
+    if (status != 16'h0028) begin
+      fail($sformatf("STATUS 0x%04h after the core_clk stall, expected 0x0028 (PLAYING, DAC_UNDERFLOW)", status));
+    end
+    spi_write(REG_STATUS, 16'h0008);
+    wait_compared(compared + 256);
+    check_quiet_status("after the core_clk stall");
+  endtask
+
   task automatic run_phase_sweep();
     real stretch[4] = '{0.0, 2.9, 5.1, 7.3};
     watchdog_ns = 900000.0;
@@ -1664,6 +1816,7 @@ module maewo_ocr_tb;
       check_quiet_status($sformatf("at phase %0d", phase));
       measure_latency(0);
     end
+    check_core_stall();
   endtask
 
   initial begin

@@ -172,14 +172,148 @@ module ocr_model_check;
     end
   endtask
 
+  // Saturation levels of the forward transform, per rail against the 12-bit full scale of 2048:
+  // rms of band-limited noise in both channels, and amplitude of a single carrier. The bad-input
+  // target gives other values, and these checks must then fail.
+  real noise_level_dbfs = -18.0;
+  real carrier_level_dbfs = -24.1;
+
+  localparam int LEVEL_TRANSFORMS = 2000;
+  localparam real NOISE_MARGIN_DB = 1.0;
+  localparam real CARRIER_MARGIN_DB = 0.2;
+  localparam int NOISE_SEED = 17;
+
+  function automatic real full_scale_fraction(real dbfs);
+    return $pow(10.0, dbfs / 20.0);
+  endfunction
+
+  // forward transforms of 256-sample blocks advancing by 128, as T1 takes them; the count of
+  // transforms in which the model clamped a value
+  function automatic int clamped_transforms(ocr_model model, int samples_re[$], int samples_im[$], output longint values);
+    cplx_t frame[256];
+    cplx_t result[256];
+    int count;
+    longint clamps_before;
+    count = 0;
+    values = 0;
+    for (int start = 0; start + 256 <= samples_re.size(); start += 128) begin
+      for (int i = 0; i < 256; i++) begin
+        frame[i] = widen(samples_re[start + i], samples_im[start + i]);
+      end
+      clamps_before = model.engine_clamps;
+      model.transform(frame, 1'b0, result);
+      if (model.engine_clamps != clamps_before) begin
+        count++;
+      end
+      values += model.engine_clamps - clamps_before;
+    end
+    return count;
+  endfunction
+
+  // Band-limited noise over both default channels, 6 MHz each (75% of the band): no value may clamp
+  // in 2000 transforms at 1 dB below the stated level, and some must clamp at 1 dB above it.
+  task automatic check_noise_level(ocr_model model);
+    channel_source lower;
+    channel_source upper;
+    int samples_re[$];
+    int samples_im[$];
+    real re;
+    real im;
+    real part_re;
+    real part_im;
+    real rms;
+    int transforms;
+    longint values;
+
+    // a seed of its own, so that the other checks do not move the noise
+    void'($urandom(NOISE_SEED));
+    for (int side = -1; side <= 1; side += 2) begin
+      rms = 2048.0 * full_scale_fraction(noise_level_dbfs + side * NOISE_MARGIN_DB);
+      lower = new(-3.0 / 16.0, 3.0 / 16.0, rms / $sqrt(2.0));
+      upper = new(3.0 / 16.0, 3.0 / 16.0, rms / $sqrt(2.0));
+      samples_re.delete();
+      samples_im.delete();
+      for (int i = 0; i < 128 * (LEVEL_TRANSFORMS + 1) + 64; i++) begin
+        lower.next(re, im);
+        upper.next(part_re, part_im);
+        if (i >= 64) begin
+          samples_re.push_back(saturate12(round_to_int(re + part_re)));
+          samples_im.push_back(saturate12(round_to_int(im + part_im)));
+        end
+      end
+      transforms = clamped_transforms(model, samples_re, samples_im, values);
+      $display("noise level: %.1f dBFS rms per rail (%.0f LSB), %0d of %0d forward transforms clamp a value, %0d values in all",
+               noise_level_dbfs + side * NOISE_MARGIN_DB, rms, transforms, LEVEL_TRANSFORMS, values);
+      if (side < 0 && transforms != 0) begin
+        fail($sformatf("noise %.1f dB below the stated %.1f dBFS already saturates the forward transform",
+                       NOISE_MARGIN_DB, noise_level_dbfs));
+      end
+      if (side > 0 && transforms == 0) begin
+        fail($sformatf("noise %.1f dB above the stated %.1f dBFS does not saturate the forward transform",
+                       NOISE_MARGIN_DB, noise_level_dbfs));
+      end
+    end
+  endtask
+
+  // A carrier on a bin centre: below the stated level no bin and phase clamps; above it, a carrier
+  // whose bin value falls on the real rail (phase 0) clamps in every bin tried.
+  task automatic check_carrier_level(ocr_model model);
+    int carrier_bins[8] = '{0, 1, 20, 64, 95, 128, 181, 255};
+    int samples_re[$];
+    int samples_im[$];
+    real amplitude;
+    real angle;
+    int quiet;
+    int clamping;
+    longint values;
+    for (int side = -1; side <= 1; side += 2) begin
+      amplitude = 2048.0 * full_scale_fraction(carrier_level_dbfs + side * CARRIER_MARGIN_DB);
+      quiet = 0;
+      clamping = 0;
+      foreach (carrier_bins[b]) begin
+        for (int phase = 0; phase < 32; phase++) begin
+          if (side > 0 && phase > 0) begin
+            break;
+          end
+          samples_re.delete();
+          samples_im.delete();
+          for (int t = 0; t < 256; t++) begin
+            angle = 2.0 * PI * (real'(carrier_bins[b] * t) / 256.0 + real'(phase) / 32.0);
+            samples_re.push_back(saturate12(round_to_int(amplitude * $cos(angle))));
+            samples_im.push_back(saturate12(round_to_int(amplitude * $sin(angle))));
+          end
+          if (clamped_transforms(model, samples_re, samples_im, values) == 0) begin
+            quiet++;
+          end else begin
+            clamping++;
+          end
+        end
+      end
+      $display("carrier level: %.1f dBFS amplitude per rail (%.1f LSB), %0d carriers clamp a value, %0d do not",
+               carrier_level_dbfs + side * CARRIER_MARGIN_DB, amplitude, clamping, quiet);
+      if (side < 0 && clamping != 0) begin
+        fail($sformatf("a carrier %.1f dB below the stated %.1f dBFS already saturates the forward transform",
+                       CARRIER_MARGIN_DB, carrier_level_dbfs));
+      end
+      if (side > 0 && quiet != 0) begin
+        fail($sformatf("a carrier %.1f dB above the stated %.1f dBFS at the worst phase does not saturate the forward transform",
+                       CARRIER_MARGIN_DB, carrier_level_dbfs));
+      end
+    end
+  endtask
+
   initial begin
     ocr_model model;
+    void'($value$plusargs("noise_dbfs=%f", noise_level_dbfs));
+    void'($value$plusargs("carrier_dbfs=%f", carrier_level_dbfs));
     model = new(default_params());
     // about 1/27 of the rail, so no bin saturates
     check_transform(model, 1'b0, 8, 300.0 * real'(longint'(1) <<< W) / 16384.0);
     check_transform(model, 1'b1, 8, 300.0 * real'(longint'(1) <<< W) / 16384.0);
     check_bypass();
     check_learning();
+    check_noise_level(model);
+    check_carrier_level(model);
     if (failures == 0) begin
       $display("MODEL PASS");
     end else begin

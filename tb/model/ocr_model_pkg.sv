@@ -140,6 +140,12 @@ package ocr_model_pkg;
     int set_block[$];
     params_t set_value[$];
 
+    // values clamped to W bits by the butterflies and twiddle products (transforms and delay ramp)
+    longint engine_clamps;
+
+    // largest smoothed power written back
+    longint power_peak;
+
     function new(params_t initial_set);
       real angle;
       for (int e = 0; e < 256; e++) begin
@@ -152,11 +158,22 @@ package ocr_model_pkg;
         power[k] = POWER_FLOOR;
       end
       next_block = 0;
+      engine_clamps = 0;
+      power_peak = 0;
       set_block.push_back(0);
       set_value.push_back(initial_set);
     endfunction
 
     // arithmetic blocks
+
+    function longint engine_sat(longint value);
+      longint clamped;
+      clamped = sat(value, W);
+      if (clamped != value) begin
+        engine_clamps++;
+      end
+      return clamped;
+    endfunction
 
     function cplx_t tmul(cplx_t value, int exponent, bit inverse);
       longint c;
@@ -167,7 +184,7 @@ package ocr_model_pkg;
       s = inverse ? -twiddle_sin[exponent & 255] : twiddle_sin[exponent & 255];
       re = value.re * c - value.im * s;
       im = value.re * s + value.im * c;
-      return cplx(sat(rnd(re, W - 2), W), sat(rnd(im, W - 2), W));
+      return cplx(engine_sat(rnd(re, W - 2)), engine_sat(rnd(im, W - 2)));
     endfunction
 
     function cplx_t stage_word(longint re, longint im, bit scale);
@@ -175,7 +192,7 @@ package ocr_model_pkg;
         re = rnd(re, 1);
         im = rnd(im, 1);
       end
-      return cplx(sat(re, W), sat(im, W));
+      return cplx(engine_sat(re), engine_sat(im));
     endfunction
 
     // Radix-2^2 decimation in frequency. The result is in stream order: position p holds
@@ -333,6 +350,9 @@ package ocr_model_pkg;
       coef[k] = cplx(sat(coef_old.re + rnd(mu * gradient_re, shift), 16),
                      sat(coef_old.im + rnd(mu * gradient_im, shift), 16));
       power[k] = power_new;
+      if (power_new > power_peak) begin
+        power_peak = power_new;
+      end
 
       // gain and delay ramp
       scaled = cplx(sat(rnd(error.re * gain, 8), W), sat(rnd(error.im * gain, 8), W));
