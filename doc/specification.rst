@@ -1068,9 +1068,13 @@ with the corner as the pad does, so both binding sides gain at the corner where 
 the other two sides (rising edge late, falling edge early) have about 0.4 ns to give.
 
 Each launch cell, with its two registers and its clock inverter, is placed next to its pad at
-the core edge after global placement, in the same order from the edge inwards for every lane.
-The placer had pulled the dac_frame launch cell 260 um along the edge towards the logic that
-feeds it, which made that lane alone 0.2 ns late.
+the core edge after global placement, in the same order from the edge inwards for every lane,
+and the other loads of each launch register sit behind one buffer, so that every lane's
+register drives the same load. The spine macros (reorder_ram and history_ram) reach the east
+edge from 964 to 1,325 um, which is the height of the dac_data5 and dac_frame pads, so those two
+launch cells sit just below the spine, about 150 and 240 um along the edge from their pads. In
+run 06 dac_frame is therefore the latest lane on both late rows (0.170 and 0.178 ns of slack at
+the slow corner, against 0.206 to 0.284 ns for the others).
 
 Lane table
 ----------
