@@ -63,7 +63,8 @@ bench-sim: $(BENCH_RTL) $(BENCH_FILES)
 	  grep '^FIGURE' $(BENCH_BUILD)/sim/$$run.log | sed "s/^/  /"; \
 	done; exit $$failed
 
-# reference model alone: transforms against a DFT, bypass, and learning of a feedback path
+# reference model alone: transforms against a DFT, bypass, learning of a feedback path, and the
+# saturation levels of the forward transform
 model-check:
 	@mkdir -p $(BENCH_BUILD)/model
 	$(VERILATOR) --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module ocr_model_check \
@@ -72,4 +73,16 @@ model-check:
 	$(BENCH_BUILD)/model/Vocr_model_check | tee $(BENCH_BUILD)/model/run.log | grep -v '^-'
 	@! grep -q 'MODEL FAIL' $(BENCH_BUILD)/model/run.log && grep -q '^MODEL PASS' $(BENCH_BUILD)/model/run.log
 
-.PHONY: bench bench-sim model-check
+# The level checks of the model must fail on levels stated 3 dB off, in either direction
+MODEL_BAD_LEVELS := tests/cases/signal_levels_3db_high.args tests/cases/signal_levels_3db_low.args
+model-check-bad-input: model-check
+	@for case in $(MODEL_BAD_LEVELS); do \
+	  log=$(BENCH_BUILD)/model/$$(basename $$case .args).log; \
+	  $(BENCH_BUILD)/model/Vocr_model_check $$(grep -v '^#' $$case) > $$log 2>&1; \
+	  for level in noise carrier; do \
+	    grep -q "^MODEL FAIL: .*$$level" $$log || { echo "$$case: the $$level level check passed"; exit 1; }; \
+	  done; \
+	  echo "$$case: both level checks fail"; \
+	done
+
+.PHONY: bench bench-sim model-check model-check-bad-input
