@@ -187,8 +187,9 @@ clean-flow:
 
 .PHONY: synth floorplan pdn place clock global_route route eco final check-floorplan check-floorplan-bad-input equiv ci-flow pictures openroad-db signoff signoff-release clean-flow FORCE
 
-# Continuous integration: the sign-off command's function checks, the flow through
-# placement with its checks, equivalence, and the early sign-off of the placed design
+# Continuous integration: the sign-off command's function checks, the model's level checks, the
+# flow through placement with its checks, equivalence, the early sign-off of the placed design,
+# and the hand-off check on a bad folder
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_CHECKS ?= lock,design,bench,mutants,coverage
@@ -199,6 +200,6 @@ ci-function:
 ci-early: $(BUILD)/place/done
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff-early
 
-ci: ci-function ci-flow ci-early check-handoff-bad-input
+ci: ci-function model-check model-check-bad-input ci-flow ci-early check-handoff-bad-input
 
 .PHONY: ci ci-function ci-early
