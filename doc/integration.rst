@@ -37,14 +37,37 @@ The east edge carries a second I/O pair for the eight 16 mA outputs that switch 
      - test_mode, scan_en, scan_in[3:0], scan_out[3:0]
      - pad_vdd_s0, pad_vss_s0, pad_iovdd_s0, pad_iovss_s0
 
+Each supply pad feeds one ring. The core pads (sg13g2_IOPadVdd and sg13g2_IOPadVss) join the
+core supply ring, which feeds the standard-cell rows and the nine SRAMs through the power grid
+on Metal1 to TopMetal2. The I/O pads (sg13g2_IOPadIOVdd and sg13g2_IOPadIOVss) feed the pad
+ring's drivers and receivers, which all signal pads share. The static drop of the core grid on
+the workload is 0.38% of VDD (4.5 mV, sign-off of run 06), with the supply pads as the only
+sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Net
+     - Pads
+     - Supplies
+   * - VDD, VSS
+     - 4 pairs, one on each edge
+     - core logic, clock trees and SRAMs, 1.2 V
+   * - IOVDD, IOVSS
+     - 5 pairs, two on the east edge
+     - pad drivers and input receivers, 3.3 V; the second east pair sits on the other side of
+       the DAC group, whose eight 16 mA outputs switch together into 8 pF
+
 That is 10 pads on the north edge, 12 on the west, 14 on the east and 14 on the south. An edge
 of the 2,328.5 um die has room for about 18 pads between its corner cells. core_clk sits at the
 centre of the north edge and the test pins at the centre of the south edge. The ADC group is
 centred on the upper band's height with rx_clk in its middle, and the DAC group on the lower
 band's height with dac_clk in its middle. On the east edge the two I/O supply pairs stand on
 either side of the DAC group. The signal pad instances are named pad_<port> and pad_<port><bit>
-(pad_adc_data0, for example). The pin list of the hand-off gives the order and the coordinates
-of every pad.
+(pad_adc_data0, for example). The pin list of the hand-off, which is also kept with these
+notes, gives every pad's port or supply net, edge, order along the edge, pad cell, direction and
+the centres of the pad and its bond pad, from the final layout of run 07.
 
 
 Clocks
@@ -74,6 +97,13 @@ Clocks
 
 The three input clocks need no relation to each other. dac_clk stops when rx_clk stops.
 
+rx_clk uses both edges: the ADC lanes are captured and the DAC lanes launched on the rising
+and the falling edge. dac_clk rises after each rising rx_clk edge and falls after each falling
+one, launched like a lane from the same clock leaf. In run 07 its rising edge leaves the pin
+5.9 ns after the rising rx_clk edge at the slow corner and 2.4 ns at the fast corner, and its
+falling edge 6.5 and 2.7 ns after the falling one, since the input pad passes a falling edge
+later. The DAC must take its timing from dac_clk, not from rx_clk.
+
 
 Reset sequencing
 ================
@@ -91,6 +121,14 @@ throughout. After a soft reset the data and frame lanes go to zero at a sample b
 come back at one. rst_n turns them off within 4 rx_clk periods and can cut the sample in
 flight.
 
+While rst_n is low and during the clearing pass, the ADC lanes are ignored, dac_data and
+dac_frame stay 0 while dac_clk keeps running, spi_miso is 0, and scan_out stays low as in
+every functional state. The register file holds its reset values until rst_n is released. The
+two soft resets (CONTROL = 1 restarts the datapath, CONTROL = 2 the rx side and the datapath)
+keep the registers, drop the ADC samples and hold the DAC lanes at 0 until the clearing pass
+has ended. The Maewo-OCR interface document, section Resets, gives the port behaviour in each
+state.
+
 A datapath or rx reset needs rx_clk running, because the chip waits for the rx side to stop
 and to start again. If rx_clk is missing, the reset sequence waits, STATUS.DP_IN_RESET stays
 1, and only rst_n recovers.
@@ -99,10 +137,28 @@ and to start again. If rx_clk is missing, the reset sequence waits, STATUS.DP_IN
 Input level
 ===========
 
-The board sets the ADC gain so that the band stays well below -16 dBFS rms per rail (about
-325 LSB rms against the 12-bit full scale of 2048), feedback included. Above that, noise-like
-signals in both channels saturate the forward transform (Maewo-OCR specification, section
-Signal level). The testbench drives about -23 dBFS for the two channels together.
+The forward transform has no headroom at 12-bit rails, so the ADC gain sets how much of the
+band the chip can take. Measured at the ADC pins, feedback included, the board must keep:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Signal
+     - Saturates the transform from
+     - In LSB of the 2048 full scale
+   * - noise-like band in both channels
+     - about -18 dBFS rms per rail
+     - 260 LSB rms
+   * - a single carrier (vision carrier, pilot)
+     - -24.1 dBFS of amplitude per rail (-27.1 dBFS rms)
+     - 128 LSB peak
+
+Above these levels the transform starts to clip. Noise is taken as saturating where more than
+one forward transform in 1,000 clamps a value, and a carrier at its worst phase against the bin
+grid (Maewo-OCR specification, section Signal level). A carrier on top of noise leaves less room
+for both. The model check of the project shows each level from either side. The testbench drives
+about -23 dBFS for the two channels together.
 
 
 Board-side timing windows
@@ -119,6 +175,12 @@ rx_clk edge, rising and falling. The chip keeps 0.8 ns of setup and hold slack b
 window on every lane. A lane that changes outside the window can be captured in the wrong
 half period.
 
+On the final layout of run 07 the least slack beyond the 0.8 ns is 0.582 ns (setup of the
+rising-edge register of adc_frame at the slow corner), and every hold slack beyond it is at
+least 1.52 ns (fast corner). The data-minus-clock delay from the pins to the capture registers
+spreads over 0.154 ns across the seven lanes at the slow corner and 0.056 ns at the fast
+corner. The lane table of the hand-off gives every lane and edge.
+
 DAC output
 ----------
 
@@ -128,6 +190,12 @@ next, a window of about 13.6 ns in each 15.6 ns half period. The DAC must sample
 window, for example on a clock delayed by a quarter period, less any skew that the board adds
 between dac_clk and the lanes.
 
+On the final layout of run 07 the lanes switch between -0.303 and +0.764 ns of their dac_clk
+edge at the fast corner and between -0.216 and +1.280 ns at the slow corner. Counting the
+0.05 ns clock uncertainty and the 5% derates of the checks, the least slack is 0.147 ns on the
+early side (rising edges, fast corner) and 0.170 ns on the late side (dac_frame, falling edge,
+slow corner).
+
 SPI
 ---
 
@@ -135,7 +203,10 @@ The host must change spi_mosi and spi_cs_n within 40 ns after a falling spi_clk 
 sample spi_miso on the next rising edge, because the chip makes it valid at most 45 ns after
 the falling edge. At 10 MHz this leaves the host 10 ns of setup at the chip pins for MOSI and
 5 ns for MISO at the chip pins, less the board's flight time. The Maewo-OCR interface
-document, section SPI, gives the frame.
+document, section SPI, gives the frame. On the final layout of run 07 these windows hold with
+at least 5.07 ns of setup slack on the inputs (spi_cs_n release at the slow corner) and
+34.2 ns on spi_miso, against the 3 ns of setup uncertainty that the constraints keep on
+spi_clk.
 
 
 Bring-up
@@ -193,39 +264,88 @@ The falling-edge registers lead each chain. With scan_in changed within 12 ns af
 edge, the first falling-edge register takes the bit in the same cycle, so a chain of N
 registers delivers a bit at scan_out N - 1 cycles after it was applied. With scan_in changed
 after the falling edge it takes N cycles. The chain report of the hand-off lists each chain's
-registers in order with its length.
+registers in order, with their edge and clock branch, and its lockup latch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 22 22
+
+   * - Chain
+     - Pins
+     - Registers
+     - Falling-edge head
+     - Lockup latches
+   * - 0
+     - scan_in[0], scan_out[0]
+     - 1,349
+     - 7
+     - 1
+   * - 1
+     - scan_in[1], scan_out[1]
+     - 1,349
+     - 0
+     - 1
+   * - 2
+     - scan_in[2], scan_out[2]
+     - 1,349
+     - 1
+     - 1
+   * - 3
+     - scan_in[3], scan_out[3]
+     - 1,347
+     - 9
+     - 1
+
+The lengths are those of run 07. Sign-off times the shift mode at every corner, and the scan
+shift simulation of the final netlist passes at both tester timings.
+
+Memories
+========
+
+The nine SRAMs (seven RM_IHPSG13_2P_256x32, one RM_IHPSG13_2P_256x16 and one
+RM_IHPSG13_1P_512x32) are the kit's macros. Their BIST ports are tied off in the wrappers, and the design adds no memory test.
+Scan reaches every register around them, so their address, data and control inputs can be set
+and their read data captured from the chains, but the cell arrays are not tested by any
+pattern of the design: a memory test must be written for the tester as functional patterns,
+for example through the testbench's register accesses and sample streams. A_DLY and B_DLY are
+tied to 1 as the kit's datasheet asks.
 
 
 Hand-off
 ========
 
-The hand-off holds these views, built from the routed database:
+``make handoff`` builds every view into one folder from the final layout and fails when one is
+missing or empty. For run 07 the folder holds:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 30 70
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - the chip merged with the kit's standard cells, SRAMs and pads, with fill and seal ring
-   * - LEF
-     - chip outline, pads and blockages
-   * - Liberty
-     - timing model of the chip's ports at the slow, typical and fast corners
-   * - netlist
-     - routed gate-level Verilog with the scan chains
-   * - SPEF
-     - extracted parasitics per corner
-   * - SDC
-     - one constraint set per mode, func and shift
-   * - pin list
-     - every pad with its port, edge, order and centre coordinates
-   * - chain report
-     - every scan chain's registers in shift order, with its length
-   * - per-lane table
-     - setup and hold slack of each ADC lane, the lane spread, and each DAC lane's offset
-       from dac_clk at both edges, at the slow and fast corners
+   * - maewo_ocr.gds
+     - the chip merged with the kit's standard cells, SRAMs and pads, with density fill and seal
+       ring
+   * - maewo_ocr.lef
+     - abstract of the chip: outline, each port pinned on TopMetal2 over its bond pad, and
+       obstructions on every metal layer
+   * - maewo_ocr_slow.lib, maewo_ocr_typ.lib, maewo_ocr_fast.lib
+     - timing model of the ports, each written in a session of its own corner
+   * - maewo_ocr.v
+     - routed gate-level netlist with the scan chains
+   * - maewo_ocr_slow.spef, maewo_ocr_typ.spef, maewo_ocr_fast.spef
+     - extracted parasitics, with the capacitance scaled by 1.12, 1 and 0.88 as sign-off
+       scales it. The density fill is not in the extraction, and each file says so.
+   * - maewo_ocr_func.sdc, maewo_ocr_shift.sdc
+     - the constraint files of the two modes, exactly as sign-off reads them
+   * - pin_list.txt
+     - every pad, signal and supply, with its net, edge, order, cell, direction and centres
+   * - chain_report.txt
+     - every scan chain's registers in shift order, with edges, branches and lockup latches
+   * - lane_table.txt
+     - setup and hold slack of each ADC lane, the lane spread, and each DAC lane's offset from
+       dac_clk at both edges, at the slow and fast corners, each row marked met or missed
 
-The Maewo-OCR specification and interface document go with these views. Figures in them
-marked as estimates are replaced by the measured ones before hand-off.
+The pin list and the lane table are also kept with these notes, and the release run compares
+them with the ones that it builds. The Maewo-OCR specification and interface document go with
+these views.
