@@ -174,7 +174,9 @@ signoff: $(BUILD)/final/done $(HANDOFF)/done
 	done; \
 	exit $$status
 
-# Release: the same run with the sign-off command's release bars, under which nothing may stay open
+# Release: the same run with the sign-off command's release bars, under which nothing may stay open.
+# The command compares a release with runs/signoff.csv and refuses --record there, so the figures
+# are renewed by a run of their own on the same layout.
 signoff-release:
 	$(SUBMAKE) signoff SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)"
 
