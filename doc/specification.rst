@@ -1059,7 +1059,7 @@ lanes between their launch registers and the XOR for hold misses that no single 
 The two offset buffers come from the output pads, which rise slower than they fall into 8 pF. A
 lane that falls while dac_clk rises is early in its window, most at the fast corner, and a lane
 that rises while dac_clk falls is late, most at the slow corner. With one clock arrival for the
-whole group, the routed layout of run 06 (before the offset buffers) had rising-edge offsets of
+whole group, a trial routed layout of run 06, before the offset buffers, had rising-edge offsets of
 -0.37 to -0.28 ns at the fast corner and falling-edge offsets of up to +1.35 ns at the slow corner
 for the lanes whose launch cells sat at their pads, which left about 0.09 and 0.1 ns of slack.
 One buffer behind the rising leaf makes the lanes' rising edges later than dac_clk's, and one
