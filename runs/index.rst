@@ -14,6 +14,8 @@ run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) ho
 05    SIGNOFF PASS                 9db32b2     +0.244     0         +0.119    1,723     6 tracks   0      1602.7 sq.  `05 <04-signoff.rst>`_
 06    SIGNOFF PASS (f)             8ddde8e     +0.234     0         +0.033    840       1 track    0      1602.7 sq.  `06 <06-closure.rst>`_
 07    final GDS, slack only (g)    f381d82     +0.234     0         +0.082    855       1 track    n/a    1602.7 sq.  `07 <06-closure.rst>`_
+08    mutant draws, bench          e00c3f1     n/a        n/a       n/a       n/a       n/a        n/a    n/a         `08 <08-bench.rst>`_
+09    release 1.0, PASS (h)        a3c094d     +0.234     0         +0.082    855       1 track    0      1602.7 sq.  `09 <09-release.rst>`_
 ===== ============================ =========== ========== ========= ========= ========= ========== ====== =========== ========
 
 (a) core_clk with ideal clocks. The DDR port groups are not judged before the tree.
@@ -27,3 +29,5 @@ run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) ho
     the lock check had nothing to compare.
 (g) ``signoff --only slack,electrical`` on the final layout; the full sign-off of the same
     layout is the release run.
+(h) ``make signoff-release`` from a clean checkout with an empty build, under the sign-off
+    command's release bars; the layout of run 07.
