@@ -124,11 +124,11 @@ Sign-off of run 06
 
 ::
 
-    PASS  slack        36 of 36 items passed
-    PASS  crossings    8 of 8 items passed
-    PASS  rtl          7 of 7 items passed
+    PASS  slack        36 of 36 items passed, 155 s
+    PASS  crossings    8 of 8 items passed, 120 s
+    PASS  rtl          7 of 7 items passed, 729 s
     PASS  drc          3 of 3 items passed, 1735 s
-    PASS  lvs          ...
+    PASS  lvs          26 of 26 items passed, 1638 s
     SIGNOFF PASS maewo_ocr: 29 passed; not applicable: lock, frozen, levels, faults, record
 
 The run was made in a clone outside the project's parent folder, so the lock check had nothing
