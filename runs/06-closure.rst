@@ -109,6 +109,29 @@ run 06 routed, before ECO -0.216 to +1.281     -0.302 to +0.764     0.147       
 run 06 final              -0.216 to +1.280     -0.303 to +0.764     0.147       0.170
 ========================= ==================== ==================== =========== ===========
 
+Per lane, the early and the late offset of each edge in ns, from the lane table of each stage
+(the clock stage and the routed layout of runs 06 and 07 are the same, and the final layout is
+that of the release run 09, equal to run 07's):
+
+============ ===== =============== =============== =============== =============== =============== ===============
+lane         edge  clock, slow     clock, fast     routed, slow    routed, fast    final, slow     final, fast
+============ ===== =============== =============== =============== =============== =============== ===============
+dac_data[0]  rise  -0.057 +1.260   -0.248 +0.549   -0.158 +1.233   -0.290 +0.523   -0.158 +1.232   -0.290 +0.523
+dac_data[0]  fall  -0.154 +1.194   -0.047 +0.751   -0.194 +1.198   -0.050 +0.741   -0.194 +1.198   -0.050 +0.741
+dac_data[1]  rise  -0.095 +1.207   -0.265 +0.526   -0.194 +1.183   -0.301 +0.508   -0.194 +1.183   -0.302 +0.508
+dac_data[1]  fall  -0.175 +1.161   -0.058 +0.736   -0.208 +1.176   -0.055 +0.734   -0.208 +1.176   -0.055 +0.734
+dac_data[2]  rise  -0.095 +1.206   -0.269 +0.522   -0.191 +1.187   -0.301 +0.508   -0.191 +1.187   -0.301 +0.508
+dac_data[2]  fall  -0.184 +1.152   -0.065 +0.727   -0.208 +1.177   -0.055 +0.733   -0.208 +1.176   -0.055 +0.733
+dac_data[3]  rise  -0.102 +1.199   -0.273 +0.518   -0.194 +1.183   -0.302 +0.507   -0.194 +1.183   -0.303 +0.507
+dac_data[3]  fall  -0.209 +1.121   -0.086 +0.701   -0.216 +1.166   -0.060 +0.726   -0.216 +1.166   -0.060 +0.726
+dac_data[4]  rise  -0.092 +1.216   -0.266 +0.529   -0.187 +1.193   -0.299 +0.511   -0.186 +1.193   -0.300 +0.511
+dac_data[4]  fall  -0.183 +1.157   -0.072 +0.720   -0.186 +1.204   -0.050 +0.739   -0.186 +1.204   -0.050 +0.739
+dac_data[5]  rise  -0.058 +1.272   -0.246 +0.558   -0.153 +1.244   -0.288 +0.527   -0.153 +1.244   -0.288 +0.527
+dac_data[5]  fall  -0.163 +1.196   -0.058 +0.743   -0.174 +1.226   -0.045 +0.746   -0.174 +1.226   -0.045 +0.747
+dac_frame    rise  -0.020 +1.345   -0.219 +0.600   -0.142 +1.272   -0.283 +0.536   -0.142 +1.272   -0.283 +0.536
+dac_frame    fall  -0.105 +1.291   -0.023 +0.795   -0.140 +1.281   -0.033 +0.764   -0.140 +1.280   -0.033 +0.764
+============ ===== =============== =============== =============== =============== =============== ===============
+
 Every lane meets its window from the routed layout on, before any ECO. The early side keeps run
 05's margin. The late side has 0.043 ns less, and dac_frame is the worst lane on both late rows
 (0.170 and 0.178 ns, against 0.206 to 0.284 ns for the lanes whose cells sit at their pads),
