@@ -103,7 +103,7 @@ each side, from the lane table with each corner in a session of its own:
 ========================= ==================== ==================== =========== ===========
 layout                    slow corner (ns)     fast corner (ns)     early side  late side
 ========================= ==================== ==================== =========== ===========
-run 05 final, ECO cells   -0.354 to +1.287 (both corners)           0.146       0.213
+run 05 final, ECO cells   -0.354 to +1.287     (both corners)       0.146       0.213
 run 06 clock stage (est.) -0.209 to +1.345     -0.273 to +0.795     0.177       0.105
 run 06 routed, before ECO -0.216 to +1.281     -0.302 to +0.764     0.147       0.170
 run 06 final              -0.216 to +1.280     -0.303 to +0.764     0.147       0.170
