@@ -72,8 +72,9 @@ Known weaknesses, none of which a check of the sign-off fails:
   leaves free). Five more are argued equivalent in the specification.
 - The DAC launch registers have no reset by design (they are zeroed synchronously). The
   four-state simulations start them at random two-state values, a listed exception.
-- The four-state testbench runs fit 40 s only in the simulator's fast two-state pace. The plain
-  pace takes longer.
+- The eleven four-state testbench runs (`make bench-sim`) take 33 s in the simulator's fast
+  two-state pace and 57 s in the plain one, measured on the release commit on the build machine.
+  The added tests of run 08 lengthened them from 28.5 s and 46 s.
 - BLOCK_CYCLES saturation at 65,535 cycles is not exercised (a coverage exclusion).
 - The SRAM arrays are untested by any pattern of the design (their BIST ports are tied off),
   and 526 of the hold buffers serve the SRAMs' 0.9 ns input hold time.
