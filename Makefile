@@ -205,3 +205,6 @@ ci-early: $(BUILD)/place/done
 ci: ci-function model-check model-check-bad-input ci-flow ci-early check-handoff-bad-input
 
 .PHONY: ci ci-function ci-early
+
+# Release 1.1, the status ECO on the final layout of release 1.0
+include eco/eco.mk
