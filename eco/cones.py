@@ -2,8 +2,12 @@
 """Fan-in cones of new and changed registers, from a resynthesized netlist, as a Tcl patch."""
 
 import argparse
+import ast
 import re
+import subprocess
 import sys
+
+import numpy
 
 # cells that end a cone: registers, latches, clock gates, memories, pads
 BOUNDARY_MASTERS = re.compile(r"^(sg13g2_(s?df|dl|lgcp|slgcp|sighold)|RM_IHPSG13|sg13g2_IOPad|bondpad)")
@@ -39,6 +43,185 @@ def read_directions(lef_files):
                 elif words[0] == "END" and len(words) > 1 and words[1] == macro:
                     macro = None
     return directions
+
+
+def read_functions(liberty):
+    """Output functions of the library's combinational cells, as Python expressions on pin arrays."""
+    functions = {}
+    cell = None
+    pin = None
+    with open(liberty) as source:
+        for line in source:
+            match = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+            if match:
+                cell, pin = match.group(1), None
+                continue
+            match = re.match(r"\s*pin\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+            if match:
+                pin = match.group(1)
+                continue
+            match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+            if match and cell and pin:
+                text = match.group(1).strip()
+                if re.search(r"\b(IQ|IQN)\b", text):
+                    continue
+                expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
+                if expression in ("0", "1"):
+                    expression = f"constant_{expression}"
+                functions.setdefault(cell, {})[pin] = expression
+    return functions
+
+
+WORDS = 16
+
+
+class Signatures:
+    """Values of every net over 1,024 random states of the registers, memories and pads."""
+
+    def __init__(self, netlist, drivers, functions, directions, source_key):
+        self.netlist = netlist
+        self.drivers = drivers
+        self.functions = functions
+        self.directions = directions
+        self.source_key = source_key
+        self.values = {}
+
+    def source(self, key):
+        seed = int.from_bytes(key.encode()[-16:].rjust(16, b"\0"), "little") ^ hash_text(key)
+        return numpy.random.default_rng(seed).integers(0, 2**63, size=WORDS, dtype=numpy.uint64) * numpy.uint64(2) \
+            + numpy.random.default_rng(seed + 1).integers(0, 2, size=WORDS, dtype=numpy.uint64)
+
+    def value(self, net):
+        if net in self.values:
+            return self.values[net]
+        pending = [net]
+        while pending:
+            current = pending[-1]
+            if current in self.values:
+                pending.pop()
+                continue
+            if current not in self.drivers:
+                self.values[current] = self.source(f"undriven {current}")
+                pending.pop()
+                continue
+            name, pin = self.drivers[current]
+            master, pins = self.netlist[name]
+            function = self.functions.get(master, {}).get(pin)
+            if BOUNDARY_MASTERS.match(master) or function is None:
+                self.values[current] = self.source(f"{self.source_key(name)} {pin}")
+                pending.pop()
+                continue
+            inputs = {input_pin: input_net for input_pin, input_net in pins.items()
+                      if direction(self.directions, master, input_pin) != "OUTPUT"}
+            missing = [input_net for input_net in inputs.values() if input_net not in self.values]
+            if missing:
+                pending.extend(missing)
+                continue
+            scope = {input_pin: self.values[input_net] for input_pin, input_net in inputs.items()}
+            scope["constant_0"] = numpy.zeros(WORDS, dtype=numpy.uint64)
+            scope["constant_1"] = ~numpy.zeros(WORDS, dtype=numpy.uint64)
+            self.values[current] = eval(function, {"__builtins__": {}}, scope)
+            pending.pop()
+        return self.values[net]
+
+
+class Prover:
+    """Proves a net of the new netlist equal to a net of the released layout, or to its
+    complement, with an SMT solver over the registers, memories and pads that both share."""
+
+    def __init__(self, command, seconds):
+        self.solver = subprocess.Popen(command, stdin=subprocess.PIPE, stdout=subprocess.PIPE, text=True)
+        self.defined = set()
+        self.seconds = seconds
+        self.send(f"(set-option :timeout {int(seconds * 1000)})")
+
+    def send(self, text):
+        self.solver.stdin.write(text + "\n")
+
+    def ask(self, text):
+        self.send(text)
+        self.solver.stdin.flush()
+        answer = self.solver.stdout.readline().strip()
+        if answer not in ("sat", "unsat", "unknown"):
+            sys.exit(f"eco_cones: the solver answered {answer!r}")
+        return answer
+
+    @staticmethod
+    def symbol(side, net):
+        return "|" + side + ":" + net.replace("|", "_").replace("\\", "") + "|"
+
+    def define(self, side, values, net):
+        """Defines a net and its fan-in cone, down to the shared sources."""
+        pending = [net]
+        while pending:
+            current = pending[-1]
+            name = self.symbol(side, current)
+            if name in self.defined:
+                pending.pop()
+                continue
+            driver = values.drivers.get(current)
+            if driver is None:
+                source = self.symbol("source", f"undriven {current}")
+                expression = None
+            else:
+                cell, pin = driver
+                master, pins = values.netlist[cell]
+                function = values.functions.get(master, {}).get(pin)
+                if BOUNDARY_MASTERS.match(master) or function is None:
+                    source = self.symbol("source", f"{values.source_key(cell)} {pin}")
+                    expression = None
+                else:
+                    inputs = {input_pin: input_net for input_pin, input_net in pins.items()
+                              if direction(values.directions, master, input_pin) != "OUTPUT"}
+                    missing = [input_net for input_net in inputs.values() if self.symbol(side, input_net) not in self.defined]
+                    if missing:
+                        pending.extend(missing)
+                        continue
+                    expression = smt(ast.parse(function, mode="eval").body,
+                                     {input_pin: self.symbol(side, input_net) for input_pin, input_net in inputs.items()})
+            if expression is None:
+                if source not in self.defined:
+                    self.send(f"(declare-const {source} Bool)")
+                    self.defined.add(source)
+                expression = source
+            self.send(f"(define-fun {name} () Bool {expression})")
+            self.defined.add(name)
+            pending.pop()
+        return self.symbol(side, net)
+
+    def same(self, new_values, new_net, final_values, final_net, inverted):
+        first = self.define("new", new_values, new_net)
+        second = self.define("final", final_values, final_net)
+        relation = f"(= {first} {second})" if inverted else f"(distinct {first} {second})"
+        answer = self.ask(f"(push 1) (assert {relation}) (check-sat) (pop 1)")
+        return answer == "unsat"
+
+
+def smt(node, pins):
+    """An SMT-LIB term of a Liberty function, parsed as a Python expression."""
+    if isinstance(node, ast.Name):
+        if node.id == "constant_0":
+            return "false"
+        if node.id == "constant_1":
+            return "true"
+        return pins[node.id]
+    if isinstance(node, ast.UnaryOp) and isinstance(node.op, ast.Invert):
+        return f"(not {smt(node.operand, pins)})"
+    if isinstance(node, ast.BinOp):
+        operator = {ast.BitAnd: "and", ast.BitOr: "or", ast.BitXor: "xor"}[type(node.op)]
+        return f"({operator} {smt(node.left, pins)} {smt(node.right, pins)})"
+    sys.exit(f"eco_cones: a cell function the solver can't take: {ast.dump(node)}")
+
+
+def hash_text(text):
+    value = 1469598103934665603
+    for byte in text.encode():
+        value = ((value ^ byte) * 1099511628211) & 0xFFFFFFFFFFFFFFFF
+    return value
+
+
+def ones(signature):
+    return int(sum(bin(int(word)).count("1") for word in signature))
 
 
 def split_connection(text):
@@ -113,12 +296,20 @@ def main():
     parser.add_argument("--old", required=True, help="netlist of the released RTL")
     parser.add_argument("--changed", nargs="*", default=[], help="base names of changed registers")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--liberty", required=True, help="the cells' Liberty, for their functions")
+    parser.add_argument("--final", required=True, help="netlist of the released final layout")
+    parser.add_argument("--solver", default="z3 -in", help="SMT solver reading SMT-LIB from its input")
+    parser.add_argument("--solver-seconds", type=float, default=20, help="time for one proof")
+    parser.add_argument("--candidates", type=int, default=4, help="released nets tried for one net")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
     directions = read_directions(args.lef)
+    functions = read_functions(args.liberty)
     new = read_netlist(args.new)
     old = read_netlist(args.old)
+    final = {name: cell for name, cell in read_netlist(args.final).items()
+             if not re.match(r"^(bondpad|sg13g2_(fill|decap|antenna))", cell[0])}
 
     old_by_base = {}
     for name, (master, _) in old.items():
@@ -147,6 +338,45 @@ def main():
             else:
                 loads.setdefault(net, []).append((name, pin))
 
+    # Nets of the released layout that the new netlist computes too. Candidates are found by
+    # their values over random states of the registers, memories and pads, which both share by
+    # name, and each one is proved equal, or complementary, by an SMT solver before a cone stops
+    # there, rather than copying its logic again. A candidate that the solver refutes or can't
+    # decide in time is passed over: random states alone took a comparison against MAX for one
+    # against MAX - 1. The final netlist of the layout is simulated, not the synthesized one,
+    # since repair rebuffered some nets there through inverter pairs, and a gate's output net then
+    # no longer carries what it did after synthesis. Nets that are almost constant over the random
+    # states are never candidates.
+    final_drivers = {}
+    for name, (master, pins) in final.items():
+        for pin, net in pins.items():
+            if direction(directions, master, pin) == "OUTPUT":
+                final_drivers[net] = (name, pin)
+    final_values = Signatures(final, final_drivers, functions, directions, base_name)
+    new_values = Signatures(new, drivers, functions, directions, base_name)
+    least = WORDS * 64 // 16
+    matches = {}
+    for net, (name, pin) in sorted(final_drivers.items()):
+        master = final[name][0]
+        if BOUNDARY_MASTERS.match(master) or pin not in functions.get(master, {}):
+            continue
+        signature = final_values.value(net)
+        if least <= ones(signature) <= WORDS * 64 - least:
+            matches.setdefault(signature.tobytes(), []).append((net, False))
+            matches.setdefault((~signature).tobytes(), []).append((net, True))
+    prover = Prover(args.solver.split(), args.solver_seconds)
+    refuted = 0
+
+    def proven_match(net):
+        """A released net that the solver proves equal to this one, or to its complement."""
+        nonlocal refuted
+        for final_net, inverted in matches.get(new_values.value(net).tobytes(), [])[:args.candidates]:
+            if prover.same(new_values, net, final_values, final_net, inverted):
+                name, pin = final_drivers[final_net]
+                return ["oldpin", database_name(name), pin, database_name(final_net)], inverted
+            refuted += 1
+        return None, False
+
     registers = [name for name, (master, _) in new.items() if REGISTER_MASTERS.match(master)]
     added = sorted(name for name in registers if old_name(name) is None)
     changed = []
@@ -168,6 +398,7 @@ def main():
     # cone copy, from each data pin back to registers, macros and pads
     copies = {}
     copy_nets = {}
+    reused = set()
     cells = []
     pins_out = []
 
@@ -185,7 +416,22 @@ def main():
                 sys.exit(f"eco_cones: {driver} is not in the released netlist")
             return ["old", database_name(released), pin]
         if driver not in copies:
-            index = len(copies)
+            released, inverted = proven_match(net)
+            if released is not None:
+                released_net = released[3]
+                if not inverted:
+                    reused.add(released_net)
+                    return released
+                index = len(cells)
+                inverter = f"eco_cell_{index}"
+                copies[driver] = inverter
+                copy_nets[driver] = f"eco_net_{index}"
+                cells.append([inverter, "sg13g2_inv_1"])
+                pins_out.append([inverter, "A", released])
+                pins_out.append([inverter, "Y", ["new", copy_nets[driver]]])
+                reused.add(released_net)
+                return ["new", copy_nets[driver]]
+            index = len(cells)
             copies[driver] = f"eco_cell_{index}"
             cells.append([copies[driver], master])
             output_net = f"eco_net_{index}"
@@ -269,7 +515,8 @@ def main():
         output.write(f"set eco_rewired {tcl_list(rewired)}\n")
         output.write(f"set eco_clocks {tcl_list(clocks)}\n")
         output.write(f"set eco_resets {tcl_list(resets)}\n")
-    print(f"eco_cones: {len(added)} new registers, {len(changed)} changed, {len(cells)} gates copied")
+    print(f"eco_cones: {len(added)} new registers, {len(changed)} changed, {len(cells)} gates copied, "
+          f"{len(reused)} released nets reused, {refuted} candidates refuted by the solver")
 
 
 if __name__ == "__main__":

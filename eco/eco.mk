@@ -21,7 +21,7 @@ endef
 ECO_SOURCE_FILES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/model/*.sv tests/*/*.* tests/unit/*/*.*))
 $(eval $(call eco_key,sources,$(ECO_SOURCE_FILES) $(ECO_PATCHES)))
 $(eval $(call eco_key,synth,$(ECO_BUILD)/sources.key $(SDC) tools/synth.tcl tools/flow.mk,$(SYNTH_DONT_USE)))
-$(eval $(call eco_key,cones,$(ECO_BUILD)/synth.key $(BUILD)/synth.key eco/cones.py,$(ECO_CHANGED_REGISTERS)))
+$(eval $(call eco_key,cones,$(ECO_BUILD)/synth.key $(BUILD)/final.key eco/cones.py,$(ECO_CHANGED_REGISTERS)))
 $(eval $(call eco_key,patch,$(ECO_BUILD)/cones.key $(BUILD)/final.key flow/setup.tcl eco/patch.tcl))
 $(eval $(call eco_key,repair,$(ECO_BUILD)/patch.key flow/setup.tcl eco/repair.tcl constraints/shift.sdc))
 $(eval $(call eco_key,final,$(ECO_BUILD)/repair.key flow/setup.tcl eco/final.tcl flow/openroad_db.tcl flow/gds.py flow/fill.py))
@@ -45,10 +45,10 @@ $(ECO_BUILD)/synth/done: $(ECO_BUILD)/synth.key $(ECO_SOURCES)/done
 	cp $(ECO_BUILD)/synth.key $@
 
 # new and changed cones against the synthesized netlist of release 1.0
-$(ECO_BUILD)/cones/done: $(ECO_BUILD)/cones.key $(ECO_BUILD)/synth/done $(BUILD)/synth/done
+$(ECO_BUILD)/cones/done: $(ECO_BUILD)/cones.key $(ECO_BUILD)/synth/done $(BUILD)/synth/done $(BUILD)/final/done
 	@mkdir -p $(@D)
 	python3 eco/cones.py --new $(ECO_BUILD)/synth/$(TOP).v --old $(BUILD)/synth/$(TOP).v \
-	  --changed $(ECO_CHANGED_REGISTERS) --lef $(ECO_LEFS) --output $(@D)/cones.tcl | tee $(@D)/cones.log
+	  --changed $(ECO_CHANGED_REGISTERS) --lef $(ECO_LEFS) --liberty $(LIB_SLOW_CELLS) --final $(BUILD)/final/$(TOP).v --output $(@D)/cones.tcl | tee $(@D)/cones.log
 	cp $(ECO_BUILD)/cones.key $@
 
 # layout stages

@@ -41,6 +41,18 @@ proc eco_net {reference} {
     return $net
   }
   set inst [$block findInst $name]
+  if {$kind eq "oldpin"} {
+    # A released gate's output, or the net that carries its name where repair took the gate out
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    if {$net eq "NULL"} {
+      set net [$block findNet [lindex $reference 3]]
+    }
+    if {$net eq "NULL"} {
+      error "eco: released net [lindex $reference 3] of $name/$pin not found"
+    }
+    return $net
+  }
   if {$inst eq "NULL"} {
     error "eco: released cell $name not found"
   }
@@ -137,50 +149,150 @@ set places [dict create]
 foreach inst $new_cells {
   dict set places $inst [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}] 0]
 }
-for {set round 0} {$round < 30} {incr round} {
-  foreach inst $new_cells {
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        set neighbour [$other getInst]
-        if {$neighbour eq $inst} {
+proc place_rounds {cells rounds} {
+  upvar places places
+  for {set round 0} {$round < $rounds} {incr round} {
+    foreach inst $cells {
+      set sum_x 0
+      set sum_y 0
+      set count 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
           continue
         }
-        if {[dict exists $places $neighbour]} {
-          lassign [dict get $places $neighbour] x y known
-          if {!$known} {
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour eq $inst} {
             continue
           }
-        } else {
-          lassign [$neighbour getLocation] x y
+          if {[dict exists $places $neighbour]} {
+            lassign [dict get $places $neighbour] x y known
+            if {!$known} {
+              continue
+            }
+          } else {
+            lassign [$neighbour getLocation] x y
+          }
+          incr sum_x $x
+          incr sum_y $y
+          incr count
         }
-        incr sum_x $x
-        incr sum_y $y
-        incr count
       }
-    }
-    if {$count > 0} {
-      dict set places $inst [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] 1]
+      if {$count > 0} {
+        dict set places $inst [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] 1]
+      }
     }
   }
 }
+place_rounds $new_cells 30
+
+# Leaves of the released clock tree hold up to eight sinks, and few near the engine have room. A
+# new register goes to the leaf with room nearest to the centre of its data pins and sits at that
+# leaf's buffer, so its clock wire stays short. A flag register may sit some way from its logic,
+# since each hop of the flags has a whole cycle.
+set fanout_limit 8
+proc sinks {net} {
+  set driver [$net getFirstOutput]
+  return [expr {[llength [$net getITerms]] - ($driver eq "NULL" ? 0 : 1)}]
+}
+# Free area around each place, from the fillers of release 1.0 in tiles of 20 um. Some leaf
+# buffers sit in narrow channels between the memories, where a new register finds no site and is
+# legalized hundreds of microns away, so such a leaf is taken only where no other has room.
+set tile [expr {20 * [$block getDbUnitsPerMicron]}]
+set free_area [dict create]
+foreach filler $fillers {
+  lassign $filler - master x y
+  set cell [$db findMaster $master]
+  dict incr free_area "[expr {$x / $tile}] [expr {$y / $tile}]" [expr {[$cell getWidth] * [$cell getHeight]}]
+}
+proc free_near {x y} {
+  upvar free_area free_area tile tile
+  set area 0
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key "[expr {$x / $tile + $dx}] [expr {$y / $tile + $dy}]"
+      if {[dict exists $free_area $key]} {
+        incr area [dict get $free_area $key]
+      }
+    }
+  }
+  return $area
+}
+set flop_area [expr {2 * [[$db findMaster sg13g2_sdfrbpq_1] getWidth] * [[$db findMaster sg13g2_sdfrbpq_1] getHeight]}]
+set crowded_penalty [expr {1000 * [$block getDbUnitsPerMicron]}]
+set leaf_of [dict create]
+set room [dict create]
+set space [dict create]
+foreach entry [lsort -index 0 $eco_clocks] {
+  lassign $entry name siblings
+  set inst [$block findInst $name]
+  lassign [dict get $places $inst] x y
+  set best NULL
+  set best_distance 0
+  set seen [dict create]
+  foreach other_name $siblings {
+    set other [$block findInst $other_name]
+    if {$other eq "NULL"} {
+      error "eco: released register $other_name not found"
+    }
+    set net [[$other findITerm CLK] getNet]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    if {![dict exists $room $net]} {
+      dict set room $net [expr {$fanout_limit - [sinks $net]}]
+    }
+    set driver [$net getFirstOutput]
+    if {[dict get $room $net] <= 0 || $driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] leaf_x leaf_y
+    if {![dict exists $space $net]} {
+      dict set space $net [free_near $leaf_x $leaf_y]
+    }
+    set reach [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {[dict get $space $net] < $flop_area} {
+      incr reach $crowded_penalty
+    }
+    if {$best eq "NULL" || $reach < $best_distance} {
+      set best $net
+      set best_distance $reach
+    }
+  }
+  if {$best eq "NULL"} {
+    error "eco: no clock leaf with room for $name"
+  }
+  dict set room $best [expr {[dict get $room $best] - 1}]
+  dict set space $best [expr {[dict get $space $best] - $flop_area}]
+  dict set leaf_of $inst $best
+  lassign [[[$best getFirstOutput] getInst] getLocation] leaf_x leaf_y
+  dict set places $inst [list $leaf_x $leaf_y 1]
+}
+set logic_cells [lmap inst $new_cells {expr {[dict exists $leaf_of $inst] ? [continue] : $inst}}]
+place_rounds $logic_cells 30
 dict for {inst place} $places {
   lassign $place x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
 
-# Released cells are locked while the new ones are legalized.
+# Released cells are locked while the new ones are spread and legalized. Many new cells share a
+# centre, and legalizing such a heap alone threw some of them hundreds of microns away, so the
+# placer first spreads the new gates from their places, with the new registers held at their leaves.
 foreach inst [$block getInsts] {
   if {[dict exists $released [$inst getName]]} {
     $inst setPlacementStatus LOCKED
   }
+}
+dict for {inst net} $leaf_of {
+  [$inst findITerm CLK] connect $net
+  $inst setPlacementStatus LOCKED
+}
+global_placement -incremental -skip_io -density 0.8
+dict for {inst net} $leaf_of {
+  $inst setPlacementStatus PLACED
 }
 detailed_placement
 dict for {name status} $released {
@@ -225,14 +337,7 @@ proc nearest_net {inst candidates pin limit} {
   return $best
 }
 
-# Clock from the nearest leaf of the same clock with room for one more sink, reset and scan
-# enable from the nearest register of the same reset
-set fanout_limit 8
-foreach entry $eco_clocks {
-  lassign $entry name siblings
-  set inst [$block findInst $name]
-  [$inst findITerm CLK] connect [nearest_net $inst $siblings CLK $fanout_limit]
-}
+# Reset and scan enable from the nearest register of the same reset with room for one more load
 foreach entry $eco_resets {
   lassign $entry name siblings
   set inst [$block findInst $name]
