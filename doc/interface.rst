@@ -239,9 +239,10 @@ values, and only rst_n resets the register file.
      - STATUS
      - RO, W1C
      - 0 COMMIT_PENDING (RO), 1 DP_IN_RESET (RO), 2 RX_IN_RESET (RO), 3 DAC_UNDERFLOW
-       (W1C), 4 ADC_OVERFLOW (W1C), 5 PLAYING (RO)
+       (W1C), 4 ADC_OVERFLOW (W1C), 5 PLAYING (RO), 6 RX_SAT, 7 REF_SAT, 8 INV_SAT,
+       9 CANCEL_SAT, 10 OUT_SAT (all W1C)
      - 0x0002
-     - state and sticky events, see below
+     - state, sticky events and saturation, see below
    * - 0x03
      - COMMIT
      - WO
@@ -363,15 +364,88 @@ STATUS bits in detail:
   reading.
 * ADC_OVERFLOW is set when an assembled ADC sample finds the ADC FIFO full.
 * PLAYING is 1 from the cycle after the first playback pop after a reset until the next reset.
+* RX_SAT, REF_SAT and INV_SAT are set when the transform engine clamps a word of T1 (the
+  received block), T2 (the reference block) or T3 (the inverse of the cleaned spectrum).
+* CANCEL_SAT is set when the canceller clamps an error, a gained output, a coefficient update
+  or a product of the delay ramp.
+* OUT_SAT is set when a kept sample of the inverse output is clamped to the 12 bits of the DAC.
 
-Neither event is recorded while the fence is up or the clearing pass runs, because the FIFOs
-fill and run dry on purpose then.
+Neither FIFO event is recorded while the fence is up or the clearing pass runs, because the
+FIFOs fill and run dry on purpose then.
 
-Writing 1 to DAC_UNDERFLOW or ADC_OVERFLOW clears it, writing 0 leaves it, and writes to the
-read-only bits are ignored. BLOCK_COUNT, BLOCK_CYCLES and BLOCK_CYCLES_MAX count in the
-datapath and return to 0 with every datapath reset. APPLIED_BLOCK keeps its value through a
-soft reset until the next take. BLOCK_CYCLES reads 920 at the line rate and 836 or 837 at
-rx_clk = 35.2 MHz, give or take one cycle of the ADC sample crossing.
+Writing 1 to DAC_UNDERFLOW, ADC_OVERFLOW or a saturation bit clears it, writing 0 leaves it,
+and writes to the read-only bits are ignored. BLOCK_COUNT, BLOCK_CYCLES and BLOCK_CYCLES_MAX
+count in the datapath and return to 0 with every datapath reset. APPLIED_BLOCK keeps its value
+through a soft reset until the next take. BLOCK_CYCLES reads 920 at the line rate and 836 or
+837 at rx_clk = 35.2 MHz, give or take one cycle of the ADC sample crossing.
+
+Saturation bits
+---------------
+
+Bits 6 to 10 of STATUS tell the host that the datapath has clamped a value since the bit was
+last cleared. They exist from release 1.1, and release 1.0 reads them as 0. Every unit flags a
+clamp at the clock edge that loads the clamped value into its register, and the flag passes
+through registers to the register file. The engine's flags take three core clock edges from
+there to the STATUS bit (stage flag, engine flag, register file input), and the canceller's and
+the framer's take two. A value clamped into its register in cycle c therefore sets RX_SAT,
+REF_SAT or INV_SAT in cycle c + 3 and CANCEL_SAT or OUT_SAT in cycle c + 2. The Maewo-OCR
+specification, section Saturation flags, names the registers.
+
+The cycles below count from the start of block n as in the Maewo-OCR specification, section
+Per-block schedule, with L = 273. T2(n) and the canceller run on past the start of block n + 1,
+which comes at cycle S = 777 at the earliest and at cycle 920 at the line rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 13 45 18 18
+
+   * - Bit
+     - Name
+     - Set when
+     - Clamped value in cycle
+     - Bit set in cycle
+   * - 6
+     - RX_SAT
+     - a butterfly scaler or a twiddle multiplier of the engine clamps a word of T1(n)
+     - 134 to 531
+     - 137 to 534
+   * - 7
+     - REF_SAT
+     - the same for a word of T2(n)
+     - 646 to 1043
+     - 649 to 1046
+   * - 8
+     - INV_SAT
+     - the same for a word of T3(n-1)
+     - 390 to 787
+     - 393 to 790
+   * - 9
+     - CANCEL_SAT
+     - the canceller clamps E, Yg, Wn or Y of a channel bin of block n (bins in bypass and
+       bins outside both channels never clamp)
+     - 795 to 1054
+     - 797 to 1056
+   * - 10
+     - OUT_SAT
+     - a kept sample of T3(n-1) (odd stream positions) is clamped to 12 bits
+     - 535 to 789
+     - 537 to 791
+
+A transform can clamp in any of its stages, so each engine window spans the first butterfly
+cycle of stage 0 to the last of stage 7. With the design's rail width of 12 bits the inverse
+output already fits the DAC, so OUT_SAT is never set. It can be set only in a build with a
+wider rail. Every bit is set by cycle 1,056 of the block in which the clamping transform
+started, so a read of STATUS sees every clamp of the blocks that started 1,056 or more cycles
+before it.
+
+If a clamp sets a bit at the clock edge at which a write of 1 to that bit takes effect, the
+bit stays 1. A clamp is not recorded if DP_IN_RESET is 1 in the cycle before the edge at
+which it would set the bit, that is while the fence is up or the clearing pass runs.
+
+rst_n clears the five bits, and STATUS still resets to 0x0002. A datapath reset or an rx reset
+keeps them. It resets the flags in flight in the datapath, and since DP_IN_RESET is 1 from the
+fence to the end of the clearing pass, no clamp is recorded during the reset sequence. The
+first clamps that can set a bit after it are those of block 0.
 
 Commit
 ------
@@ -559,8 +633,14 @@ one core cycle. The cases where a host write meets the hardware are these.
      - changes only the shadow set. The pending and active sets keep the committed values.
    * - write to a shadow register in the cycle of a take
      - the take copies the pending set, which the write does not touch
-   * - W1C write and a new event on the same STATUS bit in one cycle
+   * - W1C write and a new event on the same STATUS bit at one clock edge (DAC_UNDERFLOW,
+       ADC_OVERFLOW, RX_SAT to OUT_SAT)
      - the event wins and the bit stays 1
+   * - W1C write of a saturation bit while the datapath keeps clamping
+     - the bit reads 0 from the write until the next clamp sets it again (section Saturation
+       bits)
+   * - clamp during a datapath or rx reset, or during the clearing pass after rst_n
+     - not recorded. The saturation bits keep their values, except that rst_n clears them.
    * - write to BLOCK_CYCLES_MAX in the cycle of a block start (block 1 on), when it takes
        the new BLOCK_CYCLES
      - the register ends with the new BLOCK_CYCLES value, not 0

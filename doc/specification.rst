@@ -454,6 +454,145 @@ alignment). Each step of d adds 62.5 ns of latency at the line rate, which the l
 carries at d = 31.
 
 
+Saturation flags
+================
+
+From release 1.1 the datapath reports every clamp to the host through five sticky bits of
+STATUS: RX_SAT, REF_SAT and INV_SAT for the engine's transforms T1, T2 and T3, CANCEL_SAT for
+the canceller and OUT_SAT for the output samples. Release 1.0 has none of them and reads the
+bits as 0. A flag register is set at the clock edge that loads a clamped value into its
+register, and the flags travel to the register file through registers of their own. The
+Maewo-OCR interface document, section Saturation bits, gives the block cycles in which each bit
+can be set and its behaviour at writes and resets.
+
+The flags go in as an ECO on the layout of release 1.0, and the equivalence check pairs every
+register of 1.0 with the resynthesized RTL. Synthesis rebuilds the sums and products of a
+module whose logic changes, and those of its neighbours where a new reader joins their inputs,
+so the datapath modules of 1.0 keep their logic. They only gain output ports for signals that
+they already have (positions, operands, unsaturated sums and valid bits). Three monitors beside
+them repeat each clamp test on these signals and hold the flag registers: ``fft_clamp_monitor``
+in the engine, ``canceller_clamp_monitor`` next to the canceller and ``output_clamp_monitor``
+next to the framer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 24 28
+
+   * - Where
+     - Clamp
+     - Flag register
+     - Counts when
+   * - each BF2I and BF2II stage of the engine
+     - ``sat_W`` in ``f()`` of any of its four scalers
+     - ``u_engine.u_clamp_monitor.g_butterfly[s].clamped``, s = 2m for BF2I and 2m + 1 for
+       BF2II of pair m
+     - a butterfly cycle at one of the 256 input positions of a transform
+   * - each twiddle stage of the engine
+     - ``sat_W`` in ``tmul()``, the multiplier's third register stage
+     - ``u_engine.u_clamp_monitor.g_twiddle[m].clamped``
+     - a word that goes to one of the 256 positions of a transform at the next stage pair
+   * - canceller
+     - E (step 2), Wn (step 8), Yg (step 9) or Y (step 10)
+     - ``u_canceller_monitor.clamped``
+     - the stage that the clamp reads from holds a valid bin, and for Wn the coefficient is
+       written back
+   * - framer
+     - ``sat_12`` of an inverse output sample
+     - ``g_output_flag.u_output_monitor.clamped``, built only for W above 12
+     - a kept sample (odd stream position of T3) outside the clearing pass
+
+Only the samples of a transform count. The engine shifts through idle cycles, and its
+butterflies then combine stale words, so a butterfly stage flags a clamp only in the second
+half of a 2 DELAY window, where the scaled sum and difference are used, and only at the input
+positions 0 to 255 counted from the first marker. The position counter runs on through idle
+cycles, so the monitor keeps a flag for each stage (``g_butterfly[s].previous_valid``) that
+tells whether the position before was one of those 256. Position 0 comes with the first marker,
+and every later position counts while that flag is set and the counter has not wrapped to 0.
+Every stage flag is a single bit, and the engine finds the transform's kind in the cycle in
+which the flag is set. For a butterfly stage the kind is the low two bits of the tag that the
+stage holds. The stage loads that tag at the end of position 0, which is always a fill cycle,
+so in the cycle after a butterfly cycle the tag is still that of the clamping transform, also
+when T1, T3 and T2 follow back to back.
+
+BF2II turns its last quarter by swapping the input rails before the sums, and the turn only
+permutes the four sums. The monitor therefore tests the sums of the plain and of the swapped
+rails and selects them by the quarter bit of the position. It does not read the stage's own
+turn signal, because a second reader of that signal makes synthesis rebuild the stage.
+
+A twiddle stage can't take the kind from its own tag, because that tag switches to the next
+transform while the last three words of a back-to-back one are still in the multiplier. Its
+flag is loaded with the multiplier's output word, which then sits at the input of the next
+pair's BF2I stage, and the monitor follows the positions of that stage. The flag is loaded
+only for a word that goes to positions 1 to 255 of a transform there, that is while that
+stage's position is one of the 256 and below 255. The first word of a transform is turned by
+exponent 0, which can't clamp, so it needs no test. Words between transforms never load the
+flag, so it also stays known in a four-state simulation after a reset. In the cycle in which the flag is set, the engine takes the kind from the tag that the
+BF2I stage holds. For example, a T1 that clamps only in twiddle 0 at position 255 and is
+followed at once by T3 sets RX_SAT: when the flag is set, twiddle 0 already carries the tag of
+T3, but BF2I of pair 1 is at position 255 and still holds the tag of T1.
+
+The canceller's flag register runs on core_clk, not on the canceller's gated clock. Every clamp
+term is qualified by the valid bit of its stage, and the gated clock runs at every edge after a
+cycle in which a bin is valid in any stage, so at the edges that the gated clock skips the flag
+loads 0, which it already holds. The flag therefore has the same value in every cycle as it
+would have on the gated clock. The monitor tests E on X and the estimate, Yg on the error and
+gain registers in the stage that scales the error, Wn on the sum before saturation and Y on
+the rounded product of the ramp multiplier. Its product of error and gain is the canceller's
+own, which synthesis shares, and it compares the product with the limits of the rounded value
+(2047.5 x 256 and -2048.5 x 256), so no second adder is needed.
+
+Any scaler can clamp. A stage that halves clamps only on the exact difference 2^W - 1 (4095 at
+W = 12, full scale positive minus full scale negative), which rounds up to 2^(W-1). The
+unscaled stages, BF2I in a forward transform and BF2II in an inverse one, therefore clamp
+first. A canceller bin in bypass or outside both channels runs with Wc = 0, a gain of 1 or 0
+and no ramp, so it never clamps. With W = 12 the inverse output has 12 bits already, so the
+framer never clamps, the output monitor is not built and OUT_SAT stays 0.
+
+The engine's monitor sorts the flags of the eight butterfly and three twiddle stages by kind
+and ORs them into one registered three-bit vector (``u_engine.u_clamp_monitor.clamp_kind``).
+The register file registers the five flags once more at its input (``saturation_flags``) and
+then sets the sticky bits exactly as it sets DAC_UNDERFLOW and ADC_OVERFLOW. The engine lies in
+the north band and the register file near the centre of the core, so the path has a register
+at each end. Counted in core clock edges from the edge that loads the clamped value:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 28 12
+
+   * - Source
+     - Clamped value loaded into
+     - Flag registers on the way
+     - Edges to the bit
+   * - engine butterfly stage
+     - the stage's output register, or the register that takes its delay-line write
+     - stage, engine, register file input
+     - 3
+   * - engine twiddle stage
+     - the multiplier's output register
+     - stage, engine, register file input
+     - 3
+   * - canceller
+     - error (stage 6), gained output (stage 7), coef_ram write data (stage 9) or ramp
+       output (stage 10)
+     - canceller, register file input
+     - 2
+   * - framer
+     - out_half_ram write data
+     - output, register file input
+     - 2
+
+For example, a transform whose first sample is in the engine input register in cycle t can clamp
+from cycle t + 129, when input position 128 reaches the first butterfly cycle of stage 0, to
+cycle t + L + 253, the last butterfly cycle of stage 7. The clamped words are in their registers
+one cycle later, and the engine's bit is set from t + 133 to t + L + 257. For T1 of block n
+(t = 4, section Per-block schedule) that is cycles 137 to 534 of the block.
+
+The monitors' registers are reset with the datapath. The register file's input register and
+the sticky bits are reset by rst_n alone, and the register file drops the flags while the fence
+is up or the clearing pass runs, so a soft reset keeps the bits and records no clamp of its own
+sequence.
+
+
 Per-block schedule
 ==================
 
@@ -1146,7 +1285,8 @@ Limitations
 
 * The usable input level ends where the forward transform starts to saturate (section Signal
   level). That is about -18 dBFS rms per rail for band-limited noise in both channels, and
-  -24 dBFS of amplitude per rail (128 LSB, -27 dBFS rms) for a single carrier.
+  -24 dBFS of amplitude per rail (128 LSB, -27 dBFS rms) for a single carrier. From release 1.1
+  STATUS.RX_SAT and REF_SAT show when it happens (section Saturation flags).
 * BYPASS passes the band through the transform pair, not bit for bit. The error stays within a
   few LSB below these levels (section Signal level).
 * The 16 DAC launch registers are never reset (section Resets), so a four-state simulation
