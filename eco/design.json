@@ -69,7 +69,11 @@
       "+test=reset_rx",
       "+test=spi",
       "+test=quiet_to_full",
-      "+test=phase_sweep"
+      "+test=phase_sweep",
+      "+test=saturation_under",
+      "+test=saturation_over",
+      "+test=saturation_resets",
+      "+test=saturation_kinds"
     ]
   },
   "spec": "doc/specification.rst",

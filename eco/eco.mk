@@ -7,6 +7,7 @@
 ECO_BUILD ?= build/status_eco
 ECO_SOURCES := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL_PATCHES = $(filter %rtl.patch,$(ECO_PATCHES))
 ECO_RTL = $(ECO_SOURCES)/rtl/ocr_pkg.sv $(filter-out %/ocr_pkg.sv,$(sort $(wildcard $(ECO_SOURCES)/rtl/*.sv)))
 ECO_CHANGED_REGISTERS := $(foreach bit,6 7 8 9 10,u_spi_regs.read_data[$(bit)])
 ECO_LEFS = $(CELL_LEF) $(PAD_LEF) $(BONDPAD_LEF) $(SRAM_LEFS)
@@ -20,7 +21,9 @@ endef
 
 ECO_SOURCE_FILES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/model/*.sv tests/*/*.* tests/unit/*/*.*))
 $(eval $(call eco_key,sources,$(ECO_SOURCE_FILES) $(ECO_PATCHES)))
-$(eval $(call eco_key,synth,$(ECO_BUILD)/sources.key $(SDC) tools/synth.tcl tools/flow.mk,$(SYNTH_DONT_USE)))
+# Synthesis and the layout depend on the RTL and its patch only, so a change of the testbench
+# leaves them alone.
+$(eval $(call eco_key,synth,$(RTL_FILES) $(ECO_RTL_PATCHES) $(SDC) tools/synth.tcl tools/flow.mk,$(SYNTH_DONT_USE)))
 $(eval $(call eco_key,cones,$(ECO_BUILD)/synth.key $(BUILD)/final.key eco/cones.py,$(ECO_CHANGED_REGISTERS)))
 $(eval $(call eco_key,patch,$(ECO_BUILD)/cones.key $(BUILD)/final.key flow/setup.tcl eco/patch.tcl))
 $(eval $(call eco_key,repair,$(ECO_BUILD)/patch.key flow/setup.tcl eco/repair.tcl constraints/shift.sdc))
@@ -35,6 +38,25 @@ $(ECO_SOURCES)/done: $(ECO_BUILD)/sources.key
 	cp $< $@
 
 eco-sources: $(ECO_SOURCES)/done
+
+# Testbench runs of the patched design, in Verilator and in the four-state simulator, and the
+# unit benches of the patched copy
+ECO_BENCH_FILES = $(addprefix $(ECO_SOURCES)/,$(BENCH_FILES))
+ECO_BENCH_RUNS := $(BENCH_RUNS) saturation_under saturation_over saturation_resets saturation_kinds
+ECO_BENCH_VARIABLES = BENCH_RTL="$(ECO_RTL)" BENCH_FILES="$(ECO_BENCH_FILES)" BENCH_RUNS="$(ECO_BENCH_RUNS)" \
+  BENCH_BUILD=$(ECO_BUILD)/bench
+
+eco-bench: $(ECO_SOURCES)/done
+	$(SUBMAKE) bench $(ECO_BENCH_VARIABLES)
+
+eco-bench-sim: $(ECO_SOURCES)/done
+	$(SUBMAKE) bench-sim $(ECO_BENCH_VARIABLES)
+
+ECO_UNIT_BENCHES := periphery/run_unit.sh core/run.sh fft_engine/run.sh canceller/run.sh
+eco-unit: $(ECO_SOURCES)/done
+	@status=0; for bench in $(ECO_UNIT_BENCHES); do \
+	  echo "== $$bench"; BUILD_DIR=$(abspath $(ECO_BUILD))/unit/$$(dirname $$bench) $(ECO_SOURCES)/tests/unit/$$bench || status=1; \
+	done; exit $$status
 
 # synthesis of the patched RTL, with the settings of release 1.0
 $(ECO_BUILD)/synth/done: $(ECO_BUILD)/synth.key $(ECO_SOURCES)/done
@@ -118,7 +140,7 @@ eco-patch: $(ECO_BUILD)/patch/done
 eco-repair: $(ECO_BUILD)/repair/done
 eco-final: $(ECO_FINAL)/done
 
-.PHONY: eco-sources eco-patch eco-repair eco-final eco-handoff eco-handoff-docs eco-signoff eco-signoff-release
+.PHONY: eco-sources eco-bench eco-bench-sim eco-unit eco-patch eco-repair eco-final eco-handoff eco-handoff-docs eco-signoff eco-signoff-release
 
 # The frozen table of the ECO's sign-off lists the gates that the patch removed and the new
 # registers, by name.
