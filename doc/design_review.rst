@@ -168,3 +168,100 @@ after the plan review, so they were reviewed again in the same way.
      - The rx side starts reading at a level of 2 samples after every reset. The latency and
        playback budgets carry the extra 62.5 ns, and an underflow sets a sticky status bit.
      - bench run phase_sweep (four starting phases, exact playback, constant latency)
+
+Release 1.1 review
+==================
+
+The plan of release 1.1, which adds saturation bits to STATUS as a functional ECO on the routed
+layout of release 1.0, was reviewed in the same way before the ECO was built, against the RTL
+and the final layout of 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 9 24 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Outcome
+     - Fix
+     - Covered by
+   * - E1
+     - A twiddle multiplier decides a clamp two cycles after its sample's position at the
+       input, when the stage's tag may already be the next transform's. A T1 that clamps
+       only in twiddle 0 at position 255 (x[63] = (1024, -1024), x[191] = (-1023, 1023),
+       x[127] = (-1024, -1024), x[255] = (1023, 1023)) set INV_SAT and not RX_SAT, and the
+       same pattern in T2 was dropped.
+     - moderate
+     - fixed
+     - The multiplier's clamp is registered with its output sample and classified there,
+       with the validity and tag of the butterfly stage that takes that sample.
+     - bench run saturation_kinds, the review's T1 pattern (RX_SAT) and the same pattern in
+       T2 (REF_SAT)
+   * - E2
+     - In the fill half of each butterfly window the scalers still add the delay line and
+       the input, and the result is thrown away. Counting it set REF_SAT on a T2 of one
+       sample of 1000 after a T3 that left 1600 in the delay line, with no value clamped, and
+       on noise gave 10 to 100 times more reports than real clamps.
+     - serious
+     - fixed
+     - A butterfly counts a clamp only in its butterfly half and at the 256 input positions
+       of a transform.
+     - bench run saturation_under (no bit set 0.2 dB under the single-carrier level) and
+       the STATUS checks of every bench run against the model
+   * - E3
+     - With 12-bit rails the framer passes the inverse transform's 12-bit word to the DAC,
+       so its clamp can never act and OUT_SAT stays 0.
+     - moderate
+     - specified
+     - The Maewo-OCR interface description says so. A clamp on the way to the DAC shows as
+       INV_SAT. The flag is built for wider rails.
+     - bench runs over the single-carrier level, which expect OUT_SAT = 0
+   * - E4
+     - "A host that reads STATUS once a block sees every clamp of the blocks before" is
+       false: T2 and canceller clamps of block n set their bits up to cycle 1,056, inside
+       block n + 1.
+     - minor
+     - fixed
+     - The interface description gives the cycles in which each bit can be set, and the
+       integration notes tell the board to wait two blocks after a gain change.
+     - bench checks of STATUS against the model at block-relative read times
+   * - E5
+     - 410 of 444 leaves of the main core_clk tree hold eight sinks, and none with room lies
+       above y = 1500 um, where the engine is. New registers on leaves 400 to 1,100 um away
+       would load those leaves and cut hold at their released sinks (0.11 pF cut one by
+       65 ps).
+     - moderate
+     - fixed
+     - The RTL keeps 33 new registers. Each sits at the leaf with room nearest to its logic,
+       and leaves in channels between memories are avoided.
+     - clocks and slack checks of the ECO's sign-off; clock report on the ECO layout
+   * - E6
+     - The canceller's clamp sources lie up to 1.4 mm apart, and one flag register behind
+       all of them could miss setup.
+     - moderate
+     - fixed
+     - The flag's tests read the canceller's registers and sums of the same stage, and the
+       ECO reuses the canceller's own product of error and gain, so the flag's logic is a
+       few gates past them.
+     - slack check of the ECO's sign-off at the slow corner
+   * - E7
+     - Copying the full cones takes about 5,500 cells against the 4,000 planned.
+     - minor
+     - fixed
+     - The ECO stops each cone at nets of 1.0 with the same function, proved by the
+       equivalence check.
+     - goal cells_added of the ECO's sign-off; equiv check
+   * - E8
+     - Register outputs of 1.0 that feed the new cones exceed the fanout limit of 8.
+     - minor
+     - fixed
+     - Repair buffers them. The buffers are new cells and count under cells_added.
+     - electrical check of the ECO's sign-off
+   * - E9
+     - Fillers put back before timing repair would be removed again by its buffers and break
+       the frozen placement.
+     - minor
+     - fixed
+     - The fillers of 1.0 are restored once, after the last placement change.
+     - frozen check of the ECO's sign-off

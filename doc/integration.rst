@@ -160,6 +160,44 @@ grid (Maewo-OCR specification, section Signal level). A carrier on top of noise 
 for both. The model check of the project shows each level from either side. The testbench drives
 about -23 dBFS for the two channels together.
 
+Saturation status and gain control
+----------------------------------
+
+From release 1.1 the chip reports every clamp in STATUS, so the board's gain control can find
+the highest level that the chip takes instead of keeping a fixed margin below the table above.
+The bits are sticky and cleared by writing 1 (Maewo-OCR interface description, section
+Saturation bits).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Bit set
+     - What the board does
+   * - RX_SAT or REF_SAT
+     - The received or the reference band is too strong for the forward transform. Lower the
+       ADC gain. Feedback counts: a louder transmitter or less antenna isolation sets these too.
+   * - INV_SAT
+     - The cleaned band is too strong for the inverse transform, mostly from a GAIN register
+       above 256. Lower GAIN0 or GAIN1, or the ADC gain.
+   * - CANCEL_SAT
+     - The canceller clamped an error, a gained output or a coefficient. A clamped error or
+       coefficient means that the feedback path has a gain that the coefficients can't reach;
+       a clamped output means that GAIN is too high for the band.
+   * - OUT_SAT
+     - Never set with the 12-bit rails of this chip. A clamp on the way to the DAC shows as
+       INV_SAT.
+
+A loop that works: read STATUS, write the set saturation bits back to clear them, and judge
+the next read. A clamp of block n can set a bit up to 1,056 core cycles after that block starts,
+which is inside block n + 1, so after any change of the ADC gain or of GAIN0 and GAIN1 the host
+waits two blocks (16 us at the line rate) before it reads and clears, and one read after that
+covers all blocks since the clear. Lower the gain in steps of 1 dB while any of RX_SAT, REF_SAT
+or INV_SAT is set, and raise it in steps of 0.5 dB only after the bits have stayed clear for
+many reads, since a single carrier clamps only at some phases against the bin grid. The bits are
+not set during a soft reset and its clearing pass, keep their values through it, and are
+cleared by rst_n alone.
+
 
 Board-side timing windows
 =========================
@@ -349,3 +387,7 @@ missing or empty. For run 07 the folder holds:
 The pin list and the lane table are also kept with these notes, and the release run compares
 them with the ones that it builds. The Maewo-OCR specification and interface document go with
 these views.
+
+Release 1.1 has the same views, built by ``make eco-handoff`` from the ECO layout into its own
+folder. Its pins, pads and outline are those of release 1.0, and its pin list and lane table are
+kept as ``pin_list_1_1.txt`` and ``lane_table_1_1.txt``.

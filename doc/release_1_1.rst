@@ -82,29 +82,43 @@ database of 1.0.
    answer change (``u_spi_regs.read_data[6]`` to ``[10]``), and the script names them.
 3. The fan-in cone of each added or changed register is copied from the new netlist into the
    database, back to the outputs of registers, macros, ports and tie cells, which keep their
-   names. Gate and net names of the copy are new. The old cone of each changed register is
-   unhooked, and every gate left without a load is removed, repeatedly.
-4. The added registers are scan flops. Each takes the clock of a leaf of its clock in the tree
-   that has fanout to spare, nearest to it, and is stitched into the chain of its nearest
-   neighbour with the same clock branch, so no lockup latch is needed, as all are core_clk
-   registers outside the test clock multiplexers.
-5. Filler cells are removed. The new cells are placed at the centre of their connections and
-   legalised with every cell of 1.0 locked. The fillers of 1.0 that no new cell covers go back
-   under their own names, and the gaps are filled anew.
+   names. Much of a clamp's cone is the adder or product that the datapath of 1.0 already
+   computes, so the copy stops at any net of 1.0 that carries the same function, or its
+   complement through a new inverter. Such nets are found by simulating both netlists over
+   1,024 random states of the registers, memories and pads, and only nets that the final layout
+   of 1.0 still has, and whose values are not almost constant, are taken. The equivalence check
+   of the patched layout against the new netlist proves every match. Gate and net names of the
+   copy are new. The old cone of each changed register is unhooked, and every gate left
+   without a load is removed, repeatedly.
+4. The added registers are scan flops. A leaf of the clock tree drives at most eight sinks, and
+   few leaves near the engine have room, so each new register goes to the leaf with room that
+   is nearest to the centre of its data pins and sits beside that leaf's buffer. A leaf in a
+   channel between the memories is taken only where no other has room, since a register finds
+   no free site there. Each new register is stitched into the chain of its nearest released
+   register on the same clock net, and as all are core_clk registers outside the test clock
+   multiplexers, no lockup latch is needed.
+5. Filler cells are removed. The new gates start at the centre of their connections, the placer
+   spreads them with every cell of 1.0 locked and the new registers held at their leaves, and
+   the legalizer gives them sites.
 6. Every net with a new, moved or removed pin loses its wires and is routed again by the
    incremental global route and the detailed router.
-7. Timing repair of both modes at both corners, on the new cells and buffers only, since every
-   cell of 1.0 is marked dont_touch. Antenna repair, fill, the GDS, the seal ring and the
-   density fill follow as in the final stage of 1.0.
+7. Timing repair of both modes at both corners, with every cell of 1.0 dont_touch and locked.
+   Repair sizes the new cells and buffers new nets and the nets of 1.0 that gained loads, on
+   which the fanout limit of 8 would otherwise be broken. Its buffers are new cells and count
+   as such. Antenna repair and the detailed route follow.
+8. The fillers of 1.0 that no new cell covers go back under their own names, once the last
+   cell is placed, and the gaps are filled anew. The GDS, the seal ring and the density fill
+   follow as in the final stage of 1.0.
 
 Sign-off of the ECO
 -------------------
 
 The ECO has its own sign-off configuration with the same locked limits, whose frozen table
 starts from the final layout of release 1.0 and keeps its ports, pins, pin order, outline,
-placement and clock tree. The exceptions are listed there, each with its reason: the gates of
-the old read-answer cones that the ECO removes, the fillers under the new cells, and the new
-flops that join the clock tree's leaves. The equivalence checks compare the ECO's netlist with
+placement and clock tree. The exceptions are listed there, with their reasons: the gates of
+the old read-answer cones that the ECO removes, and the new registers that join the clock
+tree's leaves. The table is generated from the ECO's own lists of both. Fillers are not part
+of the placement that the check compares. The equivalence checks compare the ECO's netlist with
 the resynthesized patched RTL and with the patched Verilog.
 
 Targets of the ECO, estimated before its first run:

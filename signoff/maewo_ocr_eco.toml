@@ -8,9 +8,9 @@ synth = "build/status_eco/synth/maewo_ocr.v"
 def = "build/status_eco/final/maewo_ocr.def"
 gds = "build/status_eco/final/maewo_ocr.gds"
 
-# The kit's extra rules run on one core and take hours at this size. They are left out here, as a
-# release of a design over 10,000 cells leaves them out, and run once in a configuration of their
-# own.
+# The kit's extra rules took 55 minutes at this size on release 1.0. They are left out here, as a
+# release of a design over 10,000 cells leaves them out, and run once on the ECO layout from
+# signoff/maewo_ocr_eco_full_drc.toml.
 [decks]
 extra_rules = false
 
@@ -33,3 +33,20 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 6000
+
+# Hand-off views of release 1.1 that repeat exactly, as for release 1.0
+[[rebuilt]]
+committed = "doc/pin_list_1_1.txt"
+built = "build/status_eco/handoff/pin_list.txt"
+
+[[rebuilt]]
+committed = "doc/lane_table_1_1.txt"
+built = "build/status_eco/handoff/lane_table.txt"
+
+[[rebuilt]]
+committed = "constraints/func.sdc"
+built = "build/status_eco/handoff/maewo_ocr_func.sdc"
+
+[[rebuilt]]
+committed = "constraints/shift.sdc"
+built = "build/status_eco/handoff/maewo_ocr_shift.sdc"
