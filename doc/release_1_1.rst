@@ -45,13 +45,13 @@ or the clearing pass runs. rst_n clears the bits. A datapath or rx reset keeps t
 that reach the register file during its sequence are dropped. STATUS still resets to 0x0002.
 
 Only samples that belong to a transform count. The engine pipeline shifts through idle cycles
-and its butterflies then work on stale data, so each stage qualifies its clamp flags with the
-256 input positions of the transform in it and takes the transform's kind from the tag that the
-transform carries.
+and its butterflies then work on stale data, so a butterfly counts a clamp only in its
+butterfly half and at the 256 input positions of a transform, and each clamp takes the kind of
+the transform whose word it clamps.
 
 The exact number of core cycles from a clamp to the bit is fixed by the pipeline below and is
-given in the Maewo-OCR interface description, section STATUS. A host that reads STATUS once a
-block sees every clamp of the blocks before.
+given in the Maewo-OCR interface description, section Saturation bits. A clamp of block n can
+set its bit up to cycle 1,056 of that block, inside block n + 1.
 
 Pipeline to the register file
 =============================
@@ -59,12 +59,18 @@ Pipeline to the register file
 The engine occupies the north band of the core (its stage pairs lie between x = 370 and
 1960 um, y = 1340 and 1920 um), the canceller and the framer are spread over the middle, and
 the register file sits near the core's centre (x = 1210 to 1520 um, y = 870 to 1490 um). A flag
-from stage pair 2 to the register file crosses about 1,200 um. Each stage registers its flags
-next to its butterfly or multiplier. The engine ORs its eleven stage flags by kind into one
-registered three-bit vector, the canceller and the framer register one flag each, and the
-register file registers the five flags once more at its input before it sets the sticky bits.
-Each hop then spans at most about 700 um, which a buffered wire crosses in well under 2 ns at
-the slow corner.
+from stage pair 2 to the register file crosses about 1,200 um. A flag register for each of
+the eleven stages takes the stage's clamp, the engine ORs them by kind into one registered
+three-bit vector, the canceller and the framer register one flag each, and the register file
+registers the five flags once more at its input before it sets the sticky bits. Each hop then
+spans at most about 700 um, which a buffered wire crosses in well under 2 ns at the slow
+corner.
+
+The flag logic sits in modules of its own beside the engine, the canceller and the framer,
+which pass out the signals that it tests through new ports and gain no logic. Synthesis
+rebuilds the multipliers of a module whose text gains logic, and those of the modules inside
+it, and the equivalence check could not prove such rebuilt products against the layout of
+1.0 (run 10).
 
 All of it is core_clk logic, so no crossing is added.
 

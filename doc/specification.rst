@@ -520,16 +520,17 @@ rails and selects them by the quarter bit of the position. It does not read the 
 turn signal, because a second reader of that signal makes synthesis rebuild the stage.
 
 A twiddle stage can't take the kind from its own tag, because that tag switches to the next
-transform while the last three words of a back-to-back one are still in the multiplier. Its
-flag is loaded with the multiplier's output word, which then sits at the input of the next
-pair's BF2I stage, and the monitor follows the positions of that stage. The flag is loaded
-only for a word that goes to positions 1 to 255 of a transform there, that is while that
-stage's position is one of the 256 and below 255. The first word of a transform is turned by
-exponent 0, which can't clamp, so it needs no test. Words between transforms never load the
-flag, so it also stays known in a four-state simulation after a reset. In the cycle in which the flag is set, the engine takes the kind from the tag that the
-BF2I stage holds. For example, a T1 that clamps only in twiddle 0 at position 255 and is
-followed at once by T3 sets RX_SAT: when the flag is set, twiddle 0 already carries the tag of
-T3, but BF2I of pair 1 is at position 255 and still holds the tag of T1.
+transform while the last three words of a back-to-back one are still in the multiplier. Its flag
+is loaded with the multiplier's output word, which then sits at the input of the next pair's
+BF2I stage, and the monitor follows the positions of that stage. The flag is loaded only for a
+word that goes to positions 1 to 255 of a transform there, that is while that stage's position
+is one of the 256 and below 255. The first word of a transform is turned by exponent 0, which
+can't clamp, so it needs no test. Words between transforms never load the flag, so it also stays
+known in a four-state simulation after a reset. In the cycle in which the flag is set, the
+engine takes the kind from the tag that the BF2I stage holds. For example, a T1 that clamps only
+in twiddle 0 at position 255 and is followed at once by T3 sets RX_SAT: when the flag is set,
+twiddle 0 already carries the tag of T3, but BF2I of pair 1 is at position 255 and still holds
+the tag of T1.
 
 The canceller's flag register runs on core_clk, not on the canceller's gated clock. Every clamp
 term is qualified by the valid bit of its stage, and the gated clock runs at every edge after a
