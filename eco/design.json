@@ -4,6 +4,7 @@
     "build/status_eco/src/rtl/ocr_pkg.sv",
     "build/status_eco/src/rtl/async_fifo.sv",
     "build/status_eco/src/rtl/canceller.sv",
+    "build/status_eco/src/rtl/canceller_clamp_monitor.sv",
     "build/status_eco/src/rtl/clock_gate.sv",
     "build/status_eco/src/rtl/clock_inverter.sv",
     "build/status_eco/src/rtl/clock_mux.sv",
@@ -12,6 +13,7 @@
     "build/status_eco/src/rtl/delay_line.sv",
     "build/status_eco/src/rtl/fft_bf2i.sv",
     "build/status_eco/src/rtl/fft_bf2ii.sv",
+    "build/status_eco/src/rtl/fft_clamp_monitor.sv",
     "build/status_eco/src/rtl/fft_delay_reg.sv",
     "build/status_eco/src/rtl/fft_delay_sram.sv",
     "build/status_eco/src/rtl/fft_engine.sv",
@@ -23,6 +25,7 @@
     "build/status_eco/src/rtl/framer.sv",
     "build/status_eco/src/rtl/maewo_ocr.sv",
     "build/status_eco/src/rtl/ocr_core.sv",
+    "build/status_eco/src/rtl/output_clamp_monitor.sv",
     "build/status_eco/src/rtl/reset_sync.sv",
     "build/status_eco/src/rtl/rx_port.sv",
     "build/status_eco/src/rtl/sequencer.sv",
@@ -70,10 +73,7 @@
       "+test=spi",
       "+test=quiet_to_full",
       "+test=phase_sweep",
-      "+test=saturation_under",
-      "+test=saturation_over",
-      "+test=saturation_resets",
-      "+test=saturation_kinds"
+      "+test=saturation"
     ]
   },
   "spec": "doc/specification.rst",

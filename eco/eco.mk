@@ -42,7 +42,7 @@ eco-sources: $(ECO_SOURCES)/done
 # Testbench runs of the patched design, in Verilator and in the four-state simulator, and the
 # unit benches of the patched copy
 ECO_BENCH_FILES = $(addprefix $(ECO_SOURCES)/,$(BENCH_FILES))
-ECO_BENCH_RUNS := $(BENCH_RUNS) saturation_under saturation_over saturation_resets saturation_kinds
+ECO_BENCH_RUNS := $(BENCH_RUNS) saturation
 ECO_BENCH_VARIABLES = BENCH_RTL="$(ECO_RTL)" BENCH_FILES="$(ECO_BENCH_FILES)" BENCH_RUNS="$(ECO_BENCH_RUNS)" \
   BENCH_BUILD=$(ECO_BUILD)/bench
 
