@@ -58,10 +58,15 @@ eco-unit: $(ECO_SOURCES)/done
 	  echo "== $$bench"; BUILD_DIR=$(abspath $(ECO_BUILD))/unit/$$(dirname $$bench) $(ECO_SOURCES)/tests/unit/$$bench || status=1; \
 	done; exit $$status
 
-# synthesis of the patched RTL, with the settings of release 1.0
-$(ECO_BUILD)/synth/done: $(ECO_BUILD)/synth.key $(ECO_SOURCES)/done
-	@mkdir -p $(@D)
-	SYNTH_DIR=$(@D) SYNTH_SDC=$(SDC) RTL_FILES="$(ECO_RTL)" DONT_USE="$(SYNTH_DONT_USE)" \
+# Synthesis of the patched RTL, with the settings of release 1.0. It patches a copy of the RTL of
+# its own, so that an edit of the testbench patch leaves it and the layout alone.
+$(ECO_BUILD)/synth/done: $(ECO_BUILD)/synth.key
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl $(@D)/
+	for patch in $(ECO_RTL_PATCHES); do patch -d $(@D) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	SYNTH_DIR=$(@D) SYNTH_SDC=$(SDC) DONT_USE="$(SYNTH_DONT_USE)" \
+	  RTL_FILES="$(@D)/rtl/ocr_pkg.sv $$(ls $(@D)/rtl/*.sv | grep -v '/ocr_pkg.sv$$' | sort | tr '\n' ' ')" \
 	  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@$(SYNTH_COUNT) $(@D)/cells.rpt | tee $(@D)/count.rpt
 	cp $(ECO_BUILD)/synth.key $@
@@ -110,7 +115,7 @@ eco_die_size = $$(awk '/^DIEAREA/ { print $$$(1) / 1000; exit }' $(ECO_FINAL)/$(
 # Hand-off views and the project's own checks of the ECO layout, through the targets of release
 # 1.0 pointed at the ECO's folder. The final stage is not remade there, and the chain report is
 # the ECO's, with the new registers in their chains.
-ECO_LAYOUT_SOURCES := $(LAYOUT_SOURCES) eco
+ECO_LAYOUT_SOURCES := $(LAYOUT_SOURCES) eco/rtl.patch eco/cones.py eco/patch.tcl eco/repair.tcl eco/final.tcl eco/eco.mk
 ECO_TARGET_VARIABLES = BUILD=$(ECO_BUILD) SCAN_CHAINS=$(ECO_BUILD)/patch/scan_chains.rpt \
   LAYOUT_SOURCES="$(ECO_LAYOUT_SOURCES)" -o $(ECO_FINAL)/done
 ECO_HANDOFF_DOCS := $(foreach view,$(HANDOFF_DOCS),doc/$(basename $(view))_1_1.txt)
