@@ -208,3 +208,4 @@ ci: ci-function model-check model-check-bad-input ci-flow ci-early check-handoff
 
 # Release 1.1, the status ECO on the final layout of release 1.0
 include eco/eco.mk
+include eco/picture.mk
