@@ -202,9 +202,13 @@ ci-function:
 ci-early: $(BUILD)/place/done
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff-early
 
-ci: ci-function model-check model-check-bad-input ci-flow ci-early check-handoff-bad-input
+# The same function checks of release 1.1, on the patched copy of the sources
+ci-eco-function: eco-sources
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff-eco-function
 
-.PHONY: ci ci-function ci-early
+ci: ci-function ci-eco-function model-check model-check-bad-input ci-flow ci-early check-handoff-bad-input
+
+.PHONY: ci ci-function ci-eco-function ci-early
 
 # Release 1.1, the status ECO on the final layout of release 1.0
 include eco/eco.mk
