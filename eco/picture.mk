@@ -1,7 +1,6 @@
-# Picture of the ECO layout, the added cells highlighted
+# Picture of the ECO layout, the added cells in red
 eco-picture: $(ECO_FINAL)/done
-	PICTURE_DIR=$(ECO_FINAL) PICTURE_FILE=$(ECO_FINAL)/$(TOP)_eco.png ECO_RELEASED=$(ECO_BUILD)/patch/released.txt \
-	  $(VIEW_RUN) eco/picture.tcl > $(ECO_FINAL)/picture.log 2>&1 || { tail -20 $(ECO_FINAL)/picture.log; exit 1; }
-	@grep 'picture:' $(ECO_FINAL)/picture.log
+	python3 eco/picture.py --def $(ECO_FINAL)/$(TOP).def --released $(ECO_BUILD)/patch/released.txt \
+	  --lef $(ECO_LEFS) --output $(ECO_FINAL)/$(TOP)_eco.png
 
 .PHONY: eco-picture
