@@ -213,3 +213,6 @@ ci: ci-function ci-eco-function model-check model-check-bad-input ci-flow ci-ear
 # Release 1.1, the status ECO on the final layout of release 1.0
 include eco/eco.mk
 include eco/picture.mk
+
+# The sign-off of release 1.1 reads the patched copy of the RTL, the testbench and the tests.
+eco-signoff: $(ECO_SOURCES)/done
