@@ -1348,6 +1348,19 @@ runs are:
        latency. Then core_clk stalls for four sample periods late in a block: zero samples
        while the DAC FIFO is empty, DAC_UNDERFLOW, and afterwards every sample in order from a
        FIFO that holds five or six
+   * - saturation
+     - from release 1.1: a single carrier 0.2 dB under the -24.1 dBFS level (no saturation
+       bit set) and 0.2 dB over it (RX_SAT alone, kept after a write of 0, set again after a
+       host clear in mid-traffic), the bits across a datapath reset, an rx reset and rst_n,
+       and each bit alone: the review's T1 twiddle clamp at position 255, an INV_SAT clamp in
+       stage 3 only, CANCEL_SAT from GAIN = 1023, REF_SAT from a carrier at 45 degrees. Its
+       four cases run in sequence, each from rst_n
+
+From release 1.1 every run compares every STATUS read with the model's clamps of each block,
+inside the cycles in which the interface description lets each bit be set. A unit bench of the
+register file (tests/unit/periphery, saturation_status_tb) drives the flag inputs cycle by
+cycle: a clear and a set at one clock edge, flags at the first and last edge of the masking, and
+a read in the first cycle after each reset ends.
 
 Assertions in the RTL check that each bin's coefficient write-back for block n comes before
 the read of that bin for block n + 1, that every T3 read of reorder_ram follows the write of
