@@ -1353,8 +1353,10 @@ runs are:
        bit set) and 0.2 dB over it (RX_SAT alone, kept after a write of 0, set again after a
        host clear in mid-traffic), the bits across a datapath reset, an rx reset and rst_n,
        and each bit alone: the review's T1 twiddle clamp at position 255, an INV_SAT clamp in
-       stage 3 only, CANCEL_SAT from GAIN = 1023, REF_SAT from a carrier at 45 degrees. Its
-       four cases run in sequence, each from rst_n
+       stage 3 only, CANCEL_SAT from GAIN = 1023, REF_SAT from a carrier at 45 degrees, and
+       the edges of the clamp tests: a ramp product below the rail minimum, a difference of
+       4093 in a halving stage that does not clamp, and an error just below the rail. Its
+       five cases run in sequence, each from rst_n
 
 From release 1.1 every run compares every STATUS read with the model's clamps of each block,
 inside the cycles in which the interface description lets each bit be set. A unit bench of the

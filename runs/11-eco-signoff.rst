@@ -171,11 +171,14 @@ Mutants and coverage
 --------------------
 
 Mutants: 26 of 30 caught (86.7%, bar 85%), and 19 of 20 in control logic (95%). Three survivors
-lie in the new monitors and have no test yet: the ramp multiplier's clamp below the rail minimum
-in the canceller's monitor stuck at 0, an inverted rounding constant of the halving test of the
-seventh butterfly stage (a clamp there needs the exact difference 4095), and a bit of the
-canceller's X tap stuck at 1 (only the monitor's error test reads it). The fourth is one of
-release 1.0's. Coverage: 99.8% of lines and 99.9% of branches; the two lines not covered set
+lay in the new monitors: the ramp multiplier's clamp below the rail minimum in the canceller's
+monitor stuck at 0, an inverted rounding constant of the halving test of the seventh butterfly
+stage (a clamp there needs the exact difference 4095), and a bit of the canceller's X tap stuck
+at 1 (only the monitor's error test reads it). The fourth is one of release 1.0's. The commit
+after the release adds a fifth case to the run saturation for the three. Each of its checks
+fails on a copy of the RTL with that fault made by hand, but in CI's mutant run on that commit
+only the X tap's mutant is caught (27 of 30): the sign-off's other two mutants still survive,
+where the new cases don't reach them, and still need a test. Coverage: 99.8% of lines and 99.9% of branches; the two lines not covered set
 OUT_SAT, which 12-bit rails never do.
 
 Not run

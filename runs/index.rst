@@ -19,6 +19,7 @@ run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) ho
 10    ECO trials of 1.1 (i)        31180c4     +0.151     0         +0.094    6         n/a        n/a    1602.7 sq.  `10 <10-status-eco.rst>`_
 11    ECO of 1.1, sign-off (j)     c79745b     +0.234     0         +0.090    0         n/a        0      1602.7 sq.  `11 <11-eco-signoff.rst>`_
 12    full DRC deck of 1.1 (k)     c79745b     n/a        n/a       n/a       n/a       n/a        0      1602.7 sq.  `12 <12-full-drc.rst>`_
+13    release 1.1, PASS (l)        82672ef     +0.234     0         +0.090    0         n/a        0      1602.7 sq.  `13 <13-release-1-1.rst>`_
 ===== ============================ =========== ========== ========= ========= ========= ========== ====== =========== ========
 
 (a) core_clk with ideal clocks. The DDR port groups are not judged before the tree.
@@ -40,3 +41,5 @@ run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) ho
     buffers are those that the ECO's repair added to the 855 of release 1.0.
 (k) ``signoff run signoff/maewo_ocr_eco_full_drc.toml --only drc``: the kit's main, extra and
     density rules on the layout of run 11.
+(l) ``make eco-signoff-release`` from a clean checkout with an empty build, under the sign-off
+    command's release bars; the layout of run 11.

@@ -5,15 +5,25 @@ translator, built as its own chip in IHP SG13G2. It takes a 16 MS/s complex band
 ADC over a DDR port, removes the transmit-to-receive antenna feedback bin by bin in the
 frequency domain (overlap-save, one shared 256-point radix-2^2 transform engine, normalized LMS
 per bin), and sends the band on to a DAC over a second DDR port with a forwarded clock. A host
-sets the two channels' bins, step sizes, gains and delays over SPI. The chip is one flat level,
-`maewo_ocr`, with its pad ring, about 35,000 cells and nine SRAMs, and its core clock runs at
-115 MHz.
+sets the two channels' bins, step sizes, gains and delays over SPI, and from release 1.1 reads in
+STATUS whether the transforms, the canceller or the output clamped a value. The chip is one flat
+level, `maewo_ocr`, with its pad ring, about 35,000 cells and nine SRAMs, and its core clock runs
+at 115 MHz.
 
-<img src="runs/07-final.png" width="300" alt="final layout of maewo_ocr">
+<img src="runs/11-eco.png" width="300" alt="ECO layout of release 1.1, added cells in red">
 
-The final layout of run 07, which the release run rebuilt to the byte: the nine SRAMs in their
-four rows, the logic in the two bands between them, and the pad ring with the ADC lanes on the
-west edge and the DAC lanes on the east.
+The layout of release 1.1 (run 11): the nine SRAMs in grey in their four rows, the pad ring in
+blue with the ADC lanes on the west edge and the DAC lanes on the east, the cells of release 1.0
+as a green density, and the 561 cells that the ECO added in red.
+
+**Release 1.1 (commit 82672ef, tag v1.1): signed off.** It adds five sticky saturation
+bits to STATUS as a functional ECO on the routed layout of release 1.0, which keeps its ports,
+pins, outline, placement and clock tree. The release run 13 rebuilt release 1.0 and
+then the ECO from a clean checkout with an empty `build/` (`make eco-signoff-release
+THREADS=8`, 73 minutes) and ended SIGNOFF PASS under the release bars on the ECO's sign-off
+configuration, whose frozen table holds the layout of 1.0. The project's scan shift, reset, lane
+table and clock report scripts passed on the ECO layout, and the kit's full DRC deck passed on it
+too (run 12).
 
 **Release 1.0 (commit a3c094d, tag v1.0): signed off.** The release run 09 rebuilt the chip
 from a clean checkout with an empty `build/` (`make signoff-release THREADS=8`) and ended
@@ -21,7 +31,54 @@ SIGNOFF PASS under the sign-off command's release bars, in modes func and shift 
 typical and fast corners. The project's scan shift, four-state reset, lane table and clock report
 scripts passed on the same layout, and `make handoff` built every view.
 
-## Targets and measured results
+## Release 1.1: the ECO
+
+The RTL, testbench and scripts of release 1.0 are unchanged. The change of release 1.1 is a
+patch of the RTL and one of the testbench and model in `eco/`, and the ECO is a script on the
+final database of 1.0: synthesis of the patched RTL, the fan-in cones of the 33 new registers
+and of the five changed STATUS bits copied into the database (stopping at 366 nets of 1.0 that
+an SMT solver proved to compute the same), the dead gates swept, the new cells placed with every
+cell of 1.0 locked and routed, timing repaired on new cells only, the fillers of 1.0 restored,
+and the GDS streamed ([doc/release_1_1.rst](doc/release_1_1.rst),
+[runs/10-status-eco.rst](runs/10-status-eco.rst)). The figures come from the ECO's sign-off
+configuration on the layout of run 11 ([runs/11-eco-signoff.rst](runs/11-eco-signoff.rst)),
+which the release run 13 rebuilt and signed off with the same figures
+([runs/13-release-1-1.rst](runs/13-release-1-1.rst)).
+
+| ECO figure | Target of the plan | Measured |
+|---|---|---|
+| Cells added | at most 4,000 | 561 (518 copied gates, 33 registers, 10 repair buffers) |
+| Cells removed | listed in the frozen table | 49 gates of the old read-answer cones |
+| Cells moved, cells resized | 0 | 0, 0 |
+| Nets rerouted | at most 6,000 | 1,368 |
+| Frozen ports, pins, pin order, outline, placement, clock tree | unchanged | unchanged but for the listed cells |
+| Worst setup slack | 0 | +0.234 ns (+0.234 ns in 1.0; worst new path +0.293 ns) |
+| Worst hold slack | 0 | +0.090 ns (+0.082 ns in 1.0) |
+
+Targets of the release 1.1 layout, from runs 11 and 13:
+
+| Target | Limit | Measured |
+|---|---|---|
+| Core clock, slow corner with 5% OCV | 8.695 ns (115 MHz) | +0.234 ns worst setup slack over both modes and three corners |
+| Hold, every mode and corner | met | +0.090 ns worst (fast corner) |
+| Block time, latency | 840 core cycles, 26 us | 837 cycles; 22.563 us at delay 0, 24.501 us at 31 samples |
+| Die area | at most 5,422,000 um2 | 5,421,819 um2, as 1.0; 58.5% utilization |
+| Clock skew | 0.6 ns core_clk, 0.5 ns rx_clk | 0.204 ns core_clk registers (0.279 ns at the SRAMs), 0.223 ns rx_clk, slow corner |
+| Clock insertion from the pad | at most 3.5 ns | 2.23 ns on core_clk, 2.31 ns on rx_clk (falling-edge registers), slow corner |
+| ADC lanes | 0.8 ns setup and hold, 0.5 ns spread | met on all 14 lane edges; least slack beyond 0.8 ns 0.584 ns; spread 0.154 ns |
+| DAC lanes: edge offset from dac_clk | -0.5 to +1.5 ns | -0.303 to +1.280 ns; least slack 0.147 ns early, 0.170 ns late |
+| Static IR drop | at most 3% per rail | 0.38% |
+| DRC, LVS | clean, no waivers | 0 markers (main and density rules), LVS clean; the kit's extra rules in run 12 |
+| Testbench coverage | 90% of lines and branches | 99.8% of lines, 99.9% of branches (OUT_SAT's set is never reached at 12-bit rails) |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 26 of 30 and 19 of 20 (default draw); 27 of 30 with the tests of commit 452b323 |
+
+Power on the workload run is 76.56 mW (76.25 mW in 1.0). The sign-off report's clock_skew_ns
+(0.953 ns) and port_skew_ns (0.674 ns) span the rising and falling registers of rx_clk and the
+falling-edge SPI output register; run 11 says which registers each spans and why only the
+per-clock figures above are held to the limits. The pin list and the lane table of release 1.1
+are kept in `doc/` as `pin_list_1_1.txt` and `lane_table_1_1.txt`.
+
+## Release 1.0: targets and measured results
 
 Every figure comes from the release run 09 on commit a3c094d, recorded in
 [runs/09-release.rst](runs/09-release.rst) and `runs/signoff.csv`, unless the row says otherwise.
@@ -52,13 +109,31 @@ the lane table of the release layout are kept in `doc/`.
 ## What is signed off and what is open
 
 The sign-off command (`signoff`, installed on the build machine) is the project's sign-off, and
-only its SIGNOFF PASS counts. The release run passed every check with nothing open, and
-`signoff/pending` is empty.
+only its SIGNOFF PASS counts. Release 1.0's release run passed every check with nothing open.
+For release 1.1 see the status line at the top. `signoff/pending` is empty.
 
-Known weaknesses, none of which a check of the sign-off fails:
+Known weaknesses of release 1.1, none of which a check of its sign-off fails:
 
-- The kit's extra DRC rules are left out at this size (`[decks] extra_rules = false`). A first
-  run with them had not ended after 40 minutes (run 03).
+- Two mutants in the new clamp monitors survive and need a test: the ramp multiplier's clamp
+  below the rail minimum stuck at 0, and an inverted rounding constant of the halving test of
+  the seventh butterfly stage. The tests added after the release (commit 452b323) fail on these
+  faults made by hand, but not on the sign-off's mutants, and caught only the third survivor of
+  run 11, a bit of the canceller's X tap (runs 11 and 13).
+- OUT_SAT is never set with 12-bit rails, where the inverse output already fits the DAC. Its
+  monitor is built only for wider rails, and the lines that set the bit are not covered.
+- The ECO holds only while synthesis of the patched RTL builds the products of 1.0 as it did:
+  the datapath modules pass signals out through new ports and gain no logic. A later change that
+  adds logic there can make the equivalence check undecided (run 10).
+- The ECO's cone copy proves each reused net of 1.0 with the SMT solver z3 (Debian package z3),
+  which the ECO needs on the build machine.
+- The ECO scripts in `eco/` repeat parts of the flow scripts of 1.0, which stay as they are so
+  that release 1.0 rebuilds to the byte.
+
+Known weaknesses of release 1.0, which release 1.1 keeps:
+
+- The kit's extra DRC rules are left out of the release configurations at this size
+  (`[decks] extra_rules = false`). They passed on the layout of 1.0 in 55 minutes, run from a
+  configuration of their own outside the record, and on 1.1 in run 12.
 - dac_data5 and dac_frame face the spine macros, which reach the east edge, so their launch
   cells sit 150 and 240 um along the edge from their pads. dac_frame is the latest lane, with
   0.170 ns of late-side slack against 0.213 ns in run 05, where an ECO delay cell set the window.
@@ -66,7 +141,7 @@ Known weaknesses, none of which a check of the sign-off fails:
   saturate it above about -18 dBFS rms per rail and a single carrier above -24.1 dBFS of
   amplitude per rail (worst phase), so the board must keep the input below both, feedback
   included ([runs/08-bench.rst](runs/08-bench.rst)). The testbench drives about -23 dBFS.
-- Three mutants that change the pins have no test: block_number[13] (shows only after 8,192
+- Three mutants of 1.0 that change the pins have no test: block_number[13] (shows only after 8,192
   blocks), an inverted block-spacing condition (only outside the specified sample rate) and the
   rx reset reduced to a fence (only the DAC I/Q phase after release, which the specification
   leaves free). Five more are argued equivalent in the specification.
@@ -93,18 +168,19 @@ sign-off rtl check of run 03 paired their registers with the wrong stages.
 
 The tools that the build needs are the synthesis, place-and-route, simulation and equivalence
 tools named in [tools/README.rst](tools/README.rst), OpenROAD and KLayout, Verilator, the IHP
-SG13G2 kit under `$PDK_ROOT` (default `/opt/pdk`), and the `signoff` command, which is this
-project's sign-off.
+SG13G2 kit under `$PDK_ROOT` (default `/opt/pdk`), the SMT solver z3 for the ECO of release
+1.1, and the `signoff` command, which is this project's sign-off.
 
 The test command, which CI runs through `.ci/run`:
 
     make ci THREADS=8
 
 It runs the sign-off command's function checks (configuration lock, design, testbench, coverage
-and mutants), synthesis and the flow through detailed placement, the floorplan check
+and mutants) on release 1.0 and on the patched sources of release 1.1, synthesis and the flow through detailed placement, the floorplan check
 (`make check-floorplan`) and its failure on a bad input, the equivalence check of the placed
 netlist against the RTL, the sign-off command's early run on the placed DEF, and the hand-off
-completeness check on a folder with a missing and an empty view. It takes about five minutes.
+completeness check on a folder with a missing and an empty view. It took 11 minutes on the
+build machine at commit 452b323, beside other runs.
 
 | Target | What it does |
 |---|---|
@@ -114,6 +190,10 @@ completeness check on a folder with a missing and an empty view. It takes about 
 | `make handoff` | GDS, LEF, Liberty and SPEF of each corner, netlist, SDC of both modes, pin list, chain report and lane table, in one folder, checked for missing or empty views |
 | `make handoff-docs` | copies the pin list and the lane table into `doc/`, where the sign-off compares them with the built ones |
 | `make bench`, `make bench-sim` | every testbench run in Verilator, and in the four-state simulator |
+| `make eco-final` | release 1.1: the patched sources, their synthesis, and the ECO stages `patch`, `repair` and `final` on the final database of 1.0, to the filled GDS |
+| `make eco-signoff`, `make eco-signoff-release` | release 1.1: the ECO, its hand-off views, the sign-off command on `signoff/maewo_ocr_eco.toml`, then the scan shift, reset, lane and clock scripts on the ECO layout |
+| `make eco-handoff`, `eco-handoff-docs`, `eco-frozen-table`, `eco-picture` | release 1.1: the hand-off views, their pin list and lane table in `doc/`, the frozen table of the ECO's sign-off, and the picture of the ECO layout |
+| `make eco-bench`, `eco-bench-sim`, `eco-unit` | release 1.1: the twelve bench runs of the patched design in Verilator and in the four-state simulator, and the unit benches of the patched copy |
 | `make model-check` | the reference model alone against a DFT and a learned feedback path |
 | `make lane-table`, `make clock-report` | per-lane ADC and DAC windows, clock insertion and skew, at both corners |
 | `make scan-shift`, `make xcheck` | scan shift simulation of the stitched netlist, four-state reset simulation |
@@ -132,7 +212,8 @@ empty `build/`.
 | constraints/ | SDC for the functional and shift modes, read alike by synthesis, the flow, sign-off and the hand-off |
 | flow/ | the Tcl flow library: setup, floorplan, scan, power grid, placement, clock tree, routing, ECO, final layout, hand-off |
 | scripts/ | floorplan check, lane table, clock report, pin list, hand-off check, scan shift and reset simulations |
-| signoff/ | sign-off configuration, the locked limits and the list of open items |
+| eco/ | release 1.1: the patches of the RTL and of the testbench and model, the ECO's stage scripts, cone copy, frozen table and picture |
+| signoff/ | sign-off configurations of releases 1.0 and 1.1 and of the full DRC deck, the locked limits and the list of open items |
 | doc/ | specification, interface, integration notes, design review table, and the generated pin list and lane table |
 | runs/ | run table, records and the sign-off figures |
 | tests/ | unit benches, scan and reset simulation benches, bad-input cases |
