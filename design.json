@@ -4,6 +4,7 @@
     "rtl/ocr_pkg.sv",
     "rtl/async_fifo.sv",
     "rtl/canceller.sv",
+    "rtl/canceller_clamp_monitor.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_inverter.sv",
     "rtl/clock_mux.sv",
@@ -12,6 +13,7 @@
     "rtl/delay_line.sv",
     "rtl/fft_bf2i.sv",
     "rtl/fft_bf2ii.sv",
+    "rtl/fft_clamp_monitor.sv",
     "rtl/fft_delay_reg.sv",
     "rtl/fft_delay_sram.sv",
     "rtl/fft_engine.sv",
@@ -23,6 +25,7 @@
     "rtl/framer.sv",
     "rtl/maewo_ocr.sv",
     "rtl/ocr_core.sv",
+    "rtl/output_clamp_monitor.sv",
     "rtl/reset_sync.sv",
     "rtl/rx_port.sv",
     "rtl/sequencer.sv",
@@ -69,7 +72,8 @@
       "+test=reset_rx",
       "+test=spi",
       "+test=quiet_to_full",
-      "+test=phase_sweep"
+      "+test=phase_sweep",
+      "+test=saturation"
     ]
   },
   "spec": "doc/specification.rst",

@@ -35,7 +35,25 @@ module canceller
   input  logic             t3_read_enable,
   input  logic [7:0]       t3_read_address,
   output logic [W-1:0]     t3_re,
-  output logic [W-1:0]     t3_im
+  output logic [W-1:0]     t3_im,
+
+  // taps for the clamp monitor
+  output logic                 tap_error_valid,
+  output logic [W-1:0]         tap_x_re,
+  output logic [W-1:0]         tap_x_im,
+  output logic signed [W+16:0] tap_estimate_re,
+  output logic signed [W+16:0] tap_estimate_im,
+  output logic                 tap_gain_valid,
+  output logic [W-1:0]         tap_error_re,
+  output logic [W-1:0]         tap_error_im,
+  output logic [9:0]           tap_gain,
+  output logic                 tap_coef_valid,
+  output logic                 tap_coef_update,
+  output logic signed [39:0]   tap_coef_sum_re,
+  output logic signed [39:0]   tap_coef_sum_im,
+  output logic                 tap_ramp_valid,
+  output logic [W+3:0]         tap_ramp_rounded_re,
+  output logic [W+3:0]         tap_ramp_rounded_im
 );
 
   // Stage n holds a bin n cycles after the engine presented it. RAM data arrives in stage 3, the
@@ -490,7 +508,9 @@ module canceller
     .sin_value(sin_value),
     .conjugate(1'b0),
     .out_re(ramp_re),
-    .out_im(ramp_im)
+    .out_im(ramp_im),
+    .tap_rounded_re(tap_ramp_rounded_re),
+    .tap_rounded_im(tap_ramp_rounded_im)
   );
 
   // reorder write, or the clearing pass
@@ -528,6 +548,22 @@ module canceller
 
   assign t3_re = reorder_read_data[2*W-1:W];
   assign t3_im = reorder_read_data[W-1:0];
+
+  // clamp monitor taps, each with the valid bit of the stage that it is read in
+  assign tap_error_valid = valid[5];
+  assign tap_x_re = x_re[5];
+  assign tap_x_im = x_im[5];
+  assign tap_estimate_re = estimate_re;
+  assign tap_estimate_im = estimate_im;
+  assign tap_gain_valid = valid[6];
+  assign tap_error_re = error_re;
+  assign tap_error_im = error_im;
+  assign tap_gain = gain;
+  assign tap_coef_valid = valid[COEF_STAGE];
+  assign tap_coef_update = update[COEF_STAGE];
+  assign tap_coef_sum_re = coef_sum_re;
+  assign tap_coef_sum_im = coef_sum_im;
+  assign tap_ramp_valid = valid[REORDER_STAGE - 1];
 
   // the package constant must match the pipeline built here
   if (CANCEL_LATENCY != REORDER_STAGE + 1) begin : g_latency_mismatch

@@ -25,7 +25,8 @@ module fft_bf2i #(
   output logic [W-1:0]     delay_write_re,
   output logic [W-1:0]     delay_write_im,
   input  logic [W-1:0]     delay_read_re,
-  input  logic [W-1:0]     delay_read_im
+  input  logic [W-1:0]     delay_read_im,
+  output logic [7:0]       tap_position
 );
 
   localparam int PHASE_BIT = $clog2(DELAY);
@@ -50,6 +51,7 @@ module fft_bf2i #(
   );
 
   assign out_inverse = inverse;
+  assign tap_position = position;
 
   // exact sum and difference
   logic signed [W:0] sum_re;

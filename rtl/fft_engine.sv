@@ -6,7 +6,8 @@
 // cycles. The first marker, direction and tag follow the data stage by stage, and each
 // stage switches its scaling and twiddles when the first sample of a new transform reaches
 // it. Because a transform is always 256 consecutive samples, the output valid flag and index
-// are rebuilt from the last stage's first marker.
+// are rebuilt from the last stage's first marker. A monitor beside the stages flags every clamp
+// of a scaler or twiddle product by the kind of its transform.
 module fft_engine
   import ocr_pkg::*;
 #(
@@ -26,7 +27,8 @@ module fft_engine
   output logic [TAG_W-1:0] out_tag,
   output logic [7:0]       out_index,
   output logic [W-1:0]     out_re,
-  output logic [W-1:0]     out_im
+  output logic [W-1:0]     out_im,
+  output logic [2:0]       clamp_kind
 );
 
   // input register
@@ -62,6 +64,7 @@ module fft_engine
   logic [W-1:0]     delay_write_im [8];
   logic [W-1:0]     delay_read_re [8];
   logic [W-1:0]     delay_read_im [8];
+  logic [7:0]       stage_position [8];
 
   // twiddle outputs, index m = 0..2
   logic             twiddle_first [3];
@@ -69,6 +72,8 @@ module fft_engine
   logic [TAG_W-1:0] twiddle_tag [3];
   logic [W-1:0]     twiddle_re [3];
   logic [W-1:0]     twiddle_im [3];
+  logic [W+3:0]     twiddle_rounded_re [3];
+  logic [W+3:0]     twiddle_rounded_im [3];
 
   // stage pairs
   for (genvar m = 0; m < 4; m++) begin : g_pair
@@ -116,7 +121,8 @@ module fft_engine
       .delay_write_re(delay_write_re[2*m]),
       .delay_write_im(delay_write_im[2*m]),
       .delay_read_re(delay_read_re[2*m]),
-      .delay_read_im(delay_read_im[2*m])
+      .delay_read_im(delay_read_im[2*m]),
+      .tap_position(stage_position[2*m])
     );
 
     fft_bf2ii #(
@@ -140,7 +146,8 @@ module fft_engine
       .delay_write_re(delay_write_re[2*m+1]),
       .delay_write_im(delay_write_im[2*m+1]),
       .delay_read_re(delay_read_re[2*m+1]),
-      .delay_read_im(delay_read_im[2*m+1])
+      .delay_read_im(delay_read_im[2*m+1]),
+      .tap_position(stage_position[2*m+1])
     );
 
     if (m < 3) begin : g_twiddle
@@ -161,7 +168,9 @@ module fft_engine
         .out_inverse(twiddle_inverse[m]),
         .out_tag(twiddle_tag[m]),
         .out_re(twiddle_re[m]),
-        .out_im(twiddle_im[m])
+        .out_im(twiddle_im[m]),
+        .tap_rounded_re(twiddle_rounded_re[m]),
+        .tap_rounded_im(twiddle_rounded_im[m])
       );
     end
   end
@@ -274,6 +283,31 @@ module fft_engine
   assign out_first = stage_first[7];
   assign out_re = stage_re[7];
   assign out_im = stage_im[7];
+
+  // clamp flags by transform kind
+  fft_clamp_monitor #(
+    .W(W)
+  ) u_clamp_monitor (
+    .clk(clk),
+    .rst_n(rst_n),
+    .input_first(input_first),
+    .input_re(input_re),
+    .input_im(input_im),
+    .stage_first(stage_first),
+    .stage_inverse(stage_inverse),
+    .stage_tag(stage_tag),
+    .stage_position(stage_position),
+    .stage_re(stage_re),
+    .stage_im(stage_im),
+    .delay_read_re(delay_read_re),
+    .delay_read_im(delay_read_im),
+    .twiddle_first(twiddle_first),
+    .twiddle_re(twiddle_re),
+    .twiddle_im(twiddle_im),
+    .twiddle_rounded_re(twiddle_rounded_re),
+    .twiddle_rounded_im(twiddle_rounded_im),
+    .clamp_kind(clamp_kind)
+  );
 
 `ifndef SYNTHESIS
   // input framing: 256 valid cycles from each first sample, none in between

@@ -14,7 +14,9 @@ module fft_twiddle_mult #(
   input  logic [W-1:0] sin_value,
   input  logic         conjugate,
   output logic [W-1:0] out_re,
-  output logic [W-1:0] out_im
+  output logic [W-1:0] out_im,
+  output logic [W+3:0] tap_rounded_re,
+  output logic [W+3:0] tap_rounded_im
 );
 
   localparam int SUM_W = 2 * W + 2;
@@ -67,6 +69,8 @@ module fft_twiddle_mult #(
   assign sum_im = common_2 + second_2 + HALF;
   assign shifted_re = SHIFTED_W'(sum_re >>> SHIFT);
   assign shifted_im = SHIFTED_W'(sum_im >>> SHIFT);
+  assign tap_rounded_re = shifted_re;
+  assign tap_rounded_im = shifted_im;
 
   always_ff @(posedge clk) begin
     if (shifted_re > MAX_VALUE) begin

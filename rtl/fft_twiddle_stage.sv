@@ -21,7 +21,9 @@ module fft_twiddle_stage #(
   output logic             out_inverse,
   output logic [TAG_W-1:0] out_tag,
   output logic [W-1:0]     out_re,
-  output logic [W-1:0]     out_im
+  output logic [W-1:0]     out_im,
+  output logic [W+3:0]     tap_rounded_re,
+  output logic [W+3:0]     tap_rounded_im
 );
 
   import ocr_pkg::TMUL_LATENCY;
@@ -96,7 +98,9 @@ module fft_twiddle_stage #(
     .sin_value(sin_value),
     .conjugate(out_inverse),
     .out_re(out_re),
-    .out_im(out_im)
+    .out_im(out_im),
+    .tap_rounded_re(tap_rounded_re),
+    .tap_rounded_im(tap_rounded_im)
   );
 
   // first marker follows the multiplier pipeline

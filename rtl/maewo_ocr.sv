@@ -168,6 +168,7 @@ module maewo_ocr
   logic [23:0] dac_sample;
   logic        dac_underflow;
   logic        adc_overflow;
+  logic [4:0]  saturation;
 
   rx_port u_rx_port (
     .rx_clk(rx_clock),
@@ -215,6 +216,7 @@ module maewo_ocr
     .block_cycles_max_clear(block_cycles_max_clear),
     .dac_underflow(dac_underflow),
     .adc_overflow(adc_overflow),
+    .saturation(saturation),
     .fence(fence),
     .core_fifo_clear(core_fifo_clear),
     .rx_enable(rx_enable),
@@ -243,7 +245,8 @@ module maewo_ocr
     .playing(playing),
     .block_cycles(block_cycles),
     .block_cycles_max(block_cycles_max),
-    .block_cycles_max_clear(block_cycles_max_clear)
+    .block_cycles_max_clear(block_cycles_max_clear),
+    .saturation(saturation)
   );
 
 endmodule

@@ -26,7 +26,10 @@ module ocr_core
   output logic        playing,
   output logic [15:0] block_cycles,
   output logic [15:0] block_cycles_max,
-  input  logic        block_cycles_max_clear
+  input  logic        block_cycles_max_clear,
+
+  // clamp flags: received, reference and inverse transform, canceller, output
+  output logic [4:0]  saturation
 );
 
   localparam int W = RAIL_WIDTH;
@@ -55,6 +58,28 @@ module ocr_core
   logic [7:0]       t3_read_address;
   logic [W-1:0]     t3_re;
   logic [W-1:0]     t3_im;
+
+  logic [2:0]       engine_clamp_kind;
+  logic             canceller_clamped;
+  logic             output_clamped;
+
+  // canceller taps for its clamp monitor
+  logic                 cancel_error_valid;
+  logic [W-1:0]         cancel_x_re;
+  logic [W-1:0]         cancel_x_im;
+  logic signed [W+16:0] cancel_estimate_re;
+  logic signed [W+16:0] cancel_estimate_im;
+  logic                 cancel_gain_valid;
+  logic [W-1:0]         cancel_error_re;
+  logic [W-1:0]         cancel_error_im;
+  logic [9:0]           cancel_gain;
+  logic                 cancel_coef_valid;
+  logic                 cancel_coef_update;
+  logic signed [39:0]   cancel_coef_sum_re;
+  logic signed [39:0]   cancel_coef_sum_im;
+  logic                 cancel_ramp_valid;
+  logic [W+3:0]         cancel_ramp_rounded_re;
+  logic [W+3:0]         cancel_ramp_rounded_im;
 
   assign sample_accepted = adc_pop;
 
@@ -216,7 +241,8 @@ module ocr_core
     .out_tag(result_tag),
     .out_index(result_index),
     .out_re(result_re),
-    .out_im(result_im)
+    .out_im(result_im),
+    .clamp_kind(engine_clamp_kind)
   );
 
   canceller #(
@@ -238,8 +264,71 @@ module ocr_core
     .t3_read_enable(t3_read_enable),
     .t3_read_address(t3_read_address),
     .t3_re(t3_re),
-    .t3_im(t3_im)
+    .t3_im(t3_im),
+    .tap_error_valid(cancel_error_valid),
+    .tap_x_re(cancel_x_re),
+    .tap_x_im(cancel_x_im),
+    .tap_estimate_re(cancel_estimate_re),
+    .tap_estimate_im(cancel_estimate_im),
+    .tap_gain_valid(cancel_gain_valid),
+    .tap_error_re(cancel_error_re),
+    .tap_error_im(cancel_error_im),
+    .tap_gain(cancel_gain),
+    .tap_coef_valid(cancel_coef_valid),
+    .tap_coef_update(cancel_coef_update),
+    .tap_coef_sum_re(cancel_coef_sum_re),
+    .tap_coef_sum_im(cancel_coef_sum_im),
+    .tap_ramp_valid(cancel_ramp_valid),
+    .tap_ramp_rounded_re(cancel_ramp_rounded_re),
+    .tap_ramp_rounded_im(cancel_ramp_rounded_im)
   );
+
+  canceller_clamp_monitor #(
+    .W(W)
+  ) u_canceller_monitor (
+    .clk(clk),
+    .rst_n(rst_n),
+    .clearing(clearing),
+    .error_valid(cancel_error_valid),
+    .x_re(cancel_x_re),
+    .x_im(cancel_x_im),
+    .estimate_re(cancel_estimate_re),
+    .estimate_im(cancel_estimate_im),
+    .gain_valid(cancel_gain_valid),
+    .error_re(cancel_error_re),
+    .error_im(cancel_error_im),
+    .gain(cancel_gain),
+    .coef_valid(cancel_coef_valid),
+    .coef_update(cancel_coef_update),
+    .coef_sum_re(cancel_coef_sum_re),
+    .coef_sum_im(cancel_coef_sum_im),
+    .ramp_valid(cancel_ramp_valid),
+    .ramp_rounded_re(cancel_ramp_rounded_re),
+    .ramp_rounded_im(cancel_ramp_rounded_im),
+    .clamped(canceller_clamped)
+  );
+
+  // A 12-bit inverse output already fits the DAC, so only a wider rail has an output flag.
+  if (W > 12) begin : g_output_flag
+    output_clamp_monitor #(
+      .W(W)
+    ) u_output_monitor (
+      .clk(clk),
+      .rst_n(rst_n),
+      .clearing(clearing),
+      .result_valid(result_valid),
+      .result_tag(result_tag),
+      .result_index(result_index),
+      .result_re(result_re),
+      .result_im(result_im),
+      .clamped(output_clamped)
+    );
+  end else begin : g_no_output_flag
+    assign output_clamped = 1'b0;
+  end
+
+  // engine flags by kind: bit 0 T1, bit 1 T2, bit 2 T3
+  assign saturation = {output_clamped, canceller_clamped, engine_clamp_kind};
 
 `ifndef SYNTHESIS
   // Each T3 read of bin k must follow the reorder write of bin k by the previous T2, which

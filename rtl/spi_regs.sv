@@ -35,6 +35,7 @@ module spi_regs
   input  logic [15:0] block_cycles,
   input  logic [15:0] block_cycles_max,
   output logic        block_cycles_max_clear,
+  input  logic [4:0]  saturation,
 
   // rx port
   input  logic        dac_underflow,
@@ -358,6 +359,59 @@ module spi_regs
     end
   end
 
+  // saturation status
+  // The flags come from the far side of the core, so they are registered once before use.
+  logic [4:0] saturation_flags;
+  logic       rx_sat_sticky;
+  logic       ref_sat_sticky;
+  logic       inv_sat_sticky;
+  logic       cancel_sat_sticky;
+  logic       out_sat_sticky;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      saturation_flags <= '0;
+    end else begin
+      saturation_flags <= saturation;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_sat_sticky <= 1'b0;
+      ref_sat_sticky <= 1'b0;
+      inv_sat_sticky <= 1'b0;
+      cancel_sat_sticky <= 1'b0;
+      out_sat_sticky <= 1'b0;
+    end else begin
+      if (saturation_flags[0] & ~events_masked) begin
+        rx_sat_sticky <= 1'b1;
+      end else if (write_status & write_data[6]) begin
+        rx_sat_sticky <= 1'b0;
+      end
+      if (saturation_flags[1] & ~events_masked) begin
+        ref_sat_sticky <= 1'b1;
+      end else if (write_status & write_data[7]) begin
+        ref_sat_sticky <= 1'b0;
+      end
+      if (saturation_flags[2] & ~events_masked) begin
+        inv_sat_sticky <= 1'b1;
+      end else if (write_status & write_data[8]) begin
+        inv_sat_sticky <= 1'b0;
+      end
+      if (saturation_flags[3] & ~events_masked) begin
+        cancel_sat_sticky <= 1'b1;
+      end else if (write_status & write_data[9]) begin
+        cancel_sat_sticky <= 1'b0;
+      end
+      if (saturation_flags[4] & ~events_masked) begin
+        out_sat_sticky <= 1'b1;
+      end else if (write_status & write_data[10]) begin
+        out_sat_sticky <= 1'b0;
+      end
+    end
+  end
+
   // BLOCK_COUNT
   logic [15:0] block_count;
 
@@ -378,7 +432,8 @@ module spi_regs
     case (read_address)
       ADDR_ID: read_value = ID_VALUE;
       ADDR_CONTROL: read_value = {14'd0, control};
-      ADDR_STATUS: read_value = {10'd0, playing, adc_overflow_sticky, dac_underflow_sticky, rx_in_reset, fence | clearing, commit_pending};
+      ADDR_STATUS: read_value = {5'd0, out_sat_sticky, cancel_sat_sticky, inv_sat_sticky, ref_sat_sticky, rx_sat_sticky,
+                                 playing, adc_overflow_sticky, dac_underflow_sticky, rx_in_reset, fence | clearing, commit_pending};
       ADDR_BLOCK_COUNT: read_value = block_count;
       ADDR_APPLIED_BLOCK: read_value = applied_block;
       ADDR_BLOCK_CYCLES: read_value = block_cycles;

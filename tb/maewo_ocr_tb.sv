@@ -72,6 +72,8 @@ module maewo_ocr_tb;
   localparam int STATUS_DAC_UNDERFLOW = 3;
   localparam int STATUS_ADC_OVERFLOW = 4;
   localparam int STATUS_PLAYING = 5;
+  localparam int STATUS_RX_SAT = 6;
+  localparam logic [15:0] SATURATION_BITS = 16'h07C0;
 
   // limits
   localparam int BLOCK_CYCLES_LIMIT = 840;
@@ -92,6 +94,8 @@ module maewo_ocr_tb;
   real rx_period = 31.25;
   real rx_stretch = 0.0;
   real core_hold = 0.0;
+  real hold_start[$];
+  real hold_length[$];
   real watchdog_ns = 1500000.0;
 
   // ----------------------------------------------------------------------------
@@ -122,6 +126,8 @@ module maewo_ocr_tb;
         #(core_period / 2.0);
         core_clk = ~core_clk;
         if (core_hold > 0.0 && !core_clk) begin
+          hold_start.push_back($realtime);
+          hold_length.push_back(core_hold);
           #(core_hold);
           core_hold = 0.0;
         end
@@ -172,8 +178,25 @@ module maewo_ocr_tb;
 
   bit adc_full_scale = 1'b0;
 
-  // carrier on the centre of bin 20 (1.25 MHz), at the same phase in every block
+  // carrier on a bin centre, with its phase counted from ADC sample carrier_origin, sent in one
+  // sample of every carrier_every
   real carrier_amplitude = 0.0;
+  int carrier_bin = 20;
+  real carrier_phase = PI / 4.0;
+  int carrier_origin = 0;
+  int carrier_every = 1;
+  int carrier_offset = 0;
+
+  // a pattern of period 16 samples, counted from ADC sample pattern_origin
+  bit pattern_on = 1'b0;
+  int pattern_origin = 0;
+  int pattern_re[16];
+  int pattern_im[16];
+
+  // single samples added to the input, by ADC sample index
+  int pulse_index[$];
+  int pulse_re[$];
+  int pulse_im[$];
   bit adc_cycle_i = 1'b0;
   bit adc_sending = 1'b0;
 
@@ -207,9 +230,21 @@ module maewo_ocr_tb;
       re = real'($urandom_range(4095)) - 2048.0;
       im = real'($urandom_range(4095)) - 2048.0;
     end
-    if (carrier_amplitude > 0.0) begin
-      re += carrier_amplitude * $cos(2.0 * PI * real'((20 * adc_i.size()) % 256) / 256.0 + PI / 4.0);
-      im += carrier_amplitude * $sin(2.0 * PI * real'((20 * adc_i.size()) % 256) / 256.0 + PI / 4.0);
+    if (carrier_amplitude > 0.0 && (adc_i.size() - carrier_origin) % carrier_every == carrier_offset) begin
+      re += carrier_amplitude * $cos(2.0 * PI * real'((carrier_bin * (adc_i.size() - carrier_origin)) % 256) / 256.0
+                                     + carrier_phase);
+      im += carrier_amplitude * $sin(2.0 * PI * real'((carrier_bin * (adc_i.size() - carrier_origin)) % 256) / 256.0
+                                     + carrier_phase);
+    end
+    if (pattern_on) begin
+      re += real'(pattern_re[(adc_i.size() - pattern_origin) % 16]);
+      im += real'(pattern_im[(adc_i.size() - pattern_origin) % 16]);
+    end
+    foreach (pulse_index[i]) begin
+      if (pulse_index[i] == adc_i.size()) begin
+        re += real'(pulse_re[i]);
+        im += real'(pulse_im[i]);
+      end
     end
     wanted_re.push_back(re);
     wanted_im.push_back(im);
@@ -389,6 +424,11 @@ module maewo_ocr_tb;
   localparam real SPI_HALF = 50.0;
   int spi_frames = 0;
   real spi_last_edge = 0.0;
+  real spi_address_edge = 0.0;
+
+  // W1C writes of the saturation bits, at their 32nd rising edge
+  real clear_edge[$];
+  logic [SAT_FLAGS-1:0] clear_flags[$];
 
   // spi_clk held low for spi_stall_ns after this many rising edges of the next frame
   int spi_stall_bits = 0;
@@ -408,8 +448,15 @@ module maewo_ocr_tb;
       spi_mosi = (b < 32) ? word[31 - b] : 1'($urandom_range(1));
       #(SPI_HALF);
       spi_clk = 1'b1;
+      if (b == 7) begin
+        spi_address_edge = $realtime;
+      end
       if (b == 31) begin
         spi_last_edge = $realtime;
+        if (!read && address == REG_STATUS && rst_n && (write_data & SATURATION_BITS) != 16'd0) begin
+          clear_edge.push_back($realtime);
+          clear_flags.push_back(write_data[STATUS_RX_SAT +: SAT_FLAGS]);
+        end
       end
       miso_bit = spi_miso;
       if (rst_n && (!read || b < 16 || b >= 32) && miso_bit !== 1'b0) begin
@@ -451,6 +498,10 @@ module maewo_ocr_tb;
   task automatic expect_register(logic [6:0] address, logic [15:0] value, string what);
     logic [15:0] got;
     spi_read(address, got);
+    if (address == REG_STATUS) begin
+      note_status_read(got, what);
+      got &= ~SATURATION_BITS;
+    end
     if (got !== value) begin
       fail($sformatf("%s: register 0x%02h reads 0x%04h, expected 0x%04h", what, address, got, value));
     end
@@ -524,6 +575,9 @@ module maewo_ocr_tb;
   real epoch_request[$];
   int epoch_adc_first[$];
   params_t epoch_initial[$];
+  bit epoch_by_rst_n[$];
+  ocr_model epoch_model[$];
+  int epoch_align[$];
   int set_epoch[$];
   int set_block[$];
   params_t set_value[$];
@@ -559,6 +613,9 @@ module maewo_ocr_tb;
     epoch_request.push_back(1.0e30);
     epoch_adc_first.push_back(adc_i.size());
     epoch_initial.push_back(initial_set);
+    epoch_by_rst_n.push_back(1'b1);
+    epoch_model.push_back(null);
+    epoch_align.push_back(-1);
   endfunction
 
   function automatic ocr_model new_model(int epoch);
@@ -628,6 +685,8 @@ module maewo_ocr_tb;
         align_adc = offset;
         align_dac = start;
         aligned = 1'b1;
+        epoch_model[current] = model;
+        epoch_align[current] = align_adc;
         break;
       end
     end
@@ -807,8 +866,289 @@ module maewo_ocr_tb;
   initial begin
     fork
       judge_output();
+      forever begin
+        #(5000.0);
+        check_status_reads(1'b0);
+      end
     join_none
   end
+
+  // ----------------------------------------------------------------------------
+  // saturation bits of STATUS against the model
+
+  // Cycles of a block in which a clamp can set its bit, for T1(n), T2(n), T3(n-1), the canceller of
+  // block n and the kept half of T3(n-1), in the order of the model's SAT_* flags (Maewo-OCR
+  // interface, section Saturation bits). The model runs T3 with the block whose spectrum it
+  // inverts, so those two windows count from the start of the next block.
+  int set_first[SAT_FLAGS] = '{137, 649, 393, 797, 537};
+  int set_last[SAT_FLAGS] = '{534, 1046, 790, 1056, 791};
+  string flag_names[SAT_FLAGS] = '{"RX_SAT", "REF_SAT", "INV_SAT", "CANCEL_SAT", "OUT_SAT"};
+
+  // A block starts about 8.7 core cycles after the 1.5 rx_clk periods that its last ADC sample
+  // takes to be captured, give or take the phase of the crossing. The windows allow START_MARGIN
+  // cycles either side.
+  localparam real START_CYCLES = 8.7;
+  localparam int START_MARGIN = 4;
+
+  typedef struct {
+    real address_edge;
+    logic [15:0] value;
+    string what;
+    logic [SAT_FLAGS-1:0] settle_set;
+    logic [SAT_FLAGS-1:0] settle_clear;
+  } status_read_t;
+
+  status_read_t status_reads[$];
+  int status_judged = 0;
+  int settled_bits = 0;
+  logic [SAT_FLAGS-1:0] seen_set = '0;
+
+  // bits that every STATUS read must find settled to 1 or to 0, for reads inside helper tasks,
+  // and bits that soft_reset clears while the reset holds
+  logic [SAT_FLAGS-1:0] status_settle_set = '0;
+  logic [SAT_FLAGS-1:0] status_settle_clear = '0;
+  logic [SAT_FLAGS-1:0] hold_clear = '0;
+
+  function automatic void note_status_read(logic [15:0] value, string what, logic [SAT_FLAGS-1:0] settle_set = '0,
+                                           logic [SAT_FLAGS-1:0] settle_clear = '0);
+    status_read_t entry;
+    if (!rst_n) begin
+      return;
+    end
+    entry.address_edge = spi_address_edge;
+    entry.value = value;
+    entry.what = what;
+    entry.settle_set = settle_set | status_settle_set;
+    entry.settle_clear = settle_clear | status_settle_clear;
+    status_reads.push_back(entry);
+    seen_set |= value[STATUS_RX_SAT +: SAT_FLAGS];
+  endfunction
+
+  function automatic real epoch_block_start(int epoch, int block);
+    int index;
+    index = epoch_align[epoch] + 128 * block + 127;
+    if (index < adc_time.size()) begin
+      return adc_time[index] + 1.5 * rx_period + START_CYCLES * core_period;
+    end
+    return adc_time[adc_time.size() - 1] + real'(index - adc_time.size() + 1) * 2.0 * rx_period + 1.5 * rx_period
+           + START_CYCLES * core_period;
+  endfunction
+
+  // a window that spans a core_clk hold ends that much later
+  function automatic real after_holds(real from_time, real to_time);
+    real result;
+    result = to_time;
+    for (int i = 0; i < hold_start.size(); i++) begin
+      if (hold_start[i] >= from_time && hold_start[i] <= result) begin
+        result += hold_length[i];
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic bit advance_model(int epoch, int block);
+    ocr_model epoch_run;
+    int index;
+    epoch_run = epoch_model[epoch];
+    while (epoch_run.next_block <= block) begin
+      while (!epoch_run.block_ready()) begin
+        index = epoch_align[epoch] + epoch_run.x_re.size();
+        if (index >= adc_i.size()) begin
+          return 1'b0;
+        end
+        epoch_run.push_x(adc_i[index], adc_q[index]);
+      end
+      epoch_run.run_block();
+    end
+    return 1'b1;
+  endfunction
+
+  // Clamp windows of every epoch from the latest rst_n up to the horizon, with the flags that the
+  // model gives each. A window that reaches into the fence of a soft reset may be dropped there,
+  // so it is optional, and an epoch without a model may have set any bit. Returns 0 while a model
+  // that the read needs is not ready.
+  function automatic bit collect_windows(real horizon, bit final_pass, ref real starts[$], ref real ends[$],
+                                         ref logic [SAT_FLAGS-1:0] flags[$], ref bit optional[$], output int first_epoch);
+    int last_epoch;
+    real fence_early;
+    real fence_late;
+    real limit;
+    real block_begin;
+    real base;
+    real from_time;
+    real to_time;
+    logic [SAT_FLAGS-1:0] block_flags;
+    first_epoch = 0;
+    last_epoch = -1;
+    for (int i = 0; i < epoch_release.size(); i++) begin
+      if (epoch_release[i] <= horizon) begin
+        last_epoch = i;
+        if (epoch_by_rst_n[i]) begin
+          first_epoch = i;
+        end
+      end
+    end
+    for (int i = first_epoch; i <= last_epoch; i++) begin
+      fence_early = 1.0e30;
+      fence_late = 1.0e30;
+      if (epoch_request[i] < horizon) begin
+        fence_early = epoch_request[i] + 1.5 * core_period;
+        fence_late = epoch_request[i] + 5.0 * core_period;
+      end
+      limit = (horizon < fence_late) ? horizon : fence_late;
+      if (epoch_model[i] == null) begin
+        if (!final_pass && i >= current) begin
+          return 1'b0;
+        end
+        starts.push_back(epoch_release[i]);
+        ends.push_back(fence_late);
+        flags.push_back('1);
+        optional.push_back(1'b1);
+        continue;
+      end
+      for (int n = 0; ; n++) begin
+        block_begin = epoch_block_start(i, n);
+        if (block_begin + real'(set_first[SAT_RX] - START_MARGIN) * core_period > limit) begin
+          break;
+        end
+        if (epoch_model[i].next_block <= n) begin
+          if (!final_pass && commit_open) begin
+            return 1'b0;
+          end
+          if (!advance_model(i, n)) begin
+            if (!final_pass) begin
+              return 1'b0;
+            end
+            break;
+          end
+        end
+        block_flags = epoch_model[i].block_clamps[n];
+        for (int f = 0; f < SAT_FLAGS; f++) begin
+          if (!block_flags[f]) begin
+            continue;
+          end
+          base = (f == SAT_INV || f == SAT_OUT) ? epoch_block_start(i, n + 1) : block_begin;
+          from_time = base + real'(set_first[f] - START_MARGIN) * core_period;
+          to_time = after_holds(base, base + real'(set_last[f] + START_MARGIN) * core_period);
+          if (from_time > fence_late) begin
+            continue;
+          end
+          starts.push_back(from_time);
+          ends.push_back((to_time < fence_late) ? to_time : fence_late);
+          flags.push_back(SAT_FLAGS'(1) << f);
+          optional.push_back(to_time > fence_early);
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Host clears of a flag since the latest rst_n: one that surely takes effect after after_time
+  // and by by_time, or one that may. A write takes effect two to three core cycles after its 32nd
+  // rising edge, and both bounds get a cycle more.
+  function automatic bit surely_cleared(int flag, real since, real after_time, real by_time);
+    for (int k = 0; k < clear_edge.size(); k++) begin
+      if (clear_flags[k][flag] && clear_edge[k] >= since && clear_edge[k] + 1.5 * core_period > after_time
+          && clear_edge[k] + 5.0 * core_period <= by_time) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit maybe_cleared(int flag, real since, real after_time, real by_time);
+    for (int k = 0; k < clear_edge.size(); k++) begin
+      if (clear_flags[k][flag] && clear_edge[k] >= since && clear_edge[k] + 5.0 * core_period > after_time
+          && clear_edge[k] + 1.5 * core_period <= by_time) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // A bit may read 1 if some clamp can reach it before the snapshot with no clear surely after
+  // it, and may read 0 if every clamp that must have reached it can be followed by a clear. The
+  // snapshot shows the register file one to two core cycles after the eighth rising edge, with a
+  // cycle more either side.
+  function automatic bit judge_status_read(status_read_t entry, bit final_pass);
+    real starts[$];
+    real ends[$];
+    logic [SAT_FLAGS-1:0] flags[$];
+    bit optional[$];
+    int first_epoch;
+    real since;
+    real moments[2];
+    real latest;
+    bit may_set;
+    bit may_clear;
+    bit all_cleared;
+    bit got;
+    string allowed;
+    moments[0] = entry.address_edge + 0.5 * core_period;
+    moments[1] = entry.address_edge + 5.0 * core_period;
+    if (!collect_windows(moments[1], final_pass, starts, ends, flags, optional, first_epoch)) begin
+      return 1'b0;
+    end
+    since = epoch_release[first_epoch];
+    for (int f = 0; f < SAT_FLAGS; f++) begin
+      may_set = 1'b0;
+      may_clear = 1'b0;
+      foreach (moments[m]) begin
+        all_cleared = 1'b1;
+        for (int w = 0; w < starts.size(); w++) begin
+          if (!flags[w][f] || starts[w] > moments[m]) begin
+            continue;
+          end
+          latest = (ends[w] < moments[m]) ? ends[w] : moments[m];
+          if (!surely_cleared(f, since, latest, moments[m])) begin
+            may_set = 1'b1;
+          end
+          if (!optional[w] && ends[w] <= moments[m] && !maybe_cleared(f, since, starts[w], moments[m])) begin
+            all_cleared = 1'b0;
+          end
+        end
+        if (all_cleared) begin
+          may_clear = 1'b1;
+        end
+      end
+      if (may_set != may_clear) begin
+        settled_bits++;
+      end
+
+      got = entry.value[STATUS_RX_SAT + f];
+      if ((got && !may_set) || (!got && !may_clear) || (entry.settle_set[f] && (may_clear || !may_set))
+          || (entry.settle_clear[f] && (may_set || !may_clear))) begin
+        for (int w = 0; w < starts.size(); w++) begin
+          if (flags[w][f] && starts[w] < moments[1] + 20000.0 && ends[w] > moments[0] - 20000.0) begin
+            $display("  %s clamp window %.1f..%.1f ns%s", flag_names[f], starts[w], ends[w], optional[w] ? ", optional" : "");
+          end
+        end
+        for (int k = 0; k < clear_edge.size(); k++) begin
+          if (clear_flags[k][f] && clear_edge[k] < moments[1] && clear_edge[k] > moments[0] - 20000.0) begin
+            $display("  %s cleared by the write at %.1f ns", flag_names[f], clear_edge[k]);
+          end
+        end
+        allowed = (may_set && may_clear) ? "0 or 1" : (may_set ? "1" : "0");
+        if (entry.settle_set[f] || entry.settle_clear[f]) begin
+          fail($sformatf("STATUS 0x%04h read at %.1f ns (%s): %s reads %0d, the model gives %s where %0d is expected",
+                         entry.value, entry.address_edge, entry.what, flag_names[f], got, allowed, entry.settle_set[f]));
+        end else begin
+          fail($sformatf("STATUS 0x%04h read at %.1f ns (%s): %s reads %0d, the model gives %s", entry.value,
+                         entry.address_edge, entry.what, flag_names[f], got, allowed));
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic check_status_reads(bit final_pass);
+    while (status_judged < status_reads.size()) begin
+      if (!judge_status_read(status_reads[status_judged], final_pass)) begin
+        return;
+      end
+      status_judged++;
+    end
+  endtask
 
   // ----------------------------------------------------------------------------
   // helpers for the runs
@@ -855,8 +1195,12 @@ module maewo_ocr_tb;
     end
   endtask
 
+  // The saturation bits are judged against the model once it has run the blocks before the read,
+  // so the callers see the other bits only.
   task automatic read_status(output logic [15:0] status);
     spi_read(REG_STATUS, status);
+    note_status_read(status, "STATUS read");
+    status &= ~SATURATION_BITS;
   endtask
 
   // After COMMIT: wait for the take, then hand the set to the model from APPLIED_BLOCK on.
@@ -955,6 +1299,11 @@ module maewo_ocr_tb;
                      status, control, control[1]));
     end
     expect_register(REG_CONTROL, control, "CONTROL during the reset");
+    if (hold_clear != '0) begin
+      spi_write(REG_STATUS, 16'(hold_clear) << STATUS_RX_SAT);
+      status_settle_set &= ~hold_clear;
+      status_settle_clear |= hold_clear;
+    end
     if (with_pending) begin
       load_shadow(pending);
       commit_open = 1'b1;
@@ -974,6 +1323,9 @@ module maewo_ocr_tb;
     epoch_request.push_back(1.0e30);
     epoch_adc_first.push_back(adc_i.size());
     epoch_initial.push_back(active);
+    epoch_by_rst_n.push_back(1'b0);
+    epoch_model.push_back(null);
+    epoch_align.push_back(-1);
     read_status(status);
     if (!status[STATUS_DP_IN_RESET] || status[STATUS_PLAYING]) begin
       fail($sformatf("STATUS 0x%04h in the first frame after the reset (clearing pass: DP_IN_RESET 1 expected)", status));
@@ -1145,7 +1497,17 @@ module maewo_ocr_tb;
   endtask
 
   task automatic finish_run();
+    string names;
     report_latency();
+    check_status_reads(1'b1);
+    names = "";
+    for (int f = 0; f < SAT_FLAGS; f++) begin
+      if (seen_set[f]) begin
+        names = {names, " ", flag_names[f]};
+      end
+    end
+    $display("%0d STATUS reads judged against the model's clamps, %0d of %0d saturation bits settled, read as 1:%s",
+             status_judged, settled_bits, SAT_FLAGS * status_judged, (names == "") ? " none" : names);
     $display("%0d DAC samples compared with the model, %0d SPI frames, %0d ADC samples clipped", compared_total,
              spi_frames, adc_clipped);
     if (compared_total == 0) begin
@@ -1819,6 +2181,480 @@ module maewo_ocr_tb;
     check_core_stall();
   endtask
 
+  // ----------------------------------------------------------------------------
+  // saturation runs
+
+  // Single-carrier level of the forward transform (Maewo-OCR specification, section Signal level),
+  // and the carrier's bin. Bin 255 is the last of the stream, so its clamps come at the end of each
+  // window. At BULK_DELAY 0 it reaches the reference transform turned by 135 degrees, which keeps
+  // T2 below its own level while T1 is at the worst phase.
+  localparam real CARRIER_LIMIT_DBFS = -24.1;
+  localparam real CARRIER_MARGIN_DB = 0.2;
+  localparam int CARRIER_BIN = 255;
+
+  function automatic logic [SAT_FLAGS-1:0] only(int flag);
+    return SAT_FLAGS'(1) << flag;
+  endfunction
+
+  function automatic real carrier_at(real margin_db);
+    return 2048.0 * $pow(10.0, (CARRIER_LIMIT_DBFS + margin_db) / 20.0);
+  endfunction
+
+  // first block whose T1 takes only samples sent from now on
+  function automatic int next_whole_block();
+    return (adc_i.size() - align_adc + 127) / 128 + 1;
+  endfunction
+
+  // A read whose snapshot falls at the given time. The saturation bits must be settled there, the
+  // given ones to 1 and all others but the free ones to 0.
+  task automatic read_saturation_at(real snapshot, logic [SAT_FLAGS-1:0] set_bits, string what,
+                                    logic [SAT_FLAGS-1:0] free_bits = '0);
+    logic [15:0] status;
+    wait_until(snapshot - 750.0 - 1.5 * core_period);
+    spi_read(REG_STATUS, status);
+    note_status_read(status, what, set_bits, ~(set_bits | free_bits));
+  endtask
+
+  // W1C write with its 32nd rising edge at the given time
+  task automatic clear_saturation_at(real edge_time, logic [SAT_FLAGS-1:0] clear_bits);
+    wait_until(edge_time - 3150.0);
+    spi_write(REG_STATUS, 16'(clear_bits) << STATUS_RX_SAT);
+  endtask
+
+  // a lone carrier on a bin centre, noise and feedback off; phase 0 puts every T1 bin value of
+  // the carrier on a rail
+  task automatic start_carrier(int bin, real amplitude, real phase);
+    feedback_on = 1'b0;
+    lower_channel.level = 0.0;
+    upper_channel.level = 0.0;
+    carrier_bin = bin;
+    carrier_phase = phase;
+    carrier_origin = align_adc;
+    carrier_amplitude = amplitude;
+  endtask
+
+  // STEP 0 from block 0 on, so that the canceller leaves the carrier alone, traffic until the
+  // output is aligned, then a quiet input and every saturation bit cleared
+  task automatic start_quiet();
+    params_t set;
+    int block;
+    start_traffic();
+    set = default_params();
+    set.step0 = 0;
+    set.step1 = 0;
+    commit(set);
+    wait_aligned(current);
+    start_carrier(CARRIER_BIN, 0.0, 0.0);
+    block = next_whole_block() + 3;
+    clear_saturation_at(block_start_estimate(block) + 300.0 * core_period, '1);
+    read_saturation_at(block_start_estimate(block) + 450.0 * core_period, '0, "quiet input after a clear");
+  endtask
+
+  task automatic run_saturation_under();
+    int block;
+    longint largest;
+    watchdog_ns = $realtime + 400000.0;
+    start_quiet();
+    start_carrier(CARRIER_BIN, carrier_at(-CARRIER_MARGIN_DB), 0.0);
+    block = next_whole_block();
+    for (int n = block; n < block + 6; n++) begin
+      read_saturation_at(block_start_estimate(n) + 545.0 * core_period, '0, "carrier 0.2 dB under the level");
+    end
+
+    // T1 must come within 0.3 dB of its full scale
+    wait_compared(128 * (block + 6));
+    largest = model.received_peak;
+    $display("carrier under the level: %.1f LSB, largest received bin rail %0d", carrier_amplitude, largest);
+    if (largest < 1977 || largest > 2047) begin
+      fail($sformatf("the carrier under the level gives a largest bin rail of %0d, not within 0.3 dB of 2047", largest));
+    end
+  endtask
+
+  // Reads come right after the cycle in which the last clamp of a window can set its bit, and
+  // right before the first, so that a flag that comes late or early shows.
+  task automatic run_saturation_over();
+    int block;
+    watchdog_ns = $realtime + 400000.0;
+    start_quiet();
+    start_carrier(CARRIER_BIN, carrier_at(CARRIER_MARGIN_DB), 0.0);
+    block = next_whole_block();
+    read_saturation_at(block_start_estimate(block) + 545.0 * core_period, only(SAT_RX),
+                       "carrier 0.2 dB over the level");
+
+    // writing zero leaves the bits, and another register's write does not touch them
+    spi_write(REG_STATUS, ~SATURATION_BITS);
+    spi_write(REG_SCRATCH, 16'hFFFF);
+    read_saturation_at(block_start_estimate(block + 2) + 545.0 * core_period, only(SAT_RX),
+                       "after writing zero to it");
+
+    // a clear between two T1 holds until the next one clamps
+    clear_saturation_at(block_start_estimate(block + 3) + 560.0 * core_period, only(SAT_RX));
+    read_saturation_at($realtime, '0, "right after the clear");
+    read_saturation_at(block_start_estimate(block + 4) + 545.0 * core_period, only(SAT_RX), "set again by the next T1");
+    clear_saturation_at(block_start_estimate(block + 5) + 560.0 * core_period, only(SAT_RX));
+    read_saturation_at(block_start_estimate(block + 6) + 125.0 * core_period, '0, "just before the next T1 can clamp");
+    read_saturation_at(block_start_estimate(block + 6) + 545.0 * core_period, only(SAT_RX), "set again by the next T1");
+    clear_saturation_at(block_start_estimate(block + 7) + 560.0 * core_period, '1);
+    read_saturation_at($realtime, '0, "right after a clear of every bit");
+    read_saturation_at(block_start_estimate(block + 8) + 545.0 * core_period, only(SAT_RX),
+                       "set again after a clear of every bit");
+  endtask
+
+  // Before each reset the carrier stops and the noise comes back, which clamps nothing and lets
+  // the output be aligned after the reset. The carrier then returns in phase with the new x[0].
+  task automatic quiet_then_noise();
+    carrier_amplitude = 0.0;
+    wait_adc_samples(128 * 3);
+    lower_channel.level = 1.0;
+    upper_channel.level = 1.0;
+  endtask
+
+  // RX_SAT is kept through a datapath reset and cleared by the host after it, cleared by the host
+  // while an rx reset holds, and cleared by rst_n. Every read from the reset to the return of the
+  // carrier must find the bits settled.
+  task automatic run_saturation_resets();
+    params_t set;
+    logic [15:0] status;
+    int block;
+    int first;
+    watchdog_ns = $realtime + 900000.0;
+    start_quiet();
+    first = current;
+    start_carrier(CARRIER_BIN, carrier_at(CARRIER_MARGIN_DB), 0.0);
+    block = next_whole_block();
+    read_saturation_at(block_start_estimate(block) + 545.0 * core_period, only(SAT_RX),
+                       "before the resets");
+
+    for (int epoch = 1; epoch <= 2; epoch++) begin
+      quiet_then_noise();
+      status_settle_set = only(SAT_RX);
+      status_settle_clear = ~only(SAT_RX);
+      hold_clear = (epoch == 2) ? only(SAT_RX) : '0;
+      soft_reset(16'(epoch), 1000.0, active, 1'b0);
+      hold_clear = '0;
+      wait_aligned(first + epoch);
+      if (epoch == 1) begin
+        spi_write(REG_STATUS, 16'(only(SAT_RX)) << STATUS_RX_SAT);
+        status_settle_set = '0;
+        status_settle_clear = '1;
+      end
+      read_status(status);
+      status_settle_set = '0;
+      status_settle_clear = '0;
+      start_carrier(CARRIER_BIN, carrier_at(CARRIER_MARGIN_DB), 0.0);
+      block = next_whole_block();
+      read_saturation_at(block_start_estimate(block) + 545.0 * core_period, only(SAT_RX),
+                         "set again after the reset");
+    end
+
+    // rst_n in mid-traffic, STEP 0 again from block 0 on
+    quiet_then_noise();
+    chip_reset(6.0 * rx_period);
+    #5.0;
+    status_settle_clear = '1;
+    read_status(status);
+    set = default_params();
+    set.step0 = 0;
+    set.step1 = 0;
+    commit(set);
+    wait_aligned(first + 3);
+    read_status(status);
+    status_settle_clear = '0;
+    start_carrier(CARRIER_BIN, carrier_at(CARRIER_MARGIN_DB), 0.0);
+    block = next_whole_block();
+    read_saturation_at(block_start_estimate(block) + 545.0 * core_period, only(SAT_RX),
+                       "set again after rst_n");
+  endtask
+
+  function automatic void add_pulse(int index, int re, int im);
+    pulse_index.push_back(index);
+    pulse_re.push_back(re);
+    pulse_im.push_back(im);
+  endfunction
+
+  // Each bit alone: a twiddle product of T1 at its last position and of T2, the twiddle product
+  // after stage pair 2 of T1, stage 3 of T3, the canceller's gained output at GAIN0 = 1023, the
+  // reference transform with a carrier that reaches T1 at 45 degrees and T2 on a rail, and the
+  // inverse with one impulse at GAIN 1023.
+  task automatic run_saturation_kinds();
+    params_t set;
+    int block;
+    int first;
+    watchdog_ns = $realtime + 800000.0;
+    start_quiet();
+
+    // Four samples at positions 63, 127, 191 and 255 of one T1 clamp only the twiddle product of
+    // position 255 in stage pair 0, where the next transform's tag is already in the stage. The
+    // kept half carries them to the T2 of three blocks later, which clamps as well.
+    block = next_whole_block();
+    first = align_adc + 128 * (block - 1);
+    add_pulse(first + 63, 1024, -1024);
+    add_pulse(first + 127, -1024, -1024);
+    add_pulse(first + 191, -1023, 1023);
+    add_pulse(first + 255, 1023, 1023);
+    read_saturation_at(block_start_estimate(block) + 545.0 * core_period, only(SAT_RX), "T1 clamps at position 255");
+    clear_saturation_at(block_start_estimate(block + 1) + 600.0 * core_period, '1);
+    read_saturation_at($realtime, '0, "right after the clear");
+    read_saturation_at(block_start_estimate(block + 4) + 140.0 * core_period, only(SAT_REF), "the same words in T2");
+    clear_saturation_at(block_start_estimate(block + 5) + 200.0 * core_period, '1);
+    read_saturation_at($realtime, '0, "right after the clear");
+
+    // A pattern of period 16 with (183, 183) at phases 1 and 9 and its negative at 5 and 13 builds
+    // up to (1464, 1464) at position 5 of the first 16-point group after stage pair 2, where the
+    // twiddle turns it by 45 degrees onto the real rail. Nothing else of T1 clamps.
+    pattern_re = '{0, 183, 0, 0, 0, -183, 0, 0, 0, 183, 0, 0, 0, -183, 0, 0};
+    pattern_im = pattern_re;
+    pattern_origin = align_adc;
+    pattern_on = 1'b1;
+    block = next_whole_block();
+    read_saturation_at(block_start_estimate(block) + 545.0 * core_period, only(SAT_RX), "T1 clamps after stage pair 2");
+    pattern_on = 1'b0;
+    block = next_whole_block() + 4;
+    clear_saturation_at(block_start_estimate(block) + 200.0 * core_period, '1);
+    read_saturation_at($realtime, '0, "right after the clear");
+
+    // The same twiddle at position 250, the end of the transform: a carrier of 260 LSB in bin 31,
+    // sent only at positions 2, 6, 10 and so on, is the input that stage pair 2 sums into one word
+    // of 1470 (1 + j) there, which the twiddle turns onto the real rail.
+    start_carrier(31, 260.0, 0.0);
+    carrier_every = 4;
+    carrier_offset = 2;
+    block = next_whole_block();
+    read_saturation_at(block_start_estimate(block) + 545.0 * core_period, only(SAT_RX), "T1 clamps at position 250",
+                       only(SAT_REF));
+    carrier_amplitude = 0.0;
+    carrier_every = 1;
+    carrier_offset = 0;
+    block = next_whole_block() + 4;
+    clear_saturation_at(block_start_estimate(block) + 200.0 * core_period, '1);
+    read_saturation_at($realtime, '0, "right after the clear");
+
+    // An impulse of 400 LSB every 16 samples, with channel 0 over every bin at GAIN0 = 384: T1
+    // peaks at 1600, and T3 sums the 16 bins of 600 into 2400 at stage 3, the unscaled BF2II of
+    // stage pair 1. The later stages only halve it. T2 may clamp once the output reaches it.
+    set = active;
+    set.first_bin0 = 0;
+    set.last_bin0 = 255;
+    set.gain0 = 384;
+    commit(set);
+    pattern_re = '{400, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    pattern_im = '{16{0}};
+    pattern_origin = align_adc;
+    pattern_on = 1'b1;
+    block = next_whole_block();
+    read_saturation_at(block_start_estimate(block + 1) + 805.0 * core_period, only(SAT_INV), "T3 clamps at stage 3",
+                       only(SAT_REF));
+    pattern_on = 1'b0;
+    set = active;
+    set.first_bin0 = 160;
+    set.gain0 = 256;
+    commit(set);
+    block = next_whole_block() + 4;
+    clear_saturation_at(block_start_estimate(block) + 200.0 * core_period, '1);
+    read_saturation_at($realtime, '0, "right after the clear");
+
+    // 50 LSB gives X = 800 on the real rail, and GAIN0 = 1023 clamps it
+    start_carrier(CARRIER_BIN, 50.0, 0.0);
+    block = next_whole_block();
+    read_saturation_at(block_start_estimate(block + 1) + 300.0 * core_period, '0, "carrier at GAIN0 256");
+    set = active;
+    set.gain0 = 1023;
+    commit(set);
+    block = last_applied;
+    read_saturation_at(block_start_estimate(block + 1) + 150.0 * core_period, only(SAT_CANCEL),
+                       "carrier at GAIN0 1023");
+    clear_saturation_at(block_start_estimate(block + 2) + 200.0 * core_period, '1);
+    read_saturation_at($realtime, '0, "right after the clear");
+    read_saturation_at(block_start_estimate(block + 3) + 150.0 * core_period, only(SAT_CANCEL),
+                       "set again by the canceller");
+
+    // 150 LSB at 45 degrees: T1 rails at 1697, and T2 sees it turned onto a rail
+    set.gain0 = 256;
+    commit(set);
+    start_carrier(CARRIER_BIN, 150.0, PI / 4.0);
+    block = next_whole_block() + 4;
+    clear_saturation_at(block_start_estimate(block) + 200.0 * core_period, '1);
+    read_saturation_at($realtime, '0, "carrier at 45 degrees, right after a clear");
+    read_saturation_at(block_start_estimate(block + 1) + 140.0 * core_period, only(SAT_REF),
+                       "carrier at 45 degrees");
+
+    // One impulse of 800 LSB at the last position of a T1: each bin is 50, the gain makes it 200,
+    // and T3 sums the channel bins back into its last sample, which clamps. BULK_DELAY 143 keeps
+    // the impulse out of T2 for four blocks, and the carrier has left the history before.
+    carrier_amplitude = 0.0;
+    block = next_whole_block();
+    set.gain0 = 1023;
+    set.gain1 = 1023;
+    set.bulk_delay = 143;
+    commit(set);
+    clear_saturation_at(block_start_estimate(block + 5) + 200.0 * core_period, '1);
+    read_saturation_at($realtime, '0, "quiet input at GAIN 1023, right after a clear");
+    add_pulse(align_adc + 128 * (block + 7) + 127, 800, 0);
+    read_saturation_at(block_start_estimate(block + 8) + 805.0 * core_period, only(SAT_INV),
+                       "impulse at GAIN 1023");
+    wait_compared(128 * (block + 9));
+  endtask
+
+  // An error E = X - rnd(W R, 14) that clamps below the rail by less than 16, with bit 4 of X
+  // clear, so that the bit decides the clamp. A carrier in bin 200 at STEP0 = 32 lets W grow for
+  // six blocks, and STEP0 = 0 then freezes it. Just before the T1 of block n takes its first
+  // sample, the model has run block n - 2, which is all that R(n) needs, so the carrier can be
+  // set for that one T1 such that X(n) gives the wanted error. Nothing else clamps meanwhile.
+  localparam int ERROR_BIN = 200;
+
+  task automatic error_near_rail();
+    params_t set;
+    ocr_model probe;
+    cplx_t frame[256];
+    cplx_t spectrum[256];
+    cplx_t reference;
+    cplx_t weight;
+    cplx_t received;
+    longint estimate_re;
+    longint estimate_im;
+    longint error_re;
+    longint target;
+    int position;
+    int block;
+    int first;
+    int index;
+    real amplitude;
+    real phase;
+    bit found;
+
+    set = default_params();
+    set.step0 = 32;
+    set.step1 = 0;
+    start_carrier(ERROR_BIN, 40.0, 0.0);
+    commit(set);
+    wait_adc_samples(128 * 6);
+    set.step0 = 0;
+    commit(set);
+    clear_saturation_at(block_start_estimate(next_whole_block()) + 200.0 * core_period, '1);
+
+    // A block in which bit 4 is set in every X that fits is skipped, and the carrier then moves
+    // by 6 percent, which moves R and the estimate of the blocks from the next but one.
+    found = 1'b0;
+    for (int attempt = 0; attempt < 4 && !found; attempt++) begin
+      block = next_whole_block() + 3;
+      first = align_adc + 128 * (block - 1);
+      while (adc_i.size() < first) begin
+        @(adc_event);
+      end
+
+      // R(n) and W from the model, with T1(n) still to come
+      model_upto(128 * (block - 1) - 1);
+      if (adc_i.size() > first) begin
+        fail("the first sample of the T1 that the error case sets up has already been sent");
+      end
+      probe = new(default_params());
+      for (int i = 0; i < 256; i++) begin
+        index = 128 * (block - 1) - HIST_LAG - set.bulk_delay + i;
+        frame[i] = widen(model.y_re[index], model.y_im[index]);
+      end
+      probe.transform(frame, 1'b0, spectrum);
+      position = bit_reverse8(ERROR_BIN);
+      reference = spectrum[position];
+      weight = model.coef[ERROR_BIN];
+      estimate_re = rnd(weight.re * reference.re - weight.im * reference.im, COEF_FRACTION);
+      estimate_im = rnd(weight.re * reference.im + weight.im * reference.re, COEF_FRACTION);
+
+      // the carrier that gives the wanted X(n), checked on the samples that the ADC will send
+      for (int offset = 0; offset < 16 && !found; offset++) begin
+        target = estimate_re - 2064 + offset;
+        if (target[4] || target < -2048) begin
+          continue;
+        end
+        amplitude = $sqrt(real'(target * target + estimate_im * estimate_im)) / 16.0;
+        phase = $atan2(real'(estimate_im), real'(target));
+        for (int i = 0; i < 256; i++) begin
+          index = ((ERROR_BIN * (first + i - align_adc)) % 256);
+          frame[i] = widen(round_to_int(amplitude * $cos(2.0 * PI * real'(index) / 256.0 + phase)),
+                           round_to_int(amplitude * $sin(2.0 * PI * real'(index) / 256.0 + phase)));
+        end
+        probe.transform(frame, 1'b0, spectrum);
+        received = spectrum[position];
+        error_re = received.re - estimate_re;
+        found = !received.re[4] && error_re >= -2064 && error_re <= -2049;
+      end
+      if (!found) begin
+        $display("error near the rail: no X(%0d) fits the estimate (%0d, %0d)", block, estimate_re, estimate_im);
+        carrier_amplitude *= 1.06;
+      end
+    end
+    if (!found) begin
+      fail($sformatf("no carrier puts the error of bin %0d next to the rail in four blocks", ERROR_BIN));
+    end
+    $display("error near the rail: W (%0d, %0d), R (%0d, %0d), X (%0d, %0d), error %0d", weight.re, weight.im,
+             reference.re, reference.im, received.re, received.im, error_re);
+    carrier_amplitude = amplitude;
+    carrier_phase = phase;
+    while (adc_i.size() < first + 256) begin
+      @(adc_event);
+    end
+    carrier_amplitude = 0.0;
+    read_saturation_at(block_start_estimate(block + 1) + 150.0 * core_period, only(SAT_CANCEL),
+                       "error 1 to 16 below the rail", only(SAT_REF));
+  endtask
+
+  // Clamps at the edge of a rail. A carrier of 132.6 LSB at 225 degrees in bin 224 gives X =
+  // (-1504, -1504), and DELAY0 = 1 turns it by 45 degrees to (0, -2127), so the ramp product
+  // clamps below the rail minimum and nowhere above. Then two impulses of 512 LSB at positions
+  // 64 and 192 of one T1 give bins of +-64 on the even bins, and channel 0 at GAIN0 = 1023 with
+  // bins 0 to 11 in channel 1 at GAIN1 = 1008 makes the halving BF2I stage of stage pair 3 in
+  // T3 see the difference 4093, which rounds to 2047 and does not clamp. Last comes an error
+  // just below the rail.
+  task automatic run_saturation_edges();
+    params_t set;
+    int block;
+    int first;
+    watchdog_ns = $realtime + 600000.0;
+    lower_channel.level = 1.0;
+    upper_channel.level = 1.0;
+    pattern_on = 1'b0;
+    carrier_amplitude = 0.0;
+    start_quiet();
+
+    // ramp product below the rail
+    set = active;
+    set.delay0 = 1;
+    commit(set);
+    start_carrier(224, 132.6, 1.25 * PI);
+    block = next_whole_block();
+    read_saturation_at(block_start_estimate(block + 1) + 150.0 * core_period, only(SAT_CANCEL),
+                       "ramp product below the rail", only(SAT_REF));
+    carrier_amplitude = 0.0;
+
+    // halving stage short of its clamp, with CANCEL_SAT still set from the ramp
+    set.delay0 = 0;
+    set.first_bin0 = 12;
+    set.gain0 = 1023;
+    set.first_bin1 = 0;
+    set.last_bin1 = 11;
+    set.gain1 = 1008;
+    commit(set);
+    block = next_whole_block() + 1;
+    first = align_adc + 128 * (block - 1);
+    add_pulse(first + 64, 512, 0);
+    add_pulse(first + 192, 512, 0);
+    read_saturation_at(block_start_estimate(block + 1) + 805.0 * core_period, only(SAT_CANCEL),
+                       "difference 4093 in a halving stage of T3", only(SAT_REF));
+
+    // error next to the rail
+    error_near_rail();
+    wait_compared(128 * (next_whole_block() + 2));
+  endtask
+
+  // The saturation cases run as one bench run, since the sign-off takes at most twelve.
+  // Each starts with rst_n and its own watchdog.
+  task automatic run_saturation();
+    run_saturation_under();
+    run_saturation_over();
+    run_saturation_resets();
+    run_saturation_kinds();
+    run_saturation_edges();
+  endtask
+
   initial begin
     #1.0;
     shadow = default_params();
@@ -1835,6 +2671,12 @@ module maewo_ocr_tb;
       "spi": run_spi();
       "quiet_to_full": run_quiet_to_full();
       "phase_sweep": run_phase_sweep();
+      "saturation_under": run_saturation_under();
+      "saturation_over": run_saturation_over();
+      "saturation_resets": run_saturation_resets();
+      "saturation_kinds": run_saturation_kinds();
+      "saturation_edges": run_saturation_edges();
+      "saturation": run_saturation();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

@@ -7,6 +7,14 @@ package ocr_model_pkg;
   localparam int POWER_FLOOR = 16;
   localparam int COEF_FRACTION = 14;
 
+  // saturation flags of one block, bit i is STATUS bit 6 + i
+  localparam int SAT_RX = 0;
+  localparam int SAT_REF = 1;
+  localparam int SAT_INV = 2;
+  localparam int SAT_CANCEL = 3;
+  localparam int SAT_OUT = 4;
+  localparam int SAT_FLAGS = 5;
+
   typedef struct {
     longint re;
     longint im;
@@ -143,8 +151,17 @@ package ocr_model_pkg;
     // values clamped to W bits by the butterflies and twiddle products (transforms and delay ramp)
     longint engine_clamps;
 
-    // largest smoothed power written back
+    // largest smoothed power written back, and largest rail of a received spectrum
     longint power_peak;
+    longint received_peak;
+
+    // canceller clamps (error, update, gained output, delay ramp) and kept output samples clamped to 12 bits
+    longint cancel_clamps;
+    longint output_clamps;
+
+    // Per block n: which of T1(n), T2(n), the canceller of block n, T3(n) and the kept half of T3(n)
+    // clamped a value, as SAT_* bits. T3(n) and its kept half run in block n + 1.
+    logic [SAT_FLAGS-1:0] block_clamps[$];
 
     function new(params_t initial_set);
       real angle;
@@ -160,6 +177,9 @@ package ocr_model_pkg;
       next_block = 0;
       engine_clamps = 0;
       power_peak = 0;
+      received_peak = 0;
+      cancel_clamps = 0;
+      output_clamps = 0;
       set_block.push_back(0);
       set_value.push_back(initial_set);
     endfunction
@@ -262,6 +282,25 @@ package ocr_model_pkg;
       data_out = a;
     endfunction
 
+    function longint cancel_sat(longint value, int n);
+      longint clamped;
+      clamped = sat(value, n);
+      if (clamped != value) begin
+        cancel_clamps++;
+      end
+      return clamped;
+    endfunction
+
+    // kept inverse output back to 12 bits
+    function longint output_sample(longint value);
+      longint rounded;
+      rounded = (W == 12) ? value : rnd(value, W - 12);
+      if (sat(rounded, 12) != rounded) begin
+        output_clamps++;
+      end
+      return narrow(value);
+    endfunction
+
     // parameter sets
 
     function bit apply_params(int block, params_t set);
@@ -305,6 +344,8 @@ package ocr_model_pkg;
       longint gradient_im;
       cplx_t coef_old;
       cplx_t scaled;
+      cplx_t ramped;
+      longint ramp_clamps;
 
       if (set.bypass) begin
         return received;
@@ -326,8 +367,8 @@ package ocr_model_pkg;
       coef_old = coef[k];
       product_re = coef_old.re * reference.re - coef_old.im * reference.im;
       product_im = coef_old.re * reference.im + coef_old.im * reference.re;
-      error = cplx(sat(received.re - rnd(product_re, COEF_FRACTION), W),
-                   sat(received.im - rnd(product_im, COEF_FRACTION), W));
+      error = cplx(cancel_sat(received.re - rnd(product_re, COEF_FRACTION), W),
+                   cancel_sat(received.im - rnd(product_im, COEF_FRACTION), W));
 
       // smoothed reference power and normalisation
       power_sample = (reference.re * reference.re + reference.im * reference.im) >>> (2 * W - 17);
@@ -347,16 +388,19 @@ package ocr_model_pkg;
       // NLMS update, error times conjugate reference
       gradient_re = error.re * reference.re + error.im * reference.im;
       gradient_im = error.im * reference.re - error.re * reference.im;
-      coef[k] = cplx(sat(coef_old.re + rnd(mu * gradient_re, shift), 16),
-                     sat(coef_old.im + rnd(mu * gradient_im, shift), 16));
+      coef[k] = cplx(cancel_sat(coef_old.re + rnd(mu * gradient_re, shift), 16),
+                     cancel_sat(coef_old.im + rnd(mu * gradient_im, shift), 16));
       power[k] = power_new;
       if (power_new > power_peak) begin
         power_peak = power_new;
       end
 
       // gain and delay ramp
-      scaled = cplx(sat(rnd(error.re * gain, 8), W), sat(rnd(error.im * gain, 8), W));
-      return tmul(scaled, (k * delay) % 256, 1'b0);
+      scaled = cplx(cancel_sat(rnd(error.re * gain, 8), W), cancel_sat(rnd(error.im * gain, 8), W));
+      ramp_clamps = engine_clamps;
+      ramped = tmul(scaled, (k * delay) % 256, 1'b0);
+      cancel_clamps += engine_clamps - ramp_clamps;
+      return ramped;
     endfunction
 
     // samples
@@ -382,6 +426,8 @@ package ocr_model_pkg;
       int kept_re[128];
       int kept_im[128];
       int t;
+      logic [SAT_FLAGS-1:0] flags;
+      longint clamps_before;
 
       set = params_for(next_block);
 
@@ -389,26 +435,43 @@ package ocr_model_pkg;
         index = 128 * (next_block - 1) + i;
         frame[i] = (index < 0) ? cplx(0, 0) : widen(x_re[index], x_im[index]);
       end
+      clamps_before = engine_clamps;
       transform(frame, 1'b0, received);
+      flags[SAT_RX] = engine_clamps != clamps_before;
+      for (int p = 0; p < 256; p++) begin
+        if (received[p].re > received_peak) received_peak = received[p].re;
+        if (-received[p].re > received_peak) received_peak = -received[p].re;
+        if (received[p].im > received_peak) received_peak = received[p].im;
+        if (-received[p].im > received_peak) received_peak = -received[p].im;
+      end
 
       for (int i = 0; i < 256; i++) begin
         index = 128 * (next_block - 1) - HIST_LAG - set.bulk_delay + i;
         frame[i] = (index < 0) ? cplx(0, 0) : widen(y_re[index], y_im[index]);
       end
+      clamps_before = engine_clamps;
       transform(frame, 1'b0, reference);
+      flags[SAT_REF] = engine_clamps != clamps_before;
 
+      clamps_before = cancel_clamps;
       for (int p = 0; p < 256; p++) begin
         cleaned[bit_reverse8(p)] = cancel_bin(bit_reverse8(p), received[p], reference[p], set);
       end
+      flags[SAT_CANCEL] = cancel_clamps != clamps_before;
 
+      clamps_before = engine_clamps;
       transform(cleaned, 1'b1, output_stream);
+      flags[SAT_INV] = engine_clamps != clamps_before;
+      clamps_before = output_clamps;
       for (int p = 0; p < 256; p++) begin
         t = bit_reverse8(p);
         if (t >= 128) begin
-          kept_re[t - 128] = int'(narrow(output_stream[p].re));
-          kept_im[t - 128] = int'(narrow(output_stream[p].im));
+          kept_re[t - 128] = int'(output_sample(output_stream[p].re));
+          kept_im[t - 128] = int'(output_sample(output_stream[p].im));
         end
       end
+      flags[SAT_OUT] = output_clamps != clamps_before;
+      block_clamps.push_back(flags);
       for (int i = 0; i < 128; i++) begin
         y_re.push_back(kept_re[i]);
         y_im.push_back(kept_im[i]);

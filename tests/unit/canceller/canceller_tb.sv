@@ -48,7 +48,23 @@ module canceller_tb;
     .t3_read_enable(t3_read_enable),
     .t3_read_address(t3_read_address),
     .t3_re(t3_re),
-    .t3_im(t3_im)
+    .t3_im(t3_im),
+    .tap_error_valid(),
+    .tap_x_re(),
+    .tap_x_im(),
+    .tap_estimate_re(),
+    .tap_estimate_im(),
+    .tap_gain_valid(),
+    .tap_error_re(),
+    .tap_error_im(),
+    .tap_gain(),
+    .tap_coef_valid(),
+    .tap_coef_update(),
+    .tap_coef_sum_re(),
+    .tap_coef_sum_im(),
+    .tap_ramp_valid(),
+    .tap_ramp_rounded_re(),
+    .tap_ramp_rounded_im()
   );
 
   // vectors

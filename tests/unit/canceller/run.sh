@@ -3,7 +3,7 @@
 # usage: run.sh [WIDTH] [+plusarg | generator option ...]
 set -e
 width=${1:-14}
-shift || true
+if [ $# -gt 0 ]; then shift; fi
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 work=${BUILD_DIR:-$root/build/canceller}/unit_w$width
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

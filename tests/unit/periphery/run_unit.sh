@@ -19,7 +19,7 @@ rtl="$root/rtl/ocr_pkg.sv $root/rtl/sync_2ff.sv $root/rtl/reset_sync.sv $root/rt
 models="$cells/sg13g2_stdcell/verilog/sg13g2_stdcell.v $cells/sg13g2_stdcell/verilog/sg13g2_udp.v"
 
 status=0
-benches=${*:-rx_port_tb spi_regs_tb}
+benches=${*:-rx_port_tb spi_regs_tb saturation_status_tb}
 
 for bench in $benches; do
   echo "== $bench"

@@ -91,6 +91,7 @@ module spi_regs_tb;
     .block_cycles(16'd300),
     .block_cycles_max(16'd301),
     .block_cycles_max_clear(block_cycles_max_clear),
+    .saturation(5'd0),
     .dac_underflow(dac_underflow),
     .adc_overflow(adc_overflow),
     .fence(fence),
