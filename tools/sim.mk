@@ -6,7 +6,7 @@ BENCH_SEED ?= 1
 BENCH_BUILD ?= build/bench
 BENCH_TOP := maewo_ocr_tb
 BENCH_FILES := tb/ocr_tb_pkg.sv tb/model/ocr_model_pkg.sv tb/maewo_ocr_tb.sv
-BENCH_RUNS := workload fast_rate bypass max_delay commit_sweep reset_rst_n reset_dp reset_rx spi quiet_to_full phase_sweep
+BENCH_RUNS := workload fast_rate bypass max_delay commit_sweep reset_rst_n reset_dp reset_rx spi quiet_to_full phase_sweep saturation
 BENCH_PERIOD_NS := 8.695
 BENCH_RTL ?= rtl/ocr_pkg.sv $(filter-out rtl/ocr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
