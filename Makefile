@@ -202,17 +202,16 @@ ci-function:
 ci-early: $(BUILD)/place/done
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff-early
 
-# The same function checks of release 1.1, on the patched copy of the sources
-ci-eco-function: eco-sources
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff-eco-function
+# Unit benches of the transform engine, the canceller, the core and the periphery
+UNIT_BENCHES := periphery/run_unit.sh core/run.sh fft_engine/run.sh canceller/run.sh
+unit:
+	@status=0; for bench in $(UNIT_BENCHES); do \
+	  echo "== $$bench"; BUILD_DIR=$(abspath $(BUILD))/unit/$$(dirname $$bench) tests/unit/$$bench || status=1; \
+	done; exit $$status
 
-ci: ci-function ci-eco-function model-check model-check-bad-input ci-flow ci-early check-handoff-bad-input
+ci: ci-function unit model-check model-check-bad-input ci-flow ci-early check-handoff-bad-input
 
-.PHONY: ci ci-function ci-eco-function ci-early
+.PHONY: ci ci-function ci-early unit
 
-# Release 1.1, the status ECO on the final layout of release 1.0
-include eco/eco.mk
-include eco/picture.mk
-
-# The sign-off of release 1.1 reads the patched copy of the RTL, the testbench and the tests.
-eco-signoff: $(ECO_SOURCES)/done
+# Earlier releases, rebuilt from their own commits
+include flow/releases.mk
