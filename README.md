@@ -16,6 +16,15 @@ The layout of release 1.1 (run 11): the nine SRAMs in grey in their four rows, t
 blue with the ADC lanes on the west edge and the DAC lanes on the east, the cells of release 1.0
 as a green density, and the 561 cells that the ECO added in red.
 
+**Main: release 2.0 in work, not signed off.** Release 2.0 is the next base-layer version: the
+function of release 1.1, the same pins, registers and targets, and a new implementation that
+recovers power (goal: at most 66.0 mW on the workload run at the typical corner, against 76.56 mW
+in 1.1). The RTL, testbench and unit tests of main now hold the function of release 1.1 directly,
+where release 1.1 kept it in patches, and the testbench is a locked file. No layout of 2.0 has
+been made yet, so `doc/pin_list.txt` and `doc/lane_table.txt` are still those of release 1.0
+and the full sign-off of main is expected to fail the rebuilt check until the first layout of
+2.0 regenerates them.
+
 **Release 1.1 (commit 82672ef, tag v1.1): signed off.** It adds five sticky saturation
 bits to STATUS as a functional ECO on the routed layout of release 1.0, which keeps its ports,
 pins, outline, placement and clock tree. The release run 13 rebuilt release 1.0 and
@@ -23,7 +32,8 @@ then the ECO from a clean checkout with an empty `build/` (`make eco-signoff-rel
 THREADS=8`, 73 minutes) and ended SIGNOFF PASS under the release bars on the ECO's sign-off
 configuration, whose frozen table holds the layout of 1.0. The project's scan shift, reset, lane
 table and clock report scripts passed on the ECO layout, and the kit's full DRC deck passed on it
-too (run 12).
+too (run 12). The ECO's stages, patches and configurations are in the tree of commit 82672ef
+(and of 4e72879, the last commit that holds them).
 
 **Release 1.0 (commit a3c094d, tag v1.0): signed off.** The release run 09 rebuilt the chip
 from a clean checkout with an empty `build/` (`make signoff-release THREADS=8`) and ended
@@ -31,10 +41,19 @@ SIGNOFF PASS under the sign-off command's release bars, in modes func and shift 
 typical and fast corners. The project's scan shift, four-state reset, lane table and clock report
 scripts passed on the same layout, and `make handoff` built every view.
 
+Both earlier releases rebuild from their own commits: `make release-1.0` and `make release-1.1`
+clone the release commit beside this checkout (`RELEASE_DIR`, default `..`), link its `build/`
+to `RELEASE_BUILD/VERSION` (default `/var/cache/maewo/releases`) and run that commit's release
+target, `make signoff-release` for 1.0 and `make eco-signoff-release` for 1.1, which rebuilds 1.0
+first. Their lock check now fails: the locked files hold the testbench of release 1.1 in `tb/`,
+which neither commit has there (1.1 kept it in a patch). Every other check judges the old layout
+as at its release.
+
 ## Release 1.1: the ECO
 
-The RTL, testbench and scripts of release 1.0 are unchanged. The change of release 1.1 is a
-patch of the RTL and one of the testbench and model in `eco/`, and the ECO is a script on the
+In release 1.1 the RTL, testbench and scripts of release 1.0 were unchanged. The change was a
+patch of the RTL and one of the testbench and model in `eco/` (at commit 82672ef; main now
+holds both applied), and the ECO is a script on the
 final database of 1.0: synthesis of the patched RTL, the fan-in cones of the 33 new registers
 and of the five changed STATUS bits copied into the database (stopping at 366 nets of 1.0 that
 an SMT solver proved to compute the same), the dead gates swept, the new cells placed with every
@@ -76,7 +95,7 @@ Power on the workload run is 76.56 mW (76.25 mW in 1.0). The sign-off report's c
 (0.953 ns) and port_skew_ns (0.674 ns) span the rising and falling registers of rx_clk and the
 falling-edge SPI output register; run 11 says which registers each spans and why only the
 per-clock figures above are held to the limits. The pin list and the lane table of release 1.1
-are kept in `doc/` as `pin_list_1_1.txt` and `lane_table_1_1.txt`.
+are `doc/pin_list_1_1.txt` and `doc/lane_table_1_1.txt` at commit 82672ef.
 
 ## Release 1.0: targets and measured results
 
@@ -110,7 +129,12 @@ the lane table of the release layout are kept in `doc/`.
 
 The sign-off command (`signoff`, installed on the build machine) is the project's sign-off, and
 only its SIGNOFF PASS counts. Release 1.0's release run passed every check with nothing open.
-For release 1.1 see the status line at the top. `signoff/pending` is empty.
+For release 1.1 see the status line at the top. Open items of main are listed in `tb/pending`,
+the one list of open items that the sign-off command reads; it is a locked file whose only
+locked row leaves any item free to be listed, and it has no row yet.
+
+Open on main, for release 2.0: the power measures, the layout of 2.0 and its sign-off; every
+item of the release 2.0 targets table is unmeasured until then.
 
 Known weaknesses of release 1.1, none of which a check of its sign-off fails:
 
@@ -126,8 +150,11 @@ Known weaknesses of release 1.1, none of which a check of its sign-off fails:
   adds logic there can make the equivalence check undecided (run 10).
 - The ECO's cone copy proves each reused net of 1.0 with the SMT solver z3 (Debian package z3),
   which the ECO needs on the build machine.
-- The ECO scripts in `eco/` repeat parts of the flow scripts of 1.0, which stay as they are so
-  that release 1.0 rebuilds to the byte.
+- The ECO scripts in `eco/` (commit 82672ef) repeat parts of the flow scripts of 1.0.
+- The canceller's unit bench stopped at once with an error when run with no width argument
+  under a POSIX shell, so release 1.1's `make eco-unit` failed there, after the other unit benches
+  had passed. On main the script shifts its argument list only when it has one, and `make unit`,
+  part of CI, runs it.
 
 Known weaknesses of release 1.0, which release 1.1 keeps:
 
@@ -168,19 +195,19 @@ sign-off rtl check of run 03 paired their registers with the wrong stages.
 
 The tools that the build needs are the synthesis, place-and-route, simulation and equivalence
 tools named in [tools/README.rst](tools/README.rst), OpenROAD and KLayout, Verilator, the IHP
-SG13G2 kit under `$PDK_ROOT` (default `/opt/pdk`), the SMT solver z3 for the ECO of release
-1.1, and the `signoff` command, which is this project's sign-off.
+SG13G2 kit under `$PDK_ROOT` (default `/opt/pdk`), the SMT solver z3 for rebuilding the ECO of
+release 1.1, and the `signoff` command, which is this project's sign-off.
 
 The test command, which CI runs through `.ci/run`:
 
     make ci THREADS=8
 
 It runs the sign-off command's function checks (configuration lock, design, testbench, coverage
-and mutants) on release 1.0 and on the patched sources of release 1.1, synthesis and the flow through detailed placement, the floorplan check
-(`make check-floorplan`) and its failure on a bad input, the equivalence check of the placed
-netlist against the RTL, the sign-off command's early run on the placed DEF, and the hand-off
-completeness check on a folder with a missing and an empty view. It took 11 minutes on the
-build machine at commit 452b323, beside other runs.
+and mutants), the unit benches, the reference model check and its failure on bad levels,
+synthesis and the flow through detailed placement, the floorplan check (`make check-floorplan`)
+and its failure on a bad input, the equivalence check of the placed netlist against the RTL, the
+sign-off command's early run on the placed DEF, and the hand-off completeness check on a folder
+with a missing and an empty view.
 
 | Target | What it does |
 |---|---|
@@ -189,11 +216,9 @@ build machine at commit 452b323, beside other runs.
 | `make signoff-release` | the same with the sign-off command's release bars |
 | `make handoff` | GDS, LEF, Liberty and SPEF of each corner, netlist, SDC of both modes, pin list, chain report and lane table, in one folder, checked for missing or empty views |
 | `make handoff-docs` | copies the pin list and the lane table into `doc/`, where the sign-off compares them with the built ones |
-| `make bench`, `make bench-sim` | every testbench run in Verilator, and in the four-state simulator |
-| `make eco-final` | release 1.1: the patched sources, their synthesis, and the ECO stages `patch`, `repair` and `final` on the final database of 1.0, to the filled GDS |
-| `make eco-signoff`, `make eco-signoff-release` | release 1.1: the ECO, its hand-off views, the sign-off command on `signoff/maewo_ocr_eco.toml`, then the scan shift, reset, lane and clock scripts on the ECO layout |
-| `make eco-handoff`, `eco-handoff-docs`, `eco-frozen-table`, `eco-picture` | release 1.1: the hand-off views, their pin list and lane table in `doc/`, the frozen table of the ECO's sign-off, and the picture of the ECO layout |
-| `make eco-bench`, `eco-bench-sim`, `eco-unit` | release 1.1: the twelve bench runs of the patched design in Verilator and in the four-state simulator, and the unit benches of the patched copy |
+| `make bench`, `make bench-sim` | the twelve testbench runs in Verilator, and in the four-state simulator |
+| `make unit` | the unit benches of the transform engine, the canceller, the core and the periphery |
+| `make release-1.0`, `make release-1.1` | rebuild an earlier release from its commit in a clone beside this checkout, with its release target |
 | `make model-check` | the reference model alone against a DFT and a learned feedback path |
 | `make lane-table`, `make clock-report` | per-lane ADC and DAC windows, clock insertion and skew, at both corners |
 | `make scan-shift`, `make xcheck` | scan shift simulation of the stitched netlist, four-state reset simulation |
@@ -208,12 +233,11 @@ empty `build/`.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog of every unit, one module a file, with wrappers for SRAMs, clock gates, clock muxes and synchronizers |
-| tb/ | top-level testbench and the bit-accurate reference model |
+| tb/ | top-level testbench and the bit-accurate reference model (locked), and the list of open items |
 | constraints/ | SDC for the functional and shift modes, read alike by synthesis, the flow, sign-off and the hand-off |
 | flow/ | the Tcl flow library: setup, floorplan, scan, power grid, placement, clock tree, routing, ECO, final layout, hand-off |
 | scripts/ | floorplan check, lane table, clock report, pin list, hand-off check, scan shift and reset simulations |
-| eco/ | release 1.1: the patches of the RTL and of the testbench and model, the ECO's stage scripts, cone copy, frozen table and picture |
-| signoff/ | sign-off configurations of releases 1.0 and 1.1 and of the full DRC deck, the locked limits and the list of open items |
+| signoff/ | the sign-off configuration and the locked limits |
 | doc/ | specification, interface, integration notes, design review table, and the generated pin list and lane table |
 | runs/ | run table, records and the sign-off figures |
 | tests/ | unit benches, scan and reset simulation benches, bad-input cases |
