@@ -180,6 +180,26 @@ signoff: $(BUILD)/final/done $(HANDOFF)/done
 signoff-release:
 	$(SUBMAKE) signoff SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)"
 
+# Power of the final layout by cell group and by unit, from the per-instance table of the
+# sign-off's power check (POWER_SIGNOFF, the --out folder of that run) and the final netlist
+KIT_TYP_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+POWER_SIGNOFF ?= $(SIGNOFF_OUT)
+POWER_NETLIST ?= $(BUILD)/final/$(TOP).v
+power-by-unit:
+	python3 scripts/power_by_unit.py --instances $(POWER_SIGNOFF)/power/instances.tsv --netlist $(POWER_NETLIST) \
+	  --liberty $(KIT_TYP_LIBS) --title "power of $(POWER_NETLIST) from $(POWER_SIGNOFF)"
+
+# The power table must be refused where an instance is not in the netlist
+power-by-unit-bad-input:
+	python3 scripts/power_by_unit.py --instances tests/cases/power_small_good.tsv --netlist tests/cases/power_small_netlist.v \
+	  --liberty $(KIT_TYP_LIBS) > /dev/null
+	@if python3 scripts/power_by_unit.py --instances tests/cases/power_small_unknown_instance.tsv \
+	    --netlist tests/cases/power_small_netlist.v --liberty $(KIT_TYP_LIBS); then \
+	  echo "power_by_unit passed an instance that is not in the netlist"; exit 1; fi
+
+.PHONY: power-by-unit power-by-unit-bad-input
+
 # testbench, simulation checks of the netlist
 include tools/sim.mk
 include tools/checks.mk
@@ -209,7 +229,7 @@ unit:
 	  echo "== $$bench"; BUILD_DIR=$(abspath $(BUILD))/unit/$$(dirname $$bench) tests/unit/$$bench || status=1; \
 	done; exit $$status
 
-ci: ci-function unit model-check model-check-bad-input ci-flow ci-early check-handoff-bad-input
+ci: ci-function unit model-check model-check-bad-input power-by-unit-bad-input ci-flow ci-early check-handoff-bad-input
 
 .PHONY: ci ci-function ci-early unit
 
