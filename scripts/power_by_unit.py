@@ -8,6 +8,9 @@ hierarchy (a gate, a buffer) is shared out over the units of the named cells tha
 reaches first, so that a clock buffer counts towards the registers that it clocks and a gate
 towards the registers that it feeds. Scan inputs are not followed.
 
+It also counts the hold buffers (cells that repair named hold*) by the pin class of the end that
+each chain of them reaches: SRAM inputs, register data, scan or reset inputs, or other logic.
+
 Every instance of the table must be found in the netlist and the totals must add up, or the
 script fails.
 """
@@ -169,6 +172,8 @@ def main():
     if abs(check - total) > 1e-6 * max(total, 1.0) or abs(sum(by_group.values()) - total) > 1e-6 * max(total, 1.0):
         sys.exit(f'power_by_unit: the units add up to {check:.4f} mW against a total of {total:.4f} mW')
 
+    holds = hold_classes(netlist, loads, outputs)
+
     if args.title:
         print(args.title)
     print(f'total {total:.2f} mW over {len(rows)} instances')
@@ -184,6 +189,55 @@ def main():
         if power < 0.005:
             continue
         print(f'{unit:52s} {power:7.2f} ' + ' '.join(f'{groups.get(c, 0.0):9.2f}' for c in columns))
+    print()
+    print(f'hold buffers {sum(holds.values())}, by the pins that their chains reach')
+    for kind, count in sorted(holds.items(), key=lambda item: -item[1]):
+        print(f'  {kind:52s} {count:6d}')
+
+
+def hold_classes(netlist, loads, outputs):
+    """Hold buffers by the class of the first pin past their chain."""
+    classes = collections.Counter()
+    all_loads = collections.defaultdict(list)
+    for name, (cell, pins) in netlist.items():
+        for pin, net in pins.items():
+            if pin.split('[')[0] not in outputs.get(cell, ()):
+                all_loads[net].append((name, pin))
+    for name, (cell, pins) in netlist.items():
+        if not re.match(r'^hold\d+$', name):
+            continue
+        ends = set()
+        stack = [name]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            current_cell, current_pins = netlist[current]
+            for pin, net in current_pins.items():
+                if pin.split('[')[0] not in outputs.get(current_cell, ()):
+                    continue
+                for load, load_pin in all_loads.get(net, ()):
+                    if re.match(r'^hold\d+$', load):
+                        stack.append(load)
+                        continue
+                    load_cell = netlist[load][0]
+                    base = load_pin.split('[')[0]
+                    if load_cell.startswith('RM_IHP'):
+                        ends.add('SRAM inputs')
+                    elif REGISTER.match(load_cell) and base == 'D':
+                        ends.add('register data')
+                    elif REGISTER.match(load_cell) and base in SCAN_PINS:
+                        ends.add('scan inputs')
+                    elif REGISTER.match(load_cell):
+                        ends.add('register reset or other pin')
+                    elif PAD.match(load_cell):
+                        ends.add('output pads')
+                    else:
+                        ends.add('logic cells')
+        classes[' and '.join(sorted(ends)) or 'no load'] += 1
+    return classes
 
 
 if __name__ == '__main__':
