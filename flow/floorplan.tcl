@@ -261,14 +261,31 @@ set width [lindex [macro_size [find_macro out_half_ram]] 0]
 put_macro coef_ram $cx0 $cy0 MX
 put_macro out_half_ram [expr {$cx1 - $width}] $cy0 MX
 
+# DAC launch column
+# The upper DAC pads (dac_data5 and dac_frame) face the east end of the spine. The spine's east
+# macros stand back from the core edge by one launch row (the launch cells of a lane side by
+# side, as placement puts them) and their side halo, so that every lane's launch cells sit
+# beside their pad with the same stub.
+set launch_row 0.0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_rx_port\.u_dac_frame\.(driver_cell|u_lane_delay|combine_cell|fall_q|rise_q|u_clock_inverter)} [$inst getName]]} {
+    set launch_row [expr {$launch_row + [[$inst getMaster] getWidth] / double($dbu)}]
+  }
+}
+if {$launch_row == 0.0} {
+  error "floorplan: no launch cells of dac_frame"
+}
+set launch_column [expr {ceil(($launch_row + 2 * $side_halo + 4.0) / $site_width) * $site_width}]
+puts [format "floorplan: DAC launch row %.1f um, the spine's east macros stand %.1f um from the core edge" $launch_row $launch_column]
+
 # spine back to back, upper half pins north, lower half pins south
 lassign [on_grid $cx0 [expr {$cy0 + $south_height + $band + $lower_height}]] - spine
 set width [lindex [macro_size [find_macro history_ram]] 0]
 lassign [put_macro rx_block_ram $cx0 $spine MX] - - west_width west_height
-put_macro history_ram [expr {$cx1 - $width}] $spine MX
+put_macro history_ram [expr {$cx1 - $launch_column - $width}] $spine MX
 set width [lindex [macro_size [find_macro reorder_ram]] 0]
 lassign [put_macro spectrum_ram $cx0 [expr {$spine - $lower_height}] R0] - spine_bottom
-lassign [put_macro reorder_ram [expr {$cx1 - $width}] [expr {$spine - $lower_height}] R0] east_start
+lassign [put_macro reorder_ram [expr {$cx1 - $launch_column - $width}] [expr {$spine - $lower_height}] R0] east_start
 
 # power_ram alone at the west end of the lower band, pins north toward the canceller
 set height [lindex [macro_size [find_macro power_ram]] 1]

@@ -9,20 +9,27 @@ global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
 # The placer pulls a launch cell towards the logic that feeds its registers, up to 260 um along
 # the edge from its pad, and the stub to the pad then adds to that lane alone. Each launch cell,
 # with its registers and clock inverter, goes next to its pad at the core edge, in the same order
-# from the edge inwards for every lane, so that every pin sees the same stub. Where a macro at the
-# edge covers the pad's height (history_ram at dac_frame), the cell goes just past the macro's
-# halo on the side nearer the pad. Detailed placement legalizes them where they are put.
+# from the edge inwards for every lane, so that every pin sees the same stub. The floorplan keeps
+# the spine's east macros a launch row away from the edge; a macro that still reaches into the
+# row at a pad's height would push that lane's cells past its halo, on the side nearer the pad.
+# Detailed placement legalizes them where they are put.
 set block [ord::get_db_block]
 set core_box [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {40 * $dbu}]
+set launch_parts {driver_cell u_lane_delay combine_cell fall_q rise_q u_clock_inverter}
+set launch_row 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_rx_port\.u_dac_frame\.(driver_cell|u_lane_delay|combine_cell|fall_q|rise_q|u_clock_inverter)} [$inst getName]]} {
+    incr launch_row [[$inst getMaster] getWidth]
+  }
+}
 set edge_macros {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [[$inst getBBox] xMax] > [$core_box xMax] - 100 * $dbu} {
+  if {[[$inst getMaster] isBlock] && [[$inst getBBox] xMax] > [$core_box xMax] - $launch_row - 5 * $dbu} {
     lappend edge_macros [$inst getBBox]
   }
 }
-set launch_parts {driver_cell u_lane_delay combine_cell fall_q rise_q u_clock_inverter}
 foreach {cell port} {u_dac_lane0 dac_data0 u_dac_lane1 dac_data1 u_dac_lane2 dac_data2 u_dac_lane3 dac_data3
     u_dac_lane4 dac_data4 u_dac_lane5 dac_data5 u_dac_frame dac_frame u_dac_clock dac_clk} {
   set pad_box [[$block findInst pad_$port] getBBox]
@@ -33,6 +40,10 @@ foreach {cell port} {u_dac_lane0 dac_data0 u_dac_lane1 dac_data1 u_dac_lane2 dac
     if {$y > $below && $y < $above} {
       set y [expr {$y - $below < $above - $y ? $below - 4 * $dbu : $above}]
     }
+  }
+  if {$y != ([$pad_box yMin] + [$pad_box yMax]) / 2} {
+    puts [format "place: launch cells of %s %.1f um along the edge from their pad" $port \
+      [expr {abs($y - ([$pad_box yMin] + [$pad_box yMax]) / 2) / double($dbu)}]]
   }
   set x [$core_box xMax]
   foreach part $launch_parts {

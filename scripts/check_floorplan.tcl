@@ -74,9 +74,9 @@ set plan {
   delay128_ram north R0 west
   delay64_ram north R0 east
   rx_block_ram spine_upper MX west
-  history_ram spine_upper MX east
+  history_ram spine_upper MX launch
   spectrum_ram spine_lower R0 west
-  reorder_ram spine_lower R0 east
+  reorder_ram spine_lower R0 launch
   power_ram lower_band MX west
   coef_ram south MX west
   out_half_ram south MX east
@@ -120,6 +120,11 @@ foreach {wrapper row orientation side} $plan {
   }
   if {($side eq "west" && abs($x0 - $cx0) > 1.0) || ($side eq "east" && abs($x1 - $cx1) > 1.0)} {
     fail "$wrapper is not at the $side edge of the core"
+  }
+  # The spine's east macros face the upper DAC pads and leave a DAC launch row (about 55 um of
+  # cells and their halo) free at the east edge.
+  if {$side eq "launch" && ($cx1 - $x1 < 60.0 || $cx1 - $x1 > 100.0)} {
+    fail [format "%s stands %.1f um from the east edge, not 60 to 100 um for the DAC launch row" $wrapper [expr {$cx1 - $x1}]]
   }
 
   # The pin-edge halo is read from the DEF, because the database keeps a halo only as a box.
