@@ -138,14 +138,24 @@ foreach file $reports {
           if {$high > $insertion_limit} {
             append mark "  INSERTION"
           }
-          # Macros are reported for their insertion; the skew limit holds among registers
-          if {$kind eq "register" && $skew > $skew_limit} {
-            append mark "  SKEW"
-          }
           if {$mark ne ""} {
             incr failed
           }
           puts [format "%-9s %-5s %-9s %6d %9.3f %9.3f %9.3f%s" $clock $edge $kind [llength $times] $low $high $skew $mark]
+          lappend edge_times($edge) {*}$times
+        }
+        # The skew limit holds over every sink of one edge, the SRAMs' clock pins and the
+        # registers behind clock gates included.
+        if {[info exists edge_times($edge)]} {
+          set low [tcl::mathfunc::min {*}$edge_times($edge)]
+          set high [tcl::mathfunc::max {*}$edge_times($edge)]
+          set skew [expr {$high - $low}]
+          set mark [expr {$skew > $skew_limit ? "  SKEW" : ""}]
+          if {$mark ne ""} {
+            incr failed
+          }
+          puts [format "%-9s %-5s %-9s %6d %9.3f %9.3f %9.3f%s" $clock $edge all [llength $edge_times($edge)] $low $high $skew $mark]
+          unset edge_times($edge)
         }
       }
       if {!$groups} {
