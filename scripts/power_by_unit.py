@@ -92,7 +92,7 @@ def read_netlist(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split('\n')[0])
-    parser.add_argument('--instances', required=True, help='per-instance power table (TSV)')
+    parser.add_argument('--instances', help='per-instance power table (TSV); without it only the hold buffers are counted')
     parser.add_argument('--netlist', required=True, help='final netlist')
     parser.add_argument('--liberty', nargs='+', required=True, help='Liberty files naming output pins')
     parser.add_argument('--title', default='')
@@ -120,6 +120,13 @@ def main():
         for pin, net in pins.items():
             if pin.split('[')[0] not in outputs.get(cell, ()) and pin not in SCAN_PINS:
                 loads[net].append(name)
+
+    if not args.instances:
+        holds = hold_classes(netlist, loads, outputs)
+        print(f'hold buffers {sum(holds.values())}, by the pins that their chains reach')
+        for kind, count in sorted(holds.items(), key=lambda item: -item[1]):
+            print(f'  {kind:52s} {count:6d}')
+        return
 
     rows = list(csv.DictReader(open(args.instances), delimiter='\t'))
     if not rows:
