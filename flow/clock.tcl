@@ -126,25 +126,8 @@ foreach inst $test_muxes {
   [$inst findITerm A1] disconnect
 }
 
-# Clock pins of the SRAM macros, which the tree clocks SRAM_CLOCK_LEAD ahead of the registers
-set sram_clock_lead 0.40
-set sram_macros {}
-set sram_clock_pins [dict create]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  lappend sram_macros [$inst getName]
-  foreach iterm [$inst getITerms] {
-    if {[regexp {^([AB]_)?CLK$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-      dict lappend sram_clock_pins [$inst getName] [$inst getName]/[[$iterm getMTerm] getName]
-    }
-  }
-}
-set_clock_latency [expr {-$sram_clock_lead}] [get_pins [concat {*}[dict values $sram_clock_pins]]]
-
 # The cells' fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8 sinks.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.3 -latency_as_skew
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.3
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
@@ -236,30 +219,6 @@ dict for {original muxes} $mux_groups {
   puts "clock: [llength $muxes] muxes of $branch take the test clock through $stages buffers"
 }
 set_mode func
-
-# SRAM clock arrival
-# The SRAMs check hold on their address, data and enable pins for up to 1.03 ns at the slow
-# corner (0.40 ns at the fast one), where a register launching from the same tree gives about
-# half of that, and the repair then pads every such input with about three buffers. Hold there
-# is met by clocking the macros early instead: the macros' clock pins were given an insertion
-# delay of SRAM_CLOCK_LEAD before the tree was built, so that the builder balanced them that much
-# ahead of the registers, and the delay was then removed. The read data leaves the macro earlier
-# by as much, and the address and data paths into it, which have several nanoseconds to spare,
-# lose it. Each macro's arrival against the median core register is printed.
-estimate_parasitics -placement
-set register_pins {}
-foreach pin [all_registers -rise_clock core_clk -clock_pins -edge_triggered] {
-  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-  if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
-    lappend register_pins $pin
-  }
-}
-set register_median [median_arrival $register_pins]
-foreach macro $sram_macros {
-  set pins [get_pins [dict get $sram_clock_pins $macro]]
-  puts [format "clock: %s clock %+.3f ns from the median register (%.3f ns), slow corner" \
-    $macro [expr {[median_arrival $pins] - $register_median}] $register_median]
-}
 
 report_clock_skew -setup > $stage_dir/skew.rpt
 report_clock_latency > $stage_dir/latency.rpt
