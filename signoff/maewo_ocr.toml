@@ -17,6 +17,13 @@ gds = "build/flow/final/maewo_ocr.gds"
 [decks]
 extra_rules = false
 
+# Targets of release 2.0, set before its first layout: the power on the workload run at the
+# typical corner (76.56 mW in release 1.1). The specification's targets, the block time, the
+# latency and the outline stay as the locked limits give them.
+[[goal]]
+figure = "power_mw"
+max = 66.0
+
 # Hand-off views that repeat exactly: the pin list and the lane table committed for the board team,
 # and the constraint set, copied unchanged. The header of the two tables names the layout by the
 # digest of its final DEF alone, so it rebuilds the same from the same layout at any commit.
