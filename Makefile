@@ -202,6 +202,8 @@ power-by-unit-bad-input:
 
 # testbench, simulation checks of the netlist
 include tools/sim.mk
+# activity probe of the workload run, for the power records
+include tests/power/activity.mk
 include tools/checks.mk
 
 clean-flow:
