@@ -1,0 +1,151 @@
+=========================================
+Maewo-OCR release 2.0: the power plan
+=========================================
+
+Release 2.0 is the next base-layer version of the chip. It keeps the function of release 1.1,
+its pins, pads, pad order and sides, its registers as the host sees them and its targets, and
+it takes a new implementation from synthesis that recovers power. The testbench of release 1.1
+is not edited.
+
+Where the power goes
+====================
+
+Run 14 broke the 76.56 mW of release 1.1 (workload run, typical corner) down by group and by
+unit. The large items and their causes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Item
+     - mW
+     - Cause
+   * - DAC lanes and dac_clk, pads into 8 pF
+     - 14.08
+     - the board's load; not changed
+   * - Engine register delay lines, g_delay[2] to g_delay[7], with their clock share
+     - 13.93
+     - 1,512 flops that shift on every core cycle, whether their word moves a sample or not
+   * - Engine delay SRAMs delay128_ram and delay64_ram
+     - 13.87
+     - both ports enabled on all 920 core cycles of a block, 33.4 pJ a write and 26.0 pJ a
+       read; 768 writes and 768 reads a block belong to transform samples
+   * - Engine stage pairs: butterfly and twiddle registers, logic, clock share
+     - 12.45
+     - the pipeline shifts every cycle; 152 of 920 input cycles a block carry no sample
+   * - Canceller
+     - 8.76
+     - already behind a clock gate, which is open 56.7% of core cycles
+   * - Seven other SRAMs with their wrappers
+     - 5.08
+     - enabled only for their accesses; their 32-bit read registers are clocked every cycle
+   * - Clock tree
+     - 8.04
+     - shared out over the units above; 2.38 mW of it clocks the register delay lines
+
+Time of the engine per block in the workload run: 256 input cycles each for T1, T3 and T2, 152
+cycles that flush the pipeline (the input is idle while earlier samples are still inside, since
+the engine latency, 273 cycles, exceeds the gap), and no cycle in which the whole engine is
+empty. Gating the engine as a whole on idle cycles therefore gains nothing at the line rate.
+
+Measures
+========
+
+Each measure has the expected saving from the figures above. The records of 2.0 give what each
+gained.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 14 36
+
+   * - Id
+     - Measure
+     - Expected
+     - Basis
+   * - M1
+     - Register delay lines of 32, 16, 8, 4 and 2 words as circular buffers: a write pointer, and
+       each word behind its own gate from the clock-gate wrapper, so that only the written word
+       is clocked. The output is the word at the pointer before it is overwritten, the input of
+       exactly DEPTH cycles before, as the shift register gave. The line of one word stays a
+       register.
+     - -8 to -9 mW
+     - 1,488 of 1,512 flops clocked once in DEPTH cycles instead of every cycle; against that,
+       the 32:1 to 2:1 read multiplexers, 62 gates with their clock branches, and every word's
+       data pins seeing the shared input bus
+   * - M2
+     - Delay SRAM ports enabled only for the accesses of transform samples: a write where the
+       input word at that stage belongs to a transform, a read where the word read will be used
+       by a valid output of the stage. Counters follow each stage's first markers; no flag line
+       of DEPTH bits.
+     - -2.3 mW
+     - 152 of 920 writes and reads a block per macro carry no sample, at 6.84 mW for a macro
+       with both ports enabled every cycle
+   * - M3
+     - Stage pair registers (butterfly outputs, twiddle pipeline) clocked only on cycles when
+       the stage carries a sample or drains one.
+     - -0.5 to -1.4 mW
+     - at most 16.5% of the stage pairs' 8.6 mW of register and clock power, less the gates
+   * - F1
+     - Clock tree built for the gates: every gated word's registers sit under their gate, which
+       the placer keeps beside them, and the tree balances gated against free leaves.
+     - -1 to -1.5 mW
+     - the delay lines' share of the clock tree, 2.38 mW, shrinks to the gates' 62 inputs and
+       the branches of the one word written a cycle
+   * - F2
+     - SRAM clocks taken from higher up the tree, each macro 0.30 to 0.36 ns ahead of the
+       median register at the slow corner, for their input hold.
+     - hold buffers -130 to -200
+     - a tree built with the macros early delays every register and cost 3.5 mW of clock power
+       (run 15), so the tree is built balanced and each macro is tapped higher up after it
+   * - F3
+     - Cells on paths with slack made smaller after the last setup repair of global routing.
+     - -0.1 to -0.3 mW
+     - combinational power is 8.4 mW; most of it is on paths with over 1 ns of slack
+   * - F4
+     - DAC launch row: the spine's east macros stand back from the east edge by one row of launch
+       cells, so that dac_data5 and dac_frame launch beside their pads.
+     - no power
+     - the respin takes the floorplan fix of release 1.0's open item
+
+M1, M2 and F1 together are expected at about -11 to -13 mW, which meets the goal of 66.0 mW.
+M3 and F3 give margin.
+
+Targets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Target
+     - Release 2.0
+     - Release 1.1
+   * - Power, workload run, typical corner (sign-off goal)
+     - at most 66.0 mW
+     - 76.56 mW
+   * - Setup and hold, both modes, every corner
+     - met
+     - +0.234 ns, +0.090 ns
+   * - Block time, latency
+     - 840 cycles, 26 us
+     - 837 cycles, 22.563 us
+   * - ADC and DAC windows, both corners
+     - met; no DAC lane with less slack than 0.147 ns early and 0.170 ns late
+     - met
+   * - Clock insertion; skew with SRAM pins and gated leaves
+     - 3.5 ns; 0.6 ns core_clk, 0.5 ns rx_clk
+     - 2.23 ns; 0.204 ns among registers
+   * - Outline, pads, pad order and sides
+     - as 1.1
+     - 1602.72 um core, 2328.48 um die
+   * - Hold buffers (project's count)
+     - at most 500
+     - 855
+
+Checks
+======
+
+The function does not change: the twelve bench runs in both simulators, the unit benches and
+the model check pass on the RTL of 2.0 as on 1.1, and the equivalence check proves the placed
+and final netlists against the RTL. The cases that the review of this plan raised, and the test
+or run for each, are in the Maewo-OCR design review, section Review of the power plan.
