@@ -139,6 +139,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
   set keys [concat $falling $rising]
+  # The rx_clk and spi_clk branches have no functional crossing, so the constraints leave a path
+  # between them timed at the nearest pair of edges (3.125 ns apart). A link from one of them to
+  # the other therefore takes core_clk between them, whose crossings with both are bounded.
+  for {set index 0} {$index < [llength $keys] - 1} {incr index} {
+    set here [lindex $keys $index 0]
+    set next [lindex $keys [expr {$index + 1}] 0]
+    if {$here ne $next && $here ne "core_clk" && $next ne "core_clk"} {
+      set core_at [lsearch -exact -index 0 $keys core_clk]
+      if {$core_at > $index + 1} {
+        set core_key [lindex $keys $core_at]
+        set keys [linsert [lreplace $keys $core_at $core_at] [expr {$index + 1}] $core_key]
+      }
+    }
+  }
 
   # A group that ends the chain or feeds a lockup latch must not end on a synchronizer's first
   # stage, since that stage may drive nothing but the next flop of its own clock.
