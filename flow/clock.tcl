@@ -126,6 +126,23 @@ foreach inst $test_muxes {
   [$inst findITerm A1] disconnect
 }
 
+# Clock pins of the SRAM macros, which are clocked ahead of the registers below
+set sram_clock_lead 0.30
+set sram_clock_lead_max 0.36
+set sram_macros {}
+set sram_clock_pins [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  lappend sram_macros [$inst getName]
+  foreach iterm [$inst getITerms] {
+    if {[regexp {^([AB]_)?CLK$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      dict lappend sram_clock_pins [$inst getName] [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+
 # The cells' fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8 sinks.
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.3
 set ::clock_tree_built 1
@@ -219,6 +236,95 @@ dict for {original muxes} $mux_groups {
   puts "clock: [llength $muxes] muxes of $branch take the test clock through $stages buffers"
 }
 set_mode func
+
+# SRAM clock arrival
+# The SRAMs check hold on their address, data and enable pins for up to 1.03 ns at the slow
+# corner (0.40 ns at the fast one), where a register launching from the same tree gives about
+# half of that, and the repair padded about 530 such inputs with buffers. Part of that hold is met
+# by clocking the macros early. A tree built with the macros' pins set early delays every
+# register to make room (3.5 mW more clock power on the workload), so the tree is built balanced
+# and each macro then takes its clock from higher up: its pins move from their leaf to a tap
+# buffer of their own, which stands beside a buffer of the tree further up and takes that
+# buffer's input, one level at a time, until the macro comes SRAM_CLOCK_LEAD ahead of the median
+# core register at the slow corner. Where a level overshoots SRAM_CLOCK_LEAD_MAX, clock buffers
+# in series after the tap take it back, so that the skew limit, which counts the macros, holds.
+# The read data leaves the macro earlier by as much, and the address and data paths into it,
+# which have several nanoseconds to spare, lose it.
+estimate_parasitics -placement
+set register_pins {}
+foreach pin [all_registers -rise_clock core_clk -clock_pins -edge_triggered] {
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+    lappend register_pins $pin
+  }
+}
+set register_median [median_arrival $register_pins]
+set tap_master [[ord::get_db] findMaster sg13g2_buf_8]
+proc sram_lead {pins} {
+  global register_median
+  return [expr {$register_median - [median_arrival [get_pins $pins]]}]
+}
+foreach macro $sram_macros {
+  set inst [$block findInst $macro]
+  set pin_names [dict get $sram_clock_pins $macro]
+  set iterms [lmap name $pin_names {$inst findITerm [file tail $name]}]
+  set leaf_net [[lindex $iterms 0] getNet]
+  set name [string map {. _} $macro]_clock_tap
+  set tap [odb::dbInst_create $block $tap_master $name]
+  set tap_net [odb::dbNet_create $block ${name}_net]
+  $tap_net setSigType CLOCK
+  [$tap findITerm VDD] connect [$block findNet VDD]
+  [$tap findITerm VSS] connect [$block findNet VSS]
+  $tap setPlacementStatus PLACED
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  [$tap findITerm X] connect $tap_net
+  # one level up at a time
+  set source $leaf_net
+  set levels 0
+  while {$levels < 6} {
+    set driver [$source getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set passed [$driver getInst]
+    set upper [[$passed findITerm A] getNet]
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect $upper
+    $tap setLocation {*}[$passed getLocation]
+    estimate_parasitics -placement
+    incr levels
+    if {[sram_lead $pin_names] >= $sram_clock_lead} {
+      break
+    }
+    set source $upper
+  }
+  if {$levels == 0} {
+    error "clock: $macro has no tree buffer above its clock pins"
+  }
+  # clock buffers in series while the lead overshoots
+  set series 0
+  while {[sram_lead $pin_names] > $sram_clock_lead_max && $series < 4} {
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $pin_names] \
+      -buffer_name ${name}_$series -net_name ${name}_$series]
+    [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+    incr series
+    estimate_parasitics -placement
+  }
+  $tap setDoNotTouch 1
+  # a leaf buffer left without loads goes
+  if {[llength [$leaf_net getITerms]] == 1} {
+    set orphan [[$leaf_net getFirstOutput] getInst]
+    [$orphan findITerm A] disconnect
+    odb::dbInst_destroy $orphan
+    odb::dbNet_destroy $leaf_net
+  }
+  estimate_parasitics -placement
+  puts [format "clock: %s clock %.3f ns ahead of the median register (%.3f ns) at the slow corner, tapped %d levels up, %d buffers in series" \
+    $macro [sram_lead $pin_names] $register_median $levels $series]
+}
 
 report_clock_skew -setup > $stage_dir/skew.rpt
 report_clock_latency > $stage_dir/latency.rpt
