@@ -8,6 +8,9 @@ global_route -congestion_report_file $stage_dir/congestion.rpt
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05
+# Cells on paths with slack to spare are made smaller, which lowers their own power and the load
+# on their drivers, before hold is padded on the sizes that stay.
+repair_timing -recover_power 100 -setup_margin 0.1
 # Hold into the SRAM inputs needs about 0.1 ns in hand to survive extraction. Only the ends under
 # that margin are padded.
 repair_timing -hold -hold_margin 0.1 -hold_missed_only
