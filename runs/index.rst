@@ -20,6 +20,8 @@ run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) ho
 11    ECO of 1.1, sign-off (j)     c79745b     +0.234     0         +0.090    0         n/a        0      1602.7 sq.  `11 <11-eco-signoff.rst>`_
 12    full DRC deck of 1.1 (k)     c79745b     n/a        n/a       n/a       n/a       n/a        0      1602.7 sq.  `12 <12-full-drc.rst>`_
 13    release 1.1, PASS (l)        82672ef     +0.234     0         +0.090    0         n/a        0      1602.7 sq.  `13 <13-release-1-1.rst>`_
+14    power of 1.1, FAIL (m)       4e72879     +0.234     0         +0.090    855       n/a        0      1602.7 sq.  `14 <14-power-1-1.rst>`_
+15    flow trials, routing (n)     f03bd92     +0.160     0         +0.079    627       n/a        n/a    1602.7 sq.  `15 <15-flow-trials.rst>`_
 ===== ============================ =========== ========== ========= ========= ========= ========== ====== =========== ========
 
 (a) core_clk with ideal clocks. The DDR port groups are not judged before the tree.
@@ -43,3 +45,7 @@ run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) ho
     density rules on the layout of run 11.
 (l) ``make eco-signoff-release`` from a clean checkout with an empty build, under the sign-off
     command's release bars; the layout of run 11.
+(m) ``make eco-signoff`` from a clean clone of 4e72879: rebuilt (hand-off headers) and lock (the
+    testbench of 1.1 now locked) failed, every other check passed; the power breakdown of 1.1.
+(n) the RTL of 1.1 with the flow measures of 2.0, ``--only power,slack`` on the routed DEF; the
+    row gives trial e2, with the SRAM clock taps.
