@@ -78,14 +78,64 @@ proc lockup_latch {launch data name} {
   return $output
 }
 
+# The clock gate, if any, that a flop's clock passes; the tree is not built yet, so it drives the
+# flop's clock pin, or a buffer that does.
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set output [$net getFirstOutput]
+    if {$output eq "NULL"} {
+      return ""
+    }
+    set driver [$output getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_*lgcp_* $master]} {
+      return [$driver getName]
+    } elseif {[string match sg13g2_buf_* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Flops behind one clock gate follow each other in the chain, at the place of the first of them,
+# so that a chain link between two clock branches of a gate and the free tree, which the tree
+# balances only coarsely, comes once a gate and not between neighbours of every word.
+proc gate_grouped {entries} {
+  global gates
+  set members [dict create]
+  foreach entry $entries {
+    set gate [dict get $gates [lindex $entry 0]]
+    if {$gate ne ""} {
+      dict lappend members $gate $entry
+    }
+  }
+  set order {}
+  set placed [dict create]
+  foreach entry $entries {
+    set gate [dict get $gates [lindex $entry 0]]
+    if {$gate eq ""} {
+      lappend order $entry
+    } elseif {![dict exists $placed $gate]} {
+      dict set placed $gate 1
+      lappend order {*}[dict get $members $gate]
+    }
+  }
+  return $order
+}
+
 set flops {}
 set branches [dict create]
+set gates [dict create]
 set guarded 0
 foreach inst [$block getInsts] {
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
     lassign [$inst getLocation] x y
     lappend flops [list $inst $x $y]
     dict set branches $inst [clock_branch $inst]
+    dict set gates $inst [clock_gate_of $inst]
     incr guarded [first_stage $inst]
   }
 }
@@ -109,7 +159,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set up [lsort -integer -increasing -index 2 [lrange $column 0 [expr {$half - 1}]]]
   set down [lsort -integer -decreasing -index 2 [lrange $column $half end]]
   set groups [dict create]
-  foreach entry [concat $up $down] {
+  foreach entry [gate_grouped [concat $up $down]] {
     set inst [lindex $entry 0]
     dict lappend groups [dict get $branches $inst] $inst
   }
