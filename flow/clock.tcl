@@ -127,8 +127,8 @@ foreach inst $test_muxes {
 }
 
 # Clock pins of the SRAM macros, which are clocked ahead of the registers below
-set sram_clock_lead 0.30
-set sram_clock_lead_max 0.36
+set sram_clock_lead 0.36
+set sram_clock_lead_max 0.42
 set sram_macros {}
 set sram_clock_pins [dict create]
 foreach inst [$block getInsts] {
@@ -329,11 +329,13 @@ foreach macro $sram_macros {
 report_clock_skew -setup > $stage_dir/skew.rpt
 report_clock_latency > $stage_dir/latency.rpt
 
-# Hold into the SRAM inputs needs about 0.1 ns in hand to survive extraction. Only the ends under
-# that margin are padded, since the repair otherwise keeps slack in hand at every narrow end.
+# Hold is padded here to 0.05 ns on placement estimates, and only at the ends under that margin,
+# since the repair otherwise keeps slack in hand at every narrow end. The routed stages pad
+# again on their own parasitics, so a larger margin here only adds buffers that the extracted
+# layout does not need.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.1
-repair_timing -hold -hold_margin 0.1 -hold_missed_only
+repair_timing -hold -hold_margin 0.05 -hold_missed_only
 detailed_placement
 check_placement -verbose
 

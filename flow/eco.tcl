@@ -23,8 +23,8 @@ repair_timing -setup -setup_margin 0.1
 # Only the ends under the margin are padded. Without -hold_missed_only the repair keeps slack in
 # hand at every narrow end, which cost about 800 buffers on scan links. The margin covers the
 # sign-off's fast corner, which takes 12% less wire capacitance than this extraction (0.05 ns
-# here left 0.033 ns there).
-repair_timing -hold -hold_margin 0.1 -hold_missed_only
+# here left 0.033 ns there, and 0.1 ns left 0.073 ns in run 15).
+repair_timing -hold -hold_margin 0.08 -hold_missed_only
 detailed_placement
 check_placement -verbose
 

@@ -11,9 +11,9 @@ repair_timing -setup -setup_margin 0.05
 # Cells on paths with slack to spare are made smaller, which lowers their own power and the load
 # on their drivers, before hold is padded on the sizes that stay.
 repair_timing -recover_power 100 -setup_margin 0.1
-# Hold into the SRAM inputs needs about 0.1 ns in hand to survive extraction. Only the ends under
-# that margin are padded.
-repair_timing -hold -hold_margin 0.1 -hold_missed_only
+# Hold is padded to 0.05 ns on global routes; the repair on the extracted layout takes the rest.
+# Only the ends under that margin are padded.
+repair_timing -hold -hold_margin 0.05 -hold_missed_only
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
 

@@ -116,3 +116,50 @@ ns apart, with 3 ns of spi_clk uncertainty: it missed setup by 1.844 ns at the s
 (``scan_lockup_3_0/Q`` to ``u_spi_regs.u_spi_slave.write_toggle/SCD``). Stitching now puts the
 core_clk group between any two other branches, whose crossings with core_clk the constraints
 bound; the trial of the 2.0 RTL then met setup by +0.152 ns at routing.
+
+Trials on the RTL of 2.0
+------------------------
+
+The RTL of 2.0 (measures M1 and M2: circular register delay lines with a clock gate a word, and
+delay SRAM ports enabled for transform words only) was taken through the flow above (m20, the
+whole sign-off: every check passed but rebuilt, whose committed views are still those of 1.0, and
+record; 65.10 mW, hold buffers 1,022). Its hold buffers were then cut in two trials at 4
+threads, each to the final layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - Trial
+     - SRAM inputs
+     - Scan inputs
+     - Other
+     - All, routing
+     - All, final
+   * - m20: flow as above
+     - 445
+     - 393
+     - 168
+     - 1,006
+     - 1,022
+   * - e5: flops behind one clock gate kept together in their chain
+     - 431
+     - 27
+     - 164
+     - 622
+     -
+   * - e6: e5, SRAM lead 0.36 to 0.42 ns, hold margin 0.05 ns before routing
+     - 377
+     - 4
+     - 62
+     - 443
+     - 519
+
+In m20 the chains linked neighbours behind different word gates at almost every step, and
+shift-mode hold across those links took 393 buffers; with the flops of one gate kept together
+there are 27. The clock and routing stages padded hold to 0.1 ns on placement and global-route
+estimates, and the repair on the extracted layout padded again; with 0.05 ns before routing the
+extracted repair (still at 0.1 ns) added 76 and sign-off read +0.073 ns of hold. e6 on its final
+layout: 64.58 mW, setup +0.101 ns, hold +0.073 ns, and skew over all core_clk sinks 0.559 ns at
+the slow corner (registers 0.203 ns, SRAM clock pins 1.674 to 1.814 ns against registers 2.031 to
+2.234 ns) and 0.231 ns at the fast corner. The repair on the extracted layout now aims at 0.08 ns.
