@@ -265,3 +265,139 @@ and the final layout of 1.0.
      - fixed
      - The fillers of 1.0 are restored once, after the last placement change.
      - frozen check of the ECO's sign-off
+
+Release 2.0 review
+==================
+
+The plan of release 2.0 (Maewo-OCR release 2.0: the power plan) and the RTL that implements its
+measures M1 and M2 were reviewed before that RTL was committed, by working the cases below
+through the plan, the RTL and the flow scripts: resets of the circular delay lines, pointer
+wrap and the first block after each reset, read-before-write on one word through its gate, scan
+shift through gated registers, hold on gated branches and skew against free leaves, and the SRAM
+enables against the flush of the last transform. The review ran the bench runs in both
+simulators, the unit benches, an old-against-new comparison of the delay line for every depth
+with random resets in three simulators, the flow to the final layout of both RTL versions, the
+clock report, power and slack of the sign-off, the scan shift and four-state reset simulations,
+and the equivalence check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 9 24 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Status
+     - Fix
+     - Covered by
+   * - P1
+     - The sign-off's power figure for a macro counts an access by its Liberty condition, such
+       as A_MEN and A_WEN high, from each pin's share of high time, as if the pins were
+       independent. The wrappers drove A_MEN and A_WEN (and B_MEN and B_REN) from one net, so
+       an access on a share p of the cycles was counted as p squared: delay128_ram at 4.60 mW
+       where 0.811 of 54,007 cycles at 59.46 pJ give 5.55 mW, and rx_block_ram at 0.34 mW
+       against 1.37 mW in 1.0 and 1.1 already. The goal of 66.0 mW was set on that figure.
+     - serious
+     - fixed for the two-port macros; open for history_ram
+     - Port A of every two-port wrapper only writes and port B only reads, so A_WEN and B_REN
+       are tied high and each access hangs on its port's MEN alone, which the power check
+       then counts at p. The 1.1 RTL with the same wrappers gives the restated baseline of the
+       goal (run 16). history_ram's single port needs WEN and REN from two nets, so its figure
+       stays low by the same effect; the run records give its access arithmetic beside it.
+     - power check of the sign-off; the access counts of ``make activity`` against the macro
+       power of ``make power-by-unit`` in the run records
+   * - P2
+     - The SRAM clock lead (F2) was set against the median register, but the skew limit, which
+       counts the macros, binds against the latest register: the same scripts gave 0.611 ns over
+       all core_clk sinks on a 1.1 final layout and 0.608 ns at a 2.0 clock stage, at the slow
+       corner, against 0.6 ns.
+     - serious
+     - fixed
+     - After the taps the clock stage holds the earliest macro to 0.52 ns before the latest
+       register on its estimate, adding a buffer in series to the earliest macro until it does.
+     - ``make clock-report`` on the final layout, part of ``make signoff``
+   * - P3
+     - A series buffer after a tap can move a macro by up to 0.4 ns, and only the upper bound
+       of the lead's window was checked: spectrum_ram ended 0.02 ns behind the median register.
+     - moderate
+     - open
+     - A macro below the window is safe for skew and costs hold buffers only; the record
+       lists each macro's lead.
+     - clock stage log; hold-buffer count of the run records
+   * - P4
+     - The target of 500 hold buffers is out of reach with the plan's measures: 735 on a 1.1
+       layout with the taps, 1,022 on the 2.0 layout, where chain links between the new gated
+       words took 417.
+     - moderate
+     - fixed in part
+     - Stitching keeps the flops of one gate together (scan-input hold buffers 393 to 27),
+       hold is padded to 0.05 ns before routing and 0.08 ns on the extracted layout, and the
+       lead is 0.36 to 0.42 ns (run 15); the release layout's count is in its record.
+     - hold-buffer count of ``make power-by-unit`` in the run records
+   * - P5
+     - M1 with its clock share saves 7.8 mW, not 9 to 10.5: the 1,488 word flops still take 3.9
+       mW, since every word's data pins sit on the line's write bus, which changes every cycle.
+     - moderate
+     - accepted
+     - The plan budgets M1 at the measured figure. Splitting each line's write bus by groups
+       of words is not done.
+     - per-unit power of the run records
+   * - P6
+     - The engine's unit bench did not build (no clock gate or cell models in its file list),
+       and with them it left the new test_enable port open, which in four-state simulation
+       spoiled 4,414 of 5,120 samples.
+     - moderate
+     - fixed
+     - The bench script adds the wrapper and the kit's cell models, and the bench ties
+       test_enable low.
+     - ``tests/unit/fft_engine/run.sh`` (``make unit``, in CI); a four-state run of that bench
+       is not added
+   * - P7
+     - ``make activity`` no longer elaborated on the 2.0 RTL: it bound the delay lines' old
+       shift register.
+     - moderate
+     - fixed
+     - The probe counts each word on its gated clock.
+     - ``make activity`` and ``make activity-bad-input``
+   * - P8
+     - No test of the chip bench fails when a saving is lost: a delay SRAM port enabled on
+       every cycle, as in 1.1, passes every bench run.
+     - moderate
+     - fixed in the unit bench
+     - The engine's unit bench counts each delay SRAM port's enables, exactly 256 a transform.
+       The mutant draw of the sign-off uses the locked chip bench, where such a mutant survives.
+     - ``tests/unit/fft_engine/run.sh``; the mutant survivors listed in the README
+   * - P9
+     - M3 (gating of the stage pair registers) was in the plan but not in the RTL, and needs
+       windows that include each stage's drain after the last input.
+     - moderate
+     - closed
+     - M3 was built and taken out: every gate of it only saves power, so its stuck-open
+       mutants survive the locked bench and the draw fell to 24 of 30 (80%).
+     - the mutant check of the sign-off
+   * - P10
+     - The M3 estimate used the engine input's idle share; the stages stay busy while they
+       drain, so the bound is about 0.9 mW, not 1.4.
+     - minor
+     - closed
+     - The plan quotes -0.4 to -0.9 mW; M3 is not built.
+     - none (estimate)
+   * - P11
+     - The plan's table of large items counted the clock tree twice and left out 8.4 mW.
+     - minor
+     - fixed
+     - The table marks the clock shares as included and adds the remaining units.
+     - none (document)
+
+Cases worked and found sound: the pointer's asynchronous clear with the datapath reset (word 0
+is rewritten during reset, every word within DEPTH cycles after it, and the first transform
+comes after the 512-cycle clearing pass); no glitch on a gated clock when the pointer resets in
+either clock phase; wrap and the first block for every depth, by the comparison; read-before-
+write in RTL and zero-delay gate-level simulation, and as ordinary hold checks through the gate
+(fast corner: pointer to word +0.518 ns, word to butterfly register +0.004 ns after repair);
+scan shift with scan_en opening every gate, and the chains' exact lengths in the scan shift
+simulation; the M2 windows for back-to-back transforms, the last transform before a gap, the
+9-cycle gap, a datapath reset in mid-transform, the clearing pass and STATUS bits 6 to 8; the
+four-state reset check with all gates known after reset; equivalence of the final netlist.
+Not checked by the review: the capture cycle of scan, glitch power, and the sign-off's other
+checks on the 2.0 layout, which the run records give.
