@@ -39,9 +39,14 @@ unit. The large items and their causes:
    * - Seven other SRAMs with their wrappers
      - 5.08
      - enabled only for their accesses; their 32-bit read registers are clocked every cycle
-   * - Clock tree
-     - 8.04
-     - shared out over the units above; 2.38 mW of it clocks the register delay lines
+   * - rx port, SPI registers, framer, sequencer, engine control, delay SRAM controls and the
+       SRAM wrappers' registers
+     - 8.36
+     - registers clocked on every cycle while they hold their value (framer 91%, sequencer
+       98%, SPI registers 100% of clock events)
+
+The units' rows include their share of the clock tree (8.04 mW in all; 2.38 mW of it clocks
+the register delay lines) and add up to the 76.56 mW.
 
 Time of the engine per block in the workload run: 256 input cycles each for T1, T3 and T2, 152
 cycles that flush the pipeline (the input is idle while earlier samples are still inside, since
@@ -83,11 +88,12 @@ gained.
    * - M3
      - Stage pair registers (butterfly outputs, twiddle pipeline) clocked only on cycles when
        the stage carries a sample or drains one.
-     - -0.5 to -1.4 mW
-     - at most 16.5% of the stage pairs' 8.6 mW of register and clock power, less the gates
+     - -0.4 to -0.9 mW
+     - a stage stays busy while it drains, so it idles 24 (stage 0) to 151 (stage 7) of 920
+       cycles; about 13% of the gated bits' share of 8.6 mW, less the gates
    * - F1
-     - Clock tree built for the gates: every gated word's registers sit under their gate, which
-       the placer keeps beside them, and the tree balances gated against free leaves.
+     - Clock tree built for the gates: every gated word's registers sit under their gate, and
+       the tree balances gated against free leaves.
      - -1 to -1.5 mW
      - the delay lines' share of the clock tree, 2.38 mW, shrinks to the gates' 62 inputs and
        the branches of the one word written a cycle
@@ -109,6 +115,26 @@ gained.
 
 M1, M2 and F1 together are expected at about -11 to -13 mW, which meets the goal of 66.0 mW.
 M3 and F3 give margin.
+
+After the review
+----------------
+
+The review of this plan (Maewo-OCR design review, section Release 2.0 review) changed it:
+
+- M3 was built and taken out again. Each of its gates only saves power, so a stuck-open gate
+  leaves every output as it was, the locked bench cannot see it, and the mutant draw fell to 24
+  of 30 (80%, against a bar of 85%).
+- F1 is not a step of its own: the tree builder balances the branches behind gates against the
+  free tree, and scan stitching keeps the flops of one gate together.
+- M1 came out at -7.8 mW with its clock share (the word flops' data pins share a write bus that
+  changes every cycle), against -9 to -10.5 mW.
+- The sign-off's power figure counted each SRAM access from two pins driven by one net as if
+  they were independent, so an access on a share p of the cycles counted p squared. The goal of
+  66.0 mW was set on the 76.56 mW of release 1.1 measured that way. The two-port wrappers now
+  tie A_WEN and B_REN high, so that each access hangs on one enable, and the 1.1 RTL with the
+  same wrappers gives the baseline on that basis (run 16). The goal in the sign-off
+  configuration stays as it was set before the first layout.
+- F2's lead is held by a skew budget against the latest register, not the median alone.
 
 Targets
 =======
