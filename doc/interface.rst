@@ -535,7 +535,9 @@ after the address.
        take at least S cycles (rx_clk up to 37.9 MHz), and the sequencer asserts it. The
        newer half is not written during T1(n).
    * - delay128_ram, delay64_ram
-     - write and read every cycle by the engine
+     - written by the engine for the 256 words of each transform from its first marker at the
+       line's input, and read for 256 cycles from depth - 2 cycles after that marker; the
+       addresses step every cycle
      - the read address is the write address less (depth - 3), modulo 256, which is 125
        words behind in delay128_ram and 61 in delay64_ram, so the two addresses differ in
        every cycle. The engine asserts this.

@@ -244,6 +244,18 @@ and stream position are rebuilt from the marker at the last stage, since a trans
 256 consecutive samples. The delay lines are never cleared, because a stage only ever combines
 samples of one transform.
 
+From release 2.0 the register delay lines of 32 to 2 words are circular buffers: a write pointer
+steps every cycle, and in each cycle the word at the pointer is read out, the input of exactly
+DEPTH cycles before, and overwritten with the new input. Each word sits behind a clock gate of
+its own, open only in the cycle that the pointer selects it and in scan shift, so that one word
+a line is clocked a cycle. The pointer is reset with the datapath, and the words hold no reset,
+as the shift registers held none. The 1-word line stays a register. The SRAM lines enable their
+ports only for the words of a transform: a write for the 256 words from each first marker at
+the line's input, and a read for 256 cycles from DEPTH - 2 cycles after that marker, so that
+each word leaves the line in the cycle that the stage uses it. Between transforms the SRAM's read
+register holds its last word, and the stage works on it as on any idle-cycle data; no output of
+a valid stream position depends on it.
+
 
 Transform engine arithmetic
 ===========================

@@ -15,6 +15,7 @@ module fft_engine
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic             in_valid,
   input  logic             in_first,
   input  logic             in_inverse,
@@ -189,6 +190,7 @@ module fft_engine
   ) u_delay128 (
     .clk(clk),
     .rst_n(rst_n),
+    .in_first(input_first),
     .in_re(delay_write_re[0]),
     .in_im(delay_write_im[0]),
     .out_re(delay_read_re[0]),
@@ -224,6 +226,7 @@ module fft_engine
   ) u_delay64 (
     .clk(clk),
     .rst_n(rst_n),
+    .in_first(stage_first[0]),
     .in_re(delay_write_re[1]),
     .in_im(delay_write_im[1]),
     .out_re(delay_read_re[1]),
@@ -253,6 +256,8 @@ module fft_engine
       .DEPTH(128 >> s)
     ) u_delay (
       .clk(clk),
+      .rst_n(rst_n),
+      .test_enable(test_enable),
       .in_re(delay_write_re[s]),
       .in_im(delay_write_im[s]),
       .out_re(delay_read_re[s]),

@@ -229,6 +229,7 @@ module ocr_core
   ) u_engine (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .in_valid(engine_valid),
     .in_first(engine_first),
     .in_inverse(engine_inverse),

@@ -11,11 +11,12 @@ module sram_2p_256x32 (
 
   logic [31:0] macro_data;
 
-  // BIST tied off; A_DLY and B_DLY tied high as the datasheet asks
+  // BIST tied off; A_DLY and B_DLY tied high as the datasheet asks. Port A only writes and port B
+  // only reads, so A_WEN and B_REN are tied high and each access hangs on its port's MEN alone.
   RM_IHPSG13_2P_256x32_c2_bm_bist macro (
     .A_CLK(clk),
     .A_MEN(write_enable),
-    .A_WEN(write_enable),
+    .A_WEN(1'b1),
     .A_REN(1'b0),
     .A_ADDR(write_address),
     .A_DIN(write_data),
@@ -33,7 +34,7 @@ module sram_2p_256x32 (
     .B_CLK(clk),
     .B_MEN(read_enable),
     .B_WEN(1'b0),
-    .B_REN(read_enable),
+    .B_REN(1'b1),
     .B_ADDR(read_address),
     .B_DIN(32'd0),
     .B_DLY(1'b1),

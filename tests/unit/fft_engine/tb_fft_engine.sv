@@ -27,6 +27,7 @@ module tb_fft_engine;
   ) dut (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(1'b0),
     .in_valid(in_valid),
     .in_first(in_first),
     .in_inverse(in_inverse),
@@ -71,6 +72,7 @@ module tb_fft_engine;
   // cycle count, taken at the falling edge
   int cycle = 0;
   int first_cycles[$];
+  int transforms = 0;
 
   always @(negedge clk) begin
     cycle <= cycle + 1;
@@ -100,6 +102,7 @@ module tb_fft_engine;
       in_im = W'(im);
       if (valid[0] && first[0]) begin
         first_cycles.push_back(cycle);
+        transforms++;
       end
       @(negedge clk);
     end
@@ -153,6 +156,29 @@ module tb_fft_engine;
     end
   end
 
+  // The delay line SRAMs are enabled only for the words of a transform, so each port counts
+  // exactly 256 enables per transform once the engine has drained.
+  int delay128_writes = 0;
+  int delay128_reads = 0;
+  int delay64_writes = 0;
+  int delay64_reads = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      delay128_writes <= delay128_writes + int'(dut.delay128_write_enable);
+      delay128_reads <= delay128_reads + int'(dut.delay128_read_enable);
+      delay64_writes <= delay64_writes + int'(dut.delay64_write_enable);
+      delay64_reads <= delay64_reads + int'(dut.delay64_read_enable);
+    end
+  end
+
+  task automatic check_enables(input string port, input int count);
+    if (count != 256 * transforms) begin
+      errors++;
+      $display("ERROR: %s enabled in %0d cycles, expected %0d for %0d transforms", port, count, 256 * transforms, transforms);
+    end
+  endtask
+
   task automatic error_report(input string message);
     errors++;
     if (errors <= 10) begin
@@ -161,6 +187,10 @@ module tb_fft_engine;
   endtask
 
   task automatic finish_check();
+    check_enables("delay128 write port", delay128_writes);
+    check_enables("delay128 read port", delay128_reads);
+    check_enables("delay64 write port", delay64_writes);
+    check_enables("delay64 read port", delay64_reads);
     if (compared != expected_count) begin
       errors++;
       $display("ERROR: %0d of %0d expected samples came out", compared, expected_count);
@@ -168,7 +198,8 @@ module tb_fft_engine;
     if (errors != 0) begin
       $fatal(1, "FAIL W = %0d: %0d errors in %0d samples", W, errors, compared);
     end
-    $display("PASS W = %0d: %0d samples bit-exact, latency %0d cycles", W, compared, ENGINE_LATENCY);
+    $display("PASS W = %0d: %0d samples bit-exact, latency %0d cycles, each delay SRAM port enabled %0d times in %0d transforms",
+             W, compared, ENGINE_LATENCY, delay128_writes, transforms);
     $finish;
   endtask
 
