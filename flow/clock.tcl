@@ -326,6 +326,35 @@ foreach macro $sram_macros {
     $macro [sram_lead $pin_names] $register_median $levels $series]
 }
 
+# Skew budget. The skew limit of 0.6 ns counts the macros' clock pins, so the earliest macro may
+# lead the latest register by at most SRAM_SKEW_BUDGET at the slow corner, which leaves room for
+# the change from placement estimates to extracted wires. The earliest macro takes one more clock
+# buffer in series until the budget holds.
+set sram_skew_budget 0.52
+set latest_register [tcl::mathfunc::max {*}[lmap pin $register_pins {get_property $pin arrival_max_rise}]]
+for {set step 0} {$step < 20} {incr step} {
+  set earliest 1e9
+  foreach macro $sram_macros {
+    set arrival [median_arrival [get_pins [dict get $sram_clock_pins $macro]]]
+    if {$arrival < $earliest} {
+      set earliest $arrival
+      set earliest_macro $macro
+    }
+  }
+  set skew [expr {$latest_register - $earliest}]
+  if {$skew <= $sram_skew_budget} {
+    break
+  }
+  set name [string map {. _} $earliest_macro]_clock_budget_$step
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins [dict get $sram_clock_pins $earliest_macro]] \
+    -buffer_name $name -net_name $name]
+  [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+  estimate_parasitics -placement
+  puts [format "clock: %s a buffer later, skew %.3f ns over the budget" $earliest_macro [expr {$skew - $sram_skew_budget}]]
+}
+puts [format "clock: latest register %.3f ns, earliest SRAM %.3f ns, skew %.3f ns (budget %.2f ns) at the slow corner" \
+  $latest_register $earliest $skew $sram_skew_budget]
+
 report_clock_skew -setup > $stage_dir/skew.rpt
 report_clock_latency > $stage_dir/latency.rpt
 
