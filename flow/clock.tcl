@@ -127,8 +127,8 @@ foreach inst $test_muxes {
 }
 
 # Clock pins of the SRAM macros, which are clocked ahead of the registers below
-set sram_clock_lead 0.36
-set sram_clock_lead_max 0.42
+set sram_clock_lead 0.20
+set sram_clock_lead_max 0.26
 set sram_macros {}
 set sram_clock_pins [dict create]
 foreach inst [$block getInsts] {
@@ -327,10 +327,12 @@ foreach macro $sram_macros {
 }
 
 # Skew budget. The skew limit of 0.6 ns counts the macros' clock pins, so the earliest macro may
-# lead the latest register by at most SRAM_SKEW_BUDGET at the slow corner, which leaves room for
-# the change from placement estimates to extracted wires. The earliest macro takes one more clock
-# buffer in series until the budget holds.
-set sram_skew_budget 0.52
+# lead the latest register by at most SRAM_SKEW_BUDGET at the slow corner on this stage's
+# estimate. On the extracted layout of run 16 the registers came 0.14 ns and the tapped macros
+# 0.34 ns earlier than this estimate (the long wires from the taps weigh less once extracted), so
+# a budget of 0.52 ns here gave 0.717 ns there, and the budget is 0.30 ns. The earliest macro
+# takes one more clock buffer in series until the budget holds.
+set sram_skew_budget 0.30
 set latest_register [tcl::mathfunc::max {*}[lmap pin $register_pins {get_property $pin arrival_max_rise}]]
 for {set step 0} {$step < 20} {incr step} {
   set earliest 1e9
