@@ -22,6 +22,7 @@ run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) ho
 13    release 1.1, PASS (l)        82672ef     +0.234     0         +0.090    0         n/a        0      1602.7 sq.  `13 <13-release-1-1.rst>`_
 14    power of 1.1, FAIL (m)       4e72879     +0.234     0         +0.090    855       n/a        0      1602.7 sq.  `14 <14-power-1-1.rst>`_
 15    flow trials, routing (n)     f03bd92     +0.160     0         +0.079    627       n/a        n/a    1602.7 sq.  `15 <15-flow-trials.rst>`_
+16    sign-off of 2.0, FAIL (o)    50a2f66     +0.194     0         +0.052    510       n/a        0      1602.7 sq.  `16 <16-signoff-2-0.rst>`_
 ===== ============================ =========== ========== ========= ========= ========= ========== ====== =========== ========
 
 (a) core_clk with ideal clocks. The DDR port groups are not judged before the tree.
@@ -49,3 +50,6 @@ run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) ho
     testbench of 1.1 now locked) failed, every other check passed; the power breakdown of 1.1.
 (n) the RTL of 1.1 with the flow measures of 2.0, ``--only power,slack`` on the routed DEF; the
     row gives trial e2, with the SRAM clock taps.
+(o) ``make signoff SIGNOFF_ARGS=--record`` on main: rebuilt (views of 1.0 committed), goals
+    (73.56 mW against 66.0) and the clock report (0.717 ns of skew over all core_clk sinks)
+    failed.
