@@ -8,6 +8,13 @@ before routing and 0.08 ns on the extracted layout, and scan chains that keep th
 clock gate together. Every stage from synthesis to the filled GDS, the hand-off views, the
 sign-off command with every check, then the project's scan shift, reset, lane and clock scripts.
 
+.. image:: 16-final.png
+   :width: 300
+   :alt: final layout of run 16
+
+The final layout (``make pictures PICTURE_STAGE=final``): the nine SRAMs in their four rows, the
+spine's east macros standing back from the east edge for the DAC launch row, and the routing.
+
 Verdict: SIGNOFF FAIL, 28 checks passed; failed rebuilt (the committed pin list and lane table
 were still those of 1.0) and goals (power). The scan shift simulation (both tester timings), the
 four-state reset check and the lane table passed. The clock report failed.
