@@ -1,14 +1,24 @@
 # Activity of the workload run for the power plan
 
-# The probe joins the bench build of tools/sim.mk with the same sources, models and flags.
+# The probe joins the bench build of tools/sim.mk with the same sources, models and flags, and
+# is compiled as set out below.
 ACTIVITY_BUILD ?= build/activity
 ACTIVITY_PROBE := tests/power/activity_probe.sv
 ACTIVITY_LOG ?= $(ACTIVITY_BUILD)/workload.log
 ACTIVITY_ARGS ?=
+ACTIVITY_JOBS ?= 4
 
-$(ACTIVITY_BUILD)/V$(BENCH_TOP): $(BENCH_RTL) $(BENCH_FILES) $(ACTIVITY_PROBE)
+# The bench's main process becomes one C++ function of about 186,000 lines, which no output
+# split can divide and which the compiler optimizes for some 20 minutes. The fast code is
+# therefore compiled without optimization (one minute for that function), and the workload run
+# takes about 8 s instead of 1.5 s. The rest is split into small files and compiled in parallel.
+# Verilator keeps the first -j for the build, so the job count is given as --build-jobs.
+ACTIVITY_VERILATOR_FLAGS := $(BENCH_VERILATOR_FLAGS) --output-split 20000 --output-split-cfuncs 20000 \
+  --build-jobs $(ACTIVITY_JOBS) -MAKEFLAGS OPT_FAST=-O0
+
+$(ACTIVITY_BUILD)/V$(BENCH_TOP): $(BENCH_RTL) $(BENCH_FILES) $(ACTIVITY_PROBE) tests/power/activity.mk
 	@mkdir -p $(@D)
-	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) --top-module $(BENCH_TOP) -Mdir $(@D) \
+	$(VERILATOR) $(ACTIVITY_VERILATOR_FLAGS) --top-module $(BENCH_TOP) -Mdir $(@D) \
 	  $(BENCH_RTL) $(BENCH_KIT_MODELS) $(BENCH_FILES) $(ACTIVITY_PROBE) > $(@D)/build.log 2>&1 \
 	  || { grep -m 5 '%Error' $(@D)/build.log; exit 1; }
 

@@ -43,6 +43,16 @@ package activity_pkg;
   longint group_events [GROUP_COUNT];
   longint group_unchanged [GROUP_COUNT];
 
+  // register delay lines with a gated clock per word, by path
+  typedef struct {
+    int words;
+    int bits;
+    longint edges;
+    longint events;
+    longint unchanged;
+  } word_line_t;
+  word_line_t word_lines [string];
+
   function automatic bit contains(string text, string part);
     for (int i = 0; i + part.len() <= text.len(); i++) begin
       if (text.substr(i, i + part.len() - 1) == part) begin
@@ -59,6 +69,17 @@ package activity_pkg;
       end
     end
     return path;
+  endfunction
+
+  // Path of the module that a probe is bound into, also for a probe placed inside another one
+  function automatic string target_scope(string path);
+    string mark = ".u_activity_";
+    for (int i = 0; i + mark.len() <= path.len(); i++) begin
+      if (path.substr(i, i + mark.len() - 1) == mark) begin
+        return path.substr(0, i - 1);
+      end
+    end
+    return parent_scope(path);
   endfunction
 
   // signal list as written in the bind, braces and spaces dropped, commas as plus signs
@@ -119,12 +140,38 @@ package activity_pkg;
     group_events[group] += events;
     group_unchanged[group] += unchanged;
     register_lines.push_back($sformatf("ACTIVITY register group=%s path=%s signals=%s bits=%0d clock_edges=%0d events=%0d unchanged=%0d unchanged_percent=%s",
-                                       name.tolower(), parent_scope(path), signals, bits, edges, events,
+                                       name.tolower(), target_scope(path), signals, bits, edges, events,
                                        unchanged, percent(unchanged, events)));
+  endfunction
+
+  function automatic void add_delay_word(string path, int bits, longint edges, longint unchanged);
+    word_line_t line;
+    if (word_lines.exists(path)) begin
+      line = word_lines[path];
+    end else begin
+      line = '{default: 0};
+    end
+    line.words++;
+    line.bits += bits;
+    line.edges += edges;
+    line.events += longint'(bits) * edges;
+    line.unchanged += unchanged;
+    word_lines[path] = line;
+    group_bits[ENGINE_DELAY_LINES] += bits;
+    group_events[ENGINE_DELAY_LINES] += longint'(bits) * edges;
+    group_unchanged[ENGINE_DELAY_LINES] += unchanged;
   endfunction
 
   function automatic void print_report();
     string failures = "";
+
+    // Each word of these lines has its own clock, so clock_edges sums the word clocks' edges.
+    foreach (word_lines[path]) begin
+      register_lines.push_back($sformatf("ACTIVITY register group=engine_delay_lines path=%s signals=g_buffer.g_word.word[%0d] bits=%0d word_clocks=%0d clock_edges=%0d events=%0d unchanged=%0d unchanged_percent=%s",
+                                         path, word_lines[path].words, word_lines[path].bits, word_lines[path].words,
+                                         word_lines[path].edges, word_lines[path].events, word_lines[path].unchanged,
+                                         percent(word_lines[path].unchanged, word_lines[path].events)));
+    end
 
     $display("%s", window_line);
     foreach (engine_lines[i]) begin
@@ -271,6 +318,91 @@ module activity_register_array
     add_register(group, $sformatf("%m"), $sformatf("%s[%0d]", signal_list(SIGNALS), DEPTH), WIDTH * DEPTH, edges,
                  unchanged);
     finish_probe();
+  end
+
+endmodule
+
+// One word of a register delay line, on its own gated clock. The words of a line are reported
+// together, as one line of the path that the probe is bound into.
+module activity_delay_word
+  import activity_pkg::*;
+#(
+  parameter int WIDTH = 1
+) (
+  input logic             clk,
+  input logic [WIDTH-1:0] q
+);
+
+  longint edges = 0;
+  longint unchanged = 0;
+  logic [WIDTH-1:0] previous;
+  bit judged = 1'b0;
+
+  initial begin
+    probes++;
+  end
+
+  always @(posedge clk) begin
+    if (judged) begin
+      unchanged += WIDTH - $countones(q ^ previous);
+    end
+    previous = q;
+    judged = window;
+    if (window) begin
+      edges++;
+    end
+  end
+
+  final begin
+    if (judged) begin
+      unchanged += WIDTH - $countones(q ^ previous);
+    end
+    add_delay_word(target_scope($sformatf("%m")), WIDTH, edges, unchanged);
+    finish_probe();
+  end
+
+endmodule
+
+// Register delay line of the engine, bound into fft_delay_reg. From DEPTH 2 on, the line is a
+// circular buffer: each word is loaded on its own gated clock and the write pointer runs on clk.
+// The words and the pointer sit in the line's generate blocks, so they are reached by
+// hierarchical name through the line's module.
+module activity_delay_line
+  import activity_pkg::*;
+#(
+  parameter int WIDTH = 1,
+  parameter int DEPTH = 1
+) (
+  input logic clk
+);
+
+  if (DEPTH == 1) begin : g_probe_register
+    activity_register #(
+      .WIDTH(WIDTH),
+      .GROUP(ENGINE_DELAY_LINES),
+      .SIGNALS("g_register.word")
+    ) u_word (
+      .clk(clk),
+      .q(fft_delay_reg.g_register.word)
+    );
+  end else begin : g_probe_buffer
+    for (genvar i = 0; i < DEPTH; i++) begin : g_probe_word
+      activity_delay_word #(
+        .WIDTH(WIDTH)
+      ) u_word (
+        .clk(fft_delay_reg.g_buffer.g_word[i].word_clk),
+        .q(fft_delay_reg.g_buffer.g_word[i].word)
+      );
+    end
+
+    activity_register #(
+      .WIDTH($clog2(DEPTH)),
+      .GROUP(ENGINE_DELAY_LINES),
+      .SIGNALS("g_buffer.pointer")
+    ) u_pointer (
+      .clk(clk),
+      .q(fft_delay_reg.g_buffer.pointer)
+    );
   end
 
 endmodule
@@ -685,7 +817,7 @@ bind rx_port activity_clock #(.NAME("rx_clk_falling")) u_activity_rx_clk_falling
 bind spi_slave activity_clock #(.NAME("spi_clk")) u_activity_spi_clk (.clk(spi_clk));
 
 // engine delay lines in registers
-`ACTIVITY_ARRAY(fft_delay_reg, line, ENGINE_DELAY_LINES, clk, line)
+bind fft_delay_reg activity_delay_line #(.WIDTH(2 * W), .DEPTH(DEPTH)) u_activity_line (.clk(clk));
 
 // engine stages, twiddles, input and output
 `ACTIVITY_REGISTERS(fft_engine, input, ENGINE_OTHER, clk, {input_first, input_inverse, input_tag, input_re, input_im})
