@@ -8,6 +8,28 @@ sends the DAC its own clock with the lanes. Its ports and registers are specifie
 Maewo-OCR interface document.
 
 
+Release 2.0 for the board
+=========================
+
+Release 2.0 is a new implementation of the function of release 1.1. Nothing changes at the
+pins: the same pads in the same order on the same edges, the same outline, bond pads and pin
+list (the pin list of 2.0 differs from that of 1.0 only in its header), the same registers and
+reset behaviour, and the same windows of the ADC and DAC lanes. Two things change for the board:
+
+- Power. On the workload run at the typical corner the chip takes 73.56 mW (run 17), where the
+  RTL of 1.1 takes 83.44 mW counted the same way (run 16). The core supply carries 59.4 mW of
+  it, the pads 14.1 mW. Earlier figures of 76.56 mW (1.1) and 76.25 mW (1.0) counted each SRAM
+  access from two enable pins of one net as two independent events and read the memories low by
+  about 7 mW. The static drop of the core grid is 0.35% of VDD (run 17).
+- Scan. The chains are 1,373 registers each, with the words of the engine's delay lines behind
+  clock gates that scan_en opens. The table in section Scan gives the lengths of 1.0.
+
+The figures of the sections below come from the final layout of release 1.0 (run 07) unless
+they name a later run; the records of runs 16 and 17 give those of 2.0, and the pin list and
+lane table kept with these notes are those of run 17. The DAC lanes keep their window at both
+corners in 2.0, with 0.151 ns of slack at the early end and 0.142 ns at the late end (dac_data[0]
+at the slow corner).
+
 Supplies and pads
 =================
 
@@ -67,7 +89,8 @@ band's height with dac_clk in its middle. On the east edge the two I/O supply pa
 either side of the DAC group. The signal pad instances are named pad_<port> and pad_<port><bit>
 (pad_adc_data0, for example). The pin list of the hand-off, which is also kept with these
 notes, gives every pad's port or supply net, edge, order along the edge, pad cell, direction and
-the centres of the pad and its bond pad, from the final layout of run 07.
+the centres of the pad and its bond pad, from the final layout of run 17 (the pads stand where
+they stood in run 07).
 
 
 Clocks

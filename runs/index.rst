@@ -23,6 +23,7 @@ run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) ho
 14    power of 1.1, FAIL (m)       4e72879     +0.234     0         +0.090    855       n/a        0      1602.7 sq.  `14 <14-power-1-1.rst>`_
 15    flow trials, routing (n)     f03bd92     +0.160     0         +0.079    627       n/a        n/a    1602.7 sq.  `15 <15-flow-trials.rst>`_
 16    sign-off of 2.0, FAIL (o)    50a2f66     +0.194     0         +0.052    510       n/a        0      1602.7 sq.  `16 <16-signoff-2-0.rst>`_
+17    record of 2.0, OPEN (p)      4a72fb7     +0.204     0         +0.063    658       n/a        0      1602.7 sq.  `17 <17-record-2-0.rst>`_
 ===== ============================ =========== ========== ========= ========= ========= ========== ====== =========== ========
 
 (a) core_clk with ideal clocks. The DDR port groups are not judged before the tree.
@@ -53,3 +54,6 @@ run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) ho
 (o) ``make signoff SIGNOFF_ARGS=--record`` on main: rebuilt (views of 1.0 committed), goals
     (73.56 mW against 66.0) and the clock report (0.717 ns of skew over all core_clk sinks)
     failed.
+(p) ``make signoff SIGNOFF_ARGS=--record``: 28 checks passed, rebuilt failed on the views of 1.0
+    (it passes with run 17's views committed), the power goal open in tb/pending; the figures
+    of runs/signoff.csv.
