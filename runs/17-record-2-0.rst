@@ -111,8 +111,8 @@ two-port access on one enable, 83.44 mW):
      - larger after synthesis of the new RTL
 
 DAC lanes: every lane meets its window at both corners; least slack 0.151 ns early (dac_data[3]
-rising, fast corner) and 0.142 ns late (dac_data[0] rising, slow corner), the late side under the
-0.170 ns of 1.1. ADC lanes: least slack beyond the 0.8 ns 0.756 ns (adc_frame rising, slow
+rising, fast corner) and 0.142 ns late (dac_data[0] rising, slow corner; its falling edge 0.168
+ns), both under the 0.170 ns of 1.1; the other lanes keep 0.227 ns and more at the late end. ADC lanes: least slack beyond the 0.8 ns 0.756 ns (adc_frame rising, slow
 corner), data-minus-clock spread at most 0.273 ns.
 
 Not run for 2.0: a release run from a clean checkout (the power goal is open, so the release bars

@@ -10,20 +10,61 @@ STATUS whether the transforms, the canceller or the output clamped a value. The 
 level, `maewo_ocr`, with its pad ring, about 35,000 cells and nine SRAMs, and its core clock runs
 at 115 MHz.
 
-<img src="runs/11-eco.png" width="300" alt="ECO layout of release 1.1, added cells in red">
+<img src="runs/17-final.png" width="300" alt="final layout of release 2.0, run 17">
 
-The layout of release 1.1 (run 11): the nine SRAMs in grey in their four rows, the pad ring in
-blue with the ADC lanes on the west edge and the DAC lanes on the east, the cells of release 1.0
-as a green density, and the 561 cells that the ECO added in red.
+The final layout of release 2.0 (run 17): the nine SRAMs in their four rows, the pad ring with
+the ADC lanes on the west edge and the DAC lanes on the east, where the spine's east macros
+stand back from the edge for the DAC launch row, and the routing.
 
-**Main: release 2.0 in work, not signed off.** Release 2.0 is the next base-layer version: the
-function of release 1.1, the same pins, registers and targets, and a new implementation that
-recovers power (goal: at most 66.0 mW on the workload run at the typical corner, against 76.56 mW
-in 1.1). The RTL, testbench and unit tests of main now hold the function of release 1.1 directly,
-where release 1.1 kept it in patches, and the testbench is a locked file. No layout of 2.0 has
-been made yet, so `doc/pin_list.txt` and `doc/lane_table.txt` are still those of release 1.0
-and the full sign-off of main is expected to fail the rebuilt check until the first layout of
-2.0 regenerates them.
+**Main: release 2.0, not signed off.** Release 2.0 is the next base-layer version: the function
+of release 1.1, the same pins, pads, registers and targets, and a new implementation that
+recovers power. Its record run 17 (`make signoff SIGNOFF_ARGS=--record THREADS=8` on commit
+4a72fb7) passed 28 checks of the sign-off and the project's scan shift, reset, lane and clock
+scripts; rebuilt failed there only because the committed views were still those of 1.0, and it
+passes on the same layout with run 17's views committed (commit dee140e). The power goal, 73.56
+mW against at most 66.0 mW, stays open in `tb/pending`, so release 2.0 is not signed off.
+RUN18_STATUS The goal was set on the 76.56 mW of release 1.1. The review of the plan found that
+the sign-off's power figure counted each SRAM access from two enable pins of one net as two
+independent events, which read the memories low by about 7 mW; 2.0 ties one of the two pins,
+and the RTL of 1.1 with the same wrappers takes 83.44 mW. On that basis 2.0 saves 9.9 mW
+(11.8%). Figures below are from run 17 on commit 4a72fb7 unless a row says otherwise.
+
+| Target of release 2.0 | Limit | Run 17 | Release 1.1 |
+|---|---|---|---|
+| Power, workload run, typical corner (sign-off goal) | at most 66.0 mW | 73.56 mW: open | 76.56 mW; 83.44 mW counted as in 2.0 (run 16) |
+| Setup, both modes, three corners | met | +0.204 ns | +0.234 ns |
+| Hold, every mode and corner | met | +0.063 ns | +0.090 ns |
+| Block time, latency | 840 cycles, 26 us | 837 cycles; 22.563 to 24.501 us | the same |
+| ADC lanes, both corners | 0.8 ns setup and hold, 0.5 ns spread | met; least slack beyond 0.8 ns 0.756 ns, spread 0.273 ns | met |
+| DAC lanes, both corners | -0.5 to +1.5 ns; no less slack than 1.1 | met; least slack 0.151 ns early, 0.142 ns late (dac_data[0]): late side missed | 0.147 ns early, 0.170 ns late |
+| Clock insertion | at most 3.5 ns | 2.15 ns core_clk, 2.54 ns rx_clk falling, slow corner | 2.23 ns, 2.31 ns |
+| Skew over all sinks, SRAM clock pins and gated leaves included | 0.6 ns core_clk, 0.5 ns rx_clk | 0.275 ns core_clk, 0.176 ns rx_clk, slow corner | 0.279 ns, 0.223 ns |
+| Outline, pads, pad order and sides | as 1.1 | as 1.1; the pin list differs only in its header | |
+| Static IR drop | at most 3% | 0.35% | 0.38% |
+| DRC, LVS | clean | 0 markers (591 rules with density), LVS clean | clean |
+| Hold buffers (project's count) | at most 500 | 658 (560 reach SRAM inputs): missed | 855 |
+| Cell area | recorded | 713,023 um2 | 692,622 um2 |
+| Mutants caught | 85% of 30, 70% of 20 | 26 of 30 and 19 of 20 | 26 of 30, 19 of 20 |
+
+Power by group, before and after, on the same workload at the typical corner:
+
+| Group | 1.1 (run 14) | 1.1 RTL, accesses on one enable (run 16) | 2.0 (run 17) |
+|---|---|---|---|
+| Registers | 28.44 | 28.53 | 21.46 |
+| SRAM macros | 17.20 | 24.28 | 21.73 |
+| Pads | 14.11 | 14.11 | 14.12 |
+| Combinational and hold buffers | 8.74 | 8.66 | 9.60 |
+| Clock tree and clock gates | 8.06 | 7.86 | 6.64 |
+| Total | 76.56 | 83.44 | 73.56 |
+
+The measures ([doc/release_2_0.rst](doc/release_2_0.rst), the review in
+[doc/design_review.rst](doc/design_review.rst), runs 14 to 17): the engine's register delay
+lines became circular buffers with a clock gate on every word (13.93 to 5.85 mW with their clock
+share); the two delay SRAMs enable their ports only for the 768 accesses a block that
+transforms need instead of 920 (14.5 to 12.0 mW with their wrappers, counted as in 2.0); smaller
+cells on paths with slack after the last setup repair; SRAM clocks tapped from higher up the tree
+within a skew budget; scan chains that keep each gate's flops together; and the DAC launch row,
+which puts every lane's launch cells beside its pad.
 
 **Release 1.1 (commit 82672ef, tag v1.1): signed off.** It adds five sticky saturation
 bits to STATUS as a functional ECO on the routed layout of release 1.0, which keeps its ports,
@@ -128,13 +169,40 @@ the lane table of the release layout are kept in `doc/`.
 ## What is signed off and what is open
 
 The sign-off command (`signoff`, installed on the build machine) is the project's sign-off, and
-only its SIGNOFF PASS counts. Release 1.0's release run passed every check with nothing open.
-For release 1.1 see the status line at the top. Open items of main are listed in `tb/pending`,
-the one list of open items that the sign-off command reads; it is a locked file whose only
-locked row leaves any item free to be listed, and it has no row yet.
+only its SIGNOFF PASS counts. Releases 1.0 and 1.1 passed their release runs with nothing open.
+Release 2.0 is not signed off. Open items are listed in `tb/pending`, the one list of open items
+that the sign-off command reads (a locked file whose only locked row leaves any item free to be
+listed; the sign-off refuses a second list in `signoff/pending`).
 
-Open on main, for release 2.0: the power measures, the layout of 2.0 and its sign-off; every
-item of the release 2.0 targets table is unmeasured until then.
+Open in release 2.0:
+
+- The power goal: 73.56 mW against 66.0 mW (`tb/pending`). The memories take 21.7 mW with
+  every access needed by the schedule, the board's 8 pF DAC loads 14.1 mW. Gating of the engine's
+  stage pair registers (M3, 0.4 to 0.9 mW) was built and taken out, because its stuck-open
+  mutants survive the locked testbench and the draw fell to 24 of 30, under the bar of 85%.
+- The power figure of history_ram: its single port needs WEN and REN from two nets, so the
+  sign-off still counts its accesses as independent events, 0.73 mW where its access energies
+  give 1.83 mW. The two-port wrappers tie one pin of each port so that their figures are right.
+- Hold buffers: 658 against the 500 aimed for (855 in 1.1). The SRAM clock taps that met part of
+  the SRAM input hold had to give up most of their lead to the skew budget after run 16 failed
+  the clock report with 0.717 ns; 560 of the chains reach SRAM inputs.
+- dac_data[0] keeps 0.142 ns (rising) and 0.168 ns (falling) of late slack at the slow corner,
+  less than the 0.170 ns of 1.1, though every lane meets its window at both corners; the other
+  lanes keep 0.227 ns and more.
+- No release run from a clean checkout was made for 2.0, and `doc/pin_list.txt` and
+  `doc/lane_table.txt` are the views of run 17's layout.
+
+Mutant survivors of release 2.0 (run 17's draw, 26 of 30 and 19 of 20 caught):
+
+- the clamp of the canceller's ramp below the rail minimum stuck at 0, and an inverted rounding
+  constant of the halving test of the seventh butterfly stage, both open since 1.1;
+- the read-start constant of delay64_ram's window (`read_wait == 1` made `== 0`), which leaves
+  the read port on for nearly every cycle and so changes power but no output; the engine's unit
+  bench catches it (7,451 reads against 5,120), the chip bench cannot;
+- a write-pointer synchronizer of the ADC FIFO that loses its reset, and, in the control draw,
+  the canceller's pipeline-busy term stuck at 0; the causes of these two were not analysed.
+
+The locked testbench can't be given tests for them until it is unlocked.
 
 Known weaknesses of release 1.1, none of which a check of its sign-off fails:
 
@@ -156,7 +224,7 @@ Known weaknesses of release 1.1, none of which a check of its sign-off fails:
   had passed. On main the script shifts its argument list only when it has one, and `make unit`,
   part of CI, runs it.
 
-Known weaknesses of release 1.0, which release 1.1 keeps:
+Known weaknesses of release 1.0, which release 1.1 keeps (release 2.0 keeps all but the second):
 
 - The kit's extra DRC rules are left out of the release configurations at this size
   (`[decks] extra_rules = false`). They passed on the layout of 1.0 in 55 minutes, run from a
@@ -164,6 +232,7 @@ Known weaknesses of release 1.0, which release 1.1 keeps:
 - dac_data5 and dac_frame face the spine macros, which reach the east edge, so their launch
   cells sit 150 and 240 um along the edge from their pads. dac_frame is the latest lane, with
   0.170 ns of late-side slack against 0.213 ns in run 05, where an ECO delay cell set the window.
+  Release 2.0 puts every lane's launch cells beside its pad (run 15).
 - The 12-bit rails leave the forward transform no headroom. Noise-like signals in both channels
   saturate it above about -18 dBFS rms per rail and a single carrier above -24.1 dBFS of
   amplitude per rail (worst phase), so the board must keep the input below both, feedback
@@ -185,11 +254,12 @@ Known weaknesses of release 1.0, which release 1.1 keeps:
 
 ## RTL freeze
 
-The RTL is frozen, with the outline that the 56% starting utilization gave: a square core of
-1602.72 um (424 rows) inside a die of 2328.48 um, which the locked limits now hold. A later
-RTL change needs a reason from a report, a review or a failing test. The last one, commit
-c4cd15f, made the canceller's valid and bin stage pipelines packed vectors, because the
-sign-off rtl check of run 03 paired their registers with the wrong stages.
+The outline that the 56% starting utilization gave stays: a square core of 1602.72 um (424
+rows) inside a die of 2328.48 um, which the locked limits hold. An RTL change needs a reason from
+a report, a review or a failing test. Release 2.0 changed the engine's delay lines and SRAM
+enables and the two-port SRAM wrappers for power (commit d7aa388), from the breakdown of run 14
+and the plan of 2.0; the function is that of release 1.1, and the locked testbench passes
+unedited.
 
 ## Using it
 
@@ -203,11 +273,13 @@ The test command, which CI runs through `.ci/run`:
     make ci THREADS=8
 
 It runs the sign-off command's function checks (configuration lock, design, testbench, coverage
-and mutants), the unit benches, the reference model check and its failure on bad levels,
-synthesis and the flow through detailed placement, the floorplan check (`make check-floorplan`)
+and mutants), the unit benches, the reference model check and its failure on bad levels, the
+power table's refusal of an instance that the netlist lacks, synthesis and the flow through
+detailed placement, the floorplan check (`make check-floorplan`)
 and its failure on a bad input, the equivalence check of the placed netlist against the RTL, the
 sign-off command's early run on the placed DEF, and the hand-off completeness check on a folder
-with a missing and an empty view.
+with a missing and an empty view. It took about 12 minutes on the build machine at commit
+4a72fb7, beside a sign-off run.
 
 | Target | What it does |
 |---|---|
@@ -220,6 +292,8 @@ with a missing and an empty view.
 | `make unit` | the unit benches of the transform engine, the canceller, the core and the periphery |
 | `make release-1.0`, `make release-1.1` | rebuild an earlier release from its commit in a clone beside this checkout, with its release target |
 | `make model-check` | the reference model alone against a DFT and a learned feedback path |
+| `make activity` | the workload run with a probe that counts SRAM enables against the accesses needed, the engine's cycles, and register clock events that leave the bit unchanged |
+| `make power-by-unit` | power of the final layout by cell group and by unit from the sign-off's power table, and the hold buffers by the pins their chains reach |
 | `make lane-table`, `make clock-report` | per-lane ADC and DAC windows, clock insertion and skew, at both corners |
 | `make scan-shift`, `make xcheck` | scan shift simulation of the stitched netlist, four-state reset simulation |
 | `make equiv` | equivalence of the placed netlist (or `EQUIV_STAGE=final`) with the RTL |
@@ -238,7 +312,7 @@ empty `build/`.
 | flow/ | the Tcl flow library: setup, floorplan, scan, power grid, placement, clock tree, routing, ECO, final layout, hand-off |
 | scripts/ | floorplan check, lane table, clock report, pin list, hand-off check, scan shift and reset simulations |
 | signoff/ | the sign-off configuration and the locked limits |
-| doc/ | specification, interface, integration notes, design review table, and the generated pin list and lane table |
+| doc/ | specification, interface, integration notes, design review table, the plans of releases 1.1 and 2.0, and the generated pin list and lane table |
 | runs/ | run table, records and the sign-off figures |
-| tests/ | unit benches, scan and reset simulation benches, bad-input cases |
+| tests/ | unit benches, scan and reset simulation benches, the activity probe of the workload run, bad-input cases |
 | tools/ | tool commands, versions and which tool runs each step |
