@@ -23,7 +23,7 @@ recovers power. Its record run 17 (`make signoff SIGNOFF_ARGS=--record THREADS=8
 scripts; rebuilt failed there only because the committed views were still those of 1.0, and it
 passes on the same layout with run 17's views committed (commit dee140e). The power goal, 73.56
 mW against at most 66.0 mW, stays open in `tb/pending`, so release 2.0 is not signed off.
-RUN18_STATUS The goal was set on the 76.56 mW of release 1.1. The review of the plan found that
+The goal was set on the 76.56 mW of release 1.1. The review of the plan found that
 the sign-off's power figure counted each SRAM access from two enable pins of one net as two
 independent events, which read the memories low by about 7 mW; 2.0 ties one of the two pins,
 and the RTL of 1.1 with the same wrappers takes 83.44 mW. On that basis 2.0 saves 9.9 mW
