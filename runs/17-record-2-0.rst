@@ -115,5 +115,5 @@ rising, fast corner) and 0.142 ns late (dac_data[0] rising, slow corner; its fal
 ns), both under the 0.170 ns of 1.1; the other lanes keep 0.227 ns and more at the late end. ADC lanes: least slack beyond the 0.8 ns 0.756 ns (adc_frame rising, slow
 corner), data-minus-clock spread at most 0.273 ns.
 
-Not run for 2.0: a release run from a clean checkout (the power goal is open, so the release bars
-cannot pass), and the kit's full DRC deck with its extra rules.
+Not run for 2.0: the kit's full DRC deck with its extra rules. The release run from a clean
+checkout is run 18.

@@ -24,6 +24,7 @@ run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) ho
 15    flow trials, routing (n)     f03bd92     +0.160     0         +0.079    627       n/a        n/a    1602.7 sq.  `15 <15-flow-trials.rst>`_
 16    sign-off of 2.0, FAIL (o)    50a2f66     +0.194     0         +0.052    510       n/a        0      1602.7 sq.  `16 <16-signoff-2-0.rst>`_
 17    record of 2.0, OPEN (p)      4a72fb7     +0.204     0         +0.063    658       n/a        0      1602.7 sq.  `17 <17-record-2-0.rst>`_
+18    release run of 2.0, FAIL (q) dee140e     +0.204     0         +0.063    658       n/a        0      1602.7 sq.  `18 <18-release-run-2-0.rst>`_
 ===== ============================ =========== ========== ========= ========= ========= ========== ====== =========== ========
 
 (a) core_clk with ideal clocks. The DDR port groups are not judged before the tree.
@@ -57,3 +58,5 @@ run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) ho
 (p) ``make signoff SIGNOFF_ARGS=--record``: 28 checks passed, rebuilt failed on the views of 1.0
     (it passes with run 17's views committed), the power goal open in tb/pending; the figures
     of runs/signoff.csv.
+(q) ``make signoff-release`` from a clean checkout with an empty build: 30 checks passed, the
+    layout of run 17 to the byte; the open power goal fails under the release bars.

@@ -22,8 +22,11 @@ recovers power. Its record run 17 (`make signoff SIGNOFF_ARGS=--record THREADS=8
 4a72fb7) passed 28 checks of the sign-off and the project's scan shift, reset, lane and clock
 scripts; rebuilt failed there only because the committed views were still those of 1.0, and it
 passes on the same layout with run 17's views committed (commit dee140e). The power goal, 73.56
-mW against at most 66.0 mW, stays open in `tb/pending`, so release 2.0 is not signed off.
-The goal was set on the 76.56 mW of release 1.1. The review of the plan found that
+mW against at most 66.0 mW, stays open in `tb/pending`, so release 2.0 is not signed off: the
+release run 18 from a clean checkout of commit dee140e with an empty `build/` (`make
+signoff-release THREADS=8`, 42 minutes) rebuilt the layout of run 17 to the byte and passed 30
+checks, rebuilt and record among them, and the project's scripts, and failed only the goals
+check on the open power goal. The goal was set on the 76.56 mW of release 1.1. The review of the plan found that
 the sign-off's power figure counted each SRAM access from two enable pins of one net as two
 independent events, which read the memories low by about 7 mW; 2.0 ties one of the two pins,
 and the RTL of 1.1 with the same wrappers takes 83.44 mW. On that basis 2.0 saves 9.9 mW
@@ -189,8 +192,8 @@ Open in release 2.0:
 - dac_data[0] keeps 0.142 ns (rising) and 0.168 ns (falling) of late slack at the slow corner,
   less than the 0.170 ns of 1.1, though every lane meets its window at both corners; the other
   lanes keep 0.227 ns and more.
-- No release run from a clean checkout was made for 2.0, and `doc/pin_list.txt` and
-  `doc/lane_table.txt` are the views of run 17's layout.
+- `doc/pin_list.txt` and `doc/lane_table.txt` are the views of run 17's layout, which run 18
+  rebuilt from a clean checkout.
 
 Mutant survivors of release 2.0 (run 17's draw, 26 of 30 and 19 of 20 caught):
 
