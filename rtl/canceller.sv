@@ -5,7 +5,9 @@
 // its received value, coefficient and smoothed power, subtracts the estimated feedback and updates
 // the coefficient by normalised LMS. The error, scaled by the channel's gain and turned by its phase
 // ramp, goes to reorder_ram at the natural bin address, where the inverse transform reads it. The
-// pipeline takes one bin per cycle and runs on a gated clock, as it idles for most of each block.
+// pipeline takes one bin per cycle. It and the spectrum write run on clocks of their own gates: the
+// pipeline only while bins of T2 or the clearing pass are in it, the spectrum write only during T1
+// and the clearing pass, so that neither moves while the other works.
 module canceller
   import ocr_pkg::*;
 #(
@@ -110,10 +112,12 @@ module canceller
   assign t1_request = eng_valid && (eng_tag[1:0] == KIND_T1);
   assign bin_request = eng_valid && (eng_tag[1:0] == KIND_T2);
 
-  // clock gate
+  // clock gates
   logic gated_clk;
+  logic spectrum_clk;
   logic pipeline_busy;
   logic clock_enable;
+  logic spectrum_clock_enable;
   logic spectrum_write_enable;
   logic coef_write_enable;
   logic power_write_enable;
@@ -123,19 +127,31 @@ module canceller
   logic [FINAL_STAGE:1] valid;
 
   always_comb begin
-    pipeline_busy = spectrum_write_enable || coef_write_enable || power_write_enable || reorder_write_enable;
+    pipeline_busy = coef_write_enable || power_write_enable || reorder_write_enable;
     for (int stage = 1; stage <= FINAL_STAGE; stage++) begin
       pipeline_busy = pipeline_busy || valid[stage];
     end
   end
 
-  assign clock_enable = t1_request || bin_request || clear_enable || pipeline_busy || !rst_n;
+  // The pipeline clock runs for bins of T2, the clearing pass and until the last write-back is
+  // done. Once that has drained the pipeline holds through T1, so its multipliers do not see the
+  // received transform. The spectrum clock runs for T1 and the clearing pass, and once more to
+  // drop its write enable.
+  assign clock_enable = bin_request || clear_enable || pipeline_busy || !rst_n;
+  assign spectrum_clock_enable = t1_request || clear_enable || spectrum_write_enable || !rst_n;
 
   clock_gate u_clock_gate (
     .clk(clk),
     .enable(clock_enable),
     .test_enable(test_enable),
     .gated_clk(gated_clk)
+  );
+
+  clock_gate u_spectrum_gate (
+    .clk(clk),
+    .enable(spectrum_clock_enable),
+    .test_enable(test_enable),
+    .gated_clk(spectrum_clk)
   );
 
   // bin and block parity along the pipeline
@@ -196,7 +212,7 @@ module canceller
   logic [7:0] spectrum_write_address;
   logic [2*W-1:0] spectrum_write_data;
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  always_ff @(posedge spectrum_clk or negedge rst_n) begin
     if (!rst_n) begin
       spectrum_write_enable <= 1'b0;
     end else begin
@@ -204,7 +220,7 @@ module canceller
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge spectrum_clk) begin
     if (clear_enable) begin
       spectrum_write_address <= clear_address;
       spectrum_write_data <= '0;
@@ -220,12 +236,26 @@ module canceller
   logic update [2:FINAL_STAGE];
   logic bypass [2:5];
   logic use_channel1 [2:6];
+  logic read_x [2:3];
+
+  logic update_bin;
+  logic spectrum_read_enable;
+  logic state_read_enable;
 
   assign in_channel0 = (bin[1] >= params[1].first_bin0) && (bin[1] <= params[1].last_bin0);
   assign in_channel1 = (bin[1] >= params[1].first_bin1) && (bin[1] <= params[1].last_bin1);
+  assign update_bin = !params[1].bypass && (in_channel0 || in_channel1);
+
+  // A bin of no channel gives Y = 0 and a bypassed bin Y = X, so coef_ram and power_ram are read
+  // only for bins that update, and spectrum_ram for those and bypassed ones. A bin that reads
+  // nothing takes zero in place of the RAM data, as its Wc = 0 and gain 0 leave them unused.
+  assign state_read_enable = valid[1] && update_bin;
+  assign spectrum_read_enable = valid[1] && (update_bin || params[1].bypass);
 
   always_ff @(posedge gated_clk) begin
-    update[2] <= !params[1].bypass && (in_channel0 || in_channel1);
+    update[2] <= update_bin;
+    read_x[2] <= update_bin || params[1].bypass;
+    read_x[3] <= read_x[2];
     bypass[2] <= params[1].bypass;
     use_channel1[2] <= !in_channel0 && in_channel1;
     for (int stage = 3; stage <= FINAL_STAGE; stage++) begin
@@ -249,7 +279,7 @@ module canceller
     .write_enable(spectrum_write_enable),
     .write_address(spectrum_write_address),
     .write_data(32'(spectrum_write_data)),
-    .read_enable(valid[1]),
+    .read_enable(spectrum_read_enable),
     .read_address(position),
     .read_data(spectrum_read_data)
   );
@@ -262,7 +292,7 @@ module canceller
     .write_enable(coef_write_enable),
     .write_address(coef_write_address),
     .write_data(coef_write_data),
-    .read_enable(valid[1]),
+    .read_enable(state_read_enable),
     .read_address(bin[1]),
     .read_data(coef_read_data)
   );
@@ -275,7 +305,7 @@ module canceller
     .write_enable(power_write_enable),
     .write_address(power_write_address),
     .write_data(power_write_data),
-    .read_enable(valid[1]),
+    .read_enable(state_read_enable),
     .read_address(bin[1]),
     .read_data(power_read_data)
   );
@@ -291,8 +321,13 @@ module canceller
   logic [15:0] power [4:5];
 
   always_ff @(posedge gated_clk) begin
-    x_re[4] <= spectrum_read_data[2*W-1:W];
-    x_im[4] <= spectrum_read_data[W-1:0];
+    if (read_x[3]) begin
+      x_re[4] <= spectrum_read_data[2*W-1:W];
+      x_im[4] <= spectrum_read_data[W-1:0];
+    end else begin
+      x_re[4] <= '0;
+      x_im[4] <= '0;
+    end
     x_re[5] <= x_re[4];
     x_im[5] <= x_im[4];
     if (update[3]) begin
@@ -306,7 +341,11 @@ module canceller
       coef_re[stage] <= coef_re[stage - 1];
       coef_im[stage] <= coef_im[stage - 1];
     end
-    power[4] <= power_read_data;
+    if (update[3]) begin
+      power[4] <= power_read_data;
+    end else begin
+      power[4] <= '0;
+    end
     power[5] <= power[4];
   end
 

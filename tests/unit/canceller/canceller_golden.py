@@ -64,9 +64,11 @@ def cancel_block(params, x_stream, r_stream, coef, power, width, table, events):
         channel = bin_class(k, params)
         if params["bypass"]:
             y[k] = x
+            events["bypass"] += 1
             continue
         if channel is None:
             y[k] = (0, 0)
+            events["no channel"] += 1
             continue
         mu = params["step%d" % channel]
         gain = params["gain%d" % channel]
@@ -122,6 +124,11 @@ def make_blocks(rng, width):
     blocks = []
     full = (1 << (width - 1)) - 1
 
+    # both channels empty from reset: no coefficient or power read, Y = 0 in every bin
+    params = random_params(rng)
+    params.update(first0=200, last0=100, first1=96, last1=95, gain0=1023, gain1=1023)
+    blocks.append((params, full, full))
+
     # quiet reference against a loud received block: floor power, saturating update
     params = random_params(rng)
     params.update(step0=32, gain0=256, delay0=0, step1=255, gain1=1023, delay1=31)
@@ -147,9 +154,19 @@ def make_blocks(rng, width):
     params.update(first0=20, last0=200, first1=90, last1=10)
     blocks.append((params, full, full))
 
+    # empty channel 0, wide channel 1
+    params = random_params(rng)
+    params.update(first0=255, last0=254, first1=30, last1=225)
+    blocks.append((params, full, full // 4))
+
     # overlapping channels, channel 0 wins
     params = random_params(rng)
     params.update(first0=40, last0=120, first1=0, last1=255, step0=255, step1=128)
+    blocks.append((params, full, full))
+
+    # both channels empty with learned coefficients, which must stay
+    params = random_params(rng)
+    params.update(first0=1, last0=0, first1=255, last1=0)
     blocks.append((params, full, full))
 
     # silent reference lets the power decay
@@ -209,7 +226,8 @@ def main():
     power = [POWER_FLOOR] * BINS
     lines = {"params": [], "x": [], "r": [], "y": [], "coef": [], "power": []}
     events = {name: 0 for name in ["coefficient saturated", "error saturated", "power floor",
-                                   "power above 32767", "gain saturated", "channel 0", "channel 1"]}
+                                   "power above 32767", "gain saturated", "channel 0", "channel 1",
+                                   "no channel", "bypass"]}
     for params, ref_level, noise_level in make_blocks(rng, width):
         r_stream = [draw(rng, ref_level, width) for _ in range(BINS)]
         x_stream = []

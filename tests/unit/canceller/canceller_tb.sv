@@ -7,7 +7,8 @@ module canceller_tb;
   parameter int W = RAIL_WIDTH;
 
   localparam int BINS = 256;
-  localparam int BLOCK_CYCLES = 800;
+  // At this spacing the drain of T2(n) overlaps the first two T1 words of the next block.
+  localparam int BLOCK_CYCLES = BLOCK_SPACING;
   localparam int MAX_BLOCKS = 32;
   localparam int T3_START = 256;
   localparam int T2_START = 512;
@@ -28,6 +29,8 @@ module canceller_tb;
   logic [7:0] t3_read_address = '0;
   logic [W-1:0] t3_re;
   logic [W-1:0] t3_im;
+  logic gain_valid;
+  logic [9:0] gain;
 
   always #4.348 clk = ~clk;
 
@@ -54,10 +57,10 @@ module canceller_tb;
     .tap_x_im(),
     .tap_estimate_re(),
     .tap_estimate_im(),
-    .tap_gain_valid(),
+    .tap_gain_valid(gain_valid),
     .tap_error_re(),
     .tap_error_im(),
-    .tap_gain(),
+    .tap_gain(gain),
     .tap_coef_valid(),
     .tap_coef_update(),
     .tap_coef_sum_re(),
@@ -77,8 +80,9 @@ module canceller_tb;
 
   string vectors;
   int blocks;
-  int compared;
-  int errors;
+  int compared = 0;
+  int errors = 0;
+  int check_errors = 0;
   int hazard_gap;
   bit collision_test;
 
@@ -95,6 +99,256 @@ module canceller_tb;
     errors++;
     if (errors <= 10) begin
       $display("MISMATCH %s block %0d address %0d: got %h expected %h", what, block, address, got, expected);
+    end
+  endtask
+
+  int reported [string];
+
+  task automatic check_failed(input string kind, input string message);
+    check_errors++;
+    if (!reported.exists(kind)) begin
+      reported[kind] = 0;
+    end
+    if (reported[kind] < 3) begin
+      $display("CHECK %s: %s", kind, message);
+    end
+    reported[kind]++;
+  endtask
+
+  // bin classes
+  function automatic bit in_range(input logic [7:0] k, input logic [7:0] first, input logic [7:0] last);
+    return k >= first && k <= last;
+  endfunction
+
+  function automatic bit bin_updates(input param_set_t set, input logic [7:0] k);
+    if (set.bypass) begin
+      return 1'b0;
+    end
+    return in_range(k, set.first_bin0, set.last_bin0) || in_range(k, set.first_bin1, set.last_bin1);
+  endfunction
+
+  function automatic bit bin_reads_spectrum(input param_set_t set, input logic [7:0] k);
+    return set.bypass || bin_updates(set, k);
+  endfunction
+
+  // Bypass runs with unit gain and a bin of no channel with gain 0, so neither can clamp.
+  function automatic logic [9:0] bin_gain(input param_set_t set, input logic [7:0] k);
+    if (set.bypass) begin
+      return 10'd256;
+    end
+    if (in_range(k, set.first_bin0, set.last_bin0)) begin
+      return set.gain0;
+    end
+    if (in_range(k, set.first_bin1, set.last_bin1)) begin
+      return set.gain1;
+    end
+    return 10'd0;
+  endfunction
+
+  function automatic bit channels_empty(input param_set_t set);
+    return !set.bypass && set.first_bin0 > set.last_bin0 && set.first_bin1 > set.last_bin1;
+  endfunction
+
+  // Accesses are counted per period, with index 0 for reset and clearing and index b + 1 for
+  // the period of block b.
+  int period = 0;
+  int period_cycle = 0;
+  param_set_t stream_set = PARAM_DEFAULT;
+  int coef_reads [MAX_BLOCKS + 2];
+  int power_reads [MAX_BLOCKS + 2];
+  int spectrum_reads [MAX_BLOCKS + 2];
+  logic [BINS-1:0] reorder_written [MAX_BLOCKS + 2];
+  int gain_taps [MAX_BLOCKS + 2];
+  int gate_cycles = 0;
+  int access_count = 0;
+
+  initial begin
+    for (int i = 0; i < MAX_BLOCKS + 2; i++) begin
+      coef_reads[i] = 0;
+      power_reads[i] = 0;
+      spectrum_reads[i] = 0;
+      reorder_written[i] = '0;
+      gain_taps[i] = 0;
+    end
+  end
+
+  // gate edges
+  int gated_edges = 0;
+  int spectrum_edges = 0;
+
+  always @(posedge dut.gated_clk) begin
+    gated_edges++;
+  end
+
+  always @(posedge dut.spectrum_clk) begin
+    spectrum_edges++;
+  end
+
+  // The pipeline clock rises at the end of a T2 cycle and of the CANCEL_LATENCY cycles after it,
+  // the last of which drops the reorder write enable. A clearing cycle needs its own edge and
+  // one more on both clocks, and a T1 cycle the same on the spectrum clock. Every other edge
+  // must be skipped.
+  localparam int LONG_AGO = 1000;
+
+  int t1_age = LONG_AGO;
+  int t2_age = LONG_AGO;
+  int clear_age = LONG_AGO;
+  bit monitor_armed = 1'b0;
+  bit gated_expected;
+  bit spectrum_expected;
+  bit t1_cycle;
+  int gated_seen = 0;
+  int spectrum_seen = 0;
+  int sampled_period;
+  int sampled_cycle;
+
+  // The last bins of a block are written after the next period has begun, so each reorder
+  // write is charged to the period of its T2 word, CANCEL_LATENCY cycles before.
+  int lagged_period [0:CANCEL_LATENCY];
+  param_set_t lagged_set [0:CANCEL_LATENCY];
+  int write_period;
+  param_set_t write_set;
+
+  initial begin
+    for (int i = 0; i <= CANCEL_LATENCY; i++) begin
+      lagged_period[i] = 0;
+      lagged_set[i] = PARAM_DEFAULT;
+    end
+  end
+
+  // The sample is taken 1 ns after the falling edge, once the cycle's inputs are driven. The
+  // edge counts then cover the rising edge that ended the previous cycle.
+  always @(negedge clk) begin
+    #1;
+    if (!rst_n) begin
+      monitor_armed = 1'b0;
+      t1_age = LONG_AGO;
+      t2_age = LONG_AGO;
+      clear_age = LONG_AGO;
+    end else begin
+      if (monitor_armed) begin
+        gate_cycles++;
+        if (gated_edges - gated_seen != int'(gated_expected)) begin
+          check_failed("pipeline gate",
+            $sformatf("gated_clk period %0d cycle %0d: %0d rising edges, expected %0d (T1 word %0b)",
+                      sampled_period, sampled_cycle, gated_edges - gated_seen, gated_expected, t1_cycle));
+        end
+        if (spectrum_edges - spectrum_seen != int'(spectrum_expected)) begin
+          check_failed("spectrum gate",
+            $sformatf("spectrum_clk period %0d cycle %0d: %0d rising edges, expected %0d",
+                      sampled_period, sampled_cycle, spectrum_edges - spectrum_seen, spectrum_expected));
+        end
+      end
+
+      t1_cycle = eng_valid && eng_tag[1:0] == KIND_T1;
+      t1_age = t1_cycle ? 0 : (t1_age < LONG_AGO ? t1_age + 1 : LONG_AGO);
+      t2_age = (eng_valid && eng_tag[1:0] == KIND_T2) ? 0 : (t2_age < LONG_AGO ? t2_age + 1 : LONG_AGO);
+      clear_age = clear_enable ? 0 : (clear_age < LONG_AGO ? clear_age + 1 : LONG_AGO);
+      gated_expected = t2_age <= CANCEL_LATENCY || clear_age <= 1;
+      spectrum_expected = t1_age <= 1 || clear_age <= 1;
+      sampled_period = period;
+      sampled_cycle = period_cycle;
+      monitor_armed = 1'b1;
+    end
+    gated_seen = gated_edges;
+    spectrum_seen = spectrum_edges;
+
+    for (int i = CANCEL_LATENCY; i > 0; i--) begin
+      lagged_period[i] = lagged_period[i - 1];
+      lagged_set[i] = lagged_set[i - 1];
+    end
+    lagged_period[0] = period;
+    lagged_set[0] = stream_set;
+    write_period = lagged_period[CANCEL_LATENCY];
+    write_set = lagged_set[CANCEL_LATENCY];
+
+    // reads and reorder writes
+    if (rst_n && hazard_gap == 0) begin
+      if (dut.coef_ram.read_enable) begin
+        coef_reads[period]++;
+        if (!bin_updates(stream_set, dut.coef_ram.read_address)) begin
+          check_failed("read class",
+            $sformatf("coef_ram read of bin %0d in period %0d, which does not update",
+                      dut.coef_ram.read_address, period));
+        end
+      end
+      if (dut.power_ram.read_enable) begin
+        power_reads[period]++;
+        if (!bin_updates(stream_set, dut.power_ram.read_address)) begin
+          check_failed("read class",
+            $sformatf("power_ram read of bin %0d in period %0d, which does not update",
+                      dut.power_ram.read_address, period));
+        end
+      end
+      if (dut.spectrum_ram.read_enable) begin
+        spectrum_reads[period]++;
+        if (!bin_reads_spectrum(stream_set, {<<{dut.spectrum_ram.read_address}})) begin
+          check_failed("read class",
+            $sformatf("spectrum_ram read of position %0d in period %0d, neither updating nor bypassed",
+                      dut.spectrum_ram.read_address, period));
+        end
+      end
+      // bins reach the gain stage in stream order
+      if (gain_valid) begin
+        logic [7:0] k;
+        k = {<<{8'(gain_taps[period])}};
+        if (gain !== bin_gain(stream_set, k)) begin
+          check_failed("gain",
+            $sformatf("gain of bin %0d in period %0d is %0d, expected %0d",
+                      k, period, gain, bin_gain(stream_set, k)));
+        end
+        gain_taps[period]++;
+      end
+      if (write_period > 0 && dut.reorder_ram.write_enable) begin
+        if (reorder_written[write_period][dut.reorder_ram.write_address]) begin
+          check_failed("reorder write",
+            $sformatf("reorder_ram bin %0d written twice in period %0d",
+                      dut.reorder_ram.write_address, write_period));
+        end
+        reorder_written[write_period][dut.reorder_ram.write_address] = 1'b1;
+        if (channels_empty(write_set) && dut.reorder_ram.write_data !== 32'd0) begin
+          check_failed("empty channels",
+            $sformatf("reorder_ram bin %0d in period %0d with both channels empty: wrote %h",
+                      dut.reorder_ram.write_address, write_period, dut.reorder_ram.write_data));
+        end
+      end
+    end
+  end
+
+  // reads and writes against the counts that the bin classes give
+  task automatic check_accesses();
+    for (int index = 0; index <= blocks + 1; index++) begin
+      int updating;
+      int spectrum;
+      int written;
+      updating = 0;
+      spectrum = 0;
+      written = 0;
+      if (index >= 1 && index <= blocks) begin
+        for (int k = 0; k < BINS; k++) begin
+          updating += int'(bin_updates(block_params(index - 1), 8'(k)));
+          spectrum += int'(bin_reads_spectrum(block_params(index - 1), 8'(k)));
+        end
+        written = BINS;
+      end
+      access_count += coef_reads[index] + power_reads[index] + spectrum_reads[index];
+      if (coef_reads[index] != updating || power_reads[index] != updating
+          || spectrum_reads[index] != spectrum) begin
+        check_failed("read count",
+          $sformatf("period %0d reads coef %0d power %0d spectrum %0d, expected %0d %0d %0d",
+                    index, coef_reads[index], power_reads[index], spectrum_reads[index],
+                    updating, updating, spectrum));
+      end
+      if (gain_taps[index] != written) begin
+        check_failed("gain count",
+          $sformatf("period %0d has %0d bins at the gain stage, expected %0d",
+                    index, gain_taps[index], written));
+      end
+      if (index > 0 && $countones(reorder_written[index]) != written) begin
+        check_failed("reorder write",
+          $sformatf("period %0d writes %0d reorder_ram bins, expected %0d",
+                    index, $countones(reorder_written[index]), written));
+      end
     end
   endtask
 
@@ -140,9 +394,19 @@ module canceller_tb;
   task automatic run_block(input int block);
     bit read_issued [0:BLOCK_CYCLES-1];
     int read_address [0:BLOCK_CYCLES-1];
+    period = block + 1;
+    if (block < blocks) begin
+      stream_set = block_params(block);
+    end
     for (int cycle = 0; cycle < BLOCK_CYCLES; cycle++) begin
       @(negedge clk);
+      period_cycle = cycle;
       read_issued[cycle] = 1'b0;
+
+      // the previous block's last write-back was in the last cycle of its period
+      if (cycle == 0 && block > 0 && hazard_gap == 0) begin
+        check_state(block - 1);
+      end
 
       // read data from two cycles ago
       if (cycle >= 2 && read_issued[cycle - 2]) begin
@@ -196,10 +460,11 @@ module canceller_tb;
         t3_read_address = {<<{8'(cycle - T2_START - CANCEL_LATENCY)}};
       end
     end
-    if (block < blocks && hazard_gap == 0) begin
-      check_state(block);
-    end
     if (hazard_gap > 0 && block == 1) begin
+      repeat (CANCEL_LATENCY) begin
+        @(negedge clk);
+        drive_idle();
+      end
       $display("HAZARD DONE: position 255 presented again %0d cycles later", hazard_gap);
       $finish;
     end
@@ -237,6 +502,7 @@ module canceller_tb;
     rst_n = 1'b1;
     for (int cycle = 0; cycle < CLEAR_CYCLES; cycle++) begin
       @(negedge clk);
+      period_cycle = cycle;
       clear_enable = 1'b1;
       clear_address = 8'(cycle);
     end
@@ -249,13 +515,21 @@ module canceller_tb;
       run_block(block);
     end
 
+    // the last sample falls 1 ns after the last falling edge
+    @(posedge clk);
+    if (hazard_gap == 0) begin
+      check_accesses();
+    end
+
     if (compared != blocks * BINS * 3) begin
       $fatal(1, "compared %0d words, expected %0d", compared, blocks * BINS * 3);
     end
-    if (errors != 0) begin
-      $fatal(1, "FAIL: %0d of %0d words differ", errors, compared);
+    if (errors != 0 || check_errors != 0) begin
+      $fatal(1, "FAIL: %0d of %0d words differ, %0d clock gate, gain or RAM access checks failed",
+             errors, compared, check_errors);
     end
-    $display("PASS: %0d blocks, %0d words equal (W = %0d)", blocks, compared, W);
+    $display("PASS: %0d blocks, %0d words equal, %0d RAM reads and %0d gate cycles as expected (W = %0d)",
+             blocks, compared, access_count, gate_cycles, W);
     $finish;
   end
 

@@ -39,4 +39,6 @@ verilator --binary --timing -DFUNCTIONAL -j 2 --Mdir "$work/obj" \
   "$cells/sg13g2_stdcell.v" \
   "$cells/sg13g2_udp.v" > "$work/build.log" 2>&1 || { tail -40 "$work/build.log"; exit 1; }
 
-"$work/obj/Vcanceller_tb" +vectors="$work/vectors" $plusargs
+# Registers and macro outputs start random, so that RAM data that is never read cannot pass
+# for zero.
+"$work/obj/Vcanceller_tb" +vectors="$work/vectors" +verilator+rand+reset+2 +verilator+seed+1 $plusargs
