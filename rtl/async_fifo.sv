@@ -4,13 +4,16 @@
 // copy, and see the other side's Gray pointer through a two-register
 // synchronizer. Words are written into a register array one cycle before the
 // write pointer moves, so the read side only ever selects a word that has
-// been stable for at least two of its own cycles. Each side has a synchronous
+// been stable for at least two of its own cycles. Each word has its own clock
+// gate, which opens only for the write into it. Each side has a synchronous
 // pointer clear; both sides must be fenced while it is used, because a clear
 // changes more than one Gray bit at once.
 module async_fifo #(
   parameter int WIDTH = 24,
   parameter int DEPTH_LOG2 = 3
 ) (
+  input  logic                  test_enable,
+
   // write side
   input  logic                  write_clk,
   input  logic                  write_rst_n,
@@ -52,10 +55,25 @@ module async_fifo #(
   assign write_accept = write_enable & ~write_full & ~write_clear;
   assign write_pointer_next = write_pointer + 1'b1;
 
-  always_ff @(posedge write_clk) begin
-    if (write_accept) begin
-      storage[write_pointer[DEPTH_LOG2-1:0]] <= write_data;
+  for (genvar i = 0; i < DEPTH; i++) begin : g_word
+    logic selected;
+    logic word_clk;
+    logic [WIDTH-1:0] word;
+
+    assign selected = write_accept && (write_pointer[DEPTH_LOG2-1:0] == DEPTH_LOG2'(i));
+
+    clock_gate u_gate (
+      .clk(write_clk),
+      .enable(selected),
+      .test_enable(test_enable),
+      .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word <= write_data;
     end
+
+    assign storage[i] = word;
   end
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin

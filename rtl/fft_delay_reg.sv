@@ -40,6 +40,26 @@ module fft_delay_reg #(
       end
     end
 
+    // write bus by pairs of words
+    // A pair's bus is held at zero while the pointer is in another pair, so that only the data
+    // pins of the pair being written see the input move.
+    localparam int GROUP = (DEPTH > 2) ? 2 : DEPTH;
+    localparam int GROUPS = DEPTH / GROUP;
+    localparam int GROUP_W = $clog2(GROUP);
+
+    logic [2*W-1:0] group_bus [GROUPS];
+
+    if (GROUPS == 1) begin : g_whole_bus
+      assign group_bus[0] = {in_re, in_im};
+    end else begin : g_group_bus
+      for (genvar g = 0; g < GROUPS; g++) begin : g_group
+        logic group_selected;
+
+        assign group_selected = pointer[POINTER_W-1:GROUP_W] == (POINTER_W - GROUP_W)'(g);
+        assign group_bus[g] = {in_re, in_im} & {2*W{group_selected}};
+      end
+    end
+
     // words
     logic [2*W-1:0] line [DEPTH];
 
@@ -58,7 +78,7 @@ module fft_delay_reg #(
       );
 
       always_ff @(posedge word_clk) begin
-        word <= {in_re, in_im};
+        word <= group_bus[i / GROUP];
       end
 
       assign line[i] = word;

@@ -279,10 +279,17 @@ module framer
   assign t2_read = slot_valid && slot_kind == KIND_T2;
 
   // ref[i] = y[128(n-1) - HIST_LAG - BULK + i], set up while T3(n-1) runs
-  always_ff @(posedge clk) begin
-    if (slot_valid && slot_kind == KIND_T3 && slot_index == 8'd0) begin
-      t2_base <= {slot_block[1:0], 7'd0} - 9'(HIST_LAG) - {1'b0, bulk_delay};
-    end
+  logic base_clk;
+
+  clock_gate u_base_gate (
+    .clk(clk),
+    .enable(slot_valid && slot_kind == KIND_T3 && slot_index == 8'd0),
+    .test_enable(test_enable),
+    .gated_clk(base_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
+    t2_base <= {slot_block[1:0], 7'd0} - 9'(HIST_LAG) - {1'b0, bulk_delay};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -298,11 +305,26 @@ module framer
   always_ff @(posedge clk) begin
     if (clearing) begin
       history_address <= clear_address;
-      history_write_data <= '0;
     end else if (t2_read) begin
       history_address <= t2_base + 9'(slot_index);
     end else if (copy_pipe[2]) begin
       history_address <= {copy_half, copy_write_index};
+    end
+  end
+
+  logic history_data_clk;
+
+  clock_gate u_history_data_gate (
+    .clk(clk),
+    .enable(clearing | (copy_pipe[2] & ~t2_read)),
+    .test_enable(test_enable),
+    .gated_clk(history_data_clk)
+  );
+
+  always_ff @(posedge history_data_clk) begin
+    if (clearing) begin
+      history_write_data <= '0;
+    end else begin
       history_write_data <= out_read_data[23:0];
     end
   end

@@ -191,7 +191,8 @@ module maewo_ocr
     .dac_push(dac_push),
     .dac_sample(dac_sample),
     .dac_underflow(dac_underflow),
-    .adc_overflow(adc_overflow)
+    .adc_overflow(adc_overflow),
+    .test_enable(scan_en_in)
   );
 
   spi_regs u_spi_regs (

@@ -34,7 +34,10 @@ module rx_port (
   input  logic        dac_push,
   input  logic [23:0] dac_sample,
   output logic        dac_underflow,
-  output logic        adc_overflow
+  output logic        adc_overflow,
+
+  // scan
+  input  logic        test_enable
 );
 
   logic rx_clk_n;
@@ -166,6 +169,7 @@ module rx_port (
     .WIDTH(24),
     .DEPTH_LOG2(3)
   ) u_adc_fifo (
+    .test_enable(test_enable),
     .write_clk(rx_clk),
     .write_rst_n(rx_rst_n),
     .write_clear(~rx_running),
@@ -194,6 +198,7 @@ module rx_port (
     .WIDTH(24),
     .DEPTH_LOG2(3)
   ) u_dac_fifo (
+    .test_enable(test_enable),
     .write_clk(core_clk),
     .write_rst_n(core_rst_n),
     .write_clear(core_fifo_clear),

@@ -85,7 +85,6 @@ module sequencer
       started <= 1'b0;
       spacing_met <= 1'b1;
       block_start <= 1'b0;
-      block_number <= '0;
       since_start <= '0;
     end else begin
       block_start <= start_now;
@@ -93,9 +92,6 @@ module sequencer
         started <= 1'b1;
         spacing_met <= 1'b0;
         since_start <= '0;
-        if (started) begin
-          block_number <= block_number + 16'd1;
-        end
       end else begin
         if (since_start == 16'(BLOCK_SPACING - 2)) begin
           spacing_met <= 1'b1;
@@ -107,6 +103,24 @@ module sequencer
     end
   end
 
+  // block number, counted from the second start
+  logic number_clk;
+
+  clock_gate u_number_gate (
+    .clk(clk),
+    .enable(start_now & started),
+    .test_enable(test_enable),
+    .gated_clk(number_clk)
+  );
+
+  always_ff @(posedge number_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_number <= '0;
+    end else begin
+      block_number <= block_number + 16'd1;
+    end
+  end
+
   assign commit_take = block_start & commit_pending;
 
   // block time, the maximum follows one cycle after block_cycles
@@ -114,21 +128,37 @@ module sequencer
 
   assign measured_cycles = (since_start == 16'hffff) ? since_start : since_start + 16'd1;
 
+  logic max_load;
+  logic max_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       new_cycles <= 1'b0;
       block_cycles <= '0;
-      block_cycles_max <= '0;
     end else begin
       new_cycles <= start_now && started;
       if (start_now && started) begin
         block_cycles <= measured_cycles;
       end
-      if (new_cycles && (block_cycles_max_clear || block_cycles > block_cycles_max)) begin
-        block_cycles_max <= block_cycles;
-      end else if (block_cycles_max_clear) begin
-        block_cycles_max <= '0;
-      end
+    end
+  end
+
+  assign max_load = new_cycles && (block_cycles_max_clear || block_cycles > block_cycles_max);
+
+  clock_gate u_max_gate (
+    .clk(clk),
+    .enable(max_load | block_cycles_max_clear),
+    .test_enable(test_enable),
+    .gated_clk(max_clk)
+  );
+
+  always_ff @(posedge max_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_cycles_max <= '0;
+    end else if (max_load) begin
+      block_cycles_max <= block_cycles;
+    end else begin
+      block_cycles_max <= '0;
     end
   end
 

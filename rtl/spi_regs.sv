@@ -156,10 +156,19 @@ module spi_regs
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic scratch_clk;
+
+  clock_gate u_scratch_gate (
+    .clk(clk),
+    .enable(write_scratch),
+    .test_enable(test_enable),
+    .gated_clk(scratch_clk)
+  );
+
+  always_ff @(posedge scratch_clk or negedge rst_n) begin
     if (!rst_n) begin
       scratch <= '0;
-    end else if (write_scratch) begin
+    end else begin
       scratch <= write_data;
     end
   end
@@ -236,20 +245,28 @@ module spi_regs
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic        active_clk;
+  logic [15:0] applied_block;
+
+  clock_gate u_active_gate (
+    .clk(clk),
+    .enable(take),
+    .test_enable(test_enable),
+    .gated_clk(active_clk)
+  );
+
+  always_ff @(posedge active_clk or negedge rst_n) begin
     if (!rst_n) begin
       active_params <= PARAM_DEFAULT;
-    end else if (take) begin
+    end else begin
       active_params <= pending;
     end
   end
 
-  logic [15:0] applied_block;
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge active_clk or negedge rst_n) begin
     if (!rst_n) begin
       applied_block <= '0;
-    end else if (take) begin
+    end else begin
       applied_block <= block_number;
     end
   end
@@ -414,13 +431,21 @@ module spi_regs
 
   // BLOCK_COUNT
   logic [15:0] block_count;
+  logic        block_count_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_block_count_gate (
+    .clk(clk),
+    .enable(block_start | ~dp_rst_n),
+    .test_enable(test_enable),
+    .gated_clk(block_count_clk)
+  );
+
+  always_ff @(posedge block_count_clk or negedge rst_n) begin
     if (!rst_n) begin
       block_count <= '0;
     end else if (!dp_rst_n) begin
       block_count <= '0;
-    end else if (block_start) begin
+    end else begin
       block_count <= block_count + 1'b1;
     end
   end
@@ -455,10 +480,19 @@ module spi_regs
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_strobe),
+    .test_enable(test_enable),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;
-    end else if (read_strobe) begin
+    end else begin
       read_data <= read_value;
     end
   end

@@ -55,7 +55,8 @@ module rx_port_tb;
     .dac_push(dac_push),
     .dac_sample(dac_sample),
     .dac_underflow(dac_underflow),
-    .adc_overflow(adc_overflow)
+    .adc_overflow(adc_overflow),
+    .test_enable(1'b0)
   );
 
   int errors = 0;
@@ -125,22 +126,25 @@ module rx_port_tb;
 
   // core side: loop the samples back into the DAC FIFO. The second push is
   // held for 2 us to show that one sample alone does not start playback.
+  // Pushes change 0.1 ns after the clock edge: Verilator lets the FIFO's
+  // pointer see a write made by this process at the same edge, while the
+  // gated word clock sees it one edge later.
   initial begin : dac_pusher
     int next;
 
     next = 0;
     wait (popped.size() >= 1);
-    @(posedge core_clk);
+    @(posedge core_clk) #0.1;
     dac_sample <= popped[0];
     dac_push <= 1'b1;
-    @(posedge core_clk);
+    @(posedge core_clk) #0.1;
     dac_push <= 1'b0;
     pushed.push_back(popped[0]);
     next = 1;
     #2000;
     second_push_time = $realtime;
     while (next < SAMPLES) begin
-      @(posedge core_clk);
+      @(posedge core_clk) #0.1;
       if (next < popped.size() && !dac_full) begin
         dac_sample <= popped[next];
         dac_push <= 1'b1;
@@ -150,7 +154,7 @@ module rx_port_tb;
         dac_push <= 1'b0;
       end
     end
-    @(posedge core_clk);
+    @(posedge core_clk) #0.1;
     dac_push <= 1'b0;
   end
 

@@ -123,7 +123,8 @@ module spi_regs_tb;
     .dac_push(dac_push),
     .dac_sample(dac_sample),
     .dac_underflow(dac_underflow),
-    .adc_overflow(adc_overflow)
+    .adc_overflow(adc_overflow),
+    .test_enable(1'b0)
   );
 
   // core model: clearing pass, block starts, ADC to DAC loopback
