@@ -249,7 +249,10 @@ steps every cycle, and in each cycle the word at the pointer is read out, the in
 DEPTH cycles before, and overwritten with the new input. Each word sits behind a clock gate of
 its own, open only in the cycle that the pointer selects it and in scan shift, so that one word
 a line is clocked a cycle. The pointer is reset with the datapath, and the words hold no reset,
-as the shift registers held none. The 1-word line stays a register. The SRAM lines enable their
+as the shift registers held none. The 1-word line stays a register. The words take the input
+through a write bus for each pair of words, which is held at zero while the pointer is in
+another pair. The data pins of a word that is not written then stay still, since a flip-flop
+whose clock is held low still draws power when its data pin moves. The SRAM lines enable their
 ports only for the words of a transform: a write for the 256 words from each first marker at
 the line's input, and a read for 256 cycles from DEPTH - 2 cycles after that marker, so that
 each word leaves the line in the cycle that the stage uses it. Between transforms the SRAM's read
@@ -882,6 +885,10 @@ a write never meet on one address.
      - framer
      - sent samples y[j] at address j mod 512, 32 us
 
+The canceller reads coef_ram and power_ram only for bins that update, and spectrum_ram only for
+those and for bypassed bins. A bin in no channel reads nothing and runs with zero in place of
+X, Wc and P, which its gain of 0 leaves unused (section Bin classes).
+
 The timing figures of the macros come from the kit's Liberty models, which are abstract, so
 every SRAM figure here is an estimate.
 
@@ -1241,9 +1248,49 @@ the routed layout before the ECO.
 Scan and clock gates
 --------------------
 
-The core_clk logic has clock gates (sg13g2_slgcp_1 behind a wrapper), for example one for all
-canceller registers that opens while a transform or the clearing pass feeds it. Every gate
-opens through its test input, which scan_en drives. Full scan uses four chains from
+The logic has clock gates (sg13g2_slgcp_1 behind a wrapper) wherever registers hold their value
+for most cycles. The table lists them. Every gate opens through its test input, which scan_en
+drives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Gates
+     - Number
+     - Open for
+   * - canceller pipeline
+     - 1
+     - a T2 word, the clearing pass, and until the last bin has drained and its write-back is
+       done
+   * - canceller spectrum write
+     - 1
+     - a T1 word or the clearing pass, and one more cycle to drop the write enable
+   * - words of the register delay lines
+     - 62
+     - the cycle in which the write pointer selects the word
+   * - words of the ADC and DAC FIFOs
+     - 16
+     - a write into that word
+   * - shadow, pending and active parameter sets
+     - 3
+     - a shadow write, a commit, a take at a block start
+   * - parameter slots of the sequencer
+     - 2
+     - the load of that slot at a block start
+   * - SCRATCH, BLOCK_COUNT, read answer, block number, BLOCK_CYCLES_MAX
+     - 5
+     - a write, a block start or datapath reset, a read request, a block start, a new maximum
+       or a clear
+   * - framer: rx_block_ram and out_half_ram write registers, T2 base, history write data
+     - 4
+     - a new sample, a kept output word, the first T3 slot of a block, a history copy, and the
+       clearing pass for all but the T2 base
+
+The gates of the parameter sets, the slots and the canceller are also open while their reset
+is asserted. The later gates are not: their enables are known from the reset on, and in a
+simulation without delays a register whose gate is open at the edge that releases its reset
+can load its data in that edge. Full scan uses four chains from
 scan_in[3:0] to scan_out[3:0], stitched by location after the first global placement. They
 cover every register of the core_clk, rx_clk and spi_clk domains, about 1,350 registers each at
 W = 12. Within a chain the registers of one clock branch (core_clk, or rx_clk or spi_clk behind
@@ -1430,7 +1477,9 @@ document can show it.
        unbroken run, so some stage above 4 stays valid until the last bin has drained. What is
        lost is the gated edge after the drain that clears the registered write enables. The
        macros, on the ungated clock, then write the last word again at the same address until
-       the next request opens the gate, and no read of that address comes before then.
+       the next T2 or clearing pass opens the gate. T3 of the next block reads that address in
+       the meantime and gets the same word, which the bench cannot tell from a clean read; the
+       canceller's collision assertion, which mutant runs leave out, flags it.
    * - enable of u_spi_regs.u_shadow_gate stuck at 1
      - The shadow set then loads the field named by write_address from write_data on every
        core_clk edge. Both are held registers of the SPI frame logic that change only with the
