@@ -43,8 +43,10 @@ package activity_pkg;
   longint group_events [GROUP_COUNT];
   longint group_unchanged [GROUP_COUNT];
 
-  // register delay lines with a gated clock per word, by path
+  // register arrays with a gated clock per word, by path
   typedef struct {
+    group_t group;
+    string signals;
     int words;
     int bits;
     longint edges;
@@ -144,12 +146,19 @@ package activity_pkg;
                                        unchanged, percent(unchanged, events)));
   endfunction
 
-  function automatic void add_delay_word(string path, int bits, longint edges, longint unchanged);
+  function automatic void add_word(group_t group, string path, string signals, int bits, longint edges,
+                                   longint unchanged);
     word_line_t line;
     if (word_lines.exists(path)) begin
       line = word_lines[path];
     end else begin
-      line = '{default: 0};
+      line.group = group;
+      line.signals = signals;
+      line.words = 0;
+      line.bits = 0;
+      line.edges = 0;
+      line.events = 0;
+      line.unchanged = 0;
     end
     line.words++;
     line.bits += bits;
@@ -157,20 +166,25 @@ package activity_pkg;
     line.events += longint'(bits) * edges;
     line.unchanged += unchanged;
     word_lines[path] = line;
-    group_bits[ENGINE_DELAY_LINES] += bits;
-    group_events[ENGINE_DELAY_LINES] += longint'(bits) * edges;
-    group_unchanged[ENGINE_DELAY_LINES] += unchanged;
+    group_bits[group] += bits;
+    group_events[group] += longint'(bits) * edges;
+    group_unchanged[group] += unchanged;
   endfunction
 
   function automatic void print_report();
     string failures = "";
 
-    // Each word of these lines has its own clock, so clock_edges sums the word clocks' edges.
+    // Each word of these arrays has its own clock, so clock_edges sums the word clocks' edges.
     foreach (word_lines[path]) begin
-      register_lines.push_back($sformatf("ACTIVITY register group=engine_delay_lines path=%s signals=g_buffer.g_word.word[%0d] bits=%0d word_clocks=%0d clock_edges=%0d events=%0d unchanged=%0d unchanged_percent=%s",
-                                         path, word_lines[path].words, word_lines[path].bits, word_lines[path].words,
-                                         word_lines[path].edges, word_lines[path].events, word_lines[path].unchanged,
-                                         percent(word_lines[path].unchanged, word_lines[path].events)));
+      word_line_t line;
+      group_t group;
+      string name;
+      line = word_lines[path];
+      group = line.group;
+      name = group.name();
+      register_lines.push_back($sformatf("ACTIVITY register group=%s path=%s signals=%s[%0d] bits=%0d word_clocks=%0d clock_edges=%0d events=%0d unchanged=%0d unchanged_percent=%s",
+                                         name.tolower(), path, line.signals, line.words, line.bits, line.words,
+                                         line.edges, line.events, line.unchanged, percent(line.unchanged, line.events)));
     end
 
     $display("%s", window_line);
@@ -322,23 +336,27 @@ module activity_register_array
 
 endmodule
 
-// One word of a register delay line, on its own gated clock. The words of a line are reported
+// One word of a register array, on its own gated clock. The words of an array are reported
 // together, as one line of the path that the probe is bound into.
-module activity_delay_word
+module activity_word
   import activity_pkg::*;
 #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter group_t GROUP = ENGINE_DELAY_LINES,
+  parameter string SIGNALS = ""
 ) (
   input logic             clk,
   input logic [WIDTH-1:0] q
 );
 
+  group_t group;
   longint edges = 0;
   longint unchanged = 0;
   logic [WIDTH-1:0] previous;
   bit judged = 1'b0;
 
   initial begin
+    group = place(GROUP, $sformatf("%m"));
     probes++;
   end
 
@@ -357,7 +375,7 @@ module activity_delay_word
     if (judged) begin
       unchanged += WIDTH - $countones(q ^ previous);
     end
-    add_delay_word(target_scope($sformatf("%m")), WIDTH, edges, unchanged);
+    add_word(group, target_scope($sformatf("%m")), SIGNALS, WIDTH, edges, unchanged);
     finish_probe();
   end
 
@@ -387,8 +405,10 @@ module activity_delay_line
     );
   end else begin : g_probe_buffer
     for (genvar i = 0; i < DEPTH; i++) begin : g_probe_word
-      activity_delay_word #(
-        .WIDTH(WIDTH)
+      activity_word #(
+        .WIDTH(WIDTH),
+        .GROUP(ENGINE_DELAY_LINES),
+        .SIGNALS("g_buffer.g_word.word")
       ) u_word (
         .clk(fft_delay_reg.g_buffer.g_word[i].word_clk),
         .q(fft_delay_reg.g_buffer.g_word[i].word)
@@ -402,6 +422,28 @@ module activity_delay_line
     ) u_pointer (
       .clk(clk),
       .q(fft_delay_reg.g_buffer.pointer)
+    );
+  end
+
+endmodule
+
+// Storage words of an asynchronous FIFO, bound into async_fifo. Each word is loaded on its own
+// gated clock, only by a write into it.
+module activity_fifo_words
+  import activity_pkg::*;
+#(
+  parameter int WIDTH = 1,
+  parameter int DEPTH = 1
+);
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_probe_word
+    activity_word #(
+      .WIDTH(WIDTH),
+      .GROUP(FIFO_WRITE_SIDE),
+      .SIGNALS("g_word.word")
+    ) u_word (
+      .clk(async_fifo.g_word[i].word_clk),
+      .q(async_fifo.g_word[i].word)
     );
   end
 
@@ -490,7 +532,9 @@ module activity_core
   // canceller memories
   input logic       t1_request,
   input logic       bin_request,
-  input logic       bin_read_enable,
+  input logic       spectrum_read_enable,
+  input logic       coef_read_enable,
+  input logic       power_read_enable,
   input logic       bin_data_valid,
   input logic       bin_data_update,
   input logic       bin_data_bypass,
@@ -641,8 +685,10 @@ module activity_core
     write_valid_now[COEF] = write_back_valid && write_back_update;
     write_enable_now[POWER] = power_write_enable;
     write_valid_now[POWER] = write_back_valid && write_back_update;
+    read_enable_now[SPECTRUM] = spectrum_read_enable;
+    read_enable_now[COEF] = coef_read_enable;
+    read_enable_now[POWER] = power_read_enable;
     for (int m = SPECTRUM; m <= POWER; m++) begin
-      read_enable_now[m] = bin_read_enable;
       read_valid_now[m] = bin_request;
     end
     read_used_now[SPECTRUM] = bin_data_valid && (bin_data_update || bin_data_bypass);
@@ -789,7 +835,9 @@ bind ocr_core activity_core u_activity_core (
   .history_write_enable(u_framer.history_write_enable),
   .t1_request(u_canceller.t1_request),
   .bin_request(u_canceller.bin_request),
-  .bin_read_enable(u_canceller.valid[1]),
+  .spectrum_read_enable(u_canceller.spectrum_ram.read_enable),
+  .coef_read_enable(u_canceller.coef_ram.read_enable),
+  .power_read_enable(u_canceller.power_ram.read_enable),
   .bin_data_valid(u_canceller.valid[3]),
   .bin_data_update(u_canceller.update[3]),
   .bin_data_bypass(u_canceller.bypass[3]),
@@ -806,12 +854,21 @@ bind ocr_core activity_core u_activity_core (
 // clocks
 bind ocr_core activity_clock #(.NAME("core_clk")) u_activity_core_clk (.clk(clk));
 bind canceller activity_clock #(.NAME("canceller_gated_clk"), .GATED(1'b1)) u_activity_gated_clk (.clk(gated_clk));
+bind canceller activity_clock #(.NAME("spectrum_clk"), .GATED(1'b1)) u_activity_spectrum_clk (.clk(spectrum_clk));
 bind framer activity_clock #(.NAME("rx_write_clock"), .GATED(1'b1)) u_activity_rx_write_clock (.clk(rx_write_clock));
 bind framer activity_clock #(.NAME("out_write_clock"), .GATED(1'b1)) u_activity_out_write_clock (.clk(out_write_clock));
+bind framer activity_clock #(.NAME("base_clk"), .GATED(1'b1)) u_activity_base_clk (.clk(base_clk));
+bind framer activity_clock #(.NAME("history_data_clk"), .GATED(1'b1)) u_activity_history_data_clk (.clk(history_data_clk));
 bind sequencer activity_clock #(.NAME("slot0_clock"), .GATED(1'b1)) u_activity_slot0_clock (.clk(slot0_clock));
 bind sequencer activity_clock #(.NAME("slot1_clock"), .GATED(1'b1)) u_activity_slot1_clock (.clk(slot1_clock));
+bind sequencer activity_clock #(.NAME("number_clk"), .GATED(1'b1)) u_activity_number_clk (.clk(number_clk));
+bind sequencer activity_clock #(.NAME("max_clk"), .GATED(1'b1)) u_activity_max_clk (.clk(max_clk));
 bind spi_regs activity_clock #(.NAME("shadow_clk"), .GATED(1'b1)) u_activity_shadow_clk (.clk(shadow_clk));
 bind spi_regs activity_clock #(.NAME("pending_clk"), .GATED(1'b1)) u_activity_pending_clk (.clk(pending_clk));
+bind spi_regs activity_clock #(.NAME("active_clk"), .GATED(1'b1)) u_activity_active_clk (.clk(active_clk));
+bind spi_regs activity_clock #(.NAME("scratch_clk"), .GATED(1'b1)) u_activity_scratch_clk (.clk(scratch_clk));
+bind spi_regs activity_clock #(.NAME("block_count_clk"), .GATED(1'b1)) u_activity_block_count_clk (.clk(block_count_clk));
+bind spi_regs activity_clock #(.NAME("read_clk"), .GATED(1'b1)) u_activity_read_clk (.clk(read_clk));
 bind rx_port activity_clock #(.NAME("rx_clk"), .RX_REFERENCE(1'b1)) u_activity_rx_clk (.clk(rx_clk));
 bind rx_port activity_clock #(.NAME("rx_clk_falling")) u_activity_rx_clk_falling (.clk(rx_clk_n));
 bind spi_slave activity_clock #(.NAME("spi_clk")) u_activity_spi_clk (.clk(spi_clk));
@@ -844,15 +901,16 @@ bind fft_delay_reg activity_delay_line #(.WIDTH(2 * W), .DEPTH(DEPTH)) u_activit
 `ACTIVITY_REGISTERS(sram_1p_512x32, read_data, SRAM_READ_DATA, clk, {read_data})
 `ACTIVITY_REGISTERS(fft_delay_sram, write_data, DELAY_WRITE_DATA, clk, {write_data})
 
-// canceller, all on its gated clock
+// canceller pipeline and spectrum write, each on its own gated clock
 `ACTIVITY_REGISTERS(canceller, pipeline, CANCELLER, gated_clk, {valid, bin})
 `ACTIVITY_ARRAY(canceller, odd_block, CANCELLER, gated_clk, odd_block)
 `ACTIVITY_ARRAY(canceller, update, CANCELLER, gated_clk, update)
 `ACTIVITY_ARRAY(canceller, bypass, CANCELLER, gated_clk, bypass)
 `ACTIVITY_ARRAY(canceller, use_channel1, CANCELLER, gated_clk, use_channel1)
+`ACTIVITY_ARRAY(canceller, read_x, CANCELLER, gated_clk, read_x)
 `ACTIVITY_ARRAY(canceller, ref_re, CANCELLER, gated_clk, ref_re)
 `ACTIVITY_ARRAY(canceller, ref_im, CANCELLER, gated_clk, ref_im)
-`ACTIVITY_REGISTERS(canceller, spectrum_write, CANCELLER, gated_clk,
+`ACTIVITY_REGISTERS(canceller, spectrum_write, CANCELLER, spectrum_clk,
                     {spectrum_write_enable, spectrum_write_address, spectrum_write_data})
 `ACTIVITY_ARRAY(canceller, x_re, CANCELLER, gated_clk, x_re)
 `ACTIVITY_ARRAY(canceller, x_im, CANCELLER, gated_clk, x_im)
@@ -880,19 +938,20 @@ bind fft_delay_reg activity_delay_line #(.WIDTH(2 * W), .DEPTH(DEPTH)) u_activit
 `ACTIVITY_REGISTERS(framer, playback, FRAMER, clk,
                     {out_write_enable, play_count, play_pipe, copy_active, copy_half, copy_read_index, copy_write_index,
                      copy_pipe, out_read_enable, out_read_address})
-`ACTIVITY_REGISTERS(framer, history, FRAMER, clk,
-                    {t2_base, history_enable, history_write_enable, history_address, history_write_data})
+`ACTIVITY_REGISTERS(framer, history, FRAMER, clk, {history_enable, history_write_enable, history_address})
+`ACTIVITY_REGISTERS(framer, history_base, FRAMER, base_clk, {t2_base})
+`ACTIVITY_REGISTERS(framer, history_write, FRAMER, history_data_clk, {history_write_data})
 
 // sequencer
 `ACTIVITY_REGISTERS(sequencer, schedule, SEQUENCER, clk,
-                    {clearing, clear_address, pending_samples, started, spacing_met, block_start, block_number,
-                     since_start})
-`ACTIVITY_REGISTERS(sequencer, status, SEQUENCER, clk,
-                    {new_cycles, block_cycles, block_cycles_max, load_slot, play_armed, playing})
+                    {clearing, clear_address, pending_samples, started, spacing_met, block_start, since_start})
+`ACTIVITY_REGISTERS(sequencer, number, SEQUENCER, number_clk, {block_number})
+`ACTIVITY_REGISTERS(sequencer, status, SEQUENCER, clk, {new_cycles, block_cycles, load_slot, play_armed, playing})
+`ACTIVITY_REGISTERS(sequencer, maximum, SEQUENCER, max_clk, {block_cycles_max})
 `ACTIVITY_REGISTERS(sequencer, slot0, SEQUENCER, slot0_clock, {param_slot0})
 `ACTIVITY_REGISTERS(sequencer, slot1, SEQUENCER, slot1_clock, {param_slot1})
 
-// rx port: rx_clk and its falling edge, and the core_clk side of the FIFOs
+// rx port and the FIFOs, each FIFO word on its own gated clock
 `ACTIVITY_REGISTERS(rx_port, capture, RX_PORT, rx_clk, {rail_high, frame_high, i_rail, i_valid, overflow_toggle})
 `ACTIVITY_REGISTERS(rx_port, launch, RX_PORT, rx_clk,
                     {q_next, rx_active, dac_started, underflow_toggle, dac_word, fall_bits, frame_bit})
@@ -902,19 +961,22 @@ bind fft_delay_reg activity_delay_line #(.WIDTH(2 * W), .DEPTH(DEPTH)) u_activit
 `ACTIVITY_REGISTERS(ddr_in, fall, RX_PORT, rx_clk_n, {fall_q})
 `ACTIVITY_REGISTERS(ddr_out, rise, RX_PORT, rx_clk, {rise_q})
 `ACTIVITY_REGISTERS(ddr_out, fall, RX_PORT, rx_clk_n, {fall_q})
-`ACTIVITY_ARRAY(async_fifo, storage, FIFO_WRITE_SIDE, write_clk, storage)
+bind async_fifo activity_fifo_words #(.WIDTH(WIDTH), .DEPTH(1 << DEPTH_LOG2)) u_activity_words ();
 `ACTIVITY_REGISTERS(async_fifo, write_pointer, FIFO_WRITE_SIDE, write_clk, {write_pointer, write_gray})
 `ACTIVITY_REGISTERS(async_fifo, read_pointer, FIFO_READ_SIDE, read_clk, {read_pointer, read_gray})
 `ACTIVITY_REGISTERS(sync_2ff, stages, SYNCHRONIZER, clk, {stage1, q})
 
 // register file on core_clk and its gated clocks, frame logic on spi_clk
-`ACTIVITY_REGISTERS(spi_regs, registers, SPI_REGS, clk,
-                    {toggle_previous, control, scratch, commit_pending, active_params, applied_block})
+`ACTIVITY_REGISTERS(spi_regs, registers, SPI_REGS, clk, {toggle_previous, control, commit_pending})
+`ACTIVITY_REGISTERS(spi_regs, scratch, SPI_REGS, scratch_clk, {scratch})
+`ACTIVITY_REGISTERS(spi_regs, active, SPI_REGS, active_clk, {active_params, applied_block})
 `ACTIVITY_REGISTERS(spi_regs, reset_sequence, SPI_REGS, clk,
                     {reset_state, fence, rx_enable, core_fifo_clear, dp_rst_n, rx_reset_n, rx_in_reset})
 `ACTIVITY_REGISTERS(spi_regs, status, SPI_REGS, clk,
                     {dac_underflow_sticky, adc_overflow_sticky, saturation_flags, rx_sat_sticky, ref_sat_sticky,
-                     inv_sat_sticky, cancel_sat_sticky, out_sat_sticky, block_count, read_data})
+                     inv_sat_sticky, cancel_sat_sticky, out_sat_sticky})
+`ACTIVITY_REGISTERS(spi_regs, block_count, SPI_REGS, block_count_clk, {block_count})
+`ACTIVITY_REGISTERS(spi_regs, read_answer, SPI_REGS, read_clk, {read_data})
 `ACTIVITY_REGISTERS(spi_regs, shadow, SPI_REGS, shadow_clk, {shadow})
 `ACTIVITY_REGISTERS(spi_regs, pending, SPI_REGS, pending_clk, {pending})
 `ACTIVITY_REGISTERS(spi_slave, frame, SPI_FRAME, spi_clk,
