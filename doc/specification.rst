@@ -1280,17 +1280,20 @@ drives.
      - the load of that slot at a block start
    * - SCRATCH, BLOCK_COUNT, read answer, block number, BLOCK_CYCLES_MAX
      - 5
-     - a write, a block start or datapath reset, a read request, a block start, a new maximum
-       or a clear
+     - a write, a block start or the datapath reset, a read request, every block start after
+       the first, a new maximum or a clear
    * - framer: rx_block_ram and out_half_ram write registers, T2 base, history write data
      - 4
      - a new sample, a kept output word, the first T3 slot of a block, a history copy, and the
        clearing pass for all but the T2 base
 
-The gates of the parameter sets, the slots and the canceller are also open while their reset
-is asserted. The later gates are not: their enables are known from the reset on, and in a
-simulation without delays a register whose gate is open at the edge that releases its reset
-can load its data in that edge. Full scan uses four chains from
+The gates of the shadow and pending sets, the slots and the canceller are also open while their
+reset is asserted. The gates added in release 2.0 are not (BLOCK_COUNT's only through the
+datapath reset, which it clears on): their enables are known from the reset on. A bench that
+releases the reset itself at a clock edge would otherwise let a register behind an open gate
+load its data in that edge, where the chip releases every reset from a register. In a two-state
+simulation that starts with the reset already low, a register behind such a gate keeps its
+random start value until its gate first opens, since neither a clock nor a reset edge reaches it. Full scan uses four chains from
 scan_in[3:0] to scan_out[3:0], stitched by location after the first global placement. They
 cover every register of the core_clk, rx_clk and spi_clk domains, about 1,350 registers each at
 W = 12. Within a chain the registers of one clock branch (core_clk, or rx_clk or spi_clk behind
