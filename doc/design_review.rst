@@ -401,3 +401,107 @@ simulation; the M2 windows for back-to-back transforms, the last transform befor
 four-state reset check with all gates known after reset; equivalence of the final netlist.
 Not checked by the review: the capture cycle of scan, glitch power, and the sign-off's other
 checks on the 2.0 layout, which the run records give.
+
+Review of the second round
+==========================
+
+The measures M4 to M9 of the second round (Maewo-OCR release 2.0: the power plan, section Second
+round) were reviewed on their RTL before it was committed, in two parts. The canceller's measures
+M4 and M5 were worked through its unit bench, which was extended for them from the specification:
+both gates' edges counted cycle by cycle, the RAM reads per bin class, blocks with empty and
+overlapping channels, and random start values. Each new check was seen to fail on a deliberately
+broken copy of the RTL (sixteen faults, among them the old pipeline enable and reads on valid[1]).
+The other measures were run side by side with the RTL of release 2.0 on the same random inputs,
+with every output compared in every cycle, in the two-state and the four-state simulator:
+sequencer, spi_regs and framer with random resets and datapath resets (400,000 to 2.4 million
+cycles each), both FIFO directions with clears, the three SRAM wrappers, and the delay lines at
+every depth. Three deliberate faults were caught by that comparison. The core and periphery unit
+benches, the four-state reset check of the RTL and the scan shift simulation of the placed netlist
+were run as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 9 24 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Status
+     - Fix
+     - Covered by
+   * - Q1
+     - M9's read register clocked in every cycle holds the same word, since the macro holds its
+       output between reads, so its mutant read_done stuck at 1 changes no output. No bench can
+       catch it, the sign-off's proof cuts the macro out, and the default draw took it: 25 of
+       30 caught, one under the bar.
+     - serious
+     - closed
+     - M9 is not adopted (Maewo-OCR run record 19).
+     - the mutant check of the sign-off on the RTL of trials e12 and e13
+   * - Q2
+     - The first power and mutant runs of the complete RTL were built before the last edit of
+       spi_regs and sequencer (the reset terms of their new gates), so they did not cover the
+       RTL under review.
+     - moderate
+     - fixed
+     - Trial e13 and the record run are built from the committed RTL.
+     - Maewo-OCR run records 19 and 20
+   * - Q3
+     - The specification said that the parameter sets' gates stay open in reset; the active
+       set's new gate does not, and BLOCK_COUNT's opens through the datapath reset.
+     - minor
+     - fixed
+     - The specification names which gates stay open in reset.
+     - none (document)
+   * - Q4
+     - In a two-state simulation that starts with the reset already low, a register behind a
+       new gate keeps its random start value until the gate first opens (core unit bench with
+       random start values: block 0 started with number 56041). The four-state simulator and
+       silicon reset it.
+     - minor
+     - accepted
+     - The specification states it. The chip bench and the unit benches drive a reset edge.
+     - the core unit bench, four-state runs
+   * - Q5
+     - The rx_port unit bench pushed DAC samples from a process at the clock edge. Verilator let
+       the FIFO's write pointer see that push in the same edge and the gated word one edge
+       later, so a sample was skipped in the bench only.
+     - minor
+     - fixed
+     - The bench drives its pushes 0.1 ns after the edge. With register-driven enables the
+       gated word and the pointer act on the same edge in all three simulators.
+     - ``tests/unit/periphery/run_unit.sh``
+   * - Q6
+     - The specification's survivor entry for pipeline_busy stuck at 0 said the next request
+       reopens the canceller's gate; T1 no longer does, so T3 reads the word that the drained
+       pipeline keeps rewriting.
+     - minor
+     - fixed
+     - The entry says what the closed T1 clock changes; the canceller unit bench now catches
+       that mutant.
+     - ``tests/unit/canceller/run.sh``
+   * - Q7
+     - The canceller's comment said that its pipeline holds through T1. At the shortest block
+       spacing the 11-cycle drain overlaps the first two T1 words, which then enter the first
+       stage (no bin is valid).
+     - minor
+     - fixed
+     - The comment says the pipeline holds once it has drained.
+     - the canceller unit bench at the design's block spacing
+   * - Q8
+     - The history write data's gate stuck open is invisible at the framer's outputs (no
+       mismatch in the side-by-side run), like M9's, so that mutant would survive if drawn.
+     - minor
+     - accepted
+     - Not drawn by the default draw; listed among the weaknesses.
+     - none
+
+Cases worked and found sound: each new enable against the old load condition, including a
+BLOCK_CYCLES_MAX clear in the cycle of a new maximum, BLOCK_COUNT under the datapath reset and
+the block number at the first start after each reset; a FIFO write into the word that the read
+side selects, pointer clears, full and empty; zero-delay races with register-driven enables,
+where gated registers take the values from before the edge in all three simulators; scan shift,
+with all gates' test inputs traced to scan_en; no new clock-domain crossing (the SCRATCH and
+BLOCK_CYCLES_MAX gates decode the held SPI address as the shadow set's gate does, under the same
+max-delay constraint). Not checked by the review: the full chip bench and the sign-off, which the
+run records give.

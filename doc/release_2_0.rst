@@ -136,6 +136,70 @@ The review of this plan (Maewo-OCR design review, section Release 2.0 review) ch
   configuration stays as it was set before the first layout.
 - F2's lead is held by a skew budget against the latest register, not the median alone.
 
+Second round
+============
+
+Run 17 left 73.56 mW against the goal of 66.0 mW. Its power by unit (run 17, Maewo-OCR run
+record 17) pointed at three causes that the first round had not touched. The canceller's gate
+was open for T1 as well as T2, so its whole datapath worked on the received transform for 256
+cycles a block while only the spectrum write needed that clock. About 650 flip-flops with load
+enables (FIFO words, parameter sets, counters and status registers) were clocked on every core
+cycle, at about 4.6 uW each where a flip-flop that moves takes 7 to 8 uW. And the word flops of
+the register delay lines, though gated, still took 2.5 uW each from their data pins, which saw
+the line's write bus change every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 14 36
+
+   * - Id
+     - Measure
+     - Expected
+     - Gained at global route (flow trials, Maewo-OCR run record 19)
+   * - M4
+     - Canceller pipeline gate closed through T1; a gate of its own for the spectrum write
+     - -3.5 mW
+     - -4.39 mW for M4 and M5 together, the canceller with its RAMs from 14.33 to 9.94 mW
+   * - M5
+     - coef_ram and power_ram read only for bins that update, spectrum_ram for those and for
+       bypassed bins, zero in place of unread data
+     - -0.6 mW
+     - (with M4)
+   * - M6
+     - A clock gate per word of the ADC and DAC FIFOs
+     - -0.9 mW
+     - rx_port from 2.25 to 1.30 mW
+   * - M7
+     - Gates for the rarely loaded registers: active parameter set with APPLIED_BLOCK, SCRATCH,
+       BLOCK_COUNT, read answer, block number, BLOCK_CYCLES_MAX, T2 base, history write data
+     - -1.1 mW
+     - spi_regs from 1.39 to 0.36 mW, sequencer and framer -0.27 mW
+   * - M8
+     - Write bus of each register delay line split per pair of words, held at zero outside the
+       pair being written
+     - -1.8 to -2.5 mW
+     - register delay lines from 5.87 mW (trial e9) to 4.05 mW (trial e13); their clock tree
+       share moves by up to 0.3 mW between layouts
+   * - M9
+     - SRAM read registers clocked only in the cycle after a read
+     - -0.65 mW
+     - about -0.5 mW; not adopted, see below
+
+Two steps were tried and left out:
+
+- Synthesis's own clock gating, which would have gated the load enables without an RTL change,
+  put gates on 36 bits of the rx_clk domain only, where the same RTL synthesized as ocr_core
+  alone got 58 gates for 271 bits. The cause in the chip was not found, so the gates of M6 and
+  M7 are written in the RTL as the earlier ones were.
+- M9 was built (flow trial e12, 64.32 mW at global route) and taken out. The macro holds its
+  output from one read to the next, so a read register clocked in every cycle holds the same
+  word, and its mutant ``read_done`` stuck at 1 changes no output. The sign-off's proof cuts the
+  macro out and cannot show that, the locked bench cannot catch it, and the default draw took
+  it (25 of 30 caught, against a bar of 26). The saving is listed as not taken.
+
+Groups of four words were tried before pairs in M8 (flow trial e11); pairs gained another 0.45
+mW for twice the AND gates (about 700 in all).
+
 Targets
 =======
 
