@@ -116,7 +116,7 @@ reason = "Gray pointers of the ADC and DAC FIFOs, the FIFO event toggles, the fe
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_rx_port.u_adc_fifo.storage", "u_rx_port.u_dac_fifo.storage"]
+from = ["u_rx_port.u_adc_fifo.g_word[*].word", "u_rx_port.u_dac_fifo.g_word[*].word"]
 reason = "FIFO words, read only after the synchronized write pointer shows them"
 
 [[crossing]]
