@@ -25,6 +25,8 @@ run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) ho
 16    sign-off of 2.0, FAIL (o)    50a2f66     +0.194     0         +0.052    510       n/a        0      1602.7 sq.  `16 <16-signoff-2-0.rst>`_
 17    record of 2.0, OPEN (p)      4a72fb7     +0.204     0         +0.063    658       n/a        0      1602.7 sq.  `17 <17-record-2-0.rst>`_
 18    release run of 2.0, FAIL (q) dee140e     +0.204     0         +0.063    658       n/a        0      1602.7 sq.  `18 <18-release-run-2-0.rst>`_
+19    flow trials, routing (r)     3e4ed42     +0.098     0         -0.000    631       n/a        n/a    1602.7 sq.  `19 <19-power-second-round.rst>`_
+20    record of 2.0, FAIL (s)      40cff6e     +0.094     0         +0.065    647       n/a        0      1602.7 sq.  `20 <20-record-2-0.rst>`_
 ===== ============================ =========== ========== ========= ========= ========= ========== ====== =========== ========
 
 (a) core_clk with ideal clocks. The DDR port groups are not judged before the tree.
@@ -60,3 +62,8 @@ run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) ho
     of runs/signoff.csv.
 (q) ``make signoff-release`` from a clean checkout with an empty build: 30 checks passed, the
     layout of run 17 to the byte; the open power goal fails under the release bars.
+(r) the measures of the second round on the RTL of 3e4ed42, ``--only power,slack`` on the routed
+    DEF; the row gives trial e13, 65.54 mW, whose RTL is that of commit 57a59fb.
+(s) ``make signoff THREADS=6 SIGNOFF_ARGS=--record``: 29 checks passed, the power goal among them
+    (65.54 mW); crossings failed on the FIFO words' old names in the crossing list, and passed on
+    the same layout once they were mended; the figures of runs/signoff.csv.
