@@ -27,6 +27,7 @@ run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) ho
 18    release run of 2.0, FAIL (q) dee140e     +0.204     0         +0.063    658       n/a        0      1602.7 sq.  `18 <18-release-run-2-0.rst>`_
 19    flow trials, routing (r)     3e4ed42     +0.098     0         -0.000    631       n/a        n/a    1602.7 sq.  `19 <19-power-second-round.rst>`_
 20    record of 2.0, FAIL (s)      40cff6e     +0.094     0         +0.065    647       n/a        0      1602.7 sq.  `20 <20-record-2-0.rst>`_
+21    release 2.0, PASS (t)        085a303     +0.094     0         +0.065    647       n/a        0      1602.7 sq.  `21 <21-release-2-0.rst>`_
 ===== ============================ =========== ========== ========= ========= ========= ========== ====== =========== ========
 
 (a) core_clk with ideal clocks. The DDR port groups are not judged before the tree.
@@ -67,3 +68,5 @@ run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) ho
 (s) ``make signoff THREADS=6 SIGNOFF_ARGS=--record``: 29 checks passed, the power goal among them
     (65.54 mW); crossings failed on the FIFO words' old names in the crossing list, and passed on
     the same layout once they were mended; the figures of runs/signoff.csv.
+(t) ``make signoff-release THREADS=6`` from a clean checkout with an empty build: SIGNOFF PASS,
+    31 checks passed, the layout of run 20 to the byte.

@@ -10,64 +10,74 @@ STATUS whether the transforms, the canceller or the output clamped a value. The 
 level, `maewo_ocr`, with its pad ring, about 35,000 cells and nine SRAMs, and its core clock runs
 at 115 MHz.
 
-<img src="runs/17-final.png" width="300" alt="final layout of release 2.0, run 17">
+<img src="runs/20-final.png" width="300" alt="final layout of release 2.0, run 20">
 
-The final layout of release 2.0 (run 17): the nine SRAMs in their four rows, the pad ring with
+The final layout of release 2.0 (run 20): the nine SRAMs in their four rows, the pad ring with
 the ADC lanes on the west edge and the DAC lanes on the east, where the spine's east macros
 stand back from the edge for the DAC launch row, and the routing.
 
-**Main: release 2.0, not signed off.** Release 2.0 is the next base-layer version: the function
-of release 1.1, the same pins, pads, registers and targets, and a new implementation that
-recovers power. Its record run 17 (`make signoff SIGNOFF_ARGS=--record THREADS=8` on commit
-4a72fb7) passed 28 checks of the sign-off and the project's scan shift, reset, lane and clock
-scripts; rebuilt failed there only because the committed views were still those of 1.0, and it
-passes on the same layout with run 17's views committed (commit dee140e). The power goal, 73.56
-mW against at most 66.0 mW, stays open in `tb/pending`, so release 2.0 is not signed off: the
-release run 18 from a clean checkout of commit dee140e with an empty `build/` (`make
-signoff-release THREADS=8`, 42 minutes) rebuilt the layout of run 17 to the byte and passed 30
-checks, rebuilt and record among them, and the project's scripts, and failed only the goals
-check on the open power goal. The goal was set on the 76.56 mW of release 1.1. The review of the plan found that
-the sign-off's power figure counted each SRAM access from two enable pins of one net as two
-independent events, which read the memories low by about 7 mW; 2.0 ties one of the two pins,
-and the RTL of 1.1 with the same wrappers takes 83.44 mW. On that basis 2.0 saves 9.9 mW
-(11.8%). Figures below are from run 17 on commit 4a72fb7 unless a row says otherwise.
+**Main: release 2.0 (commit 085a303): signed off.** Release 2.0 is the next base-layer version:
+the function of release 1.1, the same pins, pads, registers and targets, and a new
+implementation that recovers power. The release run 21 from a clean checkout of commit 085a303
+with an empty `build/` (`make signoff-release THREADS=6`, 44 minutes) ended SIGNOFF PASS under
+the sign-off command's release bars, 31 checks passed, with the power goal met at 65.54 mW
+against at most 66.0 mW. It rebuilt the layout of run 20 to the byte (final DEF SHA-256
+0c3991225316d08c), and the project's scan shift, four-state reset, lane table and clock report
+scripts passed on it ([runs/21-release-2-0.rst](runs/21-release-2-0.rst)).
 
-| Target of release 2.0 | Limit | Run 17 | Release 1.1 |
+Its record run 20 (`make signoff THREADS=6 SIGNOFF_ARGS=--record` on commit 40cff6e) passed 29
+checks of the sign-off, the power goal among them at 65.54 mW against at most 66.0 mW, and the
+project's scan shift, reset, lane and clock scripts. It failed crossings only because the
+crossing list still named the FIFO words by their old registers; with the names mended (commit
+b701bfc) the check passes on the same layout. Release 2.0 is built with `THREADS=6`: the flow
+repeats exactly at a fixed thread count, and this count gave the layout that the second round
+was measured on (run 19). The goal of 66.0 mW was set on the 76.56 mW of release 1.1, which
+counted each SRAM access from two enable pins of one net as two independent events and read the
+memories low by about 7 mW; 2.0 ties one of the two pins, and the RTL of 1.1 with the same
+wrappers takes 83.44 mW. Against that, 2.0 saves 17.9 mW (21.4%). Figures below are from run 20
+on commit 40cff6e unless a row says otherwise.
+
+| Target of release 2.0 | Limit | Run 20 | Release 1.1 |
 |---|---|---|---|
-| Power, workload run, typical corner (sign-off goal) | at most 66.0 mW | 73.56 mW: open | 76.56 mW; 83.44 mW counted as in 2.0 (run 16) |
-| Setup, both modes, three corners | met | +0.204 ns | +0.234 ns |
-| Hold, every mode and corner | met | +0.063 ns | +0.090 ns |
+| Power, workload run, typical corner (sign-off goal) | at most 66.0 mW | 65.54 mW | 76.56 mW; 83.44 mW counted as in 2.0 (run 16) |
+| Setup, both modes, three corners | met | +0.094 ns (dac_data[0]'s late end) | +0.234 ns |
+| Hold, every mode and corner | met | +0.065 ns | +0.090 ns |
 | Block time, latency | 840 cycles, 26 us | 837 cycles; 22.563 to 24.501 us | the same |
-| ADC lanes, both corners | 0.8 ns setup and hold, 0.5 ns spread | met; least slack beyond 0.8 ns 0.756 ns, spread 0.273 ns | met |
-| DAC lanes, both corners | -0.5 to +1.5 ns; no less slack than 1.1 | met; least slack 0.151 ns early, 0.142 ns late (dac_data[0]): late side missed | 0.147 ns early, 0.170 ns late |
-| Clock insertion | at most 3.5 ns | 2.15 ns core_clk, 2.54 ns rx_clk falling, slow corner | 2.23 ns, 2.31 ns |
-| Skew over all sinks, SRAM clock pins and gated leaves included | 0.6 ns core_clk, 0.5 ns rx_clk | 0.275 ns core_clk, 0.176 ns rx_clk, slow corner | 0.279 ns, 0.223 ns |
+| ADC lanes, both corners | 0.8 ns setup and hold, 0.5 ns spread | met; least slack beyond 0.8 ns 0.330 ns, spread 0.460 ns | met |
+| DAC lanes, both corners | -0.5 to +1.5 ns; no less slack than 1.1 | met; least slack 0.161 ns early, 0.024 ns late (dac_data[0]): late side missed | 0.147 ns early, 0.170 ns late |
+| Clock insertion | at most 3.5 ns | 2.41 ns core_clk, 2.30 ns rx_clk falling, slow corner | 2.23 ns, 2.31 ns |
+| Skew over all sinks, SRAM clock pins and gated leaves included | 0.6 ns core_clk, 0.5 ns rx_clk | 0.359 ns core_clk, 0.213 ns rx_clk, slow corner | 0.279 ns, 0.223 ns |
 | Outline, pads, pad order and sides | as 1.1 | as 1.1; the pin list differs only in its header | |
-| Static IR drop | at most 3% | 0.35% | 0.38% |
-| DRC, LVS | clean | 0 markers (591 rules with density), LVS clean | clean |
-| Hold buffers (project's count) | at most 500 | 658 (560 reach SRAM inputs): missed | 855 |
-| Cell area | recorded | 713,023 um2 | 692,622 um2 |
+| Static IR drop | at most 3% | 0.31% | 0.38% |
+| DRC, LVS | clean | 0 markers (with density), LVS clean | clean |
+| Hold buffers (project's count) | at most 500 | 647 (539 reach SRAM inputs): missed | 855 |
+| Cell area | recorded | 720,838 um2 | 692,622 um2 |
 | Mutants caught | 85% of 30, 70% of 20 | 26 of 30 and 19 of 20 | 26 of 30, 19 of 20 |
 
 Power by group, before and after, on the same workload at the typical corner:
 
-| Group | 1.1 (run 14) | 1.1 RTL, accesses on one enable (run 16) | 2.0 (run 17) |
-|---|---|---|---|
-| Registers | 28.44 | 28.53 | 21.46 |
-| SRAM macros | 17.20 | 24.28 | 21.73 |
-| Pads | 14.11 | 14.11 | 14.12 |
-| Combinational and hold buffers | 8.74 | 8.66 | 9.60 |
-| Clock tree and clock gates | 8.06 | 7.86 | 6.64 |
-| Total | 76.56 | 83.44 | 73.56 |
+| Group | 1.1 (run 14) | 1.1 RTL, accesses on one enable (run 16) | 2.0 first round (run 17) | 2.0 (run 20) |
+|---|---|---|---|---|
+| Registers | 28.44 | 28.53 | 21.46 | 15.70 |
+| SRAM macros | 17.20 | 24.28 | 21.73 | 21.13 |
+| Pads | 14.11 | 14.11 | 14.12 | 14.12 |
+| Combinational and hold buffers | 8.74 | 8.66 | 9.60 | 8.67 |
+| Clock tree and clock gates | 8.06 | 7.86 | 6.64 | 5.93 |
+| Total | 76.56 | 83.44 | 73.56 | 65.54 |
 
-The measures ([doc/release_2_0.rst](doc/release_2_0.rst), the review in
-[doc/design_review.rst](doc/design_review.rst), runs 14 to 17): the engine's register delay
-lines became circular buffers with a clock gate on every word (13.93 to 5.85 mW with their clock
-share); the two delay SRAMs enable their ports only for the 768 accesses a block that
-transforms need instead of 920 (14.5 to 12.0 mW with their wrappers, counted as in 2.0); smaller
+The measures ([doc/release_2_0.rst](doc/release_2_0.rst), the reviews in
+[doc/design_review.rst](doc/design_review.rst), runs 14 to 20). First round: the engine's
+register delay lines became circular buffers with a clock gate on every word; the two delay SRAMs
+enable their ports only for the 768 accesses a block that transforms need instead of 920; smaller
 cells on paths with slack after the last setup repair; SRAM clocks tapped from higher up the tree
 within a skew budget; scan chains that keep each gate's flops together; and the DAC launch row,
-which puts every lane's launch cells beside its pad.
+which puts every lane's launch cells beside its pad. Second round: the canceller's pipeline clock
+stays closed through T1, with a gate of its own for the spectrum write (the canceller and its
+RAMs from 14.33 to 9.94 mW); its RAMs are read only for bins that use them; each word of both
+FIFOs and the rarely loaded registers (parameter sets, counters, status) have gates; and each
+register delay line's write bus is split per pair of words, so that words that are not written
+see no data move (5.83 to 4.05 mW). Gating the SRAM read registers saved about 0.5 mW and was not
+adopted: its mutant cannot be caught and the draw took it (run 19).
 
 **Release 1.1 (commit 82672ef, tag v1.1): signed off.** It adds five sticky saturation
 bits to STATUS as a functional ECO on the routed layout of release 1.0, which keeps its ports,
@@ -173,37 +183,48 @@ the lane table of the release layout are kept in `doc/`.
 
 The sign-off command (`signoff`, installed on the build machine) is the project's sign-off, and
 only its SIGNOFF PASS counts. Releases 1.0 and 1.1 passed their release runs with nothing open.
-Release 2.0 is not signed off. Open items are listed in `tb/pending`, the one list of open items
-that the sign-off command reads (a locked file whose only locked row leaves any item free to be
-listed; the sign-off refuses a second list in `signoff/pending`).
+Release 2.0 passed its release run 21 with nothing open. Open items go in `tb/pending`, the one
+list of open items that the sign-off command reads (a locked file whose only locked row leaves any item free to be listed; the sign-off
+refuses a second list in `signoff/pending`). It lists none.
 
-Open in release 2.0:
+Targets of release 2.0 that the sign-off does not judge, and weaknesses, from run 20:
 
-- The power goal: 73.56 mW against 66.0 mW (`tb/pending`). The memories take 21.7 mW with
-  every access needed by the schedule, the board's 8 pF DAC loads 14.1 mW. Gating of the engine's
-  stage pair registers (M3, 0.4 to 0.9 mW) was built and taken out, because its stuck-open
-  mutants survive the locked testbench and the draw fell to 24 of 30, under the bar of 85%.
+- Hold buffers: 647 against the 500 aimed for (855 in 1.1); 539 of the chains reach SRAM inputs.
+  The SRAM clock taps that met part of the SRAM input hold gave up most of their lead to the skew
+  budget after run 16 failed the clock report with 0.717 ns.
+- dac_data[0] keeps 0.024 ns (rising) and 0.043 ns (falling) of late slack at the slow corner,
+  against the 0.170 ns of 1.1, though every lane meets its window at both corners. Lanes 0 to 2
+  leave later than lanes 3 to 5, and the flow's timing repair put two inverter pairs (0.18 ns) in
+  lane 0's path; the lane cells are kept out of repair at the clock stage but not after it.
+- The ADC lanes' data-minus-clock spread is 0.460 ns against the limit of 0.5 ns (0.273 ns in run
+  17), and their least slack beyond the 0.8 ns is 0.330 ns.
+- The power goal is met by 0.46 mW. Between layouts of almost the same netlist the clock tree
+  moved by 0.5 mW (run 19), so a change that rebuilds the tree can cross the goal.
 - The power figure of history_ram: its single port needs WEN and REN from two nets, so the
   sign-off still counts its accesses as independent events, 0.73 mW where its access energies
   give 1.83 mW. The two-port wrappers tie one pin of each port so that their figures are right.
-- Hold buffers: 658 against the 500 aimed for (855 in 1.1). The SRAM clock taps that met part of
-  the SRAM input hold had to give up most of their lead to the skew budget after run 16 failed
-  the clock report with 0.717 ns; 560 of the chains reach SRAM inputs.
-- dac_data[0] keeps 0.142 ns (rising) and 0.168 ns (falling) of late slack at the slow corner,
-  less than the 0.170 ns of 1.1, though every lane meets its window at both corners; the other
-  lanes keep 0.227 ns and more.
-- `doc/pin_list.txt` and `doc/lane_table.txt` are the views of run 17's layout, which run 18
-  rebuilt from a clean checkout.
+- Measures left out for their mutants: gating of the engine's stage pair registers (M3, 0.4 to
+  0.9 mW), whose stuck-open mutants survive the locked testbench (24 of 30 caught), and gating
+  of the SRAM read registers (M9, about 0.5 mW), whose read_done stuck at 1 changes no output
+  and was drawn (25 of 30).
+- The gate of the framer's history write data, stuck open, changes no output either; it was not
+  drawn. In a two-state simulation that starts with the reset already low, a register behind one
+  of the gates added in the second round keeps its random start value until the gate opens
+  (design review Q4).
 
-Mutant survivors of release 2.0 (run 17's draw, 26 of 30 and 19 of 20 caught):
+Mutant survivors of release 2.0 (run 20's draw, 26 of 30 and 19 of 20 caught, the same as run
+17's):
 
 - the clamp of the canceller's ramp below the rail minimum stuck at 0, and an inverted rounding
   constant of the halving test of the seventh butterfly stage, both open since 1.1;
 - the read-start constant of delay64_ram's window (`read_wait == 1` made `== 0`), which leaves
   the read port on for nearly every cycle and so changes power but no output; the engine's unit
   bench catches it (7,451 reads against 5,120), the chip bench cannot;
-- a write-pointer synchronizer of the ADC FIFO that loses its reset, and, in the control draw,
-  the canceller's pipeline-busy term stuck at 0; the causes of these two were not analysed.
+- a write-pointer synchronizer of the ADC FIFO that loses its reset, whose cause the
+  specification gives in its table of survivors;
+- in the control draw, the canceller's pipeline-busy term stuck at 0, which now makes T3 read the
+  word that the drained pipeline keeps rewriting; the canceller's unit bench catches it, the chip
+  bench cannot (design review Q6).
 
 The locked testbench can't be given tests for them until it is unlocked.
 
@@ -261,7 +282,9 @@ The outline that the 56% starting utilization gave stays: a square core of 1602.
 rows) inside a die of 2328.48 um, which the locked limits hold. An RTL change needs a reason from
 a report, a review or a failing test. Release 2.0 changed the engine's delay lines and SRAM
 enables and the two-port SRAM wrappers for power (commit d7aa388), from the breakdown of run 14
-and the plan of 2.0; the function is that of release 1.1, and the locked testbench passes
+and the plan of 2.0, and its second round gated the canceller, the FIFO words and the rarely
+loaded registers and split the delay lines' write buses (commits e3327ff and 57a59fb), from the
+breakdown of run 17; the function is that of release 1.1, and the locked testbench passes
 unedited.
 
 ## Using it
@@ -281,13 +304,13 @@ power table's refusal of an instance that the netlist lacks, synthesis and the f
 detailed placement, the floorplan check (`make check-floorplan`)
 and its failure on a bad input, the equivalence check of the placed netlist against the RTL, the
 sign-off command's early run on the placed DEF, and the hand-off completeness check on a folder
-with a missing and an empty view. It took about 12 minutes on the build machine at commit
-4a72fb7, beside a sign-off run.
+with a missing and an empty view. It took about 8 minutes on the build machine at commit
+40cff6e, beside a sign-off run.
 
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place`, `clock`, `global_route`, `route`, `eco`, `final` | one stage each, from the database of the stage before; a stage reruns only when the content of its inputs changes |
-| `make signoff` | every stage to the filled GDS, the hand-off views, the sign-off command with every check, then the scan shift, reset, lane and clock scripts on the final layout (about 45 minutes on 8 threads from an empty build) |
+| `make signoff` | every stage to the filled GDS, the hand-off views, the sign-off command with every check, then the scan shift, reset, lane and clock scripts on the final layout (about 45 minutes from an empty build; release 2.0 is built with `THREADS=6`, since the layout repeats exactly only at a fixed thread count) |
 | `make signoff-release` | the same with the sign-off command's release bars |
 | `make handoff` | GDS, LEF, Liberty and SPEF of each corner, netlist, SDC of both modes, pin list, chain report and lane table, in one folder, checked for missing or empty views |
 | `make handoff-docs` | copies the pin list and the lane table into `doc/`, where the sign-off compares them with the built ones |
