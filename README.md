@@ -16,7 +16,7 @@ The final layout of release 2.0 (run 20): the nine SRAMs in their four rows, the
 the ADC lanes on the west edge and the DAC lanes on the east, where the spine's east macros
 stand back from the edge for the DAC launch row, and the routing.
 
-**Main: release 2.0 (commit 085a303): signed off.** Release 2.0 is the next base-layer version:
+**Main: release 2.0 (commit 085a303, tag v2.0): signed off.** Release 2.0 is the next base-layer version:
 the function of release 1.1, the same pins, pads, registers and targets, and a new
 implementation that recovers power. The release run 21 from a clean checkout of commit 085a303
 with an empty `build/` (`make signoff-release THREADS=6`, 44 minutes) ended SIGNOFF PASS under
@@ -190,8 +190,10 @@ refuses a second list in `signoff/pending`). It lists none.
 Targets of release 2.0 that the sign-off does not judge, and weaknesses, from run 20:
 
 - Hold buffers: 647 against the 500 aimed for (855 in 1.1); 539 of the chains reach SRAM inputs.
-  The SRAM clock taps that met part of the SRAM input hold gave up most of their lead to the skew
-  budget after run 16 failed the clock report with 0.717 ns.
+  Three layouts tried it: run 16's SRAM clock taps gave 510 but 0.717 ns of skew, over the
+  budget; run 17's taps within a 0.30 ns budget gave 658, and run 20 647. What limits it is the
+  SRAMs' input hold (about 0.9 ns at the fast corner) against a macro clock that the skew budget
+  keeps within 0.3 ns of the registers'.
 - dac_data[0] keeps 0.024 ns (rising) and 0.043 ns (falling) of late slack at the slow corner,
   against the 0.170 ns of 1.1, though every lane meets its window at both corners. Lanes 0 to 2
   leave later than lanes 3 to 5, and the flow's timing repair put two inverter pairs (0.18 ns) in
