@@ -2,6 +2,33 @@
 
 source flow/setup.tcl
 
+# Port lane data paths
+# The nets behind the DAC launch XOR and those of the lanes' delay and driver cells are kept as
+# synthesis wrote them from the first repair on, as the clock stage keeps all nets of those cells
+# once the clock leaves and the launch registers' load buffers are in. In run 20 timing-driven
+# global placement put two inverter pairs (0.18 ns) into dac_data[0]'s path, the latest lane at
+# the slow corner.
+set lane_nets 0
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^u_rx_port\.u_(dac|adc)_(lane[0-9]|frame|clock)\.} $name] || ![regexp $hand_placed $name]
+      || [string match *.inverter_cell $name]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[string match *.combine_cell $name] && ![$iterm isOutputSignal]} {
+      continue
+    }
+    if {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      incr lane_nets
+    }
+  }
+}
+puts "place: $lane_nets data nets of the port lanes kept out of repair"
+
 # global placement
 global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
 
