@@ -16,21 +16,21 @@ pins: the same pads in the same order on the same edges, the same outline, bond 
 list (the pin list of 2.0 differs from that of 1.0 only in its header), the same registers and
 reset behaviour, and the same windows of the ADC and DAC lanes. Two things change for the board:
 
-- Power. On the workload run at the typical corner the chip takes 65.54 mW (run 20), where the
-  RTL of 1.1 takes 83.44 mW counted the same way (run 16). The core supply carries 51.4 mW of
+- Power. On the workload run at the typical corner the chip takes 65.44 mW (run 23), where the
+  RTL of 1.1 takes 83.44 mW counted the same way (run 16). The core supply carries 51.3 mW of
   it, the pads 14.1 mW. Earlier figures of 76.56 mW (1.1) and 76.25 mW (1.0) counted each SRAM
   access from two enable pins of one net as two independent events and read the memories low by
-  about 7 mW. The static drop of the core grid is 0.31% of VDD (run 20).
-- Scan. The chains are 1,372 to 1,374 registers long (run 20), with the words of the engine's
+  about 7 mW. The static drop of the core grid is 0.31% of VDD (run 23).
+- Scan. The chains are 1,372 to 1,374 registers long (run 23), with the words of the engine's
   delay lines, the FIFO words and the rarely loaded registers behind clock gates that scan_en
   opens. The table in section Scan gives the lengths of 1.0.
 
 The figures of the sections below come from the final layout of release 1.0 (run 07) unless
-they name a later run; the records of runs 16 to 20 give those of 2.0, and the pin list and
-lane table kept with these notes are those of run 20. The DAC lanes keep their window at both
-corners in 2.0, with 0.161 ns of slack at the early end and 0.024 ns at the late end (dac_data[0]
-at the slow corner). The ADC lanes keep 0.330 ns beyond the 0.8 ns, with a data-minus-clock
-spread of 0.460 ns.
+they name a later run; the records of runs 16 to 23 give those of 2.0, and the pin list and
+lane table kept with these notes are those of run 23. The DAC lanes keep their window at both
+corners in 2.0, with 0.174 ns of slack at the early end (fast corner) and 0.164 ns at the late
+end (dac_data[5] at the slow corner). The ADC lanes keep 0.767 ns beyond the 0.8 ns, with a
+data-minus-clock spread of 0.147 ns.
 
 Supplies and pads
 =================
