@@ -30,6 +30,7 @@ run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) ho
 21    release 2.0, PASS (t)        085a303     +0.094     0         +0.065    647       n/a        0      1602.7 sq.  `21 <21-release-2-0.rst>`_
 22    DAC lane trials (u)          085a303     +0.227     0         +0.065    n/a       n/a        n/a    1602.7 sq.  `22 <22-dac-lanes.rst>`_
 23    record of 2.0, PASS (v)      53fc098     +0.227     0         +0.065    694       n/a        0      1602.7 sq.  `23 <23-record-2-0.rst>`_
+24    release 2.0, PASS (w)        2d51ec2     +0.227     0         +0.065    694       n/a        0      1602.7 sq.  `24 <24-release-2-0.rst>`_
 ===== ============================ =========== ========== ========= ========= ========= ========== ====== =========== ========
 
 (a) core_clk with ideal clocks. The DDR port groups are not judged before the tree.
@@ -77,3 +78,5 @@ run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) ho
 (v) ``make signoff THREADS=6 SIGNOFF_ARGS=--record``: 30 checks passed, the power goal at 65.44
     mW; the flow was rebuilt under the run by a picture drawn from the same build folder, and the
     release run checks its figures.
+(w) ``make signoff-release THREADS=6`` from a clean checkout with an empty build: SIGNOFF PASS,
+    31 checks passed, the layout of run 23 to the byte, every figure of run 23 equal.

@@ -10,63 +10,67 @@ STATUS whether the transforms, the canceller or the output clamped a value. The 
 level, `maewo_ocr`, with its pad ring, about 35,000 cells and nine SRAMs, and its core clock runs
 at 115 MHz.
 
-<img src="runs/20-final.png" width="300" alt="final layout of release 2.0, run 20">
+<img src="runs/23-final.png" width="300" alt="final layout of release 2.0, run 23">
 
-The final layout of release 2.0 (run 20): the nine SRAMs in their four rows, the pad ring with
+The final layout of release 2.0 (run 23): the nine SRAMs in their four rows, the pad ring with
 the ADC lanes on the west edge and the DAC lanes on the east, where the spine's east macros
 stand back from the edge for the DAC launch row, and the routing.
 
-**Main: release 2.0 (commit 085a303, tag v2.0): signed off.** Release 2.0 is the next base-layer version:
-the function of release 1.1, the same pins, pads, registers and targets, and a new
-implementation that recovers power. The release run 21 from a clean checkout of commit 085a303
-with an empty `build/` (`make signoff-release THREADS=6`, 44 minutes) ended SIGNOFF PASS under
-the sign-off command's release bars, 31 checks passed, with the power goal met at 65.54 mW
-against at most 66.0 mW. It rebuilt the layout of run 20 to the byte (final DEF SHA-256
-0c3991225316d08c), and the project's scan shift, four-state reset, lane table and clock report
-scripts passed on it ([runs/21-release-2-0.rst](runs/21-release-2-0.rst)).
+**Main: release 2.0 (commit 2d51ec2, tag v2.0): signed off.** Release 2.0 is the next base-layer
+version: the function of release 1.1, the same pins, pads, registers and targets, and a new
+implementation that recovers power. The release run 24 from a clean checkout of commit 2d51ec2
+with an empty `build/` (`make signoff-release THREADS=6`, 22 minutes) ended SIGNOFF PASS under
+the sign-off command's release bars, 31 checks passed, with the power goal met at 65.44 mW
+against at most 66.0 mW. It rebuilt the layout of run 23 to the byte (final DEF SHA-256
+b8f566b969d24157), found every figure of run 23 equal, and the project's scan shift, four-state
+reset, lane table and clock report scripts passed on it
+([runs/24-release-2-0.rst](runs/24-release-2-0.rst)).
 
-Its record run 20 (`make signoff THREADS=6 SIGNOFF_ARGS=--record` on commit 40cff6e) passed 29
-checks of the sign-off, the power goal among them at 65.54 mW against at most 66.0 mW, and the
-project's scan shift, reset, lane and clock scripts. It failed crossings only because the
-crossing list still named the FIFO words by their old registers; with the names mended (commit
-b701bfc) the check passes on the same layout. Release 2.0 is built with `THREADS=6`: the flow
-repeats exactly at a fixed thread count, and this count gave the layout that the second round
-was measured on (run 19). The goal of 66.0 mW was set on the 76.56 mW of release 1.1, which
-counted each SRAM access from two enable pins of one net as two independent events and read the
-memories low by about 7 mW; 2.0 ties one of the two pins, and the RTL of 1.1 with the same
-wrappers takes 83.44 mW. Against that, 2.0 saves 17.9 mW (21.4%). Figures below are from run 20
-on commit 40cff6e unless a row says otherwise.
+The record run 23 (`make signoff THREADS=6 SIGNOFF_ARGS=--record` on commit 53fc098) ended
+SIGNOFF PASS with 30 checks, the power goal met at 65.44 mW against at most 66.0 mW, and the
+project's scan shift, reset, lane and clock scripts passed. A layout picture drawn from the same
+build folder during that run rebuilt the flow under it at another thread count, so run 23 is not
+a clean record; the release run 24 from a clean checkout found every one of its figures equal
+(run 23's record says what happened). Release 2.0 is built with `THREADS=6`: the flow repeats
+exactly at a fixed thread count. An earlier layout of the same RTL, without the lane fix of run 22, was signed off by the
+release run 21 on commit 085a303 (65.54 mW, but 0.024 ns at the late end of dac_data[0]).
 
-| Target of release 2.0 | Limit | Run 20 | Release 1.1 |
+The goal of 66.0 mW was set on the 76.56 mW of release 1.1, which counted each SRAM access from
+two enable pins of one net as two independent events and read the memories low by about 7 mW;
+2.0 ties one of the two pins, and the RTL of 1.1 with the same wrappers takes 83.44 mW. Against
+that, 2.0 saves 18.0 mW (21.6%). Figures below are from run 23 on commit 53fc098 unless a row
+says otherwise.
+
+| Target of release 2.0 | Limit | Run 23 | Release 1.1 |
 |---|---|---|---|
-| Power, workload run, typical corner (sign-off goal) | at most 66.0 mW | 65.54 mW | 76.56 mW; 83.44 mW counted as in 2.0 (run 16) |
-| Setup, both modes, three corners | met | +0.094 ns (dac_data[0]'s late end) | +0.234 ns |
+| Power, workload run, typical corner (sign-off goal) | at most 66.0 mW | 65.44 mW | 76.56 mW; 83.44 mW counted as in 2.0 (run 16) |
+| Setup, both modes, three corners | met | +0.227 ns | +0.234 ns |
 | Hold, every mode and corner | met | +0.065 ns | +0.090 ns |
 | Block time, latency | 840 cycles, 26 us | 837 cycles; 22.563 to 24.501 us | the same |
-| ADC lanes, both corners | 0.8 ns setup and hold, 0.5 ns spread | met; least slack beyond 0.8 ns 0.330 ns, spread 0.460 ns | met |
-| DAC lanes, both corners | -0.5 to +1.5 ns; no less slack than 1.1 | met; least slack 0.161 ns early, 0.024 ns late (dac_data[0]): late side missed | 0.147 ns early, 0.170 ns late |
-| Clock insertion | at most 3.5 ns | 2.41 ns core_clk, 2.30 ns rx_clk falling, slow corner | 2.23 ns, 2.31 ns |
-| Skew over all sinks, SRAM clock pins and gated leaves included | 0.6 ns core_clk, 0.5 ns rx_clk | 0.359 ns core_clk, 0.213 ns rx_clk, slow corner | 0.279 ns, 0.223 ns |
+| ADC lanes, both corners | 0.8 ns setup and hold, 0.5 ns spread | met; least slack beyond 0.8 ns 0.767 ns, spread 0.147 ns | met |
+| DAC lanes, both corners | -0.5 to +1.5 ns; no less slack than 1.1 | met; least slack 0.174 ns early, 0.164 ns late (dac_data[5]): late side missed by 6 ps | 0.147 ns early, 0.170 ns late |
+| Clock insertion | at most 3.5 ns | 2.26 ns core_clk, 2.50 ns rx_clk falling, slow corner | 2.23 ns, 2.31 ns |
+| Skew over all sinks, SRAM clock pins and gated leaves included | 0.6 ns core_clk, 0.5 ns rx_clk | 0.345 ns core_clk, 0.212 ns rx_clk, slow corner | 0.279 ns, 0.223 ns |
 | Outline, pads, pad order and sides | as 1.1 | as 1.1; the pin list differs only in its header | |
 | Static IR drop | at most 3% | 0.31% | 0.38% |
 | DRC, LVS | clean | 0 markers (with density), LVS clean | clean |
-| Hold buffers (project's count) | at most 500 | 647 (539 reach SRAM inputs): missed | 855 |
-| Cell area | recorded | 720,838 um2 | 692,622 um2 |
+| Hold buffers (project's count) | at most 500 | 694 (552 reach SRAM inputs): missed | 855 |
+| Cell area | recorded | 714,157 um2 | 692,622 um2 |
 | Mutants caught | 85% of 30, 70% of 20 | 26 of 30 and 19 of 20 | 26 of 30, 19 of 20 |
 
 Power by group, before and after, on the same workload at the typical corner:
 
-| Group | 1.1 (run 14) | 1.1 RTL, accesses on one enable (run 16) | 2.0 first round (run 17) | 2.0 (run 20) |
+| Group | 1.1 (run 14) | 1.1 RTL, accesses on one enable (run 16) | 2.0 first round (run 17) | 2.0 (run 23) |
 |---|---|---|---|---|
-| Registers | 28.44 | 28.53 | 21.46 | 15.70 |
+| Registers | 28.44 | 28.53 | 21.46 | 15.73 |
 | SRAM macros | 17.20 | 24.28 | 21.73 | 21.13 |
 | Pads | 14.11 | 14.11 | 14.12 | 14.12 |
-| Combinational and hold buffers | 8.74 | 8.66 | 9.60 | 8.67 |
-| Clock tree and clock gates | 8.06 | 7.86 | 6.64 | 5.93 |
-| Total | 76.56 | 83.44 | 73.56 | 65.54 |
+| Combinational and hold buffers | 8.74 | 8.66 | 9.60 | 8.42 |
+| Clock tree and clock gates | 8.06 | 7.86 | 6.64 | 6.05 |
+| Total | 76.56 | 83.44 | 73.56 | 65.44 |
 
 The measures ([doc/release_2_0.rst](doc/release_2_0.rst), the reviews in
-[doc/design_review.rst](doc/design_review.rst), runs 14 to 20). First round: the engine's
+[doc/design_review.rst](doc/design_review.rst), runs 14 to 23). First round: the engine's
 register delay lines became circular buffers with a clock gate on every word; the two delay SRAMs
 enable their ports only for the 768 accesses a block that transforms need instead of 920; smaller
 cells on paths with slack after the last setup repair; SRAM clocks tapped from higher up the tree
@@ -77,7 +81,9 @@ RAMs from 14.33 to 9.94 mW); its RAMs are read only for bins that use them; each
 FIFOs and the rarely loaded registers (parameter sets, counters, status) have gates; and each
 register delay line's write bus is split per pair of words, so that words that are not written
 see no data move (5.83 to 4.05 mW). Gating the SRAM read registers saved about 0.5 mW and was not
-adopted: its mutant cannot be caught and the draw took it (run 19).
+adopted: its mutant cannot be caught and the draw took it (run 19). Last, the data nets of the DAC
+and ADC lanes are kept out of repair from before global placement, whose timing-driven
+buffering had put two inverter pairs into dac_data[0]'s path (run 22).
 
 **Release 1.1 (commit 82672ef, tag v1.1): signed off.** It adds five sticky saturation
 bits to STATUS as a functional ECO on the routed layout of release 1.0, which keeps its ports,
@@ -183,25 +189,25 @@ the lane table of the release layout are kept in `doc/`.
 
 The sign-off command (`signoff`, installed on the build machine) is the project's sign-off, and
 only its SIGNOFF PASS counts. Releases 1.0 and 1.1 passed their release runs with nothing open.
-Release 2.0 passed its release run 21 with nothing open. Open items go in `tb/pending`, the one
+Release 2.0 passed its release run 24 with nothing open. Open items go in `tb/pending`, the one
 list of open items that the sign-off command reads (a locked file whose only locked row leaves any item free to be listed; the sign-off
 refuses a second list in `signoff/pending`). It lists none.
 
-Targets of release 2.0 that the sign-off does not judge, and weaknesses, from run 20:
+Targets of release 2.0 that the sign-off does not judge, and weaknesses, from run 23:
 
-- Hold buffers: 647 against the 500 aimed for (855 in 1.1); 539 of the chains reach SRAM inputs.
-  Three layouts tried it: run 16's SRAM clock taps gave 510 but 0.717 ns of skew, over the
-  budget; run 17's taps within a 0.30 ns budget gave 658, and run 20 647. What limits it is the
-  SRAMs' input hold (about 0.9 ns at the fast corner) against a macro clock that the skew budget
-  keeps within 0.3 ns of the registers'.
-- dac_data[0] keeps 0.024 ns (rising) and 0.043 ns (falling) of late slack at the slow corner,
-  against the 0.170 ns of 1.1, though every lane meets its window at both corners. Lanes 0 to 2
-  leave later than lanes 3 to 5, and the flow's timing repair put two inverter pairs (0.18 ns) in
-  lane 0's path; the lane cells are kept out of repair at the clock stage but not after it.
-- The ADC lanes' data-minus-clock spread is 0.460 ns against the limit of 0.5 ns (0.273 ns in run
-  17), and their least slack beyond the 0.8 ns is 0.330 ns.
-- The power goal is met by 0.46 mW. Between layouts of almost the same netlist the clock tree
+- Hold buffers: 694 against the 500 aimed for (855 in 1.1); 552 of the chains reach SRAM inputs.
+  Four layouts tried it: run 16's SRAM clock taps gave 510 but 0.717 ns of skew, over the budget;
+  run 17's taps within a 0.30 ns budget gave 658, run 20 647 and run 23 694. What limits it is
+  the SRAMs' input hold (about 0.9 ns at the fast corner) against a macro clock that the skew
+  budget keeps within 0.3 ns of the registers'.
+- The DAC lanes' late end keeps 0.164 ns at the least (dac_data[5] rising, slow corner), 6 ps
+  under the 0.170 ns of 1.1; the other lanes keep 0.176 to 0.217 ns. Run 17 had 0.142 ns and run
+  20 0.024 ns, before run 22 found the inverter pairs that placement put into lane 0.
+- The power goal is met by 0.56 mW. Between layouts of almost the same netlist the clock tree
   moved by 0.5 mW (run 19), so a change that rebuilds the tree can cross the goal.
+- Run 23, the record run, had the flow rebuilt under it by a picture drawn from the same build
+  folder at another thread count. The release run 24 rebuilt the layout from a clean checkout and
+  found every figure of run 23 equal.
 - The power figure of history_ram: its single port needs WEN and REN from two nets, so the
   sign-off still counts its accesses as independent events, 0.73 mW where its access energies
   give 1.83 mW. The two-port wrappers tie one pin of each port so that their figures are right.
@@ -214,7 +220,7 @@ Targets of release 2.0 that the sign-off does not judge, and weaknesses, from ru
   of the gates added in the second round keeps its random start value until the gate opens
   (design review Q4).
 
-Mutant survivors of release 2.0 (run 20's draw, 26 of 30 and 19 of 20 caught, the same as run
+Mutant survivors of release 2.0 (run 23's draw, 26 of 30 and 19 of 20 caught, the same as run
 17's):
 
 - the clamp of the canceller's ramp below the rail minimum stuck at 0, and an inverted rounding
@@ -306,8 +312,8 @@ power table's refusal of an instance that the netlist lacks, synthesis and the f
 detailed placement, the floorplan check (`make check-floorplan`)
 and its failure on a bad input, the equivalence check of the placed netlist against the RTL, the
 sign-off command's early run on the placed DEF, and the hand-off completeness check on a folder
-with a missing and an empty view. It took about 8 minutes on the build machine at commit
-40cff6e, beside a sign-off run.
+with a missing and an empty view. It took about 10 minutes on the build machine at commit
+53fc098, beside a sign-off run.
 
 | Target | What it does |
 |---|---|
