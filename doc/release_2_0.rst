@@ -200,6 +200,10 @@ Two steps were tried and left out:
 Groups of four words were tried before pairs in M8 (flow trial e11); pairs gained another 0.45
 mW for twice the AND gates (about 700 in all).
 
+With both rounds, release 2.0 takes 65.44 mW on the final layout (Maewo-OCR run record 23), which
+the release run 24 signed off: 18.0 mW (21.6%) under the 83.44 mW of the RTL of 1.1 counted the
+same way, and 11.1 mW under the 76.56 mW that the goal was set on.
+
 Targets
 =======
 
