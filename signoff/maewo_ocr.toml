@@ -17,12 +17,21 @@ gds = "build/flow/final/maewo_ocr.gds"
 [decks]
 extra_rules = false
 
-# Targets of release 2.0, set before its first layout: the power on the workload run at the
-# typical corner (76.56 mW in release 1.1). The specification's targets, the block time, the
-# latency and the outline stay as the locked limits give them.
+# Targets of release 3.0, set before its first layout: the power on the workload run at the
+# typical corner, with history_ram counted as below and the self-test idle. This is the 66.0 mW
+# goal of release 2.0 on the corrected count, with room for the self-test's idle cells. The
+# specification's targets, the block time, the latency and the outline stay as the locked limits
+# give them.
 [[goal]]
 figure = "power_mw"
-max = 66.0
+max = 67.5
+
+# history_ram drives A_MEN, A_WEN and A_REN from two nets, and the power check takes the three as
+# independent, which counts 0.73 mW for its 128 writes and 256 reads a block. Its access energies
+# give 1.83 mW at 920 cycles a block. The difference, derived in the run 25 record, is added to the
+# macro here.
+[power]
+macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 1.11
 
 # Hand-off views that repeat exactly: the pin list and the lane table committed for the board team,
 # and the constraint set, copied unchanged. The header of the two tables names the layout by the
