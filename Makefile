@@ -1,7 +1,12 @@
 # Maewo-OCR build
 
 TOP := maewo_ocr
-THREADS ?= 8
+THREADS ?= 6
+
+# The layout repeats exactly only at a fixed thread count. Synthesis and every layout stage run at
+# the count that built the latest release, whatever THREADS asks for the checks, so that any
+# target rebuilds the released layout.
+LAYOUT_THREADS := 6
 BUILD ?= build/flow
 
 RTL_FILES ?= rtl/ocr_pkg.sv $(filter-out rtl/ocr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -31,6 +36,13 @@ LIB_FAST_SRAMS := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m5
 export TOP THREADS PDK_ROOT FLOW_HOME PLATFORM_DIR TECH_LEF CELL_LEF PAD_LEF BONDPAD_LEF SRAM_LEFS
 export LIB_SLOW_CELLS LIB_SLOW_PADS LIB_SLOW_SRAMS LIB_FAST_CELLS LIB_FAST_PADS LIB_FAST_SRAMS
 
+# A sign-off run holds a shared lock on the build folder while it reads it, and a stage that would
+# be rebuilt needs the lock alone, so that a picture or a check started meanwhile fails instead of
+# rebuilding the layout under the running sign-off.
+BUILD_LOCK = $(BUILD)/.readers
+LAYOUT_GUARD = @mkdir -p $(BUILD) && flock --nonblock --exclusive $(BUILD_LOCK) true \
+  || { echo "a sign-off run reads $(BUILD), so no stage is rebuilt under it"; exit 1; }
+
 # Each stage has a key, the hash of its scripts, settings and the key of the stage before.
 # A key file is rewritten only when its content changes, so make restarts from the first
 # stage whose inputs changed, whatever the file dates say. The key before is brought up to
@@ -44,20 +56,21 @@ endef
 
 SYNTH_SETTINGS := $(TOP) $(SYNTH_DONT_USE) $(RTL_FILES)
 $(eval $(call stage_key,synth,$(SYNTH_SETTINGS),$(RTL_FILES) $(SDC) tools/synth.tcl tools/flow.mk))
-$(eval $(call stage_key,floorplan,$(THREADS),$(BUILD)/synth.key $(SDC) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl))
-$(eval $(call stage_key,pdn,$(THREADS),$(BUILD)/floorplan.key flow/setup.tcl flow/pdn.tcl))
-$(eval $(call stage_key,place,$(THREADS),$(BUILD)/pdn.key flow/setup.tcl flow/place.tcl flow/stitch.tcl flow/checks.tcl))
-$(eval $(call stage_key,clock,$(THREADS),$(BUILD)/place.key flow/setup.tcl flow/clock.tcl constraints/shift.sdc))
-$(eval $(call stage_key,global_route,$(THREADS),$(BUILD)/clock.key flow/setup.tcl flow/global_route.tcl))
-$(eval $(call stage_key,route,$(THREADS),$(BUILD)/global_route.key flow/setup.tcl flow/route.tcl))
-$(eval $(call stage_key,eco,$(THREADS),$(BUILD)/route.key flow/setup.tcl flow/eco.tcl constraints/shift.sdc))
-$(eval $(call stage_key,final,$(THREADS),$(BUILD)/eco.key flow/setup.tcl flow/final.tcl flow/openroad_db.tcl flow/gds.py flow/fill.py))
+$(eval $(call stage_key,floorplan,$(LAYOUT_THREADS),$(BUILD)/synth.key $(SDC) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl))
+$(eval $(call stage_key,pdn,$(LAYOUT_THREADS),$(BUILD)/floorplan.key flow/setup.tcl flow/pdn.tcl))
+$(eval $(call stage_key,place,$(LAYOUT_THREADS),$(BUILD)/pdn.key flow/setup.tcl flow/place.tcl flow/stitch.tcl flow/checks.tcl))
+$(eval $(call stage_key,clock,$(LAYOUT_THREADS),$(BUILD)/place.key flow/setup.tcl flow/clock.tcl constraints/shift.sdc))
+$(eval $(call stage_key,global_route,$(LAYOUT_THREADS),$(BUILD)/clock.key flow/setup.tcl flow/global_route.tcl))
+$(eval $(call stage_key,route,$(LAYOUT_THREADS),$(BUILD)/global_route.key flow/setup.tcl flow/route.tcl))
+$(eval $(call stage_key,eco,$(LAYOUT_THREADS),$(BUILD)/route.key flow/setup.tcl flow/eco.tcl constraints/shift.sdc))
+$(eval $(call stage_key,final,$(LAYOUT_THREADS),$(BUILD)/eco.key flow/setup.tcl flow/final.tcl flow/openroad_db.tcl flow/gds.py flow/fill.py))
 
 # synthesis
 $(BUILD)/synth/done: $(BUILD)/synth.key
 	@mkdir -p $(@D)
 	@test -f $(SDC) || { echo "missing constraints $(SDC)"; exit 1; }
-	SYNTH_DIR=$(@D) SYNTH_SDC=$(SDC) RTL_FILES="$(RTL_FILES)" DONT_USE="$(SYNTH_DONT_USE)" \
+	$(LAYOUT_GUARD)
+	THREADS=$(LAYOUT_THREADS) SYNTH_DIR=$(@D) SYNTH_SDC=$(SDC) RTL_FILES="$(RTL_FILES)" DONT_USE="$(SYNTH_DONT_USE)" \
 	  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack)' $(@D)/synth.log
 	@$(SYNTH_COUNT) $(@D)/cells.rpt | tee $(@D)/count.rpt
@@ -82,8 +95,9 @@ $(BUILD)/eco/done: export FLOW_INPUT = $(BUILD)/route/$(TOP).odb
 $(BUILD)/final/done: export FLOW_INPUT = $(BUILD)/eco/$(TOP).odb
 
 $(BUILD)/%/done:
+	$(LAYOUT_GUARD)
 	@mkdir -p $(@D)
-	FLOW_SDC=$(SDC) FLOW_STAGE=$* FLOW_OUTPUT=$(@D) $(PNR_RUN) flow/$*.tcl > $(@D)/$*.log 2>&1 \
+	THREADS=$(LAYOUT_THREADS) FLOW_SDC=$(SDC) FLOW_STAGE=$* FLOW_OUTPUT=$(@D) $(PNR_RUN) flow/$*.tcl > $(@D)/$*.log 2>&1 \
 	  || { tail -30 $(@D)/$*.log; exit 1; }
 	cp $(BUILD)/$*.key $@
 
@@ -96,8 +110,9 @@ CELL_LAYOUTS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gd
 die_size = $$(awk '/^DIEAREA/ { print $$$(1) / 1000; exit }' $(BUILD)/final/$(TOP).def)
 
 $(BUILD)/final/done: $(BUILD)/final.key $(BUILD)/eco/done
+	$(LAYOUT_GUARD)
 	@mkdir -p $(@D)
-	FLOW_SDC=$(SDC) FLOW_STAGE=final FLOW_OUTPUT=$(@D) $(PNR_RUN) flow/final.tcl > $(@D)/final.log 2>&1 \
+	THREADS=$(LAYOUT_THREADS) FLOW_SDC=$(SDC) FLOW_STAGE=final FLOW_OUTPUT=$(@D) $(PNR_RUN) flow/final.tcl > $(@D)/final.log 2>&1 \
 	  || { tail -30 $(@D)/final.log; exit 1; }
 	STAGE_DIR=$(@D) $(VIEW_RUN) flow/openroad_db.tcl > $(@D)/openroad_db.log 2>&1 \
 	  || { tail -20 $(@D)/openroad_db.log; exit 1; }
@@ -109,7 +124,7 @@ $(BUILD)/final/done: $(BUILD)/final.key $(BUILD)/eco/done
 	  -rd input=$(@D)/$(TOP).routed.gds -rd output=$(@D)/$(TOP).sealed.gds > $(@D)/sealring.log 2>&1 \
 	  || { tail -20 $(@D)/sealring.log; exit 1; }
 	$(KLAYOUT) -b -r flow/fill.py -rd input=$(@D)/$(TOP).sealed.gds -rd output=$(@D)/$(TOP).gds \
-	  -rd threads=$(THREADS) > $(@D)/fill.log 2>&1 || { tail -20 $(@D)/fill.log; exit 1; }
+	  -rd threads=$(LAYOUT_THREADS) > $(@D)/fill.log 2>&1 || { tail -20 $(@D)/fill.log; exit 1; }
 	cp $(BUILD)/final.key $@
 
 synth: $(BUILD)/synth/done
@@ -168,7 +183,7 @@ SIGNOFF_ARGS ?=
 SIGNOFF_OWN_CHECKS := scan-shift xcheck lane-table clock-report
 signoff: $(BUILD)/final/done $(HANDOFF)/done
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
+	flock --shared $(BUILD_LOCK) $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  $(SUBMAKE) $$check CHECK_STAGE=final TIMING_STAGE=final || { echo "$$check failed"; status=1; }; \
 	done; \
