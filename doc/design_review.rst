@@ -505,3 +505,93 @@ with all gates' test inputs traced to scan_en; no new clock-domain crossing (the
 BLOCK_CYCLES_MAX gates decode the held SPI address as the shadow set's gate does, under the same
 max-delay constraint). Not checked by the review: the full chip bench and the sign-off, which the
 run records give.
+
+
+Review of the memory self-test plan
+===================================
+
+The plan of the memory self-test of release 3.0 (Maewo-OCR specification, section Memory
+self-test, and the self-test's registers and cases in the Maewo-OCR interface) was reviewed
+before its RTL was written, against the requirements and the plan alone. The reviewer took the
+BIST pins' setup and hold tables, access energies and pin positions from the kit's Liberty,
+datasheet and LEF views, the macro positions from the layout of release 2.0, and worked the
+March algorithm through a small simulation of its own for stuck-at and alias faults. The plan
+was then fixed as the table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 9 24 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Status
+     - Fix
+     - Covered by
+   * - S1
+     - BIST_EN has no timing check in any Liberty model, while the datasheet asks for an idle
+       edge before and after each change. Switched per macro at the end of the test, the
+       history_ram deselect left exactly one idle edge before the clearing pass's first write
+       to word 0. One more register stage would lose that write, and no simulation shows it,
+       since both clock pins share a net.
+     - moderate
+     - fixed in the plan
+     - BIST_EN changes twice per test at all collars, with two idle cycles after the raise and
+       after the last access, and the sequence leaves hold three edges after the fall. The
+       datapath reset holds the functional enables at 0 throughout.
+     - the wrapper's assertion on BIST_EN changes; the self-test's unit bench, which checks the
+       cycles of the command and the memory contents after the clearing pass
+   * - S2
+     - The BIST inputs have the same setup and hold tables as the functional ones (hold up to
+       1.02 ns at the slow corner). With one register per pin, 460 timed pins would need about
+       570 to 600 hold cells at macro edges that are already 65% to 84% full.
+     - moderate
+     - fixed in the plan
+     - data from two registers (even and odd bits), one address register for both ports, unused
+       enables tied to 0: about 110 timed nets
+     - the layout's hold buffer count by class, BIST inputs apart
+   * - S3
+     - The Liberty charges the BIST clock pin on every edge at which BIST_WEN or BIST_REN is 1,
+       whatever BIST_EN says. Tie-offs copied from the functional wrappers would cost 0.88 mW
+       idle, a frozen last read 0.32 mW, and comparators on the functional read registers about
+       0.1 mW, against an aim of 0.3 mW.
+     - moderate
+     - fixed in the plan
+     - zero reset value and zero last command for every BIST enable, forced to 0 by scan_en too;
+       comparator inputs gated by the test's enable
+     - the power check of the functional workload, by unit
+   * - S4
+     - The result pipeline table put the macro's capture one cycle late. An expected-value
+       pipeline built to it fails every checkerboard read.
+     - minor
+     - fixed in the plan
+     - row c + 2 restated
+     - the chip testbench's fault-free self-test and the unit bench's fault cases
+   * - S5
+     - The controller's place was not given. Timing holds (about 2 ns of 7.6 ns over 1.8 mm),
+       but 23 to 106 more lines would cross the spine gap's mouths, which carry about 280.
+     - minor
+     - fixed in the plan
+     - controller in the upper band beside the register file, one shared result bus of six lines
+     - the global route's congestion of the first layout of 3.0
+   * - S6
+     - The size, the clock sink count (17 to 34) and the chain lengths were not updated.
+     - minor
+     - fixed in the plan
+     - figures updated
+     - the synthesis and layout records of 3.0
+   * - S7
+     - The alias rule predicts the report only for a fault common to both ports. A fault in one
+       port's decoder reports other addresses and elements, in one power_ram case a bit taken
+       from the contents before the test.
+     - minor
+     - fixed in the plan
+     - the rule is stated for the shared decoder, and only detection for one port's decoder
+     - the unit bench's alias cases
+   * - S8
+     - The datasheet's address map makes words a and a + 4 neighbouring rows, which the
+       checkerboard gives equal data. The datasheet contradicts itself on the map.
+     - minor
+     - open
+     - the claim is limited to logical neighbours
+     - none: the physical map is not documented

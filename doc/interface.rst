@@ -4,7 +4,7 @@ Maewo-OCR interface
 
 Maewo-OCR has 32 signal pins. The DDR ADC input with rx_clk is on the west edge, the DDR DAC
 output with dac_clk on the east edge, core_clk, reset and SPI on the north edge and the scan
-pins on the south edge. A host sets the chip up through 21 registers over SPI. The design behind
+pins on the south edge. A host sets the chip up through 26 registers over SPI. The design behind
 the pins is described in the Maewo-OCR specification.
 
 
@@ -280,6 +280,38 @@ values, and only rst_n resets the register file.
      - 15:0
      - 0
      - no function
+   * - 0x09
+     - MBIST_CONTROL
+     - WO
+     - 0 START
+     - 0
+     - 1 starts the memory self-test, ignored while BUSY is 1, reads 0
+   * - 0x0A
+     - MBIST_STATUS
+     - RO
+     - 0 BUSY, 1 DONE, 2 FAIL
+     - 0
+     - BUSY from START until the test ends, DONE from then until the next START, FAIL when
+       any macro failed
+   * - 0x0B
+     - MBIST_RESULT
+     - RO
+     - 8:0, one bit per macro in index order
+     - 0
+     - macros in which the test found a fault
+   * - 0x0C
+     - MBIST_FIRST_ADDRESS
+     - RO
+     - 8:0 address, 15:12 macro index
+     - 0
+     - address of the first failing read of the test
+   * - 0x0D
+     - MBIST_FIRST_BIT
+     - RO
+     - 4:0 bit, 7:5 element, 8 background, 9 expected value
+     - 0
+     - lowest failing bit of the first failing read, March element (0 to 5), background
+       (0 solid, 1 checkerboard) and the value that bit should have had
    * - 0x10
      - BYPASS
      - RW shadow
@@ -486,6 +518,11 @@ Reset behaviour at the ports
      - data and frame 0, dac_clk running
      - normal
      - kept, STATUS.RX_IN_RESET = 1
+   * - memory self-test
+     - samples dropped
+     - data and frame 0, dac_clk running
+     - normal
+     - kept, STATUS.DP_IN_RESET = 1, MBIST_STATUS.BUSY = 1
    * - spi_cs_n high
      - normal
      - normal
@@ -652,6 +689,61 @@ one core cycle. The cases where a host write meets the hardware are these.
        A value written after the hold starts a new sequence once the running one is idle.
    * - commit during a soft reset
      - handled as above. The take happens at block 0 after the reset.
+
+Memory self-test
+----------------
+
+A test runs inside the soft reset sequence and owns every macro's port while it runs (Maewo-OCR
+specification, section Memory self-test). The datapath is held in reset meanwhile, so no
+functional access meets a test access. The cases in which a test meets other traffic are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - ADC samples arriving during a test
+     - dropped, as during a datapath reset. ADC_OVERFLOW is not set.
+   * - DAC lanes during a test
+     - data and frame lanes 0 on every edge, dac_clk running. DAC_UNDERFLOW is not set.
+       The lanes go off and come back on as for a datapath reset.
+   * - memories after a test
+     - they hold the last pattern of the test. The clearing pass after the test writes every
+       memory that the datapath reads before it writes it, as after rst_n, and the first
+       sample accepted afterwards is x[0].
+   * - START while a test runs (BUSY = 1)
+     - ignored. The running test and its results are unchanged.
+   * - START while a soft reset runs
+     - the test runs in the hold state of that sequence, or, if the sequence has passed it,
+       in the hold state of a new sequence that starts when the running one is idle
+   * - START with CONTROL non-zero
+     - the test runs in the hold state, and the sequence stays there until the test has ended
+       and CONTROL reads 0
+   * - CONTROL written during a test
+     - the test goes on. RX_RESET = 1 holds the rx side in reset meanwhile, and the sequence
+       leaves the hold state only when the test has ended and CONTROL reads 0.
+   * - shadow register write or COMMIT during a test
+     - handled as during a soft reset. A commit is taken at block 0 after the test.
+   * - register read during a test
+     - normal. MBIST_RESULT and the first-fail registers can change while BUSY is 1 and are
+       final when DONE is 1.
+   * - rst_n during a test
+     - the test stops at once, and every self-test register returns to 0. After the release
+       the chip runs its clearing pass as after any rst_n, and the host may start a new test.
+   * - spi_cs_n high during a test (SPI frame reset)
+     - the frame is dropped. The test goes on.
+   * - access in the first frame after rst_n is released
+     - normal, MBIST_STATUS reads 0
+   * - access in the first core cycle after a test's reset sequence has ended
+     - normal. The results stay until the next START or rst_n.
+   * - scan shift
+     - scan_en holds every BIST enable at the macros at 0, so the macros see their
+       functional inputs
+   * - scan_en falls after a shift
+     - the self-test registers hold shifted data, and capture cycles can access a macro
+       through its BIST inputs. Memory contents are undefined after a scan test, and rst_n
+       with its clearing pass prepares the chip for functional use.
 
 SPI read of a changing register
 -------------------------------

@@ -833,8 +833,8 @@ assertion checks this for every bin.
 Memories
 ========
 
-All nine memories are IHP kit macros behind wrappers that tie the BIST inputs off and A_DLY
-and B_DLY to 1. Every SRAM output is registered directly at the macro, because its
+All nine memories are IHP kit macros behind wrappers that tie A_DLY and B_DLY to 1 and give
+the BIST inputs to the memory self-test (section Memory self-test). Every SRAM output is registered directly at the macro, because its
 clock-to-output takes about 5.3 ns (two-port) or 6.5 ns (history_ram) of the 8.7 ns period
 at the slow corner. A read is therefore two cycles from address to data. A two-port macro
 has no collision handling, and the Maewo-OCR interface document states per RAM why a read and
@@ -892,6 +892,245 @@ X, Wc and P, which its gain of 0 leaves unused (section Bin classes).
 The timing figures of the macros come from the kit's Liberty models, which are abstract, so
 every SRAM figure here is an estimate.
 
+
+Memory self-test
+================
+
+Release 3.0 adds a memory built-in self-test (MBIST) that tests all nine macros at speed on
+core_clk through their own BIST ports. The host or the tester starts it over SPI, waits about
+0.45 ms and reads the result from four registers (Maewo-OCR interface, section Registers). The
+pins are those of release 2.0. One controller (mbist_controller) steps the test, and a small
+collar in each SRAM wrapper (mbist_collar) registers the controller's command next to the macro,
+drives the macro's BIST inputs and compares the registered read data.
+
+Algorithm
+---------
+
+Each macro gets March C- twice, first on a solid data background and then on a checkerboard.
+The six elements run back to back, and every address of every element takes one cycle for each
+operation, so a macro of N words takes 10N cycles per background.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Element
+     - Order
+     - Operations at each address
+   * - 0
+     - up
+     - write 0
+   * - 1
+     - up
+     - read 0, write 1
+   * - 2
+     - up
+     - read 1, write 0
+   * - 3
+     - down
+     - read 0, write 1
+   * - 4
+     - down
+     - read 1, write 0
+   * - 5
+     - up
+     - read 0
+
+"Up" runs from address 0 to N - 1, "down" from N - 1 to 0. A read and the write that follows it
+at one address take two consecutive cycles. On the solid background, 0 is the all-zero word and
+1 the all-one word. On the checkerboard, 0 at address a is the word whose bit j is
+(j + a) mod 2, so 0xAAAAAAAA at even addresses and 0x55555555 at odd ones (0xAAAA and 0x5555
+in power_ram), and 1 is its complement. The two backgrounds together put every bit next to a
+neighbour of the other value in the word and in the next address, and March C- itself finds
+stuck-at, transition, coupling and address decoder faults. The checkerboard alternates between
+logical neighbours (bits j and j + 1, addresses a and a + 1). The kit does not document the
+physical order of rows and columns, so we claim nothing about physical neighbours. Two
+addresses that alias in the decoder that both ports share are reported at the second of them
+that the test reads, at bit 0. A fault in the decoder of one port alone is found, but which
+address, element and bit it is reported at depends on the fault.
+
+A two-port macro is written through port A's BIST inputs and read through port B's, the
+directions that the function uses. history_ram uses its one port for both. The byte mask
+inputs are held at all ones, A_BIST_REN and B_BIST_WEN of the two-port macros at 0, and each
+port's BIST_WEN or BIST_REN is driven from the same register as its BIST_MEN. The data inputs
+take only two values in any word, one for the even and one for the odd bits, so the collar
+drives them from two registers, and one address register serves both ports. That leaves 12
+timed nets per two-port collar and 14 for history_ram, about 110 in all, which each need hold
+padding as the functional inputs do (up to 1.02 ns at the slow corner, 0.38 ns at the fast one).
+
+Order and run time
+------------------
+
+The macros are tested one at a time, in index order, with no gap between them. Only one macro
+is accessed in any cycle, so the test draws one macro's access current on top of the idle
+logic, well below the functional workload, in which the engine's delay lines, the framer and
+the canceller access several macros at once. The fixed order also fixes which fault the
+first-fail registers report when several macros fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 10 20
+
+   * - Index
+     - Macro
+     - Words
+     - Access cycles
+   * - 0
+     - rx_block_ram
+     - 256
+     - 5,120
+   * - 1
+     - delay128_ram
+     - 256
+     - 5,120
+   * - 2
+     - delay64_ram
+     - 256
+     - 5,120
+   * - 3
+     - spectrum_ram
+     - 256
+     - 5,120
+   * - 4
+     - reorder_ram
+     - 256
+     - 5,120
+   * - 5
+     - out_half_ram
+     - 256
+     - 5,120
+   * - 6
+     - coef_ram
+     - 256
+     - 5,120
+   * - 7
+     - power_ram
+     - 256
+     - 5,120
+   * - 8
+     - history_ram
+     - 512
+     - 10,240
+
+The kit's datasheet asks for one idle clock edge, with MEN and BIST_MEN at 0, before and
+after every change of a port's BIST_EN, and the Liberty models have no timing check on that
+pin. So BIST_EN changes only twice per test, at all nine collars together, and each change has
+idle cycles around it. The macro under test is selected by its BIST memory enables alone.
+Counting the first cycle of the hold state as cycle 0, the controller's command register
+holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Cycle
+     - Command
+   * - 0
+     - BIST_EN on, no access
+   * - 2 to 51,201
+     - the 51,200 accesses, macro 0 first
+   * - 51,204
+     - BIST_EN off
+   * - 51,206
+     - the last read's result is recorded, DONE is set at the end of this cycle
+
+The sequence leaves the hold state at the end of cycle 51,207 (if CONTROL reads 0), so the
+macros have seen BIST_EN at 0 for three clock edges before the clearing pass makes its first
+functional access. The datapath reset holds every functional memory enable at 0 from the first
+cycle of the hold state to the end of it. The test therefore holds the sequence in the hold
+state for 51,208 cycles (445.3 us at 115 MHz). Seen from the host, a test runs from the write
+of START through the fence (a few rx_clk cycles), the test itself, the clearing pass (512
+cycles) and the rx side's restart, about 0.45 ms in all.
+
+What the chip does meanwhile
+----------------------------
+
+A test runs inside the soft reset sequence (section Resets). A write of START makes the
+sequence leave the idle state as a non-zero CONTROL does. The test starts in the first cycle of
+the hold state, in which the datapath is in reset and the FIFO pointers are clear, and the
+sequence leaves the hold state only when the test has ended and CONTROL reads 0. If the START
+write finds the sequence already in the hold state (under a non-zero CONTROL), the test starts
+in the cycle after the write. The wake state
+then runs the clearing pass, which writes every memory that the datapath reads before it writes
+it, and the rx side restarts. So during a test the ports behave as in a datapath reset: ADC
+samples are dropped, the DAC data and frame lanes are 0 while dac_clk runs, STATUS.DP_IN_RESET
+reads 1, and the FIFO events are not recorded. After it the first sample accepted is x[0], and
+BLOCK_COUNT, BLOCK_CYCLES and BLOCK_CYCLES_MAX start again from 0. The register file stays
+accessible throughout. A test needs rx_clk running to pass the fence and resume states, as
+every soft reset does.
+
+Results
+-------
+
+A read compares all bits of the registered read data with the expected word. The collar reports
+a mismatch and the lowest failing bit to the controller, which sets the macro's bit in
+MBIST_RESULT. Only one collar has a result in any cycle, so the nine result outputs are
+combined by OR into one bus of six lines (mismatch and bit). The controller also keeps the first failing read of the test: its macro, address,
+bit, element, background and the expected value of that bit. The test always runs to its end,
+so MBIST_RESULT names every failing macro. STATUS of the self-test (MBIST_STATUS) has BUSY from
+the START write until the test ends and DONE from the end of the test until the next START or
+rst_n. A result reads 0 until the test finds a fault and is final when DONE is 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Step of one access
+   * - c
+     - the controller's command register holds the access
+   * - c + 1
+     - the collar's command register holds it at the macro's BIST inputs, and the macro takes
+       it at the edge that ends this cycle
+   * - c + 2
+     - the macro took it at the edge that started this cycle, and its read data settles
+       before the read register takes it at the edge that ends this cycle
+   * - c + 3
+     - the wrapper's read register holds the data, the collar compares it
+   * - c + 4
+     - the collar's result register holds the mismatch and the failing bit
+   * - c + 5
+     - the controller has recorded the result
+
+Size
+----
+
+The controller and the nine collars add about 1,500 to 2,500 cells (0.04 to 0.06 mm2), of which
+about 300 are registers and about 110 to 150 hold the BIST inputs. The placed utilization of
+the core rises from 57.2% to about 59%, inside the outline of release 1.0.
+
+Clocks, timing and scan
+-----------------------
+
+The BIST clock pins (A_BIST_CLK, B_BIST_CLK) are tied to the macro's clock net in the wrapper,
+so they are sinks of the same clock tree leaf as the functional clock pins and count in the
+skew figure. Inside the macro, BIST_EN selects between the BIST and the functional pins,
+clock included. Both clock pins carry the same edge, so the switch does not glitch, and the
+collar switches BIST_EN only in the idle cycles before the first access and after the last.
+The Liberty models give the read data's timing only from the functional clock pin, which here
+is the same net.
+
+Every path of the test runs between registers on core_clk in one period and has no timing
+exception: from the controller to the collars (up to about 1.8 mm across the core, about 2 ns
+of the 7.6 ns left after uncertainty, skew and derate), from each
+collar to its macro's BIST inputs, from the macro to the wrapper's read register (the functional
+read path), from that register through the compare to the collar's result register, and from
+there back to the controller. The controller stands in the upper band beside the register file,
+so that its result registers are near the registers that the host reads. The command bus (17
+lines) and the result bus (6 lines) reach the lower band through the mouths of the spine gap. The comparator loads only the read register, never the macro's
+outputs, so history_ram's long clock-to-output path is unchanged. Only the collar's command
+and result registers and the controller switch during a test. Behind clock gates that open
+only while a test runs, they stay still in the functional workload. Their reset value and the
+last command of a test have every BIST memory, write and read enable at 0, because the Liberty
+charges the BIST clock pin on every edge at which BIST_WEN or BIST_REN is 1, whatever BIST_EN
+is (up to 0.9 mW for the nine macros). The comparator sees the read register through AND
+gates that only the test opens, so functional reads do not toggle it.
+
+In shift mode, scan_en forces every collar's BIST_EN and its BIST memory, write and read enables
+to 0, so the macros see their functional pins. When scan_en falls for capture, the collar registers hold shifted
+data, and capture cycles can access a macro through its BIST inputs. Memory contents are
+undefined after a scan test, as they are after power-up, and rst_n with its clearing pass
+prepares the chip for functional use.
 
 Floorplan
 =========
@@ -1010,7 +1249,7 @@ Trees and limits
      - Skew
    * - core_clk
      - north centre pad
-     - about 5,000 registers and 17 SRAM clock pins
+     - about 5,000 registers and 34 SRAM clock pins (17 functional, 17 BIST)
      - 3.5 ns or less
      - 0.6 ns or less
    * - rx_clk
@@ -1295,7 +1534,7 @@ load its data in that edge, where the chip releases every reset from a register.
 simulation that starts with the reset already low, a register behind such a gate keeps its
 random start value until its gate first opens, since neither a clock nor a reset edge reaches it. Full scan uses four chains from
 scan_in[3:0] to scan_out[3:0], stitched by location after the first global placement. They
-cover every register of the core_clk, rx_clk and spi_clk domains, about 1,350 registers each at
+cover every register of the core_clk, rx_clk and spi_clk domains, about 1,400 registers each at
 W = 12. Within a chain the registers of one clock branch (core_clk, or rx_clk or spi_clk behind
 its test mux) and edge stay together, with the falling-edge registers at the head, so the
 falling-to-rising step needs no latch. Where a chain passes from one branch to another on the
