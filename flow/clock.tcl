@@ -136,9 +136,14 @@ foreach inst [$block getInsts] {
     continue
   }
   lappend sram_macros [$inst getName]
+  # A BIST clock pin counts where the wrapper ties it to its port's clock net.
   foreach iterm [$inst getITerms] {
-    if {[regexp {^([AB]_)?CLK$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-      dict lappend sram_clock_pins [$inst getName] [$inst getName]/[[$iterm getMTerm] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^([AB]_)?CLK$} $pin] && [$iterm getNet] ne "NULL"} {
+      dict lappend sram_clock_pins [$inst getName] [$inst getName]/$pin
+    } elseif {[regexp {^([AB]_)?BIST_CLK$} $pin -> port] && [$iterm getNet] ne "NULL"
+        && [$iterm getNet] eq [[$inst findITerm ${port}CLK] getNet]} {
+      dict lappend sram_clock_pins [$inst getName] [$inst getName]/$pin
     }
   }
 }

@@ -231,7 +231,9 @@ def hold_classes(netlist, loads, outputs):
                         continue
                     load_cell = netlist[load][0]
                     base = load_pin.split('[')[0]
-                    if load_cell.startswith('RM_IHP'):
+                    if load_cell.startswith('RM_IHP') and 'BIST_' in base:
+                        ends.add('SRAM BIST inputs')
+                    elif load_cell.startswith('RM_IHP'):
                         ends.add('SRAM inputs')
                     elif REGISTER.match(load_cell) and base == 'D':
                         ends.add('register data')
