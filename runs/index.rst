@@ -32,6 +32,7 @@ run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) ho
 23    record of 2.0, PASS (v)      53fc098     +0.227     0         +0.065    694       n/a        0      1602.7 sq.  `23 <23-record-2-0.rst>`_
 24    release 2.0, PASS (w)        2d51ec2     +0.227     0         +0.065    694       n/a        0      1602.7 sq.  `24 <24-release-2-0.rst>`_
 25    2.0 power, corrected (x)     bcaa51b     n/a        n/a       n/a       n/a       n/a        n/a    1602.7 sq.  `25 <25-history-power.rst>`_
+26    release 2.0 rebuilt (y)      2d51ec2     +0.227     0         +0.065    694       n/a        0      1602.7 sq.  `26 <26-release-2-0-rebuilt.rst>`_
 ===== ============================ =========== ========== ========= ========= ========= ========== ====== =========== ========
 
 (a) core_clk with ideal clocks. The DDR port groups are not judged before the tree.
@@ -83,3 +84,5 @@ run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) ho
     31 checks passed, the layout of run 23 to the byte, every figure of run 23 equal.
 (x) ``signoff run signoff/maewo_ocr.toml --only power`` on the layout of run 24 with history_ram
     counted from its access energies: 66.55 mW against 65.44 mW on the old count.
+(y) ``make release-2.0`` on commit bed1872: release 2.0 rebuilt from its commit at six threads,
+    SIGNOFF PASS with 31 checks, the final DEF of run 24 to the byte.
