@@ -13,6 +13,7 @@ that commit's ``make signoff-release`` at six threads, the count that built rele
    SIGNOFF PASS maewo_ocr: 31 passed; not applicable: frozen, levels, faults
    figures: ... power_mw=65.442 period_ns=8.695 setup_slack_ns=0.2266 hold_slack_ns=0.065364 ...
    scan shift PASS
+   xcheck PASS (netlist)
    clock_report: insertion and skew within the limits
 
 The final DEF has the SHA-256 b8f566b969d24157 of release run 24, so the target rebuilds the
