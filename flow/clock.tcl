@@ -289,6 +289,7 @@ foreach macro $sram_macros {
   # one level up at a time
   set source $leaf_net
   set levels 0
+  set blocked 0
   while {$levels < 6} {
     set driver [$source getFirstOutput]
     if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
@@ -296,6 +297,12 @@ foreach macro $sram_macros {
     }
     set passed [$driver getInst]
     set upper [[$passed findITerm A] getNet]
+    # The tap stops below a tree net that already drives eight loads, the fanout limit.
+    set upper_loads [llength [lsearch -all -inline -not [lmap iterm [$upper getITerms] {$iterm isOutputSignal}] 1]]
+    if {$upper_loads >= 8} {
+      set blocked 1
+      break
+    }
     [$tap findITerm A] disconnect
     [$tap findITerm A] connect $upper
     $tap setLocation {*}[$passed getLocation]
@@ -306,7 +313,7 @@ foreach macro $sram_macros {
     }
     set source $upper
   }
-  if {$levels == 0} {
+  if {$levels == 0 && !$blocked} {
     error "clock: $macro has no tree buffer above its clock pins"
   }
   # clock buffers in series while the lead overshoots

@@ -9,7 +9,8 @@ reaches first, so that a clock buffer counts towards the registers that it clock
 towards the registers that it feeds. Scan inputs are not followed.
 
 It also counts the hold buffers (cells that repair named hold*) by the pin class of the end that
-each chain of them reaches: SRAM inputs, register data, scan or reset inputs, or other logic.
+each chain of them reaches, past any buffer, inverter or delay cell that repair put after them:
+SRAM inputs, the SRAMs' BIST inputs, register data, scan or reset inputs, or other logic.
 
 Every instance of the table must be found in the netlist and the totals must add up, or the
 script fails.
@@ -26,6 +27,7 @@ PAD = re.compile(r'^(sg13g2_IOPad|sg13g2_Corner|sg13g2_Filler|bondpad)')
 FILL = re.compile(r'^sg13g2_(fill|decap|antennanp)')
 CLOCK_NAME = re.compile(r'^(clkbuf|clkload|.*_leaf$|.*_test_clock_|dac_(rise|fall)_)')
 SCAN_PINS = {'SCD', 'SCE'}
+REPEATER = re.compile(r'^sg13g2_(buf|inv|dlygate)')
 
 
 def unit_of(name):
@@ -203,7 +205,7 @@ def main():
 
 
 def hold_classes(netlist, loads, outputs):
-    """Hold buffers by the class of the first pin past their chain."""
+    """Hold buffers by the class of the first pin past their chain and the buffers after it."""
     classes = collections.Counter()
     all_loads = collections.defaultdict(list)
     for name, (cell, pins) in netlist.items():
@@ -226,10 +228,10 @@ def hold_classes(netlist, loads, outputs):
                 if pin.split('[')[0] not in outputs.get(current_cell, ()):
                     continue
                 for load, load_pin in all_loads.get(net, ()):
-                    if re.match(r'^hold\d+$', load):
+                    load_cell = netlist[load][0]
+                    if re.match(r'^hold\d+$', load) or REPEATER.match(load_cell):
                         stack.append(load)
                         continue
-                    load_cell = netlist[load][0]
                     base = load_pin.split('[')[0]
                     if load_cell.startswith('RM_IHP') and 'BIST_' in base:
                         ends.add('SRAM BIST inputs')
