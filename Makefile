@@ -219,12 +219,21 @@ power-by-unit-bad-input:
 include tools/sim.mk
 # activity probe of the workload run, for the power records
 include tests/power/activity.mk
+# SRAM accesses and clock gate openings per block against the specification's schedule
+include tests/schedule/schedule.mk
 include tools/checks.mk
 
 clean-flow:
 	rm -rf $(BUILD)
 
 .PHONY: synth floorplan pdn place clock global_route route eco final check-floorplan check-floorplan-bad-input equiv ci-flow pictures openroad-db signoff signoff-release clean-flow FORCE
+
+# CI takes one of the schedule check's five faults, whose builds take some three minutes each;
+# make schedule-bad-input runs all five.
+schedule-bad-input-ci:
+	$(SUBMAKE) schedule-bad-input SCHEDULE_CASES=delay64_read_window:fft_delay_sram
+
+.PHONY: schedule-bad-input-ci
 
 # Continuous integration: the sign-off command's function checks, the model's level checks, the
 # flow through placement with its checks, equivalence, the early sign-off of the placed design,
@@ -246,7 +255,7 @@ unit:
 	  echo "== $$bench"; BUILD_DIR=$(abspath $(BUILD))/unit/$$(dirname $$bench) tests/unit/$$bench || status=1; \
 	done; exit $$status
 
-ci: ci-function unit model-check model-check-bad-input power-by-unit-bad-input ci-flow ci-early check-handoff-bad-input
+ci: ci-function unit schedule schedule-bad-input-ci high-block-number model-check model-check-bad-input power-by-unit-bad-input ci-flow ci-early check-handoff-bad-input
 
 .PHONY: ci ci-function ci-early unit
 

@@ -645,6 +645,25 @@ which the framer's assertion reports because it is never expected. While the fen
 reset is active, the framer pushes nothing and the DAC lanes are held at 0. The pointers are
 cleared as in the ADC FIFO, and the cleared rx side waits again for the start level.
 
+Samples faster than the block spacing
+-------------------------------------
+
+A block starts no earlier than S = 777 core cycles after the one before, so BLOCK_CYCLES never
+reads less than 777. At the specified rates 128 samples take longer than that (836 cycles at
+35.2 MHz). If the 128 samples of a block come in fewer than S cycles, which needs rx_clk above
+37.9 MHz, the block still starts S cycles after the one before and BLOCK_CYCLES reads 777. The
+output stays correct as long as the next sample comes after that start and playback has not
+started yet. The fast_rate run shows this with block 1, whose samples come at 38.2 MHz.
+
+With rx_clk above 37.9 MHz for good, blocks start every S cycles and BLOCK_CYCLES reads 777.
+The samples that the blocks cannot take are counted by the sequencer, not held back. The framer
+writes every sample into rx_block_ram as it arrives, so the ADC FIFO does not fill and
+ADC_OVERFLOW stays 0, and DAC_UNDERFLOW stays 0 because playback follows the ADC samples. The
+output is wrong, since T1 reads words that later samples have overwritten and playback reads
+words before T3 writes them. The count of waiting samples wraps past 511 (after about 55 blocks
+at 40 MHz), and the block that follows then starts about 1,500 cycles after the one before,
+which BLOCK_CYCLES_MAX shows.
+
 Register file
 -------------
 

@@ -889,6 +889,56 @@ The canceller reads coef_ram and power_ram only for bins that update, and spectr
 those and for bypassed bins. A bin in no channel reads nothing and runs with zero in place of
 X, Wc and P, which its gain of 0 leaves unused (section Bin classes).
 
+Accesses per block
+------------------
+
+The table gives the cycles in which each port is enabled, per block and in the clearing pass. They
+follow from the per-block schedule and the Maewo-OCR interface, section Two-port SRAMs. U is the
+number of bins that update, those in channel 0 or channel 1 (192 with the default bins), and 0 in
+bypass. The clearing pass writes with its 9-bit address, so a 256-word memory is written twice
+over. While the datapath reset is held, no port is enabled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 30 20
+
+   * - RAM
+     - Writes per block
+     - Reads per block
+     - Clearing pass
+   * - rx_block_ram
+     - 128, one per new sample
+     - 256, T1
+     - 512 writes
+   * - delay128_ram, delay64_ram
+     - 768, three transforms
+     - 768
+     - none
+   * - spectrum_ram
+     - 256, the output of T1
+     - U, or 256 in bypass
+     - 512 writes
+   * - coef_ram, power_ram
+     - U
+     - U
+     - 512 writes
+   * - reorder_ram
+     - 256, every bin of T2
+     - 256, T3
+     - 512 writes
+   * - out_half_ram
+     - 128, the kept half of T3
+     - 256, 128 for playback and 128 for the history copy
+     - 512 writes
+   * - history_ram (one port)
+     - 128, the history copy
+     - 256, T2
+     - 512 writes
+
+A block's accesses run from cycle 1 to cycle 1,055, past the start of the next block at the
+line rate, so these counts hold per block and not between two block starts. The ADC samples
+written into rx_block_ram between the clearing pass and block 0 come on top of its 512 writes.
+
 The timing figures of the macros come from the kit's Liberty models, which are abstract, so
 every SRAM figure here is an estimate.
 
@@ -1493,38 +1543,48 @@ drives.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 12 54
+   :widths: 30 9 39 22
 
    * - Gates
      - Number
      - Open for
+     - Per block, and in the clearing pass
    * - canceller pipeline
      - 1
      - a T2 word, the clearing pass, and until the last bin has drained and its write-back is
        done
+     - 267 (256 words and CANCEL_LATENCY = 11), 513
    * - canceller spectrum write
      - 1
      - a T1 word or the clearing pass, and one more cycle to drop the write enable
+     - 257, 513
    * - words of the register delay lines
      - 62
      - the cycle in which the write pointer selects the word
+     - one word of each line in every cycle, in turn
    * - words of the ADC and DAC FIFOs
      - 16
      - a write into that word
+     - one for each write into the word
    * - shadow, pending and active parameter sets
      - 3
      - a shadow write, a commit, a take at a block start
+     - one for each such event
    * - parameter slots of the sequencer
      - 2
      - the load of that slot at a block start
+     - 1 for the slot of the block's parity, 0
    * - SCRATCH, BLOCK_COUNT, read answer, block number, BLOCK_CYCLES_MAX
      - 5
      - a write, a block start or the datapath reset, a read request, every block start after
        the first, a new maximum or a clear
+     - one for each such event, so 1 for BLOCK_COUNT and the block number
    * - framer: rx_block_ram and out_half_ram write registers, T2 base, history write data
      - 4
      - a new sample, a kept output word, the first T3 slot of a block, a history copy, and the
        clearing pass for all but the T2 base
+     - 128, 128, 1, 128. In the clearing pass 512 (the rx_block_ram register also for each
+       new sample), 512, 0, 512
 
 The gates of the shadow and pending sets, the slots and the canceller are also open while their
 reset is asserted. The gates added in release 2.0 are not (BLOCK_COUNT's only through the
@@ -1620,7 +1680,9 @@ runs are:
        canceller must learn, prints FIGURE latency_ns, gives the activity for power
    * - fast_rate
      - rx_clk at 35.2 MHz (a block every 836 cycles) plays out with no gap or wrong sample,
-       BLOCK_CYCLES read over SPI matches, prints FIGURE block_cycles
+       BLOCK_CYCLES read over SPI matches, prints FIGURE block_cycles. Before playback, the
+       samples of block 1 come at 38.2 MHz, in about 770 cycles, and BLOCK_CYCLES still reads
+       S = 777
    * - bypass
      - BYPASS = 1, output within 10 LSB of the input, latency of the plain transform path.
        Then GAIN = 1023 outside bypass, first with a lone carrier in bin 20, which lifts the
@@ -1639,7 +1701,8 @@ runs are:
      - rx reset in mid-traffic, same checks
    * - spi
      - register access, reset values, unmapped addresses, W1C, short and long frames, a
-       write in the first frame after reset, DAC_UNDERFLOW from missing ADC samples. Ends with
+       write in the first frame after reset, DAC_UNDERFLOW from missing ADC samples, and
+       BLOCK_CYCLES_MAX holding the block that lost them. Ends with
        test_mode = 1 and scan_en = 0: an SPI read of ID shifted on core_clk, dac_clk following
        core_clk, and MISO at 0 while spi_cs_n is high and the frame logic runs
    * - quiet_to_full
@@ -1655,9 +1718,11 @@ runs are:
        host clear in mid-traffic), the bits across a datapath reset, an rx reset and rst_n,
        and each bit alone: the review's T1 twiddle clamp at position 255, an INV_SAT clamp in
        stage 3 only, CANCEL_SAT from GAIN = 1023, REF_SAT from a carrier at 45 degrees, and
-       the edges of the clamp tests: a ramp product below the rail minimum, a difference of
-       4093 in a halving stage that does not clamp, and an error just below the rail. Its
-       five cases run in sequence, each from rst_n
+       the edges of the clamp tests: a ramp product below the rail minimum on either rail, a
+       difference of 4093 in a halving stage that does not clamp and one of 4095 that does
+       (stage 6, and stage 4 in a 16-word group other than the first), a clamp of stage 5 in
+       such a group alone, and an error just below the rail and one just above it. Its five
+       cases run in sequence, each from rst_n
 
 From release 1.1 every run compares every STATUS read with the model's clamps of each block,
 inside the cycles in which the interface description lets each bit be set. A unit bench of the
@@ -1698,10 +1763,39 @@ Mutants
 
 The sign-off command draws 30 mutants over all modules and 20 in control logic. The high-gain
 part of the bypass run, the core_clk stall of phase_sweep and the test-mode part of the spi run
-catch mutants of the default draw and of seeds 2 and 3 that the other runs miss. The survivors of
-those draws in the table below have no test. The first five change nothing that the pins can
-show, for the reason given. The last three do change the pins, but no short run against this
-document can show it.
+catch mutants of the default draw and of seeds 2 and 3 that the other runs miss. So do block 1
+of the fast_rate run, whose samples come faster than S allows (the block-spacing condition
+inverted), and two cases of the saturation run: the ramp product below the rail minimum on the
+real rail, and the difference 4095 in stage 6 of T3 (the two clamp-monitor faults of release
+1.1, which test only that rail and that sign). The draws with seeds 2 and 3 of this RTL left
+four more that change a pin, which these catch: the clamps of stages 4 and 5 of T3 at stream
+positions 128 to 143 (bit 7 of a difference in the monitor of stage 4, and bit 4 of the
+position of stage 5 stuck at 0), the error just above the rail on the imaginary rail, and
+BLOCK_CYCLES_MAX after the block that lost 24 samples in the spi run (bit 12 of BLOCK_CYCLES
+stuck at 1 in the test for a new maximum).
+
+Some faults change no output, and one shows only after 8,192 blocks. They are caught outside
+the twelve runs. The sign-off's mutant check runs only those twelve, so a draw that takes one of
+these faults still counts it as a survivor.
+
+* make schedule runs the workload run with a probe bound into the design. For every block it
+  counts the enabled cycles of each SRAM port and the openings of each clock gate, compares
+  them with the tables of sections Accesses per block and Scan and clock gates, and fails on
+  an SRAM port enabled while the datapath reset is held. make schedule-bad-input shows that it
+  fails on five such faults, kept as edits in tests/cases: the read window of delay64_ram
+  started at read_wait == 0 (920 reads a block instead of 768), the canceller pipeline gate
+  without valid[1] to valid[4] and the write enables ('pipeline_busy || valid[stage]' stuck at
+  0 at stage 4, which leaves reorder_ram writing 910 times a block instead of 256), the gates
+  of the history write data and of the shadow set held open, and the out_half_ram write enable
+  without its reset. The last two are survivors of the draw with seed 2 as well, and the three
+  survivors of the draw with seed 3 keep the read port of delay128_ram or delay64_ram enabled
+  beyond its window, which the check also reports (920 reads a block).
+* The testbench run high_block_number (make high-block-number) commits just before block 8,195
+  and reads APPLIED_BLOCK, which catches block_number[13] stuck at 0. It simulates about 6.9
+  million core cycles, which take about 90 s in Verilator, more than the 40 s that the
+  sign-off allows the twelve runs together.
+
+The survivors in the table below have no test. None of them changes a pin, for the reason given.
 
 .. list-table::
    :header-rows: 1
@@ -1714,45 +1808,18 @@ document can show it.
        core_clk reset synchronizer needs two edges to release, so q is zero before the read
        side leaves reset. Before the first edge the reset has already raised the fence, which
        stays up through the clearing pass, and the framer pops nothing while it is up.
-   * - 'pipeline_busy || valid[stage]' stuck at 0 at stage 4 in the canceller
-     - pipeline_busy then holds only valid[5] to valid[10]. Bins enter the pipeline as one
-       unbroken run, so some stage above 4 stays valid until the last bin has drained. What is
-       lost is the gated edge after the drain that clears the registered write enables. The
-       macros, on the ungated clock, then write the last word again at the same address until
-       the next T2 or clearing pass opens the gate. T3 of the next block reads that address in
-       the meantime and gets the same word, which the bench cannot tell from a clean read; the
-       canceller's collision assertion, which mutant runs leave out, flags it.
-   * - enable of u_spi_regs.u_shadow_gate stuck at 1
-     - The shadow set then loads the field named by write_address from write_data on every
-       core_clk edge. Both are held registers of the SPI frame logic that change only with the
-       write toggle at the 32nd bit of a write, so the field takes the written value two or
-       three cycles before the write strobe would write the same value. Only a later frame can
-       read or commit the shadow set, and with test_mode = 1 the frame logic still runs one
-       frame per entry.
-   * - u_core.u_framer.out_write_enable never reset
-     - While the datapath reset is held, the register then loads clearing, which the reset
-       holds at 1, so out_half_ram gets zero written at address 0, and a kept word in flight
-       when the reset began is still written. The clearing pass after every datapath reset
-       writes every out_half_ram word before playback or the history copy reads one.
    * - condition of the out_tag load inverted in u_core.u_engine.g_pair[3].u_bf2ii.u_control
      - out_tag then follows in_tag in every cycle but the first of a transform. The engine
        output register takes it only one cycle after that first cycle, and in_tag, the tag of
        stage 6, has held the new transform's tag since two cycles before it, so the output
        register gets the same tag.
-   * - u_core.u_sequencer.block_number[13] stuck at 0
-     - Shows only in APPLIED_BLOCK for a commit taken at block 8,192 or later, 65 ms after a
-       datapath reset at the line rate, far longer than any run.
-   * - 'since_start == 16'(BLOCK_SPACING - 2)' inverted in the sequencer
-     - spacing_met then returns to 1 right after each block start, so S is not kept. This
-       matters only for a block whose 128th sample comes less than S cycles after the previous
-       start. That needs samples faster than one in S / 128 core cycles (rx_clk above 37.9 MHz
-       at 115 MHz), or about twenty ADC samples held back and taken at once. That lies outside
-       the range in which the rx_block_ram and playback timing are guaranteed (Maewo-OCR
-       interface, section Ordering where requests meet, and section Playback above), so there
-       is no specified outcome to test against.
    * - '(reset_state_next == RESET_HOLD) && control[1]' stuck at 0 in u_spi_regs.rx_reset_n
-     - An rx reset then only fences the rx side. Fenced, it drops ADC samples, keeps the DAC
-       lanes at zero and holds its FIFO pointers clear as it would in reset, and RX_IN_RESET
-       still reads 1. Only the I and Q phase of the DAC lanes after the release differs: the
-       reset restarts it and the fence keeps it running. That phase depends on where the
-       release falls against rx_clk, and this document leaves it open.
+     - An rx reset then only fences the rx side. The fence has stopped the rx side before the
+       hold state, where the reset would begin: rx_running is low, lanes_off holds q_next at 0
+       and the DAC lanes at zero, and both FIFO pointers on the rx side are held clear. Every
+       rx_clk register that the reset clears therefore holds its reset value already, or takes
+       it within two rx_clk edges as the core side clears its own pointers in the hold state,
+       except the two event toggles, which keep their level. The core side reacts only to an edge of
+       a toggle, and the edge that the reset would make comes while the fence masks both
+       events. After the release the lanes restart from the fence in both cases, with the
+       same I and Q phase, and RX_IN_RESET is set by its own term.

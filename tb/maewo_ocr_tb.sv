@@ -77,6 +77,7 @@ module maewo_ocr_tb;
 
   // limits
   localparam int BLOCK_CYCLES_LIMIT = 840;
+  localparam int BLOCK_SPACING = 777;
   localparam real LATENCY_LIMIT_NS = 26000.0;
   localparam real FENCE_BOUND_NS = 400.0;
 
@@ -118,7 +119,7 @@ module maewo_ocr_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", core_period));
-    if (test_name == "fast_rate") begin
+    if (test_name == "fast_rate" || test_name == "high_block_number") begin
       rx_period = 28.409;
     end
     fork
@@ -593,6 +594,11 @@ module maewo_ocr_tb;
   real underflow_until = -1.0;
   int inserted_zeros = 0;
 
+  // While rx_clk changes its rate, the pin latency in ns changes with it, so it is measured again
+  // from the end of this window on.
+  real rate_change_from = 1.0e30;
+  real rate_change_until = -1.0;
+
   // state of the epoch being judged
   int current = -1;
   ocr_model model;
@@ -849,7 +855,10 @@ module maewo_ocr_tb;
       end else if (mismatches > 0) begin
         fail("DAC output differs from the model");
       end
-      if (t < epoch_request[current]) begin
+      if (in_window(t, rate_change_from, rate_change_until)) begin
+        latency_low = 1.0e30;
+        latency_high = -1.0;
+      end else if (t < epoch_request[current]) begin
         latency = t - adc_time[align_adc + j];
         if (latency < latency_low) latency_low = latency;
         if (latency > latency_high) latency_high = latency;
@@ -1552,8 +1561,11 @@ module maewo_ocr_tb;
     int largest;
     watchdog_ns = 500000.0;
     start_traffic();
-    wait_aligned(0);
+    check_block_spacing();
     start_feedback(default_params(), onset);
+
+    // BLOCK_CYCLES_MAX from here on leaves out the blocks around the faster samples
+    spi_write(REG_BLOCK_CYCLES_MAX, 16'h0000);
     wait_compared(128 * (onset + 12));
     check_block_cycles(largest);
     if (largest > BLOCK_CYCLES_LIMIT) begin
@@ -1562,6 +1574,53 @@ module maewo_ocr_tb;
     measure_latency(0);
     check_quiet_status("at 35.2 MHz");
     $display("FIGURE block_cycles %0d", largest);
+  endtask
+
+  // Block 1 gets its 128 new samples at 38.2 MHz, in about 770 core cycles, and must still start S
+  // cycles after block 0 (Maewo-OCR interface, section Samples faster than the block spacing). This
+  // is done before playback, because a faster rate after its start moves the playback reads ahead
+  // of the block schedule. The ADC frames stay broken through the clearing pass, so that x[0] is
+  // known, and x[256] comes at 20 MHz, after the start of block 1. A sample is written into the
+  // ADC FIFO at the rising edge that starts the next I cycle, so the rate changes at those edges.
+  localparam real SPACING_TEST_PERIOD = 26.15;
+
+  task automatic check_block_spacing();
+    int first;
+    real normal_period;
+    real span;
+    logic [15:0] cycles;
+    normal_period = rx_period;
+    adc_broken = 1'b1;
+    wait_until(epoch_release[0] + CLEAR_CYCLES * core_period + 500.0);
+    adc_broken = 1'b0;
+    rate_change_from = epoch_release[0];
+    rate_change_until = 1.0e30;
+    first = adc_i.size();
+    while (adc_i.size() < first + 129) begin
+      @(adc_event);
+    end
+    rx_period = SPACING_TEST_PERIOD;
+    while (adc_i.size() < first + 257) begin
+      @(adc_event);
+    end
+    rx_period = 50.0;
+    span = (adc_time[first + 256] - adc_time[first + 128]) / core_period;
+    @(adc_event);
+    rx_period = normal_period;
+    rate_change_until = $realtime + 30000.0;
+    spi_read(REG_BLOCK_CYCLES, cycles);
+    $display("block spacing: x[128] to x[255] came in %.1f core cycles, BLOCK_CYCLES %0d", span, cycles);
+    if (span > real'(BLOCK_SPACING) - 4.0) begin
+      fail($sformatf("x[128] to x[255] took %.1f core cycles, not below BLOCK_SPACING %0d", span, BLOCK_SPACING));
+    end
+    if (cycles != 16'(BLOCK_SPACING)) begin
+      fail($sformatf("BLOCK_CYCLES %0d after a block whose samples came in %.1f core cycles, expected %0d", cycles,
+                     span, BLOCK_SPACING));
+    end
+    wait_aligned(0);
+    if (align_adc != first) begin
+      fail($sformatf("x[0] is ADC sample %0d, not %0d, the first after the broken frames", align_adc, first));
+    end
   endtask
 
   task automatic run_bypass();
@@ -1997,6 +2056,17 @@ module maewo_ocr_tb;
     end
     if (zero_samples < 16) begin
       fail($sformatf("only %0d DAC samples while the ADC frames were broken", zero_samples));
+    end
+
+    // The block that lost 24 samples took 24 sample periods more, about 1,092 cycles, and
+    // BLOCK_CYCLES_MAX keeps it while the blocks after it take 920 again.
+    wait_adc_samples(384);
+    spi_read(REG_BLOCK_CYCLES, value);
+    spi_read(REG_BLOCK_CYCLES_MAX, later);
+    $display("after the broken frames: BLOCK_CYCLES %0d, BLOCK_CYCLES_MAX %0d", value, later);
+    if (value < 918 || value > 922 || later < 1080 || later > 1105) begin
+      fail($sformatf("BLOCK_CYCLES %0d and BLOCK_CYCLES_MAX %0d after a block with 24 samples missing, expected about 920 and 1092",
+                     value, later));
     end
 
     // sticky through a datapath reset, cleared by writing one
@@ -2500,28 +2570,12 @@ module maewo_ocr_tb;
   // six blocks, and STEP0 = 0 then freezes it. Just before the T1 of block n takes its first
   // sample, the model has run block n - 2, which is all that R(n) needs, so the carrier can be
   // set for that one T1 such that X(n) gives the wanted error. Nothing else clamps meanwhile.
+  // Then the same carrier turned by -90 degrees turns the estimate with it, far below zero on
+  // the imaginary rail, and X(n) puts the error of that rail just above the rail maximum.
   localparam int ERROR_BIN = 200;
 
   task automatic error_near_rail();
     params_t set;
-    ocr_model probe;
-    cplx_t frame[256];
-    cplx_t spectrum[256];
-    cplx_t reference;
-    cplx_t weight;
-    cplx_t received;
-    longint estimate_re;
-    longint estimate_im;
-    longint error_re;
-    longint target;
-    int position;
-    int block;
-    int first;
-    int index;
-    real amplitude;
-    real phase;
-    bit found;
-
     set = default_params();
     set.step0 = 32;
     set.step1 = 0;
@@ -2531,9 +2585,40 @@ module maewo_ocr_tb;
     set.step0 = 0;
     commit(set);
     clear_saturation_at(block_start_estimate(next_whole_block()) + 200.0 * core_period, '1);
+    place_error(set, 1'b0);
 
-    // A block in which bit 4 is set in every X that fits is skipped, and the carrier then moves
-    // by 6 percent, which moves R and the estimate of the blocks from the next but one.
+    start_carrier(ERROR_BIN, 40.0, -PI / 2.0);
+    wait_adc_samples(128 * 5);
+    clear_saturation_at(block_start_estimate(next_whole_block()) + 200.0 * core_period, '1);
+    place_error(set, 1'b1);
+  endtask
+
+  // the carrier of one T1 that puts the error of bin ERROR_BIN next to a rail: the real rail 1 to
+  // 16 below the minimum, or the imaginary rail 1 to 16 above the maximum
+  task automatic place_error(params_t set, bit imaginary);
+    ocr_model probe;
+    cplx_t frame[256];
+    cplx_t spectrum[256];
+    cplx_t reference;
+    cplx_t weight;
+    cplx_t received;
+    longint estimate_re;
+    longint estimate_im;
+    longint error_re;
+    longint error_im;
+    longint target_re;
+    longint target_im;
+    longint clamps;
+    int position;
+    int block;
+    int first;
+    int index;
+    real amplitude;
+    real phase;
+    bit found;
+
+    // A block in which no X fits is skipped, and the carrier then moves by 6 percent, which
+    // moves R and the estimate of the blocks from the next but one.
     found = 1'b0;
     for (int attempt = 0; attempt < 4 && !found; attempt++) begin
       block = next_whole_block() + 3;
@@ -2561,21 +2646,37 @@ module maewo_ocr_tb;
 
       // the carrier that gives the wanted X(n), checked on the samples that the ADC will send
       for (int offset = 0; offset < 16 && !found; offset++) begin
-        target = estimate_re - 2064 + offset;
-        if (target[4] || target < -2048) begin
-          continue;
+        if (imaginary) begin
+          target_re = estimate_re;
+          target_im = estimate_im + 2048 + offset;
+          if (target_im > 2047) begin
+            continue;
+          end
+        end else begin
+          target_re = estimate_re - 2064 + offset;
+          target_im = estimate_im;
+          if (target_re[4] || target_re < -2048) begin
+            continue;
+          end
         end
-        amplitude = $sqrt(real'(target * target + estimate_im * estimate_im)) / 16.0;
-        phase = $atan2(real'(estimate_im), real'(target));
+        amplitude = $sqrt(real'(target_re * target_re + target_im * target_im)) / 16.0;
+        phase = $atan2(real'(target_im), real'(target_re));
         for (int i = 0; i < 256; i++) begin
           index = ((ERROR_BIN * (first + i - align_adc)) % 256);
           frame[i] = widen(round_to_int(amplitude * $cos(2.0 * PI * real'(index) / 256.0 + phase)),
                            round_to_int(amplitude * $sin(2.0 * PI * real'(index) / 256.0 + phase)));
         end
+        clamps = probe.engine_clamps;
         probe.transform(frame, 1'b0, spectrum);
         received = spectrum[position];
         error_re = received.re - estimate_re;
-        found = !received.re[4] && error_re >= -2064 && error_re <= -2049;
+        error_im = received.im - estimate_im;
+        if (imaginary) begin
+          found = error_im >= 2048 && error_im <= 2063 && error_re >= -2048 && error_re <= 2047
+                  && probe.engine_clamps == clamps;
+        end else begin
+          found = !received.re[4] && error_re >= -2064 && error_re <= -2049;
+        end
       end
       if (!found) begin
         $display("error near the rail: no X(%0d) fits the estimate (%0d, %0d)", block, estimate_re, estimate_im);
@@ -2585,8 +2686,8 @@ module maewo_ocr_tb;
     if (!found) begin
       fail($sformatf("no carrier puts the error of bin %0d next to the rail in four blocks", ERROR_BIN));
     end
-    $display("error near the rail: W (%0d, %0d), R (%0d, %0d), X (%0d, %0d), error %0d", weight.re, weight.im,
-             reference.re, reference.im, received.re, received.im, error_re);
+    $display("error near the rail: W (%0d, %0d), R (%0d, %0d), X (%0d, %0d), error (%0d, %0d)", weight.re, weight.im,
+             reference.re, reference.im, received.re, received.im, error_re, error_im);
     carrier_amplitude = amplitude;
     carrier_phase = phase;
     while (adc_i.size() < first + 256) begin
@@ -2594,21 +2695,25 @@ module maewo_ocr_tb;
     end
     carrier_amplitude = 0.0;
     read_saturation_at(block_start_estimate(block + 1) + 150.0 * core_period, only(SAT_CANCEL),
-                       "error 1 to 16 below the rail", only(SAT_REF));
+                       imaginary ? "error 1 to 16 above the rail on the imaginary rail" : "error 1 to 16 below the rail",
+                       only(SAT_REF));
   endtask
 
   // Clamps at the edge of a rail. A carrier of 132.6 LSB at 225 degrees in bin 224 gives X =
   // (-1504, -1504), and DELAY0 = 1 turns it by 45 degrees to (0, -2127), so the ramp product
-  // clamps below the rail minimum and nowhere above. Then two impulses of 512 LSB at positions
-  // 64 and 192 of one T1 give bins of +-64 on the even bins, and channel 0 at GAIN0 = 1023 with
-  // bins 0 to 11 in channel 1 at GAIN1 = 1008 makes the halving BF2I stage of stage pair 3 in
-  // T3 see the difference 4093, which rounds to 2047 and does not clamp. Last comes an error
-  // just below the rail.
+  // clamps below the rail minimum on the imaginary rail and nowhere else. At 135 degrees the same
+  // carrier gives (-2127, 0), which clamps the real rail alone. Then two impulses of 512 LSB at
+  // positions 64 and 192 of one T1 give bins of +-64 on the even bins, and channel 0 at GAIN0 =
+  // 1023 with bins 0 to 11 in channel 1 at GAIN1 = 1008 makes the halving BF2I stage of stage
+  // pair 3 in T3 see the difference 4093, which rounds to 2047 and does not clamp. With bins 0
+  // and 1 in channel 1 at GAIN1 = 964 the same stage sees 2047 - (-2048) = 4095 on the real
+  // rail, the one difference that clamps when halved, and nothing else of that T3 clamps. Last
+  // comes an error just below the rail.
   task automatic run_saturation_edges();
     params_t set;
     int block;
     int first;
-    watchdog_ns = $realtime + 600000.0;
+    watchdog_ns = $realtime + 900000.0;
     lower_channel.level = 1.0;
     upper_channel.level = 1.0;
     pattern_on = 1'b0;
@@ -2623,6 +2728,16 @@ module maewo_ocr_tb;
     block = next_whole_block();
     read_saturation_at(block_start_estimate(block + 1) + 150.0 * core_period, only(SAT_CANCEL),
                        "ramp product below the rail", only(SAT_REF));
+    carrier_amplitude = 0.0;
+    block = next_whole_block() + 1;
+    clear_saturation_at(block_start_estimate(block) + 200.0 * core_period, only(SAT_CANCEL));
+    read_saturation_at($realtime, '0, "right after the clear", only(SAT_REF));
+
+    // real rail of the ramp product below the rail
+    start_carrier(224, 132.6, 0.75 * PI);
+    block = next_whole_block();
+    read_saturation_at(block_start_estimate(block + 1) + 150.0 * core_period, only(SAT_CANCEL),
+                       "real rail of the ramp product below the rail", only(SAT_REF));
     carrier_amplitude = 0.0;
 
     // halving stage short of its clamp, with CANCEL_SAT still set from the ramp
@@ -2640,9 +2755,93 @@ module maewo_ocr_tb;
     read_saturation_at(block_start_estimate(block + 1) + 805.0 * core_period, only(SAT_CANCEL),
                        "difference 4093 in a halving stage of T3", only(SAT_REF));
 
+    // The difference 4095 in the same stage. The T3 of the block before, which holds the second
+    // impulse alone, clamps elsewhere, so INV_SAT is cleared between the two transforms.
+    set.first_bin0 = 2;
+    set.last_bin1 = 1;
+    set.gain1 = 964;
+    commit(set);
+    block = next_whole_block() + 1;
+    first = align_adc + 128 * (block - 1);
+    add_pulse(first + 64, 512, 0);
+    add_pulse(first + 192, 512, 0);
+    clear_saturation_at(block_start_estimate(block + 1) + 100.0 * core_period, only(SAT_INV));
+    read_saturation_at(block_start_estimate(block + 1) + 805.0 * core_period, only(SAT_CANCEL) | only(SAT_INV),
+                       "difference 4095 in a halving stage of T3", only(SAT_REF));
+
+    // Clamps of T3 in stage pair 2, where the engine works on 16-word groups. Samples r + 16 n of a
+    // T1, and no others, reach one group, and every bin in channel 0 makes T3 return them. With r
+    // = 1 that is group 8, at stream positions 128 to 143, which a flag that looked at the first
+    // group alone would miss. Pulses of 257 LSB at the odd n and GAIN0 = 1020 give stage 4, the
+    // halving BF2I, the difference 2047 - (-2048) = 4095 on the real rail. Pulses of 266 LSB at n =
+    // 1 mod 4 and -96 LSB at n = 3 mod 4 with GAIN0 = 1023 clamp stage 5, the BF2II that does not
+    // halve, and nothing else. Neither T3 next to them clamps.
+    set.first_bin0 = 0;
+    set.gain0 = 1020;
+    commit(set);
+    block = next_whole_block() + 1;
+    first = align_adc + 128 * (block - 1);
+    for (int n = 1; n < 16; n += 2) begin
+      add_pulse(first + 1 + 16 * n, 257, 0);
+    end
+    clear_saturation_at(block_start_estimate(block) + 200.0 * core_period, only(SAT_INV));
+    read_saturation_at(block_start_estimate(block + 1) + 805.0 * core_period, only(SAT_CANCEL) | only(SAT_INV),
+                       "difference 4095 in stage 4 of T3", only(SAT_REF));
+    set.gain0 = 1023;
+    commit(set);
+    block = next_whole_block() + 1;
+    first = align_adc + 128 * (block - 1);
+    for (int n = 1; n < 16; n += 2) begin
+      add_pulse(first + 1 + 16 * n, (n % 4 == 1) ? 266 : -96, 0);
+    end
+    clear_saturation_at(block_start_estimate(block) + 200.0 * core_period, only(SAT_INV));
+    read_saturation_at(block_start_estimate(block + 1) + 805.0 * core_period, only(SAT_CANCEL) | only(SAT_INV),
+                       "stage 5 of T3 clamps at positions 128 to 143", only(SAT_REF));
+
     // error next to the rail
     error_near_rail();
     wait_compared(128 * (next_whole_block() + 2));
+  endtask
+
+  // A commit taken by block 8,195, past the first block number with bit 13 set. Blocks come every
+  // 836 core cycles at 35.2 MHz, so the run simulates about 6.9 million core cycles, which take
+  // longer than the twelve runs of the sign-off may take together, and it is not one of them. The
+  // output is compared with the model for the first four blocks only, and no STATUS read asks the
+  // model for the blocks after them.
+  localparam int HIGH_BLOCK = 8195;
+
+  task automatic run_high_block_number();
+    logic [15:0] applied;
+    logic [15:0] count;
+    real commit_edge;
+    real lead;
+    watchdog_ns = real'(HIGH_BLOCK + 20) * 256.0 * rx_period;
+    start_traffic();
+    wait_aligned(0);
+    wait_compared(128 * 4);
+    judge_stop_epoch = 0;
+    judge_stop_from = $realtime;
+
+    // the start of the block is estimated from its own samples, as the rx_clk edges drift from
+    // an estimate made a million samples before
+    while (adc_i.size() < align_adc + 128 * HIGH_BLOCK) begin
+      @(adc_event);
+    end
+    commit_edge = block_start_estimate(HIGH_BLOCK) - 2000.0;
+    wait_until(commit_edge - 3150.0);
+    spi_write(REG_COMMIT, 16'h0001);
+    lead = block_start_estimate(HIGH_BLOCK) - spi_last_edge;
+    wait_until(block_start_estimate(HIGH_BLOCK + 1) + 500.0);
+    spi_read(REG_APPLIED_BLOCK, applied);
+    spi_read(REG_BLOCK_COUNT, count);
+    $display("high block number: commit %.1f ns before the start of block %0d, APPLIED_BLOCK %0d, BLOCK_COUNT %0d",
+             lead, HIGH_BLOCK, applied, count);
+    if (applied != 16'(HIGH_BLOCK)) begin
+      fail($sformatf("APPLIED_BLOCK %0d after a commit %.1f ns before the start of block %0d", applied, lead, HIGH_BLOCK));
+    end
+    if (count < 16'(HIGH_BLOCK + 2) || count > 16'(HIGH_BLOCK + 3)) begin
+      fail($sformatf("BLOCK_COUNT %0d after the start of block %0d", count, HIGH_BLOCK + 1));
+    end
   endtask
 
   // The saturation cases run as one bench run, since the sign-off takes at most twelve.
@@ -2677,6 +2876,7 @@ module maewo_ocr_tb;
       "saturation_kinds": run_saturation_kinds();
       "saturation_edges": run_saturation_edges();
       "saturation": run_saturation();
+      "high_block_number": run_high_block_number();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
