@@ -16,7 +16,19 @@ The final layout of release 2.0 (run 23): the nine SRAMs in their four rows, the
 the ADC lanes on the west edge and the DAC lanes on the east, where the spine's east macros
 stand back from the edge for the DAC launch row, and the routing.
 
-**Main: release 2.0 (commit 2d51ec2, tag v2.0): signed off.** Release 2.0 is the next base-layer
+**Work toward release 3.0, on main and not released.** Release 3.0 adds an at-speed memory
+self-test (MBIST) of the nine SRAMs through their BIST ports, started and read over SPI, and keeps
+the function, pins, outline and targets of 2.0. On main so far: the self-test's plan in the
+specification (section Memory self-test) and the interface (registers 0x09 to 0x0D and the cases
+where a test meets other traffic), reviewed before its RTL (findings S1 to S8 in the design
+review); tests for the mutant survivors that 2.0 listed, with a schedule check of SRAM accesses
+and clock gate openings per block; history_ram's power counted from its access energies (run
+25); the layout's thread count pinned in the Makefile, with no stage rebuilt under a running
+sign-off; and `make release-2.0`, which rebuilt release 2.0 to the byte (run 26). The self-test's
+RTL is not on main yet. On the corrected count release 2.0 draws 66.55 mW, 0.55 mW over its goal
+of 66.0 mW, which its release run passed at 65.44 mW on the old count.
+
+**Release 2.0 (commit 2d51ec2, tag v2.0): signed off.** Release 2.0 is the next base-layer
 version: the function of release 1.1, the same pins, pads, registers and targets, and a new
 implementation that recovers power. The release run 24 from a clean checkout of commit 2d51ec2
 with an empty `build/` (`make signoff-release THREADS=6`, 22 minutes) ended SIGNOFF PASS under
@@ -43,7 +55,7 @@ says otherwise.
 
 | Target of release 2.0 | Limit | Run 23 | Release 1.1 |
 |---|---|---|---|
-| Power, workload run, typical corner (sign-off goal) | at most 66.0 mW | 65.44 mW | 76.56 mW; 83.44 mW counted as in 2.0 (run 16) |
+| Power, workload run, typical corner (sign-off goal) | at most 66.0 mW | 65.44 mW; 66.55 mW with history_ram counted from its access energies (run 25): missed by 0.55 mW on that count | 76.56 mW; 83.44 mW counted as in 2.0 (run 16) |
 | Setup, both modes, three corners | met | +0.227 ns | +0.234 ns |
 | Hold, every mode and corner | met | +0.065 ns | +0.090 ns |
 | Block time, latency | 840 cycles, 26 us | 837 cycles; 22.563 to 24.501 us | the same |
@@ -101,13 +113,13 @@ SIGNOFF PASS under the sign-off command's release bars, in modes func and shift 
 typical and fast corners. The project's scan shift, four-state reset, lane table and clock report
 scripts passed on the same layout, and `make handoff` built every view.
 
-Both earlier releases rebuild from their own commits: `make release-1.0` and `make release-1.1`
-clone the release commit beside this checkout (`RELEASE_DIR`, default `..`), link its `build/`
-to `RELEASE_BUILD/VERSION` (default `/var/cache/maewo/releases`) and run that commit's release
-target, `make signoff-release` for 1.0 and `make eco-signoff-release` for 1.1, which rebuilds 1.0
-first. Their lock check now fails: the locked files hold the testbench of release 1.1 in `tb/`,
-which neither commit has there (1.1 kept it in a patch). Every other check judges the old layout
-as at its release.
+Every release rebuilds from its own commit: `make release-1.0`, `make release-1.1` and `make
+release-2.0` clone the release commit beside this checkout (`RELEASE_DIR`, default `..`), link its
+`build/` to `RELEASE_BUILD/VERSION` (default `/var/cache/maewo/releases`) and run that commit's
+release target at the thread count that built it, `make signoff-release` for 1.0 and 2.0 and `make
+eco-signoff-release` for 1.1, which rebuilds 1.0 first. `make release-2.0` gave SIGNOFF PASS with
+the final DEF of run 24 to the byte (run 26). The locked files now hold only the limits, so the
+lock check of 1.0 and 1.1 judges other files than it did at their release.
 
 ## Release 1.1: the ECO
 
@@ -190,8 +202,8 @@ the lane table of the release layout are kept in `doc/`.
 The sign-off command (`signoff`, installed on the build machine) is the project's sign-off, and
 only its SIGNOFF PASS counts. Releases 1.0 and 1.1 passed their release runs with nothing open.
 Release 2.0 passed its release run 24 with nothing open. Open items go in `tb/pending`, the one
-list of open items that the sign-off command reads (a locked file whose only locked row leaves any item free to be listed; the sign-off
-refuses a second list in `signoff/pending`). It lists none.
+list of open items that the sign-off command reads (it refuses a second list in
+`signoff/pending`). It lists none.
 
 Targets of release 2.0 that the sign-off does not judge, and weaknesses, from run 23:
 
@@ -221,20 +233,23 @@ Targets of release 2.0 that the sign-off does not judge, and weaknesses, from ru
   (design review Q4).
 
 Mutant survivors of release 2.0 (run 23's draw, 26 of 30 and 19 of 20 caught, the same as run
-17's):
+17's), and the tests that the testbench, no longer locked, now has for them:
 
 - the clamp of the canceller's ramp below the rail minimum stuck at 0, and an inverted rounding
-  constant of the halving test of the seventh butterfly stage, both open since 1.1;
-- the read-start constant of delay64_ram's window (`read_wait == 1` made `== 0`), which leaves
-  the read port on for nearly every cycle and so changes power but no output; the engine's unit
-  bench catches it (7,451 reads against 5,120), the chip bench cannot;
-- a write-pointer synchronizer of the ADC FIFO that loses its reset, whose cause the
-  specification gives in its table of survivors;
-- in the control draw, the canceller's pipeline-busy term stuck at 0, which now makes T3 read the
-  word that the drained pipeline keeps rewriting; the canceller's unit bench catches it, the chip
-  bench cannot (design review Q6).
+  constant of the halving test of the seventh butterfly stage: caught by new cases of the
+  saturation run (a carrier at 135 degrees, and a difference of 4,095);
+- the read-start constant of delay64_ram's window (`read_wait == 1` made `== 0`), which changes
+  power but no output: caught by the schedule check (`make schedule`, 920 reads a block against
+  the specified 768), which reads the design's SRAM enables and clock gates and so runs beside
+  the testbench, not in it;
+- a write-pointer synchronizer of the ADC FIFO that loses its reset: still no test, and no pin
+  differs for rst_n pulses of 1 to 100 ns at three phases (the specification's table of survivors);
+- in the control draw, the canceller's pipeline-busy term stuck at 0: caught by the schedule check
+  (reorder_ram written 910 times a block against 256), not by the testbench.
 
-The locked testbench can't be given tests for them until it is unlocked.
+With these tests the default draw on the RTL of 2.0 catches 28 of 30 and 19 of 20, seed 2 29 of 30
+and 18 of 20, seed 3 29 of 30 and 18 of 20. The sign-off's mutant check runs only the twelve
+testbench runs, so it still counts the survivors that only the schedule check catches.
 
 Known weaknesses of release 1.1, none of which a check of its sign-off fails:
 
@@ -269,10 +284,12 @@ Known weaknesses of release 1.0, which release 1.1 keeps (release 2.0 keeps all 
   saturate it above about -18 dBFS rms per rail and a single carrier above -24.1 dBFS of
   amplitude per rail (worst phase), so the board must keep the input below both, feedback
   included ([runs/08-bench.rst](runs/08-bench.rst)). The testbench drives about -23 dBFS.
-- Three mutants of 1.0 that change the pins have no test: block_number[13] (shows only after 8,192
-  blocks), an inverted block-spacing condition (only outside the specified sample rate) and the
-  rx reset reduced to a fence (only the DAC I/Q phase after release, which the specification
-  leaves free). Five more are argued equivalent in the specification.
+- Three mutants of 1.0 change the pins. block_number[13] is caught by the run
+  `make high-block-number` (8,195 blocks, 87 s, outside the testbench's 40-second budget), the
+  inverted block-spacing condition by a case of the fast_rate run at 38.2 MHz (the outcome above
+  the rate is now specified in the interface), and the rx reset reduced to a fence by none: the
+  fence holds the DAC launch counter as the reset does, so no pin differs (the specification's
+  table of survivors, corrected). Five more are argued equivalent in the specification.
 - The DAC launch registers have no reset by design (they are zeroed synchronously). The
   four-state simulations start them at random two-state values, a listed exception.
 - The eleven four-state testbench runs (`make bench-sim`) take 33 s in the simulator's fast
@@ -307,7 +324,8 @@ The test command, which CI runs through `.ci/run`:
     make ci THREADS=8
 
 It runs the sign-off command's function checks (configuration lock, design, testbench, coverage
-and mutants), the unit benches, the reference model check and its failure on bad levels, the
+and mutants), the unit benches, the schedule check of the workload run and its failure on five
+faults that change no output, the long run that reaches block 8,195, the reference model check and its failure on bad levels, the
 power table's refusal of an instance that the netlist lacks, synthesis and the flow through
 detailed placement, the floorplan check (`make check-floorplan`)
 and its failure on a bad input, the equivalence check of the placed netlist against the RTL, the
@@ -318,13 +336,15 @@ with a missing and an empty view. It took about 10 minutes on the build machine 
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place`, `clock`, `global_route`, `route`, `eco`, `final` | one stage each, from the database of the stage before; a stage reruns only when the content of its inputs changes |
-| `make signoff` | every stage to the filled GDS, the hand-off views, the sign-off command with every check, then the scan shift, reset, lane and clock scripts on the final layout (about 45 minutes from an empty build; release 2.0 is built with `THREADS=6`, since the layout repeats exactly only at a fixed thread count) |
+| `make signoff` | every stage to the filled GDS, the hand-off views, the sign-off command with every check, then the scan shift, reset, lane and clock scripts on the final layout (about 25 minutes from an empty build). Synthesis and the layout stages always run at six threads (`LAYOUT_THREADS`), since the layout repeats exactly only at a fixed thread count, and no stage is rebuilt while a sign-off run reads the build folder |
 | `make signoff-release` | the same with the sign-off command's release bars |
 | `make handoff` | GDS, LEF, Liberty and SPEF of each corner, netlist, SDC of both modes, pin list, chain report and lane table, in one folder, checked for missing or empty views |
 | `make handoff-docs` | copies the pin list and the lane table into `doc/`, where the sign-off compares them with the built ones |
 | `make bench`, `make bench-sim` | the twelve testbench runs in Verilator, and in the four-state simulator |
 | `make unit` | the unit benches of the transform engine, the canceller, the core and the periphery |
-| `make release-1.0`, `make release-1.1` | rebuild an earlier release from its commit in a clone beside this checkout, with its release target |
+| `make release-1.0`, `make release-1.1`, `make release-2.0` | rebuild an earlier release from its commit in a clone beside this checkout, with its release target |
+| `make schedule`, `make schedule-bad-input` | the workload run with a probe that counts each SRAM port's enables and each clock gate's openings per block against the specification's schedule, and its failure on five faults that change no output |
+| `make high-block-number` | one long run that commits at block 8,192 and later and checks APPLIED_BLOCK |
 | `make model-check` | the reference model alone against a DFT and a learned feedback path |
 | `make activity` | the workload run with a probe that counts SRAM enables against the accesses needed, the engine's cycles, and register clock events that leave the bit unchanged |
 | `make power-by-unit` | power of the final layout by cell group and by unit from the sign-off's power table, and the hold buffers by the pins their chains reach |
@@ -341,12 +361,12 @@ empty `build/`.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog of every unit, one module a file, with wrappers for SRAMs, clock gates, clock muxes and synchronizers |
-| tb/ | top-level testbench and the bit-accurate reference model (locked), and the list of open items |
+| tb/ | top-level testbench and the bit-accurate reference model, and the list of open items |
 | constraints/ | SDC for the functional and shift modes, read alike by synthesis, the flow, sign-off and the hand-off |
 | flow/ | the Tcl flow library: setup, floorplan, scan, power grid, placement, clock tree, routing, ECO, final layout, hand-off |
 | scripts/ | floorplan check, lane table, clock report, pin list, hand-off check, scan shift and reset simulations |
 | signoff/ | the sign-off configuration and the locked limits |
 | doc/ | specification, interface, integration notes, design review table, the plans of releases 1.1 and 2.0, and the generated pin list and lane table |
 | runs/ | run table, records and the sign-off figures |
-| tests/ | unit benches, scan and reset simulation benches, the activity probe of the workload run, bad-input cases |
+| tests/ | unit benches, scan and reset simulation benches, the activity probe and the schedule check of the workload run, bad-input cases |
 | tools/ | tool commands, versions and which tool runs each step |
