@@ -11,7 +11,8 @@ Maewo-OCR interface document.
 Release 3.0 for the board and the tester
 ========================================
 
-Release 3.0 adds a memory self-test of the nine SRAMs. Nothing changes at the pins: the same
+Release 3.0 is not released. This section describes it as it stands on the branch
+selftest-3.0, which adds a memory self-test of the nine SRAMs; the RTL on main is release 2.0's. Nothing changes at the pins: the same
 pads, order, edges, outline and pin list as 2.0. The host or the tester starts the test and
 reads its result over SPI through five new registers (Maewo-OCR interface, section Registers):
 
@@ -418,8 +419,9 @@ Memories
 ========
 
 The nine SRAMs (seven RM_IHPSG13_2P_256x32, one RM_IHPSG13_2P_256x16 and one
-RM_IHPSG13_1P_512x32) are the kit's macros. From release 3.0 the memory self-test drives their
-BIST ports and tests every address and bit at speed (section Release 3.0 above). Scan reaches
+RM_IHPSG13_1P_512x32) are the kit's macros. In release 2.0 their BIST ports are tied off and the
+design adds no memory test; from release 3.0 the memory self-test drives them and tests every
+address and bit at speed (section Release 3.0 above). Scan reaches
 every register around them, and scan_en holds the BIST enables at 0 while it shifts. A_DLY and
 B_DLY are tied to 1 as the kit's datasheet asks.
 

@@ -57,8 +57,8 @@ XOR, its delay cells and the pad driver as written.
      - 689, 277
      - 609, 189
 
-The layout of e5 (final DEF SHA-256 48f7d4dcaea8f1d9) is the one that the record and release
-runs of 3.0 rebuild. Its power by unit puts the nine wrappers 0.07 mW over those of release 2.0
+The layout of e5 (final DEF SHA-256 48f7d4dcaea8f1d9) is the one that the branch selftest-3.0
+rebuilds (run 31). Its power by unit puts the nine wrappers 0.07 mW over those of release 2.0
 and the controller at 0.01 mW. The differences between e1b, e4 and e5 in hold buffers and
 overflow come from placements that move with any change of the netlist; what decided was the
 DAC lane and the idle power. Not judged here: DRC, LVS, antenna and the function checks.

@@ -3,7 +3,7 @@ Run 30: power and IR drop while the memory self-test runs
 
 The power check took the activity of the testbench's reset_dp run from the START write of its
 fault-free self-test (263,504 ns) to the SPI read that found DONE (712,303 ns), on the final
-layout that main rebuilds (run 28's e5, DEF SHA-256 48f7d4dcaea8f1d9), with its own
+layout that the branch selftest-3.0 rebuilds (run 28's e5, DEF SHA-256 48f7d4dcaea8f1d9), with its own
 configuration: ``signoff run signoff/maewo_ocr_selftest_power.toml --only power,ir -j 4``
 (commit 217a21a).
 

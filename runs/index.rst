@@ -37,6 +37,7 @@ run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) ho
 28    3.0 read bits, lanes (aa)    1ee21fe     +0.247     0         +0.061    798       4 tracks   0      1602.7 sq.  `28 <28-selftest-read-bits.rst>`_
 29    full DRC of e5 (ab)          1ee21fe     n/a        n/a       n/a       n/a       n/a        0      1602.7 sq.  `29 <29-full-drc-3-0.rst>`_
 30    self-test power (ac)         217a21a     n/a        n/a       n/a       n/a       n/a        n/a    1602.7 sq.  `30 <30-selftest-power.rst>`_
+31    sign-off of 3.0 tree (ad)    7b35ae7     +0.247     0         +0.061    798       n/a        0      1602.7 sq.  `31 <31-signoff-selftest-branch.rst>`_
 ===== ============================ =========== ========== ========= ========= ========= ========== ====== =========== ========
 
 (a) core_clk with ideal clocks. The DDR port groups are not judged before the tree.
@@ -97,3 +98,5 @@ run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) ho
 (ab) the kit's full DRC deck with its extra rules on the layout of e5: 863 rules, no marker.
 (ac) the power check over the self-test's window of the reset_dp run on the layout of e5:
     35.12 mW (about 35.6 mW with history_ram counted right), IR drop 0.19%.
+(ad) ``make signoff THREADS=6`` on the self-test's tree (branch selftest-3.0): SIGNOFF FAIL with
+    29 checks passed; rebuilt and record compared with release 2.0's views and figures.

@@ -16,27 +16,37 @@ The final layout of release 2.0 (run 23): the nine SRAMs in their four rows, the
 the ADC lanes on the west edge and the DAC lanes on the east, where the spine's east macros
 stand back from the edge for the DAC launch row, and the routing.
 
-**Work toward release 3.0, on main and not released.** Release 3.0 adds an at-speed memory
-self-test (MBIST) of the nine SRAMs through their own BIST ports: March C- on a solid and a
-checkerboard background over every address and bit, one macro at a time, 51,208 core cycles in
-the hold state of the soft reset sequence (445.3 us), started and read over SPI through five new
-registers (0x09 to 0x0D). The pins, pads, outline, function and targets are those of release 2.0.
-Release 3.0 is not signed off: no record or release run of it has been made. On main now:
+**Work toward release 3.0, not released.** Release 3.0 adds an at-speed memory self-test
+(MBIST) of the nine SRAMs through their own BIST ports: March C- on a solid and a checkerboard
+background over every address and bit, one macro at a time, 51,208 core cycles in the hold state
+of the soft reset sequence (445.3 us), started and read over SPI through five new registers (0x09
+to 0x0D). The pins, pads, outline, function and targets are those of release 2.0. Release 3.0 is
+not signed off, and main keeps the RTL of release 2.0.
+
+The self-test's RTL and its verification are on the branch `selftest-3.0` (commit 7d50e0a), not
+on main: CI's equivalence proof of the placed netlist with the self-test ended undecided at its
+900 s budget (run 31), and a change whose CI fails does not land. The sign-off command's own
+equivalence check passed on that tree's final netlist, and its full run there passed 29 checks,
+failing only the comparisons with release 2.0's committed views and figures (run 31). On the
+branch:
+
+- the RTL: one controller beside the register file and a collar in each SRAM wrapper. The
+  self-test's unit bench (`tests/unit/mbist`) runs the whole chip with faulty macro models of its
+  own against a reference model written from the specification: 40 cases pass, among them a
+  stuck bit and an alias pair in each of the nine macros, every cycle of the command schedule,
+  START in each state of the reset sequence, rst_n and CONTROL during a test, and the memories
+  after the clearing pass;
+- the chip testbench ends its reset_dp run with one fault-free self-test in traffic (BUSY, the
+  ports held as for a datapath reset, DONE read 448.8 us after START, every result 0). The other
+  cases of the interface where a test meets other traffic are checked only by the unit bench;
+- the hand-off pin list and lane table of its layout.
+
+On main:
 
 - the plan (specification, section Memory self-test; interface, registers and the cases where
   a test meets other traffic), reviewed before its RTL (findings S1 to S8 in the design review);
-- the RTL: one controller beside the register file and a collar in each SRAM wrapper. The
-  self-test's unit bench (`tests/unit/mbist`, in CI) runs the whole chip with faulty macro
-  models of its own against a reference model written from the specification: 40 cases, among
-  them a stuck bit and an alias pair in each of the nine macros, every cycle of the command
-  schedule, START in each state of the reset sequence, rst_n and CONTROL during a test, and the
-  memories after the clearing pass;
-- the chip testbench runs every case of 2.0 on this RTL and ends its reset_dp run with one
-  fault-free self-test in traffic (BUSY, the ports held as for a datapath reset, DONE after
-  448.8 us, every result 0). The other cases of the interface where a test meets other traffic
-  are checked only by the unit bench, not at the chip's ports (open below);
-- layouts of 3.0 (runs 27 and 28) and the kit's full DRC deck on the layout that main rebuilds
-  (run 29, clean);
+- the records of the self-test's layouts (runs 27, 28, 30, 31) and the kit's full DRC deck on
+  its layout (run 29, clean);
 - tests for the mutant survivors that 2.0 listed, with a schedule check of SRAM accesses and
   clock gate openings per block; history_ram's power counted from its access energies (run 25);
   the layout's thread count pinned in the Makefile, with no stage rebuilt under a running
@@ -45,9 +55,10 @@ Release 3.0 is not signed off: no record or release run of it has been made. On 
 On the corrected count release 2.0 draws 66.55 mW, 0.55 mW over its goal of 66.0 mW, which its
 release run passed at 65.44 mW on the old count.
 
-Targets of release 3.0 on the layout of flow trial e5 (run 28, the RTL and flow of main at six
-threads, final DEF SHA-256 48f7d4dcaea8f1d9), judged by the sign-off command's slack, power,
-clocks, electrical, routing and IR checks and the project's scripts, not by a full sign-off run:
+Targets of release 3.0 on the layout of flow trial e5 (run 28, the RTL of the branch and the flow
+of main at six threads, final DEF SHA-256 48f7d4dcaea8f1d9), judged by the sign-off command's
+slack, power, clocks, electrical, routing and IR checks and the project's scripts, and by the full
+run 31:
 
 | Target of release 3.0 | Limit | Flow trial e5 |
 |---|---|---|
@@ -67,10 +78,11 @@ clocks, electrical, routing and IR checks and the project's scripts, not by a fu
 | Mutants caught, self-test in the draw | 85% of 30, 70% of 20 | 27 of 30 and 18 of 20 (commit 1ee21fe's tree; survivors: a bit of the controller's fail trail, the delay64 read window, the ADC synchronizer's reset, two inversions of a collar's gate enable) |
 | Coverage | 90% of lines and branches | 99.1% of lines and 99.4% of branches; the chip testbench reaches no mismatch, so the collar's and controller's fail logic is covered only in the unit bench |
 
-Open for release 3.0: the interface's self-test cases in the chip testbench (START during a
-test or a soft reset, CONTROL, commits, rst_n and spi_cs_n during a test, the first access after
-each reset, the scan case), the output after a self-test compared with the reference model, the
-record and release runs, and the hand-off views of 3.0.
+Open for release 3.0: CI's equivalence proof of the self-test's placed netlist (undecided at 900
+s), the interface's self-test cases in the chip testbench (START during a test or a soft reset,
+CONTROL, commits, rst_n and spi_cs_n during a test, the first access after each reset, the scan
+case), the output after a self-test compared with the reference model, and the record and release
+runs.
 
 **Release 2.0 (commit 2d51ec2, tag v2.0): signed off.** Release 2.0 is the next base-layer
 version: the function of release 1.1, the same pins, pads, registers and targets, and a new
