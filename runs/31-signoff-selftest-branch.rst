@@ -37,4 +37,5 @@ the placed netlist, which CI runs, ended undecided at its 900 s budget, with 17 
 open (registers of about 1,800 to 3,500 gates over 40 to 49 inputs) and the synthesis stages
 unusable as hints because the scan-out pads have no partner. Release 2.0's placed netlist proves
 in about a minute. The sign-off command's own equivalence check passed on the final netlist.
-So the self-test stays on the branch until CI's proof decides.
+A second proof at a 3,600 s budget ended undecided at the same 17 points. So the self-test stays
+on the branch until CI's proof decides.

@@ -23,9 +23,10 @@ of the soft reset sequence (445.3 us), started and read over SPI through five ne
 to 0x0D). The pins, pads, outline, function and targets are those of release 2.0. Release 3.0 is
 not signed off, and main keeps the RTL of release 2.0.
 
-The self-test's RTL and its verification are on the branch `selftest-3.0` (commit 7d50e0a), not
+The self-test's RTL and its verification are on the branch `selftest-3.0` (commit bfde027), not
 on main: CI's equivalence proof of the placed netlist with the self-test ended undecided at its
-900 s budget (run 31), and a change whose CI fails does not land. The sign-off command's own
+900 s budget (run 31), and again at 3,600 s with the same 17 compare points open, and a change
+whose CI fails does not land. The sign-off command's own
 equivalence check passed on that tree's final netlist, and its full run there passed 29 checks,
 failing only the comparisons with release 2.0's committed views and figures (run 31). On the
 branch:
@@ -36,9 +37,11 @@ branch:
   stuck bit and an alias pair in each of the nine macros, every cycle of the command schedule,
   START in each state of the reset sequence, rst_n and CONTROL during a test, and the memories
   after the clearing pass;
-- the chip testbench ends its reset_dp run with one fault-free self-test in traffic (BUSY, the
-  ports held as for a datapath reset, DONE read 448.8 us after START, every result 0). The other
-  cases of the interface where a test meets other traffic are checked only by the unit bench;
+- the chip testbench (commit bfde027) starts self-tests in the spi, reset_dp, reset_rx and
+  reset_rst_n runs: from idle in traffic, under a held reset (DONE to the cycle), with CONTROL
+  changed, a commit and cut frames during the test, and rst_n in the middle, and checks every
+  register against the reference model and the output after a test against the model restarted
+  at x[0]. No failing memory can reach it, so fail recording is tested only by the unit bench;
 - the hand-off pin list and lane table of its layout.
 
 On main:
@@ -79,10 +82,8 @@ run 31:
 | Coverage | 90% of lines and branches | 99.1% of lines and 99.4% of branches; the chip testbench reaches no mismatch, so the collar's and controller's fail logic is covered only in the unit bench |
 
 Open for release 3.0: CI's equivalence proof of the self-test's placed netlist (undecided at 900
-s), the interface's self-test cases in the chip testbench (START during a test or a soft reset,
-CONTROL, commits, rst_n and spi_cs_n during a test, the first access after each reset, the scan
-case), the output after a self-test compared with the reference model, and the record and release
-runs.
+and at 3,600 s), the scan case at the pins (a scan_en pulse in RTL trips the core's own
+assertions), and the record and release runs.
 
 **Release 2.0 (commit 2d51ec2, tag v2.0): signed off.** Release 2.0 is the next base-layer
 version: the function of release 1.1, the same pins, pads, registers and targets, and a new
