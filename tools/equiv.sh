@@ -28,8 +28,19 @@ sed -e '/^ bondpad_70x70 IO_BOND_/d' -e 's/^    scan_in,$/    scan_in);/' -e '/^
   -e 's/^ output \[3:0\] scan_out;/ wire [3:0] scan_out;/' "$netlist" \
   | perl -0pe 's/^ sg13g2_IOPadOut16mA pad_scan_out\d [^;]*;\n//mg' \
   | perl -pe "s/\.SCE\([^()]*\)/.SCE(1'b0)/g if /sg13g2_sdf/ .. /;/" > in/netlist.v
-if [ -d "$(dirname "$netlist")/../synth/stages" ]; then
-  cp -r "$(dirname "$netlist")/../synth/stages" in/stages
+# The stage netlists of synthesis guide the proof (eqcheck's ladder). They lose the scan outputs'
+# pads and port as the netlist does, or eqcheck leaves the whole ladder out ("box pad_scan_out0
+# ... has no partner") and the canceller's gradient products stay undecided at the budget.
+stages="$(dirname "$netlist")/../synth/stages"
+if [ -d "$stages" ]; then
+  mkdir -p in/stages
+  for file in "$stages"/*; do
+    case "$file" in
+      *.v) sed -e '2s/, scan_out);$/);/' -e '/^  output \[3:0\] scan_out;$/d' \
+             -e '/^  sg13g2_IOPadOut16mA pad_scan_out[0-3] (/d' "$file" > "in/stages/${file##*/}" ;;
+      *) cp "$file" in/stages/ ;;
+    esac
+  done
 fi
 
 quoted=$(printf "'%s', " "${libs[@]}")
@@ -55,3 +66,4 @@ JOB
 
 eqcheck --config job.yaml > run.log 2>&1 || { grep -v suspect run.log | tail -5; exit 1; }
 grep 'Verdict' run.log
+python3 -c "import json; print('hints:', json.load(open('report.json')).get('hints', 'none'))"
