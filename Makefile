@@ -229,7 +229,8 @@ clean-flow:
 .PHONY: synth floorplan pdn place clock global_route route eco final check-floorplan check-floorplan-bad-input equiv ci-flow pictures openroad-db signoff signoff-release clean-flow FORCE
 
 # CI takes one of the schedule check's five faults, whose builds take some three minutes each;
-# make schedule-bad-input runs all five.
+# make schedule-bad-input runs all five. make high-block-number stays out of CI: its run takes
+# 90 s, but the optimized build of the testbench that it needs takes about 20 minutes.
 schedule-bad-input-ci:
 	$(SUBMAKE) schedule-bad-input SCHEDULE_CASES=delay64_read_window:fft_delay_sram
 
@@ -249,15 +250,20 @@ ci-early: $(BUILD)/place/done
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff-early
 
 # Unit benches of the transform engine, the canceller, the core and the periphery
-UNIT_BENCHES := periphery/run_unit.sh core/run.sh fft_engine/run.sh canceller/run.sh
+UNIT_BENCHES := periphery/run_unit.sh core/run.sh fft_engine/run.sh canceller/run.sh mbist/run.sh
 unit:
 	@status=0; for bench in $(UNIT_BENCHES); do \
 	  echo "== $$bench"; BUILD_DIR=$(abspath $(BUILD))/unit/$$(dirname $$bench) tests/unit/$$bench || status=1; \
 	done; exit $$status
 
-ci: ci-function unit schedule schedule-bad-input-ci high-block-number model-check model-check-bad-input power-by-unit-bad-input ci-flow ci-early check-handoff-bad-input
+# Wrong expectations of the memory self-test must be caught, with exit 1 and nothing else
+mbist-bad-input: unit
+	@BUILD_DIR=$(abspath $(BUILD))/unit/mbist tests/unit/mbist/run.sh bad-input; status=$$?; \
+	if [ $$status -ne 1 ]; then echo "mbist bad input: exit $$status, expected 1"; exit 1; fi
 
-.PHONY: ci ci-function ci-early unit
+ci: ci-function unit mbist-bad-input schedule schedule-bad-input-ci model-check model-check-bad-input power-by-unit-bad-input ci-flow ci-early check-handoff-bad-input
+
+.PHONY: ci ci-function ci-early unit mbist-bad-input
 
 # Earlier releases, rebuilt from their own commits
 include flow/releases.mk

@@ -24,6 +24,8 @@
     "rtl/fft_twiddle_stage.sv",
     "rtl/framer.sv",
     "rtl/maewo_ocr.sv",
+    "rtl/mbist_collar.sv",
+    "rtl/mbist_controller.sv",
     "rtl/ocr_core.sv",
     "rtl/output_clamp_monitor.sv",
     "rtl/reset_sync.sv",

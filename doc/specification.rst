@@ -1145,9 +1145,13 @@ rst_n. A result reads 0 until the test finds a fault and is final when DONE is 1
 Size
 ----
 
-The controller and the nine collars add about 1,500 to 2,500 cells (0.04 to 0.06 mm2), of which
-about 300 are registers and about 110 to 150 hold the BIST inputs. The placed utilization of
-the core rises from 57.2% to about 59%, inside the outline of release 1.0.
+The controller and the nine collars add about 2,200 cells with 380 registers: the controller 398
+cells (154 registers), a two-port 32-bit collar 207 (25), power_ram's 119 (24) and history_ram's
+212 (27), from a synthesis of the self-test alone. Seven wrappers also keep the 8 bits of their
+read register above the function's 24, which synthesis dropped in release 2.0 and the compare
+needs. Those 56 bits take the collar's gated clock, so they stay still outside a test. Hold
+padding of the BIST inputs adds about 110 to 190 cells. The placed utilization of the core
+rises from 57.2% to about 58.5%, inside the outline of release 1.0.
 
 Clocks, timing and scan
 -----------------------
@@ -1166,7 +1170,7 @@ of the 7.6 ns left after uncertainty, skew and derate), from each
 collar to its macro's BIST inputs, from the macro to the wrapper's read register (the functional
 read path), from that register through the compare to the collar's result register, and from
 there back to the controller. The controller stands in the upper band beside the register file,
-so that its result registers are near the registers that the host reads. The command bus (17
+so that its result registers are near the registers that the host reads. The command bus (18
 lines) and the result bus (6 lines) reach the lower band through the mouths of the spine gap. The comparator loads only the read register, never the macro's
 outputs, so history_ram's long clock-to-output path is unchanged. Only the collar's command
 and result registers and the controller switch during a test. Behind clock gates that open
@@ -1579,6 +1583,10 @@ drives.
      - a write, a block start or the datapath reset, a read request, every block start after
        the first, a new maximum or a clear
      - one for each such event, so 1 for BLOCK_COUNT and the block number
+   * - memory self-test: controller and the nine collars
+     - 10
+     - a START until the end of the test, and the core reset
+     - 0, 0
    * - framer: rx_block_ram and out_half_ram write registers, T2 base, history write data
      - 4
      - a new sample, a kept output word, the first T3 slot of a block, a history copy, and the
@@ -1696,9 +1704,12 @@ runs are:
      - rst_n in mid-traffic, a write during rst_n ignored, a write in the first frame after
        release
    * - reset_dp
-     - datapath reset in mid-traffic, DAC zeros from the fence on, exact restart
+     - datapath reset in mid-traffic, DAC zeros from the fence on, exact restart. Ends with a
+       memory self-test in traffic: BUSY and DP_IN_RESET during it, a second START ignored,
+       DONE no sooner than 51,208 core cycles after START and within 8 us more, every result
+       register 0, DAC zeros from the fence on, prints FIGURE mbist_start_ns and mbist_end_ns
    * - reset_rx
-     - rx reset in mid-traffic, same checks
+     - rx reset in mid-traffic, same checks but the self-test
    * - spi
      - register access, reset values, unmapped addresses, W1C, short and long frames, a
        write in the first frame after reset, DAC_UNDERFLOW from missing ADC samples, and

@@ -55,8 +55,21 @@ module canceller
   output logic signed [39:0]   tap_coef_sum_im,
   output logic                 tap_ramp_valid,
   output logic [W+3:0]         tap_ramp_rounded_re,
-  output logic [W+3:0]         tap_ramp_rounded_im
+  output logic [W+3:0]         tap_ramp_rounded_im,
+
+  // memory self-test
+  input  logic                 core_rst_n,
+  input  mbist_command_t       mbist_command,
+  output mbist_result_t        mbist_result
 );
+
+  mbist_result_t spectrum_result;
+  mbist_result_t reorder_result;
+  mbist_result_t coef_result;
+  mbist_result_t power_result;
+
+  assign mbist_result = spectrum_result | reorder_result | coef_result | power_result;
+
 
   // Stage n holds a bin n cycles after the engine presented it. RAM data arrives in stage 3, the
   // error in stage 6, the coefficient write-back is driven in stage 9 and the reorder write in
@@ -274,40 +287,59 @@ module canceller
   logic [31:0] coef_read_data;
   logic [15:0] power_read_data;
 
-  sram_2p_256x32 spectrum_ram (
+  sram_2p_256x32 #(
+    .MBIST_INDEX(3),
+    .FUNCTIONAL_WIDTH($bits(spectrum_write_data))
+  ) spectrum_ram (
     .clk(clk),
     .write_enable(spectrum_write_enable),
     .write_address(spectrum_write_address),
     .write_data(32'(spectrum_write_data)),
     .read_enable(spectrum_read_enable),
     .read_address(position),
-    .read_data(spectrum_read_data)
+    .read_data(spectrum_read_data),
+    .core_rst_n(core_rst_n),
+    .test_enable(test_enable),
+    .mbist_command(mbist_command),
+    .mbist_result(spectrum_result)
   );
 
   logic [7:0] coef_write_address;
   logic [31:0] coef_write_data;
 
-  sram_2p_256x32 coef_ram (
+  sram_2p_256x32 #(
+    .MBIST_INDEX(6)
+  ) coef_ram (
     .clk(clk),
     .write_enable(coef_write_enable),
     .write_address(coef_write_address),
     .write_data(coef_write_data),
     .read_enable(state_read_enable),
     .read_address(bin[1]),
-    .read_data(coef_read_data)
+    .read_data(coef_read_data),
+    .core_rst_n(core_rst_n),
+    .test_enable(test_enable),
+    .mbist_command(mbist_command),
+    .mbist_result(coef_result)
   );
 
   logic [7:0] power_write_address;
   logic [15:0] power_write_data;
 
-  sram_2p_256x16 power_ram (
+  sram_2p_256x16 #(
+    .MBIST_INDEX(7)
+  ) power_ram (
     .clk(clk),
     .write_enable(power_write_enable),
     .write_address(power_write_address),
     .write_data(power_write_data),
     .read_enable(state_read_enable),
     .read_address(bin[1]),
-    .read_data(power_read_data)
+    .read_data(power_read_data),
+    .core_rst_n(core_rst_n),
+    .test_enable(test_enable),
+    .mbist_command(mbist_command),
+    .mbist_result(power_result)
   );
 
   // stage 4: RAM data taken over from the macros
@@ -575,14 +607,21 @@ module canceller
     end
   end
 
-  sram_2p_256x32 reorder_ram (
+  sram_2p_256x32 #(
+    .MBIST_INDEX(4),
+    .FUNCTIONAL_WIDTH($bits(reorder_write_data))
+  ) reorder_ram (
     .clk(clk),
     .write_enable(reorder_write_enable),
     .write_address(reorder_write_address),
     .write_data(32'(reorder_write_data)),
     .read_enable(t3_read_enable),
     .read_address(t3_read_address),
-    .read_data(reorder_read_data)
+    .read_data(reorder_read_data),
+    .core_rst_n(core_rst_n),
+    .test_enable(test_enable),
+    .mbist_command(mbist_command),
+    .mbist_result(reorder_result)
   );
 
   assign t3_re = reorder_read_data[2*W-1:W];

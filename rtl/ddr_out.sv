@@ -21,7 +21,11 @@ module ddr_out #(
   logic rise_q;
   logic fall_q;
   logic rx_clk_n;
+  // Synthesis buffered the pin path of one lane with an inverter pair, which put that lane
+  // 0.12 ns later than the others, so these nets take no buffers.
+  (* dont_touch = "true" *)
   logic combined;
+  (* dont_touch = "true" *)
   logic delayed;
 
   // Each launch pair inverts its own clock, so the falling-edge register's

@@ -7,6 +7,7 @@ module delay_line #(
   output logic x
 );
 
+  (* dont_touch = "true" *)
   logic [STAGES:0] tap;
 
   assign tap[0] = a;

@@ -29,8 +29,19 @@ module fft_engine
   output logic [7:0]       out_index,
   output logic [W-1:0]     out_re,
   output logic [W-1:0]     out_im,
-  output logic [2:0]       clamp_kind
+  output logic [2:0]       clamp_kind,
+
+  // memory self-test
+  input  logic             core_rst_n,
+  input  mbist_command_t   mbist_command,
+  output mbist_result_t    mbist_result
 );
+
+  mbist_result_t delay128_result;
+  mbist_result_t delay64_result;
+
+  assign mbist_result = delay128_result | delay64_result;
+
 
   // input register
   logic input_first;
@@ -203,14 +214,21 @@ module fft_engine
     .read_data(delay128_read_data)
   );
 
-  sram_2p_256x32 delay128_ram (
+  sram_2p_256x32 #(
+    .MBIST_INDEX(1),
+    .FUNCTIONAL_WIDTH(2 * W)
+  ) delay128_ram (
     .clk(clk),
     .write_enable(delay128_write_enable),
     .write_address(delay128_write_address),
     .write_data(delay128_write_data),
     .read_enable(delay128_read_enable),
     .read_address(delay128_read_address),
-    .read_data(delay128_read_data)
+    .read_data(delay128_read_data),
+    .core_rst_n(core_rst_n),
+    .test_enable(test_enable),
+    .mbist_command(mbist_command),
+    .mbist_result(delay128_result)
   );
 
   logic        delay64_write_enable;
@@ -239,14 +257,21 @@ module fft_engine
     .read_data(delay64_read_data)
   );
 
-  sram_2p_256x32 delay64_ram (
+  sram_2p_256x32 #(
+    .MBIST_INDEX(2),
+    .FUNCTIONAL_WIDTH(2 * W)
+  ) delay64_ram (
     .clk(clk),
     .write_enable(delay64_write_enable),
     .write_address(delay64_write_address),
     .write_data(delay64_write_data),
     .read_enable(delay64_read_enable),
     .read_address(delay64_read_address),
-    .read_data(delay64_read_data)
+    .read_data(delay64_read_data),
+    .core_rst_n(core_rst_n),
+    .test_enable(test_enable),
+    .mbist_command(mbist_command),
+    .mbist_result(delay64_result)
   );
 
   // 32- to 1-word delay lines in registers

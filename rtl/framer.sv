@@ -36,8 +36,20 @@ module framer
   input  logic [W-1:0]     result_im,
 
   output logic [23:0]      received_sample,
-  output logic [23:0]      reference_sample
+  output logic [23:0]      reference_sample,
+
+  // memory self-test
+  input  logic             core_rst_n,
+  input  mbist_command_t   mbist_command,
+  output mbist_result_t    mbist_result
 );
+
+  mbist_result_t rx_block_result;
+  mbist_result_t out_half_result;
+  mbist_result_t history_result;
+
+  assign mbist_result = rx_block_result | out_half_result | history_result;
+
 
   // ADC side
   logic       rx_write_enable;
@@ -101,14 +113,21 @@ module framer
     end
   end
 
-  sram_2p_256x32 rx_block_ram (
+  sram_2p_256x32 #(
+    .MBIST_INDEX(0),
+    .FUNCTIONAL_WIDTH($bits(rx_write_data))
+  ) rx_block_ram (
     .clk(clk),
     .write_enable(rx_write_enable),
     .write_address(rx_write_address),
     .write_data({8'd0, rx_write_data}),
     .read_enable(rx_read_enable),
     .read_address(rx_read_address),
-    .read_data(rx_read_data)
+    .read_data(rx_read_data),
+    .core_rst_n(core_rst_n),
+    .test_enable(test_enable),
+    .mbist_command(mbist_command),
+    .mbist_result(rx_block_result)
   );
 
   assign received_sample = rx_read_data[23:0];
@@ -254,14 +273,21 @@ module framer
     end
   end
 
-  sram_2p_256x32 out_half_ram (
+  sram_2p_256x32 #(
+    .MBIST_INDEX(5),
+    .FUNCTIONAL_WIDTH($bits(out_write_data))
+  ) out_half_ram (
     .clk(clk),
     .write_enable(out_write_enable),
     .write_address(out_write_address),
     .write_data({8'd0, out_write_data}),
     .read_enable(out_read_enable),
     .read_address(out_read_address),
-    .read_data(out_read_data)
+    .read_data(out_read_data),
+    .core_rst_n(core_rst_n),
+    .test_enable(test_enable),
+    .mbist_command(mbist_command),
+    .mbist_result(out_half_result)
   );
 
   assign dac_push = play_pipe[2] && !fence && !dac_full;
@@ -329,13 +355,20 @@ module framer
     end
   end
 
-  sram_1p_512x32 history_ram (
+  sram_1p_512x32 #(
+    .MBIST_INDEX(8),
+    .FUNCTIONAL_WIDTH($bits(history_write_data))
+  ) history_ram (
     .clk(clk),
     .enable(history_enable),
     .write_enable(history_write_enable),
     .address(history_address),
     .write_data({8'd0, history_write_data}),
-    .read_data(history_read_data)
+    .read_data(history_read_data),
+    .core_rst_n(core_rst_n),
+    .test_enable(test_enable),
+    .mbist_command(mbist_command),
+    .mbist_result(history_result)
   );
 
   assign reference_sample = history_read_data[23:0];

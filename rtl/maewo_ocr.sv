@@ -170,6 +170,21 @@ module maewo_ocr
   logic        adc_overflow;
   logic [4:0]  saturation;
 
+  // memory self-test
+  logic           mbist_clear;
+  logic           mbist_launch;
+  logic           mbist_running;
+  logic           mbist_done;
+  logic [8:0]     mbist_failed_macros;
+  logic [3:0]     mbist_first_macro;
+  logic [8:0]     mbist_first_address;
+  logic [4:0]     mbist_first_bit;
+  logic [2:0]     mbist_first_element;
+  logic           mbist_first_background;
+  logic           mbist_first_expected;
+  mbist_command_t mbist_command;
+  mbist_result_t  mbist_result;
+
   rx_port u_rx_port (
     .rx_clk(rx_clock),
     .rx_rst_n(rx_rst_n),
@@ -223,7 +238,37 @@ module maewo_ocr
     .rx_enable(rx_enable),
     .rx_active(rx_active),
     .dp_rst_n(dp_rst_n),
-    .rx_reset_n(rx_reset_n)
+    .rx_reset_n(rx_reset_n),
+    .mbist_clear(mbist_clear),
+    .mbist_launch(mbist_launch),
+    .mbist_running(mbist_running),
+    .mbist_done(mbist_done),
+    .mbist_failed_macros(mbist_failed_macros),
+    .mbist_first_macro(mbist_first_macro),
+    .mbist_first_address(mbist_first_address),
+    .mbist_first_bit(mbist_first_bit),
+    .mbist_first_element(mbist_first_element),
+    .mbist_first_background(mbist_first_background),
+    .mbist_first_expected(mbist_first_expected)
+  );
+
+  mbist_controller u_mbist_controller (
+    .clk(core_clk_in),
+    .rst_n(core_rst_n),
+    .test_enable(scan_en_in),
+    .clear(mbist_clear),
+    .launch(mbist_launch),
+    .running(mbist_running),
+    .done(mbist_done),
+    .failed_macros(mbist_failed_macros),
+    .first_macro(mbist_first_macro),
+    .first_address(mbist_first_address),
+    .first_bit(mbist_first_bit),
+    .first_element(mbist_first_element),
+    .first_background(mbist_first_background),
+    .first_expected(mbist_first_expected),
+    .command(mbist_command),
+    .result(mbist_result)
   );
 
   ocr_core u_core (
@@ -247,7 +292,10 @@ module maewo_ocr
     .block_cycles(block_cycles),
     .block_cycles_max(block_cycles_max),
     .block_cycles_max_clear(block_cycles_max_clear),
-    .saturation(saturation)
+    .saturation(saturation),
+    .core_rst_n(core_rst_n),
+    .mbist_command(mbist_command),
+    .mbist_result(mbist_result)
   );
 
 endmodule

@@ -29,7 +29,12 @@ module ocr_core
   input  logic        block_cycles_max_clear,
 
   // clamp flags: received, reference and inverse transform, canceller, output
-  output logic [4:0]  saturation
+  output logic [4:0]  saturation,
+
+  // memory self-test, on the core reset rather than the datapath reset
+  input  logic           core_rst_n,
+  input  mbist_command_t mbist_command,
+  output mbist_result_t  mbist_result
 );
 
   localparam int W = RAIL_WIDTH;
@@ -82,6 +87,12 @@ module ocr_core
   logic [W+3:0]         cancel_ramp_rounded_im;
 
   assign sample_accepted = adc_pop;
+
+  mbist_result_t framer_result;
+  mbist_result_t engine_result;
+  mbist_result_t canceller_result;
+
+  assign mbist_result = framer_result | engine_result | canceller_result;
 
   sequencer u_sequencer (
     .clk(clk),
@@ -138,7 +149,10 @@ module ocr_core
     .result_re(result_re),
     .result_im(result_im),
     .received_sample(received_sample),
-    .reference_sample(reference_sample)
+    .reference_sample(reference_sample),
+    .core_rst_n(core_rst_n),
+    .mbist_command(mbist_command),
+    .mbist_result(framer_result)
   );
 
   // T3 reads reorder_ram in natural order
@@ -243,7 +257,10 @@ module ocr_core
     .out_index(result_index),
     .out_re(result_re),
     .out_im(result_im),
-    .clamp_kind(engine_clamp_kind)
+    .clamp_kind(engine_clamp_kind),
+    .core_rst_n(core_rst_n),
+    .mbist_command(mbist_command),
+    .mbist_result(engine_result)
   );
 
   canceller #(
@@ -281,7 +298,10 @@ module ocr_core
     .tap_coef_sum_im(cancel_coef_sum_im),
     .tap_ramp_valid(cancel_ramp_valid),
     .tap_ramp_rounded_re(cancel_ramp_rounded_re),
-    .tap_ramp_rounded_im(cancel_ramp_rounded_im)
+    .tap_ramp_rounded_im(cancel_ramp_rounded_im),
+    .core_rst_n(core_rst_n),
+    .mbist_command(mbist_command),
+    .mbist_result(canceller_result)
   );
 
   canceller_clamp_monitor #(

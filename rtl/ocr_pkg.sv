@@ -60,4 +60,25 @@ package ocr_pkg;
   // register file
   localparam logic [15:0] ID_VALUE = 16'h4F43;
 
+  // memory self-test
+  localparam int MBIST_MACROS = 9;
+
+  // command from the controller to every collar
+  typedef struct packed {
+    logic       bist_enable;
+    logic [3:0] macro;
+    logic [8:0] address;
+    logic       write;
+    logic       read;
+    logic       polarity;
+    logic       checkerboard;
+  } mbist_command_t;
+
+  // A collar drives its result only for its own reads, so the results of all collars are
+  // combined by OR into one bus.
+  typedef struct packed {
+    logic       mismatch;
+    logic [4:0] bit_index;
+  } mbist_result_t;
+
 endpackage

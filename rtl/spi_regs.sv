@@ -8,7 +8,9 @@
 // reset first fences both FIFO sides, waits for the rx side to acknowledge,
 // then clears the FIFO pointers and holds the datapath (and rx) reset until
 // the host clears the CONTROL bits. The rx side is let go only after the
-// clearing pass, so the first sample it writes afterwards is x[0].
+// clearing pass, so the first sample it writes afterwards is x[0]. A memory
+// self-test runs in the hold state of such a sequence, which a START write
+// begins as a non-zero CONTROL does, and the hold lasts until the test ends.
 module spi_regs
   import ocr_pkg::*;
 (
@@ -47,7 +49,20 @@ module spi_regs
 
   // soft resets
   output logic        dp_rst_n,
-  output logic        rx_reset_n
+  output logic        rx_reset_n,
+
+  // memory self-test
+  output logic        mbist_clear,
+  output logic        mbist_launch,
+  input  logic        mbist_running,
+  input  logic        mbist_done,
+  input  logic [8:0]  mbist_failed_macros,
+  input  logic [3:0]  mbist_first_macro,
+  input  logic [8:0]  mbist_first_address,
+  input  logic [4:0]  mbist_first_bit,
+  input  logic [2:0]  mbist_first_element,
+  input  logic        mbist_first_background,
+  input  logic        mbist_first_expected
 );
 
   // register addresses
@@ -60,6 +75,11 @@ module spi_regs
   localparam logic [6:0] ADDR_BLOCK_CYCLES = 7'h06;
   localparam logic [6:0] ADDR_BLOCK_CYCLES_MAX = 7'h07;
   localparam logic [6:0] ADDR_SCRATCH = 7'h08;
+  localparam logic [6:0] ADDR_MBIST_CONTROL = 7'h09;
+  localparam logic [6:0] ADDR_MBIST_STATUS = 7'h0A;
+  localparam logic [6:0] ADDR_MBIST_RESULT = 7'h0B;
+  localparam logic [6:0] ADDR_MBIST_FIRST_ADDRESS = 7'h0C;
+  localparam logic [6:0] ADDR_MBIST_FIRST_BIT = 7'h0D;
   localparam logic [6:0] ADDR_BYPASS = 7'h10;
   localparam logic [6:0] ADDR_BULK_DELAY = 7'h11;
   localparam logic [6:0] ADDR_FIRST_BIN0 = 7'h20;
@@ -127,12 +147,14 @@ module spi_regs
   logic write_status;
   logic write_commit;
   logic write_scratch;
+  logic write_start;
   logic shadow_write;
 
   assign write_control = write_strobe & (write_address == ADDR_CONTROL);
   assign write_status = write_strobe & (write_address == ADDR_STATUS);
   assign write_commit = write_strobe & (write_address == ADDR_COMMIT);
   assign write_scratch = write_strobe & (write_address == ADDR_SCRATCH);
+  assign write_start = write_strobe & (write_address == ADDR_MBIST_CONTROL) & write_data[0];
   assign block_cycles_max_clear = write_strobe & (write_address == ADDR_BLOCK_CYCLES_MAX);
 
   always_comb begin
@@ -286,6 +308,8 @@ module spi_regs
   reset_state_t reset_state_next;
   logic         rx_active_seen;
   logic         rx_in_reset;
+  logic         mbist_pending;
+  logic         mbist_busy;
 
   sync_2ff u_active_sync (
     .clk(clk),
@@ -298,7 +322,7 @@ module spi_regs
     reset_state_next = reset_state;
     case (reset_state)
       RESET_IDLE: begin
-        if (control != 2'b00) begin
+        if ((control != 2'b00) || mbist_pending) begin
           reset_state_next = RESET_FENCE;
         end
       end
@@ -308,7 +332,7 @@ module spi_regs
         end
       end
       RESET_HOLD: begin
-        if (control == 2'b00) begin
+        if ((control == 2'b00) && !mbist_busy) begin
           reset_state_next = RESET_WAKE;
         end
       end
@@ -347,6 +371,25 @@ module spi_regs
       end else if ((reset_state_next == RESET_HOLD) && control[1]) begin
         rx_in_reset <= 1'b1;
       end
+    end
+  end
+
+  // memory self-test requests
+  // START is taken while no test is pending or running, and clears the results at once. The
+  // test is launched at the edge that enters the hold state, or at the edge after the START
+  // write when the sequence already holds. A START that finds the sequence past the hold state
+  // waits for the next sequence, which the pending request begins from the idle state.
+  assign mbist_busy = mbist_pending | mbist_running;
+  assign mbist_clear = write_start & ~mbist_busy;
+  assign mbist_launch = (mbist_pending | mbist_clear) & (reset_state_next == RESET_HOLD);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mbist_pending <= 1'b0;
+    end else if (mbist_launch) begin
+      mbist_pending <= 1'b0;
+    end else if (mbist_clear) begin
+      mbist_pending <= 1'b1;
     end
   end
 
@@ -464,6 +507,10 @@ module spi_regs
       ADDR_BLOCK_CYCLES: read_value = block_cycles;
       ADDR_BLOCK_CYCLES_MAX: read_value = block_cycles_max;
       ADDR_SCRATCH: read_value = scratch;
+      ADDR_MBIST_STATUS: read_value = {13'd0, |mbist_failed_macros, mbist_done, mbist_busy};
+      ADDR_MBIST_RESULT: read_value = {7'd0, mbist_failed_macros};
+      ADDR_MBIST_FIRST_ADDRESS: read_value = {mbist_first_macro, 3'd0, mbist_first_address};
+      ADDR_MBIST_FIRST_BIT: read_value = {6'd0, mbist_first_expected, mbist_first_background, mbist_first_element, mbist_first_bit};
       ADDR_BYPASS: read_value = {15'd0, shadow.bypass};
       ADDR_BULK_DELAY: read_value = {8'd0, shadow.bulk_delay};
       ADDR_FIRST_BIN0: read_value = {8'd0, shadow.first_bin0};

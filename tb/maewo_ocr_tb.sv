@@ -53,6 +53,11 @@ module maewo_ocr_tb;
   localparam logic [6:0] REG_BLOCK_CYCLES = 7'h06;
   localparam logic [6:0] REG_BLOCK_CYCLES_MAX = 7'h07;
   localparam logic [6:0] REG_SCRATCH = 7'h08;
+  localparam logic [6:0] REG_MBIST_CONTROL = 7'h09;
+  localparam logic [6:0] REG_MBIST_STATUS = 7'h0A;
+  localparam logic [6:0] REG_MBIST_RESULT = 7'h0B;
+  localparam logic [6:0] REG_MBIST_FIRST_ADDRESS = 7'h0C;
+  localparam logic [6:0] REG_MBIST_FIRST_BIT = 7'h0D;
   localparam logic [6:0] REG_BYPASS = 7'h10;
   localparam logic [6:0] REG_BULK_DELAY = 7'h11;
   localparam logic [6:0] REG_FIRST_BIN0 = 7'h20;
@@ -1863,6 +1868,64 @@ module maewo_ocr_tb;
     measure_latency(0);
   endtask
 
+  // A fault-free memory self-test at the end of a run. The test holds the sequence in the hold
+  // state for 51,208 core cycles, to which the fence before it and the DONE poll add up to a few
+  // microseconds. The output is not compared from the START write on, and the run ends with the
+  // test.
+  localparam real SELF_TEST_HOLD_NS = 51208 * 8.695;
+  localparam real SELF_TEST_MARGIN_NS = 8000.0;
+
+  task automatic end_with_self_test();
+    logic [15:0] value;
+    logic [15:0] status;
+    real started;
+    real elapsed;
+    real done_read;
+    spi_write(REG_MBIST_CONTROL, 16'h0001);
+    started = spi_last_edge;
+    epoch_request[epoch_request.size() - 1] = started;
+    zero_from = started + FENCE_BOUND_NS;
+    zero_until = 1.0e30;
+    lenient_from = started;
+    lenient_until = 1.0e30;
+
+    spi_read(REG_MBIST_STATUS, value);
+    if (value != 16'h0001) begin
+      fail($sformatf("MBIST_STATUS 0x%04h during the self-test (BUSY alone expected)", value));
+    end
+    read_status(status);
+    if (!status[STATUS_DP_IN_RESET] || status[STATUS_PLAYING]) begin
+      fail($sformatf("STATUS 0x%04h during the self-test (DP_IN_RESET 1, PLAYING 0 expected)", status));
+    end
+    expect_register(REG_MBIST_CONTROL, 16'h0000, "MBIST_CONTROL during the self-test");
+
+    // a second START while the test runs is ignored
+    spi_write(REG_MBIST_CONTROL, 16'h0001);
+
+    do begin
+      spi_read(REG_MBIST_STATUS, value);
+      if (spi_last_edge - started > SELF_TEST_HOLD_NS + SELF_TEST_MARGIN_NS) begin
+        fail($sformatf("MBIST_STATUS 0x%04h %.0f ns after START, DONE expected", value, spi_last_edge - started));
+        break;
+      end
+    end while (!value[1]);
+    done_read = spi_last_edge;
+    zero_until = done_read;
+    elapsed = done_read - started;
+    if (elapsed < SELF_TEST_HOLD_NS) begin
+      fail($sformatf("DONE read %.0f ns after START, sooner than the test's %.0f ns", elapsed, SELF_TEST_HOLD_NS));
+    end
+    if (value != 16'h0002) begin
+      fail($sformatf("MBIST_STATUS 0x%04h at the end of the self-test (DONE alone expected)", value));
+    end
+    expect_register(REG_MBIST_RESULT, 16'h0000, "MBIST_RESULT of fault-free memories");
+    expect_register(REG_MBIST_FIRST_ADDRESS, 16'h0000, "MBIST_FIRST_ADDRESS of fault-free memories");
+    expect_register(REG_MBIST_FIRST_BIT, 16'h0000, "MBIST_FIRST_BIT of fault-free memories");
+    $display("- self-test DONE read %.0f ns after START", elapsed);
+    $display("FIGURE mbist_start_ns %0d", int'($ceil(started)));
+    $display("FIGURE mbist_end_ns %0d", int'($floor(done_read)));
+  endtask
+
   task automatic run_soft_reset(logic [15:0] control);
     params_t set;
     params_t pending;
@@ -1885,6 +1948,10 @@ module maewo_ocr_tb;
     wait_compared(128 * 8);
     check_quiet_status("after the reset");
     measure_latency(0);
+    if (!control[1]) begin
+      watchdog_ns = 1000000.0;
+      end_with_self_test();
+    end
   endtask
 
   task automatic run_spi();
@@ -1894,7 +1961,7 @@ module maewo_ocr_tb;
     real pause_start;
     real pause_end;
     int zero_samples;
-    logic [6:0] unmapped[12] = '{7'h09, 7'h0A, 7'h0F, 7'h12, 7'h1F, 7'h25, 7'h27, 7'h2D, 7'h2F, 7'h30, 7'h44, 7'h7F};
+    logic [6:0] unmapped[12] = '{7'h0E, 7'h13, 7'h0F, 7'h12, 7'h1F, 7'h25, 7'h27, 7'h2D, 7'h2F, 7'h30, 7'h44, 7'h7F};
     params_t defaults;
     int block;
     int onset;

@@ -246,6 +246,11 @@ package schedule_pkg;
     if (contains(name, ".g_word[")) begin
       return -1;
     end
+
+    // the self-test's gates stay shut outside a test
+    if (ends_with(name, ".u_collar.u_collar_gate") || name == "u_mbist_controller.u_controller_gate") begin
+      return 0;
+    end
     return -2;
   endfunction
 

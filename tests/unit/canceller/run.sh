@@ -22,11 +22,14 @@ mkdir -p "$work"
 printf '%s\n' '`verilator_config' 'lint_off -rule WIDTHTRUNC -file "*/sg13g2_sram/*"' > "$work/kit_models.vlt"
 python3 "$root/tests/unit/canceller/canceller_golden.py" --width "$width" --out "$work/vectors" $generator_options
 
+# The wrappers load the read register's bits above the function's width on the self-test's
+# gated clock, which Verilator reports as two clocks driving one signal.
 verilator --binary --timing -DFUNCTIONAL -j 2 --Mdir "$work/obj" \
   --top-module canceller_tb -GW="$width" \
-  -Wno-SPECIFYIGN -Wno-TIMESCALEMOD "$work/kit_models.vlt" \
+  -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN "$work/kit_models.vlt" \
   "$root/rtl/ocr_pkg.sv" \
   "$root/rtl/clock_gate.sv" \
+  "$root/rtl/mbist_collar.sv" \
   "$root/rtl/sram_2p_256x32.sv" \
   "$root/rtl/sram_2p_256x16.sv" \
   "$root/rtl/fft_twiddle_rom.sv" \

@@ -14,6 +14,7 @@ verilator --binary --timing --assert -DFUNCTIONAL -j 2 --Mdir "$work/obj" \
   -Wno-fatal -Wno-lint -Wno-style -Werror-USERFATAL \
   "$root/rtl/ocr_pkg.sv" \
   "$root/rtl/clock_gate.sv" \
+  "$root/rtl/mbist_collar.sv" \
   "$root/rtl/sram_2p_256x32.sv" \
   "$root/rtl/sram_2p_256x16.sv" \
   "$root/rtl/sram_1p_512x32.sv" \

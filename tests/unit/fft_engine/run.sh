@@ -16,7 +16,7 @@ for width in $widths; do
   verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
     -DFUNCTIONAL --timescale 1ns/1ps -Wno-SPECIFYIGN -GW="$width" --top-module tb_fft_engine \
     --Mdir "$build/obj_w$width" -o tb_fft_engine \
-    "$root/rtl/ocr_pkg.sv" "$root"/rtl/fft_*.sv "$root/rtl/sram_2p_256x32.sv" "$root/rtl/clock_gate.sv" \
+    "$root/rtl/ocr_pkg.sv" "$root"/rtl/fft_*.sv "$root/rtl/sram_2p_256x32.sv" "$root/rtl/clock_gate.sv" "$root/rtl/mbist_collar.sv" \
     "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
     "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
     "$root/tests/unit/fft_engine/tb_fft_engine.sv" > "$build/verilator_w$width.log" 2>&1 \
