@@ -32,6 +32,12 @@ if {[info exists ::env(CLOCK_CORNER)]} {
   # Every edge-triggered sink of each clock, with its arrivals
   foreach clock [dict keys $skew_limits] {
     set pins [all_registers -clock $clock -clock_pins -edge_triggered]
+    # The macros' BIST clock pins have no clock-to-output arc, so they are added by name.
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *]] {
+      if {[string match *BIST_CLK [get_full_name $pin]] && [lsearch -exact [get_full_name [get_property $pin clocks]] $clock] >= 0} {
+        lappend pins $pin
+      }
+    }
     write_line $file "clock $clock sinks [llength $pins]"
     foreach pin $pins {
       set kind [expr {[string match RM_IHPSG13_* [get_property [$pin instance] ref_name]] ? "macro" : "register"}]
