@@ -539,8 +539,9 @@ was then fixed as the table says.
      - BIST_EN changes twice per test at all collars, with two idle cycles after the raise and
        after the last access, and the sequence leaves hold three edges after the fall. The
        datapath reset holds the functional enables at 0 throughout.
-     - the wrapper's assertion on BIST_EN changes; the self-test's unit bench, which checks the
-       cycles of the command and the memory contents after the clearing pass
+     - the wrappers' assertions on BIST_EN changes; the self-test's unit bench, which finds
+       BIST_EN rising at edge 1 and falling at edge 51,205 on all 17 ports, no functional enable
+       in the hold state, and the memory contents after the clearing pass as after rst_n
    * - S2
      - The BIST inputs have the same setup and hold tables as the functional ones (hold up to
        1.02 ns at the slow corner). With one register per pin, 460 timed pins would need about
@@ -549,7 +550,8 @@ was then fixed as the table says.
      - fixed in the plan
      - data from two registers (even and odd bits), one address register for both ports, unused
        enables tied to 0: about 110 timed nets
-     - the layout's hold buffer count by class, BIST inputs apart
+     - run 28: 189 hold buffers at BIST inputs, more than estimated, since repair padded the
+       branches of the data nets' buffer trees
    * - S3
      - The Liberty charges the BIST clock pin on every edge at which BIST_WEN or BIST_REN is 1,
        whatever BIST_EN says. Tie-offs copied from the functional wrappers would cost 0.88 mW
@@ -559,27 +561,28 @@ was then fixed as the table says.
      - fixed in the plan
      - zero reset value and zero last command for every BIST enable, forced to 0 by scan_en too;
        comparator inputs gated by the test's enable
-     - the power check of the functional workload, by unit
+     - run 28: the nine wrappers and the controller 0.08 mW over release 2.0, by unit
    * - S4
      - The result pipeline table put the macro's capture one cycle late. An expected-value
        pipeline built to it fails every checkerboard read.
      - minor
      - fixed in the plan
      - row c + 2 restated
-     - the chip testbench's fault-free self-test and the unit bench's fault cases
+     - the unit bench's 40 cases, each result checked in cycle c + 5
    * - S5
      - The controller's place was not given. Timing holds (about 2 ns of 7.6 ns over 1.8 mm),
        but 23 to 106 more lines would cross the spine gap's mouths, which carry about 280.
      - minor
      - fixed in the plan
      - controller in the upper band beside the register file, one shared result bus of six lines
-     - the global route's congestion of the first layout of 3.0
+     - runs 27 and 28: placement put the controller in the upper band (x 740 to 1,048 um, y
+       1,391 to 1,531 um); the global route's overflow in run 28 is 4 tracks
    * - S6
      - The size, the clock sink count (17 to 34) and the chain lengths were not updated.
      - minor
      - fixed in the plan
      - figures updated
-     - the synthesis and layout records of 3.0
+     - runs 27 and 28
    * - S7
      - The alias rule predicts the report only for a fault common to both ports. A fault in one
        port's decoder reports other addresses and elements, in one power_ram case a bit taken
@@ -587,7 +590,7 @@ was then fixed as the table says.
      - minor
      - fixed in the plan
      - the rule is stated for the shared decoder, and only detection for one port's decoder
-     - the unit bench's alias cases
+     - the unit bench's ten shared-decoder and four one-port alias cases
    * - S8
      - The datasheet's address map makes words a and a + 4 neighbouring rows, which the
        checkerboard gives equal data. The datasheet contradicts itself on the map.

@@ -8,6 +8,58 @@ sends the DAC its own clock with the lanes. Its ports and registers are specifie
 Maewo-OCR interface document.
 
 
+Release 3.0 for the board and the tester
+========================================
+
+Release 3.0 adds a memory self-test of the nine SRAMs. Nothing changes at the pins: the same
+pads, order, edges, outline and pin list as 2.0. The host or the tester starts the test and
+reads its result over SPI through five new registers (Maewo-OCR interface, section Registers):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 66
+
+   * - Addr
+     - Register
+     - Use
+   * - 0x09
+     - MBIST_CONTROL
+     - write 0x0001 to start a test
+   * - 0x0A
+     - MBIST_STATUS
+     - bit 0 BUSY, bit 1 DONE, bit 2 FAIL
+   * - 0x0B
+     - MBIST_RESULT
+     - one bit per failing macro, in the order rx_block_ram, delay128_ram, delay64_ram,
+       spectrum_ram, reorder_ram, out_half_ram, coef_ram, power_ram, history_ram
+   * - 0x0C
+     - MBIST_FIRST_ADDRESS
+     - address and macro of the first failing read
+   * - 0x0D
+     - MBIST_FIRST_BIT
+     - bit, March element, background and expected value of that read
+
+The test sequence, with core_clk at 115 MHz and rx_clk running:
+
+1. Write 0x0001 to MBIST_CONTROL. The chip fences its ports as for a datapath reset: ADC samples
+   are dropped and the DAC lanes send 0, with dac_clk running.
+2. Wait at least 0.46 ms, or read MBIST_STATUS until DONE (bit 1) reads 1. The test itself takes
+   51,208 core cycles (445.3 us); the fence, the clearing pass (512 cycles) and the rx side's
+   restart add a few microseconds.
+3. Read MBIST_STATUS, MBIST_RESULT and the two first-fail registers. A good part reads
+   MBIST_STATUS = 0x0002 and 0 in the other three.
+
+Afterwards the chip runs as after a datapath reset, from x[0], with the parameter sets kept. The
+memory contents are those of the clearing pass. The test runs March C- on a solid and a
+checkerboard background over every address and bit of each macro at speed. rx_clk must run,
+because the test passes through the fence and resume states of the soft reset sequence, and
+scan_en and test_mode must be 0.
+
+The self-test's cells are idle outside a test and add about 0.08 mW to the functional workload.
+During a test the chip draws about 35.6 mW at the typical corner, against 66.3 mW in the
+functional workload, since one macro is accessed at a time and the datapath is held in reset
+(run 30).
+
 Release 2.0 for the board
 =========================
 
@@ -366,12 +418,10 @@ Memories
 ========
 
 The nine SRAMs (seven RM_IHPSG13_2P_256x32, one RM_IHPSG13_2P_256x16 and one
-RM_IHPSG13_1P_512x32) are the kit's macros. Their BIST ports are tied off in the wrappers, and the design adds no memory test.
-Scan reaches every register around them, so their address, data and control inputs can be set
-and their read data captured from the chains, but the cell arrays are not tested by any
-pattern of the design: a memory test must be written for the tester as functional patterns,
-for example through the testbench's register accesses and sample streams. A_DLY and B_DLY are
-tied to 1 as the kit's datasheet asks.
+RM_IHPSG13_1P_512x32) are the kit's macros. From release 3.0 the memory self-test drives their
+BIST ports and tests every address and bit at speed (section Release 3.0 above). Scan reaches
+every register around them, and scan_en holds the BIST enables at 0 while it shifts. A_DLY and
+B_DLY are tied to 1 as the kit's datasheet asks.
 
 
 Hand-off

@@ -33,6 +33,10 @@ run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) ho
 24    release 2.0, PASS (w)        2d51ec2     +0.227     0         +0.065    694       n/a        0      1602.7 sq.  `24 <24-release-2-0.rst>`_
 25    2.0 power, corrected (x)     bcaa51b     n/a        n/a       n/a       n/a       n/a        n/a    1602.7 sq.  `25 <25-history-power.rst>`_
 26    release 2.0 rebuilt (y)      2d51ec2     +0.227     0         +0.065    694       n/a        0      1602.7 sq.  `26 <26-release-2-0-rebuilt.rst>`_
+27    3.0 flow trials (z)          1ee21fe     +0.237     0         +0.062    858       144 tracks 0      1602.7 sq.  `27 <27-selftest-layouts.rst>`_
+28    3.0 read bits, lanes (aa)    1ee21fe     +0.247     0         +0.061    798       4 tracks   0      1602.7 sq.  `28 <28-selftest-read-bits.rst>`_
+29    full DRC of e5 (ab)          1ee21fe     n/a        n/a       n/a       n/a       n/a        0      1602.7 sq.  `29 <29-full-drc-3-0.rst>`_
+30    self-test power (ac)         217a21a     n/a        n/a       n/a       n/a       n/a        n/a    1602.7 sq.  `30 <30-selftest-power.rst>`_
 ===== ============================ =========== ========== ========= ========= ========= ========== ====== =========== ========
 
 (a) core_clk with ideal clocks. The DDR port groups are not judged before the tree.
@@ -86,3 +90,10 @@ run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) ho
     counted from its access energies: 66.55 mW against 65.44 mW on the old count.
 (y) ``make release-2.0`` on commit bed1872: release 2.0 rebuilt from its commit at six threads,
     SIGNOFF PASS with 31 checks, the final DEF of run 24 to the byte.
+(z) flow trials e1 to e3 with the RTL of the memory self-test, before its commit; the row gives
+    e1b. The overflow is the global route's; the detailed route had no violation.
+(aa) flow trial e5: the self-test's read bits on the collar's clock and the DAC lanes' nets
+    kept from synthesis on. Hold buffers 798, of which 189 at BIST inputs.
+(ab) the kit's full DRC deck with its extra rules on the layout of e5: 863 rules, no marker.
+(ac) the power check over the self-test's window of the reset_dp run on the layout of e5:
+    35.12 mW (about 35.6 mW with history_ram counted right), IR drop 0.19%.

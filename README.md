@@ -17,16 +17,58 @@ the ADC lanes on the west edge and the DAC lanes on the east, where the spine's 
 stand back from the edge for the DAC launch row, and the routing.
 
 **Work toward release 3.0, on main and not released.** Release 3.0 adds an at-speed memory
-self-test (MBIST) of the nine SRAMs through their BIST ports, started and read over SPI, and keeps
-the function, pins, outline and targets of 2.0. On main so far: the self-test's plan in the
-specification (section Memory self-test) and the interface (registers 0x09 to 0x0D and the cases
-where a test meets other traffic), reviewed before its RTL (findings S1 to S8 in the design
-review); tests for the mutant survivors that 2.0 listed, with a schedule check of SRAM accesses
-and clock gate openings per block; history_ram's power counted from its access energies (run
-25); the layout's thread count pinned in the Makefile, with no stage rebuilt under a running
-sign-off; and `make release-2.0`, which rebuilt release 2.0 to the byte (run 26). The self-test's
-RTL is not on main yet. On the corrected count release 2.0 draws 66.55 mW, 0.55 mW over its goal
-of 66.0 mW, which its release run passed at 65.44 mW on the old count.
+self-test (MBIST) of the nine SRAMs through their own BIST ports: March C- on a solid and a
+checkerboard background over every address and bit, one macro at a time, 51,208 core cycles in
+the hold state of the soft reset sequence (445.3 us), started and read over SPI through five new
+registers (0x09 to 0x0D). The pins, pads, outline, function and targets are those of release 2.0.
+Release 3.0 is not signed off: no record or release run of it has been made. On main now:
+
+- the plan (specification, section Memory self-test; interface, registers and the cases where
+  a test meets other traffic), reviewed before its RTL (findings S1 to S8 in the design review);
+- the RTL: one controller beside the register file and a collar in each SRAM wrapper. The
+  self-test's unit bench (`tests/unit/mbist`, in CI) runs the whole chip with faulty macro
+  models of its own against a reference model written from the specification: 40 cases, among
+  them a stuck bit and an alias pair in each of the nine macros, every cycle of the command
+  schedule, START in each state of the reset sequence, rst_n and CONTROL during a test, and the
+  memories after the clearing pass;
+- the chip testbench runs every case of 2.0 on this RTL and ends its reset_dp run with one
+  fault-free self-test in traffic (BUSY, the ports held as for a datapath reset, DONE after
+  448.8 us, every result 0). The other cases of the interface where a test meets other traffic
+  are checked only by the unit bench, not at the chip's ports (open below);
+- layouts of 3.0 (runs 27 and 28) and the kit's full DRC deck on the layout that main rebuilds
+  (run 29, clean);
+- tests for the mutant survivors that 2.0 listed, with a schedule check of SRAM accesses and
+  clock gate openings per block; history_ram's power counted from its access energies (run 25);
+  the layout's thread count pinned in the Makefile, with no stage rebuilt under a running
+  sign-off; and `make release-2.0`, which rebuilt release 2.0 to the byte (run 26).
+
+On the corrected count release 2.0 draws 66.55 mW, 0.55 mW over its goal of 66.0 mW, which its
+release run passed at 65.44 mW on the old count.
+
+Targets of release 3.0 on the layout of flow trial e5 (run 28, the RTL and flow of main at six
+threads, final DEF SHA-256 48f7d4dcaea8f1d9), judged by the sign-off command's slack, power,
+clocks, electrical, routing and IR checks and the project's scripts, not by a full sign-off run:
+
+| Target of release 3.0 | Limit | Flow trial e5 |
+|---|---|---|
+| Power, workload run, typical corner, history_ram corrected, self-test idle (sign-off goal) | at most 67.5 mW | 66.34 mW |
+| Setup, hold, both modes, three corners | met | +0.247 ns, +0.061 ns |
+| DAC lanes, each end, both corners | at least 0.15 ns inside the window | 0.164 ns early (dac_data[3] rising, fast corner), 0.189 ns late (dac_data[0] falling, slow corner) |
+| ADC lanes | 0.8 ns setup and hold, 0.5 ns spread | met; spread 0.175 ns |
+| Static IR drop | at most 3% | 0.30% |
+| Routing | no violation | 0; global route overflow 4 tracks |
+| Full DRC deck with the extra rules | clean | 863 rules, no marker (run 29) |
+| Hold buffers, functional | no more than 2.0's 694 | 609; 189 more at the BIST inputs |
+| Self-test idle power by unit | about 0.3 mW at most | 0.08 mW (wrappers over 2.0, and the controller) |
+| Self-test cells | recorded | about 2,200 cells with 380 registers alone; synthesis of the chip 38,623 cells (36,821 in 2.0) |
+| Self-test run time | recorded | 51,208 core cycles in the hold state, 445.3 us (unit bench); DONE read 448.8 us after START (testbench) |
+| Power while the self-test runs, no more than the workload's | recorded | 35.12 mW over the test's window of the reset_dp run, about 35.6 mW with history_ram counted right; IR drop 0.19% (run 30) |
+| Skew over all core_clk sinks, BIST clock pins included | at most 0.6 ns | 0.279 ns (34 macro clock pins), insertion 2.063 ns, slow corner |
+
+Open for release 3.0: the interface's self-test cases in the chip testbench (START during a
+test or a soft reset, CONTROL, commits, rst_n and spi_cs_n during a test, the first access after
+each reset, the scan case), the output after a self-test compared with the reference model, the
+record and release runs, and the hand-off views of 3.0.
 
 **Release 2.0 (commit 2d51ec2, tag v2.0): signed off.** Release 2.0 is the next base-layer
 version: the function of release 1.1, the same pins, pads, registers and targets, and a new
