@@ -64,6 +64,8 @@ clocks, electrical, routing and IR checks and the project's scripts, not by a fu
 | Self-test run time | recorded | 51,208 core cycles in the hold state, 445.3 us (unit bench); DONE read 448.8 us after START (testbench) |
 | Power while the self-test runs, no more than the workload's | recorded | 35.12 mW over the test's window of the reset_dp run, about 35.6 mW with history_ram counted right; IR drop 0.19% (run 30) |
 | Skew over all core_clk sinks, BIST clock pins included | at most 0.6 ns | 0.279 ns (34 macro clock pins), insertion 2.063 ns, slow corner |
+| Mutants caught, self-test in the draw | 85% of 30, 70% of 20 | 27 of 30 and 18 of 20 (commit 1ee21fe's tree; survivors: a bit of the controller's fail trail, the delay64 read window, the ADC synchronizer's reset, two inversions of a collar's gate enable) |
+| Coverage | 90% of lines and branches | 99.1% of lines and 99.4% of branches; the chip testbench reaches no mismatch, so the collar's and controller's fail logic is covered only in the unit bench |
 
 Open for release 3.0: the interface's self-test cases in the chip testbench (START during a
 test or a soft reset, CONTROL, commits, rst_n and spi_cs_n during a test, the first access after
