@@ -192,10 +192,15 @@ def clock_edge(netlist, flop, clock_pin="CLK"):
         elif cell.startswith(("sg13g2_slgcp", "sg13g2_lgcp")):
             net = netlist.pin(name, "CLK")
         elif cell.startswith("sg13g2_mux2"):
+            # Repair may put inverter pairs on the select, so inversions are counted.
             select = netlist.pin(name, "S")
-            while select in netlist.driver and PASS_CELLS.match(netlist.cell(netlist.driver[select][0])):
+            select_inverted = False
+            while select in netlist.driver and (PASS_CELLS.match(netlist.cell(netlist.driver[select][0]))
+                                                or netlist.cell(netlist.driver[select][0]).startswith("sg13g2_inv")):
+                if netlist.cell(netlist.driver[select][0]).startswith("sg13g2_inv"):
+                    select_inverted = not select_inverted
                 select = netlist.pin(netlist.driver[select][0], "A")
-            if select != test_mode:
+            if select != test_mode or select_inverted:
                 raise ValueError(f"clock of {flop} passes {name}, not selected by test_mode")
             if tree == "core_clk":
                 tree = functional_clock(netlist, name)
