@@ -249,6 +249,26 @@ Release 2.0 passed its release run 24 with nothing open. Open items go in `tb/pe
 list of open items that the sign-off command reads (it refuses a second list in
 `signoff/pending`). It lists none.
 
+Release 3.0 is not signed off: its open items are listed at the top of this page. Weaknesses of
+the self-test found so far:
+
+- The chip testbench sees no failing memory, so the collar's and controller's fail recording is
+  tested only by the unit bench, whose macro models are the project's own behavioural ones with
+  one fault per macro (no coupling, transition or read-disturb faults). A bit of the controller's
+  fail trail survives the sign-off's mutant draw for this reason.
+- Two inversions of a collar's gate enable survive the control draw: they leave the gate open
+  outside a test, which changes power but no output. The schedule check expects those gates
+  shut in the workload and so catches such a fault, beside the testbench rather than in it.
+- The checkerboard alternates between logical neighbours only; the kit does not document its
+  physical cell order (design review S8).
+- Hold repair padded 189 BIST inputs, branch by branch behind repair's buffer trees of the two
+  data nets of each collar, where the plan estimated 110 to 150.
+- The wrappers drive the read register's top 8 bits from the collar's gated clock and the rest
+  from the macro's clock, which Verilator reports as two clocks on one signal; the canceller's
+  unit bench waives that warning.
+- history_ram's power in the self-test's window is read low by the power check (0.39 mW where
+  its accesses give 0.89 mW), as in the workload (run 30).
+
 Targets of release 2.0 that the sign-off does not judge, and weaknesses, from run 23:
 
 - Hold buffers: 694 against the 500 aimed for (855 in 1.1); 552 of the chains reach SRAM inputs.
