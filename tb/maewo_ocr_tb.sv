@@ -5,6 +5,11 @@ module maewo_ocr_tb;
 
   import ocr_model_pkg::*;
   import ocr_tb_pkg::*;
+  import mbist_model_pkg::outcome_t;
+  import mbist_model_pkg::test_state_t;
+  import mbist_model_pkg::TEST_IDLE;
+  import mbist_model_pkg::TEST_BUSY;
+  import mbist_model_pkg::TEST_DONE;
 
   // pins
   logic core_clk = 1'b0;
@@ -42,34 +47,6 @@ module maewo_ocr_tb;
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
-
-  // register map
-  localparam logic [6:0] REG_ID = 7'h00;
-  localparam logic [6:0] REG_CONTROL = 7'h01;
-  localparam logic [6:0] REG_STATUS = 7'h02;
-  localparam logic [6:0] REG_COMMIT = 7'h03;
-  localparam logic [6:0] REG_BLOCK_COUNT = 7'h04;
-  localparam logic [6:0] REG_APPLIED_BLOCK = 7'h05;
-  localparam logic [6:0] REG_BLOCK_CYCLES = 7'h06;
-  localparam logic [6:0] REG_BLOCK_CYCLES_MAX = 7'h07;
-  localparam logic [6:0] REG_SCRATCH = 7'h08;
-  localparam logic [6:0] REG_MBIST_CONTROL = 7'h09;
-  localparam logic [6:0] REG_MBIST_STATUS = 7'h0A;
-  localparam logic [6:0] REG_MBIST_RESULT = 7'h0B;
-  localparam logic [6:0] REG_MBIST_FIRST_ADDRESS = 7'h0C;
-  localparam logic [6:0] REG_MBIST_FIRST_BIT = 7'h0D;
-  localparam logic [6:0] REG_BYPASS = 7'h10;
-  localparam logic [6:0] REG_BULK_DELAY = 7'h11;
-  localparam logic [6:0] REG_FIRST_BIN0 = 7'h20;
-  localparam logic [6:0] REG_LAST_BIN0 = 7'h21;
-  localparam logic [6:0] REG_STEP0 = 7'h22;
-  localparam logic [6:0] REG_GAIN0 = 7'h23;
-  localparam logic [6:0] REG_DELAY0 = 7'h24;
-  localparam logic [6:0] REG_FIRST_BIN1 = 7'h28;
-  localparam logic [6:0] REG_LAST_BIN1 = 7'h29;
-  localparam logic [6:0] REG_STEP1 = 7'h2A;
-  localparam logic [6:0] REG_GAIN1 = 7'h2B;
-  localparam logic [6:0] REG_DELAY1 = 7'h2C;
 
   localparam int STATUS_COMMIT_PENDING = 0;
   localparam int STATUS_DP_IN_RESET = 1;
@@ -436,6 +413,33 @@ module maewo_ocr_tb;
   real clear_edge[$];
   logic [SAT_FLAGS-1:0] clear_flags[$];
 
+  // Reads and writes are judged against the register map by one process, so that the checks
+  // stand once in the bench rather than in every frame.
+  typedef struct {
+    bit read;
+    logic [6:0] address;
+    logic [15:0] value;
+    real edge_time;
+    int core_edges;
+    bit clear_of_edge;
+  } access_note_t;
+
+  // Rising core_clk edges so far, for the frames whose crossing is counted in cycles. An SPI edge
+  // that falls within CLEAR_OF_EDGE_NS after a core_clk edge may meet it in the synchronizer.
+  localparam real CLEAR_OF_EDGE_NS = 0.05;
+  int core_edges = 0;
+  real core_edge_time = 0.0;
+  int address_core_edges = 0;
+  bit address_clear_of_edge = 1'b0;
+
+  always @(posedge core_clk) begin
+    core_edges++;
+    core_edge_time = $realtime;
+  end
+
+  access_note_t access_notes[$];
+  event access_noted;
+
   // spi_clk held low for spi_stall_ns after this many rising edges of the next frame
   int spi_stall_bits = 0;
   real spi_stall_ns = 0.0;
@@ -456,9 +460,16 @@ module maewo_ocr_tb;
       spi_clk = 1'b1;
       if (b == 7) begin
         spi_address_edge = $realtime;
+        address_core_edges = core_edges;
+        address_clear_of_edge = $realtime - core_edge_time > CLEAR_OF_EDGE_NS;
       end
       if (b == 31) begin
         spi_last_edge = $realtime;
+        if (!read && rst_n) begin
+          access_notes.push_back('{read: 1'b0, address: address, value: write_data, edge_time: $realtime,
+                                   core_edges: core_edges, clear_of_edge: $realtime - core_edge_time > CLEAR_OF_EDGE_NS});
+          ->access_noted;
+        end
         if (!read && address == REG_STATUS && rst_n && (write_data & SATURATION_BITS) != 16'd0) begin
           clear_edge.push_back($realtime);
           clear_flags.push_back(write_data[STATUS_RX_SAT +: SAT_FLAGS]);
@@ -499,6 +510,9 @@ module maewo_ocr_tb;
     if ($isunknown(value)) begin
       fail($sformatf("read of 0x%02h returned unknown bits %b", address, value));
     end
+    access_notes.push_back('{read: 1'b1, address: address, value: value, edge_time: spi_address_edge,
+                             core_edges: address_core_edges, clear_of_edge: address_clear_of_edge});
+    ->access_noted;
   endtask
 
   task automatic expect_register(logic [6:0] address, logic [15:0] value, string what);
@@ -519,47 +533,6 @@ module maewo_ocr_tb;
   params_t shadow;
   params_t active;
 
-  function automatic logic [15:0] register_of(params_t set, logic [6:0] address);
-    case (address)
-      REG_BYPASS: return 16'(set.bypass);
-      REG_BULK_DELAY: return 16'(set.bulk_delay);
-      REG_FIRST_BIN0: return 16'(set.first_bin0);
-      REG_LAST_BIN0: return 16'(set.last_bin0);
-      REG_STEP0: return 16'(set.step0);
-      REG_GAIN0: return 16'(set.gain0);
-      REG_DELAY0: return 16'(set.delay0);
-      REG_FIRST_BIN1: return 16'(set.first_bin1);
-      REG_LAST_BIN1: return 16'(set.last_bin1);
-      REG_STEP1: return 16'(set.step1);
-      REG_GAIN1: return 16'(set.gain1);
-      REG_DELAY1: return 16'(set.delay1);
-      default: return 16'd0;
-    endcase
-  endfunction
-
-  // what the register keeps of a written value
-  function automatic params_t with_register(params_t set, logic [6:0] address, logic [15:0] value);
-    case (address)
-      REG_BYPASS: set.bypass = value[0];
-      REG_BULK_DELAY: set.bulk_delay = (value[7:0] > BULK_MAX) ? BULK_MAX : int'(value[7:0]);
-      REG_FIRST_BIN0: set.first_bin0 = value[7:0];
-      REG_LAST_BIN0: set.last_bin0 = value[7:0];
-      REG_STEP0: set.step0 = value[7:0];
-      REG_GAIN0: set.gain0 = value[9:0];
-      REG_DELAY0: set.delay0 = value[4:0];
-      REG_FIRST_BIN1: set.first_bin1 = value[7:0];
-      REG_LAST_BIN1: set.last_bin1 = value[7:0];
-      REG_STEP1: set.step1 = value[7:0];
-      REG_GAIN1: set.gain1 = value[9:0];
-      REG_DELAY1: set.delay1 = value[4:0];
-      default: ;
-    endcase
-    return set;
-  endfunction
-
-  logic [6:0] shadow_addresses[12] = '{REG_BYPASS, REG_BULK_DELAY, REG_FIRST_BIN0, REG_LAST_BIN0, REG_STEP0, REG_GAIN0,
-                                       REG_DELAY0, REG_FIRST_BIN1, REG_LAST_BIN1, REG_STEP1, REG_GAIN1, REG_DELAY1};
-
   task automatic write_shadow(logic [6:0] address, logic [15:0] value);
     spi_write(address, value);
     shadow = with_register(shadow, address, value);
@@ -568,8 +541,8 @@ module maewo_ocr_tb;
   // write every shadow register that differs from the wanted set
   task automatic load_shadow(params_t set);
     for (int i = 0; i < 12; i++) begin
-      if (register_of(set, shadow_addresses[i]) != register_of(shadow, shadow_addresses[i])) begin
-        write_shadow(shadow_addresses[i], register_of(set, shadow_addresses[i]));
+      if (register_of(set, SHADOW_REGISTERS[i]) != register_of(shadow, SHADOW_REGISTERS[i])) begin
+        write_shadow(SHADOW_REGISTERS[i], register_of(set, SHADOW_REGISTERS[i]));
       end
     end
   endtask
@@ -817,6 +790,9 @@ module maewo_ocr_tb;
           #100.0;
         end
         align_epoch(first_nonzero);
+        if (failed) begin
+          break;
+        end
         position = align_dac;
         continue;
       end
@@ -1296,15 +1272,60 @@ module maewo_ocr_tb;
     begin_epoch(active);
   endtask
 
+  // the lanes are off from FENCE_BOUND_NS after a reset request until its release
+  function automatic void request_reset(real edge_time);
+    epoch_request[epoch_request.size() - 1] = edge_time;
+    zero_from = edge_time + FENCE_BOUND_NS;
+    zero_until = 1.0e30;
+    lenient_from = edge_time;
+    lenient_until = 1.0e30;
+  endfunction
+
+  // A new epoch from the end of the hold state. The release can lie up to a microsecond ahead, as
+  // at the end of a self-test, so the first ADC sample of the epoch is the first sent from then on.
+  function automatic void release_reset(real release_time);
+    int first;
+    zero_until = release_time;
+    lenient_until = release_time + 20.0 * rx_period;
+    first = adc_i.size();
+    while (first > 0 && adc_time[first - 1] >= release_time) begin
+      first--;
+    end
+    epoch_release.push_back(release_time);
+    epoch_request.push_back(1.0e30);
+    epoch_adc_first.push_back(first);
+    epoch_initial.push_back(active);
+    epoch_by_rst_n.push_back(1'b0);
+    epoch_model.push_back(null);
+    epoch_align.push_back(-1);
+  endfunction
+
+  // After the release the counters read zero until block 0 starts, 128 samples after the
+  // clearing pass, and the sequence ends when DP_IN_RESET falls.
+  task automatic check_restart(logic [15:0] scratch, bit with_pending);
+    logic [15:0] status;
+    expect_register(REG_BLOCK_COUNT, 16'h0000, "BLOCK_COUNT after the datapath reset");
+    expect_register(REG_BLOCK_CYCLES_MAX, 16'h0000, "BLOCK_CYCLES_MAX after the datapath reset");
+    expect_register(REG_BLOCK_CYCLES, 16'h0000, "BLOCK_CYCLES after the datapath reset");
+    spi_write(REG_SCRATCH, scratch);
+    expect_register(REG_SCRATCH, scratch, "SCRATCH written after the reset");
+    do begin
+      read_status(status);
+    end while (status[STATUS_DP_IN_RESET]);
+    if (status[STATUS_RX_IN_RESET]) begin
+      fail($sformatf("STATUS 0x%04h after the clearing pass, RX_IN_RESET still set", status));
+    end
+    expect_register(REG_CONTROL, 16'h0000, "CONTROL after the reset");
+    if (with_pending) begin
+      resolve_commit(shadow, $realtime, 0, 0, 1'b1);
+    end
+  endtask
+
   // soft reset through CONTROL, held for hold_ns
   task automatic soft_reset(logic [15:0] control, real hold_ns, params_t pending, bit with_pending);
     logic [15:0] status;
     spi_write(REG_CONTROL, control);
-    epoch_request[epoch_request.size() - 1] = spi_last_edge;
-    zero_from = spi_last_edge + FENCE_BOUND_NS;
-    zero_until = 1.0e30;
-    lenient_from = spi_last_edge;
-    lenient_until = 1.0e30;
+    request_reset(spi_last_edge);
 
     // inside the reset
     read_status(status);
@@ -1331,36 +1352,395 @@ module maewo_ocr_tb;
 
     // release, and an access in the first frame after it
     spi_write(REG_CONTROL, 16'h0000);
-    zero_until = spi_last_edge;
-    lenient_until = spi_last_edge + 20.0 * rx_period;
-    epoch_release.push_back(spi_last_edge);
-    epoch_request.push_back(1.0e30);
-    epoch_adc_first.push_back(adc_i.size());
-    epoch_initial.push_back(active);
-    epoch_by_rst_n.push_back(1'b0);
-    epoch_model.push_back(null);
-    epoch_align.push_back(-1);
+    release_reset(spi_last_edge);
     read_status(status);
     if (!status[STATUS_DP_IN_RESET] || status[STATUS_PLAYING]) begin
       fail($sformatf("STATUS 0x%04h in the first frame after the reset (clearing pass: DP_IN_RESET 1 expected)", status));
     end
+    check_restart(16'h3C5A ^ control, with_pending);
+  endtask
 
-    // the first block starts 128 samples after the clearing pass, so the counters still read zero
-    expect_register(REG_BLOCK_COUNT, 16'h0000, "BLOCK_COUNT after the datapath reset");
-    expect_register(REG_BLOCK_CYCLES_MAX, 16'h0000, "BLOCK_CYCLES_MAX after the datapath reset");
-    expect_register(REG_BLOCK_CYCLES, 16'h0000, "BLOCK_CYCLES after the datapath reset");
-    write_shadow(REG_SCRATCH, 16'h3C5A ^ control);
-    expect_register(REG_SCRATCH, 16'h3C5A ^ control, "SCRATCH written after the reset");
-    do begin
+  // ----------------------------------------------------------------------------
+  // memory self-test
+
+  // The register file performs a write, and takes a read's snapshot, at the core_clk edge that
+  // ends its strobe cycle, 3 to 4 cycles after the 32nd and the 8th rising spi_clk edge
+  // (Maewo-OCR interface, section SPI). The bench allows half a cycle more either side. A snapshot
+  // holds the register as it stood before that edge.
+  localparam real ACCESS_EARLY = 2.5;
+  localparam real ACCESS_LATE = 4.5;
+
+  // the 8th rising edge comes this long after a frame starts
+  localparam real ADDRESS_EDGE_NS = 750.0;
+
+  // The test spans 51,208 cycles, over which the half period's rounding to the time precision
+  // adds up to tens of nanoseconds, so its windows use the period measured at the start.
+  real core_cycle = 0.0;
+
+  initial begin
+    real first_edge;
+    @(posedge core_clk);
+    first_edge = $realtime;
+    repeat (64) @(posedge core_clk);
+    core_cycle = ($realtime - first_edge) / 64.0;
+  end
+
+  // Reads and writes cross into core_clk the same way (Maewo-OCR interface, section SPI), so a
+  // read whose 8th edge follows N more core_clk edges than the 32nd edge of a START takes its
+  // snapshot exactly N cycles after the START took effect. Under a held reset the test starts
+  // there, and such a read sees DONE exactly when N is DONE_EDGES or more.
+  localparam int DONE_EDGES = mbist_model_pkg::DONE_CYCLE + 2;
+
+  outcome_t test_outcome;
+  bit test_started = 1'b0;
+  bit start_in_hold = 1'b0;
+  bit test_counted = 1'b0;
+  int test_start_edges = 0;
+  real test_start_edge = 0.0;
+  real done_early = 1.0e30;
+  real done_late = 1.0e30;
+  real test_release = 1.0e30;
+  int ignored_starts = 0;
+  int self_test_reads = 0;
+
+  // When the sequence already holds, hold cycle 0 starts at the edge that performs the START
+  // write. From the idle state the fence comes first: the lanes are off at most FENCE_BOUND_NS
+  // after the 32nd edge, and the rx side's report of it crosses a synchronizer of two to three
+  // cycles. DONE is set at the edge that ends cycle DONE_CYCLE of the test, and the hold state
+  // ends HOLD_CYCLES after it starts when CONTROL reads 0 (Maewo-OCR specification, section
+  // Memory self-test).
+  function automatic void note_start(access_note_t note);
+    real edge_time;
+    real first_early;
+    real first_late;
+    edge_time = note.edge_time;
+    if (test_started && edge_time < done_late) begin
+      if (edge_time + ACCESS_LATE * core_cycle >= done_early) begin
+        fail($sformatf("the START at %.1f ns meets the end of the running test", edge_time));
+      end
+      ignored_starts++;
+      return;
+    end
+    test_started = 1'b1;
+    test_start_edge = edge_time;
+    test_start_edges = note.core_edges;
+    test_counted = start_in_hold && note.clear_of_edge;
+    if (start_in_hold) begin
+      first_early = edge_time + ACCESS_EARLY * core_cycle;
+      first_late = edge_time + ACCESS_LATE * core_cycle;
+    end else begin
+      first_early = edge_time + (ACCESS_EARLY + 2.0) * core_cycle;
+      first_late = edge_time + FENCE_BOUND_NS + 4.0 * core_cycle;
+    end
+    done_early = first_early + real'(mbist_model_pkg::DONE_CYCLE + 1) * core_cycle;
+    done_late = first_late + real'(mbist_model_pkg::DONE_CYCLE + 1) * core_cycle;
+    test_release = first_early + real'(mbist_model_pkg::HOLD_CYCLES) * core_cycle;
+  endfunction
+
+  // A read whose snapshot edge may fall on either side of the DONE edge may see the test running
+  // or done. A read counted in core_clk edges from a START under a held reset has one answer.
+  function automatic void judge_self_test_read(access_note_t note);
+    logic [6:0] address;
+    logic [15:0] value;
+    real address_edge;
+    int offset;
+    int edges;
+    real snapshot_first;
+    real snapshot_last;
+    bit allowed;
+    string state;
+    address = note.address;
+    value = note.value;
+    address_edge = note.edge_time;
+    offset = int'(address - REG_MBIST_CONTROL);
+    snapshot_first = address_edge + ACCESS_EARLY * core_cycle;
+    snapshot_last = address_edge + ACCESS_LATE * core_cycle;
+    allowed = 1'b0;
+    if (!test_started) begin
+      allowed = mbist_model_pkg::register_allowed(test_outcome, TEST_IDLE, offset, value);
+      state = "no test since rst_n";
+    end else if (test_counted && note.clear_of_edge) begin
+      edges = note.core_edges - test_start_edges;
+      allowed = mbist_model_pkg::register_allowed(test_outcome, (edges >= DONE_EDGES) ? TEST_DONE : TEST_BUSY, offset,
+                                                  value);
+      state = $sformatf("%0d core_clk edges after the START at %.1f ns, DONE from %0d on", edges, test_start_edge,
+                        DONE_EDGES);
+    end else begin
+      if (snapshot_first <= done_late) begin
+        allowed |= mbist_model_pkg::register_allowed(test_outcome, TEST_BUSY, offset, value);
+      end
+      if (snapshot_last > done_early) begin
+        allowed |= mbist_model_pkg::register_allowed(test_outcome, TEST_DONE, offset, value);
+      end
+      state = $sformatf("test started at %.1f ns, DONE due %.1f to %.1f ns after it", test_start_edge,
+                        done_early - test_start_edge, done_late - test_start_edge);
+      if (snapshot_last <= done_early) begin
+        state = {state, ", still running"};
+      end else if (snapshot_first > done_late) begin
+        state = {state, $sformatf(", done: 0x%04h expected", mbist_model_pkg::register_at_done(test_outcome, offset))};
+      end
+    end
+    self_test_reads++;
+    if (!allowed) begin
+      fail($sformatf("%s reads 0x%04h at %.1f ns (%s)", register_info(address).name, value, address_edge, state));
+    end
+  endfunction
+
+  // contents written by the host, for the read checks
+  logic [1:0] control_value = 2'b00;
+  logic [15:0] scratch_value = 16'h0000;
+
+  function automatic void note_write(access_note_t note);
+    case (note.address)
+      REG_CONTROL: control_value = note.value[1:0];
+      REG_SCRATCH: scratch_value = note.value;
+      REG_MBIST_CONTROL: begin
+        if (note.value[0]) begin
+          note_start(note);
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  always @(negedge rst_n) begin
+    control_value = 2'b00;
+    scratch_value = 16'h0000;
+    test_started = 1'b0;
+    done_early = 1.0e30;
+    done_late = 1.0e30;
+  end
+
+  // every read against the register map and what the host has written; STATUS, the counters and
+  // BLOCK_CYCLES_MAX are judged where they are read
+  function automatic void judge_read(access_note_t note);
+    register_t entry;
+    logic [6:0] address;
+    logic [15:0] value;
+    logic [15:0] expected;
+    address = note.address;
+    value = note.value;
+    entry = register_info(address);
+    if ((value & ~entry.used_bits) != 16'h0000) begin
+      fail($sformatf("%s reads 0x%04h, with bits outside 0x%04h set", entry.name, value, entry.used_bits));
+    end
+    if (self_test_register(address)) begin
+      judge_self_test_read(note);
+      return;
+    end
+    case (entry.access)
+      ACCESS_SHADOW: expected = register_of(shadow, address);
+      ACCESS_READ_WRITE: expected = (address == REG_CONTROL) ? 16'(control_value) : scratch_value;
+      ACCESS_WRITE_ONLY, ACCESS_UNMAPPED: expected = 16'h0000;
+      ACCESS_READ_ONLY: begin
+        if (address != REG_ID) begin
+          return;
+        end
+        expected = entry.reset_value;
+      end
+      default: return;
+    endcase
+    if (value !== expected) begin
+      fail($sformatf("%s reads 0x%04h, expected 0x%04h", entry.name, value, expected));
+    end
+  endfunction
+
+  initial begin
+    access_note_t note;
+    forever begin
+      @(access_noted);
+      while (access_notes.size() > 0) begin
+        note = access_notes.pop_front();
+        if (note.read) begin
+          judge_read(note);
+        end else begin
+          note_write(note);
+        end
+      end
+    end
+  end
+
+  task automatic start_self_test(bit in_hold);
+    start_in_hold = in_hold;
+    spi_write(REG_MBIST_CONTROL, MBIST_START);
+    start_in_hold = 1'b0;
+  endtask
+
+  task automatic read_self_test_registers();
+    logic [15:0] value;
+    for (int offset = 1; offset <= 4; offset++) begin
+      spi_read(REG_MBIST_CONTROL + 7'(offset), value);
+    end
+  endtask
+
+  // Reads MBIST_STATUS until DONE. With sharp_end the first read that sees DONE comes just after
+  // it, otherwise the read before comes just before it, so that DONE late or early shows. Under
+  // a held reset the reads are placed by core_clk edges, otherwise at the latest or earliest DONE
+  // that the fence allows. With released the datapath leaves the hold state at the end of the
+  // test, and its epoch begins there.
+  task automatic finish_self_test(bit sharp_end, bit released, output real busy_read, output real done_read);
+    logic [15:0] value;
+    real probe;
+    int reads;
+    if (test_counted) begin
+      probe = core_edge_time + (real'(test_start_edges + DONE_EDGES - core_edges) + (sharp_end ? 0.5 : -0.5)) * core_cycle;
+    end else begin
+      probe = sharp_end ? done_late - (ACCESS_EARLY - 0.1) * core_cycle : done_early - (ACCESS_LATE + 0.1) * core_cycle;
+    end
+    busy_read = -1.0;
+    if (sharp_end) begin
+      wait_until(probe - ADDRESS_EDGE_NS - 4000.0);
+      spi_read(REG_MBIST_STATUS, value);
+      busy_read = spi_address_edge;
+    end
+    if ($realtime > probe - ADDRESS_EDGE_NS) begin
+      fail($sformatf("the read that brackets DONE cannot start at %.1f ns", probe - ADDRESS_EDGE_NS));
+    end
+    wait_until(probe - ADDRESS_EDGE_NS);
+    if (released) begin
+      release_reset(test_release);
+    end
+    reads = 0;
+    forever begin
+      spi_read(REG_MBIST_STATUS, value);
+      if (value[1]) begin
+        break;
+      end
+      busy_read = spi_address_edge;
+      reads++;
+      if (reads > 3) begin
+        fail($sformatf("MBIST_STATUS 0x%04h, DONE not set %.1f ns after the START", value, $realtime - test_start_edge));
+      end
+    end
+    done_read = spi_address_edge;
+    $display("self-test: DONE between %.1f and %.1f ns after the START, due %.1f to %.1f ns after it",
+             busy_read + ACCESS_EARLY * core_cycle - test_start_edge, done_read + ACCESS_LATE * core_cycle - test_start_edge,
+             done_early - test_start_edge, done_late - test_start_edge);
+  endtask
+
+  // A self-test in mid-traffic. A second START while it runs is ignored, a commit made meanwhile
+  // is taken by block 0 after it, and frames cut by spi_cs_n do nothing. The lanes are 0 from the
+  // fence to the restart, with STATUS at DP_IN_RESET alone, and after the clearing pass the
+  // output matches the model restarted at x[0].
+  task automatic self_test_in_traffic(params_t pending, bit sharp_end, bit print_window);
+    logic [15:0] status;
+    logic [15:0] value;
+    real busy_read;
+    real done_read;
+    int ignored;
+    start_self_test(1'b0);
+    request_reset(test_start_edge);
+    read_status(status);
+    if (status != 16'h0002) begin
+      fail($sformatf("STATUS 0x%04h in the self-test, expected 0x0002 (DP_IN_RESET alone)", status));
+    end
+    spi_read(REG_MBIST_STATUS, value);
+    ignored = ignored_starts;
+    start_self_test(1'b0);
+    if (ignored_starts != ignored + 1) begin
+      fail("the second START was not written while the test ran");
+    end
+
+    // commit and cut frames
+    load_shadow(pending);
+    commit_open = 1'b1;
+    spi_write(REG_COMMIT, 16'h0001);
+    spi_frame(1'b0, REG_CONTROL, 16'h0002, 31, value);
+    spi_frame(1'b0, REG_MBIST_CONTROL, MBIST_START, 12, value);
+    spi_read(REG_CONTROL, value);
+
+    // reads spread over the test
+    while ($realtime < done_early - 80000.0) begin
       read_status(status);
-    end while (status[STATUS_DP_IN_RESET]);
-    if (status[STATUS_RX_IN_RESET]) begin
-      fail($sformatf("STATUS 0x%04h after the clearing pass, RX_IN_RESET still set", status));
+      if (status != 16'h0003) begin
+        fail($sformatf("STATUS 0x%04h in the self-test with a commit pending, expected 0x0003 (COMMIT_PENDING, DP_IN_RESET)",
+                       status));
+      end
+      read_self_test_registers();
+      #(60000.0);
     end
-    expect_register(REG_CONTROL, 16'h0000, "CONTROL after the reset");
-    if (with_pending) begin
-      resolve_commit(shadow, $realtime, 0, 0, 1'b1);
+    finish_self_test(sharp_end, 1'b1, busy_read, done_read);
+    if (print_window) begin
+      $display("FIGURE mbist_start_ns %0d", int'($floor(test_start_edge)));
+      $display("FIGURE mbist_end_ns %0d", int'($ceil(done_read)));
     end
+    check_restart(16'h5AA5, 1'b1);
+
+    // results kept once the sequence has ended
+    read_self_test_registers();
+  endtask
+
+  // START under a held rx reset: the test starts in the cycle after the write, and the sequence
+  // stays in the hold state after DONE until CONTROL reads 0
+  task automatic self_test_under_reset();
+    logic [15:0] status;
+    real busy_read;
+    real done_read;
+    spi_write(REG_CONTROL, 16'h0002);
+    request_reset(spi_last_edge);
+    wait_until(zero_from + 1000.0);
+    read_status(status);
+    if (status != 16'h0006) begin
+      fail($sformatf("STATUS 0x%04h in the rx reset, expected 0x0006 (DP_IN_RESET, RX_IN_RESET)", status));
+    end
+    start_self_test(1'b1);
+    read_status(status);
+    read_self_test_registers();
+    finish_self_test(1'b1, 1'b0, busy_read, done_read);
+
+    // still held after the test
+    read_status(status);
+    if (status != 16'h0006) begin
+      fail($sformatf("STATUS 0x%04h after the self-test under CONTROL 0x0002, expected 0x0006", status));
+    end
+    expect_register(REG_CONTROL, 16'h0002, "CONTROL after the self-test");
+    wait_until(done_late + 12000.0);
+    spi_write(REG_CONTROL, 16'h0000);
+    release_reset(spi_last_edge);
+    read_status(status);
+    if (!status[STATUS_DP_IN_RESET] || status[STATUS_PLAYING]) begin
+      fail($sformatf("STATUS 0x%04h in the first frame after the release (clearing pass: DP_IN_RESET 1 expected)", status));
+    end
+    check_restart(16'hC33C, 1'b0);
+    read_self_test_registers();
+  endtask
+
+  // CONTROL written while a test runs: RX_RESET holds the rx side in reset, and the sequence
+  // leaves the hold state only at the end of the test, after CONTROL is back at 0
+  task automatic self_test_with_control();
+    logic [15:0] status;
+    real busy_read;
+    real done_read;
+    start_self_test(1'b0);
+    request_reset(test_start_edge);
+    read_status(status);
+    spi_write(REG_CONTROL, 16'h0001);
+    read_status(status);
+    if (status != 16'h0002) begin
+      fail($sformatf("STATUS 0x%04h in the self-test under CONTROL 0x0001, expected 0x0002", status));
+    end
+    spi_write(REG_CONTROL, 16'h0002);
+    read_status(status);
+    if (status != 16'h0006) begin
+      fail($sformatf("STATUS 0x%04h in the self-test under CONTROL 0x0002, expected 0x0006 (RX_IN_RESET)", status));
+    end
+    spi_write(REG_CONTROL, 16'h0000);
+    read_status(status);
+    if (status != 16'h0006) begin
+      fail($sformatf("STATUS 0x%04h in the self-test after CONTROL 0x0000, expected 0x0006 until the sequence ends",
+                     status));
+    end
+    while ($realtime < done_early - 80000.0) begin
+      read_self_test_registers();
+      read_status(status);
+      if (status != 16'h0006) begin
+        fail($sformatf("STATUS 0x%04h in the self-test, expected 0x0006", status));
+      end
+      #(60000.0);
+    end
+    finish_self_test(1'b1, 1'b1, busy_read, done_read);
+    check_restart(16'h0FF0, 1'b0);
+    read_self_test_registers();
   endtask
 
   // lag of the output against the wanted signal, from the correlation peak
@@ -1524,6 +1904,8 @@ module maewo_ocr_tb;
              status_judged, settled_bits, SAT_FLAGS * status_judged, (names == "") ? " none" : names);
     $display("%0d DAC samples compared with the model, %0d SPI frames, %0d ADC samples clipped", compared_total,
              spi_frames, adc_clipped);
+    $display("%0d self-test register reads judged against the model, %0d START writes ignored while BUSY",
+             self_test_reads, ignored_starts);
     if (compared_total == 0) begin
       fail("no DAC sample was compared");
     end
@@ -1828,13 +2210,13 @@ module maewo_ocr_tb;
     start_feedback(set, onset);
     wait_compared(128 * (onset + 3));
 
-    // whole-chip reset in mid-traffic; a frame while rst_n is low is ignored
-    epoch_request[0] = $realtime;
+    // a self-test in mid-traffic, then a whole-chip reset while it runs; a frame while rst_n is
+    // low is ignored
+    start_self_test(1'b0);
+    request_reset(test_start_edge);
+    read_self_test_registers();
+    wait_until(test_start_edge + 40000.0);
     rst_n = 1'b0;
-    zero_from = $realtime + RESET_LANE_PERIODS * rx_period;
-    zero_until = 1.0e30;
-    lenient_from = $realtime;
-    lenient_until = 1.0e30;
     #(3.0 * rx_period);
     spi_write(REG_SCRATCH, 16'hDEAD);
     spi_write(REG_GAIN1, 16'd99);
@@ -1859,6 +2241,9 @@ module maewo_ocr_tb;
     expect_register(REG_GAIN1, 16'd256, "GAIN1 after a write during rst_n");
     expect_register(REG_GAIN0, 16'd256, "GAIN0 after rst_n");
     expect_register(REG_APPLIED_BLOCK, 16'd0, "APPLIED_BLOCK after rst_n");
+    for (int offset = 0; offset <= 4; offset++) begin
+      expect_register(REG_MBIST_CONTROL + 7'(offset), 16'h0000, "self-test register after rst_n in the test");
+    end
     wait_aligned(1);
     set = shadow;
     set.gain1 = 180;
@@ -1868,69 +2253,11 @@ module maewo_ocr_tb;
     measure_latency(0);
   endtask
 
-  // A fault-free memory self-test at the end of a run. The test holds the sequence in the hold
-  // state for 51,208 core cycles, to which the fence before it and the DONE poll add up to a few
-  // microseconds. The output is not compared from the START write on, and the run ends with the
-  // test.
-  localparam real SELF_TEST_HOLD_NS = 51208 * 8.695;
-  localparam real SELF_TEST_MARGIN_NS = 8000.0;
-
-  task automatic end_with_self_test();
-    logic [15:0] value;
-    logic [15:0] status;
-    real started;
-    real elapsed;
-    real done_read;
-    spi_write(REG_MBIST_CONTROL, 16'h0001);
-    started = spi_last_edge;
-    epoch_request[epoch_request.size() - 1] = started;
-    zero_from = started + FENCE_BOUND_NS;
-    zero_until = 1.0e30;
-    lenient_from = started;
-    lenient_until = 1.0e30;
-
-    spi_read(REG_MBIST_STATUS, value);
-    if (value != 16'h0001) begin
-      fail($sformatf("MBIST_STATUS 0x%04h during the self-test (BUSY alone expected)", value));
-    end
-    read_status(status);
-    if (!status[STATUS_DP_IN_RESET] || status[STATUS_PLAYING]) begin
-      fail($sformatf("STATUS 0x%04h during the self-test (DP_IN_RESET 1, PLAYING 0 expected)", status));
-    end
-    expect_register(REG_MBIST_CONTROL, 16'h0000, "MBIST_CONTROL during the self-test");
-
-    // a second START while the test runs is ignored
-    spi_write(REG_MBIST_CONTROL, 16'h0001);
-
-    do begin
-      spi_read(REG_MBIST_STATUS, value);
-      if (spi_last_edge - started > SELF_TEST_HOLD_NS + SELF_TEST_MARGIN_NS) begin
-        fail($sformatf("MBIST_STATUS 0x%04h %.0f ns after START, DONE expected", value, spi_last_edge - started));
-        break;
-      end
-    end while (!value[1]);
-    done_read = spi_last_edge;
-    zero_until = done_read;
-    elapsed = done_read - started;
-    if (elapsed < SELF_TEST_HOLD_NS) begin
-      fail($sformatf("DONE read %.0f ns after START, sooner than the test's %.0f ns", elapsed, SELF_TEST_HOLD_NS));
-    end
-    if (value != 16'h0002) begin
-      fail($sformatf("MBIST_STATUS 0x%04h at the end of the self-test (DONE alone expected)", value));
-    end
-    expect_register(REG_MBIST_RESULT, 16'h0000, "MBIST_RESULT of fault-free memories");
-    expect_register(REG_MBIST_FIRST_ADDRESS, 16'h0000, "MBIST_FIRST_ADDRESS of fault-free memories");
-    expect_register(REG_MBIST_FIRST_BIT, 16'h0000, "MBIST_FIRST_BIT of fault-free memories");
-    $display("- self-test DONE read %.0f ns after START", elapsed);
-    $display("FIGURE mbist_start_ns %0d", int'($ceil(started)));
-    $display("FIGURE mbist_end_ns %0d", int'($floor(done_read)));
-  endtask
-
   task automatic run_soft_reset(logic [15:0] control);
     params_t set;
     params_t pending;
     int onset;
-    watchdog_ns = 500000.0;
+    watchdog_ns = control[1] ? 1600000.0 : 1100000.0;
     start_traffic();
     wait_aligned(0);
     set = default_params();
@@ -1948,10 +2275,24 @@ module maewo_ocr_tb;
     wait_compared(128 * 8);
     check_quiet_status("after the reset");
     measure_latency(0);
-    if (!control[1]) begin
-      watchdog_ns = 1000000.0;
-      end_with_self_test();
+
+    // memory self-tests in mid-traffic
+    if (control[1]) begin
+      self_test_under_reset();
+      wait_aligned(2);
+      wait_compared(128 * 6);
+      check_quiet_status("after the self-test under an rx reset");
+      self_test_with_control();
+      wait_aligned(3);
+    end else begin
+      pending.gain0 = 280;
+      pending.step1 = 36;
+      self_test_in_traffic(pending, 1'b0, 1'b1);
+      wait_aligned(2);
     end
+    wait_compared(128 * 8);
+    check_quiet_status("after the self-test");
+    measure_latency(0);
   endtask
 
   task automatic run_spi();
@@ -1961,11 +2302,12 @@ module maewo_ocr_tb;
     real pause_start;
     real pause_end;
     int zero_samples;
-    logic [6:0] unmapped[12] = '{7'h0E, 7'h13, 7'h0F, 7'h12, 7'h1F, 7'h25, 7'h27, 7'h2D, 7'h2F, 7'h30, 7'h44, 7'h7F};
+    logic [6:0] unmapped[14] = '{7'h0E, 7'h0F, 7'h12, 7'h19, 7'h1F, 7'h25, 7'h27, 7'h2D, 7'h2F, 7'h30, 7'h44, 7'h49,
+                                 7'h4A, 7'h7F};
     params_t defaults;
     int block;
     int onset;
-    watchdog_ns = 1200000.0;
+    watchdog_ns = 2000000.0;
     start_traffic();
 
     // first frame after rst_n, then the reset values
@@ -1998,16 +2340,22 @@ module maewo_ocr_tb;
     expect_register(REG_COMMIT, 16'h0000, "COMMIT reads zero");
     defaults = default_params();
     for (int i = 0; i < 12; i++) begin
-      expect_register(shadow_addresses[i], register_of(defaults, shadow_addresses[i]), "shadow reset value");
+      expect_register(SHADOW_REGISTERS[i], register_of(defaults, SHADOW_REGISTERS[i]), "shadow reset value");
     end
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < 14; i++) begin
+      if (register_info(unmapped[i]).access != ACCESS_UNMAPPED) begin
+        fail($sformatf("address 0x%02h of the unmapped list is mapped", unmapped[i]));
+      end
       expect_register(unmapped[i], 16'h0000, "unmapped address");
+    end
+    for (logic [6:0] address = REG_MBIST_CONTROL; address <= REG_MBIST_FIRST_BIT; address++) begin
+      expect_register(address, register_info(address).reset_value, "self-test register reset value");
     end
 
     // widths and limits of the shadow registers
     for (int i = 0; i < 12; i++) begin
-      write_shadow(shadow_addresses[i], 16'hFFFF);
-      expect_register(shadow_addresses[i], register_of(shadow, shadow_addresses[i]), "shadow register written with 0xFFFF");
+      write_shadow(SHADOW_REGISTERS[i], 16'hFFFF);
+      expect_register(SHADOW_REGISTERS[i], register_of(shadow, SHADOW_REGISTERS[i]), "shadow register written with 0xFFFF");
     end
     write_shadow(REG_BULK_DELAY, 16'd144);
     expect_register(REG_BULK_DELAY, 16'd143, "BULK_DELAY written with 144");
@@ -2017,7 +2365,7 @@ module maewo_ocr_tb;
     expect_register(REG_BULK_DELAY, 16'd100, "BULK_DELAY written with 100");
     load_shadow(defaults);
     for (int i = 0; i < 12; i++) begin
-      expect_register(shadow_addresses[i], register_of(defaults, shadow_addresses[i]), "shadow register rewritten");
+      expect_register(SHADOW_REGISTERS[i], register_of(defaults, SHADOW_REGISTERS[i]), "shadow register rewritten");
     end
 
     // read-only and unused bits, unmapped writes
@@ -2029,13 +2377,30 @@ module maewo_ocr_tb;
     expect_register(REG_APPLIED_BLOCK, 16'h0000, "APPLIED_BLOCK after a write");
     spi_write(REG_CONTROL, 16'hFFFC);
     expect_register(REG_CONTROL, 16'h0000, "CONTROL after writing its unused bits");
-    for (int i = 0; i < 12; i++) begin
+
+    // self-test registers: START is bit 0 alone, and the others are read-only
+    spi_write(REG_MBIST_CONTROL, 16'hFFFE);
+    for (logic [6:0] address = REG_MBIST_STATUS; address <= REG_MBIST_FIRST_BIT; address++) begin
+      spi_write(address, 16'hFFFF);
+    end
+    for (logic [6:0] address = REG_MBIST_CONTROL; address <= REG_MBIST_FIRST_BIT; address++) begin
+      expect_register(address, 16'h0000, "self-test register after writes that start no test");
+    end
+    read_status(status);
+    if (status[STATUS_DP_IN_RESET]) begin
+      fail($sformatf("STATUS 0x%04h after writes to the self-test registers without START", status));
+    end
+
+    for (int i = 0; i < 14; i++) begin
       spi_write(unmapped[i], 16'hFFFF);
     end
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < 14; i++) begin
       expect_register(unmapped[i], 16'h0000, "unmapped address after a write");
-      expect_register(shadow_addresses[i], register_of(defaults, shadow_addresses[i]), "shadow register after unmapped writes");
     end
+    for (int i = 0; i < 12; i++) begin
+      expect_register(SHADOW_REGISTERS[i], register_of(defaults, SHADOW_REGISTERS[i]), "shadow register after unmapped writes");
+    end
+    expect_register(REG_MBIST_STATUS, 16'h0000, "MBIST_STATUS after unmapped writes");
     expect_register(REG_SCRATCH, 16'h8001, "SCRATCH after unmapped writes");
 
     // frames cut short by spi_cs_n do nothing; the next frame works; bits after the 32nd are ignored
@@ -2150,7 +2515,78 @@ module maewo_ocr_tb;
     expect_register(REG_STATUS, 16'h0020, "STATUS after writing one to DAC_UNDERFLOW");
     wait_compared(compared + 256);
     expect_register(REG_STATUS, 16'h0020, "STATUS two blocks after the clear");
+    epoch_request[epoch_request.size() - 1] = $realtime;
     check_test_mode();
+    self_test_after_test_mode();
+  endtask
+
+  // rst_n after the test-mode frames: the first frame after it reads MBIST_STATUS at 0. Then a
+  // START in the hold of a datapath reset, and CONTROL back at 0 while the test runs, so that the
+  // datapath restarts at the end of the test. Here the read just before the earliest DONE is
+  // the sharp one. Last, rst_n after DONE.
+  task automatic self_test_after_test_mode();
+    logic [15:0] value;
+    logic [15:0] status;
+    real busy_read;
+    real done_read;
+    rst_n = 1'b0;
+    #(8.0 * rx_period);
+    monitor_on = 1'b1;
+    zero_from = $realtime;
+    zero_until = 1.0e30;
+    lenient_from = $realtime;
+    lenient_until = 1.0e30;
+    #200.0;
+    rst_n = 1'b1;
+    zero_until = $realtime;
+    lenient_until = $realtime + 20.0 * rx_period;
+    shadow = default_params();
+    active = default_params();
+    begin_epoch(active);
+    #5.0;
+    spi_read(REG_MBIST_STATUS, value);
+    if (value != 16'h0000) begin
+      fail($sformatf("MBIST_STATUS 0x%04h in the first frame after rst_n", value));
+    end
+    read_self_test_registers();
+    wait_aligned(epoch_release.size() - 1);
+    wait_compared(128 * 3);
+
+    // START in the hold, CONTROL released while the test runs
+    spi_write(REG_CONTROL, 16'h0001);
+    request_reset(spi_last_edge);
+    wait_until(zero_from + 1000.0);
+    start_self_test(1'b1);
+    read_status(status);
+    if (status != 16'h0002) begin
+      fail($sformatf("STATUS 0x%04h in a self-test under CONTROL 0x0001, expected 0x0002", status));
+    end
+    spi_write(REG_CONTROL, 16'h0000);
+    while ($realtime < done_early - 80000.0) begin
+      read_status(status);
+      if (status != 16'h0002) begin
+        fail($sformatf("STATUS 0x%04h in the self-test after CONTROL 0x0000, expected 0x0002 until it ends", status));
+      end
+      read_self_test_registers();
+      #(60000.0);
+    end
+    finish_self_test(1'b0, 1'b1, busy_read, done_read);
+    check_restart(16'h6996, 1'b0);
+    read_self_test_registers();
+    wait_aligned(epoch_release.size() - 1);
+    wait_compared(128 * 4);
+    check_quiet_status("after the self-test that follows test mode");
+
+    // rst_n clears DONE, and the first frame after it reads 0
+    chip_reset(6.0 * rx_period);
+    #5.0;
+    spi_read(REG_MBIST_STATUS, value);
+    if (value != 16'h0000) begin
+      fail($sformatf("MBIST_STATUS 0x%04h in the first frame after rst_n, DONE must clear", value));
+    end
+    read_self_test_registers();
+    wait_aligned(epoch_release.size() - 1);
+    wait_compared(128 * 2);
   endtask
 
   // With test_mode at 1 and scan_en at 0, the test multiplexers put the rx_clk and spi_clk
@@ -2922,9 +3358,15 @@ module maewo_ocr_tb;
   endtask
 
   initial begin
+    mbist_model_pkg::fault_t no_faults[$];
     #1.0;
     shadow = default_params();
     active = default_params();
+    test_outcome = mbist_model_pkg::run_test(no_faults);
+    if (test_outcome.status != 16'h0002 || test_outcome.result != 16'h0000) begin
+      fail($sformatf("the self-test model gives MBIST_STATUS 0x%04h and MBIST_RESULT 0x%04h for fault-free macros",
+                     test_outcome.status, test_outcome.result));
+    end
     case (test_name)
       "workload": run_workload();
       "fast_rate": run_fast_rate();

@@ -1,4 +1,7 @@
 // Reference model of the memory self-test: March C- over the nine macros, with injected faults
+`ifndef MBIST_MODEL_PKG_SV
+`define MBIST_MODEL_PKG_SV
+
 package mbist_model_pkg;
 
   localparam int MACRO_COUNT = 9;
@@ -409,4 +412,42 @@ package mbist_model_pkg;
                      outcome.element, outcome.background, outcome.expected, outcome.cycle);
   endfunction
 
+  // self-test registers as the host reads them, by offset from MBIST_CONTROL
+  typedef enum int {
+    TEST_IDLE,
+    TEST_BUSY,
+    TEST_DONE
+  } test_state_t;
+
+  function automatic logic [15:0] register_at_done(outcome_t outcome, int offset);
+    case (offset)
+      1: return outcome.status;
+      2: return outcome.result;
+      3: return outcome.first_address;
+      4: return outcome.first_bit;
+      default: return 16'h0000;
+    endcase
+  endfunction
+
+  // Every register reads 0 before the first START and after rst_n. While BUSY is 1, MBIST_RESULT
+  // holds some of the failing macros and each first-fail register 0 or its final value.
+  function automatic bit register_allowed(outcome_t outcome, test_state_t state, int offset, logic [15:0] value);
+    logic [15:0] final_value;
+    final_value = register_at_done(outcome, offset);
+    case (state)
+      TEST_IDLE: return value == 16'h0000;
+      TEST_DONE: return value == final_value;
+      default: begin
+        case (offset)
+          1: return value == 16'h0001 || (outcome.failed && value == 16'h0005);
+          2: return (value & ~final_value) == 16'h0000;
+          3, 4: return value == 16'h0000 || value == final_value;
+          default: return value == 16'h0000;
+        endcase
+      end
+    endcase
+  endfunction
+
 endpackage
+
+`endif

@@ -1,4 +1,8 @@
-// Bit-exact reference model of the Maewo-OCR datapath
+// Bit-exact reference model of the Maewo-OCR datapath and its register map
+
+// The testbench's file list names this package alone, so the self-test model comes in here.
+`include "tb/model/mbist_model_pkg.sv"
+
 package ocr_model_pkg;
 
   localparam int W = ocr_pkg::RAIL_WIDTH;
@@ -57,6 +61,145 @@ package ocr_model_pkg;
     return $sformatf("bypass %0d bulk %0d ch0 %0d..%0d step %0d gain %0d delay %0d ch1 %0d..%0d step %0d gain %0d delay %0d",
                      set.bypass, set.bulk_delay, set.first_bin0, set.last_bin0, set.step0, set.gain0, set.delay0,
                      set.first_bin1, set.last_bin1, set.step1, set.gain1, set.delay1);
+  endfunction
+
+  // register map of release 3.0
+  localparam logic [6:0] REG_ID = 7'h00;
+  localparam logic [6:0] REG_CONTROL = 7'h01;
+  localparam logic [6:0] REG_STATUS = 7'h02;
+  localparam logic [6:0] REG_COMMIT = 7'h03;
+  localparam logic [6:0] REG_BLOCK_COUNT = 7'h04;
+  localparam logic [6:0] REG_APPLIED_BLOCK = 7'h05;
+  localparam logic [6:0] REG_BLOCK_CYCLES = 7'h06;
+  localparam logic [6:0] REG_BLOCK_CYCLES_MAX = 7'h07;
+  localparam logic [6:0] REG_SCRATCH = 7'h08;
+  localparam logic [6:0] REG_MBIST_CONTROL = 7'h09;
+  localparam logic [6:0] REG_MBIST_STATUS = 7'h0A;
+  localparam logic [6:0] REG_MBIST_RESULT = 7'h0B;
+  localparam logic [6:0] REG_MBIST_FIRST_ADDRESS = 7'h0C;
+  localparam logic [6:0] REG_MBIST_FIRST_BIT = 7'h0D;
+  localparam logic [6:0] REG_BYPASS = 7'h10;
+  localparam logic [6:0] REG_BULK_DELAY = 7'h11;
+  localparam logic [6:0] REG_FIRST_BIN0 = 7'h20;
+  localparam logic [6:0] REG_LAST_BIN0 = 7'h21;
+  localparam logic [6:0] REG_STEP0 = 7'h22;
+  localparam logic [6:0] REG_GAIN0 = 7'h23;
+  localparam logic [6:0] REG_DELAY0 = 7'h24;
+  localparam logic [6:0] REG_FIRST_BIN1 = 7'h28;
+  localparam logic [6:0] REG_LAST_BIN1 = 7'h29;
+  localparam logic [6:0] REG_STEP1 = 7'h2A;
+  localparam logic [6:0] REG_GAIN1 = 7'h2B;
+  localparam logic [6:0] REG_DELAY1 = 7'h2C;
+
+  localparam logic [6:0] SHADOW_REGISTERS[12] = '{REG_BYPASS, REG_BULK_DELAY, REG_FIRST_BIN0, REG_LAST_BIN0, REG_STEP0,
+                                                  REG_GAIN0, REG_DELAY0, REG_FIRST_BIN1, REG_LAST_BIN1, REG_STEP1,
+                                                  REG_GAIN1, REG_DELAY1};
+
+  localparam logic [15:0] CHIP_ID = 16'h4F43;
+  localparam logic [15:0] MBIST_START = 16'h0001;
+
+  typedef enum int {
+    ACCESS_UNMAPPED,
+    ACCESS_READ_ONLY,
+    ACCESS_READ_WRITE,
+    ACCESS_WRITE_ONLY,
+    ACCESS_WRITE_ONE_CLEARS,
+    ACCESS_WRITE_CLEARS,
+    ACCESS_SHADOW
+  } register_access_t;
+
+  typedef struct {
+    string            name;
+    register_access_t access;
+    logic [15:0]      reset_value;
+    logic [15:0]      used_bits;
+  } register_t;
+
+  function automatic register_t register_entry(string name, register_access_t access, logic [15:0] reset_value,
+                                               logic [15:0] used_bits);
+    register_t entry;
+    entry.name = name;
+    entry.access = access;
+    entry.reset_value = reset_value;
+    entry.used_bits = used_bits;
+    return entry;
+  endfunction
+
+  // shadow register contents of a parameter set
+  function automatic logic [15:0] register_of(params_t set, logic [6:0] address);
+    case (address)
+      REG_BYPASS: return 16'(set.bypass);
+      REG_BULK_DELAY: return 16'(set.bulk_delay);
+      REG_FIRST_BIN0: return 16'(set.first_bin0);
+      REG_LAST_BIN0: return 16'(set.last_bin0);
+      REG_STEP0: return 16'(set.step0);
+      REG_GAIN0: return 16'(set.gain0);
+      REG_DELAY0: return 16'(set.delay0);
+      REG_FIRST_BIN1: return 16'(set.first_bin1);
+      REG_LAST_BIN1: return 16'(set.last_bin1);
+      REG_STEP1: return 16'(set.step1);
+      REG_GAIN1: return 16'(set.gain1);
+      REG_DELAY1: return 16'(set.delay1);
+      default: return 16'd0;
+    endcase
+  endfunction
+
+  // what a shadow register keeps of a written value
+  function automatic params_t with_register(params_t set, logic [6:0] address, logic [15:0] value);
+    case (address)
+      REG_BYPASS: set.bypass = value[0];
+      REG_BULK_DELAY: set.bulk_delay = (value[7:0] > BULK_MAX) ? BULK_MAX : int'(value[7:0]);
+      REG_FIRST_BIN0: set.first_bin0 = value[7:0];
+      REG_LAST_BIN0: set.last_bin0 = value[7:0];
+      REG_STEP0: set.step0 = value[7:0];
+      REG_GAIN0: set.gain0 = value[9:0];
+      REG_DELAY0: set.delay0 = value[4:0];
+      REG_FIRST_BIN1: set.first_bin1 = value[7:0];
+      REG_LAST_BIN1: set.last_bin1 = value[7:0];
+      REG_STEP1: set.step1 = value[7:0];
+      REG_GAIN1: set.gain1 = value[9:0];
+      REG_DELAY1: set.delay1 = value[4:0];
+      default: ;
+    endcase
+    return set;
+  endfunction
+
+  function automatic register_t register_info(logic [6:0] address);
+    params_t defaults;
+    defaults = default_params();
+    case (address)
+      REG_ID: return register_entry("ID", ACCESS_READ_ONLY, CHIP_ID, 16'hFFFF);
+      REG_CONTROL: return register_entry("CONTROL", ACCESS_READ_WRITE, 16'h0000, 16'h0003);
+      REG_STATUS: return register_entry("STATUS", ACCESS_WRITE_ONE_CLEARS, 16'h0002, 16'h07FF);
+      REG_COMMIT: return register_entry("COMMIT", ACCESS_WRITE_ONLY, 16'h0000, 16'h0000);
+      REG_BLOCK_COUNT: return register_entry("BLOCK_COUNT", ACCESS_READ_ONLY, 16'h0000, 16'hFFFF);
+      REG_APPLIED_BLOCK: return register_entry("APPLIED_BLOCK", ACCESS_READ_ONLY, 16'h0000, 16'hFFFF);
+      REG_BLOCK_CYCLES: return register_entry("BLOCK_CYCLES", ACCESS_READ_ONLY, 16'h0000, 16'hFFFF);
+      REG_BLOCK_CYCLES_MAX: return register_entry("BLOCK_CYCLES_MAX", ACCESS_WRITE_CLEARS, 16'h0000, 16'hFFFF);
+      REG_SCRATCH: return register_entry("SCRATCH", ACCESS_READ_WRITE, 16'h0000, 16'hFFFF);
+      REG_MBIST_CONTROL: return register_entry("MBIST_CONTROL", ACCESS_WRITE_ONLY, 16'h0000, 16'h0000);
+      REG_MBIST_STATUS: return register_entry("MBIST_STATUS", ACCESS_READ_ONLY, 16'h0000, 16'h0007);
+      REG_MBIST_RESULT: return register_entry("MBIST_RESULT", ACCESS_READ_ONLY, 16'h0000, 16'h01FF);
+      REG_MBIST_FIRST_ADDRESS: return register_entry("MBIST_FIRST_ADDRESS", ACCESS_READ_ONLY, 16'h0000, 16'hF1FF);
+      REG_MBIST_FIRST_BIT: return register_entry("MBIST_FIRST_BIT", ACCESS_READ_ONLY, 16'h0000, 16'h03FF);
+      REG_BYPASS: return register_entry("BYPASS", ACCESS_SHADOW, register_of(defaults, address), 16'h0001);
+      REG_BULK_DELAY: return register_entry("BULK_DELAY", ACCESS_SHADOW, register_of(defaults, address), 16'h00FF);
+      REG_FIRST_BIN0: return register_entry("FIRST_BIN0", ACCESS_SHADOW, register_of(defaults, address), 16'h00FF);
+      REG_LAST_BIN0: return register_entry("LAST_BIN0", ACCESS_SHADOW, register_of(defaults, address), 16'h00FF);
+      REG_STEP0: return register_entry("STEP0", ACCESS_SHADOW, register_of(defaults, address), 16'h00FF);
+      REG_GAIN0: return register_entry("GAIN0", ACCESS_SHADOW, register_of(defaults, address), 16'h03FF);
+      REG_DELAY0: return register_entry("DELAY0", ACCESS_SHADOW, register_of(defaults, address), 16'h001F);
+      REG_FIRST_BIN1: return register_entry("FIRST_BIN1", ACCESS_SHADOW, register_of(defaults, address), 16'h00FF);
+      REG_LAST_BIN1: return register_entry("LAST_BIN1", ACCESS_SHADOW, register_of(defaults, address), 16'h00FF);
+      REG_STEP1: return register_entry("STEP1", ACCESS_SHADOW, register_of(defaults, address), 16'h00FF);
+      REG_GAIN1: return register_entry("GAIN1", ACCESS_SHADOW, register_of(defaults, address), 16'h03FF);
+      REG_DELAY1: return register_entry("DELAY1", ACCESS_SHADOW, register_of(defaults, address), 16'h001F);
+      default: return register_entry($sformatf("unmapped 0x%02h", address), ACCESS_UNMAPPED, 16'h0000, 16'h0000);
+    endcase
+  endfunction
+
+  function automatic bit self_test_register(logic [6:0] address);
+    return address >= REG_MBIST_CONTROL && address <= REG_MBIST_FIRST_BIT;
   endfunction
 
   // round half up by s bits, arithmetic
