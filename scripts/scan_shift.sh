@@ -33,7 +33,7 @@ echo "chain report $report"
 # longer matches it.
 trace=
 if [ $bad_input = 1 ]; then
-  python3 "$root/tests/scan/break_chains.py" "$netlist" "$report" "$build/broken.v" --cut 1 --bypass 2 \
+  python3 "$root/tests/scan/break_chains.py" "$netlist" "$report" "$build/broken.v" --cut 1 --bypass 2 --bist-enable \
     || fail "bad input not written"
   netlist=$build/broken.v
   trace=--report-order
@@ -62,24 +62,25 @@ for timing in "5 28" "25 35 +reset_low"; do
   fi
   [ $1 = 5 ] && sed 's/^/  /' "$build/$name.chains.log"
 
-  timeout 300 $CHECK_SIM -F "$root/tests/scan/gate_models.f" "$netlist" "$root/tests/scan/scan_shift_tb.sv" \
+  timeout 300 $CHECK_SIM -F "$root/tests/scan/gate_models.f" "$netlist" "$root/tests/scan/bist_off_monitor.sv" "$root/tests/scan/scan_shift_tb.sv" \
     $CHECK_SIM_TOP scan_shift_tb $lengths +input_ns=$1 +strobe_ns=$2 ${3:-} > "$build/$name.log" 2>&1
   status=$?
-  grep -E '^(chain [0-9]|ERROR|FATAL|scan shift)' "$build/$name.log" | sed "s/^/$name: /"
+  grep -E '^(chain [0-9]|ERROR|FATAL|scan shift|BIST enable)' "$build/$name.log" | sed "s/^/$name: /"
   [ $status = 124 ] && echo "$name: timed out"
   grep -q '^chain [0-9]' "$build/$name.log" || tail -n 3 "$build/$name.log" | sed "s/^/$name: /"
   if [ $status -eq 0 ] && grep -q '^scan shift PASS' "$build/$name.log"; then
     passed=$((passed + 1))
   elif [ $status -ne 124 ] \
       && grep -q 'chain 0 pass' "$build/$name.log" && grep -q 'chain 1 FAIL' "$build/$name.log" \
-      && grep -q 'chain 2 FAIL: the pattern arrives after' "$build/$name.log" && grep -q 'chain 3 pass' "$build/$name.log"; then
+      && grep -q 'chain 2 FAIL: the pattern arrives after' "$build/$name.log" && grep -q 'chain 3 pass' "$build/$name.log" \
+      && grep -q 'BIST enables FAIL: [1-9][0-9]* of' "$build/$name.log"; then
     detected=$((detected + 1))
   fi
 done
 
 if [ $bad_input = 1 ]; then
   if [ $detected = 2 ] && [ $trace_found = 1 ]; then
-    echo "scan shift: bad input detected, chains 1 and 2 fail at both timings and in the trace"
+    echo "scan shift: bad input detected, chains 1 and 2 fail at both timings and in the trace, and a BIST enable driven in shift fails"
     exit 0
   fi
   fail "bad input not detected, logs in $build"

@@ -18,6 +18,8 @@ def main():
                         help="chain whose middle flop the scan path skips")
     parser.add_argument("--cut", type=int, action="append", default=[],
                         help="chain whose scan path is tied to 0 at its middle flop")
+    parser.add_argument("--bist-enable", action="store_true",
+                        help="the first macro's A_BIST_EN driven from scan_in[0], which shifts data")
     args = parser.parse_args()
 
     chains = read_report(args.report)
@@ -59,6 +61,18 @@ def main():
     pieces.append(text[position:])
     if done != len(changes):
         sys.exit(f"{len(changes) - done} flops to change not found in {args.netlist}")
+    text = "".join(pieces)
+
+    if args.bist_enable:
+        pad = re.search(r"sg13g2_IOPadIn\s+pad_scan_in0\s*\(.*?\.p2c\(\s*(\\\S+\s|[^()\s]+)\s*\)",
+                        text, re.S)
+        macro = re.search(r"RM_IHPSG13_\w+\s+(\\\S+\s|\S+)\s*\((?:[^;])*?\.A_BIST_EN\(([^()]*)\)", text)
+        if not pad or not macro:
+            sys.exit(f"no scan_in0 pad or no macro with A_BIST_EN in {args.netlist}")
+        start, end = macro.span(2)
+        text = text[:start] + pad.group(1).strip() + " " + text[end:]
+        print(f"{macro.group(1).strip()}: A_BIST_EN driven from scan_in[0]")
+    pieces = [text]
     with open(args.output, "w") as output:
         output.write("".join(pieces))
 

@@ -150,7 +150,20 @@ module scan_shift_tb;
       end
     end
 
-    if (failures > 0) $fatal(1, "scan shift FAIL: %0d chains", failures);
+    // The nine macros' BIST_EN pins, 17 in all, stay at 0 through the shift (bist_off_monitor).
+    if (bist_off_pkg::ports != 17 || bist_off_pkg::samples == 0) begin
+      $error("BIST enables FAIL: %0d of 17 pins watched, %0d samples", bist_off_pkg::ports,
+             bist_off_pkg::samples);
+      failures++;
+    end else if (bist_off_pkg::faults > 0) begin
+      $error("BIST enables FAIL: %0d of %0d samples of the 17 pins not 0 in shift",
+             bist_off_pkg::faults, bist_off_pkg::samples);
+      failures++;
+    end else begin
+      $display("BIST enables pass: 17 pins at 0 in all %0d samples of the shift", bist_off_pkg::samples);
+    end
+
+    if (failures > 0) $fatal(1, "scan shift FAIL: %0d chains or checks", failures);
     $display("scan shift PASS");
     $finish;
   end
