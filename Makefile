@@ -205,6 +205,10 @@ power-by-unit:
 	python3 scripts/power_by_unit.py --instances $(POWER_SIGNOFF)/power/instances.tsv --netlist $(POWER_NETLIST) \
 	  --liberty $(KIT_TYP_LIBS) --title "power of $(POWER_NETLIST) from $(POWER_SIGNOFF)"
 
+# cells and area of the memory self-test's controller and collars in a netlist of the flow
+selftest-size:
+	python3 scripts/selftest_size.py --netlist $(POWER_NETLIST) --liberty $(KIT_TYP_LIBS)
+
 # The power table must be refused where an instance is not in the netlist
 power-by-unit-bad-input:
 	python3 scripts/power_by_unit.py --instances tests/cases/power_small_good.tsv --netlist tests/cases/power_small_netlist.v \
@@ -213,7 +217,7 @@ power-by-unit-bad-input:
 	    --netlist tests/cases/power_small_netlist.v --liberty $(KIT_TYP_LIBS); then \
 	  echo "power_by_unit passed an instance that is not in the netlist"; exit 1; fi
 
-.PHONY: power-by-unit power-by-unit-bad-input
+.PHONY: power-by-unit power-by-unit-bad-input selftest-size
 
 # testbench, simulation checks of the netlist
 include tools/sim.mk

@@ -92,56 +92,12 @@ def read_netlist(path):
     return instances
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__.split('\n')[0])
-    parser.add_argument('--instances', help='per-instance power table (TSV); without it only the hold buffers are counted')
-    parser.add_argument('--netlist', required=True, help='final netlist')
-    parser.add_argument('--liberty', nargs='+', required=True, help='Liberty files naming output pins')
-    parser.add_argument('--title', default='')
-    args = parser.parse_args()
-
-    outputs = collections.defaultdict(set)
-    for path in args.liberty:
-        cell = None
-        for line in open(path):
-            found = re.match(r'\s*cell\s*\(\s*"?(\w+)"?\s*\)', line)
-            if found:
-                cell = found.group(1)
-                pin = None
-                continue
-            found = re.match(r'\s*pin\s*\(\s*"?(\w+)"?\s*\)', line)
-            if found:
-                pin = found.group(1)
-                continue
-            if cell and re.match(r'\s*direction\s*:\s*"?output"?', line) and pin:
-                outputs[cell].add(pin)
-
-    netlist = read_netlist(args.netlist)
-    loads = collections.defaultdict(list)
-    for name, (cell, pins) in netlist.items():
-        for pin, net in pins.items():
-            if pin.split('[')[0] not in outputs.get(cell, ()) and pin not in SCAN_PINS:
-                loads[net].append(name)
-
-    if not args.instances:
-        holds = hold_classes(netlist, loads, outputs)
-        print(f'hold buffers {sum(holds.values())}, by the pins that their chains reach')
-        for kind, count in sorted(holds.items(), key=lambda item: -item[1]):
-            print(f'  {kind:52s} {count:6d}')
-        return
-
-    rows = list(csv.DictReader(open(args.instances), delimiter='\t'))
-    if not rows:
-        sys.exit('power_by_unit: no rows in ' + args.instances)
-    missing = [row['instance'] for row in rows if row['instance'] not in netlist]
-    if missing:
-        sys.exit(f'power_by_unit: {len(missing)} instances of the power table are not in the netlist, '
-                 f'first {missing[:3]}')
-
+def sharer(netlist, loads, outputs, unit_of):
+    """share(name): the units that the output of an unnamed instance reaches first, as weights
+    adding to 1, following unnamed loads up to 40 deep."""
     memo = {}
 
     def share(name, depth=0):
-        """Units that the output of an unnamed instance reaches first, as weights adding to 1."""
         if name in memo:
             return memo[name]
         memo[name] = {}
@@ -160,6 +116,69 @@ def main():
         total = sum(reached.values())
         memo[name] = {unit: weight / total for unit, weight in reached.items()} if total else {'(no named load)': 1.0}
         return memo[name]
+
+    return share
+
+
+def read_outputs(paths):
+    """Cell -> output pins, from Liberty files."""
+    outputs = collections.defaultdict(set)
+    for path in paths:
+        cell = None
+        pin = None
+        for line in open(path):
+            found = re.match(r'\s*cell\s*\(\s*"?(\w+)"?\s*\)', line)
+            if found:
+                cell = found.group(1)
+                pin = None
+                continue
+            found = re.match(r'\s*pin\s*\(\s*"?(\w+)"?\s*\)', line)
+            if found:
+                pin = found.group(1)
+                continue
+            if cell and re.match(r'\s*direction\s*:\s*"?output"?', line) and pin:
+                outputs[cell].add(pin)
+    return outputs
+
+
+def load_map(netlist, outputs):
+    """Net -> instances that read it, scan inputs left out."""
+    loads = collections.defaultdict(list)
+    for name, (cell, pins) in netlist.items():
+        for pin, net in pins.items():
+            if pin.split('[')[0] not in outputs.get(cell, ()) and pin not in SCAN_PINS:
+                loads[net].append(name)
+    return loads
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.split('\n')[0])
+    parser.add_argument('--instances', help='per-instance power table (TSV); without it only the hold buffers are counted')
+    parser.add_argument('--netlist', required=True, help='final netlist')
+    parser.add_argument('--liberty', nargs='+', required=True, help='Liberty files naming output pins')
+    parser.add_argument('--title', default='')
+    args = parser.parse_args()
+
+    outputs = read_outputs(args.liberty)
+    netlist = read_netlist(args.netlist)
+    loads = load_map(netlist, outputs)
+
+    if not args.instances:
+        holds = hold_classes(netlist, loads, outputs)
+        print(f'hold buffers {sum(holds.values())}, by the pins that their chains reach')
+        for kind, count in sorted(holds.items(), key=lambda item: -item[1]):
+            print(f'  {kind:52s} {count:6d}')
+        return
+
+    rows = list(csv.DictReader(open(args.instances), delimiter='\t'))
+    if not rows:
+        sys.exit('power_by_unit: no rows in ' + args.instances)
+    missing = [row['instance'] for row in rows if row['instance'] not in netlist]
+    if missing:
+        sys.exit(f'power_by_unit: {len(missing)} instances of the power table are not in the netlist, '
+                 f'first {missing[:3]}')
+
+    share = sharer(netlist, loads, outputs, unit_of)
 
     by_group = collections.defaultdict(float)
     by_unit = collections.defaultdict(lambda: collections.defaultdict(float))

@@ -412,6 +412,7 @@ with a missing and an empty view. It took about 10 minutes on the build machine 
 | `make model-check` | the reference model alone against a DFT and a learned feedback path |
 | `make activity` | the workload run with a probe that counts SRAM enables against the accesses needed, the engine's cycles, and register clock events that leave the bit unchanged |
 | `make power-by-unit` | power of the final layout by cell group and by unit from the sign-off's power table, and the hold buffers by the pins their chains reach |
+| `make selftest-size` | cells, registers and area of the memory self-test's controller and nine collars in the final netlist, with the flat-named logic cells shared out as in the power table by unit; it fails on a netlist without the self-test |
 | `make lane-table`, `make clock-report` | per-lane ADC and DAC windows, clock insertion and skew, at both corners |
 | `make scan-shift`, `make xcheck` | scan shift simulation of the stitched netlist, which also watches the 17 BIST_EN pins of the nine SRAMs at 0 through the shift (the interface's scan case of the self-test); four-state reset simulation. `make scan-shift-bad-input` cuts one chain, bypasses a flop of another and drives one BIST_EN pin from scan_in[0], and passes only if all three fail |
 | `make equiv` | equivalence of the placed netlist (or `EQUIV_STAGE=final`) with the RTL |
