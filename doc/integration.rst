@@ -60,6 +60,12 @@ During a test the chip draws about 35.6 mW at the typical corner, against 66.3 m
 functional workload, since one macro is accessed at a time and the datapath is held in reset
 (run 30).
 
+For the tester, the scan chains now hold the self-test's registers too: each of the four chains
+is 1,482 or 1,483 registers long, against 1,372 to 1,374 in 2.0. While scan_en is 1 every
+BIST_EN pin of the nine SRAMs stays at 0, so a shift never hands a macro to the self-test. A scan
+test leaves the memory contents undefined, and rst_n with its clearing pass prepares the chip
+for functional use again.
+
 Release 2.0 for the board
 =========================
 

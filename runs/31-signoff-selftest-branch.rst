@@ -39,3 +39,5 @@ unusable as hints because the scan-out pads have no partner. Release 2.0's place
 in about a minute. The sign-off command's own equivalence check passed on the final netlist.
 A second proof at a 3,600 s budget ended undecided at the same 17 points. So the self-test stays
 on the branch until CI's proof decides.
+Run 32 found the cause in the proof's use of the synthesis stages, and the tree joined main
+in commit a4e657c.

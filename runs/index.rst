@@ -38,6 +38,7 @@ run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) ho
 29    full DRC of e5 (ab)          1ee21fe     n/a        n/a       n/a       n/a       n/a        0      1602.7 sq.  `29 <29-full-drc-3-0.rst>`_
 30    self-test power (ac)         217a21a     n/a        n/a       n/a       n/a       n/a        n/a    1602.7 sq.  `30 <30-selftest-power.rst>`_
 31    sign-off of 3.0 tree (ad)    7b35ae7     +0.247     0         +0.061    798       n/a        0      1602.7 sq.  `31 <31-signoff-selftest-branch.rst>`_
+32    record run of 3.0 (ae)       44744a4     +0.247     0         +0.061    798       4 tracks   0      1602.7 sq.  `32 <32-record-3-0.rst>`_
 ===== ============================ =========== ========== ========= ========= ========= ========== ====== =========== ========
 
 (a) core_clk with ideal clocks. The DDR port groups are not judged before the tree.
@@ -100,3 +101,5 @@ run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) ho
     35.12 mW (about 35.6 mW with history_ram counted right), IR drop 0.19%.
 (ad) ``make signoff THREADS=6`` on the self-test's tree (branch selftest-3.0): SIGNOFF FAIL with
     29 checks passed; rebuilt and record compared with release 2.0's views and figures.
+(ae) ``make signoff THREADS=6 SIGNOFF_ARGS=--record`` on the 3.0 tree: SIGNOFF PASS with 30
+    checks, 66.34 mW; the figures file renewed. CI's equivalence proof decides with the stages.

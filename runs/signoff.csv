@@ -1,20 +1,22 @@
 name,figure,value
 maewo_ocr,bench_block_cycles,837
 maewo_ocr,bench_latency_ns,22563
-maewo_ocr,cell_area_um2,714157
+maewo_ocr,bench_mbist_end_ns,712099
+maewo_ocr,bench_mbist_start_ns,263503
+maewo_ocr,cell_area_um2,759858
 maewo_ocr,core_area_um2,2.56871e+06
 maewo_ocr,die_area_um2,5.42182e+06
-maewo_ocr,excepted_endpoints,716
+maewo_ocr,excepted_endpoints,838
 maewo_ocr,exceptions,22
-maewo_ocr,hold_slack_ns,0.065364
+maewo_ocr,hold_slack_ns,0.060956
 maewo_ocr,max_delays_ns,8.695
 maewo_ocr,multicycles,-1
 maewo_ocr,period_ns,8.695
-maewo_ocr,power_mw,65.4419
-maewo_ocr,setup_slack_ns,0.226603
-maewo_ocr,synth_cells,36794
-maewo_ocr,timed_endpoints,24032
-maewo_ocr,wire_length_um,2.44135e+06
+maewo_ocr,power_mw,66.339
+maewo_ocr,setup_slack_ns,0.246974
+maewo_ocr,synth_cells,38596
+maewo_ocr,timed_endpoints,26627
+maewo_ocr,wire_length_um,2.66346e+06
 maewo_ocr-eco,bench_block_cycles,837
 maewo_ocr-eco,bench_latency_ns,22563
 maewo_ocr-eco,cell_area_um2,692622

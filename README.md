@@ -253,8 +253,9 @@ Release 3.0 is not signed off: its open items are listed at the top of this page
 the self-test found so far:
 
 - The chip testbench sees no failing memory, so the collar's and controller's fail recording is
-  tested only by the unit bench, whose macro models are the project's own behavioural ones with
-  one fault per macro (no coupling, transition or read-disturb faults). A bit of the controller's
+  tested only by the unit bench. The sign-off's bench rules keep the chip testbench at the pins,
+  with no reach into the design, and it runs the kit's macro models, which hold no fault. The unit
+  bench's macro models are the project's own behavioural ones with one fault per macro (no coupling, transition or read-disturb faults). A bit of the controller's
   fail trail survives the sign-off's mutant draw for this reason.
 - Two inversions of a collar's gate enable survive the control draw: they leave the gate open
   outside a test, which changes power but no output. The schedule check expects those gates
