@@ -1,8 +1,8 @@
 # Earlier releases, each rebuilt from its own commit
 #
-# make release-1.0, release-1.1 or release-2.0 clones this repository at the release's commit into
-# RELEASE_DIR/maewo_ocr-VERSION (by default beside this checkout, so that the locked files are
-# where sign-off looks for them), links its build folder to RELEASE_BUILD/VERSION, and runs the
+# make release-1.0, release-1.1, release-2.0 or release-3.0 clones this repository at the release's
+# commit into RELEASE_DIR/maewo_ocr-VERSION (by default beside this checkout, so that the locked
+# files are where sign-off looks for them), links its build folder to RELEASE_BUILD/VERSION, and runs the
 # release target of that commit there: the whole flow from synthesis, the sign-off command with the
 # release bars, and the project's own checks of the layout. Release 1.1 rebuilds release 1.0
 # first, since its ECO starts from the final layout of 1.0.
@@ -17,14 +17,17 @@ RELEASE_BUILD ?= /var/cache/maewo/releases
 RELEASE_COMMIT_1.0 := a3c094d
 RELEASE_COMMIT_1.1 := 82672ef
 RELEASE_COMMIT_2.0 := 2d51ec2
+RELEASE_COMMIT_3.0 := 5e44887
 RELEASE_TARGET_1.0 := signoff-release
 RELEASE_TARGET_1.1 := eco-signoff-release
 RELEASE_TARGET_2.0 := signoff-release
+RELEASE_TARGET_3.0 := signoff-release
 RELEASE_THREADS_1.0 := 8
 RELEASE_THREADS_1.1 := 8
 RELEASE_THREADS_2.0 := 6
+RELEASE_THREADS_3.0 := 6
 
-release-1.0 release-1.1 release-2.0: release-%:
+release-1.0 release-1.1 release-2.0 release-3.0: release-%:
 	@test -n "$(RELEASE_COMMIT_$*)" || { echo "no release $*"; exit 1; }
 	rm -rf $(RELEASE_DIR)/maewo_ocr-$* $(RELEASE_BUILD)/$*
 	git clone -q --no-checkout $(CURDIR) $(RELEASE_DIR)/maewo_ocr-$*
@@ -33,4 +36,4 @@ release-1.0 release-1.1 release-2.0: release-%:
 	ln -s $(RELEASE_BUILD)/$* $(RELEASE_DIR)/maewo_ocr-$*/build
 	$(MAKE) -C $(RELEASE_DIR)/maewo_ocr-$* $(RELEASE_TARGET_$*) THREADS=$(RELEASE_THREADS_$*)
 
-.PHONY: release-1.0 release-1.1 release-2.0
+.PHONY: release-1.0 release-1.1 release-2.0 release-3.0

@@ -39,6 +39,7 @@ run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) ho
 30    self-test power (ac)         217a21a     n/a        n/a       n/a       n/a       n/a        n/a    1602.7 sq.  `30 <30-selftest-power.rst>`_
 31    sign-off of 3.0 tree (ad)    7b35ae7     +0.247     0         +0.061    798       n/a        0      1602.7 sq.  `31 <31-signoff-selftest-branch.rst>`_
 32    record run of 3.0 (ae)       44744a4     +0.247     0         +0.061    798       4 tracks   0      1602.7 sq.  `32 <32-record-3-0.rst>`_
+33    release run of 3.0 (af)      5e44887     +0.247     0         +0.061    798       4 tracks   0      1602.7 sq.  `33 <33-release-3-0.rst>`_
 ===== ============================ =========== ========== ========= ========= ========= ========== ====== =========== ========
 
 (a) core_clk with ideal clocks. The DDR port groups are not judged before the tree.
@@ -103,3 +104,5 @@ run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) ho
     29 checks passed; rebuilt and record compared with release 2.0's views and figures.
 (ae) ``make signoff THREADS=6 SIGNOFF_ARGS=--record`` on the 3.0 tree: SIGNOFF PASS with 30
     checks, 66.34 mW; the figures file renewed. CI's equivalence proof decides with the stages.
+(af) ``make signoff-release THREADS=6`` from a clean clone: SIGNOFF PASS with 31 checks, the DEF
+    of run 32 to the byte and its 18 figures equal.

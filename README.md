@@ -5,72 +5,84 @@ translator, built as its own chip in IHP SG13G2. It takes a 16 MS/s complex band
 ADC over a DDR port, removes the transmit-to-receive antenna feedback bin by bin in the
 frequency domain (overlap-save, one shared 256-point radix-2^2 transform engine, normalized LMS
 per bin), and sends the band on to a DAC over a second DDR port with a forwarded clock. A host
-sets the two channels' bins, step sizes, gains and delays over SPI, and from release 1.1 reads in
-STATUS whether the transforms, the canceller or the output clamped a value. The chip is one flat
-level, `maewo_ocr`, with its pad ring, about 35,000 cells and nine SRAMs, and its core clock runs
-at 115 MHz.
+sets the two channels' bins, step sizes, gains and delays over SPI, reads in STATUS whether the
+transforms, the canceller or the output clamped a value (from release 1.1), and starts and reads
+a self-test of the nine SRAMs (from release 3.0). The chip is one flat level, `maewo_ocr`, with
+its pad ring, about 39,000 cells and nine SRAMs, and its core clock runs at 115 MHz.
 
-<img src="runs/23-final.png" width="300" alt="final layout of release 2.0, run 23">
+<img src="runs/32-final.png" width="300" alt="final layout of release 3.0, run 32">
 
-The final layout of release 2.0 (run 23): the nine SRAMs in their four rows, the pad ring with
+The final layout of release 3.0 (run 32): the nine SRAMs in their four rows, the pad ring with
 the ADC lanes on the west edge and the DAC lanes on the east, where the spine's east macros
 stand back from the edge for the DAC launch row, and the routing.
 
-**Work toward release 3.0, on main and not released.** Release 3.0 adds an at-speed memory
+**Release 3.0 (commit 5e44887, tag v3.0): signed off.** Release 3.0 adds an at-speed memory
 self-test (MBIST) of the nine SRAMs through their own BIST ports: March C- on a solid and a
 checkerboard background over every address and bit, one macro at a time, 51,208 core cycles in
-the hold state of the soft reset sequence (445.3 us), started and read over SPI through five new
-registers (0x09 to 0x0D). The pins, pads, outline, function and targets are those of release 2.0.
-Release 3.0 is not signed off: no record or release run of it has been made. On main now:
+the hold state of the soft reset sequence (445.3 us). The host or the tester starts it and reads
+the result over SPI through five new registers (0x09 to 0x0D). The pins, pads, outline, function
+and targets are those of release 2.0. The release run 33 from a clean checkout of commit
+5e44887 with an empty `build/` (`make signoff-release THREADS=6`, 23 minutes) ended SIGNOFF
+PASS under the sign-off command's release bars, 31 checks passed. It rebuilt the layout of the
+record run 32 to the byte (final DEF SHA-256 48f7d4dcaea8f1d9), found every figure of run 32
+equal, and the project's scan shift, four-state reset, lane table and clock report scripts
+passed on it ([runs/33-release-3-0.rst](runs/33-release-3-0.rst)). The record run 32
+(`make signoff THREADS=6 SIGNOFF_ARGS=--record`, commit 44744a4) renewed the figures file in a
+run of its own ([runs/32-record-3-0.rst](runs/32-record-3-0.rst)).
 
-- the plan (specification, section Memory self-test; interface, registers and the cases where
-  a test meets other traffic), reviewed before its RTL (findings S1 to S8 in the design review);
-- the RTL: one controller beside the register file and a collar in each SRAM wrapper. The
-  self-test's unit bench (`tests/unit/mbist`, in CI) runs the whole chip with faulty macro
-  models of its own against a reference model written from the specification: 40 cases, among
-  them a stuck bit and an alias pair in each of the nine macros, every cycle of the command
-  schedule, START in each state of the reset sequence, rst_n and CONTROL during a test, and the
-  memories after the clearing pass;
-- the chip testbench runs every case of 2.0 on this RTL and ends its reset_dp run with one
-  fault-free self-test in traffic (BUSY, the ports held as for a datapath reset, DONE after
-  448.8 us, every result 0). The other cases of the interface where a test meets other traffic
-  are checked only by the unit bench, not at the chip's ports (open below);
-- layouts of 3.0 (runs 27 and 28) and the kit's full DRC deck on the layout that main rebuilds
-  (run 29, clean);
-- tests for the mutant survivors that 2.0 listed, with a schedule check of SRAM accesses and
-  clock gate openings per block; history_ram's power counted from its access energies (run 25);
-  the layout's thread count pinned in the Makefile, with no stage rebuilt under a running
-  sign-off; and `make release-2.0`, which rebuilt release 2.0 to the byte (run 26).
+The self-test's plan is in the specification (section Memory self-test) and the interface
+(registers, and the outcome wherever a test meets other traffic), reviewed before its RTL
+(findings S1 to S8 in [doc/design_review.rst](doc/design_review.rst)). The integration notes
+give the board and test teams the test sequence and its expected result. What tests it:
 
-On the corrected count release 2.0 draws 66.55 mW, 0.55 mW over its goal of 66.0 mW, which its
-release run passed at 65.44 mW on the old count.
+- the unit bench `tests/unit/mbist` (in CI) runs the whole chip with faulty macro models of its
+  own against a reference model written from the specification: 40 cases, among them a stuck
+  bit and an alias pair in each of the nine macros, each reported with the right macro, address
+  and bit, every cycle of the command schedule, START in each state of the reset sequence,
+  rst_n and CONTROL during a test, and the memories after the clearing pass;
+- the chip testbench runs every case of 2.0 on this RTL and the interface's cases at the ports:
+  self-tests from idle, under a held reset, with CONTROL changed, with a second START, a commit
+  and cut SPI frames during the test, and rst_n in the middle, each self-test register read
+  against the reference model, and the output after a test in traffic against the model;
+- the scan shift simulation of the stitched netlist watches the 17 BIST_EN pins of the nine
+  SRAMs at 0 through the shift;
+- the schedule check of the workload run expects every collar's clock gate shut.
 
-Targets of release 3.0 on the layout of flow trial e5 (run 28, the RTL and flow of main at six
-threads, final DEF SHA-256 48f7d4dcaea8f1d9), judged by the sign-off command's slack, power,
-clocks, electrical, routing and IR checks and the project's scripts, not by a full sign-off run:
+Figures below are from the record run 32 on the 3.0 layout unless a row says otherwise; the
+release run 33 found the same figures.
 
-| Target of release 3.0 | Limit | Flow trial e5 |
-|---|---|---|
-| Power, workload run, typical corner, history_ram corrected, self-test idle (sign-off goal) | at most 67.5 mW | 66.34 mW |
-| Setup, hold, both modes, three corners | met | +0.247 ns, +0.061 ns |
-| DAC lanes, each end, both corners | at least 0.15 ns inside the window | 0.164 ns early (dac_data[3] rising, fast corner), 0.189 ns late (dac_data[0] falling, slow corner) |
-| ADC lanes | 0.8 ns setup and hold, 0.5 ns spread | met; spread 0.175 ns |
-| Static IR drop | at most 3% | 0.30% |
-| Routing | no violation | 0; global route overflow 4 tracks |
-| Full DRC deck with the extra rules | clean | 863 rules, no marker (run 29) |
-| Hold buffers, functional | no more than 2.0's 694 | 609; 189 more at the BIST inputs |
-| Self-test idle power by unit | about 0.3 mW at most | 0.08 mW (wrappers over 2.0, and the controller) |
-| Self-test cells | recorded | about 2,200 cells with 380 registers alone; synthesis of the chip 38,623 cells (36,821 in 2.0) |
-| Self-test run time | recorded | 51,208 core cycles in the hold state, 445.3 us (unit bench); DONE read 448.8 us after START (testbench) |
-| Power while the self-test runs, no more than the workload's | recorded | 35.12 mW over the test's window of the reset_dp run, about 35.6 mW with history_ram counted right; IR drop 0.19% (run 30) |
-| Skew over all core_clk sinks, BIST clock pins included | at most 0.6 ns | 0.279 ns (34 macro clock pins), insertion 2.063 ns, slow corner |
-| Mutants caught, self-test in the draw | 85% of 30, 70% of 20 | 27 of 30 and 18 of 20 (commit 1ee21fe's tree; survivors: a bit of the controller's fail trail, the delay64 read window, the ADC synchronizer's reset, two inversions of a collar's gate enable) |
-| Coverage | 90% of lines and branches | 99.1% of lines and 99.4% of branches; the chip testbench reaches no mismatch, so the collar's and controller's fail logic is covered only in the unit bench |
+| Target of release 3.0 | Limit | Release 3.0 | Release 2.0 |
+|---|---|---|---|
+| Power, workload run, typical corner, history_ram counted from its access energies, self-test idle (sign-off goal) | at most 67.5 mW | 66.34 mW | 66.55 mW (run 25's count; 65.44 mW on the old count, against its goal of 66.0 mW) |
+| Setup, both modes, three corners | met | +0.247 ns | +0.227 ns |
+| Hold, every mode and corner | met | +0.061 ns | +0.065 ns |
+| Block time, latency | 840 cycles, 26 us | 837 cycles; 22.563 to 24.501 us | the same |
+| ADC lanes, both corners | 0.8 ns setup and hold, 0.5 ns spread | met; spread 0.175 ns | met; spread 0.147 ns |
+| DAC lanes, each end, both corners | at least 0.15 ns inside the window | 0.164 ns early (dac_data[3] rising, fast corner), 0.189 ns late (dac_data[0] falling, slow corner) | 0.174 ns early, 0.164 ns late |
+| Clock insertion | at most 3.5 ns | 2.06 ns core_clk, slow corner | 2.26 ns |
+| Skew over all core_clk sinks, SRAM and BIST clock pins and gated leaves included | at most 0.6 ns | 0.279 ns (34 macro clock pins) | 0.345 ns |
+| Outline, pads, pad order and sides | as 2.0 | as 2.0; the pin list differs only in its header | |
+| Static IR drop, workload | at most 3% | 0.30% | 0.31% |
+| Power and IR drop while the self-test runs | no more than the workload | 35.12 mW, about 35.6 mW with history_ram counted right; IR drop 0.19% (run 30) | |
+| DRC, LVS | clean | 0 markers, LVS clean; the kit's extra rules clean on the same layout (run 29) | clean |
+| Hold buffers, functional | no more than 2.0's 694 | 609, and 189 at the BIST inputs (798 in all) | 694 |
+| Self-test size | recorded | 2,036 cells, 380 registers, 39,737 um2 (`make selftest-size`) | |
+| Self-test idle power by unit | about 0.3 mW at most | 0.08 mW (wrappers over 2.0, and the controller) | |
+| Self-test run time | recorded | 51,208 core cycles in the hold state, 445.3 us (unit bench); DONE read 448.8 us after START (testbench) | |
+| Cell area, synthesis cells | recorded | 759,858 um2; 38,596 cells | 714,157 um2; 36,821 cells |
+| Mutants caught, self-test in the draw | 85% of 30, 70% of 20 | 27 of 30 and 18 of 20 | 26 of 30 and 19 of 20 |
+| Coverage | 90% of lines and branches | 99.14% of lines and 99.36% of branches | |
 
-Open for release 3.0: the interface's self-test cases in the chip testbench (START during a
-test or a soft reset, CONTROL, commits, rst_n and spi_cs_n during a test, the first access after
-each reset, the scan case), the output after a self-test compared with the reference model, the
-record and release runs, and the hand-off views of 3.0.
+Release 3.0 is built with `THREADS=6`, since the flow repeats exactly only at a fixed thread
+count; `make release-3.0` rebuilds it from its commit.
+
+Since release 2.0 the project also has tests for the mutant survivors that 2.0 listed (new cases
+of the saturation and fast_rate runs, `make high-block-number`, and `make schedule`, a check of
+SRAM accesses and clock gate openings per block against the specification's schedule), and
+history_ram's power counted from its access energies (run 25). On that count release 2.0 draws
+66.55 mW, 0.55 mW over its goal of 66.0 mW, which its release run passed at 65.44 mW on the old
+count. The layout's thread count is pinned in the Makefile, no stage is rebuilt under a running
+sign-off, and `make release-2.0` rebuilt release 2.0 to the byte (run 26).
 
 **Release 2.0 (commit 2d51ec2, tag v2.0): signed off.** Release 2.0 is the next base-layer
 version: the function of release 1.1, the same pins, pads, registers and targets, and a new
@@ -157,11 +169,11 @@ SIGNOFF PASS under the sign-off command's release bars, in modes func and shift 
 typical and fast corners. The project's scan shift, four-state reset, lane table and clock report
 scripts passed on the same layout, and `make handoff` built every view.
 
-Every release rebuilds from its own commit: `make release-1.0`, `make release-1.1` and `make
-release-2.0` clone the release commit beside this checkout (`RELEASE_DIR`, default `..`), link its
+Every release rebuilds from its own commit: `make release-1.0`, `make release-1.1`, `make
+release-2.0` and `make release-3.0` clone the release commit beside this checkout (`RELEASE_DIR`, default `..`), link its
 `build/` to `RELEASE_BUILD/VERSION` (default `/var/cache/maewo/releases`) and run that commit's
-release target at the thread count that built it, `make signoff-release` for 1.0 and 2.0 and `make
-eco-signoff-release` for 1.1, which rebuilds 1.0 first. `make release-2.0` gave SIGNOFF PASS with
+release target at the thread count that built it, `make signoff-release` for 1.0, 2.0 and 3.0 and
+`make eco-signoff-release` for 1.1, which rebuilds 1.0 first. `make release-2.0` gave SIGNOFF PASS with
 the final DEF of run 24 to the byte (run 26). The locked files now hold only the limits, so the
 lock check of 1.0 and 1.1 judges other files than it did at their release.
 
@@ -245,21 +257,26 @@ the lane table of the release layout are kept in `doc/`.
 
 The sign-off command (`signoff`, installed on the build machine) is the project's sign-off, and
 only its SIGNOFF PASS counts. Releases 1.0 and 1.1 passed their release runs with nothing open.
-Release 2.0 passed its release run 24 with nothing open. Open items go in `tb/pending`, the one
-list of open items that the sign-off command reads (it refuses a second list in
-`signoff/pending`). It lists none.
+Release 2.0 passed its release run 24 and release 3.0 its release run 33, each with nothing
+open. Open items go in `tb/pending`, the one list of open items that the sign-off command reads
+(it refuses a second list in `signoff/pending`). It lists none.
 
-Release 3.0 is not signed off: its open items are listed at the top of this page. Weaknesses of
-the self-test found so far:
+Weaknesses of release 3.0, none of which a check of its sign-off fails:
 
 - The chip testbench sees no failing memory, so the collar's and controller's fail recording is
   tested only by the unit bench. The sign-off's bench rules keep the chip testbench at the pins,
   with no reach into the design, and it runs the kit's macro models, which hold no fault. The unit
-  bench's macro models are the project's own behavioural ones with one fault per macro (no coupling, transition or read-disturb faults). A bit of the controller's
-  fail trail survives the sign-off's mutant draw for this reason.
+  bench's macro models are the project's own behavioural ones with one fault per macro (no
+  coupling, transition or read-disturb faults). A bit of the controller's fail trail
+  (`failed[14]` inverted, the lowest bit of the failing macro's number) survives the sign-off's
+  mutant draw for this reason. Made by hand in a copy of the RTL, the same fault fails 35 of the
+  unit bench's 40 cases.
 - Two inversions of a collar's gate enable survive the control draw: they leave the gate open
   outside a test, which changes power but no output. The schedule check expects those gates
   shut in the workload and so catches such a fault, beside the testbench rather than in it.
+- The other survivors of run 32's draw are two of 2.0's listed below: the read-start constant
+  of delay64_ram's window, which the schedule check catches, and the ADC FIFO synchronizer that
+  loses its reset.
 - The checkerboard alternates between logical neighbours only; the kit does not document its
   physical cell order (design review S8).
 - Hold repair padded 189 BIST inputs, branch by branch behind repair's buffer trees of the two
@@ -407,7 +424,7 @@ with a missing and an empty view. It took about 10 minutes on the build machine 
 | `make handoff-docs` | copies the pin list and the lane table into `doc/`, where the sign-off compares them with the built ones |
 | `make bench`, `make bench-sim` | the twelve testbench runs in Verilator, and in the four-state simulator |
 | `make unit` | the unit benches of the transform engine, the canceller, the core and the periphery |
-| `make release-1.0`, `make release-1.1`, `make release-2.0` | rebuild an earlier release from its commit in a clone beside this checkout, with its release target |
+| `make release-1.0`, `make release-1.1`, `make release-2.0`, `make release-3.0` | rebuild an earlier release from its commit in a clone beside this checkout, with its release target |
 | `make schedule`, `make schedule-bad-input` | the workload run with a probe that counts each SRAM port's enables and each clock gate's openings per block against the specification's schedule, and its failure on five faults that change no output |
 | `make high-block-number` | one long run that commits at block 8,192 and later and checks APPLIED_BLOCK |
 | `make model-check` | the reference model alone against a DFT and a learned feedback path |
