@@ -72,6 +72,17 @@ registers that they feed first. Not counted there are the 56 read-register bits 
 function's width that seven wrappers keep for the compare, and the hold buffers. The script
 fails on the netlist of release 2.0, which has no self-test.
 
+The timing exceptions are the 22 of release 2.0, but the endpoints under them rose from 716 to
+838. A count of the func mode's setup paths under each exception on the two final netlists, at
+the slow corner, puts the whole difference in the SPI-to-core crossing bound: 61 more pins, the
+D pins of ``u_spi_regs.mbist_pending`` and of the controller's registers that a START loads or
+clears, and the controller gate's enable. They are reached from the SPI's held address and data
+through the decode of the synchronized write strobe, as every register write is. The same
+crossing's hold false path covers the same pins, which would give the sign-off's 122 if it counts
+a pin once under each exception. How the sign-off counts was not checked. Other exceptions
+gained no pin, so the self-test's own paths on core_clk, from the controller to the collars and
+macros and back, run under none.
+
 The mutant survivors are those of run 31's draw: a bit of the controller's fail trail
 (``failed[14]`` inverted), the delay64 read window, the ADC synchronizer's reset, and two
 inversions of a collar's gate enable in the control draw. The README gives their causes.
