@@ -40,7 +40,7 @@ schedule: $(SCHEDULE_BUILD)/bench/V$(BENCH_TOP)
 # own simulation checks are left out of these builds, as the sign-off's mutant runs leave them
 # out, because one of them stops the run on the canceller fault before the probe reports.
 SCHEDULE_CASES := history_gate_open:framer delay64_read_window:fft_delay_sram canceller_drain:canceller \
-  shadow_gate_open:spi_regs out_write_reset:framer
+  shadow_gate_open:spi_regs out_write_reset:framer collar_gate_open:mbist_collar
 
 schedule_case_name = $(word 1,$(subst :, ,$(1)))
 schedule_case_file = $(word 2,$(subst :, ,$(1)))

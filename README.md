@@ -273,7 +273,9 @@ Weaknesses of release 3.0, none of which a check of its sign-off fails:
   unit bench's 40 cases.
 - Two inversions of a collar's gate enable survive the control draw: they leave the gate open
   outside a test, which changes power but no output. The schedule check expects those gates
-  shut in the workload and so catches such a fault, beside the testbench rather than in it.
+  shut in the workload and so catches such a fault, beside the testbench rather than in it: with
+  the enable inverted, a fault case of `make schedule-bad-input`, coef_ram's collar gate opens
+  920 times a block against none.
 - The other survivors of run 32's draw are two of 2.0's listed below: the read-start constant
   of delay64_ram's window, which the schedule check catches, and the ADC FIFO synchronizer that
   loses its reset.
@@ -406,14 +408,15 @@ The test command, which CI runs through `.ci/run`:
     make ci THREADS=8
 
 It runs the sign-off command's function checks (configuration lock, design, testbench, coverage
-and mutants), the unit benches, the schedule check of the workload run and its failure on five
-faults that change no output, the long run that reaches block 8,195, the reference model check and its failure on bad levels, the
-power table's refusal of an instance that the netlist lacks, synthesis and the flow through
-detailed placement, the floorplan check (`make check-floorplan`)
-and its failure on a bad input, the equivalence check of the placed netlist against the RTL, the
-sign-off command's early run on the placed DEF, and the hand-off completeness check on a folder
-with a missing and an empty view. It took about 10 minutes on the build machine at commit
-53fc098, beside a sign-off run.
+and mutants), the unit benches with the self-test's and its failure on a wrong expectation, the
+schedule check of the workload run and its failure on one of its six faults (delay64_ram's read
+window), the reference model check and its failure on bad levels, the power table's refusal of
+an instance that the netlist lacks, synthesis and the flow through detailed placement, the
+floorplan check (`make check-floorplan`) and its failure on a bad input, the equivalence check of
+the placed netlist against the RTL, the sign-off command's early run on the placed DEF, and the
+hand-off completeness check on a folder with a missing and an empty view. The long run that
+reaches block 8,195 (`make high-block-number`) is left out, since its build takes about 20
+minutes. CI took 612 s from a clean clone of commit a4e657c.
 
 | Target | What it does |
 |---|---|
@@ -425,7 +428,7 @@ with a missing and an empty view. It took about 10 minutes on the build machine 
 | `make bench`, `make bench-sim` | the twelve testbench runs in Verilator, and in the four-state simulator |
 | `make unit` | the unit benches of the transform engine, the canceller, the core and the periphery |
 | `make release-1.0`, `make release-1.1`, `make release-2.0`, `make release-3.0` | rebuild an earlier release from its commit in a clone beside this checkout, with its release target |
-| `make schedule`, `make schedule-bad-input` | the workload run with a probe that counts each SRAM port's enables and each clock gate's openings per block against the specification's schedule, and its failure on five faults that change no output |
+| `make schedule`, `make schedule-bad-input` | the workload run with a probe that counts each SRAM port's enables and each clock gate's openings per block against the specification's schedule, and its failure on six faults that change no output, the inverted enable of the self-test's collar gates among them |
 | `make high-block-number` | one long run that commits at block 8,192 and later and checks APPLIED_BLOCK |
 | `make model-check` | the reference model alone against a DFT and a learned feedback path |
 | `make activity` | the workload run with a probe that counts SRAM enables against the accesses needed, the engine's cycles, and register clock events that leave the bit unchanged |
