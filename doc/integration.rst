@@ -56,9 +56,8 @@ because the test passes through the fence and resume states of the soft reset se
 scan_en and test_mode must be 0.
 
 The self-test's cells are idle outside a test and add about 0.08 mW to the functional workload.
-During a test the chip draws about 35.6 mW at the typical corner, against 66.3 mW in the
-functional workload, since one macro is accessed at a time and the datapath is held in reset
-(run 30).
+During a test the chip draws 35.5 mW at the typical corner, against 66.3 mW in the functional
+workload, since one macro is accessed at a time and the datapath is held in reset (run 34).
 
 For the tester, the scan chains now hold the self-test's registers too: each of the four chains
 is 1,482 or 1,483 registers long, against 1,372 to 1,374 in 2.0. While scan_en is 1 every

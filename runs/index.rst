@@ -40,6 +40,7 @@ run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) ho
 31    sign-off of 3.0 tree (ad)    7b35ae7     +0.247     0         +0.061    798       n/a        0      1602.7 sq.  `31 <31-signoff-selftest-branch.rst>`_
 32    record run of 3.0 (ae)       44744a4     +0.247     0         +0.061    798       4 tracks   0      1602.7 sq.  `32 <32-record-3-0.rst>`_
 33    release run of 3.0 (af)      5e44887     +0.247     0         +0.061    798       4 tracks   0      1602.7 sq.  `33 <33-release-3-0.rst>`_
+34    3.0 self-test power (ag)     c918e97     n/a        n/a       n/a       n/a       n/a        n/a    1602.7 sq.  `34 <34-selftest-power-corrected.rst>`_
 ===== ============================ =========== ========== ========= ========= ========= ========== ====== =========== ========
 
 (a) core_clk with ideal clocks. The DDR port groups are not judged before the tree.
@@ -106,3 +107,5 @@ run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) ho
     checks, 66.34 mW; the figures file renewed. CI's equivalence proof decides with the stages.
 (af) ``make signoff-release THREADS=6`` from a clean clone: SIGNOFF PASS with 31 checks, the DEF
     of run 32 to the byte and its 18 figures equal.
+(ag) the power check over the self-test's window with history_ram's accesses counted from their
+    energies: 35.53 mW, IR drop 0.20%.

@@ -63,7 +63,7 @@ release run 33 found the same figures.
 | Skew over all core_clk sinks, SRAM and BIST clock pins and gated leaves included | at most 0.6 ns | 0.279 ns (34 macro clock pins) | 0.345 ns |
 | Outline, pads, pad order and sides | as 2.0 | as 2.0; the pin list differs only in its header | |
 | Static IR drop, workload | at most 3% | 0.30% | 0.31% |
-| Power and IR drop while the self-test runs | no more than the workload | 35.12 mW, about 35.6 mW with history_ram counted right; IR drop 0.19% (run 30) | |
+| Power and IR drop while the self-test runs | no more than the workload | 35.53 mW with history_ram counted from its access energies; IR drop 0.20% (run 34, after commit 5e44887; run 30 read 35.12 mW without the correction) | |
 | DRC, LVS | clean | 0 markers, LVS clean; the kit's extra rules clean on the same layout (run 29) | clean |
 | Hold buffers, functional | no more than 2.0's 694 | 609, and 189 at the BIST inputs (798 in all) | 694 |
 | Self-test size | recorded | 2,036 cells, 380 registers, 39,737 um2 (`make selftest-size`) | |
@@ -286,8 +286,9 @@ Weaknesses of release 3.0, none of which a check of its sign-off fails:
 - The wrappers drive the read register's top 8 bits from the collar's gated clock and the rest
   from the macro's clock, which Verilator reports as two clocks on one signal; the canceller's
   unit bench waives that warning.
-- history_ram's power in the self-test's window is read low by the power check (0.39 mW where
-  its accesses give 0.89 mW), as in the workload (run 30).
+- The power check reads history_ram low in the self-test's window as in the workload (0.39 mW
+  where its accesses give 0.89 mW, run 30), so the self-test's power configuration adds the
+  difference by hand (run 34), as the main configuration does for the workload.
 
 Targets of release 2.0 that the sign-off does not judge, and weaknesses, from run 23:
 
