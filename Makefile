@@ -232,8 +232,8 @@ clean-flow:
 
 .PHONY: synth floorplan pdn place clock global_route route eco final check-floorplan check-floorplan-bad-input equiv ci-flow pictures openroad-db signoff signoff-release clean-flow FORCE
 
-# CI takes one of the schedule check's five faults, whose builds take some three minutes each;
-# make schedule-bad-input runs all five. make high-block-number stays out of CI: its run takes
+# CI takes one of the schedule check's six faults, whose builds take some three minutes each;
+# make schedule-bad-input runs all six. make high-block-number stays out of CI: its run takes
 # 90 s, but the optimized build of the testbench that it needs takes about 20 minutes.
 schedule-bad-input-ci:
 	$(SUBMAKE) schedule-bad-input SCHEDULE_CASES=delay64_read_window:fft_delay_sram

@@ -12,7 +12,8 @@ Release 3.0 for the board and the tester
 ========================================
 
 Release 3.0 adds a memory self-test of the nine SRAMs. Nothing changes at the pins: the same
-pads, order, edges, outline and pin list as 2.0. The host or the tester starts the test and
+pads, order, edges and outline as 2.0, and the same pin list but for its header, which names the
+layout. The host or the tester starts the test and
 reads its result over SPI through five new registers (Maewo-OCR interface, section Registers):
 
 .. list-table::
@@ -30,14 +31,16 @@ reads its result over SPI through five new registers (Maewo-OCR interface, secti
      - bit 0 BUSY, bit 1 DONE, bit 2 FAIL
    * - 0x0B
      - MBIST_RESULT
-     - one bit per failing macro, in the order rx_block_ram, delay128_ram, delay64_ram,
-       spectrum_ram, reorder_ram, out_half_ram, coef_ram, power_ram, history_ram
+     - bits 8:0, one per failing macro: bit 0 rx_block_ram, 1 delay128_ram, 2 delay64_ram,
+       3 spectrum_ram, 4 reorder_ram, 5 out_half_ram, 6 coef_ram, 7 power_ram, 8 history_ram
    * - 0x0C
      - MBIST_FIRST_ADDRESS
-     - address and macro of the first failing read
+     - the first failing read: address in bits 8:0, macro index (as in MBIST_RESULT) in
+       bits 15:12
    * - 0x0D
      - MBIST_FIRST_BIT
-     - bit, March element, background and expected value of that read
+     - the lowest failing bit of that read in bits 4:0, March element (0 to 5) in 7:5,
+       background in bit 8 (0 solid, 1 checkerboard), expected value in bit 9
 
 The test sequence, with core_clk at 115 MHz and rx_clk running:
 
@@ -45,12 +48,14 @@ The test sequence, with core_clk at 115 MHz and rx_clk running:
    are dropped and the DAC lanes send 0, with dac_clk running.
 2. Wait at least 0.46 ms, or read MBIST_STATUS until DONE (bit 1) reads 1. The test itself takes
    51,208 core cycles (445.3 us); the fence, the clearing pass (512 cycles) and the rx side's
-   restart add a few microseconds.
+   restart add a few microseconds, and the testbench reads DONE 448.6 us after the START. The
+   0.46 ms leaves about 10 us of margin on that.
 3. Read MBIST_STATUS, MBIST_RESULT and the two first-fail registers. A good part reads
    MBIST_STATUS = 0x0002 and 0 in the other three.
 
 Afterwards the chip runs as after a datapath reset, from x[0], with the parameter sets kept. The
-memory contents are those of the clearing pass. The test runs March C- on a solid and a
+memories hold the test's last pattern, except those that the clearing pass writes, which are
+the memories that the datapath reads before it writes them. The test runs March C- on a solid and a
 checkerboard background over every address and bit of each macro at speed. rx_clk must run,
 because the test passes through the fence and resume states of the soft reset sequence, and
 scan_en and test_mode must be 0.

@@ -15,4 +15,5 @@ final DEF SHA-256 48f7d4dcaea8f1d9) from its own configuration:
 The 664 markers lie inside the kit's bond-pad and I/O cells, as on the layouts of 1.0 and 1.1
 (run 12). The release configuration leaves the extra rules out, as the sign-off command allows
 above 10,000 cells. The layout that this run checked is the one that main rebuilds from the RTL
-of the self-test; no record or release run of 3.0 has checked it yet.
+of the self-test; no record or release run of 3.0 had checked it then. The record run 32 and the
+release run 33 later signed off this same layout (DEF 48f7d4dcaea8f1d9).

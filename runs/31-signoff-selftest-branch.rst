@@ -1,7 +1,7 @@
 Run 31: full sign-off of the layout with the memory self-test
 =============================================================
 
-``make signoff THREADS=6`` on the tree of commit 7b35ae7 (now on the branch selftest-3.0), whose
+``make signoff THREADS=6`` on the tree of commit 7b35ae7 (then on the branch selftest-3.0), whose
 flow stages were those of flow trial e5 (run 28, same keys, DEF SHA-256 48f7d4dcaea8f1d9). It
 rebuilt the hand-off views, ran the sign-off command with every check and then the project's
 scan shift, reset, lane and clock scripts.

@@ -20,8 +20,10 @@ stand back from the edge for the DAC launch row, and the routing.
 self-test (MBIST) of the nine SRAMs through their own BIST ports: March C- on a solid and a
 checkerboard background over every address and bit, one macro at a time, 51,208 core cycles in
 the hold state of the soft reset sequence (445.3 us). The host or the tester starts it and reads
-the result over SPI through five new registers (0x09 to 0x0D). The pins, pads, outline, function
-and targets are those of release 2.0. The release run 33 from a clean checkout of commit
+the result over SPI through five new registers (0x09 to 0x0D). The pins, pads, outline and
+function are those of release 2.0, and so are its targets, with the power goal restated on the
+corrected count of history_ram and the self-test's own targets added
+([doc/release_3_0.rst](doc/release_3_0.rst)). The release run 33 from a clean checkout of commit
 5e44887 with an empty `build/` (`make signoff-release THREADS=6`, 23 minutes) ended SIGNOFF
 PASS under the sign-off command's release bars, 31 checks passed. It rebuilt the layout of the
 record run 32 to the byte (final DEF SHA-256 48f7d4dcaea8f1d9), found every figure of run 32
@@ -38,7 +40,8 @@ give the board and test teams the test sequence and its expected result. What te
 - the unit bench `tests/unit/mbist` (in CI) runs the whole chip with faulty macro models of its
   own against a reference model written from the specification: 40 cases, among them a stuck
   bit and an alias pair in each of the nine macros, each reported with the right macro, address
-  and bit, every cycle of the command schedule, START in each state of the reset sequence,
+  and bit, bridges of neighbouring bits, two failing macros, every cycle of the command
+  schedule, START in the idle, hold, wake and resume states of the reset sequence,
   rst_n and CONTROL during a test, and the memories after the clearing pass;
 - the chip testbench runs every case of 2.0 on this RTL and the interface's cases at the ports:
   self-tests from idle, under a held reset, with CONTROL changed, with a second START, a commit
@@ -67,8 +70,8 @@ release run 33 found the same figures.
 | DRC, LVS | clean | 0 markers, LVS clean; the kit's extra rules clean on the same layout (run 29) | clean |
 | Hold buffers, functional | no more than 2.0's 694 | 609, and 189 at the BIST inputs (798 in all) | 694 |
 | Self-test size | recorded | 2,036 cells, 380 registers, 39,737 um2 (`make selftest-size`) | |
-| Self-test idle power by unit | about 0.3 mW at most | 0.08 mW (wrappers over 2.0, and the controller) | |
-| Self-test run time | recorded | 51,208 core cycles in the hold state, 445.3 us (unit bench); DONE read 448.8 us after START (testbench) | |
+| Self-test idle power by unit | about 0.3 mW at most | 0.08 mW (wrappers over 2.0, and the controller; run 28, same layout) | |
+| Self-test run time | recorded | 51,208 core cycles in the hold state, 445.3 us (unit bench); DONE read 448.6 us after START (testbench, run 32) | |
 | Cell area, synthesis cells | recorded | 759,858 um2; 38,596 cells | 714,157 um2; 36,821 cells |
 | Mutants caught, self-test in the draw | 85% of 30, 70% of 20 | 27 of 30 and 18 of 20 | 26 of 30 and 19 of 20 |
 | Coverage | 90% of lines and branches | 99.14% of lines and 99.36% of branches | |
@@ -266,8 +269,9 @@ Weaknesses of release 3.0, none of which a check of its sign-off fails:
 - The chip testbench sees no failing memory, so the collar's and controller's fail recording is
   tested only by the unit bench. The sign-off's bench rules keep the chip testbench at the pins,
   with no reach into the design, and it runs the kit's macro models, which hold no fault. The unit
-  bench's macro models are the project's own behavioural ones with one fault per macro (no
-  coupling, transition or read-disturb faults). A bit of the controller's fail trail
+  bench's macro models are the project's own behavioural ones, with stuck bits, aliased
+  addresses and bridges of neighbouring bits, and no transition, coupling between words or
+  read-disturb faults. No case starts a test while the fence of a soft reset is up. A bit of the controller's fail trail
   (`failed[14]` inverted, the lowest bit of the failing macro's number) survives the sign-off's
   mutant draw for this reason. Made by hand in a copy of the RTL, the same fault fails 35 of the
   unit bench's 40 cases.
@@ -281,8 +285,9 @@ Weaknesses of release 3.0, none of which a check of its sign-off fails:
   loses its reset.
 - The checkerboard alternates between logical neighbours only; the kit does not document its
   physical cell order (design review S8).
-- Hold repair padded 189 BIST inputs, branch by branch behind repair's buffer trees of the two
-  data nets of each collar, where the plan estimated 110 to 150.
+- Hold repair placed 189 buffers on the BIST inputs, branch by branch behind repair's buffer
+  trees of the two data nets of each collar, where the reviewed plan estimated 110 to 150 (the
+  specification now gives 110 to 190).
 - The wrappers drive the read register's top 8 bits from the collar's gated clock and the rest
   from the macro's clock, which Verilator reports as two clocks on one signal; the canceller's
   unit bench waives that warning.
@@ -453,7 +458,7 @@ empty `build/`.
 | flow/ | the Tcl flow library: setup, floorplan, scan, power grid, placement, clock tree, routing, ECO, final layout, hand-off |
 | scripts/ | floorplan check, lane table, clock report, pin list, hand-off check, scan shift and reset simulations |
 | signoff/ | the sign-off configuration and the locked limits |
-| doc/ | specification, interface, integration notes, design review table, the plans of releases 1.1 and 2.0, and the generated pin list and lane table |
+| doc/ | specification, interface, integration notes, design review table, the plans of releases 1.1 and 2.0, the targets of release 3.0, and the generated pin list and lane table |
 | runs/ | run table, records and the sign-off figures |
 | tests/ | unit benches, scan and reset simulation benches, the activity probe and the schedule check of the workload run, bad-input cases |
 | tools/ | tool commands, versions and which tool runs each step |
