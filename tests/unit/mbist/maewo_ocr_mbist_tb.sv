@@ -104,6 +104,9 @@ module maewo_ocr_mbist_tb;
   // 32nd edge.
   localparam int FRAME_LEAD = 400;
 
+  // fewest fence cycles in which the bench places a START write, one cycle of margin each side
+  localparam int FENCE_PLACE_MIN = 6;
+
   // run settings
   string  case_name = "case";
   longint rx_phase = 3100;
@@ -1032,10 +1035,12 @@ module maewo_ocr_mbist_tb;
   // ----------------------------------------------------------------------------
   // soft reset sequences around the test
 
-  // cycles from the CONTROL = 0 write to the first resume cycle, and resume cycles, measured
-  // on one plain soft reset
+  // cycles from the CONTROL = 0 write to the first resume cycle, resume cycles, fence cycles and
+  // cycles from the last hold cycle to the first idle one, measured on one plain soft reset
   longint wake_span = -1;
   longint resume_span = -1;
+  longint fence_span = -1;
+  longint hold_to_idle = -1;
 
   task automatic hold_until_entered(longint after, string what);
     longint limit;
@@ -1063,12 +1068,16 @@ module maewo_ocr_mbist_tb;
     longint performed;
     longint ended;
     longint resume_start;
+    longint risen;
     write_register(REG_CONTROL, 16'h0001, performed);
     hold_until_entered(performed, "plain soft reset");
+    risen = first_after(fence_rises, performed - 1);
+    fence_span = first_after(hold_starts, performed) - risen;
     #(2 * MICROSECOND);
     write_register(REG_CONTROL, 16'h0000, performed);
     sequence_until_ended(performed, "plain soft reset");
     ended = first_after(fence_falls, performed);
+    hold_to_idle = ended - first_after(hold_ends, performed - 1);
     resume_start = -1;
     foreach (sequence_log[i]) begin
       if (sequence_log[i].cycle > performed && sequence_log[i].fence && !sequence_log[i].hold
@@ -1080,6 +1089,8 @@ module maewo_ocr_mbist_tb;
     resume_span = ended - resume_start;
     $display("FIGURE plain soft reset: hold left %0d cycles after the CONTROL = 0 write, resume from %0d to %0d",
              first_after(hold_ends, performed - 1) - performed, wake_span, wake_span + resume_span - 1);
+    $display("FIGURE plain soft reset: fence state of %0d cycles, first idle cycle %0d cycles after the last hold cycle",
+             fence_span, hold_to_idle);
     if (resume_start < 0 || resume_span < 3) begin
       fail($sformatf("plain soft reset: resume state of %0d cycles is too short to place a START in it", resume_span));
     end
@@ -1109,8 +1120,14 @@ module maewo_ocr_mbist_tb;
     longint          ended;
     longint          target;
     longint          access_cycle;
+    longint          carrier_write;
+    longint          carrier_start;
+    longint          carrier_hold_end;
+    longint          same_hold;
     sequence_state_t seen_state;
     int              blocks_before;
+    int              rises;
+    int              holds;
     int              carrying;
     int              poll;
     int              last_count;
@@ -1128,11 +1145,74 @@ module maewo_ocr_mbist_tb;
     watch_clearing = 1'b0;
     control_write = -1;
 
-    // START from idle, in the hold of a soft reset, or in its wake or resume state
+    // START from idle, in the fence or hold of a soft reset, or in its wake or resume state
     lanes_before = $time;
     if (start_mode == "idle") begin
       write_register(REG_MBIST_CONTROL, 16'h0001, start_write);
       lanes_from = spi_last_edge + LANES_OFF_LIMIT;
+    end else if (start_mode == "fence") begin
+
+      // The fence lasts a few rx_clk cycles, far less than the frame that would follow a
+      // CONTROL = 1 frame. So a first test carries a sequence whose hold ends at a known cycle,
+      // CONTROL = 1 written in its wake state starts a new sequence once it is idle, and START
+      // meets the fence of that new sequence.
+      write_register(REG_MBIST_CONTROL, 16'h0001, carrier_write);
+      while ((command_log.size() == 0 || command_log[command_log.size() - 1].cycle <= carrier_write)
+             && $time < edge_time(carrier_write) + 40 * MICROSECOND) begin
+        @(negedge core_clk);
+      end
+      carrier_start = -1;
+      foreach (command_log[i]) begin
+        if (command_log[i].cycle > carrier_write && carrier_start < 0) begin
+          carrier_start = command_log[i].cycle;
+        end
+      end
+      if (carrier_start < 0) begin
+        fail("first test: no command of the controller within 40 us of START");
+        return;
+      end
+      carrier_hold_end = carrier_start + HOLD_CYCLES - 1;
+      target = carrier_hold_end + hold_to_idle + 1 + fence_span / 2;
+      if (fence_span < FENCE_PLACE_MIN || target - FRAME_LEAD <= carrier_hold_end) begin
+        fail($sformatf("the fence state of %0d cycles is too short to place a START write in it", fence_span));
+      end
+      while (cycle < target - 3 * FRAME_LEAD) begin
+        @(negedge core_clk);
+      end
+      write_register_at(REG_CONTROL, 16'h0001, target - FRAME_LEAD, control_write);
+      seen_state = state_at(control_write);
+      if (first_after(hold_ends, carrier_start - 1) != carrier_hold_end || !seen_state.fence || seen_state.hold
+          || !seen_state.clearing) begin
+        fail($sformatf("first test: hold ended in test cycle %0d, CONTROL = 1 in cycle %0d met fence %0d hold %0d clearing %0d",
+                       first_after(hold_ends, carrier_start - 1) - carrier_start, control_write - carrier_start,
+                       seen_state.fence, seen_state.hold, seen_state.clearing));
+      end
+
+      // the judged test from here
+      round_start = cycle;
+      bist_log.delete();
+      functional_edges.delete();
+      functional_macros.delete();
+      watch_clearing = 1'b0;
+      write_register_at(REG_MBIST_CONTROL, 16'h0001, target, start_write);
+      released = -1;
+      foreach (fence_rises[i]) begin
+        if (fence_rises[i] < start_write) begin
+          released = fence_rises[i];
+        end
+      end
+      for (longint c = start_write - 1; c <= start_write + 1; c++) begin
+        seen_state = state_at(c);
+        if (released <= carrier_hold_end || !seen_state.fence || seen_state.hold || seen_state.clearing
+            || (first_after(hold_starts, released - 1) >= 0 && first_after(hold_starts, released - 1) <= c)
+            || (first_after(fence_falls, released - 1) >= 0 && first_after(fence_falls, released - 1) <= c)) begin
+          fail($sformatf("the START write in cycle %0d did not meet the fence state (fence rose in %0d, fence %0d hold %0d clearing %0d in %0d)",
+                         start_write, released, seen_state.fence, seen_state.hold, seen_state.clearing, c));
+        end
+      end
+      $display("FIGURE START in the fence state: performed %0d cycles after the fence rose, CONTROL = 1 %0d cycles after the first test's hold",
+               start_write - released, control_write - carrier_hold_end);
+      lanes_from = edge_time(released) + FENCE_LANES_LIMIT;
     end else begin
       write_register(REG_CONTROL, 16'h0001, control_write);
       lanes_from = spi_last_edge + LANES_OFF_LIMIT;
@@ -1161,7 +1241,7 @@ module maewo_ocr_mbist_tb;
     expect_register(REG_MBIST_CONTROL, 16'd0, "MBIST_CONTROL during the test");
 
     // A new START clears the results of the test before.
-    if (round > 0 && expected.failed) begin
+    if ((round > 0 || start_mode == "fence") && expected.failed) begin
       for (int i = 2; i < 5; i++) begin
         read_register(polled[i], value);
         if (snapshot_cycle() >= start_write + expected.cycle) begin
@@ -1178,7 +1258,7 @@ module maewo_ocr_mbist_tb;
     if (control_hold) begin
       write_register(REG_CONTROL, 16'h0001, performed);
     end
-    if (start_mode == "hold") begin
+    if (start_mode == "hold" || start_mode == "fence") begin
       write_register(REG_CONTROL, 16'h0000, control_write);
     end
 
@@ -1218,9 +1298,25 @@ module maewo_ocr_mbist_tb;
       if (hold_start != test_start) begin
         fail($sformatf("the test starts in cycle %0d, the hold state in cycle %0d", test_start, hold_start));
       end
-      if (start_mode == "idle" && (test_start - start_write) * CLOCK_PERIOD > FENCE_LIMIT) begin
+      if ((start_mode == "idle" || start_mode == "fence") && (test_start - start_write) * CLOCK_PERIOD > FENCE_LIMIT) begin
         fail($sformatf("first test cycle %.3f us after the START write",
                        microseconds(edge_time(test_start) - edge_time(start_write))));
+      end
+    end
+
+    // START in the fence: the test starts in the first cycle of that sequence's hold state
+    if (start_mode == "fence") begin
+      same_hold = first_after(hold_starts, start_write);
+      ended = first_after(fence_falls, start_write);
+      $display("FIGURE START in the fence state: the hold began %0d cycles after the write, the test in hold cycle %0d",
+               same_hold - start_write, test_start - same_hold);
+      if (same_hold < 0 || test_start != same_hold) begin
+        fail($sformatf("START in the fence state: the test starts %0d cycles after the first hold cycle of that sequence, expected 0",
+                       test_start - same_hold));
+      end
+      if (ended >= 0 && ended <= test_start) begin
+        fail($sformatf("START in the fence state: the sequence ended in cycle %0d, before the test started in %0d",
+                       ended, test_start));
       end
     end
     if (start_mode == "wake" || start_mode == "resume") begin
@@ -1437,6 +1533,28 @@ module maewo_ocr_mbist_tb;
     if (carrying < BYPASS_SAMPLES) begin
       fail($sformatf("%0d DAC samples that are not zero within 40 us of the restart", carrying));
     end
+
+    // START in the fence: no second sequence
+    if (start_mode == "fence") begin
+      rises = 0;
+      holds = 0;
+      foreach (fence_rises[i]) begin
+        if (fence_rises[i] > start_write) begin
+          rises++;
+        end
+      end
+      foreach (hold_starts[i]) begin
+        if (hold_starts[i] > start_write) begin
+          holds++;
+        end
+      end
+      $display("FIGURE START in the fence state: %0d fence rises and %0d hold states from the write to %.1f us after the restart",
+               rises, holds, microseconds($time - clearing_end));
+      if (rises != 0 || holds != 1) begin
+        fail($sformatf("START in the fence state: %0d new sequences and %0d hold states after the write, expected 0 and 1",
+                       rises, holds));
+      end
+    end
     read_register(REG_STATUS, value);
     if (value[STATUS_DP_IN_RESET] || value[STATUS_RX_IN_RESET] || value[STATUS_DAC_UNDERFLOW]
         || value[STATUS_ADC_OVERFLOW] || !value[STATUS_PLAYING]) begin
@@ -1497,7 +1615,8 @@ module maewo_ocr_mbist_tb;
     control_hold = $test$plusargs("control_hold");
     cut_frames = $test$plusargs("cut_frames");
     access_after_end = $test$plusargs("access_after_end");
-    if (start_mode != "idle" && start_mode != "hold" && start_mode != "wake" && start_mode != "resume") begin
+    if (start_mode != "idle" && start_mode != "fence" && start_mode != "hold" && start_mode != "wake"
+        && start_mode != "resume") begin
       $fatal(1, "unknown start '%s'", start_mode);
     end
     load_faults();
@@ -1511,7 +1630,7 @@ module maewo_ocr_mbist_tb;
     expect_register(REG_MBIST_FIRST_BIT, 16'd0, "MBIST_FIRST_BIT after rst_n");
     measure_write_delay();
     bring_up();
-    if (start_mode == "wake" || start_mode == "resume") begin
+    if (start_mode == "fence" || start_mode == "wake" || start_mode == "resume") begin
       measure_sequence();
       bring_up();
     end

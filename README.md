@@ -38,10 +38,10 @@ The self-test's plan is in the specification (section Memory self-test) and the 
 give the board and test teams the test sequence and its expected result. What tests it:
 
 - the unit bench `tests/unit/mbist` (in CI) runs the whole chip with faulty macro models of its
-  own against a reference model written from the specification: 40 cases, among them a stuck
+  own against a reference model written from the specification: 42 cases, among them a stuck
   bit and an alias pair in each of the nine macros, each reported with the right macro, address
   and bit, bridges of neighbouring bits, two failing macros, every cycle of the command
-  schedule, START in the idle, hold, wake and resume states of the reset sequence,
+  schedule, START in each of the five states of the reset sequence,
   rst_n and CONTROL during a test, and the memories after the clearing pass;
 - the chip testbench runs every case of 2.0 on this RTL and the interface's cases at the ports:
   self-tests from idle, under a held reset, with CONTROL changed, with a second START, a commit
@@ -271,10 +271,11 @@ Weaknesses of release 3.0, none of which a check of its sign-off fails:
   with no reach into the design, and it runs the kit's macro models, which hold no fault. The unit
   bench's macro models are the project's own behavioural ones, with stuck bits, aliased
   addresses and bridges of neighbouring bits, and no transition, coupling between words or
-  read-disturb faults. No case starts a test while the fence of a soft reset is up. A bit of the controller's fail trail
+  read-disturb faults. START meets a fence only as a sequence follows an earlier test's, since
+  a fence from idle lasts 10 to 13 core cycles, far shorter than an SPI frame. A bit of the controller's fail trail
   (`failed[14]` inverted, the lowest bit of the failing macro's number) survives the sign-off's
   mutant draw for this reason. Made by hand in a copy of the RTL, the same fault fails 35 of the
-  unit bench's 40 cases.
+  unit bench's 40 cases of the release commit.
 - Two inversions of a collar's gate enable survive the control draw: they leave the gate open
   outside a test, which changes power but no output. The schedule check expects those gates
   shut in the workload and so catches such a fault, beside the testbench rather than in it: with
@@ -283,6 +284,12 @@ Weaknesses of release 3.0, none of which a check of its sign-off fails:
 - The other survivors of run 32's draw are two of 2.0's listed below: the read-start constant
   of delay64_ram's window, which the schedule check catches, and the ADC FIFO synchronizer that
   loses its reset.
+- The soft reset sequence leaves its fence state before the DAC lanes are off. The
+  specification's table of the sequence says the fence ends when the rx side reports that it
+  has stopped and its lanes are off, but the rx side reports as soon as it stops. In the unit
+  bench the hold began 113 ns after the fence rose and the lanes were 0 at the pins at 153 ns.
+  Nothing differs at the pins, since the DAC FIFO is no longer read and the lanes send only
+  zeros, and no check fails on it. This holds for release 2.0 as well.
 - The checkerboard alternates between logical neighbours only; the kit does not document its
   physical cell order (design review S8).
 - Hold repair placed 189 buffers on the BIST inputs, branch by branch behind repair's buffer
