@@ -429,7 +429,7 @@ floorplan check (`make check-floorplan`) and its failure on a bad input, the equ
 the placed netlist against the RTL, the sign-off command's early run on the placed DEF, and the
 hand-off completeness check on a folder with a missing and an empty view. The long run that
 reaches block 8,195 (`make high-block-number`) is left out, since its build takes about 20
-minutes. CI took 598 s from a clean clone of commit 7789bea, with an empty HOME.
+minutes. CI took 681 s from a clean clone of commit 0e98884, with an empty HOME.
 
 | Target | What it does |
 |---|---|
