@@ -1,13 +1,21 @@
 # Maewo-OCR build
 
-TOP := maewo_ocr
+# Level: maewo_ocr, or maewo_ocr14 with 14-bit transform rails. Both build from the same sources,
+# with the defines of the level's design description.
+LEVEL ?= maewo_ocr
+TOP := $(LEVEL)
+DESIGN_FILE := $(if $(filter maewo_ocr,$(LEVEL)),design.json,designs/$(LEVEL).json)
+ifeq ($(wildcard $(DESIGN_FILE)),)
+$(error no design description $(DESIGN_FILE) for level $(LEVEL))
+endif
+RTL_DEFINES := $(shell python3 -c 'import json, sys; print(" ".join(f"{k}={v}" for k, v in (json.load(open(sys.argv[1])).get("defines") or {}).items()))' $(DESIGN_FILE))
 THREADS ?= 6
 
 # The layout repeats exactly only at a fixed thread count. Synthesis and every layout stage run at
 # the count that built the latest release, whatever THREADS asks for the checks, so that any
 # target rebuilds the released layout.
 LAYOUT_THREADS := 6
-BUILD ?= build/flow
+BUILD ?= build/flow$(LEVEL:maewo_ocr%=%)
 
 RTL_FILES ?= rtl/ocr_pkg.sv $(filter-out rtl/ocr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC ?= constraints/func.sdc
@@ -33,7 +41,7 @@ LIB_FAST_CELLS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 LIB_FAST_PADS := $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
 LIB_FAST_SRAMS := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
 
-export TOP THREADS PDK_ROOT FLOW_HOME PLATFORM_DIR TECH_LEF CELL_LEF PAD_LEF BONDPAD_LEF SRAM_LEFS
+export TOP RTL_DEFINES THREADS PDK_ROOT FLOW_HOME PLATFORM_DIR TECH_LEF CELL_LEF PAD_LEF BONDPAD_LEF SRAM_LEFS
 export LIB_SLOW_CELLS LIB_SLOW_PADS LIB_SLOW_SRAMS LIB_FAST_CELLS LIB_FAST_PADS LIB_FAST_SRAMS
 
 # A sign-off run holds a shared lock on the build folder while it reads it, and a stage that would
@@ -54,7 +62,7 @@ $(BUILD)/$(1).key: FORCE $(filter %.key,$(3))
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stage $(1) changed"; fi
 endef
 
-SYNTH_SETTINGS := $(TOP) $(SYNTH_DONT_USE) $(RTL_FILES)
+SYNTH_SETTINGS := $(strip $(TOP) $(RTL_DEFINES) $(SYNTH_DONT_USE) $(RTL_FILES))
 $(eval $(call stage_key,synth,$(SYNTH_SETTINGS),$(RTL_FILES) $(SDC) tools/synth.tcl tools/flow.mk))
 $(eval $(call stage_key,floorplan,$(LAYOUT_THREADS),$(BUILD)/synth.key $(SDC) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl))
 $(eval $(call stage_key,pdn,$(LAYOUT_THREADS),$(BUILD)/floorplan.key flow/setup.tcl flow/pdn.tcl))

@@ -1,5 +1,11 @@
 // Maewo-OCR top level: pad ring cells, test clock multiplexers, resets and units
-module maewo_ocr
+
+// The derivative maewo_ocr14 is this module under its own name
+`ifndef OCR_TOP
+`define OCR_TOP maewo_ocr
+`endif
+
+module `OCR_TOP
   import ocr_pkg::*;
 (
   input  wire       core_clk,

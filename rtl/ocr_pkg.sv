@@ -1,8 +1,13 @@
 // Shared parameters of the Maewo-OCR core
 package ocr_pkg;
 
-  // engine word length per rail
+  // Engine word length per rail. maewo_ocr builds at 12 bits, and the design description of
+  // maewo_ocr14 defines OCR_RAIL_WIDTH as 14.
+`ifdef OCR_RAIL_WIDTH
+  localparam int RAIL_WIDTH = `OCR_RAIL_WIDTH;
+`else
   localparam int RAIL_WIDTH = 12;
+`endif
 
   // tag carried through the engine: {block[TAG_W-3:0], kind[1:0]}
   localparam int TAG_W = 6;
@@ -58,7 +63,7 @@ package ocr_pkg;
   };
 
   // register file
-  localparam logic [15:0] ID_VALUE = 16'h4F43;
+  localparam logic [15:0] ID_VALUE = (RAIL_WIDTH == 12) ? 16'h4F43 : 16'h4F4E;
 
   // memory self-test
   localparam int MBIST_MACROS = 9;
