@@ -29,7 +29,11 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_rtl -top $top {*}$::env(RTL_FILES)
+set defines {}
+foreach define $::env(RTL_DEFINES) {
+  lappend defines -define $define
+}
+read_rtl -top $top {*}$defines {*}$::env(RTL_FILES)
 read_sdc $::env(SYNTH_SDC)
 
 synthesize -stages $out/stages
