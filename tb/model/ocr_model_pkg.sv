@@ -257,17 +257,15 @@ package ocr_model_pkg;
     return result;
   endfunction
 
-  // 12-bit sample into the engine word
+  // A 12-bit sample enters the engine word at its LSB, so a wider rail adds headroom above the
+  // sample and the inverse output keeps the sample's scale.
   function automatic cplx_t widen(int re, int im);
-    return cplx(longint'(re) <<< (W - 12), longint'(im) <<< (W - 12));
+    return cplx(longint'(re), longint'(im));
   endfunction
 
   // engine word back to a 12-bit sample
   function automatic longint narrow(longint value);
-    if (W == 12) begin
-      return sat(value, 12);
-    end
-    return sat(rnd(value, W - 12), 12);
+    return sat(value, 12);
   endfunction
 
   class ocr_model;
@@ -436,9 +434,7 @@ package ocr_model_pkg;
 
     // kept inverse output back to 12 bits
     function longint output_sample(longint value);
-      longint rounded;
-      rounded = (W == 12) ? value : rnd(value, W - 12);
-      if (sat(rounded, 12) != rounded) begin
+      if (sat(value, 12) != value) begin
         output_clamps++;
       end
       return narrow(value);
