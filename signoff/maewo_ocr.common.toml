@@ -5,10 +5,11 @@
 [vars]
 stage = "final"
 
+# The level's build folder and top ($flow and $level) come from the configuration that includes this.
 [files]
-synth = "build/flow/synth/maewo_ocr.v"
-def = "build/flow/$stage/maewo_ocr.def"
-gds = "build/flow/final/maewo_ocr.gds"
+synth = "$flow/synth/$level.v"
+def = "$flow/$stage/$level.def"
+gds = "$flow/final/$level.gds"
 
 # The kit's own technology LEF, as the flow uses it: its via rules build the power grid. The pad
 # cells and the bond pads are in the DEF too, so their LEFs follow.

@@ -2,6 +2,10 @@
 include = ["signoff/maewo_ocr.limits.toml", "signoff/maewo_ocr.common.toml"]
 design = "design.json"
 
+[vars]
+flow = "build/flow"
+level = "maewo_ocr"
+
 # The kit's extra rules run on one core and take hours at this size. They are left out, as a
 # release of a design over 10,000 cells leaves them out.
 [decks]

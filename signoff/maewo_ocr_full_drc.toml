@@ -5,6 +5,10 @@
 name = "maewo_ocr-fulldrc"
 include = ["signoff/maewo_ocr.limits.toml", "signoff/maewo_ocr.common.toml"]
 design = "design.json"
+
+[vars]
+flow = "build/flow"
+level = "maewo_ocr"
 patience = 10
 
 [decks]

@@ -6,6 +6,8 @@ include = ["signoff/maewo_ocr.limits.toml", "signoff/maewo_ocr.common.toml"]
 design = "design.json"
 
 [vars]
+flow = "build/flow"
+level = "maewo_ocr"
 selftest_run = "test=reset_dp"
 
 [power]
