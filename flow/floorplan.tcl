@@ -33,9 +33,11 @@ set site_width 0.48
 set row_height 3.78
 set side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
 
-# The outline is frozen with the RTL at the 424 rows that 56% gave then. A later netlist keeps it,
-# and its own starting utilization is printed below.
-set rows 424
+# Each level's outline is frozen with its RTL at the rows that 56% gave then. A later netlist keeps
+# it, and its own starting utilization is printed below. For maewo_ocr14, 56% gave 447 rows, and 448
+# is the nearest count whose height is a whole number of sites (3528), so the core is exactly square.
+set frozen_rows [dict create maewo_ocr 424 maewo_ocr14 448]
+set rows [dict get $frozen_rows $top]
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {ceil($core_height / $site_width) * $site_width}]
 
