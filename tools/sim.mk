@@ -3,11 +3,12 @@
 VERILATOR ?= verilator
 BENCH_SIM ?= poppy
 BENCH_SEED ?= 1
-BENCH_BUILD ?= build/bench
+BENCH_BUILD ?= build/bench$(LEVEL:maewo_ocr%=%)
 BENCH_TOP := maewo_ocr_tb
 BENCH_FILES := tb/ocr_tb_pkg.sv tb/model/ocr_model_pkg.sv tb/maewo_ocr_tb.sv
 BENCH_RUNS := workload fast_rate bypass max_delay commit_sweep reset_rst_n reset_dp reset_rx spi quiet_to_full phase_sweep saturation
 BENCH_PERIOD_NS := 8.695
+BENCH_DEFINES := $(addprefix -D,$(RTL_DEFINES))
 BENCH_RTL ?= rtl/ocr_pkg.sv $(filter-out rtl/ocr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 # kit models: cells, pads and the three SRAM macros with their cores
@@ -27,7 +28,7 @@ BENCH_VERILATOR_FLAGS := --binary --timing -j 2 -DFUNCTIONAL -Wno-fatal -Wno-lin
 
 $(BENCH_BUILD)/verilator/V$(BENCH_TOP): $(BENCH_RTL) $(BENCH_FILES)
 	@mkdir -p $(@D)
-	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) --top-module $(BENCH_TOP) -Mdir $(@D) \
+	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) $(BENCH_DEFINES) --top-module $(BENCH_TOP) -Mdir $(@D) \
 	  $(BENCH_RTL) $(BENCH_KIT_MODELS) $(BENCH_FILES) > $(@D)/build.log 2>&1 || { grep -m 5 '%Error' $(@D)/build.log; exit 1; }
 
 # every run, judged by its exit status, its error lines and its last line before Verilator's closing report
@@ -52,7 +53,7 @@ bench-sim: $(BENCH_RTL) $(BENCH_FILES)
 	@printf '%s\n' $(abspath $(BENCH_RTL) $(BENCH_FILES)) $(BENCH_KIT_MODELS) > $(BENCH_BUILD)/sim/files.f
 	@failed=0; for run in $(BENCH_RUNS); do \
 	  start=$$(date +%s.%N); \
-	  timeout 300 $(BENCH_SIM) sim -f $(BENCH_BUILD)/sim/files.f -DFUNCTIONAL --top $(BENCH_TOP) --seed $(BENCH_SEED) \
+	  timeout 300 $(BENCH_SIM) sim -f $(BENCH_BUILD)/sim/files.f -DFUNCTIONAL $(BENCH_DEFINES) --top $(BENCH_TOP) --seed $(BENCH_SEED) \
 	    --two-state=random:$(BENCH_SEED) --two-state-module ddr_out $(BENCH_SIM_PACE) --cache $(abspath $(BENCH_BUILD)/sim/cache) \
 	    +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/sim/$$run.log 2>&1; status=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
@@ -67,14 +68,14 @@ bench-sim: $(BENCH_RTL) $(BENCH_FILES)
 # saturation levels of the forward transform
 model-check:
 	@mkdir -p $(BENCH_BUILD)/model
-	$(VERILATOR) --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module ocr_model_check \
+	$(VERILATOR) --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style $(BENCH_DEFINES) --top-module ocr_model_check \
 	  -Mdir $(BENCH_BUILD)/model rtl/ocr_pkg.sv tb/ocr_tb_pkg.sv tb/model/ocr_model_pkg.sv tb/model/ocr_model_check.sv \
 	  > $(BENCH_BUILD)/model/build.log 2>&1 || { grep -m 5 '%Error' $(BENCH_BUILD)/model/build.log; exit 1; }
 	$(BENCH_BUILD)/model/Vocr_model_check | tee $(BENCH_BUILD)/model/run.log | grep -v '^-'
 	@! grep -q 'MODEL FAIL' $(BENCH_BUILD)/model/run.log && grep -q '^MODEL PASS' $(BENCH_BUILD)/model/run.log
 
 # The level checks of the model must fail on levels stated 3 dB off, in either direction
-MODEL_BAD_LEVELS := tests/cases/signal_levels_3db_high.args tests/cases/signal_levels_3db_low.args
+MODEL_BAD_LEVELS := $(foreach side,high low,tests/cases/signal_levels_3db_$(side)$(LEVEL:maewo_ocr%=%).args)
 model-check-bad-input: model-check
 	@for case in $(MODEL_BAD_LEVELS); do \
 	  log=$(BENCH_BUILD)/model/$$(basename $$case .args).log; \
