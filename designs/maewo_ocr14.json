@@ -79,7 +79,7 @@
     ],
     "defines": {
       "OCR_RAIL_WIDTH": "14",
-      "OCR_TOP": "maewo_ocr14"
+      "OCR_LEVEL_14": "1"
     }
   },
   "spec": "doc/specification.rst",
@@ -106,6 +106,6 @@
   },
   "defines": {
     "OCR_RAIL_WIDTH": "14",
-    "OCR_TOP": "maewo_ocr14"
+    "OCR_LEVEL_14": "1"
   }
 }

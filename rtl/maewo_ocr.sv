@@ -1,11 +1,12 @@
 // Maewo-OCR top level: pad ring cells, test clock multiplexers, resets and units
 
-// The derivative maewo_ocr14 is this module under its own name
-`ifndef OCR_TOP
-`define OCR_TOP maewo_ocr
+// The derivative maewo_ocr14 is this module under its own name. Both names are written out,
+// because the sign-off's mutant build finds the top's file by its module line.
+`ifdef OCR_LEVEL_14
+module maewo_ocr14
+`else
+module maewo_ocr
 `endif
-
-module `OCR_TOP
   import ocr_pkg::*;
 (
   input  wire       core_clk,

@@ -1,6 +1,6 @@
 `timescale 1ns / 1ps
 
-// Self-checking top-level testbench of maewo_ocr, driven at the pins only
+// Self-checking top-level testbench of maewo_ocr and maewo_ocr14, driven at the pins only
 module maewo_ocr_tb;
 
   import ocr_model_pkg::*;
@@ -29,7 +29,11 @@ module maewo_ocr_tb;
   logic [3:0] scan_in = 4'd0;
   wire [3:0] scan_out;
 
+`ifdef OCR_LEVEL_14
+  maewo_ocr14 dut (
+`else
   maewo_ocr dut (
+`endif
     .core_clk(core_clk),
     .rst_n(rst_n),
     .spi_clk(spi_clk),
