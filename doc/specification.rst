@@ -278,8 +278,11 @@ an index and ``br2`` maps 0, 1, 2, 3 to 0, 2, 1, 3.
 Input and output scaling
 ------------------------
 
-A 12-bit sample enters the engine as ``x << (W-12)``. The inverse output returns to 12 bits as
-``sat_12(rnd(v, W-12))``, or ``sat_12(v)`` for W = 12.
+A 12-bit sample enters the engine sign-extended to W bits, at the engine's least significant
+bit, so that a wider rail adds headroom above the ADC's full scale rather than resolution below
+it. The inverse output returns to 12 bits as ``sat_12(v)``, with no rounding, and OUT_SAT is set
+whenever the clamp changes a value. At W = 12 both steps leave the word as it is, apart from the
+clamp.
 
 Stages
 ------

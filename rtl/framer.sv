@@ -132,19 +132,14 @@ module framer
 
   assign received_sample = rx_read_data[23:0];
 
-  // inverse result back to 12 bits
+  // inverse result clamped to 12 bits
   logic signed [W:0] re_wide;
   logic signed [W:0] im_wide;
   logic [11:0]       re_sample;
   logic [11:0]       im_sample;
 
-  if (W > 12) begin : g_round
-    assign re_wide = ($signed({result_re[W-1], result_re}) + $signed((W+1)'(2 ** (W - 13)))) >>> (W - 12);
-    assign im_wide = ($signed({result_im[W-1], result_im}) + $signed((W+1)'(2 ** (W - 13)))) >>> (W - 12);
-  end else begin : g_plain
-    assign re_wide = $signed({result_re[W-1], result_re});
-    assign im_wide = $signed({result_im[W-1], result_im});
-  end
+  assign re_wide = $signed({result_re[W-1], result_re});
+  assign im_wide = $signed({result_im[W-1], result_im});
 
   function automatic logic [11:0] saturate(input logic signed [W:0] value);
     if (value > $signed((W+1)'(2047))) begin

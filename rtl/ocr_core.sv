@@ -205,8 +205,9 @@ module ocr_core
   logic [W-1:0]     engine_re;
   logic [W-1:0]     engine_im;
 
+  // A sample enters the rail at its LSB, so the bits above it are headroom.
   function automatic logic [W-1:0] to_rail(input logic [11:0] value);
-    return W'($signed(value)) << (W - 12);
+    return W'($signed(value));
   endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -15,14 +15,14 @@ module output_clamp_monitor
   output logic             clamped
 );
 
-  // the framer's kept samples, rounded to 12 bits
+  // the framer's kept samples, before the clamp to 12 bits
   logic kept;
   logic signed [W:0] re_wide;
   logic signed [W:0] im_wide;
 
   assign kept = result_valid && result_tag[1:0] == KIND_T3 && result_index[0];
-  assign re_wide = ($signed({result_re[W-1], result_re}) + $signed((W+1)'(2 ** (W - 13)))) >>> (W - 12);
-  assign im_wide = ($signed({result_im[W-1], result_im}) + $signed((W+1)'(2 ** (W - 13)))) >>> (W - 12);
+  assign re_wide = $signed({result_re[W-1], result_re});
+  assign im_wide = $signed({result_im[W-1], result_im});
 
   function automatic logic sample_clamps(input logic signed [W:0] value);
     return (value > $signed((W+1)'(2047))) || (value < -$signed((W+1)'(2048)));
