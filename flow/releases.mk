@@ -10,7 +10,10 @@
 # Each release is built at the thread count that built it, since the layout repeats exactly only
 # at a fixed count. The lock check of such a run compares the old commit with today's locked files.
 # Those held the testbench from release 1.1 until release 2.0 and hold only the limits now, so the
-# lock check of release 1.0 and 1.1 judges other files than it did at their release.
+# lock check of release 1.0 and 1.1 judges other files than it did at their release. The limits of
+# a level added since a release (maewo_ocr14's, for every release up to 3.0) are copied into its
+# clone from this checkout, so that the lock check compares every release's own limits of
+# maewo_ocr and the rest of its verdict stands as at its release. The copies are printed.
 
 RELEASE_DIR ?= ..
 RELEASE_BUILD ?= /var/cache/maewo/releases
@@ -32,6 +35,11 @@ release-1.0 release-1.1 release-2.0 release-3.0: release-%:
 	rm -rf $(RELEASE_DIR)/maewo_ocr-$* $(RELEASE_BUILD)/$*
 	git clone -q --no-checkout $(CURDIR) $(RELEASE_DIR)/maewo_ocr-$*
 	git -C $(RELEASE_DIR)/maewo_ocr-$* checkout -q $(RELEASE_COMMIT_$*)
+	@for file in $(wildcard signoff/*.limits.toml); do \
+	  git -C $(RELEASE_DIR)/maewo_ocr-$* cat-file -e HEAD:$$file 2> /dev/null && continue; \
+	  cp $$file $(RELEASE_DIR)/maewo_ocr-$*/$$file; \
+	  echo "release $*: $$file is not in the release commit, copied from this checkout for the lock check"; \
+	done
 	mkdir -p $(RELEASE_BUILD)/$*
 	ln -s $(RELEASE_BUILD)/$* $(RELEASE_DIR)/maewo_ocr-$*/build
 	$(MAKE) -C $(RELEASE_DIR)/maewo_ocr-$* $(RELEASE_TARGET_$*) THREADS=$(RELEASE_THREADS_$*)
