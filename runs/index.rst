@@ -41,6 +41,7 @@ run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) ho
 32    record run of 3.0 (ae)       44744a4     +0.247     0         +0.061    798       4 tracks   0      1602.7 sq.  `32 <32-record-3-0.rst>`_
 33    release run of 3.0 (af)      5e44887     +0.247     0         +0.061    798       4 tracks   0      1602.7 sq.  `33 <33-release-3-0.rst>`_
 34    3.0 self-test power (ag)     c918e97     n/a        n/a       n/a       n/a       n/a        n/a    1602.7 sq.  `34 <34-selftest-power-corrected.rst>`_
+35    maewo_ocr14 first pass (ah)  4f1f5c9     +0.265     0         +0.050    n/a       10 tracks  1 (ai) 1693.4 sq.  `35 <35-maewo-ocr14-first-pass.rst>`_
 ===== ============================ =========== ========== ========= ========= ========= ========== ====== =========== ========
 
 (a) core_clk with ideal clocks. The DDR port groups are not judged before the tree.
@@ -109,3 +110,6 @@ run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) ho
     of run 32 to the byte and its 18 figures equal.
 (ag) the power check over the self-test's window with history_ram's accesses counted from their
     energies: 35.53 mW, IR drop 0.20%.
+(ah) maewo_ocr14, the derivative with 14-bit rails: the whole flow and ``signoff run`` with every
+    check, SIGNOFF FAIL with 24 checks passed; three bench runs hold 12-bit expectations.
+(ai) the sign-off's DRC: one Metal2 coverage window (M2Fil.h); the router reported none.
