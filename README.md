@@ -178,7 +178,13 @@ release-2.0` and `make release-3.0` clone the release commit beside this checkou
 release target at the thread count that built it, `make signoff-release` for 1.0, 2.0 and 3.0 and
 `make eco-signoff-release` for 1.1, which rebuilds 1.0 first. `make release-2.0` gave SIGNOFF PASS with
 the final DEF of run 24 to the byte (run 26). The locked files now hold only the limits, so the
-lock check of 1.0 and 1.1 judges other files than it did at their release.
+lock check of 1.0 and 1.1 judges other files than it did at their release. Today the lock also
+holds the limits of maewo_ocr14, which no release commit has. The release target copies every
+limits file of this checkout that the release commit lacks into the clone, and prints each copy,
+so the lock check of any release compares maewo_ocr's limits of that release with today's lock and
+finds the derivative's file equal. Every other check gives the release's own verdict. At commit
+5e44887 the lock check passes with the copy and fails without it (the other checks of a whole
+release run have not been rerun since the copy was added).
 
 ## Release 1.1: the ECO
 
@@ -256,13 +262,45 @@ Power on the workload run is 76.25 mW at the typical corner. Hold repair uses 85
 routed layout on, before the ECO ([runs/06-closure.rst](runs/06-closure.rst)). The pin list and
 the lane table of the release layout are kept in `doc/`.
 
+## maewo_ocr14: the derivative with 14-bit rails (not signed off)
+
+`maewo_ocr14` is a second level beside `maewo_ocr`, sold as its own part, with the transform
+engine's rails at 14 bits instead of 12, which gives the forward transform about 12 dB more
+headroom above the ADC's full scale. The function, pins, pads, SRAMs, clocks, modes and targets
+are those of release 3.0. Both levels build from the same sources: the level's design
+description (`designs/maewo_ocr14.json`) defines `OCR_RAIL_WIDTH=14`, which the package reads
+as RAIL_WIDTH, and `OCR_LEVEL_14`, which names the top module `maewo_ocr14`. The ID register
+reads 0x4F4E on this level. `make LEVEL=maewo_ocr14 final` builds it in `build/flow14`, and
+`make LEVEL=maewo_ocr14 bench` runs the testbench at 14 bits in `build/bench14`.
+
+<img src="runs/35-final.png" width="300" alt="final layout of maewo_ocr14, run 35">
+
+Its first full pass is run 35 (sources of commit 4f1f5c9,
+[runs/35-maewo-ocr14-first-pass.rst](runs/35-maewo-ocr14-first-pass.rst)): 45,183 cells at
+synthesis, a square core of 1693.44 um (448 rows, 2.868 mm2) in a die of 2419.20 um (5.853 mm2)
+at 55.6% starting utilization, sign-off setup +0.265 ns and hold +0.050 ns over both modes and
+all corners, 70.20 mW by the sign-off command, and LVS and equivalence passed. The sign-off
+ended SIGNOFF FAIL with 24 checks passed. Open, each in `tb/pending` under `maewo_ocr14`:
+
+- three testbench runs (bypass, spi, saturation) that still hold maewo_ocr's 12-bit
+  expectations, so coverage and mutants of this level did not run either;
+- one Metal2 coverage window of the DRC deck (M2Fil.h) over the north-east corner;
+- the figures file has no row for this level yet.
+
+Also open, and not yet started: the derivative's plan in the specification (the saturation table
+at 14 bits by the model, each macro's word layout, multiplier timing, floorplan, power and IR
+estimates) and its review in the design review table; new testbench runs at the new levels; the
+project's scan shift, reset, lane table, clock report and utilization scripts on this layout;
+CI's checks of this level (CI runs maewo_ocr only). The RTL of maewo_ocr14 is not frozen.
+
 ## What is signed off and what is open
 
 The sign-off command (`signoff`, installed on the build machine) is the project's sign-off, and
 only its SIGNOFF PASS counts. Releases 1.0 and 1.1 passed their release runs with nothing open.
 Release 2.0 passed its release run 24 and release 3.0 its release run 33, each with nothing
 open. Open items go in `tb/pending`, the one list of open items that the sign-off command reads
-(it refuses a second list in `signoff/pending`). It lists none.
+(it refuses a second list in `signoff/pending`). It lists nothing for maewo_ocr; its rows are
+the misses of maewo_ocr14's first pass.
 
 Weaknesses of release 3.0, none of which a check of its sign-off fails:
 
