@@ -103,9 +103,11 @@ print("front fill: %.3f mm2 of free area, %.1f s" % (front_region.area() * dbu *
 # the wires. The small squares stand as close as the rules allow, so that the routed core reaches
 # the 25% that every 800 um window needs. The cover of the large ones follows each layer's own
 # density, to bring it near 48% of the die and keep it under the 60% limit. Fill keeps 0.5 um
-# from drawn metal, and squares 0.5 um from each other.
+# from drawn metal, and squares 0.5 um from each other. In maewo_ocr14's logic the Metal2 wires
+# stand so close that squares of 1.2 um left an 800 um window at 24.5%, so squares of 0.7 um
+# follow them, which bring it to 26.4%.
 target = 0.48
-pitches = (5.0, 2.5, 1.7)
+pitches = (5.0, 2.5, 1.7, 1.2)
 for name, number in (("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)):
     metal = drawn(number, 0)
     present = density(metal)

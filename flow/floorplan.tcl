@@ -291,7 +291,16 @@ lassign [put_macro reorder_ram [expr {$cx1 - $launch_column - $width}] [expr {$s
 
 # power_ram alone at the west end of the lower band, pins north toward the canceller
 set height [lindex [macro_size [find_macro power_ram]] 1]
-put_macro power_ram $cx0 [expr {$lower_band_centre - $height / 2}] MX
+lassign [put_macro power_ram $cx0 [expr {$lower_band_centre - $height / 2}] MX] - power_y power_width power_height
+
+# The wires between coef_ram's pins and the canceller turn north past power_ram's east end, where
+# maewo_ocr14's global route overflowed with the cells packed up to the halo. Half density there
+# leaves them room. maewo_ocr keeps the floorplan of its release.
+if {$top ne "maewo_ocr"} {
+  set power_east [expr {$cx0 + $power_width + $side_halo}]
+  create_blockage -region [list $power_east [expr {$cy0 + $south_height + $pin_halo + $channel}] \
+    [expr {$power_east + $channel}] [expr {$power_y + $power_height + $pin_halo}]] -max_density 50
+}
 
 # The spine gap carries the signals between the bands and holds no cells.
 create_blockage -region [list [expr {$cx0 + $west_width}] $spine_bottom $east_start [expr {$spine + $west_height}]]
