@@ -90,9 +90,10 @@ module ocr_model_check;
       if (error < 0) error = -error;
       if (error > worst) worst = error;
     end
-    // guard bits below the 12-bit sample shrink the rounding error: 8 LSB at W = 12, 2 LSB from W = 14
+    // The sample enters the engine at its LSB, so a wider rail adds headroom but no guard bits,
+    // and the rounding error of the transform pair is the same at every W.
     $display("bypass: %0d samples, largest difference to the input %0d LSB", model.outputs_ready(), worst);
-    if (worst > ((W >= 14) ? 2 : 8 >> (W - 12))) begin
+    if (worst > 8) begin
       fail($sformatf("bypass differs from the input by %0d LSB", worst));
     end
   endtask
@@ -172,11 +173,32 @@ module ocr_model_check;
     end
   endtask
 
-  // Saturation levels of the forward transform, per rail against the 12-bit full scale of 2048:
-  // rms of band-limited noise in both channels, and amplitude of a single carrier. The bad-input
-  // target gives other values, and these checks must then fail.
-  real noise_level_dbfs = -18.0;
-  real carrier_level_dbfs = -24.1;
+  // Saturation levels per rail against the ADC's full scale of 2048: the rms of band-limited noise
+  // in both channels, and the amplitude of a single carrier. Noise is limited by whichever clamps it
+  // first, the ADC's 12-bit clip or the forward transform, and the stated level names which. The
+  // bad-input target states other levels, and these checks must then fail.
+  real noise_level_dbfs;
+  real carrier_level_dbfs;
+  bit noise_limited_by_adc;
+
+  function automatic bit stated_levels();
+    case (W)
+      12: begin
+        noise_level_dbfs = -18.0;
+        noise_limited_by_adc = 1'b0;
+        carrier_level_dbfs = -24.1;
+      end
+      14: begin
+        noise_level_dbfs = -13.0;
+        noise_limited_by_adc = 1'b1;
+        carrier_level_dbfs = -12.0;
+      end
+      default: begin
+        return 1'b0;
+      end
+    endcase
+    return 1'b1;
+  endfunction
 
   localparam int LEVEL_TRANSFORMS = 2000;
   localparam real NOISE_MARGIN_DB = 1.0;
@@ -187,85 +209,137 @@ module ocr_model_check;
     return $pow(10.0, dbfs / 20.0);
   endfunction
 
-  // forward transforms of 256-sample blocks advancing by 128, as T1 takes them; the count of
-  // transforms in which the model clamped a value
-  function automatic int clamped_transforms(ocr_model model, int samples_re[$], int samples_im[$], output longint values);
-    cplx_t frame[256];
-    cplx_t result[256];
-    int count;
-    longint clamps_before;
-    count = 0;
-    values = 0;
-    for (int start = 0; start + 256 <= samples_re.size(); start += 128) begin
-      for (int i = 0; i < 256; i++) begin
-        frame[i] = widen(samples_re[start + i], samples_im[start + i]);
-      end
-      clamps_before = model.engine_clamps;
-      model.transform(frame, 1'b0, result);
-      if (model.engine_clamps != clamps_before) begin
-        count++;
-      end
-      values += model.engine_clamps - clamps_before;
-    end
-    return count;
-  endfunction
-
-  // Band-limited noise over both default channels, 6 MHz each (75% of the band): no value may clamp
-  // in 2000 transforms at 1 dB below the stated level, and some must clamp at 1 dB above it.
-  task automatic check_noise_level(ocr_model model);
+  // Band-limited noise over both default channels, 6 MHz each (75% of the band), rounded but not
+  // yet clipped, for the given number of transforms
+  task automatic make_noise(real rms, int transforms, ref int raw_re[$], ref int raw_im[$]);
     channel_source lower;
     channel_source upper;
-    int samples_re[$];
-    int samples_im[$];
     real re;
     real im;
     real part_re;
     real part_im;
-    real rms;
-    int transforms;
-    longint values;
-
-    // a seed of its own, so that the other checks do not move the noise
-    void'($urandom(NOISE_SEED));
-    for (int side = -1; side <= 1; side += 2) begin
-      rms = 2048.0 * full_scale_fraction(noise_level_dbfs + side * NOISE_MARGIN_DB);
-      lower = new(-3.0 / 16.0, 3.0 / 16.0, rms / $sqrt(2.0));
-      upper = new(3.0 / 16.0, 3.0 / 16.0, rms / $sqrt(2.0));
-      samples_re.delete();
-      samples_im.delete();
-      for (int i = 0; i < 128 * (LEVEL_TRANSFORMS + 1) + 64; i++) begin
-        lower.next(re, im);
-        upper.next(part_re, part_im);
-        if (i >= 64) begin
-          samples_re.push_back(saturate12(round_to_int(re + part_re)));
-          samples_im.push_back(saturate12(round_to_int(im + part_im)));
-        end
-      end
-      transforms = clamped_transforms(model, samples_re, samples_im, values);
-      $display("noise level: %.1f dBFS rms per rail (%.0f LSB), %0d of %0d forward transforms clamp a value, %0d values in all",
-               noise_level_dbfs + side * NOISE_MARGIN_DB, rms, transforms, LEVEL_TRANSFORMS, values);
-      if (side < 0 && transforms != 0) begin
-        fail($sformatf("noise %.1f dB below the stated %.1f dBFS already saturates the forward transform",
-                       NOISE_MARGIN_DB, noise_level_dbfs));
-      end
-      if (side > 0 && transforms == 0) begin
-        fail($sformatf("noise %.1f dB above the stated %.1f dBFS does not saturate the forward transform",
-                       NOISE_MARGIN_DB, noise_level_dbfs));
+    lower = new(-3.0 / 16.0, 3.0 / 16.0, rms / $sqrt(2.0));
+    upper = new(3.0 / 16.0, 3.0 / 16.0, rms / $sqrt(2.0));
+    raw_re.delete();
+    raw_im.delete();
+    for (int i = 0; i < 128 * (transforms + 1) + 64; i++) begin
+      lower.next(re, im);
+      upper.next(part_re, part_im);
+      if (i >= 64) begin
+        raw_re.push_back(round_to_int(re + part_re));
+        raw_im.push_back(round_to_int(im + part_im));
       end
     end
   endtask
 
-  // A carrier on a bin centre: below the stated level no bin and phase clamps; above it, a carrier
-  // whose bin value falls on the real rail (phase 0) clamps in every bin tried.
-  task automatic check_carrier_level(ocr_model model);
-    int carrier_bins[8] = '{0, 1, 20, 64, 95, 128, 181, 255};
+  // Forward transforms of 256-sample windows advancing by 128, as T1 takes them, after a clip of
+  // every sample to the given width (12 for the ADC). Counts the windows that hold a clipped sample
+  // and the transforms in which the model clamped a value.
+  function automatic void count_clamps(ocr_model model, ref int raw_re[$], ref int raw_im[$], input int width,
+                                       output int clipped, output int clamped, output longint values);
+    cplx_t frame[256];
+    cplx_t result[256];
+    longint clamps_before;
+    bit window_clipped;
+    clipped = 0;
+    clamped = 0;
+    values = 0;
+    for (int start = 0; start + 256 <= raw_re.size(); start += 128) begin
+      window_clipped = 1'b0;
+      for (int i = 0; i < 256; i++) begin
+        frame[i] = widen(int'(sat(raw_re[start + i], width)), int'(sat(raw_im[start + i], width)));
+        if (frame[i].re != raw_re[start + i] || frame[i].im != raw_im[start + i]) begin
+          window_clipped = 1'b1;
+        end
+      end
+      if (window_clipped) begin
+        clipped++;
+      end
+      clamps_before = model.engine_clamps;
+      model.transform(frame, 1'b0, result);
+      if (model.engine_clamps != clamps_before) begin
+        clamped++;
+      end
+      values += model.engine_clamps - clamps_before;
+    end
+  endfunction
+
+  // No sample may clip and no value may clamp in 2000 transforms at 1 dB below the stated level.
+  // At 1 dB above it, the stated limit must clamp in some transform and the other in none.
+  task automatic check_noise_level(ocr_model model);
+    int raw_re[$];
+    int raw_im[$];
+    real level;
+    real rms;
+    int clipped;
+    int clamped;
+    int limiting;
+    int other;
+    longint values;
+    string limit_name;
+    string other_name;
+
+    limit_name = noise_limited_by_adc ? "clip at the ADC" : "saturate the forward transform";
+    other_name = noise_limited_by_adc ? "saturates the forward transform" : "clips at the ADC";
+
+    // a seed of its own, so that the other checks do not move the noise
+    void'($urandom(NOISE_SEED));
+    for (int side = -1; side <= 1; side += 2) begin
+      level = noise_level_dbfs + side * NOISE_MARGIN_DB;
+      rms = 2048.0 * full_scale_fraction(level);
+      make_noise(rms, LEVEL_TRANSFORMS, raw_re, raw_im);
+      count_clamps(model, raw_re, raw_im, 12, clipped, clamped, values);
+      $display("noise level: %.1f dBFS rms per rail (%.0f LSB), %0d of %0d forward transforms clamp a value, %0d values in all, %0d hold an ADC-clipped sample",
+               level, rms, clamped, LEVEL_TRANSFORMS, values, clipped);
+      limiting = noise_limited_by_adc ? clipped : clamped;
+      other = noise_limited_by_adc ? clamped : clipped;
+      if (side < 0 && (clipped != 0 || clamped != 0)) begin
+        fail($sformatf("noise %.1f dB below the stated %.1f dBFS already clips at the ADC or saturates the forward transform",
+                       NOISE_MARGIN_DB, noise_level_dbfs));
+      end
+      if (side > 0 && limiting == 0) begin
+        fail($sformatf("noise %.1f dB above the stated %.1f dBFS does not %s",
+                       NOISE_MARGIN_DB, noise_level_dbfs, limit_name));
+      end
+      if (side > 0 && other != 0) begin
+        fail($sformatf("noise %.1f dB above the stated %.1f dBFS %s too, so the stated limit is not the first",
+                       NOISE_MARGIN_DB, noise_level_dbfs, other_name));
+      end
+    end
+  endtask
+
+  // 256 samples of a carrier at a frequency in bins and a start phase in cycles, rounded
+  function automatic void carrier_samples(real frequency, real phase, real amplitude, ref int samples_re[$],
+                                          ref int samples_im[$]);
+    real angle;
+    samples_re.delete();
+    samples_im.delete();
+    for (int t = 0; t < 256; t++) begin
+      angle = 2.0 * PI * (frequency * real'(t) / 256.0 + phase);
+      samples_re.push_back(round_to_int(amplitude * $cos(angle)));
+      samples_im.push_back(round_to_int(amplitude * $sin(angle)));
+    end
+  endfunction
+
+  function automatic bit carrier_clamps(ocr_model model, real frequency, real phase, real amplitude);
     int samples_re[$];
     int samples_im[$];
+    int clipped;
+    int clamped;
+    longint values;
+    carrier_samples(frequency, phase, amplitude, samples_re, samples_im);
+    count_clamps(model, samples_re, samples_im, 12, clipped, clamped, values);
+    return clamped != 0;
+  endfunction
+
+  // A carrier on a bin centre: below the stated level no bin and phase clamps; above it, a carrier
+  // whose bin value falls on the real rail (phase 0) clamps in every bin tried.
+  int carrier_bins[8] = '{0, 1, 20, 64, 95, 128, 181, 255};
+
+  task automatic check_carrier_level(ocr_model model);
     real amplitude;
-    real angle;
     int quiet;
     int clamping;
-    longint values;
     for (int side = -1; side <= 1; side += 2) begin
       amplitude = 2048.0 * full_scale_fraction(carrier_level_dbfs + side * CARRIER_MARGIN_DB);
       quiet = 0;
@@ -275,17 +349,10 @@ module ocr_model_check;
           if (side > 0 && phase > 0) begin
             break;
           end
-          samples_re.delete();
-          samples_im.delete();
-          for (int t = 0; t < 256; t++) begin
-            angle = 2.0 * PI * (real'(carrier_bins[b] * t) / 256.0 + real'(phase) / 32.0);
-            samples_re.push_back(saturate12(round_to_int(amplitude * $cos(angle))));
-            samples_im.push_back(saturate12(round_to_int(amplitude * $sin(angle))));
-          end
-          if (clamped_transforms(model, samples_re, samples_im, values) == 0) begin
-            quiet++;
-          end else begin
+          if (carrier_clamps(model, real'(carrier_bins[b]), real'(phase) / 32.0, amplitude)) begin
             clamping++;
+          end else begin
+            quiet++;
           end
         end
       end
@@ -302,22 +369,119 @@ module ocr_model_check;
     end
   endtask
 
+  // Smallest amplitude at which a carrier clamps, to 0.01 LSB, or 0 if none up to the ADC's full scale
+  function automatic real carrier_threshold(ocr_model model, real frequency, real phase);
+    real low;
+    real high;
+    real middle;
+    low = 1.0;
+    high = 2047.0;
+    if (!carrier_clamps(model, frequency, phase, high)) begin
+      return 0.0;
+    end
+    while (high - low > 0.01) begin
+      middle = (low + high) / 2.0;
+      if (carrier_clamps(model, frequency, phase, middle)) begin
+        high = middle;
+      end else begin
+        low = middle;
+      end
+    end
+    return high;
+  endfunction
+
+  function automatic real dbfs_of(real amplitude);
+    return 20.0 * $log10(amplitude / 2048.0);
+  endfunction
+
+  // Clamp rates of noise over a range of levels, at the ADC, in the transform behind it, and in
+  // the transform fed with samples clipped to W bits instead, as if the converter had the rail's
+  // width. Then the carrier's clamp thresholds on a bin centre and half a bin off.
+  task automatic print_level_table(ocr_model model);
+    real from_dbfs;
+    real to_dbfs;
+    real step_db;
+    int transforms;
+    int raw_re[$];
+    int raw_im[$];
+    real rms;
+    int clipped;
+    int clamped;
+    int unclipped_clipped;
+    int unclipped_clamped;
+    longint values;
+    int index;
+    real threshold;
+    real worst;
+    real best;
+
+    from_dbfs = -20.0;
+    to_dbfs = -2.0;
+    step_db = 1.0;
+    transforms = 20000;
+    void'($value$plusargs("table_from=%f", from_dbfs));
+    void'($value$plusargs("table_to=%f", to_dbfs));
+    void'($value$plusargs("table_step=%f", step_db));
+    void'($value$plusargs("table_transforms=%d", transforms));
+
+    index = 0;
+    for (real level = from_dbfs; level <= to_dbfs + 1e-6; level += step_db) begin
+      void'($urandom(NOISE_SEED + index));
+      index++;
+      rms = 2048.0 * full_scale_fraction(level);
+      make_noise(rms, transforms, raw_re, raw_im);
+      count_clamps(model, raw_re, raw_im, 12, clipped, clamped, values);
+      count_clamps(model, raw_re, raw_im, W, unclipped_clipped, unclipped_clamped, values);
+      $display("table noise %6.1f dBFS %5.0f LSB rms: of %0d transforms, %0d hold an ADC-clipped sample, %0d clamp behind the ADC, %0d clamp on samples clipped to %0d bits",
+               level, rms, transforms, clipped, clamped, unclipped_clamped, W);
+    end
+
+    for (int offset = 0; offset < 2; offset++) begin
+      worst = 1.0e9;
+      best = 0.0;
+      foreach (carrier_bins[b]) begin
+        for (int phase = 0; phase < 32; phase++) begin
+          threshold = carrier_threshold(model, real'(carrier_bins[b]) + 0.5 * real'(offset), real'(phase) / 32.0);
+          if (threshold == 0.0) begin
+            threshold = 2048.0;
+          end
+          if (threshold < worst) worst = threshold;
+          if (threshold > best) best = threshold;
+        end
+      end
+      $display("table carrier %s: clamps from %.2f LSB (%.2f dBFS) at the worst phase, %.2f LSB (%.2f dBFS) at the best, over %0d bins and 32 phases",
+               offset ? "half a bin off" : "on a bin centre", worst, dbfs_of(worst), best, dbfs_of(best), $size(carrier_bins));
+    end
+  endtask
+
   initial begin
     ocr_model model;
-    void'($value$plusargs("noise_dbfs=%f", noise_level_dbfs));
-    void'($value$plusargs("carrier_dbfs=%f", carrier_level_dbfs));
     model = new(default_params());
-    // about 1/27 of the rail, so no bin saturates
-    check_transform(model, 1'b0, 8, 300.0 * real'(longint'(1) <<< W) / 16384.0);
-    check_transform(model, 1'b1, 8, 300.0 * real'(longint'(1) <<< W) / 16384.0);
-    check_bypass();
-    check_learning();
-    check_noise_level(model);
-    check_carrier_level(model);
-    if (failures == 0) begin
-      $display("MODEL PASS");
+    if (!stated_levels()) begin
+      fail($sformatf("no stated noise and carrier levels for W = %0d", W));
+    end else if ($test$plusargs("level_table")) begin
+      // the clamp rates over a range of levels, instead of the checks
+      print_level_table(model);
     end else begin
+      void'($value$plusargs("noise_dbfs=%f", noise_level_dbfs));
+      void'($value$plusargs("carrier_dbfs=%f", carrier_level_dbfs));
+
+      // about 1/27 of the rail, so no bin saturates
+      check_transform(model, 1'b0, 8, 300.0 * real'(longint'(1) <<< W) / 16384.0);
+      check_transform(model, 1'b1, 8, 300.0 * real'(longint'(1) <<< W) / 16384.0);
+      check_bypass();
+      check_learning();
+      check_noise_level(model);
+      check_carrier_level(model);
+    end
+
+    // The table run ends with a line of its own, so that it never reads as a passed check.
+    if (failures != 0) begin
       $display("MODEL FAIL: %0d checks failed", failures);
+    end else if ($test$plusargs("level_table")) begin
+      $display("MODEL TABLE DONE (W = %0d)", W);
+    end else begin
+      $display("MODEL PASS");
     end
     $finish;
   end

@@ -95,7 +95,8 @@ package ocr_model_pkg;
                                                   REG_GAIN0, REG_DELAY0, REG_FIRST_BIN1, REG_LAST_BIN1, REG_STEP1,
                                                   REG_GAIN1, REG_DELAY1};
 
-  localparam logic [15:0] CHIP_ID = 16'h4F43;
+  // ID of each part, maewo_ocr at 12-bit rails and maewo_ocr14 at 14
+  localparam logic [15:0] CHIP_ID = (W == 14) ? 16'h4F4E : 16'h4F43;
   localparam logic [15:0] MBIST_START = 16'h0001;
 
   typedef enum int {
