@@ -7,6 +7,10 @@ output with dac_clk on the east edge, core_clk, reset and SPI on the north edge 
 pins on the south edge. A host sets the chip up through 26 registers over SPI. The design behind
 the pins is described in the Maewo-OCR specification.
 
+Both parts, maewo_ocr and maewo_ocr14, have the pins, registers and timing given here. They
+differ only in the value of ID and in what sets the saturation bits of STATUS, as the sections
+Registers and Saturation bits state.
+
 
 Ports
 =====
@@ -226,9 +230,9 @@ values, and only rst_n resets the register file.
    * - 0x00
      - ID
      - RO
-     - 15:0 = 0x4F43
-     - 0x4F43
-     - chip identity
+     - 15:0
+     - 0x4F43 on maewo_ocr, 0x4F4E on maewo_ocr14
+     - chip identity, fixed
    * - 0x01
      - CONTROL
      - RW
@@ -401,6 +405,7 @@ STATUS bits in detail:
 * CANCEL_SAT is set when the canceller clamps an error, a gained output, a coefficient update
   or a product of the delay ramp.
 * OUT_SAT is set when a kept sample of the inverse output is clamped to the 12 bits of the DAC.
+  Only maewo_ocr14 can set it.
 
 Neither FIFO event is recorded while the fence is up or the clearing pass runs, because the
 FIFOs fill and run dry on purpose then.
@@ -464,11 +469,17 @@ which comes at cycle S = 777 at the earliest and at cycle 920 at the line rate.
      - 537 to 791
 
 A transform can clamp in any of its stages, so each engine window spans the first butterfly
-cycle of stage 0 to the last of stage 7. With the design's rail width of 12 bits the inverse
-output already fits the DAC, so OUT_SAT is never set. It can be set only in a build with a
-wider rail. Every bit is set by cycle 1,056 of the block in which the clamping transform
-started, so a read of STATUS sees every clamp of the blocks that started 1,056 or more cycles
-before it.
+cycle of stage 0 to the last of stage 7. The windows are the same on both parts. On maewo_ocr,
+with 12-bit rails, the inverse output already fits the DAC, so OUT_SAT is never set. On
+maewo_ocr14, with 14-bit rails, the inverse output is clamped to 12 bits on its way to the DAC,
+and OUT_SAT is set whenever that clamp changes a kept sample. Every bit is set by cycle 1,056 of
+the block in which the clamping transform started, so a read of STATUS sees every clamp of the
+blocks that started 1,056 or more cycles before it.
+
+The input levels at which the engine's bits are set differ between the parts, and the Maewo-OCR
+specification gives them in sections Signal level and Derivative maewo_ocr14. On maewo_ocr14
+noise clips in the ADC well before the transform clamps it. The chip records no ADC clip in any
+bit, so there RX_SAT does not tell of noise that the ADC clips.
 
 If a clamp sets a bit at the clock edge at which a write of 1 to that bit takes effect, the
 bit stays 1. A clamp is not recorded if DP_IN_RESET is 1 in the cycle before the edge at

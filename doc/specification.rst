@@ -6,7 +6,8 @@ Maewo-OCR is the repeater processor of a two-channel on-channel TV translator. I
 16 MS/s complex band from a 12-bit ADC, removes the feedback from the transmit antenna into
 the receive antenna bin by bin in the frequency domain, and sends the band on to a DAC. The
 chip is one flat level, ``maewo_ocr``, in IHP SG13G2 with its pad ring, about 35,000 cells
-and nine SRAMs, and its core runs at 115 MHz.
+and nine SRAMs, and its core runs at 115 MHz. A second part, ``maewo_ocr14``, is built from the
+same RTL with 14-bit transform rails (section Derivative maewo_ocr14).
 
 Cancellation is by overlap-save. Every 128 new samples are transformed together with the
 previous 128. Alongside, the chip transforms a reference block of 256 samples that it sent
@@ -231,9 +232,10 @@ Units and pipeline
 The engine word length is RAIL_WIDTH (W) bits per rail, and every unit takes any width from 12
 to 16 bits. Trial synthesis of the whole chip gave 34,710 cells at W = 12 and 41,080 at W = 14
 (run record 01), so the design uses W = 12, the width nearest the planned 32,000 cells. No width
-in the range reaches 32,000. Throughput does not depend on W. The engine has exactly three
-complex multipliers, one after each of the first three stage pairs. Its 128- and 64-word delay
-lines are in SRAM (delay128_ram and delay64_ram), and the 32- to 1-word lines are in registers.
+in the range reaches 32,000. The derivative maewo_ocr14 uses W = 14 for its headroom. Throughput
+does not depend on W. The engine has exactly three complex multipliers, one after each of the
+first three stage pairs. Its 128- and 64-word delay lines are in SRAM (delay128_ram and
+delay64_ram), and the 32- to 1-word lines are in registers.
 
 The engine shifts every cycle, with invalid samples between transforms, because a single-path
 delay-feedback pipeline only empties while it is fed. A first marker travels with the first
@@ -565,7 +567,8 @@ W = 12, full scale positive minus full scale negative), which rounds up to 2^(W-
 unscaled stages, BF2I in a forward transform and BF2II in an inverse one, therefore clamp
 first. A canceller bin in bypass or outside both channels runs with Wc = 0, a gain of 1 or 0
 and no ramp, so it never clamps. With W = 12 the inverse output has 12 bits already, so the
-framer never clamps, the output monitor is not built and OUT_SAT stays 0.
+framer never clamps, the output monitor is not built and OUT_SAT stays 0. On maewo_ocr14 the
+monitor is built and OUT_SAT is live (section Derivative maewo_ocr14, Output path).
 
 The engine's monitor sorts the flags of the eight butterfly and three twiddle stages by kind
 and ORs them into one registered three-bit vector (``u_engine.u_clamp_monitor.clamp_kind``).
@@ -648,7 +651,8 @@ input register holds it in cycle s + 4.
      - canceller, then reorder_ram (Y of block n, address k)
 
 The samples in rx_block_ram, out_half_ram and history_ram are 12-bit pairs
-({8'b0, I[11:0], Q[11:0]}), and both T1 and T2 scale them into the engine as ``x << (W-12)``.
+({8'b0, I[11:0], Q[11:0]}), and both T1 and T2 take them into the engine sign-extended to W bits
+(section Input and output scaling).
 The inverse of block n runs in the next block because Y(n) is complete only at about cycle
 516 + L + C + 255, too late for the slot at 256.
 
@@ -1653,6 +1657,420 @@ register and the tester watches only scan_out. Every exception has its reason wr
 it.
 
 
+Derivative maewo_ocr14
+======================
+
+maewo_ocr14 is a second part built from the same RTL with 14-bit transform rails. Its design
+description defines OCR_RAIL_WIDTH as 14, which the package takes as RAIL_WIDTH, and
+OCR_LEVEL_14, which gives the top module the name ``maewo_ocr14``. The function, pins, pads and
+registers are those of release 3.0, and so are the nine SRAMs at their sizes, core_clk at
+115 MHz (8.695 ns), the modes func and shift and every target, block time and latency among
+them. What changes is the rail width, the outline that the larger netlist needs at 56%, and what
+the wider words need on the way. Everything else in this specification holds for both parts, with
+W = 14 wherever it says W. The ID register reads 0x4F4E on maewo_ocr14 and 0x4F43 on maewo_ocr.
+
+The figures of the layout below come from the first full pass of maewo_ocr14 (run record 35).
+That pass is not a release, and the level's RTL is not frozen.
+
+Headroom at 14 bits
+-------------------
+
+The ADC sample enters the engine at its least significant bit (section Input and output
+scaling), so the two added bits are headroom above the ADC's full scale. Every word inside the
+transform can grow four times larger (12 dB) before ``sat_W`` clamps it, and the rounding error
+stays that of W = 12. The ADC has not grown, though. It clips every sample to -2048 to 2047, and
+at 14 bits that clip comes before the transform's for noise.
+
+We count clamps as in section Signal level, with band-limited noise in both default channels and
+20,000 forward transforms at each level. The model check that ``make LEVEL=maewo_ocr14
+model-check`` builds prints this table when it runs with ``+level_table``
+(``build/bench14/model/Vocr_model_check +level_table``, about 75 s). The last column feeds the
+transform with samples clipped to 14 bits instead of 12, as if the converter had the rail's
+width, which shows where the transform alone would limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 24 23 23
+
+   * - Noise, rms per rail
+     - LSB rms
+     - Transforms whose input holds an ADC-clipped sample
+     - Transforms with a clamped value, behind the ADC
+     - Transforms with a clamped value, 14-bit samples
+   * - -14 dBFS
+     - 409
+     - none
+     - none
+     - none
+   * - -13 dBFS
+     - 458
+     - 1 in 5,000
+     - none
+     - none
+   * - -12 dBFS
+     - 514
+     - 1 in 210
+     - none
+     - none
+   * - -11 dBFS
+     - 577
+     - 1 in 15
+     - none
+     - none
+   * - -10 dBFS
+     - 648
+     - 4 in 10
+     - none
+     - none
+   * - -8 dBFS
+     - 815
+     - nearly every one
+     - none
+     - none
+   * - -6 dBFS
+     - 1026
+     - every one
+     - 1 in 4,000
+     - 1 in 2,900
+   * - -5 dBFS
+     - 1152
+     - every one
+     - 1 in 800
+     - 1 in 230
+   * - -4 dBFS
+     - 1292
+     - every one
+     - 1 in 270
+     - 1 in 31
+   * - -2 dBFS
+     - 1627
+     - every one
+     - 1 in 21
+     - 6 in 10
+
+Nothing clipped or clamped from -20 to -15 dBFS, and the rows of -9, -7 and -3 dBFS, left out
+here, lie between their neighbours. With the rule of section Signal level (a clamp rarer than one
+transform in 1,000), band-limited noise in both channels clips at the ADC from about -13 dBFS
+rms per rail (460 LSB rms). The transform behind the ADC clamps nothing up to -7 dBFS, and fed
+with unclipped samples it would limit at about -6 dBFS, 12 dB above the -18 dBFS of the 12-bit
+rails. So for noise the ADC limits, and the usable level rises by 5 dB against maewo_ocr, not by
+12 dB. The same table run at W = 12 gives the table of section Signal level within the spread of
+the noise (-17 dBFS: 1 in 204 against 1 in 180), and no ADC clip below -13 dBFS.
+
+A carrier is different, because its peak is only 3 dB above its rms. The last stage holds 16 A
+as before, and at the worst phase it clamps once 16 A passes 8191. The ADC clips a carrier only
+at 2047.5 LSB of amplitude (0 dBFS). The model gives these thresholds over 8 bins and 32 phases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Carrier, amplitude per rail at which the transform clamps
+     - maewo_ocr14
+     - maewo_ocr
+   * - on a bin centre, worst phase
+     - 511.5 LSB (-12.05 dBFS)
+     - 127.5 LSB (-24.12 dBFS)
+   * - on a bin centre, best phase
+     - 724.8 LSB (-9.02 dBFS)
+     - 181.7 LSB (-21.04 dBFS)
+   * - half a bin off, worst phase
+     - 803.5 LSB (-8.13 dBFS)
+     - 200.5 LSB (-20.19 dBFS)
+   * - half a bin off, best phase
+     - 1124.1 LSB (-5.21 dBFS)
+     - 281.6 LSB (-17.24 dBFS)
+
+A single carrier therefore saturates the transform from -12.0 dBFS of amplitude per rail
+(-15.1 dBFS rms) at the worst phase, 12 dB below the ADC's clip and 12 dB above maewo_ocr. For a
+carrier the transform limits. In rms, a carrier saturates the transform about 2 dB below the
+level at which noise clips at the ADC, where on maewo_ocr the gap to noise was 9 dB. A carrier on
+top of noise leaves less room for both, as before, and this mix was not computed.
+
+The stated levels of maewo_ocr14, which the model check holds, are -13.0 dBFS rms per rail for
+noise, limited by the ADC, and -12.0 dBFS of amplitude per rail for a carrier, limited by the
+transform.
+
+Note that the chip records no ADC clip. A clipped sample reaches it as a full-scale one, and
+RX_SAT and REF_SAT report only the transform's clamps. On maewo_ocr14 RX_SAT therefore tells of
+a carrier above about -12 dBFS, or of noise far into the ADC's clip, and the board must keep noise
+below the ADC's full scale by its own means. The testbench's levels of about -26 dBFS per channel
+stay far below both limits.
+
+The smoothed power word of the canceller is ``(R.re^2 + R.im^2) >> (2W - 17)``, which at 14 bits
+shifts by 11 instead of 7. The same bin in LSB therefore gives a power word 16 times smaller. The
+upper half of P's range (above 32768) needs ``|R|`` of at least 8192, which only a bin near the
+rail's full scale reaches, for example a carrier on a bin centre with 512 to 724 LSB of amplitude
+at a phase near 45 degrees, where both rails carry about 16 A / sqrt(2). The floor of 16 on D
+(section Normalisation) stands for ``|R|`` of 181 LSB at 14 bits against 45 LSB at 12, so the
+step of a bin with a weak reference is smaller on maewo_ocr14 than on maewo_ocr.
+
+Output path
+-----------
+
+The inverse transform ends in a 14-bit word per rail whose least significant bit is the DAC's.
+The framer passes each kept word through ``sat_12`` alone, with no rounding and no shift, and
+writes the 12-bit pair into out_half_ram, where both the playback and the history copy read it.
+The DAC lanes and the transmitted-sample history therefore hold exactly the same clamped value,
+and the reference of a later block sees what was sent. OUT_SAT is set whenever the clamp changes
+a kept sample (section Saturation flags). The output monitor is built only for W above 12, so on
+maewo_ocr14 OUT_SAT is live, and on maewo_ocr it stays 0.
+
+The reference model does the same. Its ``output_sample()`` returns ``sat_12`` of the kept word,
+counts every sample that the clamp changes and marks the block's OUT_SAT flag, and the model's
+history takes the clamped samples.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 14 28
+
+   * - Inverse output word
+     - 14-bit word
+     - DAC sample
+     - OUT_SAT
+     - Lanes, rising then falling edge
+   * - +2047
+     - 0x07FF
+     - 0x7FF (+2047)
+     - no
+     - 011111, 111111
+   * - +2048
+     - 0x0800
+     - 0x7FF (+2047)
+     - set
+     - 011111, 111111
+   * - +8191
+     - 0x1FFF
+     - 0x7FF (+2047)
+     - set
+     - 011111, 111111
+   * - -2048
+     - 0x3800
+     - 0x800 (-2048)
+     - no
+     - 100000, 000000
+   * - -2049
+     - 0x37FF
+     - 0x800 (-2048)
+     - set
+     - 100000, 000000
+   * - -8192
+     - 0x2000
+     - 0x800 (-2048)
+     - set
+     - 100000, 000000
+
+A word beyond 12 bits comes from a gain above 1 on a loud channel, from feedback that is not yet
+cancelled, or from the rounding of the transform pair. For example, in bypass an ADC sample at
++2047 can leave the inverse a few LSB higher, because the transform pair is not exactly
+transparent (section Signal level). maewo_ocr14 then sends +2047 and sets OUT_SAT, where maewo_ocr
+clamps inside its inverse transform and sets INV_SAT.
+
+Word layout of the memories
+---------------------------
+
+The memories keep their macros and sizes. Four of them hold engine words of two W-bit rails,
+which take 28 of the 32 bits at 14 bits. The others hold 12-bit samples, coefficients or powers,
+which do not depend on W. Unused upper bits are written as zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 20 20
+
+   * - Instance
+     - Word
+     - maewo_ocr14
+     - maewo_ocr
+   * - rx_block_ram
+     - received sample {I, Q}, 12 bits each
+     - [23:0]
+     - [23:0]
+   * - delay128_ram, delay64_ram
+     - engine word {re, im}, W bits each
+     - [27:0]
+     - [23:0]
+   * - spectrum_ram
+     - received spectrum X {re, im}, W bits each
+     - [27:0]
+     - [23:0]
+   * - reorder_ram
+     - output spectrum Y {re, im}, W bits each
+     - [27:0]
+     - [23:0]
+   * - out_half_ram
+     - output sample {I, Q} after ``sat_12``, 12 bits each
+     - [23:0]
+     - [23:0]
+   * - history_ram
+     - sent sample {I, Q}, 12 bits each
+     - [23:0]
+     - [23:0]
+   * - coef_ram
+     - coefficient {Wc.re, Wc.im}, Q2.14 each
+     - [31:0]
+     - [31:0]
+   * - power_ram
+     - smoothed power P, 16 bits unsigned
+     - [15:0] of 16
+     - [15:0] of 16
+
+The memory self-test writes and compares all 32 (or 16) bits whatever W is. The wrappers keep the
+read register bits above the function's width on the collar's clock for the self-test's compare,
+which makes 4 such bits in each of the four engine-word wrappers and 8 in each of the
+three sample wrappers, 40 bits in all against 56 on maewo_ocr.
+
+Multipliers and adders at 14 bits
+---------------------------------
+
+The wider rails widen every adder and multiplier of the datapath by two bits per operand. The
+butterflies add 15-bit sums instead of 13-bit ones. Each twiddle multiplier forms three real
+products of a 15-bit pre-add and a 14-bit twiddle, against 13 by 12 bits. In the canceller the
+estimate multiplies the 16-bit coefficient by the 14-bit reference, the gradient and the power
+take 14 by 14 bit products, and the step takes the 8-bit STEP times a 29-bit gradient.
+
+No pipeline stage is added. TMUL_LATENCY (3), CANCEL_LATENCY (11) and ENGINE_LATENCY (273) are
+the same constants at every W, so S = 777 and PLAY_OFFSET = 723 stand, and the block schedule, the
+history copy window and the playback of the 12-bit design apply unchanged. Run 35 timed it on the
+layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 21 21
+
+   * - core_clk setup and hold, run 35
+     - maewo_ocr14
+     - maewo_ocr 3.0 (run 32)
+   * - setup after placement, slow corner, ideal clocks, scan flops, derates and uncertainty in
+     - +0.17 ns
+     -
+   * - setup after the clock tree, slow and fast corner
+     - +0.18 ns, +0.70 ns
+     -
+   * - setup after routing, slow and fast corner
+     - +0.18 ns, +0.69 ns
+     -
+   * - sign-off, every mode and corner, extracted parasitics, setup and hold
+     - +0.265 ns, +0.050 ns
+     - +0.247 ns, +0.061 ns
+
+The worst path after placement ends in the canceller's clamp monitor. The testbench at 14 bits
+measured a block time of 837 cycles and latencies of 22.563 us (workload) and 24.501 us
+(max_delay) in run 35, which equal maewo_ocr's against the limits of 840 cycles and 26 us.
+
+Size and outline
+----------------
+
+Synthesis gives 45,183 standard cells with 6,412 registers, against 38,564 and 5,931 for
+maewo_ocr, close to the 45,000 planned. After the scan swap the cells take
+781,986 um2 and the macros the same 811,107 um2, so at 56%
+
+``core area = (0.782 + 0.811) / 0.56 = 2.845 mm2``, a square core of 1,687 um, or 447 rows.
+
+447 rows (1,689.66 um) are not a whole number of 0.48 um sites, so the floorplan takes 448 rows,
+1,693.44 um, which is exactly 3,528 sites. The core is 2.868 mm2, and with the same 362.88 um to
+the die edge the die is 2,419.20 um a side (5.853 mm2). The starting utilization is 55.6%, 57%
+after placement and 58% after routing. The floorplan script holds each part's row count (424 and
+448) with its RTL, so a later netlist keeps the outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Outline
+     - maewo_ocr14
+     - maewo_ocr
+   * - rows, core side
+     - 448, 1,693.44 um
+     - 424, 1,602.72 um
+   * - core, die area
+     - 2.868 mm2, 5.853 mm2
+     - 2.569 mm2, 5.422 mm2
+   * - height of each logic band
+     - about 545 um
+     - about 500 um
+   * - gap at the centre of the north and south rows
+     - about 287 um
+     - about 197 um
+   * - spine gap, between spectrum_ram and reorder_ram
+     - about 219 um
+     - about 128 um
+
+The same script builds the floorplan of both parts from the same rules (section Floorplan). The
+macros stand in the same four rows and orientations, the engine lies in the upper band and the
+canceller in the lower one, and power_ram stands alone at the west end of the lower band. The
+spine's east macros stand 68.64 um back from the core edge for the DAC launch column, as on
+maewo_ocr. The extra 90.7 um of core side widen both bands and every gap, and the spine gap is
+the one that grows most in proportion. The pads keep their cells, order and sides. Each edge of
+the pad ring is 90.7 um longer, and the script centres the same anchor pads as before (core_clk
+and test_mode at the die centre, rx_clk at the height of the upper band and dac_clk at that of the
+lower band), so the pad positions and the pin list of maewo_ocr14 are its own. The global route
+of run 35 overflows by 10 tracks on 9 gcell edges, at the east end of power_ram, at the
+south-east mouth of the spine gap and at the corner of the DAC launch column, against 4 tracks on
+maewo_ocr, and the detailed router clears them.
+
+Power and IR drop
+-----------------
+
+We estimated the power from release 3.0's breakdown by cell group on the workload run, with the
+macros and pads unchanged and the registers, the clock tree and the logic grown with the rail.
+Registers and the clock tree scale at most by 14/12 and the logic between 14/12 (adders) and
+(14/12)^2 (multipliers), which gives about 72 mW. Run 35 measured 70.20 mW with the sign-off
+command's power check on the workload run at the typical corner, with the configured access
+energy of history_ram.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Group, mW
+     - maewo_ocr 3.0
+     - Scale
+     - Estimate
+     - maewo_ocr14, run 35
+   * - SRAM macros
+     - 22.2
+     - 1
+     - 22.2
+     - 22.27
+   * - pads
+     - 14.1
+     - 1
+     - 14.1
+     - 14.07
+   * - clock tree and gates
+     - 6.0
+     - 14/12
+     - 7.0
+     - 6.59
+   * - registers
+     - 15.9
+     - 14/12
+     - 18.6
+     - 17.50
+   * - other logic
+     - 8.2
+     - 14/12 to (14/12)^2
+     - 9.6 to 11.2
+     - 9.75
+   * - total
+     - 66.34
+     -
+     - 71.5 to 73.1
+     - 70.20
+
+The registers rose by 10% and the logic by 19%, less than the scale, because the control, the
+FIFOs, the register file, the SPI and the self-test do not widen (the register count rose by 8%).
+Every power measure of release 2.0 is kept, because the RTL is the same: the gated register
+delay lines with split write buses, the SRAM enables limited to the accesses that a block needs,
+the gated canceller, FIFO words and rarely loaded registers, and the DAC launch row. The workload
+run of the testbench has not yet been checked against the model at 14 bits, so 70.20 mW is not a
+release figure, and the level's limits hold no power goal.
+
+The power grid is that of section Power grid over the larger core, with the same rings, straps
+and pitches. Run 35 gives a static IR drop of at most 0.33% on the worst rail with the workload's
+activity, against the limit of 3% and 0.30% on maewo_ocr.
+
+
 Limitations
 ===========
 
@@ -1660,6 +2078,9 @@ Limitations
   level). That is about -18 dBFS rms per rail for band-limited noise in both channels, and
   -24 dBFS of amplitude per rail (128 LSB, -27 dBFS rms) for a single carrier. From release 1.1
   STATUS.RX_SAT and REF_SAT show when it happens (section Saturation flags).
+* On maewo_ocr14 the ADC's clip limits noise, from about -13 dBFS rms per rail, and the transform
+  limits a single carrier, from -12 dBFS of amplitude per rail (section Derivative maewo_ocr14).
+  The chip records no ADC clip, so no STATUS bit shows the noise limit.
 * BYPASS passes the band through the transform pair, not bit for bit. The error stays within a
   few LSB below these levels (section Signal level).
 * The 16 DAC launch registers are never reset (section Resets), so a four-state simulation
@@ -1759,18 +2180,26 @@ Model check
 -----------
 
 The model check (make model-check) runs the reference model alone. It compares both transform
-directions with a floating-point DFT, checks bypass and the learning of a feedback path, and
-checks the two saturation levels of section Signal level, which it holds as its stated levels.
-It counts the values that the model's own forward transform clamps:
+directions with a floating-point DFT, checks bypass within 8 LSB and the learning of a feedback
+path, and checks the saturation levels that it holds as its stated levels for its rail width,
+those of section Signal level at W = 12 and those of section Derivative maewo_ocr14 at W = 14.
+It fails at any other width. It clips every sample to 12 bits as the ADC does, and counts the
+transforms whose input holds a clipped sample and those in which the model's own forward
+transform clamps:
 
 * Noise. With band-limited noise in both default channels, 2,000 forward transforms at 1 dB
-  below the stated level clamp no value, and 2,000 at 1 dB above it clamp at least one.
+  below the stated level see no clipped sample and clamp no value. At 1 dB above it the stated
+  limit acts at least once and the other never. That limit is the transform at W = 12 and the
+  ADC's clip at W = 14.
 * Carrier. A carrier on a bin centre 0.2 dB below the stated level clamps nothing in any of
   8 bins at 32 phases, and one 0.2 dB above it clamps at phase 0 in each of those bins.
 
-A stated level that is off by more than about 1 dB (noise) or 0.2 dB (carrier) fails the check.
-make model-check-bad-input runs it with both levels stated 3 dB too high and then 3 dB too low,
-and passes only when both level checks fail both times. CI runs both targets.
+A stated level that is off by more than about 1 dB (noise) or 0.2 dB (carrier), or a noise
+level that names the wrong limit, fails the check. make model-check-bad-input runs it with both
+levels stated 3 dB too high and then 3 dB too low, with the level's own cases, and passes only
+when both level checks fail both times. CI runs both targets on maewo_ocr, and
+``make LEVEL=maewo_ocr14`` runs them at W = 14. With ``+level_table`` the same program prints
+the clamp rates over a range of levels and the carrier's thresholds instead of checking.
 
 Mutants
 -------
