@@ -42,6 +42,7 @@ run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) ho
 33    release run of 3.0 (af)      5e44887     +0.247     0         +0.061    798       4 tracks   0      1602.7 sq.  `33 <33-release-3-0.rst>`_
 34    3.0 self-test power (ag)     c918e97     n/a        n/a       n/a       n/a       n/a        n/a    1602.7 sq.  `34 <34-selftest-power-corrected.rst>`_
 35    maewo_ocr14 first pass (ah)  4f1f5c9     +0.265     0         +0.050    n/a       10 tracks  1 (ai) 1693.4 sq.  `35 <35-maewo-ocr14-first-pass.rst>`_
+36    maewo_ocr14 channel (aj)     aefe4de     +0.263     0         +0.067    875       5 tracks   0      1693.4 sq.  `36 <36-maewo-ocr14-channel-fill.rst>`_
 ===== ============================ =========== ========== ========= ========= ========= ========== ====== =========== ========
 
 (a) core_clk with ideal clocks. The DDR port groups are not judged before the tree.
@@ -113,3 +114,6 @@ run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) ho
 (ah) maewo_ocr14, the derivative with 14-bit rails: the whole flow and ``signoff run`` with every
     check, SIGNOFF FAIL with 24 checks passed; three bench runs hold 12-bit expectations.
 (ai) the sign-off's DRC: one Metal2 coverage window (M2Fil.h); the router reported none.
+(aj) maewo_ocr14 with half density east of power_ram and 0.7 um fill squares: the whole flow
+    and ``signoff run`` with every check, SIGNOFF FAIL with 24 checks passed, drc failing only on
+    its stale pending row; the bench's 12-bit expectations still open.
