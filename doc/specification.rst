@@ -1669,8 +1669,9 @@ them. What changes is the rail width, the outline that the larger netlist needs 
 the wider words need on the way. Everything else in this specification holds for both parts, with
 W = 14 wherever it says W. The ID register reads 0x4F4E on maewo_ocr14 and 0x4F43 on maewo_ocr.
 
-The figures of the layout below come from the first full pass of maewo_ocr14 (run record 35).
-That pass is not a release, and the level's RTL is not frozen.
+The figures of the layout below come from the first full pass of maewo_ocr14 (run record 35)
+and from its layout with the power_ram channel and the finer fill (run record 36). Neither is a
+release.
 
 Headroom at 14 bits
 -------------------
@@ -1930,30 +1931,39 @@ take 14 by 14 bit products, and the step takes the 8-bit STEP times a 29-bit gra
 
 No pipeline stage is added. TMUL_LATENCY (3), CANCEL_LATENCY (11) and ENGINE_LATENCY (273) are
 the same constants at every W, so S = 777 and PLAY_OFFSET = 723 stand, and the block schedule, the
-history copy window and the playback of the 12-bit design apply unchanged. Run 35 timed it on the
-layout:
+history copy window and the playback of the 12-bit design apply unchanged. Runs 35 and 36 timed
+it on the layout:
 
 .. list-table::
    :header-rows: 1
-   :widths: 58 21 21
+   :widths: 46 18 18 18
 
-   * - core_clk setup and hold, run 35
-     - maewo_ocr14
-     - maewo_ocr 3.0 (run 32)
-   * - setup after placement, slow corner, ideal clocks, scan flops, derates and uncertainty in
+   * - Setup and hold
+     - maewo_ocr14, run 35
+     - maewo_ocr14, run 36
+     - maewo_ocr 3.0, run 32
+   * - core_clk setup after placement, slow corner, ideal clocks, scan flops, derates and
+       uncertainty in
      - +0.17 ns
+     - +0.035 ns
      -
    * - setup after the clock tree, slow and fast corner
      - +0.18 ns, +0.70 ns
      -
+     -
    * - setup after routing, slow and fast corner
      - +0.18 ns, +0.69 ns
+     - +0.11 ns, +0.65 ns
      -
    * - sign-off, every mode and corner, extracted parasitics, setup and hold
      - +0.265 ns, +0.050 ns
+     - +0.263 ns, +0.067 ns
      - +0.247 ns, +0.061 ns
 
-The worst path after placement ends in the canceller's clamp monitor. The testbench at 14 bits
+After placement the worst core_clk path of run 35 ends in the canceller's clamp monitor and that
+of run 36 in the last BF2II butterfly's output register, 0.4% of the period. After routing and at
+sign-off the worst paths are the DAC lanes' output budgets, and the core_clk register paths have
++0.266 ns at sign-off in run 36 (again the clamp monitor). The testbench at 14 bits
 measured a block time of 837 cycles and latencies of 22.563 us (workload) and 24.501 us
 (max_delay) in run 35, which equal maewo_ocr's against the limits of 840 cycles and 26 us.
 
@@ -2004,9 +2014,11 @@ the one that grows most in proportion. The pads keep their cells, order and side
 the pad ring is 90.7 um longer, and the script centres the same anchor pads as before (core_clk
 and test_mode at the die centre, rx_clk at the height of the upper band and dac_clk at that of the
 lower band), so the pad positions and the pin list of maewo_ocr14 are its own. The global route
-of run 35 overflows by 10 tracks on 9 gcell edges, at the east end of power_ram, at the
-south-east mouth of the spine gap and at the corner of the DAC launch column, against 4 tracks on
-maewo_ocr, and the detailed router clears them.
+of run 35 overflowed by 10 tracks on 9 gcell edges, 7 of them at the east end of power_ram, where
+the wires between coef_ram's pins and the canceller turn north. maewo_ocr14 therefore has a
+30 um channel at half density along that end, and run 36 overflows by 5 tracks, one at each of
+the spine gap's mouths and at the corners of the DAC launch column, against 4 tracks on
+maewo_ocr. The detailed router clears them.
 
 Power and IR drop
 -----------------
@@ -2014,9 +2026,10 @@ Power and IR drop
 We estimated the power from release 3.0's breakdown by cell group on the workload run, with the
 macros and pads unchanged and the registers, the clock tree and the logic grown with the rail.
 Registers and the clock tree scale at most by 14/12 and the logic between 14/12 (adders) and
-(14/12)^2 (multipliers), which gives about 72 mW. Run 35 measured 70.20 mW with the sign-off
-command's power check on the workload run at the typical corner, with the configured access
-energy of history_ram.
+(14/12)^2 (multipliers), which gives about 72 mW. The breakdown of release 3.0 is the sign-off
+command's power check on its layout (the final DEF of run 32) and the workload run at the typical
+corner, with the configured access energy of history_ram, as run again in run 36. The same check
+gave 70.20 mW in run 35 and 70.30 mW in run 36.
 
 .. list-table::
    :header-rows: 1
@@ -2026,49 +2039,49 @@ energy of history_ram.
      - maewo_ocr 3.0
      - Scale
      - Estimate
-     - maewo_ocr14, run 35
+     - maewo_ocr14, run 36
    * - SRAM macros
-     - 22.2
+     - 22.24
      - 1
      - 22.2
      - 22.27
    * - pads
-     - 14.1
+     - 14.11
      - 1
      - 14.1
      - 14.07
    * - clock tree and gates
-     - 6.0
+     - 5.98
      - 14/12
      - 7.0
-     - 6.59
+     - 6.75
    * - registers
-     - 15.9
+     - 15.86
      - 14/12
-     - 18.6
-     - 17.50
+     - 18.5
+     - 17.51
    * - other logic
-     - 8.2
+     - 8.15
      - 14/12 to (14/12)^2
-     - 9.6 to 11.2
-     - 9.75
+     - 9.5 to 11.1
+     - 9.70
    * - total
      - 66.34
      -
-     - 71.5 to 73.1
-     - 70.20
+     - 71.3 to 72.9
+     - 70.30
 
 The registers rose by 10% and the logic by 19%, less than the scale, because the control, the
 FIFOs, the register file, the SPI and the self-test do not widen (the register count rose by 8%).
 Every power measure of release 2.0 is kept, because the RTL is the same: the gated register
 delay lines with split write buses, the SRAM enables limited to the accesses that a block needs,
 the gated canceller, FIFO words and rarely loaded registers, and the DAC launch row. The workload
-run of the testbench has not yet been checked against the model at 14 bits, so 70.20 mW is not a
+run of the testbench has not yet been checked against the model at 14 bits, so 70.30 mW is not a
 release figure, and the level's limits hold no power goal.
 
 The power grid is that of section Power grid over the larger core, with the same rings, straps
-and pitches. Run 35 gives a static IR drop of at most 0.33% on the worst rail with the workload's
-activity, against the limit of 3% and 0.30% on maewo_ocr.
+and pitches. Runs 35 and 36 give a static IR drop of at most 0.33% on the worst rail (VDD) with the
+workload's activity, against the limit of 3% and 0.30% on maewo_ocr.
 
 
 Limitations
