@@ -224,28 +224,35 @@ and to start again. If rx_clk is missing, the reset sequence waits, STATUS.DP_IN
 Input level
 ===========
 
-The forward transform has no headroom at 12-bit rails, so the ADC gain sets how much of the
-band the chip can take. Measured at the ADC pins, feedback included, the board must keep:
+The forward transform of maewo_ocr has no headroom at 12-bit rails, so the ADC gain sets how
+much of the band the chip can take. maewo_ocr14 has two more bits of headroom in the transform,
+and there the ADC's own clip limits noise first. Measured at the ADC pins, feedback included,
+the board must keep:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 33 33
 
    * - Signal
-     - Saturates the transform from
-     - In LSB of the 2048 full scale
+     - maewo_ocr
+     - maewo_ocr14
    * - noise-like band in both channels
-     - about -18 dBFS rms per rail
-     - 260 LSB rms
+     - about -18 dBFS rms per rail (260 LSB rms), where the transform clamps
+     - about -13 dBFS rms per rail (460 LSB rms), where the ADC clips
    * - a single carrier (vision carrier, pilot)
-     - -24.1 dBFS of amplitude per rail (-27.1 dBFS rms)
-     - 128 LSB peak
+     - -24.1 dBFS of amplitude per rail (128 LSB peak), where the transform clamps
+     - -12.0 dBFS of amplitude per rail (512 LSB peak), where the transform clamps
 
-Above these levels the transform starts to clip. Noise is taken as saturating where more than
-one forward transform in 1,000 clamps a value, and a carrier at its worst phase against the bin
-grid (Maewo-OCR specification, section Signal level). A carrier on top of noise leaves less room
-for both. The model check of the project shows each level from either side. The testbench drives
-about -23 dBFS for the two channels together.
+Above these levels the signal is clamped. Noise is taken as saturating where more than one
+forward transform in 1,000 clamps a value or holds a clipped sample, and a carrier at its worst
+phase against the bin grid (Maewo-OCR specification, sections Signal level and Derivative
+maewo_ocr14). A carrier on top of noise leaves less room for both. The model check of the project
+shows each level from either side. The testbench drives about -23 dBFS for the two channels
+together.
+
+Note that the chip records no ADC clip. On maewo_ocr14 a band of noise that the ADC clips sets no
+STATUS bit until it is far into the clip, so the board must hold the noise level by its own
+means, for example by the ADC's overrange output.
 
 Saturation status and gain control
 ----------------------------------
@@ -272,15 +279,16 @@ Saturation bits).
        coefficient means that the feedback path has a gain that the coefficients can't reach;
        a clamped output means that GAIN is too high for the band.
    * - OUT_SAT
-     - Never set with the 12-bit rails of this chip. A clamp on the way to the DAC shows as
-       INV_SAT.
+     - maewo_ocr14 only: the inverse transform's word passed the DAC's 12 bits and was clamped
+       on the way to the DAC, mostly from a GAIN register above 256 or a band near full scale.
+       Lower GAIN0 or GAIN1. On maewo_ocr it is never set, and such a clamp shows as INV_SAT.
 
 A loop that works: read STATUS, write the set saturation bits back to clear them, and judge
 the next read. A clamp of block n can set a bit up to 1,056 core cycles after that block starts,
 which is inside block n + 1, so after any change of the ADC gain or of GAIN0 and GAIN1 the host
 waits two blocks (16 us at the line rate) before it reads and clears, and one read after that
-covers all blocks since the clear. Lower the gain in steps of 1 dB while any of RX_SAT, REF_SAT
-or INV_SAT is set, and raise it in steps of 0.5 dB only after the bits have stayed clear for
+covers all blocks since the clear. Lower the gain in steps of 1 dB while any of RX_SAT, REF_SAT,
+INV_SAT or OUT_SAT is set, and raise it in steps of 0.5 dB only after the bits have stayed clear for
 many reads, since a single carrier clamps only at some phases against the bin grid. The bits are
 not set during a soft reset and its clearing pass, keep their values through it, and are
 cleared by rst_n alone.
