@@ -185,7 +185,7 @@ Clearing pass
 After rst_n and after every datapath or rx reset, the sequencer runs a clearing pass of
 512 core cycles (CLEAR_CYCLES) before it accepts samples. It writes zero into history_ram,
 reorder_ram, out_half_ram, rx_block_ram and spectrum_ram, W = 0 into every coef_ram word and
-P = 16 (POWER_FLOOR) into every power_ram word. The pass takes 512 cycles because history_ram
+P = F (POWER_FLOOR, section Steps) into every power_ram word. The pass takes 512 cycles because history_ram
 is the deepest memory and has one port. The datapath counts as in reset during the pass
 (STATUS.DP_IN_RESET stays 1). Without the pass the output after reset would depend on the
 power-up contents of the macros. Block 0 then reads zeros for x[-128] to x[-1], T3(-1) inverts
@@ -429,8 +429,9 @@ Steps
 2. ``E = sat_W(X - rnd(WR, 14))`` per rail.
 3. ``pw = min(65535, (R.re^2 + R.im^2) >> (2W-17))``, a floor shift.
 4. ``Pn = P + ((pw - P) >>> 4)``, with a signed difference and an arithmetic (floor) shift.
-5. ``D = max(Pn, pw, 16)``, and sb is the bit length of D (``2^(sb-1) <= D < 2^sb``), 5 to
-   16.
+5. ``D = max(Pn, pw, F)``, and sb is the bit length of D (``2^(sb-1) <= D < 2^sb``), from
+   the bit length of F to 16. The floor is ``F = max(1, 2^(28-2W))`` (POWER_FLOOR), which is
+   16 at W = 12 (sb from 5) and 1 at W = 14 (sb from 1).
 6. ``G.re = E.re R.re + E.im R.im`` and ``G.im = E.im R.re - E.re R.im``, which is E times
    the conjugate of R, exact.
 7. ``dW = rnd(mu G, sb + 2W - 23)`` per rail.
@@ -439,7 +440,7 @@ Steps
 10. ``Y = tmul(Yg, e)`` with the forward table and ``e = (k d) mod 256``.
 
 Y is written to reorder_ram at address k (natural order), where T3(n) reads it in natural
-order in the next block. The clearing pass writes Wc = 0 and P = 16 in every bin.
+order in the next block. The clearing pass writes Wc = 0 and P = F in every bin.
 
 Normalisation
 -------------
@@ -450,8 +451,10 @@ two above D. Because D is at least the current power pw, the effective step size
 coefficient error is ``(mu/256) pw / 2^sb``, which is below mu/256 and so below 1 for every
 STEP value. NLMS needs a step below 2 to converge, so the bound holds in every block, not
 only after reset. The smoothed power Pn (time constant 16 blocks, about 128 us) keeps the step
-small while the reference fades, and the floor of 16 keeps it bounded when the reference is
-almost zero.
+small while the reference fades, and the floor F keeps it bounded when the reference is
+almost zero. Because pw scales as ``2^-(2W-17)``, F stands for the same reference at W = 12 and
+14, ``|R|^2`` of 2,048 (``|R|`` of about 45 LSB), and the shift ``sb + 2W - 23`` of step 7 is the
+same at both widths for every ``|R|``, at least 6.
 
 For example, let a channel go off air so that P in a bin decays to 100, and let it return at
 full level with pw = 60,000 and STEP = 128 (a step size of 0.5). Then Pn is about 3,840 and
@@ -1802,9 +1805,10 @@ The smoothed power word of the canceller is ``(R.re^2 + R.im^2) >> (2W - 17)``, 
 shifts by 11 instead of 7. The same bin in LSB therefore gives a power word 16 times smaller. The
 upper half of P's range (above 32768) needs ``|R|`` of at least 8192, which only a bin near the
 rail's full scale reaches, for example a carrier on a bin centre with 512 to 724 LSB of amplitude
-at a phase near 45 degrees, where both rails carry about 16 A / sqrt(2). The floor of 16 on D
-(section Normalisation) stands for ``|R|`` of 181 LSB at 14 bits against 45 LSB at 12, so the
-step of a bin with a weak reference is smaller on maewo_ocr14 than on maewo_ocr.
+at a phase near 45 degrees, where both rails carry about 16 A / sqrt(2). A floor of 16 on D
+would stand for ``|R|`` of 181 LSB at 14 bits against 45 LSB at 12, and every bin below it would
+learn with a step up to 16 times smaller than on maewo_ocr. The floor therefore follows the width
+(section Steps, F = 1 at W = 14), so that a weak reference learns at the same rate on both parts.
 
 Output path
 -----------
