@@ -598,3 +598,135 @@ was then fixed as the table says.
      - open
      - the claim is limited to logical neighbours
      - none: the physical map is not documented
+
+
+Review of the derivative maewo_ocr14
+====================================
+
+The plan of maewo_ocr14 (Maewo-OCR specification, section Derivative maewo_ocr14) was reviewed
+against the requirements, the RTL at W = 14 and the layout that followed run 35, which differs from
+it by the half-density channel east of power_ram and the finer fill (commit aefe4de). We reran
+``make LEVEL=maewo_ocr14 model-check`` (MODEL PASS) and its ``+level_table`` mode, which reproduced
+every entry of both tables of the section, and the same table at W = 12. With copies outside the
+project we ran the model's learning case at 100, 25 and 12 LSB rms per channel at both widths, and
+compared the level table's noise source with Gaussian noise of the same spectrum. On the final DEF
+of that layout we ran the lane table and the clock report with the hand-off's parasitics, and a
+timing run at the slow corner with those and with the flow's nominal ones. The flow's stage reports
+and the sign-off report of that layout were read as they stand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The gain loop of the integration notes raises the ADC gain while RX_SAT, REF_SAT and
+       INV_SAT stay clear. On maewo_ocr14 that settles where the transform first clamps
+       noise, near -6 dBFS rms per rail (5 of 20,000 transforms clamp there and none at
+       -7 dBFS). The ADC clips from about -13 dBFS, so at -6 dBFS every transform holds
+       clipped samples, 4.5% of all rail samples are clipped and the clip adds distortion
+       only 20 dB below the signal. The notes also still give maewo_ocr's levels (-18 and
+       -24.1 dBFS) and say that OUT_SAT is never set, while on maewo_ocr14 a GAIN above 256
+       shows as OUT_SAT. The plan leaves the ADC's clip to the board but gives it nothing
+       from the chip to find it.
+     - serious
+     - The register map stays that of release 3.0, as the derivative keeps its function, so
+       no clip bit is added. The integration notes give both parts' levels, OUT_SAT as the
+       sign of a high GAIN on maewo_ocr14, and a loop that on maewo_ocr14 also lowers the
+       gain on the ADC's own over-range output and keeps noise below -13 dBFS by the board's
+       means. A clip bit is left to a later release of the part.
+     - the model check's noise level case at W = 14, which fails unless the ADC's clip is
+       the limit that acts 1 dB above the stated level; no chip test, since the chip has no
+       clip indication
+   * - D2
+     - The level table's noise is uniform white noise through a 64-tap lowpass, whose tails
+       are lighter than those of Gaussian noise: a kurtosis of 2.86 per rail against 3.0, and
+       a peak of 4.86 sigma against 5.39 sigma over 2.56 million samples. With Gaussian noise
+       of the same spectrum, the usual model of a multiplex, a window of 256 samples holds an
+       ADC-clipped sample 1 in 233 times at -13 dBFS (the table gives 1 in 5,000), 1 in 1,000
+       at -13.5 dBFS and 1 in 2,500 at -14 dBFS. By the plan's own rule the noise level is
+       then about -13.5 dBFS, not -13.0, and the model check's cases 1 dB either side of
+       the level can't see an error of 0.5 dB.
+     - moderate
+     - The level checks and the level table draw Gaussian noise through the same filter at
+       both widths, and the stated noise levels, the specification's tables and the
+       integration notes follow the table that this gives.
+     - the model check's noise level case at both widths, and make model-check-bad-input
+   * - D3
+     - POWER_FLOOR = 16 counts in units of the power word, which is ``|R|^2 >> 11`` at
+       14 bits, so the floor stands for ``|R|`` of 181 LSB instead of 45. Every bin below it
+       runs with sb = 5 and a step 16 times smaller than on maewo_ocr. The model's learning
+       case (two taps, 362 samples, BULK_DELAY 8) over 120 blocks ends at -12.7 dB (W = 12)
+       and -12.0 dB (W = 14) at 100 LSB rms per channel. At 25 LSB (-38 dBFS) maewo_ocr14
+       needs about 80 blocks for the -11 dB that maewo_ocr reaches by block 24, and at 12 LSB
+       (-45 dBFS) it ends at -5.9 dB against -14.5 dB, which fails the model's own 6 dB
+       criterion. The derivative gains 5 dB of input range at the top and loses 12 dB of
+       full-speed learning at the bottom.
+     - moderate
+     - The floor follows the width, ``F = max(1, 2^(28-2W))`` (16 at W = 12, 1 at W = 14),
+       in the specification (section Steps), the canceller and the model. The clearing pass
+       writes P = F and sb counts from F's bit length, so the step's shift is the same at
+       both widths for every ``|R|``. maewo_ocr's netlist is unchanged.
+     - the model check's learning case at 12 LSB rms per channel, at both widths, which
+       fails at W = 14 with the old floor; every testbench run compares the canceller's
+       output with the model's
+   * - D4
+     - No pipeline stage is added, and the worst core_clk path is the canceller monitor's
+       Wn test (``shift_excess[8]`` to ``u_canceller_monitor.clamped``). On this layout it has
+       +0.19 ns in the flow at nominal extraction and +0.266 ns in sign-off, but -0.06 ns on
+       the hand-off's slow parasitics, the flow's extraction with its capacitance times 1.12:
+       launch clock 2.10 ns through the canceller's gate, capture clock 1.80 ns, uncertainty
+       0.30 ns, reconvergence +0.08 ns, setup 0.36 ns and 7.89 ns of logic in 8.695 ns.
+       ``estimate_re[27]`` keeps +0.07 ns there. The flow's extraction holds 511.5 pF against
+       445.1 pF in sign-off at the nominal corner, so the hand-off applies the corner factor
+       to wires 15% heavier. The worst path into the same monitor has +0.42 ns on maewo_ocr.
+     - moderate
+     - None in the RTL. Sign-off times the path at +0.266 ns on its own extraction, and
+       moving the test a stage later would move CANCEL_SAT's window, which the interface of
+       release 3.0 fixes. The hand-off's parasitics scale the flow's extraction and so time
+       every wire about 15% heavier than sign-off does. That stays open for both parts, and
+       the README lists it.
+     - the sign-off's slack check at the slow corner (+0.266 ns on its own extraction);
+       none yet for the hand-off's parasitics, whose core_clk slack needs a run record
+   * - D5
+     - Section Derivative maewo_ocr14, Size and outline, says that both floorplans follow
+       the same rules and quotes run 35's overflow of 10 tracks on 9 gcell edges. The script
+       now adds, for maewo_ocr14 alone, a 30 um channel at half density east of power_ram
+       (x 787.8 to 817.8 um, y 559.9 to 870.1 um), and the current layout's global route ends
+       at 5 tracks on 5 edges. Sections that hold for both parts keep 12-bit figures: the
+       monitor's gain limits 2047.5 x 256 and -2048.5 x 256 (8191.5 x 256 and -8192.5 x 256
+       at W = 14, which the RTL derives from W) and about 5,000 core_clk registers (6,015
+       on maewo_ocr14). The rerun at W = 12 gives 105 of 20,000 transforms at -17 dBFS, 1 in
+       190, where the section quotes 1 in 204.
+     - minor
+     - The section describes the channel and its reason and quotes run 36's overflow. The
+       monitor's limits are given in terms of W and the clock tree's sinks for both parts.
+     - none (document). The floorplan check does not look at partial blockages.
+
+Cases worked and found sound: no stage is added at 14 bits (CANCEL_LATENCY is checked at
+elaboration, the multiplier keeps its three stages at every W, and the sign-off of this layout
+measures a block time of 837 cycles and latencies of 22,563 and 24,501 ns, with every DAC sample
+matching the model from the first block after each reset and through commit_sweep); the output
+clamp at full scale of each sign, where the framer, the output monitor and the model's
+``output_sample()`` agree with every row of the table, lane bits included, and the history takes
+the clamped sample; the word layout, with 28 functional and 4 collar-clocked read bits in the four
+engine-word wrappers and 8 in the three sample wrappers (40 in all), zero upper bits on every write
+and a 32-bit compare; the canceller's widths at W = 14 (estimate 31 bits, gradient 29, step product
+37, shifted step 28, and the sum that forms Wc + rnd in one step); the outline (447 rows at 56%,
+448 for a square of 1,693.44 um, 55.6%, bands of 545.6 um, gaps of 287.8 and 218.8 um); the DAC
+launch cells beside their pads, dac_data5 and dac_frame in the 68.64 um column east of the spine,
+with offsets of -0.17 to +1.26 ns at the slow corner and -0.29 to +0.76 ns at the fast one; the ADC
+capture, whose spread is 0.147 ns although the capture cells of adc_data5 and adc_frame sit up to
+155 um south of their pads under delay128_ram, as on maewo_ocr; core_clk insertion of at most 2.32
+ns and skew of 0.41 ns, rx_clk insertion of 1.80 ns (rising) and 2.43 ns (falling) with skew of
+0.22 and 0.18 ns, at the slow corner; the self-test, whose farthest collar (coef_ram) lies 1.2 mm
+from the controller and whose run in reset_dp ends 448.6 us after START; the power estimate (71.5
+to 73.1 mW, against 70.30 mW by the sign-off of this layout) and the IR drop (0.331% on VDD and
+0.252% on VSS, close to 0.30% scaled by 70.3 / 66.34). Not checked by the review: coverage and
+mutants at 14 bits, a bench run that sets OUT_SAT, the bypass and saturation runs at the new
+levels, hold on the hand-off's fast parasitics, scan shift and four-state reset on this layout, and
+a carrier on top of noise.

@@ -293,6 +293,12 @@ many reads, since a single carrier clamps only at some phases against the bin gr
 not set during a soft reset and its clearing pass, keep their values through it, and are
 cleared by rst_n alone.
 
+On maewo_ocr14 this loop alone is not enough for noise. The transform clamps noise only near
+-6 dBFS rms per rail, well past the ADC's clip from about -13 dBFS, so a loop that raises the
+gain until RX_SAT is set settles with the ADC clipping a few percent of the samples. The board
+must therefore also lower the gain whenever the ADC's own over-range output shows a clip, and
+raise it only while neither that output nor a STATUS bit has been set.
+
 
 Board-side timing windows
 =========================

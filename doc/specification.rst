@@ -563,7 +563,8 @@ would have on the gated clock. The monitor tests E on X and the estimate, Yg on 
 gain registers in the stage that scales the error, Wn on the sum before saturation and Y on
 the rounded product of the ramp multiplier. Its product of error and gain is the canceller's
 own, which synthesis shares, and it compares the product with the limits of the rounded value
-(2047.5 x 256 and -2048.5 x 256), so no second adder is needed.
+(``(2^(W-1) - 0.5) x 256`` and ``(-2^(W-1) - 0.5) x 256``, which is 2047.5 x 256 and
+-2048.5 x 256 at W = 12), so no second adder is needed.
 
 Any scaler can clamp. A stage that halves clamps only on the exact difference 2^W - 1 (4095 at
 W = 12, full scale positive minus full scale negative), which rounds up to 2^(W-1). The
@@ -1313,7 +1314,7 @@ Trees and limits
      - Skew
    * - core_clk
      - north centre pad
-     - about 5,000 registers and 34 SRAM clock pins (17 functional, 17 BIST)
+     - about 6,000 registers and 34 SRAM clock pins (17 functional, 17 BIST)
      - 3.5 ns or less
      - 0.6 ns or less
    * - rx_clk
@@ -2009,11 +2010,11 @@ after placement and 58% after routing. The floorplan script holds each part's ro
      - about 219 um
      - about 128 um
 
-The same script builds the floorplan of both parts from the same rules (section Floorplan). The
-macros stand in the same four rows and orientations, the engine lies in the upper band and the
-canceller in the lower one, and power_ram stands alone at the west end of the lower band. The
-spine's east macros stand 68.64 um back from the core edge for the DAC launch column, as on
-maewo_ocr. The extra 90.7 um of core side widen both bands and every gap, and the spine gap is
+The same script builds the floorplan of both parts from the same rules (section Floorplan), with
+one channel added for maewo_ocr14 alone (below). The macros stand in the same four rows and
+orientations, the engine lies in the upper band and the canceller in the lower one, and
+power_ram stands alone at the west end of the lower band. The spine's east macros stand
+68.64 um back from the core edge for the DAC launch column, as on maewo_ocr. The extra 90.7 um of core side widen both bands and every gap, and the spine gap is
 the one that grows most in proportion. The pads keep their cells, order and sides. Each edge of
 the pad ring is 90.7 um longer, and the script centres the same anchor pads as before (core_clk
 and test_mode at the die centre, rx_clk at the height of the upper band and dac_clk at that of the
