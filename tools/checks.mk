@@ -6,7 +6,8 @@ CHECK_SEED ?= 1
 
 # Four-state gate-level runs with the kit's cell models, their specify blocks
 # left out. The scripts add a file list, the sources, the top and plusargs.
-CHECK_SIM = $(SIM_TOOL) sim -nospecify --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --seed $(CHECK_SEED)
+CHECK_SIM = $(SIM_TOOL) sim -nospecify --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --seed $(CHECK_SEED) \
+  $(addprefix -D,$(RTL_DEFINES))
 CHECK_SIM_TOP = --top
 
 # registers named by scope or module start at random values, all else stays four-state
@@ -14,7 +15,10 @@ CHECK_SIM_RANDOM = --two-state=random:$(CHECK_SEED)
 CHECK_SIM_RANDOM_SCOPE = --two-state-scope
 CHECK_SIM_RANDOM_MODULE = --two-state-module
 
-export CHECK_SIM CHECK_SIM_TOP CHECK_SIM_RANDOM CHECK_SIM_RANDOM_SCOPE CHECK_SIM_RANDOM_MODULE
+# each level's runs in a folder of their own
+CHECK_BUILD ?= $(abspath build/testsim$(LEVEL:maewo_ocr%=%))
+
+export CHECK_SIM CHECK_SIM_TOP CHECK_SIM_RANDOM CHECK_SIM_RANDOM_SCOPE CHECK_SIM_RANDOM_MODULE CHECK_BUILD
 
 # Netlists under check come from the latest layout stage that has one. The
 # chains are stitched in placement, and the scripts trace each later netlist

@@ -15,7 +15,14 @@ lib_flags=()
 for lib in "${libs[@]}"; do
   lib_flags+=(--lib "$lib")
 done
+# gatesyn ref takes no defines, so a level's defines go ahead of the sources as a file of its own
 rtl=()
+if [ -n "${RTL_DEFINES:-}" ]; then
+  for define in $RTL_DEFINES; do
+    echo "\`define ${define%%=*} ${define#*=}"
+  done > in/level_defines.sv
+  rtl+=("$work/in/level_defines.sv")
+fi
 for file in $RTL_FILES; do
   rtl+=("$(realpath "$OLDPWD/$file")")
 done
