@@ -145,23 +145,34 @@ route: $(BUILD)/route/done
 eco: $(BUILD)/eco/done
 final: $(BUILD)/final/done
 
-# placed design held to the floorplan and scan targets
-check-floorplan: $(BUILD)/place/done
-	CHECK_DEF=$(BUILD)/place/$(TOP).def $(VIEW_RUN) scripts/check_floorplan.tcl
+# placed design held to the floorplan and scan targets; FLOORPLAN_STAGE=final for the routed layout
+FLOORPLAN_STAGE ?= place
+check-floorplan: $(BUILD)/$(FLOORPLAN_STAGE)/done
+	CHECK_DEF=$(BUILD)/$(FLOORPLAN_STAGE)/$(TOP).def $(VIEW_RUN) scripts/check_floorplan.tcl
 
 # the placed netlist, scan chains included, against the RTL; EQUIV_STAGE=final for the layout
 EQUIV_STAGE ?= place
 equiv: $(BUILD)/$(EQUIV_STAGE)/done
 	RTL_FILES="$(RTL_FILES)" $(EQUIV_RUN) $(BUILD)/$(EQUIV_STAGE)/$(TOP).v $(BUILD)/equiv$(if $(filter-out place,$(EQUIV_STAGE)),-$(EQUIV_STAGE))
 
-# The check must fail on a placed design with one macro turned away from its logic
-check-floorplan-bad-input: $(BUILD)/place/done
+# The check must fail on a placed design with one macro turned away from its logic, on one whose
+# core is a row short of the level's outline, on maewo_ocr14 without its channel at power_ram, and
+# on a routed layout with signal wires on TopMetal1. Each case names the finding that it must give.
+FLOORPLAN_BAD_INPUTS := floorplan_flipped_macro:power_ram floorplan_short_core$(LEVEL:maewo_ocr%=%):rows \
+  $(if $(filter maewo_ocr14,$(LEVEL)),floorplan_no_power_channel14:channel) \
+  $(if $(filter-out place,$(FLOORPLAN_STAGE)),floorplan_wire_on_topmetal:TopMetal1)
+check-floorplan-bad-input: $(BUILD)/$(FLOORPLAN_STAGE)/done
 	@mkdir -p $(BUILD)/bad_input
-	sed -f tests/cases/floorplan_flipped_macro.sed $(BUILD)/place/$(TOP).def > $(BUILD)/bad_input/$(TOP).def
-	@! cmp -s $(BUILD)/place/$(TOP).def $(BUILD)/bad_input/$(TOP).def || { echo "bad input unchanged"; exit 1; }
-	@if CHECK_DEF=$(BUILD)/bad_input/$(TOP).def $(VIEW_RUN) scripts/check_floorplan.tcl > $(BUILD)/bad_input/check.log 2>&1; then \
-	  echo "check_floorplan passed a flipped macro"; exit 1; \
-	else grep -m 1 'power_ram' $(BUILD)/bad_input/check.log; fi
+	@for case in $(FLOORPLAN_BAD_INPUTS); do \
+	  name=$${case%%:*}; finding=$${case#*:}; def=$(BUILD)/bad_input/$$name.def; \
+	  test -f tests/cases/$$name.sed || { echo "no bad input tests/cases/$$name.sed"; exit 1; }; \
+	  sed -f tests/cases/$$name.sed $(BUILD)/$(FLOORPLAN_STAGE)/$(TOP).def > $$def; \
+	  if cmp -s $(BUILD)/$(FLOORPLAN_STAGE)/$(TOP).def $$def; then echo "$$name: bad input unchanged"; exit 1; fi; \
+	  if CHECK_DEF=$$def $(VIEW_RUN) scripts/check_floorplan.tcl > $(BUILD)/bad_input/$$name.log 2>&1; then \
+	    echo "$$name: check_floorplan passed it"; exit 1; fi; \
+	  grep '^FAIL' $(BUILD)/bad_input/$$name.log | sed "s/^/$$name: /"; \
+	  grep -q "^FAIL .*$$finding" $(BUILD)/bad_input/$$name.log || { echo "$$name: no finding on $$finding"; exit 1; }; \
+	done
 
 ci-flow: place check-floorplan check-floorplan-bad-input equiv
 
@@ -186,14 +197,17 @@ include flow/handoff.mk
 # SIGNOFF_ARGS=--record renews runs/signoff.csv. The checks go through SUBMAKE, not MAKE itself, so
 # that make -n prints this recipe rather than running it.
 SUBMAKE = $(MAKE) --no-print-directory
-SIGNOFF_OUT ?= build/signoff-full
+SIGNOFF_OUT ?= build/signoff-full$(LEVEL:maewo_ocr%=%)
 SIGNOFF_ARGS ?=
-SIGNOFF_OWN_CHECKS := scan-shift xcheck lane-table clock-report
+
+# The project's checks of the routed layout, each followed by its run on a bad input, which must fail
+SIGNOFF_OWN_CHECKS := scan-shift xcheck lane-table clock-report check-floorplan \
+  scan-shift-bad-input xcheck-bad-input lane-table-bad-input clock-report-bad-input check-floorplan-bad-input
 signoff: $(BUILD)/final/done $(HANDOFF)/done
 	@status=0; \
 	flock --shared $(BUILD_LOCK) $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
-	  $(SUBMAKE) $$check CHECK_STAGE=final TIMING_STAGE=final || { echo "$$check failed"; status=1; }; \
+	  $(SUBMAKE) $$check CHECK_STAGE=final TIMING_STAGE=final FLOORPLAN_STAGE=final || { echo "$$check failed"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -248,18 +262,20 @@ schedule-bad-input-ci:
 
 .PHONY: schedule-bad-input-ci
 
-# Continuous integration: the sign-off command's function checks, the model's level checks, the
-# flow through placement with its checks, equivalence, the early sign-off of the placed design,
-# and the hand-off check on a bad folder
+# Continuous integration of one level: the sign-off command's function checks, the model's level
+# checks, the flow through placement with its checks, equivalence, the early sign-off of the placed
+# design, and the hand-off check on a bad folder
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 ci-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff-function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff-function
 
 ci-early: $(BUILD)/place/done
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff-early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff-early
+
+ci-level: ci-flow ci-early model-check model-check-bad-input check-handoff-bad-input ci-function
 
 # Unit benches of the transform engine, the canceller, the core and the periphery
 UNIT_BENCHES := periphery/run_unit.sh core/run.sh fft_engine/run.sh canceller/run.sh mbist/run.sh
@@ -273,9 +289,35 @@ mbist-bad-input: unit
 	@BUILD_DIR=$(abspath $(BUILD))/unit/mbist tests/unit/mbist/run.sh bad-input; status=$$?; \
 	if [ $$status -ne 1 ]; then echo "mbist bad input: exit $$status, expected 1"; exit 1; fi
 
-ci: ci-function unit mbist-bad-input schedule schedule-bad-input-ci model-check model-check-bad-input power-by-unit-bad-input ci-flow ci-early check-handoff-bad-input
+# Checks that read no level's defines: the unit benches and the schedule check, whose builds are
+# those of maewo_ocr, and the power table's bad input
+ci-shared: unit mbist-bad-input schedule schedule-bad-input-ci power-by-unit-bad-input
 
-.PHONY: ci ci-function ci-early unit mbist-bad-input
+# Continuous integration of every level. The shared checks and each level's checks run as three
+# chains side by side, each chain one step at a time with its share of THREADS, and every line is
+# marked with its chain. Synthesis and placement keep LAYOUT_THREADS in every chain, so that CI
+# places the layout that sign-off builds. With -k every check runs, and CI fails if any failed.
+CI_LEVELS := maewo_ocr maewo_ocr14
+CI_SHARED_THREADS := 2
+
+# each level's chain takes half of what the shared chain leaves, and at least one thread
+CI_LEVEL_THREADS := $(shell threads=$$(( ($(THREADS) - $(CI_SHARED_THREADS)) / 2 )); echo $$(( threads > 0 ? threads : 1 )))
+.NOTPARALLEL: ci-level ci-shared
+
+ci_chain = @set -o pipefail; start=$$(date +%s); \
+  $(SUBMAKE) -k $(2) 2>&1 | sed -u 's/^/$(1)| /'; status=$$?; \
+  echo "$(1)| chain ended after $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
+
+ci-chain-shared:
+	$(call ci_chain,shared,ci-shared THREADS=$(CI_SHARED_THREADS) JOBS=$(CI_SHARED_THREADS) SCHEDULE_JOBS=$(CI_SHARED_THREADS))
+
+ci-chain-%:
+	$(call ci_chain,$*,ci-level LEVEL=$* THREADS=$(CI_LEVEL_THREADS))
+
+ci:
+	$(SUBMAKE) -k -j $(words shared $(CI_LEVELS)) ci-chain-shared $(addprefix ci-chain-,$(CI_LEVELS))
+
+.PHONY: ci ci-level ci-shared ci-function ci-early unit mbist-bad-input
 
 # Earlier releases, rebuilt from their own commits
 include flow/releases.mk

@@ -1,5 +1,19 @@
 # Placed design and flow settings against the floorplan and scan targets
 
+# Targets of each level: the outline frozen with its RTL (core rows, core and die sides in um), and
+# whether a half-density channel runs up power_ram's east end. The levels share the pins, pads,
+# macros and the rest of the floorplan, so every other target below holds for each of them.
+set levels {
+  maewo_ocr   {rows 424 core 1602.72 die 2328.48 power_ram_channel no}
+  maewo_ocr14 {rows 448 core 1693.44 die 2419.20 power_ram_channel yes}
+}
+set level $::env(TOP)
+if {![dict exists $levels $level]} {
+  puts "FAIL no floorplan targets for level $level"
+  exit 1
+}
+set outline [dict get $levels $level]
+
 set failures {}
 proc fail {message} {
   global failures
@@ -40,6 +54,7 @@ proc setting {file pattern} {
   return $value
 }
 set utilization [setting flow/floorplan.tcl {^set utilization ([0-9.]+)$}]
+set frozen_rows [setting flow/floorplan.tcl {^set frozen_rows \[dict create ([^]]+)\]$}]
 set signal_layers [setting flow/setup.tcl {^set signal_layers (\S+)$}]
 
 # The floorplan starts at 56% of cells and macros over a square core, and repairs may add up
@@ -69,6 +84,29 @@ if {abs(($cx1 - $cx0) - ($cy1 - $cy0)) > 4.0} {
   fail "core is not square"
 }
 
+# outline and rows of the level
+if {[catch {dict get $frozen_rows $level} rows] || $rows != [dict get $outline rows]} {
+  fail "the floorplan script freezes [expr {[string is integer -strict $rows] ? $rows : "no"}] rows for $level, the target is [dict get $outline rows]"
+}
+set row_heights {}
+foreach row [$block getRows] {
+  dict set row_heights [lindex [$row getOrigin] 1] 1
+}
+set die_width [um [expr {[$die xMax] - [$die xMin]}]]
+set die_height [um [expr {[$die yMax] - [$die yMin]}]]
+puts [format "outline: %d rows, core %.2f x %.2f um, die %.2f x %.2f um" \
+  [dict size $row_heights] [expr {$cx1 - $cx0}] [expr {$cy1 - $cy0}] $die_width $die_height]
+if {[dict size $row_heights] != [dict get $outline rows]} {
+  fail "the core has [dict size $row_heights] rows, the target of $level is [dict get $outline rows]"
+}
+foreach {name size} [list "core width" [expr {$cx1 - $cx0}] "core height" [expr {$cy1 - $cy0}] \
+    "die width" $die_width "die height" $die_height] {
+  set target [dict get $outline [lindex $name 0]]
+  if {abs($size - $target) > 0.005} {
+    fail [format "%s is %.2f um, the target of %s is %.2f um" $name $size $level $target]
+  }
+}
+
 # Planned row, orientation and pin edge of each macro. Pins lie on the lower edge in R0.
 set plan {
   delay128_ram north R0 west
@@ -90,11 +128,21 @@ foreach inst [$block getInsts] {
 if {[llength $macros] != 9} {
   fail "[llength $macros] macros, the plan has nine"
 }
+# Halos and the layers of signal wires are read from the DEF text.
 set halos {}
+set wire_layers {}
+set section ""
 set handle [open $::env(CHECK_DEF)]
 while {[gets $handle line] >= 0} {
-  if {[regexp {^\s*- (\S+) .*\+ HALO (\d+) (\d+) (\d+) (\d+)} $line - name left bottom right top]} {
+  if {[regexp {^(COMPONENTS|NETS|SPECIALNETS) } $line - section]} {
+    continue
+  } elseif {[string match "END *" $line]} {
+    set section ""
+  }
+  if {$section eq "COMPONENTS" && [regexp {^\s*- (\S+) .*\+ HALO (\d+) (\d+) (\d+) (\d+)} $line - name left bottom right top]} {
     dict set halos $name [list $left $bottom $right $top]
+  } elseif {$section eq "NETS" && [regexp {^\s*(?:\+ (?:ROUTED|FIXED|COVER)|NEW) (\S+)} $line - layer]} {
+    dict incr wire_layers $layer
   }
 }
 close $handle
@@ -173,6 +221,23 @@ if {[dict size $boxes] == 9} {
   }
   if {!$covered} {
     fail "the spine gap has no placement blockage"
+  }
+
+  # half density east of power_ram, from the south pin channel to power_ram's pin halo
+  lassign [dict get $boxes power_ram] - - power_x1 -
+  set channel 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$blockage getInstance] eq "NULL" && [$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100
+        && abs([um [$box xMin]] - $power_x1 - 5.0) < 1.0 && [um [$box yMin]] <= $power_bottom
+        && [um [$box yMax]] >= $power_top} {
+      set channel 1
+    }
+  }
+  if {$channel && [dict get $outline power_ram_channel] eq "no"} {
+    fail "a partial blockage stands at power_ram's east end, which the floorplan of $level leaves free"
+  } elseif {!$channel && [dict get $outline power_ram_channel] eq "yes"} {
+    fail "no half-density channel at power_ram's east end, which the floorplan of $level has"
   }
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isCore] && [$inst isPlaced]} {
@@ -305,21 +370,25 @@ proc pad_pin_net {pad pin} {
   }
   return [[$inst findITerm $pin] getNet]
 }
-# The scan input that a net reaches, also through buffers that repair put in and lockup latches
-proc scan_load {net depth} {
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SCD"} {
-      return $iterm
+# The scan input that a net reaches, also through buffers and inverter pairs that repair put in
+# and lockup latches
+proc scan_load {net depth {inverted 0}} {
+  if {!$inverted} {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        return $iterm
+      }
     }
   }
-  if {$depth < 8} {
+  if {$depth < 12} {
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
-      if {[regexp {^sg13g2_(buf|dlygate)} [$master getName]] && [$iterm isInputSignal]
+      set inverter [expr {[string match sg13g2_inv_* [$master getName]] && [$iterm isInputSignal]}]
+      if {$inverter || [regexp {^sg13g2_(buf|dlygate)} [$master getName]] && [$iterm isInputSignal]
           || [string match sg13g2_dllrq_* [$master getName]] && [[$iterm getMTerm] getName] eq "D"} {
         foreach output [[$iterm getInst] getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            set found [scan_load [$output getNet] [expr {$depth + 1}]]
+            set found [scan_load [$output getNet] [expr {$depth + 1}] [expr {$inverted ^ $inverter}]]
             if {$found ne "NULL"} {
               return $found
             }
@@ -344,23 +413,25 @@ proc test_mode_net {net} {
   return [expr {$net ne "NULL" && $net eq $test_mode}]
 }
 
-# Whether a net drives the given net, directly or through buffers, lockup latches and the AND
-# gate with test_mode in front of the scan output
-proc reaches {net end depth} {
+# Whether a net drives the given net, directly or through buffers, inverter pairs, lockup latches
+# and the AND gate with test_mode in front of the scan output
+proc reaches {net end depth {inverted 0}} {
   if {$net eq $end} {
-    return 1
+    return [expr {!$inverted}]
   }
-  if {$depth < 8} {
+  if {$depth < 12} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
-      if {[regexp {^sg13g2_(buf|dlygate)} $master] && [$iterm isInputSignal]
+      set inverter [expr {[string match sg13g2_inv_* $master] && [$iterm isInputSignal]}]
+      if {$inverter || [regexp {^sg13g2_(buf|dlygate)} $master] && [$iterm isInputSignal]
           || [string match sg13g2_dllrq_* $master] && $pin eq "D"
           || [string match sg13g2_and2_* $master] && $pin in {A B}
              && [test_mode_net [[$inst findITerm [expr {$pin eq "A" ? "B" : "A"}]] getNet]]} {
         foreach output [[$iterm getInst] getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [reaches [$output getNet] $end [expr {$depth + 1}]]} {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"
+              && [reaches [$output getNet] $end [expr {$depth + 1}] [expr {$inverted ^ $inverter}]]} {
             return 1
           }
         }
@@ -438,15 +509,17 @@ if {$on_chains != $scan_flops} {
 if {![regexp {^Metal[1-5]-Metal[1-5]$} $signal_layers]} {
   fail "signal layers are $signal_layers, the plan has Metal1 to Metal5"
 }
+dict for {layer count} $wire_layers {
+  if {![regexp {^Metal[1-5]$} $layer]} {
+    fail "$count signal wires on $layer"
+  }
+}
+if {[dict size $wire_layers]} {
+  puts "signal wires on [join [lsort [dict keys $wire_layers]] {, }]"
+}
 set grid_layers {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
-    foreach wire [$net getWire] {
-      if {$wire ne "NULL"} {
-        fail "signal routing found on [$net getName]; check the layers after routing"
-        break
-      }
-    }
     continue
   }
   foreach swire [$net getSWires] {
@@ -477,4 +550,4 @@ if {[llength $failures] > 0} {
   puts "check_floorplan: [llength $failures] failures"
   exit 1
 }
-puts "check_floorplan: utilization, keep-outs, pin sides, macro orientation, scan chains and layers as planned"
+puts "check_floorplan: outline, utilization, keep-outs, pin sides, macro orientation, scan chains and layers of $level as planned"

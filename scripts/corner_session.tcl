@@ -28,7 +28,7 @@ if {[file extension $design] eq ".odb"} {
     read_def $design
   } else {
     read_verilog $design
-    link_design maewo_ocr
+    link_design $::env(TOP)
   }
 }
 

@@ -24,7 +24,11 @@ module scan_shift_tb;
   logic [3:0] scan_in = '0;
   wire  [3:0] scan_out;
 
+`ifdef OCR_LEVEL_14
+  maewo_ocr14 dut (
+`else
   maewo_ocr dut (
+`endif
     .core_clk(core_clk),
     .rst_n(rst_n),
     .spi_clk(spi_clk),

@@ -21,7 +21,11 @@ module xcheck_tb;
   logic [3:0] scan_in = '0;
   wire  [3:0] scan_out;
 
+`ifdef OCR_LEVEL_14
+  maewo_ocr14 dut (
+`else
   maewo_ocr dut (
+`endif
     .core_clk(core_clk),
     .rst_n(rst_n),
     .spi_clk(spi_clk),
@@ -70,7 +74,11 @@ module xcheck_tb;
   // SPI reads, mode 0 at 10 MHz: ID just after the reset, STATUS and
   // BLOCK_COUNT at the end of the run. ID has a fixed value, the others must
   // be known, and the blocks must have started by then.
+`ifdef OCR_LEVEL_14
+  localparam logic [15:0] ID_VALUE = 16'h4F4E;
+`else
   localparam logic [15:0] ID_VALUE = 16'h4F43;
+`endif
   logic [6:0]  read_addresses [3] = '{7'h00, 7'h02, 7'h04};
   string       read_names [3] = '{"ID", "STATUS", "BLOCK_COUNT"};
   logic [15:0] read_values [3];
