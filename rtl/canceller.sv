@@ -83,7 +83,10 @@ module canceller
   localparam int SQUARE_WIDTH = 2 * W + 1;
   localparam int GRADIENT_WIDTH = 2 * W + 1;
   localparam int STEP_WIDTH = GRADIENT_WIDTH + 8;
-  localparam int BASE_SHIFT = 2 * W - 19;
+  localparam int POWER_FLOOR = power_floor(W);
+  localparam int FLOOR_LENGTH = $clog2(POWER_FLOOR + 1);
+  localparam int EXCESS_WIDTH = $clog2(17 - FLOOR_LENGTH);
+  localparam int BASE_SHIFT = FLOOR_LENGTH + 2 * W - 24;
   localparam int SHIFTED_WIDTH = STEP_WIDTH - BASE_SHIFT;
   localparam int WIDE = 40;
 
@@ -447,18 +450,18 @@ module canceller
     end
   end
 
-  // stage 7: bit length of the normaliser max(Pn, pw, 16), kept as its excess over 5
+  // stage 7: bit length of the normaliser max(Pn, pw, F), kept as its excess over that of F
   logic [15:0] normaliser_bits;
-  logic [3:0] length_excess;
-  logic [3:0] shift_excess [7:8];
+  logic [EXCESS_WIDTH-1:0] length_excess;
+  logic [EXCESS_WIDTH-1:0] shift_excess [7:8];
 
-  assign normaliser_bits = power_new[6] | sample_power[6] | 16'd16;
+  assign normaliser_bits = power_new[6] | sample_power[6] | 16'(POWER_FLOOR);
 
   always_comb begin
-    length_excess = 4'd0;
-    for (int i = 5; i < 16; i++) begin
+    length_excess = '0;
+    for (int i = FLOOR_LENGTH; i < 16; i++) begin
       if (normaliser_bits[i]) begin
-        length_excess = 4'(i - 4);
+        length_excess = EXCESS_WIDTH'(i + 1 - FLOOR_LENGTH);
       end
     end
   end

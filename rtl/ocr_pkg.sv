@@ -21,7 +21,12 @@ package ocr_pkg;
 
   // canceller
   localparam int DELAY_MAX = 31;
-  localparam int POWER_FLOOR = 16;
+
+  // Floor of the normaliser. The power word scales as 2^-(2W-17), so max(1, 2^(28 - 2W)) stands
+  // for the same reference at every width, which is 16 at 12 bits and 1 from 14 bits on.
+  function automatic int power_floor(input int width);
+    return (2 * width >= 28) ? 1 : 1 << (28 - 2 * width);
+  endfunction
 
   // sequencing
   localparam int CLEAR_CYCLES = 512;

@@ -7,7 +7,14 @@ import os
 import random
 
 BINS = 256
-POWER_FLOOR = 16
+
+# reference levels that draw() takes in place of an amplitude
+CORNERS = -1
+SPREAD = -2
+
+
+def power_floor(width):
+    return 1 << (28 - 2 * width) if 2 * width < 28 else 1
 
 
 def rnd(value, shift):
@@ -84,7 +91,7 @@ def cancel_block(params, x_stream, r_stream, coef, power, width, table, events):
         # smoothed power and normaliser
         pw = min(65535, (r[0] * r[0] + r[1] * r[1]) >> (2 * width - 17))
         p_new = p_old + ((pw - p_old) >> 4)
-        d = max(p_new, pw, POWER_FLOOR)
+        d = max(p_new, pw, power_floor(width))
         sb = d.bit_length()
 
         # coefficient update
@@ -96,7 +103,7 @@ def cancel_block(params, x_stream, r_stream, coef, power, width, table, events):
         power[k] = p_new
         events["coefficient saturated"] += coef[k] != (w[0] + dw[0], w[1] + dw[1])
         events["error saturated"] += e != (x[0] - rnd(wr_re, 14), x[1] - rnd(wr_im, 14))
-        events["power floor"] += d == POWER_FLOOR
+        events["power floor"] += d == power_floor(width)
         events["power above 32767"] += sb == 16
 
         # gain and phase ramp
@@ -133,6 +140,9 @@ def make_blocks(rng, width):
     params = random_params(rng)
     params.update(step0=32, gain0=256, delay0=0, step1=255, gain1=1023, delay1=31)
     blocks.append((params, 6, full))
+
+    # reference spread over every bit length of the normaliser, from the floor up
+    blocks.append((random_params(rng), SPREAD, full // 4))
 
     # reference turns loud
     params = random_params(rng)
@@ -177,14 +187,16 @@ def make_blocks(rng, width):
     # full-scale corners
     params = random_params(rng)
     params.update(step0=255, step1=255, gain0=1023, gain1=1023, delay0=31, delay1=17)
-    blocks.append((params, -1, -1))
+    blocks.append((params, CORNERS, CORNERS))
     return blocks
 
 
 def draw(rng, level, width):
-    if level < 0:
+    if level == CORNERS:
         corner = [-(1 << (width - 1)), (1 << (width - 1)) - 1]
         return (rng.choice(corner), rng.choice(corner))
+    if level == SPREAD:
+        level = min((1 << (width - 1)) - 1, 1 << rng.randrange(width))
     return (rng.randint(-level, level), rng.randint(-level, level))
 
 
@@ -223,7 +235,7 @@ def main():
     path = [(rng.randint(-6000, 6000), rng.randint(-6000, 6000)) for _ in range(BINS)]
 
     coef = [(0, 0)] * BINS
-    power = [POWER_FLOOR] * BINS
+    power = [power_floor(width)] * BINS
     lines = {"params": [], "x": [], "r": [], "y": [], "coef": [], "power": []}
     events = {name: 0 for name in ["coefficient saturated", "error saturated", "power floor",
                                    "power above 32767", "gain saturated", "channel 0", "channel 1",
