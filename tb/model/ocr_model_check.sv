@@ -100,7 +100,7 @@ module ocr_model_check;
 
   // Closed loop: the output comes back through two taps, 362 samples late. The reference
   // is taken 352 + 8 samples back, so the feedback sits two samples into the block.
-  task automatic check_learning();
+  task automatic check_learning(string name, real channel_rms);
     localparam int LOOP = 362;
     localparam int BLOCKS = 44;
     ocr_model model;
@@ -124,8 +124,8 @@ module ocr_model_check;
     set = default_params();
     set.bulk_delay = 8;
     model = new(set);
-    lower = new(-3.0 / 16.0, 2.0 / 16.0, 100.0);
-    upper = new(3.0 / 16.0, 2.0 / 16.0, 100.0);
+    lower = new(-3.0 / 16.0, 2.0 / 16.0, channel_rms);
+    upper = new(3.0 / 16.0, 2.0 / 16.0, channel_rms);
     signal_power = 0.0;
 
     for (int n = 0; n < BLOCKS; n++) begin
@@ -164,12 +164,13 @@ module ocr_model_check;
       late += residual[n] / 6.0;
     end
     for (int n = 0; n < BLOCKS; n += 4) begin
-      $display("learning: block %2d residual %6.1f dB below the signal", n, -decibel(residual[n] / signal_power));
+      $display("learning %s: block %2d residual %6.1f dB below the signal", name, n, -decibel(residual[n] / signal_power));
     end
-    $display("learning: residual blocks 4..9 %.1f dB, last six blocks %.1f dB (relative to the signal), coefficient peak %0d",
-             decibel(early / signal_power), decibel(late / signal_power), model.coef_peak());
+    $display("learning %s: %.0f LSB rms per channel, residual blocks 4..9 %.1f dB, last six blocks %.1f dB (relative to the signal), coefficient peak %0d",
+             name, channel_rms, decibel(early / signal_power), decibel(late / signal_power), model.coef_peak());
     if (!(late < early / 4.0)) begin
-      fail("the canceller does not learn the feedback path (residual fell by less than 6 dB)");
+      fail($sformatf("the canceller does not learn the feedback path at %.0f LSB rms per channel (residual fell by less than 6 dB)",
+                     channel_rms));
     end
   endtask
 
@@ -189,7 +190,7 @@ module ocr_model_check;
         carrier_level_dbfs = -24.1;
       end
       14: begin
-        noise_level_dbfs = -13.0;
+        noise_level_dbfs = -14.0;
         noise_limited_by_adc = 1'b1;
         carrier_level_dbfs = -12.0;
       end
@@ -209,11 +210,41 @@ module ocr_model_check;
     return $pow(10.0, dbfs / 20.0);
   endfunction
 
-  // Band-limited noise over both default channels, 6 MHz each (75% of the band), rounded but not
-  // yet clipped, for the given number of transforms
+  // Gaussian noise through the filter of channel_source. The filter's taps are scaled for uniform
+  // samples of variance 1/3, so the Box-Muller samples are scaled to that variance too.
+  class gaussian_source extends channel_source;
+
+    function new(real centre, real cutoff, real rms);
+      super.new(centre, cutoff, rms);
+    endfunction
+
+    function void next(output real re, output real im);
+      real radius;
+      real angle;
+      int index;
+      radius = $sqrt(-2.0 * $ln((real'($urandom()) + 1.0) / 4294967296.0) / 3.0);
+      angle = 2.0 * PI * real'($urandom()) / 4294967296.0;
+      noise_re[position] = radius * $cos(angle);
+      noise_im[position] = radius * $sin(angle);
+      re = 0.0;
+      im = 0.0;
+      for (int k = 0; k < TAPS; k++) begin
+        index = (position - k + TAPS) % TAPS;
+        re += tap_re[k] * noise_re[index] - tap_im[k] * noise_im[index];
+        im += tap_re[k] * noise_im[index] + tap_im[k] * noise_re[index];
+      end
+      position = (position + 1) % TAPS;
+      re = re * level;
+      im = im * level;
+    endfunction
+
+  endclass
+
+  // Band-limited Gaussian noise over both default channels, 6 MHz each (75% of the band), rounded
+  // but not yet clipped, for the given number of transforms
   task automatic make_noise(real rms, int transforms, ref int raw_re[$], ref int raw_im[$]);
-    channel_source lower;
-    channel_source upper;
+    gaussian_source lower;
+    gaussian_source upper;
     real re;
     real im;
     real part_re;
@@ -470,7 +501,10 @@ module ocr_model_check;
       check_transform(model, 1'b0, 8, 300.0 * real'(longint'(1) <<< W) / 16384.0);
       check_transform(model, 1'b1, 8, 300.0 * real'(longint'(1) <<< W) / 16384.0);
       check_bypass();
-      check_learning();
+      check_learning("default", 100.0);
+
+      // about -45 dBFS per channel, where the reference of most bins lies below the power floor
+      check_learning("weak", 12.0);
       check_noise_level(model);
       check_carrier_level(model);
     end

@@ -8,7 +8,9 @@ package ocr_model_pkg;
   localparam int W = ocr_pkg::RAIL_WIDTH;
   localparam int HIST_LAG = 352;
   localparam int BULK_MAX = 143;
-  localparam int POWER_FLOOR = 16;
+  // The power word scales as 2^-(2W-17), so a floor of max(1, 2^(28-2W)) stands for the same |R|
+  // at every width.
+  localparam int POWER_FLOOR = (2 * W >= 28) ? 1 : 1 << (28 - 2 * W);
   localparam int COEF_FRACTION = 14;
 
   // saturation flags of one block, bit i is STATUS bit 6 + i
