@@ -238,17 +238,17 @@ the board must keep:
      - maewo_ocr14
    * - noise-like band in both channels
      - about -18 dBFS rms per rail (260 LSB rms), where the transform clamps
-     - about -13 dBFS rms per rail (460 LSB rms), where the ADC clips
+     - about -14 dBFS rms per rail (410 LSB rms), where the ADC clips
    * - a single carrier (vision carrier, pilot)
      - -24.1 dBFS of amplitude per rail (128 LSB peak), where the transform clamps
      - -12.0 dBFS of amplitude per rail (512 LSB peak), where the transform clamps
 
-Above these levels the signal is clamped. Noise is taken as saturating where more than one
-forward transform in 1,000 clamps a value or holds a clipped sample, and a carrier at its worst
-phase against the bin grid (Maewo-OCR specification, sections Signal level and Derivative
-maewo_ocr14). A carrier on top of noise leaves less room for both. The model check of the project
-shows each level from either side. The testbench drives about -23 dBFS for the two channels
-together.
+Above these levels the signal is clamped. Noise is taken as Gaussian, as a multiplex is, and its
+level is the highest 0.5 dB step at which no more than one forward transform in 1,000 clamps a
+value or holds a clipped sample. A carrier is taken at its worst phase against the bin grid
+(Maewo-OCR specification, sections Signal level and Derivative maewo_ocr14). A carrier on top of
+noise leaves less room for both. The model check of the project shows each level from either
+side. The testbench drives about -23 dBFS for the two channels together.
 
 Note that the chip records no ADC clip. On maewo_ocr14 a band of noise that the ADC clips sets no
 STATUS bit until it is far into the clip, so the board must hold the noise level by its own
@@ -293,11 +293,11 @@ many reads, since a single carrier clamps only at some phases against the bin gr
 not set during a soft reset and its clearing pass, keep their values through it, and are
 cleared by rst_n alone.
 
-On maewo_ocr14 this loop alone is not enough for noise. The transform clamps noise only near
--6 dBFS rms per rail, well past the ADC's clip from about -13 dBFS, so a loop that raises the
-gain until RX_SAT is set settles with the ADC clipping a few percent of the samples. The board
-must therefore also lower the gain whenever the ADC's own over-range output shows a clip, and
-raise it only while neither that output nor a STATUS bit has been set.
+On maewo_ocr14 this loop alone is not enough for noise. The transform clamps noise only from
+about -6 to -5 dBFS rms per rail, well past the ADC's clip from about -14 dBFS, so a loop that
+raises the gain until RX_SAT is set settles with the ADC clipping several percent of the samples.
+The board must therefore also lower the gain whenever the ADC's own over-range output shows a
+clip, and raise it only while neither that output nor a STATUS bit has been set.
 
 
 Board-side timing windows

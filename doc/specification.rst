@@ -343,8 +343,11 @@ band rms. The last BF2I stage therefore carries about 1.6 times the input rms, a
 happen there.
 
 Noise peaks are random, so we take as the saturation level the input below which a clamp is
-rarer than one forward transform in 1,000 (8 ms at the line rate). For band-limited noise in both
-channels the reference model gives these rates, from 20,000 transforms at each level:
+rarer than one forward transform in 1,000 (8 ms at the line rate), and we state it in steps of
+0.5 dB, at the highest step that keeps that rate. The noise is Gaussian, as the sum of the many
+carriers of a multiplex is. Its tails set how often the rare peaks come, so a source with lighter
+tails, such as filtered uniform noise, would put the level too high. For Gaussian noise in both
+channels the reference model gives these rates, from 200,000 transforms at each level:
 
 .. list-table::
    :header-rows: 1
@@ -355,28 +358,35 @@ channels the reference model gives these rates, from 20,000 transforms at each l
      - Forward transforms with a clamped value
    * - -19 dBFS
      - 230
-     - 1 in 20,000
+     - 1 in 40,000
+   * - -18.5 dBFS
+     - 243
+     - 1 in 18,000
    * - -18 dBFS
      - 258
-     - 1 in 7,000
+     - 1 in 2,400
+   * - -17.5 dBFS
+     - 273
+     - 1 in 630
    * - -17 dBFS
      - 289
      - 1 in 180
    * - -16 dBFS
      - 325
-     - 1 in 25
+     - 1 in 22
    * - -15 dBFS
      - 364
-     - 1 in 5
+     - 2 in 9
    * - -14 dBFS
      - 409
-     - 6 in 10
+     - 65 in 100
    * - -12 dBFS
      - 514
      - nearly every one
 
-Band-limited noise in both channels therefore saturates the transform from about -18 dBFS rms per
-rail (260 LSB rms against the 12-bit full scale of 2048).
+Band-limited noise in both channels therefore saturates the transform from -18 dBFS rms per rail
+(258 LSB rms against the 12-bit full scale of 2048). The rate passes one in 1,000 at about
+-17.7 dBFS, so the next step up, -17.5 dBFS, already clamps too often.
 
 A single carrier, such as a vision carrier or a pilot, is not spread over the bins. On a bin
 centre each BF2I stage doubles it and each BF2II stage keeps it, so the last stage holds 16 times
@@ -1686,12 +1696,12 @@ transform can grow four times larger (12 dB) before ``sat_W`` clamps it, and the
 stays that of W = 12. The ADC has not grown, though. It clips every sample to -2048 to 2047, and
 at 14 bits that clip comes before the transform's for noise.
 
-We count clamps as in section Signal level, with band-limited noise in both default channels and
-20,000 forward transforms at each level. The model check that ``make LEVEL=maewo_ocr14
-model-check`` builds prints this table when it runs with ``+level_table``
-(``build/bench14/model/Vocr_model_check +level_table``, about 75 s). The last column feeds the
-transform with samples clipped to 14 bits instead of 12, as if the converter had the rail's
-width, which shows where the transform alone would limit.
+We count clamps as in section Signal level, with Gaussian noise in both default channels and
+200,000 forward transforms at each level. The model check that ``make LEVEL=maewo_ocr14
+model-check`` builds prints this table when it runs with ``+level_table +table_step=0.5
++table_transforms=200000`` (about 24 minutes). The last column feeds the transform with samples
+clipped to 14 bits instead of 12, as if the converter had the rail's width, which shows where the
+transform alone would limit.
 
 .. list-table::
    :header-rows: 1
@@ -1702,29 +1712,44 @@ width, which shows where the transform alone would limit.
      - Transforms whose input holds an ADC-clipped sample
      - Transforms with a clamped value, behind the ADC
      - Transforms with a clamped value, 14-bit samples
+   * - -15 dBFS
+     - 364
+     - 1 in 50,000
+     - none
+     - none
+   * - -14.5 dBFS
+     - 386
+     - 1 in 33,000
+     - none
+     - none
    * - -14 dBFS
      - 409
+     - 1 in 3,200
      - none
+     - none
+   * - -13.5 dBFS
+     - 433
+     - 1 in 980
      - none
      - none
    * - -13 dBFS
      - 458
-     - 1 in 5,000
+     - 1 in 240
      - none
      - none
    * - -12 dBFS
      - 514
-     - 1 in 210
+     - 1 in 29
      - none
      - none
    * - -11 dBFS
      - 577
-     - 1 in 15
+     - 18 in 100
      - none
      - none
    * - -10 dBFS
      - 648
-     - 4 in 10
+     - 54 in 100
      - none
      - none
    * - -8 dBFS
@@ -1732,35 +1757,48 @@ width, which shows where the transform alone would limit.
      - nearly every one
      - none
      - none
+   * - -7 dBFS
+     - 915
+     - nearly every one
+     - 1 in 200,000
+     - 1 in 100,000
    * - -6 dBFS
      - 1026
      - every one
-     - 1 in 4,000
-     - 1 in 2,900
+     - 1 in 10,000
+     - 1 in 3,300
+   * - -5.5 dBFS
+     - 1087
+     - every one
+     - 1 in 3,700
+     - 1 in 680
    * - -5 dBFS
      - 1152
      - every one
-     - 1 in 800
-     - 1 in 230
+     - 1 in 1,200
+     - 1 in 200
    * - -4 dBFS
      - 1292
      - every one
-     - 1 in 270
-     - 1 in 31
+     - 1 in 210
+     - 1 in 24
    * - -2 dBFS
      - 1627
      - every one
-     - 1 in 21
-     - 6 in 10
+     - 1 in 24
+     - 63 in 100
 
-Nothing clipped or clamped from -20 to -15 dBFS, and the rows of -9, -7 and -3 dBFS, left out
-here, lie between their neighbours. With the rule of section Signal level (a clamp rarer than one
-transform in 1,000), band-limited noise in both channels clips at the ADC from about -13 dBFS
-rms per rail (460 LSB rms). The transform behind the ADC clamps nothing up to -7 dBFS, and fed
-with unclipped samples it would limit at about -6 dBFS, 12 dB above the -18 dBFS of the 12-bit
-rails. So for noise the ADC limits, and the usable level rises by 5 dB against maewo_ocr, not by
-12 dB. The same table run at W = 12 gives the table of section Signal level within the spread of
-the noise (-17 dBFS: 1 in 204 against 1 in 180), and no ADC clip below -13 dBFS.
+Nothing clipped or clamped from -20 to -15.5 dBFS, and the steps left out here lie between their
+neighbours. With the rule of section Signal level (a clamp or clip rarer than one transform in
+1,000, stated in steps of 0.5 dB), Gaussian noise in both channels clips at the ADC from
+-14 dBFS rms per rail (409 LSB rms). At -13.5 dBFS the rate is already at the limit, one in 980
+in this table and one in 900 in a second run that starts at ``+table_from=-14.5`` with the same
+options and so draws other seeds. The transform behind the ADC stays below one clamp in 1,000 up to
+-5 dBFS, because the clip has already cut the highest peaks. Fed with samples clipped to 14 bits
+it would limit at -6 dBFS, 12 dB above the -18 dBFS of the 12-bit rails. So for noise the ADC
+limits, and the usable level rises by 4 dB against maewo_ocr, not by 12 dB. The same program at
+W = 12 gives the same ADC column, because neither the noise nor the clip depends on W, and its
+transform column is the table of section Signal level.
 
 A carrier is different, because its peak is only 3 dB above its rms. The last stage holds 16 A
 as before, and at the worst phase it clamps once 16 A passes 8191. The ADC clips a carrier only
@@ -1788,11 +1826,11 @@ at 2047.5 LSB of amplitude (0 dBFS). The model gives these thresholds over 8 bin
 
 A single carrier therefore saturates the transform from -12.0 dBFS of amplitude per rail
 (-15.1 dBFS rms) at the worst phase, 12 dB below the ADC's clip and 12 dB above maewo_ocr. For a
-carrier the transform limits. In rms, a carrier saturates the transform about 2 dB below the
+carrier the transform limits. In rms, a carrier saturates the transform about 1 dB below the
 level at which noise clips at the ADC, where on maewo_ocr the gap to noise was 9 dB. A carrier on
 top of noise leaves less room for both, as before, and this mix was not computed.
 
-The stated levels of maewo_ocr14, which the model check holds, are -13.0 dBFS rms per rail for
+The stated levels of maewo_ocr14, which the model check holds, are -14.0 dBFS rms per rail for
 noise, limited by the ADC, and -12.0 dBFS of amplitude per rail for a carrier, limited by the
 transform.
 
@@ -1810,6 +1848,10 @@ at a phase near 45 degrees, where both rails carry about 16 A / sqrt(2). A floor
 would stand for ``|R|`` of 181 LSB at 14 bits against 45 LSB at 12, and every bin below it would
 learn with a step up to 16 times smaller than on maewo_ocr. The floor therefore follows the width
 (section Steps, F = 1 at W = 14), so that a weak reference learns at the same rate on both parts.
+The model check shows the difference with its learning case at 12 LSB rms per channel (about
+-45 dBFS), where the reference of most bins lies below the floor. Over the last six of 44 blocks
+the residual is -11.6 dB against the signal at both widths. With a floor of 16 at W = 14 it stayed
+at -3.0 dB, no better than in blocks 4 to 9.
 
 Output path
 -----------
@@ -2093,10 +2135,10 @@ Limitations
 ===========
 
 * The usable input level ends where the forward transform starts to saturate (section Signal
-  level). That is about -18 dBFS rms per rail for band-limited noise in both channels, and
+  level). That is -18 dBFS rms per rail for Gaussian band-limited noise in both channels, and
   -24 dBFS of amplitude per rail (128 LSB, -27 dBFS rms) for a single carrier. From release 1.1
   STATUS.RX_SAT and REF_SAT show when it happens (section Saturation flags).
-* On maewo_ocr14 the ADC's clip limits noise, from about -13 dBFS rms per rail, and the transform
+* On maewo_ocr14 the ADC's clip limits noise, from -14 dBFS rms per rail, and the transform
   limits a single carrier, from -12 dBFS of amplitude per rail (section Derivative maewo_ocr14).
   The chip records no ADC clip, so no STATUS bit shows the noise limit.
 * BYPASS passes the band through the transform pair, not bit for bit. The error stays within a
@@ -2198,22 +2240,27 @@ Model check
 -----------
 
 The model check (make model-check) runs the reference model alone. It compares both transform
-directions with a floating-point DFT, checks bypass within 8 LSB and the learning of a feedback
-path, and checks the saturation levels that it holds as its stated levels for its rail width,
-those of section Signal level at W = 12 and those of section Derivative maewo_ocr14 at W = 14.
-It fails at any other width. It clips every sample to 12 bits as the ADC does, and counts the
-transforms whose input holds a clipped sample and those in which the model's own forward
-transform clamps:
+directions with a floating-point DFT and checks bypass within 8 LSB. It runs the learning of a
+feedback path twice, with the two channels at 100 LSB rms each and at 12 LSB (about -45 dBFS),
+where the reference of most bins lies below the power floor, and each must lower the residual by
+more than 6 dB from blocks 4 to 9 to the last six of 44 blocks. It checks the saturation levels
+that it holds as its stated levels for its rail width, those of section Signal level at W = 12
+and those of section Derivative maewo_ocr14 at W = 14. It fails at any other width. It clips
+every sample to 12 bits as the ADC does, and counts the transforms whose input holds a clipped
+sample and those in which the model's own forward transform clamps:
 
-* Noise. With band-limited noise in both default channels, 2,000 forward transforms at 1 dB
-  below the stated level see no clipped sample and clamp no value. At 1 dB above it the stated
-  limit acts at least once and the other never. That limit is the transform at W = 12 and the
-  ADC's clip at W = 14.
+* Noise. With Gaussian band-limited noise in both default channels, 2,000 forward transforms at
+  1 dB below the stated level see no clipped sample and clamp no value. At 1 dB above it the
+  stated limit acts at least once and the other never. That limit is the transform at W = 12 and
+  the ADC's clip at W = 14.
 * Carrier. A carrier on a bin centre 0.2 dB below the stated level clamps nothing in any of
   8 bins at 32 phases, and one 0.2 dB above it clamps at phase 0 in each of those bins.
 
-A stated level that is off by more than about 1 dB (noise) or 0.2 dB (carrier), or a noise
-level that names the wrong limit, fails the check. make model-check-bad-input runs it with both
+A carrier level off by more than 0.2 dB, or a noise level that names the wrong limit, fails the
+check. The noise case is coarser, because 2,000 transforms can't resolve rates near one in
+1,000. It passes stated noise levels from -19.5 to -17.0 dBFS at W = 12 and from -14.5 to
+-12.5 dBFS at W = 14, and fails 0.5 dB beyond either end, so the 0.5 dB of the stated level
+rests on the tables of 200,000 transforms. make model-check-bad-input runs the check with both
 levels stated 3 dB too high and then 3 dB too low, with the level's own cases, and passes only
 when both level checks fail both times. CI runs both targets on maewo_ocr, and
 ``make LEVEL=maewo_ocr14`` runs them at W = 14. With ``+level_table`` the same program prints
