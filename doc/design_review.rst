@@ -637,7 +637,7 @@ and the sign-off report of that layout were read as they stand.
      - The register map stays that of release 3.0, as the derivative keeps its function, so
        no clip bit is added. The integration notes give both parts' levels, OUT_SAT as the
        sign of a high GAIN on maewo_ocr14, and a loop that on maewo_ocr14 also lowers the
-       gain on the ADC's own over-range output and keeps noise below -13 dBFS by the board's
+       gain on the ADC's own over-range output and keeps noise below -14 dBFS by the board's
        means. A clip bit is left to a later release of the part.
      - the model check's noise level case at W = 14, which fails unless the ADC's clip is
        the limit that acts 1 dB above the stated level; no chip test, since the chip has no
@@ -654,7 +654,10 @@ and the sign-off report of that layout were read as they stand.
      - moderate
      - The level checks and the level table draw Gaussian noise through the same filter at
        both widths, and the stated noise levels, the specification's tables and the
-       integration notes follow the table that this gives.
+       integration notes follow the table that this gives, at 200,000 transforms a level.
+       maewo_ocr's level stays -18.0 dBFS, and maewo_ocr14's becomes -14.0 dBFS, since the
+       ADC clips 1 transform in 980 at -13.5. The check's cases 1 dB either side still accept
+       a level 0.5 dB off, so that precision rests on the table.
      - the model check's noise level case at both widths, and make model-check-bad-input
    * - D3
      - POWER_FLOOR = 16 counts in units of the power word, which is ``|R|^2 >> 11`` at
