@@ -43,6 +43,7 @@ run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) ho
 34    3.0 self-test power (ag)     c918e97     n/a        n/a       n/a       n/a       n/a        n/a    1602.7 sq.  `34 <34-selftest-power-corrected.rst>`_
 35    maewo_ocr14 first pass (ah)  4f1f5c9     +0.265     0         +0.050    n/a       10 tracks  1 (ai) 1693.4 sq.  `35 <35-maewo-ocr14-first-pass.rst>`_
 36    maewo_ocr14 channel (aj)     aefe4de     +0.263     0         +0.067    875       5 tracks   0      1693.4 sq.  `36 <36-maewo-ocr14-channel-fill.rst>`_
+37    maewo_ocr14 floor (ak)       a2a6240     +0.238     0         +0.056    896       1 track    0      1693.4 sq.  `37 <37-maewo-ocr14-power-floor.rst>`_
 ===== ============================ =========== ========== ========= ========= ========= ========== ====== =========== ========
 
 (a) core_clk with ideal clocks. The DDR port groups are not judged before the tree.
@@ -117,3 +118,6 @@ run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) ho
 (aj) maewo_ocr14 with half density east of power_ram and 0.7 um fill squares: the whole flow
     and ``signoff run`` with every check, SIGNOFF FAIL with 24 checks passed, drc failing only on
     its stale pending row; the bench's 12-bit expectations still open.
+(ak) maewo_ocr14 with the canceller's power floor per width: ``make LEVEL=maewo_ocr14 signoff``,
+    SIGNOFF OPEN with 25 checks passed and nothing failed outside tb/pending; the project's
+    scan, reset, lane, clock and floorplan checks passed, each failing on its bad input.
