@@ -1684,8 +1684,8 @@ the wider words need on the way. Everything else in this specification holds for
 W = 14 wherever it says W. The ID register reads 0x4F4E on maewo_ocr14 and 0x4F43 on maewo_ocr.
 
 The figures of the layout below come from the first full pass of maewo_ocr14 (run record 35)
-and from its layout with the power_ram channel and the finer fill (run record 36). Neither is a
-release.
+and from its later layouts with the power_ram channel and the finer fill (run record 36) and the
+power floor per width (run record 37). None is a release.
 
 Headroom at 14 bits
 -------------------
@@ -1978,7 +1978,7 @@ take 14 by 14 bit products, and the step takes the 8-bit STEP times a 29-bit gra
 
 No pipeline stage is added. TMUL_LATENCY (3), CANCEL_LATENCY (11) and ENGINE_LATENCY (273) are
 the same constants at every W, so S = 777 and PLAY_OFFSET = 723 stand, and the block schedule, the
-history copy window and the playback of the 12-bit design apply unchanged. Runs 35 and 36 timed
+history copy window and the playback of the 12-bit design apply unchanged. Runs 35 and 37 timed
 it on the layout:
 
 .. list-table::
@@ -1987,12 +1987,12 @@ it on the layout:
 
    * - Setup and hold
      - maewo_ocr14, run 35
-     - maewo_ocr14, run 36
+     - maewo_ocr14, run 37
      - maewo_ocr 3.0, run 32
    * - core_clk setup after placement, slow corner, ideal clocks, scan flops, derates and
        uncertainty in
      - +0.17 ns
-     - +0.035 ns
+     - +0.56 ns
      -
    * - setup after the clock tree, slow and fast corner
      - +0.18 ns, +0.70 ns
@@ -2000,25 +2000,26 @@ it on the layout:
      -
    * - setup after routing, slow and fast corner
      - +0.18 ns, +0.69 ns
-     - +0.11 ns, +0.65 ns
+     - +0.16 ns, +0.71 ns
      -
    * - sign-off, every mode and corner, extracted parasitics, setup and hold
      - +0.265 ns, +0.050 ns
-     - +0.263 ns, +0.067 ns
+     - +0.238 ns, +0.056 ns
      - +0.247 ns, +0.061 ns
 
 After placement the worst core_clk path of run 35 ends in the canceller's clamp monitor and that
-of run 36 in the last BF2II butterfly's output register, 0.4% of the period. After routing and at
-sign-off the worst paths are the DAC lanes' output budgets, and the core_clk register paths have
-+0.266 ns at sign-off in run 36 (again the clamp monitor). The testbench at 14 bits
+of run 37, with the power floor per width, in the canceller's twiddle multiplier, 6% of the
+period. After routing and at sign-off the worst paths are the DAC lanes' output budgets, and the
+core_clk register paths have +0.601 ns at sign-off in run 37. The testbench at 14 bits
 measured a block time of 837 cycles and latencies of 22.563 us (workload) and 24.501 us
 (max_delay) in run 35, which equal maewo_ocr's against the limits of 840 cycles and 26 us.
 
 Size and outline
 ----------------
 
-Synthesis gives 45,183 standard cells with 6,412 registers, against 38,564 and 5,931 for
-maewo_ocr, close to the 45,000 planned. After the scan swap the cells take
+Synthesis first gave 45,183 standard cells with 6,412 registers (run 35), against 38,564 and
+5,931 for maewo_ocr, close to the 45,000 planned. The power floor per width (section Steps)
+added 233 cells and 12 registers, to 45,416 and 6,424 (run 37). After the scan swap the cells take
 781,986 um2 and the macros the same 811,107 um2, so at 56%
 
 ``core area = (0.782 + 0.811) / 0.56 = 2.845 mm2``, a square core of 1,687 um, or 447 rows.
@@ -2056,16 +2057,17 @@ The same script builds the floorplan of both parts from the same rules (section 
 one channel added for maewo_ocr14 alone (below). The macros stand in the same four rows and
 orientations, the engine lies in the upper band and the canceller in the lower one, and
 power_ram stands alone at the west end of the lower band. The spine's east macros stand
-68.64 um back from the core edge for the DAC launch column, as on maewo_ocr. The extra 90.7 um of core side widen both bands and every gap, and the spine gap is
-the one that grows most in proportion. The pads keep their cells, order and sides. Each edge of
+68.64 um back from the core edge for the DAC launch column, as on maewo_ocr. The extra 90.7 um
+of core side widen both bands and every gap, and the spine gap is the one that grows most in
+proportion. The pads keep their cells, order and sides. Each edge of
 the pad ring is 90.7 um longer, and the script centres the same anchor pads as before (core_clk
 and test_mode at the die centre, rx_clk at the height of the upper band and dac_clk at that of the
 lower band), so the pad positions and the pin list of maewo_ocr14 are its own. The global route
 of run 35 overflowed by 10 tracks on 9 gcell edges, 7 of them at the east end of power_ram, where
 the wires between coef_ram's pins and the canceller turn north. maewo_ocr14 therefore has a
-30 um channel at half density along that end, and run 36 overflows by 5 tracks, one at each of
-the spine gap's mouths and at the corners of the DAC launch column, against 4 tracks on
-maewo_ocr. The detailed router clears them.
+30 um channel at half density along that end. Run 36 then overflowed by 5 tracks, one at each of
+the spine gap's mouths and at the corners of the DAC launch column, and run 37 by 1 track at
+history_ram's corner there, against 4 tracks on maewo_ocr. The detailed router clears them.
 
 Power and IR drop
 -----------------
@@ -2076,7 +2078,7 @@ Registers and the clock tree scale at most by 14/12 and the logic between 14/12 
 (14/12)^2 (multipliers), which gives about 72 mW. The breakdown of release 3.0 is the sign-off
 command's power check on its layout (the final DEF of run 32) and the workload run at the typical
 corner, with the configured access energy of history_ram, as run again in run 36. The same check
-gave 70.20 mW in run 35 and 70.30 mW in run 36.
+gave 70.20 mW in run 35, 70.30 mW in run 36 and 70.15 mW in run 37.
 
 .. list-table::
    :header-rows: 1
@@ -2086,7 +2088,7 @@ gave 70.20 mW in run 35 and 70.30 mW in run 36.
      - maewo_ocr 3.0
      - Scale
      - Estimate
-     - maewo_ocr14, run 36
+     - maewo_ocr14, run 37
    * - SRAM macros
      - 22.24
      - 1
@@ -2096,35 +2098,35 @@ gave 70.20 mW in run 35 and 70.30 mW in run 36.
      - 14.11
      - 1
      - 14.1
-     - 14.07
+     - 14.09
    * - clock tree and gates
      - 5.98
      - 14/12
      - 7.0
-     - 6.75
+     - 6.42
    * - registers
      - 15.86
      - 14/12
      - 18.5
-     - 17.51
+     - 17.44
    * - other logic
      - 8.15
      - 14/12 to (14/12)^2
      - 9.5 to 11.1
-     - 9.70
+     - 9.93
    * - total
      - 66.34
      -
      - 71.3 to 72.9
-     - 70.30
+     - 70.15
 
-The registers rose by 10% and the logic by 19%, less than the scale, because the control, the
+The registers rose by 10% and the logic by 22%, less than the scale, because the control, the
 FIFOs, the register file, the SPI and the self-test do not widen (the register count rose by 8%).
 Every power measure of release 2.0 is kept, because the RTL is the same: the gated register
 delay lines with split write buses, the SRAM enables limited to the accesses that a block needs,
 the gated canceller, FIFO words and rarely loaded registers, and the DAC launch row. The workload
-run of the testbench has not yet been checked against the model at 14 bits, so 70.30 mW is not a
-release figure, and the level's limits hold no power goal.
+run passes against the model at 14 bits in run 37, but 70.15 mW is not a release figure, and the
+level's limits hold no power goal.
 
 The power grid is that of section Power grid over the larger core, with the same rings, straps
 and pitches. Runs 35 and 36 give a static IR drop of at most 0.33% on the worst rail (VDD) with the
