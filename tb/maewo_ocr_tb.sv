@@ -61,6 +61,16 @@ module maewo_ocr_tb;
   localparam int STATUS_RX_SAT = 6;
   localparam logic [15:0] SATURATION_BITS = 16'h07C0;
 
+  // Each level has its own ID. The engine's rail width W comes with the level's defines, and a
+  // 12-bit sample has HEADROOM times more range in the engine's words than at W = 12.
+`ifdef OCR_LEVEL_14
+  localparam logic [15:0] LEVEL_ID = 16'h4F4E;
+`else
+  localparam logic [15:0] LEVEL_ID = 16'h4F43;
+`endif
+  localparam int HEADROOM = 1 << (W - 12);
+  localparam int RAIL_MAX = (1 << (W - 1)) - 1;
+
   // limits
   localparam int BLOCK_CYCLES_LIMIT = 840;
   localparam int BLOCK_SPACING = 777;
@@ -1540,7 +1550,7 @@ module maewo_ocr_tb;
         if (address != REG_ID) begin
           return;
         end
-        expected = entry.reset_value;
+        expected = LEVEL_ID;
       end
       default: return;
     endcase
@@ -2057,6 +2067,8 @@ module maewo_ocr_tb;
     // off. The gain saturates the carrier's bin and nothing else, so the output is a clean carrier
     // at the largest amplitude that one bin can carry, and its reference power lifts P of bin 20
     // into the upper half of its 16-bit range. STEP1 = 0 keeps the carrier from being cancelled.
+    // The power word drops by 2 (W - 12) bits of the reference, so the carrier grows with the
+    // rail to saturate the bin at every width.
     set = default_params();
     set.gain0 = 1023;
     set.gain1 = 1023;
@@ -2066,7 +2078,7 @@ module maewo_ocr_tb;
     feedback_on = 1'b0;
     lower_channel.level = 0.0;
     upper_channel.level = 0.0;
-    carrier_amplitude = 110.0;
+    carrier_amplitude = 110.0 * real'(HEADROOM);
     wait_adc_samples(128 * 16);
 
     // Then STEP1 = 255 and two blocks of full-scale noise, which saturate the canceller output in
@@ -2339,7 +2351,7 @@ module maewo_ocr_tb;
     end
     expect_register(REG_APPLIED_BLOCK, 16'h0000, "APPLIED_BLOCK reset value");
     expect_register(REG_SCRATCH, 16'hA5C3, "SCRATCH written in the first frame after rst_n");
-    expect_register(REG_ID, 16'h4F43, "ID");
+    expect_register(REG_ID, LEVEL_ID, "ID");
     expect_register(REG_CONTROL, 16'h0000, "CONTROL reset value");
     expect_register(REG_COMMIT, 16'h0000, "COMMIT reads zero");
     defaults = default_params();
@@ -2376,7 +2388,7 @@ module maewo_ocr_tb;
     spi_write(REG_SCRATCH, 16'h8001);
     expect_register(REG_SCRATCH, 16'h8001, "SCRATCH");
     spi_write(REG_ID, 16'h0000);
-    expect_register(REG_ID, 16'h4F43, "ID after a write");
+    expect_register(REG_ID, LEVEL_ID, "ID after a write");
     spi_write(REG_APPLIED_BLOCK, 16'h0055);
     expect_register(REG_APPLIED_BLOCK, 16'h0000, "APPLIED_BLOCK after a write");
     spi_write(REG_CONTROL, 16'hFFFC);
@@ -2417,7 +2429,7 @@ module maewo_ocr_tb;
     spi_frame(1'b0, REG_SCRATCH, 16'h4444, 40, value);
     expect_register(REG_SCRATCH, 16'h4444, "SCRATCH after a 40-bit write frame");
     spi_frame(1'b1, REG_ID, 16'h0000, 40, value);
-    if (value !== 16'h4F43) begin
+    if (value !== LEVEL_ID) begin
       fail($sformatf("40-bit read of ID returned 0x%04h", value));
     end
     spi_frame(1'b1, REG_ID, 16'h0000, 24, value);
@@ -2622,7 +2634,7 @@ module maewo_ocr_tb;
     end
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
-    if (value !== 16'h4F43) begin
+    if (value !== LEVEL_ID) begin
       fail($sformatf("a read of ID on core_clk in test mode returned 0x%04h", value));
     end
 
@@ -2765,9 +2777,14 @@ module maewo_ocr_tb;
   // and the carrier's bin. Bin 255 is the last of the stream, so its clamps come at the end of each
   // window. At BULK_DELAY 0 it reaches the reference transform turned by 135 degrees, which keeps
   // T2 below its own level while T1 is at the worst phase.
-  localparam real CARRIER_LIMIT_DBFS = -24.1;
+  localparam real CARRIER_LIMIT_DBFS = (W == 14) ? -12.0 : -24.1;
   localparam real CARRIER_MARGIN_DB = 0.2;
   localparam int CARRIER_BIN = 255;
+
+  // Where a saturation case scales its input by HEADROOM, every word of the engine keeps its
+  // fraction of the rail. A gained output then leaves 12 bits where the rail is wider, and OUT_SAT
+  // comes with it.
+  localparam logic [SAT_FLAGS-1:0] WIDE_OUT_SAT = (W > 12) ? SAT_FLAGS'(1) << SAT_OUT : '0;
 
   function automatic logic [SAT_FLAGS-1:0] only(int flag);
     return SAT_FLAGS'(1) << flag;
@@ -2842,8 +2859,9 @@ module maewo_ocr_tb;
     wait_compared(128 * (block + 6));
     largest = model.received_peak;
     $display("carrier under the level: %.1f LSB, largest received bin rail %0d", carrier_amplitude, largest);
-    if (largest < 1977 || largest > 2047) begin
-      fail($sformatf("the carrier under the level gives a largest bin rail of %0d, not within 0.3 dB of 2047", largest));
+    if (largest < longint'(real'(RAIL_MAX) * $pow(10.0, -0.3 / 20.0)) || largest > RAIL_MAX) begin
+      fail($sformatf("the carrier under the level gives a largest bin rail of %0d, not within 0.3 dB of %0d", largest,
+                     RAIL_MAX));
     end
   endtask
 
@@ -2949,6 +2967,12 @@ module maewo_ocr_tb;
     pulse_im.push_back(im);
   endfunction
 
+  // samples of the stage pair 1 twiddle case at 14 bits, each rail at +2047, 0 or -2047: {re, im}
+  localparam int TWIDDLE_255_POSITIONS[16] = '{15, 79, 143, 207, 31, 95, 159, 223, 47, 111, 175, 239, 63, 127, 191, 255};
+  localparam int TWIDDLE_255_SIGNS[16][2] = '{'{1, -1}, '{-1, 0}, '{-1, 1}, '{1, 1}, '{0, -1}, '{-1, 0}, '{0, 1},
+                                             '{1, 1}, '{-1, -1}, '{0, -1}, '{-1, 1}, '{1, 1}, '{-1, -1}, '{-1, 1},
+                                             '{1, 1}, '{1, -1}};
+
   // Each bit alone: a twiddle product of T1 at its last position and of T2, the twiddle product
   // after stage pair 2 of T1, stage 3 of T3, the canceller's gained output at GAIN0 = 1023, the
   // reference transform with a carrier that reaches T1 at 45 degrees and T2 on a rail, and the
@@ -2962,24 +2986,34 @@ module maewo_ocr_tb;
 
     // Four samples at positions 63, 127, 191 and 255 of one T1 clamp only the twiddle product of
     // position 255 in stage pair 0, where the next transform's tag is already in the stage. The
-    // kept half carries them to the T2 of three blocks later, which clamps as well.
+    // kept half carries them to the T2 of three blocks later, which clamps as well. At 14 bits no
+    // 12-bit sample can clamp stage pair 0, so sixteen full-scale samples at the positions that
+    // feed position 255 of stage pair 1 clamp its twiddle product there instead, and nothing else.
     block = next_whole_block();
     first = align_adc + 128 * (block - 1);
-    add_pulse(first + 63, 1024, -1024);
-    add_pulse(first + 127, -1024, -1024);
-    add_pulse(first + 191, -1023, 1023);
-    add_pulse(first + 255, 1023, 1023);
+    if (W == 12) begin
+      add_pulse(first + 63, 1024, -1024);
+      add_pulse(first + 127, -1024, -1024);
+      add_pulse(first + 191, -1023, 1023);
+      add_pulse(first + 255, 1023, 1023);
+    end else begin
+      foreach (TWIDDLE_255_POSITIONS[i]) begin
+        add_pulse(first + TWIDDLE_255_POSITIONS[i], 2047 * TWIDDLE_255_SIGNS[i][0], 2047 * TWIDDLE_255_SIGNS[i][1]);
+      end
+    end
     read_saturation_at(block_start_estimate(block) + 545.0 * core_period, only(SAT_RX), "T1 clamps at position 255");
     clear_saturation_at(block_start_estimate(block + 1) + 600.0 * core_period, '1);
     read_saturation_at($realtime, '0, "right after the clear");
-    read_saturation_at(block_start_estimate(block + 4) + 140.0 * core_period, only(SAT_REF), "the same words in T2");
+    // At 14 bits the kept half without the bins outside both channels stays below the rails of T2.
+    read_saturation_at(block_start_estimate(block + 4) + 140.0 * core_period, (W == 12) ? only(SAT_REF) : '0,
+                       "the same words in T2");
     clear_saturation_at(block_start_estimate(block + 5) + 200.0 * core_period, '1);
     read_saturation_at($realtime, '0, "right after the clear");
 
     // A pattern of period 16 with (183, 183) at phases 1 and 9 and its negative at 5 and 13 builds
     // up to (1464, 1464) at position 5 of the first 16-point group after stage pair 2, where the
     // twiddle turns it by 45 degrees onto the real rail. Nothing else of T1 clamps.
-    pattern_re = '{0, 183, 0, 0, 0, -183, 0, 0, 0, 183, 0, 0, 0, -183, 0, 0};
+    pattern_re = '{0, 183 * HEADROOM, 0, 0, 0, -183 * HEADROOM, 0, 0, 0, 183 * HEADROOM, 0, 0, 0, -183 * HEADROOM, 0, 0};
     pattern_im = pattern_re;
     pattern_origin = align_adc;
     pattern_on = 1'b1;
@@ -2993,7 +3027,7 @@ module maewo_ocr_tb;
     // The same twiddle at position 250, the end of the transform: a carrier of 260 LSB in bin 31,
     // sent only at positions 2, 6, 10 and so on, is the input that stage pair 2 sums into one word
     // of 1470 (1 + j) there, which the twiddle turns onto the real rail.
-    start_carrier(31, 260.0, 0.0);
+    start_carrier(31, 260.0 * HEADROOM, 0.0);
     carrier_every = 4;
     carrier_offset = 2;
     block = next_whole_block();
@@ -3014,13 +3048,13 @@ module maewo_ocr_tb;
     set.last_bin0 = 255;
     set.gain0 = 384;
     commit(set);
-    pattern_re = '{400, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    pattern_re = '{400 * HEADROOM, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
     pattern_im = '{16{0}};
     pattern_origin = align_adc;
     pattern_on = 1'b1;
     block = next_whole_block();
-    read_saturation_at(block_start_estimate(block + 1) + 805.0 * core_period, only(SAT_INV), "T3 clamps at stage 3",
-                       only(SAT_REF));
+    read_saturation_at(block_start_estimate(block + 1) + 805.0 * core_period, only(SAT_INV) | WIDE_OUT_SAT,
+                       "T3 clamps at stage 3", only(SAT_REF));
     pattern_on = 1'b0;
     set = active;
     set.first_bin0 = 160;
@@ -3031,7 +3065,7 @@ module maewo_ocr_tb;
     read_saturation_at($realtime, '0, "right after the clear");
 
     // 50 LSB gives X = 800 on the real rail, and GAIN0 = 1023 clamps it
-    start_carrier(CARRIER_BIN, 50.0, 0.0);
+    start_carrier(CARRIER_BIN, 50.0 * HEADROOM, 0.0);
     block = next_whole_block();
     read_saturation_at(block_start_estimate(block + 1) + 300.0 * core_period, '0, "carrier at GAIN0 256");
     set = active;
@@ -3048,7 +3082,7 @@ module maewo_ocr_tb;
     // 150 LSB at 45 degrees: T1 rails at 1697, and T2 sees it turned onto a rail
     set.gain0 = 256;
     commit(set);
-    start_carrier(CARRIER_BIN, 150.0, PI / 4.0);
+    start_carrier(CARRIER_BIN, 150.0 * HEADROOM, PI / 4.0);
     block = next_whole_block() + 4;
     clear_saturation_at(block_start_estimate(block) + 200.0 * core_period, '1);
     read_saturation_at($realtime, '0, "carrier at 45 degrees, right after a clear");
@@ -3057,7 +3091,9 @@ module maewo_ocr_tb;
 
     // One impulse of 800 LSB at the last position of a T1: each bin is 50, the gain makes it 200,
     // and T3 sums the channel bins back into its last sample, which clamps. BULK_DELAY 143 keeps
-    // the impulse out of T2 for four blocks, and the carrier has left the history before.
+    // the impulse out of T2 for four blocks, and the carrier has left the history before. At 14
+    // bits one sample can't carry enough, and samples of 2047 LSB at the last three positions
+    // (-, +, +) clamp the same last stage at position 255, and the output clamp with it.
     carrier_amplitude = 0.0;
     block = next_whole_block();
     set.gain0 = 1023;
@@ -3066,8 +3102,15 @@ module maewo_ocr_tb;
     commit(set);
     clear_saturation_at(block_start_estimate(block + 5) + 200.0 * core_period, '1);
     read_saturation_at($realtime, '0, "quiet input at GAIN 1023, right after a clear");
-    add_pulse(align_adc + 128 * (block + 7) + 127, 800, 0);
-    read_saturation_at(block_start_estimate(block + 8) + 805.0 * core_period, only(SAT_INV),
+    first = align_adc + 128 * (block + 7);
+    if (W == 12) begin
+      add_pulse(first + 127, 800, 0);
+    end else begin
+      add_pulse(first + 125, -2047, 0);
+      add_pulse(first + 126, 2047, 0);
+      add_pulse(first + 127, 2047, 0);
+    end
+    read_saturation_at(block_start_estimate(block + 8) + 805.0 * core_period, only(SAT_INV) | WIDE_OUT_SAT,
                        "impulse at GAIN 1023");
     wait_compared(128 * (block + 9));
   endtask
@@ -3086,7 +3129,7 @@ module maewo_ocr_tb;
     set = default_params();
     set.step0 = 32;
     set.step1 = 0;
-    start_carrier(ERROR_BIN, 40.0, 0.0);
+    start_carrier(ERROR_BIN, 40.0 * HEADROOM, 0.0);
     commit(set);
     wait_adc_samples(128 * 6);
     set.step0 = 0;
@@ -3094,7 +3137,7 @@ module maewo_ocr_tb;
     clear_saturation_at(block_start_estimate(next_whole_block()) + 200.0 * core_period, '1);
     place_error(set, 1'b0);
 
-    start_carrier(ERROR_BIN, 40.0, -PI / 2.0);
+    start_carrier(ERROR_BIN, 40.0 * HEADROOM, -PI / 2.0);
     wait_adc_samples(128 * 5);
     clear_saturation_at(block_start_estimate(next_whole_block()) + 200.0 * core_period, '1);
     place_error(set, 1'b1);
@@ -3155,14 +3198,14 @@ module maewo_ocr_tb;
       for (int offset = 0; offset < 16 && !found; offset++) begin
         if (imaginary) begin
           target_re = estimate_re;
-          target_im = estimate_im + 2048 + offset;
-          if (target_im > 2047) begin
+          target_im = estimate_im + RAIL_MAX + 1 + offset;
+          if (target_im > RAIL_MAX) begin
             continue;
           end
         end else begin
-          target_re = estimate_re - 2064 + offset;
+          target_re = estimate_re - RAIL_MAX - 17 + offset;
           target_im = estimate_im;
-          if (target_re[4] || target_re < -2048) begin
+          if (target_re[4] || target_re < -RAIL_MAX - 1) begin
             continue;
           end
         end
@@ -3179,10 +3222,10 @@ module maewo_ocr_tb;
         error_re = received.re - estimate_re;
         error_im = received.im - estimate_im;
         if (imaginary) begin
-          found = error_im >= 2048 && error_im <= 2063 && error_re >= -2048 && error_re <= 2047
+          found = error_im > RAIL_MAX && error_im <= RAIL_MAX + 16 && error_re >= -RAIL_MAX - 1 && error_re <= RAIL_MAX
                   && probe.engine_clamps == clamps;
         end else begin
-          found = !received.re[4] && error_re >= -2064 && error_re <= -2049;
+          found = !received.re[4] && error_re >= -RAIL_MAX - 17 && error_re < -RAIL_MAX - 1;
         end
       end
       if (!found) begin
@@ -3205,6 +3248,29 @@ module maewo_ocr_tb;
                        imaginary ? "error 1 to 16 above the rail on the imaginary rail" : "error 1 to 16 below the rail",
                        only(SAT_REF));
   endtask
+
+  // Impulses of the halving stage case, from the T1 frame's first sample. At 14 bits the two
+  // impulses reach no more than about 16,370 at stage 6, and with channel 0 on the lower half of the
+  // band the samples beside them add the rest: channel 0 at GAIN0 = 1023 and channel 1 on the
+  // upper half at GAIN1 = 510 give the difference 16,381, and GAIN1 = 509 gives 16,383.
+  task automatic halving_pulses(int first);
+    if (W == 12) begin
+      add_pulse(first + 64, 512, 0);
+      add_pulse(first + 192, 512, 0);
+    end else begin
+      add_pulse(first + 63, 0, -2044);
+      add_pulse(first + 64, 1864, 0);
+      add_pulse(first + 65, 0, 2047);
+      add_pulse(first + 128, -14, 0);
+      add_pulse(first + 191, 0, -2048);
+      add_pulse(first + 192, 1864, 0);
+      add_pulse(first + 193, 0, 2045);
+    end
+  endtask
+
+  // samples r + 16 n of the stage 4 case at 14 bits
+  localparam int STAGE4_RE[16] = '{-18, 1002, -1, 1023, -8, 1034, 25, 988, -10, 1034, -22, 1014, 31, 1029, -3, 1075};
+  localparam int STAGE4_IM[16] = '{2, -6, 1, -1, 0, -4, 3, -3, 0, -1, 0, -2, 1, 0, 8, 1};
 
   // Clamps at the edge of a rail. A carrier of 132.6 LSB at 225 degrees in bin 224 gives X =
   // (-1504, -1504), and DELAY0 = 1 turns it by 45 degrees to (0, -2127), so the ramp product
@@ -3231,7 +3297,7 @@ module maewo_ocr_tb;
     set = active;
     set.delay0 = 1;
     commit(set);
-    start_carrier(224, 132.6, 1.25 * PI);
+    start_carrier(224, 132.6 * HEADROOM, 1.25 * PI);
     block = next_whole_block();
     read_saturation_at(block_start_estimate(block + 1) + 150.0 * core_period, only(SAT_CANCEL),
                        "ramp product below the rail", only(SAT_REF));
@@ -3241,7 +3307,7 @@ module maewo_ocr_tb;
     read_saturation_at($realtime, '0, "right after the clear", only(SAT_REF));
 
     // real rail of the ramp product below the rail
-    start_carrier(224, 132.6, 0.75 * PI);
+    start_carrier(224, 132.6 * HEADROOM, 0.75 * PI);
     block = next_whole_block();
     read_saturation_at(block_start_estimate(block + 1) + 150.0 * core_period, only(SAT_CANCEL),
                        "real rail of the ramp product below the rail", only(SAT_REF));
@@ -3249,32 +3315,42 @@ module maewo_ocr_tb;
 
     // halving stage short of its clamp, with CANCEL_SAT still set from the ramp
     set.delay0 = 0;
-    set.first_bin0 = 12;
-    set.gain0 = 1023;
-    set.first_bin1 = 0;
-    set.last_bin1 = 11;
-    set.gain1 = 1008;
+    if (W == 12) begin
+      set.first_bin0 = 12;
+      set.gain0 = 1023;
+      set.first_bin1 = 0;
+      set.last_bin1 = 11;
+      set.gain1 = 1008;
+    end else begin
+      set.first_bin0 = 0;
+      set.last_bin0 = 127;
+      set.gain0 = 1023;
+      set.first_bin1 = 128;
+      set.last_bin1 = 255;
+      set.gain1 = 510;
+    end
     commit(set);
     block = next_whole_block() + 1;
-    first = align_adc + 128 * (block - 1);
-    add_pulse(first + 64, 512, 0);
-    add_pulse(first + 192, 512, 0);
-    read_saturation_at(block_start_estimate(block + 1) + 805.0 * core_period, only(SAT_CANCEL),
-                       "difference 4093 in a halving stage of T3", only(SAT_REF));
+    halving_pulses(align_adc + 128 * (block - 1));
+    read_saturation_at(block_start_estimate(block + 1) + 805.0 * core_period, only(SAT_CANCEL) | WIDE_OUT_SAT,
+                       $sformatf("difference %0d in a halving stage of T3", 2 * RAIL_MAX - 1), only(SAT_REF));
 
-    // The difference 4095 in the same stage. The T3 of the block before, which holds the second
+    // The difference 2^W - 1 in the same stage. The T3 of the block before, which holds the second
     // impulse alone, clamps elsewhere, so INV_SAT is cleared between the two transforms.
-    set.first_bin0 = 2;
-    set.last_bin1 = 1;
-    set.gain1 = 964;
+    if (W == 12) begin
+      set.first_bin0 = 2;
+      set.last_bin1 = 1;
+      set.gain1 = 964;
+    end else begin
+      set.gain1 = 509;
+    end
     commit(set);
     block = next_whole_block() + 1;
-    first = align_adc + 128 * (block - 1);
-    add_pulse(first + 64, 512, 0);
-    add_pulse(first + 192, 512, 0);
+    halving_pulses(align_adc + 128 * (block - 1));
     clear_saturation_at(block_start_estimate(block + 1) + 100.0 * core_period, only(SAT_INV));
-    read_saturation_at(block_start_estimate(block + 1) + 805.0 * core_period, only(SAT_CANCEL) | only(SAT_INV),
-                       "difference 4095 in a halving stage of T3", only(SAT_REF));
+    read_saturation_at(block_start_estimate(block + 1) + 805.0 * core_period,
+                       only(SAT_CANCEL) | only(SAT_INV) | WIDE_OUT_SAT,
+                       $sformatf("difference %0d in a halving stage of T3", 2 * RAIL_MAX + 1), only(SAT_REF));
 
     // Clamps of T3 in stage pair 2, where the engine works on 16-word groups. Samples r + 16 n of a
     // T1, and no others, reach one group, and every bin in channel 0 makes T3 return them. With r
@@ -3282,28 +3358,36 @@ module maewo_ocr_tb;
     // group alone would miss. Pulses of 257 LSB at the odd n and GAIN0 = 1020 give stage 4, the
     // halving BF2I, the difference 2047 - (-2048) = 4095 on the real rail. Pulses of 266 LSB at n =
     // 1 mod 4 and -96 LSB at n = 3 mod 4 with GAIN0 = 1023 clamp stage 5, the BF2II that does not
-    // halve, and nothing else. Neither T3 next to them clamps.
+    // halve, and nothing else. Neither T3 next to them clamps. At 14 bits the words of stage 3
+    // must be exactly 8191 and -8192, which takes every sample r + 16 n of its own value.
     set.first_bin0 = 0;
-    set.gain0 = 1020;
+    set.last_bin0 = 255;
+    set.gain0 = (W == 12) ? 1020 : 1023;
     commit(set);
     block = next_whole_block() + 1;
     first = align_adc + 128 * (block - 1);
-    for (int n = 1; n < 16; n += 2) begin
-      add_pulse(first + 1 + 16 * n, 257, 0);
+    for (int n = 0; n < 16; n++) begin
+      if (W == 12 && n % 2 == 1) begin
+        add_pulse(first + 1 + 16 * n, 257, 0);
+      end else if (W > 12) begin
+        add_pulse(first + 1 + 16 * n, STAGE4_RE[n], STAGE4_IM[n]);
+      end
     end
     clear_saturation_at(block_start_estimate(block) + 200.0 * core_period, only(SAT_INV));
-    read_saturation_at(block_start_estimate(block + 1) + 805.0 * core_period, only(SAT_CANCEL) | only(SAT_INV),
-                       "difference 4095 in stage 4 of T3", only(SAT_REF));
+    read_saturation_at(block_start_estimate(block + 1) + 805.0 * core_period,
+                       only(SAT_CANCEL) | only(SAT_INV) | WIDE_OUT_SAT,
+                       $sformatf("difference %0d in stage 4 of T3", 2 * RAIL_MAX + 1), only(SAT_REF));
     set.gain0 = 1023;
     commit(set);
     block = next_whole_block() + 1;
     first = align_adc + 128 * (block - 1);
     for (int n = 1; n < 16; n += 2) begin
-      add_pulse(first + 1 + 16 * n, (n % 4 == 1) ? 266 : -96, 0);
+      add_pulse(first + 1 + 16 * n, HEADROOM * ((n % 4 == 1) ? 266 : -96), 0);
     end
     clear_saturation_at(block_start_estimate(block) + 200.0 * core_period, only(SAT_INV));
-    read_saturation_at(block_start_estimate(block + 1) + 805.0 * core_period, only(SAT_CANCEL) | only(SAT_INV),
-                       "stage 5 of T3 clamps at positions 128 to 143", only(SAT_REF));
+    read_saturation_at(block_start_estimate(block + 1) + 805.0 * core_period,
+                       only(SAT_CANCEL) | only(SAT_INV) | WIDE_OUT_SAT, "stage 5 of T3 clamps at positions 128 to 143",
+                       only(SAT_REF));
 
     // error next to the rail
     error_near_rail();
@@ -3351,6 +3435,216 @@ module maewo_ocr_tb;
     end
   endtask
 
+
+  // ----------------------------------------------------------------------------
+  // headroom of a rail wider than 12 bits
+
+  // Noise level of band-limited noise in both default channels, rms per rail (Maewo-OCR
+  // specification, sections Signal level and Derivative maewo_ocr14). At 14 bits the ADC's clip
+  // sets it, and the transform clamps nothing until about -7 dBFS.
+  localparam real NOISE_LIMIT_DBFS = (W == 14) ? -13.0 : -18.0;
+  localparam real OLD_CARRIER_LIMIT_DBFS = -24.1;
+  localparam real OLD_NOISE_LIMIT_DBFS = -18.0;
+
+  // both default channels, 6 MHz each, at the given rms per rail together
+  function automatic void start_noise(real dbfs);
+    real rms;
+    rms = 2048.0 * $pow(10.0, dbfs / 20.0);
+    lower_channel = new(-3.0 / 16.0, 3.0 / 16.0, rms / $sqrt(2.0));
+    upper_channel = new(3.0 / 16.0, 3.0 / 16.0, rms / $sqrt(2.0));
+    carrier_amplitude = 0.0;
+  endfunction
+
+  function automatic void default_noise();
+    lower_channel = new(-3.0 / 16.0, 2.0 / 16.0, 100.0);
+    upper_channel = new(3.0 / 16.0, 2.0 / 16.0, 100.0);
+  endfunction
+
+  // A carrier 3 dB under the level, 9 dB over the 12-bit one, at the worst phase, and then noise
+  // 2 dB under the noise level and 3 dB over the 12-bit one. Neither may clamp anything, and
+  // neither may clip at the ADC. T1 bins beyond 12 bits at odd stream positions must not set
+  // OUT_SAT, which counts only T3.
+  task automatic run_headroom_under();
+    int block;
+    int clipped;
+    longint largest;
+    watchdog_ns = $realtime + 600000.0;
+    lower_channel.level = 1.0;
+    upper_channel.level = 1.0;
+    carrier_amplitude = 0.0;
+    start_quiet();
+    clipped = adc_clipped;
+    start_carrier(CARRIER_BIN, carrier_at(-3.0), 0.0);
+    block = next_whole_block();
+    for (int n = block; n < block + 6; n++) begin
+      read_saturation_at(block_start_estimate(n) + 545.0 * core_period, '0, "carrier 3 dB under the level");
+    end
+    wait_compared(128 * (block + 6));
+    largest = model.received_peak;
+    $display("headroom: carrier of %.1f LSB (%.1f dB over the 12-bit level), largest received bin rail %0d",
+             carrier_amplitude, CARRIER_LIMIT_DBFS - 3.0 - OLD_CARRIER_LIMIT_DBFS, largest);
+    if (largest < 2 * 2047 || largest > RAIL_MAX) begin
+      fail($sformatf("the carrier 3 dB under the level gives a largest bin rail of %0d, not 2 * 2047 to %0d", largest,
+                     RAIL_MAX));
+    end
+
+    start_noise(NOISE_LIMIT_DBFS - 2.0);
+    block = next_whole_block() + 1;
+    for (int n = block; n < block + 8; n++) begin
+      read_saturation_at(block_start_estimate(n) + 545.0 * core_period, '0, "noise 2 dB under the level");
+    end
+    wait_compared(128 * (block + 8));
+    $display("headroom: noise at %.1f dBFS rms (%.1f dB over the 12-bit level), %0d ADC samples clipped",
+             NOISE_LIMIT_DBFS - 2.0, NOISE_LIMIT_DBFS - 2.0 - OLD_NOISE_LIMIT_DBFS, adc_clipped - clipped);
+    if (adc_clipped != clipped) begin
+      fail($sformatf("%0d ADC samples clipped under the noise level", adc_clipped - clipped));
+    end
+    default_noise();
+  endtask
+
+  // Noise 3 dB over the level clips at the ADC, which no bit records, and the transform clamps
+  // nothing. The kept output of the clipped samples may leave 12 bits, so OUT_SAT is left to the
+  // model there. Then a carrier 1 dB over its level sets RX_SAT alone.
+  task automatic run_over_level();
+    int block;
+    int clipped;
+    watchdog_ns = $realtime + 600000.0;
+    lower_channel.level = 1.0;
+    upper_channel.level = 1.0;
+    carrier_amplitude = 0.0;
+    start_quiet();
+    clipped = adc_clipped;
+    start_noise(NOISE_LIMIT_DBFS + 3.0);
+    block = next_whole_block() + 1;
+    for (int n = block; n < block + 8; n++) begin
+      read_saturation_at(block_start_estimate(n) + 545.0 * core_period, '0, "noise 3 dB over the level", only(SAT_OUT));
+    end
+    wait_compared(128 * (block + 8));
+    $display("over the level: noise at %.1f dBFS rms, %0d ADC samples clipped, largest received bin rail %0d",
+             NOISE_LIMIT_DBFS + 3.0, adc_clipped - clipped, model.received_peak);
+    if (adc_clipped == clipped) begin
+      fail("noise 3 dB over the level clipped no ADC sample");
+    end
+    default_noise();
+
+    start_carrier(CARRIER_BIN, carrier_at(1.0), 0.0);
+    block = next_whole_block() + 4;
+    clear_saturation_at(block_start_estimate(block - 1) + 600.0 * core_period, '1);
+    read_saturation_at(block_start_estimate(block) + 125.0 * core_period, '0, "just before the carrier's T1 can clamp");
+    for (int n = block; n < block + 3; n++) begin
+      read_saturation_at(block_start_estimate(n) + 545.0 * core_period, only(SAT_RX), "carrier 1 dB over the level");
+    end
+  endtask
+
+  // The inverse output word at kept position m of one block whose T1 holds a single sample there,
+  // with zero coefficients, as the model computes it before the clamp to 12 bits
+  function automatic longint output_word(params_t set, int m, bit imaginary, int amplitude);
+    ocr_model probe;
+    cplx_t frame[256];
+    cplx_t received[256];
+    cplx_t cleaned[256];
+    cplx_t result[256];
+    probe = new(set);
+    for (int i = 0; i < 256; i++) begin
+      frame[i] = cplx(0, 0);
+    end
+    frame[128 + m] = imaginary ? cplx(0, amplitude) : cplx(amplitude, 0);
+    probe.transform(frame, 1'b0, received);
+    for (int p = 0; p < 256; p++) begin
+      cleaned[bit_reverse8(p)] = probe.cancel_bin(bit_reverse8(p), received[p], cplx(0, 0), set);
+    end
+    probe.transform(cleaned, 1'b1, result);
+    return imaginary ? result[bit_reverse8(128 + m)].im : result[bit_reverse8(128 + m)].re;
+  endfunction
+
+  // The gain steps the word by about four per LSB of the sample, so the largest GAIN0 from 1023
+  // down and the sample that give exactly the value are searched together.
+  function automatic params_t output_impulse(params_t set, int m, bit imaginary, int value, output int amplitude);
+    for (int gain = 1023; gain > 960; gain--) begin
+      set.gain0 = gain;
+      for (int offset = -2; offset <= 2; offset++) begin
+        amplitude = value * 256 / gain + offset;
+        if (output_word(set, m, imaginary, amplitude) == value) begin
+          return set;
+        end
+      end
+    end
+    fail($sformatf("no sample and gain give the output word %0d at kept position %0d", value, m));
+    return set;
+  endfunction
+
+  // The output clamp at its edges: kept words of exactly 2047 and -2048 pass, and 2048 and -2049
+  // set OUT_SAT, on either rail. Channel 0 takes every bin at a GAIN0 near 1023 with STEP 0, so
+  // one sample of about 512 LSB comes back four times larger and nothing else clamps. A word beyond
+  // 12 bits at a position that is not kept, where the next block's T3 returns the same sample,
+  // must not set the bit. Last, noise of -20 dBFS at GAIN 1023 leaves 12 bits now and then, and
+  // the DAC must carry the clamped samples that the model gives.
+  task automatic run_output_clamp();
+    params_t set;
+    int block;
+    int edge_values[4] = '{2047, -2048, 2048, -2049};
+    int amplitude;
+    int clamps;
+    watchdog_ns = $realtime + 800000.0;
+    lower_channel.level = 1.0;
+    upper_channel.level = 1.0;
+    carrier_amplitude = 0.0;
+    start_quiet();
+    set = active;
+    set.first_bin0 = 0;
+    set.last_bin0 = 255;
+    for (int c = 0; c < 4; c++) begin
+      set = output_impulse(set, 40 + 16 * c, c % 2 == 1, edge_values[c], amplitude);
+      commit(set);
+      block = next_whole_block() + 1;
+      if (c % 2 == 1) begin
+        add_pulse(align_adc + 128 * block + 40 + 16 * c, 0, amplitude);
+      end else begin
+        add_pulse(align_adc + 128 * block + 40 + 16 * c, amplitude, 0);
+      end
+      clear_saturation_at(block_start_estimate(block) + 200.0 * core_period, '1);
+      $display("output clamp: a sample of %0d LSB on the %s rail at GAIN0 %0d returns the kept word %0d", amplitude,
+               (c % 2 == 1) ? "imaginary" : "real", set.gain0, edge_values[c]);
+      read_saturation_at(block_start_estimate(block + 1) + 805.0 * core_period, (c >= 2) ? only(SAT_OUT) : '0,
+                         $sformatf("kept output word %0d", edge_values[c]));
+    end
+
+    // the same sample again in the first half of the next T3
+    set = output_impulse(set, 100, 1'b0, 2300, amplitude);
+    commit(set);
+    block = next_whole_block() + 1;
+    add_pulse(align_adc + 128 * block + 100, amplitude, 0);
+    read_saturation_at(block_start_estimate(block + 1) + 805.0 * core_period, only(SAT_OUT), "kept output word 2300");
+    clear_saturation_at(block_start_estimate(block + 2) + 200.0 * core_period, '1);
+    read_saturation_at(block_start_estimate(block + 2) + 805.0 * core_period, '0, "output word 2300 not kept");
+
+    // noise
+    set.gain0 = 1023;
+    set.gain1 = 1023;
+    commit(set);
+    clamps = model.output_clamps;
+    start_noise(-20.0);
+    block = next_whole_block() + 1;
+    for (int n = block + 1; n < block + 9; n++) begin
+      read_saturation_at(block_start_estimate(n) + 805.0 * core_period, '0, "noise at GAIN 1023", only(SAT_OUT));
+    end
+    wait_compared(128 * (block + 9));
+    $display("output clamp: %0d kept samples clamped to 12 bits on noise at GAIN 1023", model.output_clamps - clamps);
+    if (model.output_clamps == clamps) begin
+      fail("no kept sample left 12 bits on noise at GAIN 1023");
+    end    default_noise();
+  endtask
+
+  // the cases of a rail wider than 12 bits, each from rst_n
+  task automatic run_headroom();
+    if (W == 12) begin
+      fail("the headroom cases need a rail wider than 12 bits");
+    end
+    run_headroom_under();
+    run_over_level();
+    run_output_clamp();
+  endtask
+
   // The saturation cases run as one bench run, since the sign-off takes at most twelve.
   // Each starts with rst_n and its own watchdog.
   task automatic run_saturation();
@@ -3359,6 +3653,9 @@ module maewo_ocr_tb;
     run_saturation_resets();
     run_saturation_kinds();
     run_saturation_edges();
+    if (W > 12) begin
+      run_headroom();
+    end
   endtask
 
   initial begin
@@ -3370,6 +3667,9 @@ module maewo_ocr_tb;
     if (test_outcome.status != 16'h0002 || test_outcome.result != 16'h0000) begin
       fail($sformatf("the self-test model gives MBIST_STATUS 0x%04h and MBIST_RESULT 0x%04h for fault-free macros",
                      test_outcome.status, test_outcome.result));
+    end
+    if (W != 12 && W != 14) begin
+      fail($sformatf("the specification states saturation levels for W = 12 and 14 only, not %0d", W));
     end
     case (test_name)
       "workload": run_workload();
@@ -3389,6 +3689,10 @@ module maewo_ocr_tb;
       "saturation_kinds": run_saturation_kinds();
       "saturation_edges": run_saturation_edges();
       "saturation": run_saturation();
+      "headroom": run_headroom();
+      "headroom_under": run_headroom_under();
+      "over_level": run_over_level();
+      "output_clamp": run_output_clamp();
       "high_block_number": run_high_block_number();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
