@@ -3441,8 +3441,8 @@ module maewo_ocr_tb;
 
   // Noise level of band-limited noise in both default channels, rms per rail (Maewo-OCR
   // specification, sections Signal level and Derivative maewo_ocr14). At 14 bits the ADC's clip
-  // sets it, and the transform clamps nothing until about -7 dBFS.
-  localparam real NOISE_LIMIT_DBFS = (W == 14) ? -13.0 : -18.0;
+  // sets it, and the transform behind it clamps nothing until about -5 dBFS.
+  localparam real NOISE_LIMIT_DBFS = (W == 14) ? -14.0 : -18.0;
   localparam real OLD_CARRIER_LIMIT_DBFS = -24.1;
   localparam real OLD_NOISE_LIMIT_DBFS = -18.0;
 
@@ -3488,14 +3488,14 @@ module maewo_ocr_tb;
                      RAIL_MAX));
     end
 
-    start_noise(NOISE_LIMIT_DBFS - 2.0);
+    start_noise(NOISE_LIMIT_DBFS - 1.0);
     block = next_whole_block() + 1;
     for (int n = block; n < block + 8; n++) begin
-      read_saturation_at(block_start_estimate(n) + 545.0 * core_period, '0, "noise 2 dB under the level");
+      read_saturation_at(block_start_estimate(n) + 545.0 * core_period, '0, "noise 1 dB under the level");
     end
     wait_compared(128 * (block + 8));
     $display("headroom: noise at %.1f dBFS rms (%.1f dB over the 12-bit level), %0d ADC samples clipped",
-             NOISE_LIMIT_DBFS - 2.0, NOISE_LIMIT_DBFS - 2.0 - OLD_NOISE_LIMIT_DBFS, adc_clipped - clipped);
+             NOISE_LIMIT_DBFS - 1.0, NOISE_LIMIT_DBFS - 1.0 - OLD_NOISE_LIMIT_DBFS, adc_clipped - clipped);
     if (adc_clipped != clipped) begin
       fail($sformatf("%0d ADC samples clipped under the noise level", adc_clipped - clipped));
     end
@@ -3514,16 +3514,16 @@ module maewo_ocr_tb;
     carrier_amplitude = 0.0;
     start_quiet();
     clipped = adc_clipped;
-    start_noise(NOISE_LIMIT_DBFS + 3.0);
+    start_noise(NOISE_LIMIT_DBFS + 4.0);
     block = next_whole_block() + 1;
     for (int n = block; n < block + 8; n++) begin
-      read_saturation_at(block_start_estimate(n) + 545.0 * core_period, '0, "noise 3 dB over the level", only(SAT_OUT));
+      read_saturation_at(block_start_estimate(n) + 545.0 * core_period, '0, "noise 4 dB over the level", only(SAT_OUT));
     end
     wait_compared(128 * (block + 8));
     $display("over the level: noise at %.1f dBFS rms, %0d ADC samples clipped, largest received bin rail %0d",
-             NOISE_LIMIT_DBFS + 3.0, adc_clipped - clipped, model.received_peak);
+             NOISE_LIMIT_DBFS + 4.0, adc_clipped - clipped, model.received_peak);
     if (adc_clipped == clipped) begin
-      fail("noise 3 dB over the level clipped no ADC sample");
+      fail("noise 4 dB over the level clipped no ADC sample");
     end
     default_noise();
 
