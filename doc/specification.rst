@@ -2030,6 +2030,10 @@ the die edge the die is 2,419.20 um a side (5.853 mm2). The starting utilization
 after placement and 58% after routing. The floorplan script holds each part's row count (424 and
 448) with its RTL, so a later netlist keeps the outline.
 
+The RTL of maewo_ocr14 is frozen at the power floor per width (45,416 cells, run 37), with this
+outline: a core of 1,693.44 um a side (2.868 mm2) in a die of 2,419.20 um a side (5.853 mm2),
+from 55.6% starting utilization on the first synthesis.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30

@@ -44,6 +44,7 @@ run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) ho
 35    maewo_ocr14 first pass (ah)  4f1f5c9     +0.265     0         +0.050    n/a       10 tracks  1 (ai) 1693.4 sq.  `35 <35-maewo-ocr14-first-pass.rst>`_
 36    maewo_ocr14 channel (aj)     aefe4de     +0.263     0         +0.067    875       5 tracks   0      1693.4 sq.  `36 <36-maewo-ocr14-channel-fill.rst>`_
 37    maewo_ocr14 floor (ak)       a2a6240     +0.238     0         +0.056    896       1 track    0      1693.4 sq.  `37 <37-maewo-ocr14-power-floor.rst>`_
+38    maewo_ocr14 freeze (al)      9af8d99     +0.238     0         +0.056    896       1 track    0      1693.4 sq.  `38 <38-maewo-ocr14-freeze.rst>`_
 ===== ============================ =========== ========== ========= ========= ========= ========== ====== =========== ========
 
 (a) core_clk with ideal clocks. The DDR port groups are not judged before the tree.
@@ -121,3 +122,5 @@ run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) ho
 (ak) maewo_ocr14 with the canceller's power floor per width: ``make LEVEL=maewo_ocr14 signoff``,
     SIGNOFF OPEN with 25 checks passed and nothing failed outside tb/pending; the project's
     scan, reset, lane, clock and floorplan checks passed, each failing on its bad input.
+(al) ``make LEVEL=maewo_ocr14 signoff`` with the testbench at 14 bits on run 37's layout:
+    SIGNOFF OPEN, 29 checks passed, only record open.

@@ -265,33 +265,88 @@ the lane table of the release layout are kept in `doc/`.
 ## maewo_ocr14: the derivative with 14-bit rails (not signed off)
 
 `maewo_ocr14` is a second level beside `maewo_ocr`, sold as its own part, with the transform
-engine's rails at 14 bits instead of 12, which gives the forward transform about 12 dB more
-headroom above the ADC's full scale. The function, pins, pads, SRAMs, clocks, modes and targets
-are those of release 3.0. Both levels build from the same sources: the level's design
-description (`designs/maewo_ocr14.json`) defines `OCR_RAIL_WIDTH=14`, which the package reads
-as RAIL_WIDTH, and `OCR_LEVEL_14`, which names the top module `maewo_ocr14`. The ID register
-reads 0x4F4E on this level. `make LEVEL=maewo_ocr14 final` builds it in `build/flow14`, and
-`make LEVEL=maewo_ocr14 bench` runs the testbench at 14 bits in `build/bench14`.
+engine's rails at 14 bits instead of 12. The function, pins, pads, SRAMs, clocks, modes, register
+map and targets are those of release 3.0. Both levels build from the same sources: the level's
+design description (`designs/maewo_ocr14.json`) defines `OCR_RAIL_WIDTH=14`, which the package
+reads as RAIL_WIDTH, and `OCR_LEVEL_14`, which names the top module `maewo_ocr14`. The ID
+register reads 0x4F4E on this level. `make LEVEL=maewo_ocr14 TARGET` runs any target for it,
+in `build/flow14` for the layout and `build/bench14` for the testbench. The plan is in the
+specification (section Derivative maewo_ocr14) and its review in the design review (rows D1 to
+D5).
 
-<img src="runs/35-final.png" width="300" alt="final layout of maewo_ocr14, run 35">
+<img src="runs/37-final.png" width="300" alt="final layout of maewo_ocr14, run 37">
 
-Its first full pass is run 35 (sources of commit 4f1f5c9,
-[runs/35-maewo-ocr14-first-pass.rst](runs/35-maewo-ocr14-first-pass.rst)): 45,183 cells at
-synthesis, a square core of 1693.44 um (448 rows, 2.868 mm2) in a die of 2419.20 um (5.853 mm2)
-at 55.6% starting utilization, sign-off setup +0.265 ns and hold +0.050 ns over both modes and
-all corners, 70.20 mW by the sign-off command, and LVS and equivalence passed. The sign-off
-ended SIGNOFF FAIL with 24 checks passed. Open, each in `tb/pending` under `maewo_ocr14`:
+What the wider rails give, by the reference model (the model check's level table, 200,000
+forward transforms a level, Gaussian noise in both channels):
 
-- three testbench runs (bypass, spi, saturation) that still hold maewo_ocr's 12-bit
-  expectations, so coverage and mutants of this level did not run either;
-- one Metal2 coverage window of the DRC deck (M2Fil.h) over the north-east corner;
-- the figures file has no row for this level yet.
+| Input, per rail | maewo_ocr | maewo_ocr14 |
+|---|---|---|
+| Noise in both channels, rms | -18.0 dBFS, where the transform clamps | -14.0 dBFS, where the 12-bit ADC clips; the transform only from about -5 dBFS |
+| Single carrier, amplitude, worst phase | -24.1 dBFS | -12.0 dBFS |
 
-Also open, and not yet started: the derivative's plan in the specification (the saturation table
-at 14 bits by the model, each macro's word layout, multiplier timing, floorplan, power and IR
-estimates) and its review in the design review table; new testbench runs at the new levels; the
-project's scan shift, reset, lane table, clock report and utilization scripts on this layout;
-CI's checks of this level (CI runs maewo_ocr only). The RTL of maewo_ocr14 is not frozen.
+So a carrier gains 12 dB and noise 4 dB, since the ADC's own clip then limits noise. The chip has
+no clip indication, so the integration notes send the board's gain loop to the ADC's over-range
+output on this part (review D1). The review also found that the canceller's power floor of 16
+made weak bins learn up to 16 times slower at 14 bits (D3); the floor now follows the width
+(F = 1 at 14 bits, 16 at 12, where the netlist is unchanged byte for byte).
+
+Figures of the latest layout, run 37 (commit a2a6240,
+[runs/37-maewo-ocr14-power-floor.rst](runs/37-maewo-ocr14-power-floor.rst)), with run 35 for the
+first pass ([runs/35-maewo-ocr14-first-pass.rst](runs/35-maewo-ocr14-first-pass.rst)):
+
+| Figure | Run 35 (first pass) | Run 37 |
+|---|---|---|
+| Cells, registers at synthesis | 45,183, 6,412 | 45,416, 6,424 |
+| Core, die (448 rows, square) | 1693.44 um (2.868 mm2), 2419.20 um (5.853 mm2) | the same |
+| Utilization at start, placed, routed | 55.6%, 57%, 58% | 55.6%, 57%, 58.3% |
+| core_clk setup after placement, slow corner, ideal clocks | +0.17 ns | +0.56 ns |
+| Global route overflow, detailed route violations | 10 tracks, 0 | 1 track, 0 |
+| Routed setup slow/fast, hold slow/fast (flow) | +0.18/+0.69, +0.14/+0.08 ns | +0.16/+0.71, +0.15/+0.08 ns |
+| Sign-off setup, hold, all modes and corners | +0.265, +0.050 ns | +0.238, +0.056 ns |
+| DRC markers | 1 (M2Fil.h) | 0 |
+| Power, workload, typical (history_ram from its access energies) | 70.20 mW | 70.15 mW |
+| Static IR drop | 0.33% | 0.33% |
+| Block time, latency (testbench) | 837 cycles, 22.563 to 24.501 us | the same |
+| core_clk insertion, skew over 6,061 sinks, slow corner | not run | 1.823 to 2.210 ns, 0.387 ns |
+
+Between the two, run 36 added a half-density channel at power_ram's east end, which took the
+overflow from 10 to 5 tracks, and a finer density fill, which cleared the Metal2 coverage window.
+The project's scan shift, four-state reset, lane table, clock report and floorplan check pass on
+run 37's layout, each failing on its bad input.
+
+The testbench runs at both widths against the reference model of each. At 14 bits its ID, bypass
+and saturation cases take the derivative's values, and the saturation run (the sign-off takes at
+most twelve runs) goes on with maewo_ocr14's own cases: a carrier 3 dB under the new level (9 dB
+over the old one) and noise at -15 dBFS with no STATUS bit set and the output equal to the
+model's; noise over the level, which clips at the ADC and sets no engine bit, and a carrier 1 dB
+over it, which sets RX_SAT alone; and kept output words of 2047 and -2048, which pass, against
+2048 and -2049, which the output clamp limits with OUT_SAT set, on both rails. The workload run
+drives the same stimulus at both levels and gives the same block time and latency. In run 38
+([runs/38-maewo-ocr14-freeze.rst](runs/38-maewo-ocr14-freeze.rst), commit 9af8d99) every run
+passed on the RTL and on the synthesized and final netlists, coverage reached 99.14% of lines
+and 99.36% of branches, and the mutant draw caught 27 of 30 and 18 of 20, the survivors being
+those of release 3.0. The sign-off ended SIGNOFF OPEN with 29 checks passed and only record
+open.
+
+Open for maewo_ocr14, and why it is not signed off: runs/signoff.csv has no row for it until a
+record run (`make LEVEL=maewo_ocr14 signoff SIGNOFF_ARGS=--record`) on the frozen layout, and no
+release has been made. Weaknesses:
+
+- The chip records no ADC clip, so no STATUS bit shows the noise limit (review D1, left to a
+  later release since the register map stays that of 3.0).
+- The hand-off's SPEF is the router's extraction scaled per corner, whose wire capacitance is
+  511 pF where the sign-off's extraction of the same layout gives 445 pF. The hand-off views
+  therefore time every wire about 15% heavier than sign-off. On run 36's layout the canceller
+  monitor's path, +0.266 ns in sign-off, read about -0.06 ns on them (review D4); run 37 has
+  not been timed on them. This holds for maewo_ocr's views too.
+- The model check's noise cases 1 dB either side of the stated level accept a level 0.5 dB off,
+  so that precision rests on the level table (review D2).
+- The workload's check of a 5 dB drop of the residual passes at 14 bits by 0.2 dB at the
+  default seed (6.1 to 6.4 dB at seeds 2 to 5).
+- The power word's clamp above 65535 (a reference bin of (-8192, -8192)) is not covered at
+  14 bits.
+- The core unit bench, which `make unit` builds at 12 bits only, fails its bypass tolerance
+  (3 LSB against 2) when built at 14 bits by hand, with the RTL before and after the power floor.
 
 ## What is signed off and what is open
 
@@ -438,8 +493,16 @@ Known weaknesses of release 1.0, which release 1.1 keeps (release 2.0 keeps all 
 
 ## RTL freeze
 
-The outline that the 56% starting utilization gave stays: a square core of 1602.72 um (424
-rows) inside a die of 2328.48 um, which the locked limits hold. An RTL change needs a reason from
+maewo_ocr14's RTL is frozen at the sources of commit 6ecb1e4 (the power floor per width), which
+run 37 and run 38 built. Its outline is that of its first floorplan: 448 rows, a square core of
+1693.44 um (2.868 mm2) inside a die of 2419.20 um (5.853 mm2), which 55.6% starting utilization
+gave for the 45,183 cells of the first synthesis (56% asked for 447 rows, and 448 make the core
+square on both grids). The floorplan script and the floorplan check hold it. Later RTL changes
+need a reason from a report, a review or a failing test. The lock does not yet hold this outline,
+so it stands here and in the specification (section Derivative maewo_ocr14).
+
+For maewo_ocr, the outline that the 56% starting utilization gave stays: a square core of
+1602.72 um (424 rows) inside a die of 2328.48 um, which the locked limits hold. An RTL change needs a reason from
 a report, a review or a failing test. Release 2.0 changed the engine's delay lines and SRAM
 enables and the two-port SRAM wrappers for power (commit d7aa388), from the breakdown of run 14
 and the plan of 2.0, and its second round gated the canceller, the FIFO words and the rarely
@@ -458,21 +521,26 @@ The test command, which CI runs through `.ci/run`:
 
     make ci THREADS=8
 
-It runs the sign-off command's function checks (configuration lock, design, testbench, coverage
-and mutants), the unit benches with the self-test's and its failure on a wrong expectation, the
-schedule check of the workload run and its failure on one of its six faults (delay64_ram's read
-window), the reference model check and its failure on bad levels, the power table's refusal of
-an instance that the netlist lacks, synthesis and the flow through detailed placement, the
-floorplan check (`make check-floorplan`) and its failure on a bad input, the equivalence check of
-the placed netlist against the RTL, the sign-off command's early run on the placed DEF, and the
-hand-off completeness check on a folder with a missing and an empty view. The long run that
-reaches block 8,195 (`make high-block-number`) is left out, since its build takes about 20
-minutes. CI took 681 s from a clean clone of commit 0e98884, with an empty HOME.
+CI covers both levels, `maewo_ocr` and `maewo_ocr14`, in three chains that run side by side.
+Each level's chain takes synthesis and the flow through detailed placement, the floorplan check
+(`make check-floorplan`) and its failure on bad inputs (a flipped macro, a core a row short, and
+for maewo_ocr14 a missing channel at power_ram), the equivalence check of the placed netlist
+against the RTL, the sign-off command's early run on the placed DEF, the reference model check
+and its failure on levels stated 3 dB off, the hand-off completeness check on a folder with a
+missing and an empty view, and last the sign-off command's function checks (configuration lock,
+design, testbench, coverage and mutants). The unit benches with the self-test's and its failure
+on a wrong expectation, the schedule check of the workload run and its failure on one of its six
+faults (delay64_ram's read window), and the power table's refusal of an instance that the netlist
+lacks read no level's defines, so they run once, in a third chain. Each level's chain gets 3
+threads and the shared chain 2, while synthesis and placement keep their 6 threads, so that CI
+places the layout that sign-off builds. The long run that reaches block 8,195 (`make
+high-block-number`) is left out, since its build takes about 20 minutes. CI took 760 s from a
+clean clone of commit 4f63a08 with an empty HOME, maewo_ocr14's chain being the longest.
 
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place`, `clock`, `global_route`, `route`, `eco`, `final` | one stage each, from the database of the stage before; a stage reruns only when the content of its inputs changes |
-| `make signoff` | every stage to the filled GDS, the hand-off views, the sign-off command with every check, then the scan shift, reset, lane and clock scripts on the final layout (about 25 minutes from an empty build). Synthesis and the layout stages always run at six threads (`LAYOUT_THREADS`), since the layout repeats exactly only at a fixed thread count, and no stage is rebuilt while a sign-off run reads the build folder |
+| `make signoff`, `make LEVEL=maewo_ocr14 signoff` | every stage of the level to the filled GDS, the hand-off views, the sign-off command with every check (into `build/signoff-full` or `build/signoff-full14`), then the scan shift, reset, lane, clock and floorplan scripts on the final layout, each followed by its bad input (about 25 minutes from an empty build). Synthesis and the layout stages always run at six threads (`LAYOUT_THREADS`), since the layout repeats exactly only at a fixed thread count, and no stage is rebuilt while a sign-off run reads the build folder |
 | `make signoff-release` | the same with the sign-off command's release bars |
 | `make handoff` | GDS, LEF, Liberty and SPEF of each corner, netlist, SDC of both modes, pin list, chain report and lane table, in one folder, checked for missing or empty views |
 | `make handoff-docs` | copies the pin list and the lane table into `doc/`, where the sign-off compares them with the built ones |
@@ -505,5 +573,6 @@ empty `build/`.
 | signoff/ | the sign-off configuration and the locked limits |
 | doc/ | specification, interface, integration notes, design review table, the plans of releases 1.1 and 2.0, the targets of release 3.0, and the generated pin list and lane table |
 | runs/ | run table, records and the sign-off figures |
+| designs/ | the design description of maewo_ocr14 with its defines (maewo_ocr's is `design.json`) |
 | tests/ | unit benches, scan and reset simulation benches, the activity probe and the schedule check of the workload run, bad-input cases |
 | tools/ | tool commands, versions and which tool runs each step |
