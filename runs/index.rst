@@ -45,6 +45,7 @@ run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) ho
 36    maewo_ocr14 channel (aj)     aefe4de     +0.263     0         +0.067    875       5 tracks   0      1693.4 sq.  `36 <36-maewo-ocr14-channel-fill.rst>`_
 37    maewo_ocr14 floor (ak)       a2a6240     +0.238     0         +0.056    896       1 track    0      1693.4 sq.  `37 <37-maewo-ocr14-power-floor.rst>`_
 38    maewo_ocr14 freeze (al)      9af8d99     +0.238     0         +0.056    896       1 track    0      1693.4 sq.  `38 <38-maewo-ocr14-freeze.rst>`_
+39    maewo_ocr14 record (am)      c925f19     +0.238     0         +0.056    896       1 track    0      1693.4 sq.  `39 <39-maewo-ocr14-record.rst>`_
 ===== ============================ =========== ========== ========= ========= ========= ========== ====== =========== ========
 
 (a) core_clk with ideal clocks. The DDR port groups are not judged before the tree.
@@ -124,3 +125,5 @@ run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) ho
     scan, reset, lane, clock and floorplan checks passed, each failing on its bad input.
 (al) ``make LEVEL=maewo_ocr14 signoff`` with the testbench at 14 bits on run 37's layout:
     SIGNOFF OPEN, 29 checks passed, only record open.
+(am) ``make LEVEL=maewo_ocr14 signoff SIGNOFF_ARGS=--record``: SIGNOFF PASS with 29 checks, the
+    level's figures written to runs/signoff.csv; not a release run.

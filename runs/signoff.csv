@@ -33,3 +33,21 @@ maewo_ocr-eco,setup_slack_ns,0.234095
 maewo_ocr-eco,synth_cells,35167
 maewo_ocr-eco,timed_endpoints,23541
 maewo_ocr-eco,wire_length_um,2.31301e+06
+maewo_ocr14,bench_block_cycles,837
+maewo_ocr14,bench_latency_ns,22563
+maewo_ocr14,bench_mbist_end_ns,712099
+maewo_ocr14,bench_mbist_start_ns,263503
+maewo_ocr14,cell_area_um2,861312
+maewo_ocr14,core_area_um2,2.86774e+06
+maewo_ocr14,die_area_um2,5.85253e+06
+maewo_ocr14,excepted_endpoints,836
+maewo_ocr14,exceptions,22
+maewo_ocr14,hold_slack_ns,0.056448
+maewo_ocr14,max_delays_ns,8.695
+maewo_ocr14,multicycles,-1
+maewo_ocr14,period_ns,8.695
+maewo_ocr14,power_mw,70.1481
+maewo_ocr14,setup_slack_ns,0.237925
+maewo_ocr14,synth_cells,45389
+maewo_ocr14,timed_endpoints,28636
+maewo_ocr14,wire_length_um,3.07717e+06

@@ -262,7 +262,7 @@ Power on the workload run is 76.25 mW at the typical corner. Hold repair uses 85
 routed layout on, before the ECO ([runs/06-closure.rst](runs/06-closure.rst)). The pin list and
 the lane table of the release layout are kept in `doc/`.
 
-## maewo_ocr14: the derivative with 14-bit rails (not signed off)
+## maewo_ocr14: the derivative with 14-bit rails (SIGNOFF PASS, not released)
 
 `maewo_ocr14` is a second level beside `maewo_ocr`, sold as its own part, with the transform
 engine's rails at 14 bits instead of 12. The function, pins, pads, SRAMs, clocks, modes, register
@@ -328,9 +328,12 @@ and 99.36% of branches, and the mutant draw caught 27 of 30 and 18 of 20, the su
 those of release 3.0. The sign-off ended SIGNOFF OPEN with 29 checks passed and only record
 open.
 
-Open for maewo_ocr14, and why it is not signed off: runs/signoff.csv has no row for it until a
-record run (`make LEVEL=maewo_ocr14 signoff SIGNOFF_ARGS=--record`) on the frozen layout, and no
-release has been made. Weaknesses:
+The record run 39 (`make LEVEL=maewo_ocr14 signoff SIGNOFF_ARGS=--record`, commit c925f19,
+[runs/39-maewo-ocr14-record.rst](runs/39-maewo-ocr14-record.rst)) ended SIGNOFF PASS with 29
+checks passed, wrote the level's figures into runs/signoff.csv, and the project's scan shift,
+reset, lane, clock and floorplan checks passed on the same layout. Nothing stands in `tb/pending`.
+The part is not released: no run with the release bars has been made, and the lock does not yet
+hold its outline, which the RTL freeze below states. Weaknesses:
 
 - The chip records no ADC clip, so no STATUS bit shows the noise limit (review D1, left to a
   later release since the register map stays that of 3.0).
@@ -353,9 +356,9 @@ release has been made. Weaknesses:
 The sign-off command (`signoff`, installed on the build machine) is the project's sign-off, and
 only its SIGNOFF PASS counts. Releases 1.0 and 1.1 passed their release runs with nothing open.
 Release 2.0 passed its release run 24 and release 3.0 its release run 33, each with nothing
-open. Open items go in `tb/pending`, the one list of open items that the sign-off command reads
-(it refuses a second list in `signoff/pending`). It lists nothing for maewo_ocr; its rows are
-the misses of maewo_ocr14's first pass.
+open. maewo_ocr14 passed its record run 39 and has not been released. Open items go in
+`tb/pending`, the one list of open items that the sign-off command reads (it refuses a second
+list in `signoff/pending`). It lists nothing today.
 
 Weaknesses of release 3.0, none of which a check of its sign-off fails:
 
@@ -494,7 +497,7 @@ Known weaknesses of release 1.0, which release 1.1 keeps (release 2.0 keeps all 
 ## RTL freeze
 
 maewo_ocr14's RTL is frozen at the sources of commit 6ecb1e4 (the power floor per width), which
-run 37 and run 38 built. Its outline is that of its first floorplan: 448 rows, a square core of
+runs 37 to 39 built. Its outline is that of its first floorplan: 448 rows, a square core of
 1693.44 um (2.868 mm2) inside a die of 2419.20 um (5.853 mm2), which 55.6% starting utilization
 gave for the 45,183 cells of the first synthesis (56% asked for 447 rows, and 448 make the core
 square on both grids). The floorplan script and the floorplan check hold it. Later RTL changes
