@@ -2,12 +2,14 @@
 //
 // The write side and the read side each keep a binary pointer and its Gray
 // copy, and see the other side's Gray pointer through a two-register
-// synchronizer. Words are written into a register array one cycle before the
-// write pointer moves, so the read side only ever selects a word that has
-// been stable for at least two of its own cycles. Each word has its own clock
-// gate, which opens only for the write into it. Each side has a synchronous
-// pointer clear; both sides must be fenced while it is used, because a clear
-// changes more than one Gray bit at once.
+// synchronizer. Each word of the register array has its own clock gate,
+// enabled by write_accept at the write pointer, the term that also advances
+// write_pointer and write_gray, so a word and the Gray pointer change at the
+// same write_clk edge. The read side sees the pointer only through the
+// synchronizer, and the constraints bound the word paths by the crossings'
+// maximum delay of 8.695 ns, so a word has settled before it can be selected.
+// Each side has a synchronous pointer clear; both sides must be fenced while it
+// is used, because a clear changes more than one Gray bit at once.
 module async_fifo #(
   parameter int WIDTH = 24,
   parameter int DEPTH_LOG2 = 3

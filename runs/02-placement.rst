@@ -49,4 +49,4 @@ DDR windows are judged on the lane table after the tree.
 
 Not checked here: hold, clock skew and the lane windows (they need the tree), routing, and the
 output pads' slew against their Liberty limit of 1.2 ns, which an 8 pF board load exceeds by
-design (the pads' tables reach 30 pF).
+design (the pads' tables reach 15 pF).

@@ -58,7 +58,7 @@ reason = "these registers take the falling edge of rx_clk, which the input pad p
 # The 8 pF board load lies above the output pads' Liberty limit, inside their delay tables
 [[timing.macro_pin]]
 name = ["pad_dac_clk/pad", "pad_dac_data*/pad", "pad_dac_frame/pad", "pad_spi_miso/pad", "pad_scan_out*/pad"]
-reason = "every output pad drives an 8 pF board trace, which the pad's tables cover up to 30 pF"
+reason = "every output pad drives an 8 pF board trace, inside the pad's delay, transition and power tables, which are indexed from 1 to 15 pF at every corner, so the waiver holds for board loads up to 15 pF"
 
 # Scan chains are stitched after synthesis; functional equivalence holds the enable low
 [[inserted]]
