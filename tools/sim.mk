@@ -23,8 +23,11 @@ BENCH_KIT_MODELS := $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 # Verilator: the pad models drive their pad pin as inout, which Verilator reports as
-# an assignment to an input port of the top; the warning is waived for them.
-BENCH_VERILATOR_FLAGS := --binary --timing -j 2 -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ASSIGNIN
+# an assignment to an input port of the top; the warning is waived for them. The testbench's
+# tasks become one C++ file of about 27 MB, which the compiler takes over 40 minutes to build at
+# Verilator's default -Os and about 2 minutes at -O0, so the bench is built unoptimized.
+BENCH_VERILATOR_FLAGS := --binary --timing -j 2 -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ASSIGNIN \
+  -MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0'
 
 $(BENCH_BUILD)/verilator/V$(BENCH_TOP): $(BENCH_RTL) $(BENCH_FILES)
 	@mkdir -p $(@D)
