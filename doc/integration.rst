@@ -378,12 +378,13 @@ through the transmitter, the antennas and the receiver back to the ADC pins. The
 ``BULK_DELAY = D0 + A - 352 - 4``
 
 which starts the window 4 samples before the echo's first arrival to catch its early part. D0 is
-361 samples (22.56 us, measured at the pins by the testbench's bypass run at the line rate), and
-the figure of the final workload run replaces it. A is measured at installation, in samples of
-62.5 ns. For example, with A = 40 samples (2.5 us), BULK_DELAY = 361 + 40 - 352 - 4 = 45.
+380 samples (23.75 us, measured at the pins by the testbench's bypass run at the
+line rate). It is the same number of samples at every rx_clk rate. A is measured at
+installation, in samples of 62.5 ns. For example, with A = 40 samples (2.5 us),
+BULK_DELAY = 380 + 40 - 352 - 4 = 64.
 
 The echo from that start must fit within 128 - DELAY samples, which is 98 samples (6.1 us) at
-the largest DELAY of 31. A path longer than 138 samples (8.6 us) cannot be aligned, because
+the largest DELAY of 31. A path longer than 119 samples (7.4 us) cannot be aligned, because
 BULK_DELAY stops at 143. DELAY does not change the setting, because the delay ramp
 changes what the chip sends, not when it sends it.
 

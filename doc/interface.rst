@@ -601,7 +601,7 @@ after the address.
        to 512, before T2(n) writes any.
    * - out_half_ram
      - T3(n) writes half n mod 2, the DAC feed and the history copy read
-     - PLAY_OFFSET puts every DAC read of a word after its write, and the next write to that
+     - PLAY_LEAD puts every DAC read of a word after its write, and the next write to that
        word is two blocks later. The copy starts after T3's last kept write.
    * - coef_ram, power_ram
      - read bin k in cycle o + 1 and write it back in cycle o + 9, where o is the engine

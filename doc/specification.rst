@@ -737,18 +737,21 @@ starts at position 128 - d, so
 ``dL + Le <= 129 - d``, which is 98 samples (6.1 us) at d = 31.
 
 The host therefore sets ``BULK_DELAY = D0 + A - 352 - m``, where m is a few samples of margin
-for the early part of the echo response, limited to 0 to 143. With D0 = 361 samples (from the
-latency budget) and m = 4, a board path of up to 138 samples (8.6 us) can be aligned. HIST_LAG
-sits just below D0 for this reason, so that the BULK_DELAY range starts at a board path of
-zero. The Maewo-OCR integration notes give the procedure.
+for the early part of the echo response, limited to 0 to 143. With D0 = 380 samples (from the
+latency budget) and m = 4, a board path of up to 119 samples (7.4 us) can be aligned, and
+BULK_DELAY values below 24 serve no board path. The Maewo-OCR integration notes give the
+procedure.
 
 
 Playback
 ========
 
-y[j] is pushed into the DAC FIFO one per ADC sample arrival. Pushing starts at the first
-arrival after the start of block 1 plus PLAY_OFFSET cycles and then runs without a gap. It is
-tied to the ADC arrivals and not to block starts, so the latency is constant once running.
+y[j] is pushed into the DAC FIFO one per ADC sample arrival, with x[255 + PLAY_LEAD + j], where
+PLAY_LEAD = 120 samples. Playback therefore starts with the arrival of x[375], in block 1, and
+each word then trails the start of its block by the same number of samples, whatever the ADC
+stream did before. Because the pushes follow the ADC arrivals, the latency is constant once
+running, and a gap in the stream or a change of rate only moves the block starts and the pushes
+together.
 
 Output word y[128n + m] (m = 0 to 127) is inverse position t = 128 + m of T3(n), which runs in
 block n + 1. Its stream position is p = br8(128 + m) = 2 br7(m) + 1, so the odd positions are
@@ -758,19 +761,21 @@ of block n + 1, and is written into out_half_ram one cycle later, in cycle
 ``B(n+1) + 262 + L + 2 br7(m)``.
 
 A playback pop in cycle c reads out_half_ram at the pins in cycle c + 1 and pushes in cycle
-c + 3. Pops come every P core cycles (the sample period), the pop for y[128n + m] comes at or
-after ``B(1) + PLAY_OFFSET + (128n + m) P``, and B(n+1) = B(1) + 128 n P within a cycle or two
-of pop jitter. Every word must be written before it is read, so
+c + 3. Block n + 1 starts 2 cycles after the arrival of x[128n + 255], and the pop of
+y[128n + m] comes PLAY_LEAD + m arrivals after that one, so at ``(PLAY_LEAD + m) P`` cycles
+within about 4 cycles of pop jitter, where P is the sample period in core cycles. Every word must
+be written before it is read, so
 
-``PLAY_OFFSET >= 262 + L + max over m of (2 br7(m) - m P) + pop jitter``.
+``PLAY_LEAD P >= 2 + 262 + L + max over m of (2 br7(m) - m P) + pop jitter``.
 
-The maximum is at m = 7 (p = 225): 173.7 cycles at the line rate (P = 7.19) and 178.3 cycles at
-836 cycles per block (P = 6.53). A count derived at the line rate alone would read word 7 about
-4.6 cycles too early at the fast rate, so the count is derived at 836 cycles and holds at both.
-With L = 273 the bound is 713.3 cycles plus about 4 cycles of pop jitter. The design uses
-PLAY_OFFSET = L + 450 = 723, about 6 cycles above the bound with its jitter. The sequencer
-refuses PLAY_OFFSET >= S at elaboration. A word is overwritten two blocks later, more than 500
-cycles after its push.
+The maximum is at m = 7 (p = 225), and the bound grows as P shrinks: 173.7 cycles of the maximum
+at the line rate (P = 7.19), 178.3 at 35.2 MHz (P = 6.53) and 181.5 at P = 777 / 128 = 6.07, the
+fastest rate at which blocks keep up with the samples (rx_clk at 37.9 MHz). The count is derived
+there, so it holds at every rate from the line rate up and across a change of rate. With L = 273
+the bound is 718.5 cycles plus the jitter, or 118.4 sample periods of 6.07 cycles. The design uses
+PLAY_LEAD = 120, about 6 cycles above the bound with its jitter at 37.9 MHz and 148 cycles above it
+at the line rate. The sequencer refuses PLAY_LEAD >= 128 at elaboration, since the count runs in
+block 1. A word is overwritten two blocks later, more than 500 cycles after its push.
 
 The rx side starts reading the DAC FIFO only once it holds at least 2 samples, after every
 reset, and then reads one sample per two rx_clk cycles without a gap. A push can arrive up to
@@ -804,12 +809,12 @@ Cycle figures are core cycles of 8.696 ns.
    * - wait for the other 127 samples, 127 x 62.5 ns
      - 7.94
      - 7.94
-   * - block start to the next block start, 920 cycles
+   * - the 128 samples of the next block, 128 x 62.5 ns
      - 8.00
      - 8.00
-   * - block start delay (2 cycles), PLAY_OFFSET (723 cycles) and the wait for the next pop
-     - 6.36
-     - 6.36
+   * - PLAY_LEAD, 120 x 62.5 ns, to the pop of y[128n]
+     - 7.50
+     - 7.50
    * - DAC FIFO start level of 2 samples
      - 0.06
      - 0.06
@@ -820,15 +825,15 @@ Cycle figures are core cycles of 8.696 ns.
      - 0
      - 1.94
    * - total (estimate)
-     - 22.65
-     - 24.59
+     - 23.79
+     - 25.73
 
-The three core rows add up to 22.30 us and follow from the schedule. The port rows are
-estimates. The bypass run (DELAY = 0, line rate) measures 22,562.5 ns from pin to pin, the same
-for every compared sample, so the port rows take about 0.26 us together and 1.5 us of margin
-remains at DELAY = 31 (24.5 us). The FIGURE latency_ns lines of the workload and max_delay runs
-replace the total. Each cycle added to L or PLAY_OFFSET costs 8.7 ns. In samples, the
-pin-to-pin latency at DELAY = 0 is D0 = 22,562.5 ns / 62.5 ns = 361.
+The three core rows add up to 375 samples (23.44 us) and follow from the playback rule, so they
+hold in samples at every rate. The port rows are estimates. The bypass run (DELAY = 0, line rate)
+measures 23,750 ns from pin to pin, the same for every compared sample, so the port rows take
+about 0.31 us together and about 0.3 us of margin remains at DELAY = 31 (25.69 us). The FIGURE latency_ns
+lines of the workload and max_delay runs replace the total. In samples, the pin-to-pin latency at
+DELAY = 0 is D0 = 380 samples.
 
 
 Parameter changes
@@ -1977,7 +1982,7 @@ estimate multiplies the 16-bit coefficient by the 14-bit reference, the gradient
 take 14 by 14 bit products, and the step takes the 8-bit STEP times a 29-bit gradient.
 
 No pipeline stage is added. TMUL_LATENCY (3), CANCEL_LATENCY (11) and ENGINE_LATENCY (273) are
-the same constants at every W, so S = 777 and PLAY_OFFSET = 723 stand, and the block schedule, the
+the same constants at every W, so S = 777 and PLAY_LEAD = 120 stand, and the block schedule, the
 history copy window and the playback of the 12-bit design apply unchanged. Runs 35 and 37 timed
 it on the layout:
 

@@ -370,8 +370,9 @@ module framer
 
 `ifndef SYNTHESIS
   // Sample-index shadows of the three memories. Every read is checked against the index it must
-  // return, which covers the playback offset, the copy order (every history write of a word follows
-  // its out_half_ram write) and the rx_block_ram overwrite window.
+  // return, which covers the playback order, the copy order (every history write of a word follows
+  // its out_half_ram write) and the rx_block_ram overwrite window. Every playback read is also
+  // checked against the ADC pop that it comes with, x[255 + PLAY_LEAD + j] for y[j].
   localparam int CLEARED = -1000000;
 
   int rx_shadow [256];
@@ -455,6 +456,13 @@ module framer
       end else begin
         if (adc_pop) begin
           rx_write_tag <= sample_model;
+          if (play_read && sample_model != 255 + PLAY_LEAD + play_model) begin
+            $error("playback read y[%0d] with x[%0d], expected with x[%0d]", play_model, sample_model,
+                   255 + PLAY_LEAD + play_model);
+          end
+          if (!play_armed && sample_model >= 255 + PLAY_LEAD) begin
+            $error("x[%0d] popped before playback is armed", sample_model);
+          end
           sample_model = sample_model + 1;
         end
         if (kept) begin

@@ -34,7 +34,9 @@ package ocr_pkg;
   localparam int TMUL_LATENCY = 3;
   localparam int CANCEL_LATENCY = 11;
   localparam int BLOCK_SPACING = ENGINE_LATENCY + CANCEL_LATENCY + 493;
-  localparam int PLAY_OFFSET = ENGINE_LATENCY + 450;
+
+  // Playback pops y[j] together with x[255 + PLAY_LEAD + j], so the lead counts samples, not cycles.
+  localparam int PLAY_LEAD = 120;
 
   // channel parameter set, as committed by the host
   typedef struct packed {

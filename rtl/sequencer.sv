@@ -1,7 +1,8 @@
 // Block sequencer of the core datapath.
 // After reset it runs the clearing pass, then starts a block whenever 128 new samples are stored
 // and at least BLOCK_SPACING cycles have passed since the previous start. A cycle counter from the
-// block start steps the schedule T1(n), T3(n-1), T2(n) and arms playback after block 1.
+// block start steps the schedule T1(n), T3(n-1), T2(n). Playback is armed by the sample count of
+// block 1, so that its distance from every block start does not depend on gaps in the ADC stream.
 // At each start it takes a pending commit and loads the block's parameter slot.
 module sequencer
   import ocr_pkg::*;
@@ -41,8 +42,8 @@ module sequencer
   if (BLOCK_SPACING < SCHEDULE_CYCLES || BLOCK_SPACING > 836) begin : g_spacing_check
     $fatal(1, "BLOCK_SPACING out of range");
   end
-  if (PLAY_OFFSET >= BLOCK_SPACING) begin : g_offset_check
-    $fatal(1, "PLAY_OFFSET must be below BLOCK_SPACING");
+  if (PLAY_LEAD < 2 || PLAY_LEAD > 127) begin : g_lead_check
+    $fatal(1, "PLAY_LEAD must be from 2 to 127, so that playback is armed inside block 1");
   end
 
   logic        started;
@@ -222,12 +223,19 @@ module sequencer
   assign slot_block = (since_start[9:8] == 2'd1) ? block_number - 16'd1 : block_number;
 
   // playback
+  // In block 1 pending_samples is the count stored beyond x[255]. Arming on the pop of
+  // x[254 + PLAY_LEAD] makes the pop of x[255 + PLAY_LEAD] the first playback read, even where the
+  // two pops come in consecutive cycles.
+  logic arm_now;
+
+  assign arm_now = started && block_number == 16'd1 && pending_samples == 9'(PLAY_LEAD - 2) && sample_accepted;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       play_armed <= 1'b0;
       playing <= 1'b0;
     end else begin
-      if (started && block_number == 16'd1 && since_start == 16'(PLAY_OFFSET - 1)) begin
+      if (arm_now) begin
         play_armed <= 1'b1;
       end
       if (play_armed && sample_accepted) begin
