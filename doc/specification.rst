@@ -437,20 +437,28 @@ Steps
 
 1. ``WR.re = Wc.re R.re - Wc.im R.im`` and ``WR.im = Wc.re R.im + Wc.im R.re``, exact.
 2. ``E = sat_W(X - rnd(WR, 14))`` per rail.
-3. ``pw = min(65535, (R.re^2 + R.im^2) >> (2W-17))``, a floor shift.
+3. ``pw = (R.re^2 + R.im^2) >> (2W-24)``, a floor shift, so pw is below 2^24 at every W.
 4. ``Pn = P + ((pw - P) >>> 4)``, with a signed difference and an arithmetic (floor) shift.
 5. ``D = max(Pn, pw, F)``, and sb is the bit length of D (``2^(sb-1) <= D < 2^sb``), from
-   the bit length of F to 16. The floor is ``F = max(1, 2^(28-2W))`` (POWER_FLOOR), which is
-   16 at W = 12 (sb from 5) and 1 at W = 14 (sb from 1).
+   the bit length of F to 24. The floor is ``F = 2^(35-2W)`` (POWER_FLOOR), which is
+   2,048 at W = 12 (sb from 12) and 128 at W = 14 (sb from 8).
 6. ``G.re = E.re R.re + E.im R.im`` and ``G.im = E.im R.re - E.re R.im``, which is E times
    the conjugate of R, exact.
-7. ``dW = rnd(mu G, sb + 2W - 23)`` per rail.
-8. ``Wn = sat_16(Wc + dW)`` per rail. Wn and Pn are written back to coef_ram and power_ram.
+7. ``dW = rnd(mu G, sb + 2W - 30)`` per rail.
+8. ``Wn = sat_16(Wc + dW)`` per rail. Wn is written back to coef_ram, and Pn to power_ram
+   as its power word (below).
 9. ``Yg = sat_W(rnd(E g, 8))`` per rail.
 10. ``Y = tmul(Yg, e)`` with the forward table and ``e = (k d) mod 256``.
 
 Y is written to reorder_ram at address k (natural order), where T3(n) reads it in natural
 order in the next block. The clearing pass writes Wc = 0 and P = F in every bin.
+
+A power word holds P in floating point, an exponent e in bits 15 to 12 and a mantissa m in
+bits 11 to 0, with ``P = m 2^e``. The canceller writes Pn with ``e = max(0, bl(Pn) - 12)`` and
+``m = Pn >> e`` (a floor shift), where bl is the bit length, so e is at most 12 and a mantissa
+below 2,048 comes only with e = 0. For example, Pn = 1,225 is written as 0x04C9 and
+Pn = 5,000,000 as 0xB989 (e = 11, m = 2,441), which reads back as 4,999,168.
+
 
 Normalisation
 -------------
@@ -462,16 +470,25 @@ coefficient error is ``(mu/256) pw / 2^sb``, which is below mu/256 and so below 
 STEP value. NLMS needs a step below 2 to converge, so the bound holds in every block, not
 only after reset. The smoothed power Pn (time constant 16 blocks, about 128 us) keeps the step
 small while the reference fades, and the floor F keeps it bounded when the reference is
-almost zero. Because pw scales as ``2^-(2W-17)``, F stands for the same reference at W = 12 and
-14, ``|R|^2`` of 2,048 (``|R|`` of about 45 LSB), and the shift ``sb + 2W - 23`` of step 7 is the
+almost zero. Because pw scales as ``2^-(2W-24)``, F stands for the same reference at W = 12 and
+14, ``|R|^2`` of 2,048 (``|R|`` of about 45 LSB), and the shift ``sb + 2W - 30`` of step 7 is the
 same at both widths for every ``|R|``, at least 6.
 
-For example, let a channel go off air so that P in a bin decays to 100, and let it return at
-full level with pw = 60,000 and STEP = 128 (a step size of 0.5). Then Pn is about 3,840 and
-D = 60,000, so sb = 16 and the effective step is ``0.5 * 60000 / 65536 = 0.46``. The
-coefficient error shrinks by a factor of 0.54 in that block. Dividing by the stored P alone
-would have given a step of about 300, and dividing by Pn about 8, and either drives W into
-saturation.
+Step 4 moves P only where pw differs from it by 16 units of P's last bit or more, so P follows
+the mean of pw only if it keeps enough bits at every level. pw runs from F to 2^23, 12 bits of
+range at W = 12 and 16 at W = 14, which no 16-bit linear word holds with that precision. With the
+power word's 12-bit mantissa the dead band is 16 units of m, which is at most 0.8% of P from
+P = 2,048 up. Below 2,048 the word holds P exactly and the dead band is 16, which matters only at
+W = 14 between the floor and ``|R|`` of 181 LSB (6% at ``|R|`` of 64, 1.3% at 140). A linear word
+scaled so that it cannot clamp would give such a bin with ``|R|`` of 140 LSB a pw of about 9 and
+hold P near the floor, and D would then be the current block's pw alone.
+
+For example, at W = 12 let a channel go off air so that P in a bin decays to 12,800, and let it
+return at full level with pw = 7,680,000 (``|R|`` of about 2,770) and STEP = 128 (a step size of
+0.5). Then Pn is about 492,000 and D = 7,680,000, so sb = 23 and the effective step is
+``0.5 * 7680000 / 2^23 = 0.46``. The coefficient error shrinks by a factor of 0.54 in that block.
+Dividing by the stored P alone would have given a step of about 300, and dividing by Pn about 8,
+and either drives W into saturation.
 
 Gain and delay ramp
 -------------------
@@ -1845,18 +1862,16 @@ a carrier above about -12 dBFS, or of noise far into the ADC's clip, and the boa
 below the ADC's full scale by its own means. The testbench's levels of about -26 dBFS per channel
 stay far below both limits.
 
-The smoothed power word of the canceller is ``(R.re^2 + R.im^2) >> (2W - 17)``, which at 14 bits
-shifts by 11 instead of 7. The same bin in LSB therefore gives a power word 16 times smaller. The
-upper half of P's range (above 32768) needs ``|R|`` of at least 8192, which only a bin near the
-rail's full scale reaches, for example a carrier on a bin centre with 512 to 724 LSB of amplitude
-at a phase near 45 degrees, where both rails carry about 16 A / sqrt(2). A floor of 16 on D
-would stand for ``|R|`` of 181 LSB at 14 bits against 45 LSB at 12, and every bin below it would
-learn with a step up to 16 times smaller than on maewo_ocr. The floor therefore follows the width
-(section Steps, F = 1 at W = 14), so that a weak reference learns at the same rate on both parts.
-The model check shows the difference with its learning case at 12 LSB rms per channel (about
--45 dBFS), where the reference of most bins lies below the floor. Over the last six of 44 blocks
-the residual is -11.6 dB against the signal at both widths. With a floor of 16 at W = 14 it stayed
-at -3.0 dB, no better than in blocks 4 to 9.
+The canceller's power pw is ``|R|^2 >> (2W - 24)`` (section Steps), a shift of 4 at 14 bits and
+none at 12, so it stays below 2^24 on both parts and the power word's mantissa and exponent cover
+the whole range of either. The floor ``F = 2^(35-2W)``, 128 at W = 14, stands for the same
+``|R|`` of 45 LSB as 2,048 at W = 12, so a weak reference learns at the same rate on both parts.
+The model check shows both. Its learning case at 12 LSB rms per channel (about -45 dBFS), where
+the reference of most bins lies below the floor, leaves a residual of -11.6 dB against the signal
+over the last six of 44 blocks at both widths. Its tracking case holds the mean of P over all bins
+within 0.92 to 1.02 of the mean pw at every level from the floor to full scale, at both widths.
+The lowest ratio, 0.943, is at the floor of W = 14, where the floor shift of step 4 leaves P about
+7.5 units below the mean.
 
 Output path
 -----------
@@ -1963,7 +1978,7 @@ which do not depend on W. Unused upper bits are written as zero.
      - [31:0]
      - [31:0]
    * - power_ram
-     - smoothed power P, 16 bits unsigned
+     - smoothed power P, exponent [15:12] and mantissa [11:0] (section Steps)
      - [15:0] of 16
      - [15:0] of 16
 

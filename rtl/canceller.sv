@@ -83,10 +83,13 @@ module canceller
   localparam int SQUARE_WIDTH = 2 * W + 1;
   localparam int GRADIENT_WIDTH = 2 * W + 1;
   localparam int STEP_WIDTH = GRADIENT_WIDTH + 8;
+  localparam int POWER_WIDTH = 24;
+  localparam int MANTISSA_WIDTH = 12;
+  localparam int EXPONENT_WIDTH = 4;
   localparam int POWER_FLOOR = power_floor(W);
   localparam int FLOOR_LENGTH = $clog2(POWER_FLOOR + 1);
-  localparam int EXCESS_WIDTH = $clog2(17 - FLOOR_LENGTH);
-  localparam int BASE_SHIFT = FLOOR_LENGTH + 2 * W - 24;
+  localparam int EXCESS_WIDTH = $clog2(POWER_WIDTH + 1 - FLOOR_LENGTH);
+  localparam int BASE_SHIFT = FLOOR_LENGTH + 2 * W - 31;
   localparam int SHIFTED_WIDTH = STEP_WIDTH - BASE_SHIFT;
   localparam int WIDE = 40;
 
@@ -353,7 +356,7 @@ module canceller
   logic [W-1:0] x_im [4:5];
   logic [15:0] coef_re [4:COEF_STAGE];
   logic [15:0] coef_im [4:COEF_STAGE];
-  logic [15:0] power [4:5];
+  logic [15:0] power_word;
 
   always_ff @(posedge gated_clk) begin
     if (read_x[3]) begin
@@ -377,14 +380,13 @@ module canceller
       coef_im[stage] <= coef_im[stage - 1];
     end
     if (update[3]) begin
-      power[4] <= power_read_data;
+      power_word <= power_read_data;
     end else begin
-      power[4] <= '0;
+      power_word <= '0;
     end
-    power[5] <= power[4];
   end
 
-  // stage 5: Wc times R with the rounding offset, reference power
+  // stage 5: Wc times R with the rounding offset, reference power, stored power decoded
   logic signed [W+15:0] coef_re_ref_re;
   logic signed [W+15:0] coef_im_ref_im;
   logic signed [W+15:0] coef_re_ref_im;
@@ -395,7 +397,11 @@ module canceller
   logic signed [ESTIMATE_WIDTH-1:0] estimate_im;
   logic [SQUARE_WIDTH-1:0] square_sum;
   logic [SQUARE_WIDTH-1:0] square_scaled;
-  logic [15:0] sample_power [5:6];
+  logic [POWER_WIDTH-1:0] sample_power [5:6];
+
+  // A power_ram word {e, m} is worth m 2^e, with no hidden bit, which keeps 12 bits of P over the
+  // whole 24-bit range of pw.
+  logic [POWER_WIDTH-1:0] power [5:5];
 
   assign coef_re_ref_re = $signed(coef_re[4]) * $signed(ref_re[4]);
   assign coef_im_ref_im = $signed(coef_im[4]) * $signed(ref_im[4]);
@@ -404,36 +410,31 @@ module canceller
   assign ref_re_squared = $signed(ref_re[4]) * $signed(ref_re[4]);
   assign ref_im_squared = $signed(ref_im[4]) * $signed(ref_im[4]);
   assign square_sum = SQUARE_WIDTH'($unsigned(ref_re_squared)) + SQUARE_WIDTH'($unsigned(ref_im_squared));
-  assign square_scaled = square_sum >> (2 * W - 17);
+  assign square_scaled = square_sum >> (2 * W - 24);
 
   always_ff @(posedge gated_clk) begin
     estimate_re <= ESTIMATE_WIDTH'(coef_re_ref_re) - ESTIMATE_WIDTH'(coef_im_ref_im) + ESTIMATE_WIDTH'(8192);
     estimate_im <= ESTIMATE_WIDTH'(coef_re_ref_im) + ESTIMATE_WIDTH'(coef_im_ref_re) + ESTIMATE_WIDTH'(8192);
-    if (square_scaled > SQUARE_WIDTH'(65535)) begin
-      sample_power[5] <= 16'hFFFF;
-    end else begin
-      sample_power[5] <= square_scaled[15:0];
-    end
+    sample_power[5] <= square_scaled[POWER_WIDTH-1:0];
     sample_power[6] <= sample_power[5];
+    power[5] <= POWER_WIDTH'(power_word[MANTISSA_WIDTH-1:0]) << power_word[15:MANTISSA_WIDTH];
   end
 
   // stage 6: error and smoothed power
   logic [W-1:0] error_re;
   logic [W-1:0] error_im;
-  logic signed [17:0] power_difference;
-  logic signed [17:0] power_sum;
-  logic [15:0] power_new [6:COEF_STAGE];
+  logic [POWER_WIDTH+3:0] power_sum;
+  logic [POWER_WIDTH-1:0] power_new [6:7];
 
-  assign power_difference = $signed({2'b00, sample_power[5]}) - $signed({2'b00, power[5]});
-  assign power_sum = $signed({2'b00, power[5]}) + (power_difference >>> 4);
+  // Pn = P + ((pw - P) >>> 4) is formed as (16 P - P + pw) >> 4, which is exact because 16 P has
+  // no fraction, and takes one carry chain in place of two.
+  assign power_sum = {power[5], 4'd0} - (POWER_WIDTH + 4)'(power[5]) + (POWER_WIDTH + 4)'(sample_power[5]);
 
   always_ff @(posedge gated_clk) begin
     error_re <= saturate_rail(WIDE'($signed(x_re[5])) - WIDE'(estimate_re >>> 14));
     error_im <= saturate_rail(WIDE'($signed(x_im[5])) - WIDE'(estimate_im >>> 14));
-    power_new[6] <= power_sum[15:0];
-    for (int stage = 7; stage <= COEF_STAGE; stage++) begin
-      power_new[stage] <= power_new[stage - 1];
-    end
+    power_new[6] <= power_sum[POWER_WIDTH+3:4];
+    power_new[7] <= power_new[6];
   end
 
   // stage 6: phase ramp exponent (k * d) mod 256, zero for a bin that does not update
@@ -451,15 +452,15 @@ module canceller
   end
 
   // stage 7: bit length of the normaliser max(Pn, pw, F), kept as its excess over that of F
-  logic [15:0] normaliser_bits;
+  logic [POWER_WIDTH-1:0] normaliser_bits;
   logic [EXCESS_WIDTH-1:0] length_excess;
   logic [EXCESS_WIDTH-1:0] shift_excess [7:8];
 
-  assign normaliser_bits = power_new[6] | sample_power[6] | 16'(POWER_FLOOR);
+  assign normaliser_bits = power_new[6] | sample_power[6] | POWER_WIDTH'(POWER_FLOOR);
 
   always_comb begin
     length_excess = '0;
-    for (int i = FLOOR_LENGTH; i < 16; i++) begin
+    for (int i = FLOOR_LENGTH; i < POWER_WIDTH; i++) begin
       if (normaliser_bits[i]) begin
         length_excess = EXCESS_WIDTH'(i + 1 - FLOOR_LENGTH);
       end
@@ -469,6 +470,28 @@ module canceller
   always_ff @(posedge gated_clk) begin
     shift_excess[7] <= length_excess;
     shift_excess[8] <= shift_excess[7];
+  end
+
+  // stages 7 and 8: Pn encoded as {e, m} with e = max(0, bitlen(Pn) - 12) and m = Pn >> e
+  logic [EXPONENT_WIDTH-1:0] exponent_next;
+  logic [EXPONENT_WIDTH-1:0] power_exponent;
+  logic [MANTISSA_WIDTH-1:0] mantissa;
+  logic [15:0] power_encoded;
+
+  always_comb begin
+    exponent_next = '0;
+    for (int i = MANTISSA_WIDTH; i < POWER_WIDTH; i++) begin
+      if (power_new[6][i]) begin
+        exponent_next = EXPONENT_WIDTH'(i + 1 - MANTISSA_WIDTH);
+      end
+    end
+  end
+
+  assign mantissa = MANTISSA_WIDTH'(power_new[7] >> power_exponent);
+
+  always_ff @(posedge gated_clk) begin
+    power_exponent <= exponent_next;
+    power_encoded <= {power_exponent, mantissa};
   end
 
   // stage 7: gradient E times conj(R), and the error scaled by the gain
@@ -525,7 +548,7 @@ module canceller
   end
 
   // stage 9: coefficient and power write-back, or the clearing pass
-  // Wn = Wc + rnd(mu * G, s) with s = sb + 2W - 23. The product is shifted down by s - 1, and
+  // Wn = Wc + rnd(mu * G, s) with s = sb + 2W - 30. The product is shifted down by s - 1, and
   // Wc + ((v + 1) >>> 1) is formed as (2 Wc + v + 1) >>> 1, so one sum does both.
   logic signed [SHIFTED_WIDTH-1:0] step_shifted_re;
   logic signed [SHIFTED_WIDTH-1:0] step_shifted_im;
@@ -552,12 +575,12 @@ module canceller
       coef_write_address <= clear_address;
       coef_write_data <= '0;
       power_write_address <= clear_address;
-      power_write_data <= 16'(POWER_FLOOR);
+      power_write_data <= {EXPONENT_WIDTH'(0), MANTISSA_WIDTH'(POWER_FLOOR)};
     end else begin
       coef_write_address <= bin[COEF_STAGE];
       coef_write_data <= {saturate_coef(coef_sum_re), saturate_coef(coef_sum_im)};
       power_write_address <= bin[COEF_STAGE];
-      power_write_data <= power_new[COEF_STAGE];
+      power_write_data <= power_encoded;
     end
   end
 
@@ -645,6 +668,11 @@ module canceller
   assign tap_coef_sum_re = coef_sum_re;
   assign tap_coef_sum_im = coef_sum_im;
   assign tap_ramp_valid = valid[REORDER_STAGE - 1];
+
+  // pw needs 2W >= 24, and the floor 2^(35-2W) must be at least 1 and fit the 12-bit mantissa.
+  if (W < 12 || W > 17) begin : g_width_check
+    $fatal(1, "the power arithmetic takes W from 12 to 17, not %0d", W);
+  end
 
   // the package constant must match the pipeline built here
   if (CANCEL_LATENCY != REORDER_STAGE + 1) begin : g_latency_mismatch

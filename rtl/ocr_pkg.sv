@@ -22,10 +22,10 @@ package ocr_pkg;
   // canceller
   localparam int DELAY_MAX = 31;
 
-  // Floor of the normaliser. The power word scales as 2^-(2W-17), so max(1, 2^(28 - 2W)) stands
-  // for the same reference at every width, which is 16 at 12 bits and 1 from 14 bits on.
+  // Floor of the normaliser. The reference power pw scales as 2^-(2W-24), so 2^(35 - 2W) stands for
+  // the same reference at every width, which is 2048 at 12 bits and 128 at 14 bits.
   function automatic int power_floor(input int width);
-    return (2 * width >= 28) ? 1 : 1 << (28 - 2 * width);
+    return 1 << (35 - 2 * width);
   endfunction
 
   // sequencing

@@ -174,6 +174,188 @@ module ocr_model_check;
     end
   endtask
 
+  // The smoothed power P is checked bin by bin, without the transforms: every bin takes a reference
+  // of complex Gaussian noise at a set rms of |R|, and X = 0 keeps the coefficients at 0. Means are
+  // taken over all 256 bins, because P in a single bin scatters by about 18% rms about its mean.
+  localparam int POWER_SEED = 29;
+  localparam int SETTLE_BLOCKS = 100;
+  localparam int MEAN_BLOCKS = 128;
+
+  // |R| rms of the floor, sqrt(2048)
+  localparam real FLOOR_MAGNITUDE = 45.2548;
+
+  // The floor shift of step 4 settles P about 7.5 LSB of pw below the mean, which is 5.9% at the
+  // floor of W = 14, and the truncated 12-bit mantissa costs up to 0.4% more. The ratio scatters
+  // by less than 0.5% with the seed.
+  localparam real POWER_RATIO_LOW = 0.92;
+  localparam real POWER_RATIO_HIGH = 1.02;
+
+  // After a step of the reference power, P must have moved 1 - (15/16)^16 = 0.644 of the way
+  // after 16 blocks. The fraction scatters by about 0.015 rms after a step up, and the tolerance
+  // takes in time constants from 13.5 to 17.7 blocks.
+  localparam int STEP_BLOCKS = 16;
+  localparam real STEP_FRACTION = 0.644;
+  localparam real STEP_TOLERANCE = 0.05;
+
+  function automatic params_t power_params();
+    params_t set;
+    set = default_params();
+    set.first_bin0 = 0;
+    set.last_bin0 = 255;
+    return set;
+  endfunction
+
+  // One canceller block at the given rms of |R|. Returns the mean pw of its bins, as step 3
+  // forms it.
+  function automatic real power_block(ocr_model model, params_t set, real magnitude);
+    cplx_t reference;
+    real sigma;
+    real radius;
+    real angle;
+    real sum;
+    sigma = magnitude / $sqrt(2.0);
+    sum = 0.0;
+    for (int k = 0; k < 256; k++) begin
+      radius = $sqrt(-2.0 * $ln((real'($urandom()) + 1.0) / 4294967296.0));
+      angle = 2.0 * PI * real'($urandom()) / 4294967296.0;
+      reference = cplx(sat(longint'(round_to_int(sigma * radius * $cos(angle))), W),
+                       sat(longint'(round_to_int(sigma * radius * $sin(angle))), W));
+      sum += real'((reference.re * reference.re + reference.im * reference.im) >>> (2 * W - 24));
+      void'(model.cancel_bin(k, cplx(0, 0), reference, set));
+    end
+    return sum / 256.0;
+  endfunction
+
+  function automatic real mean_power(ocr_model model);
+    real sum;
+    sum = 0.0;
+    for (int k = 0; k < 256; k++) begin
+      sum += real'(power_value(model.power[k]));
+    end
+    return sum / 256.0;
+  endfunction
+
+  // power_ram words: the specification's examples, the floor, and a round trip at every bit length
+  task automatic check_power_word();
+    longint value;
+    longint decoded;
+    logic [15:0] word;
+    int exponent;
+    int errors;
+
+    if (power_word(1225) !== 16'h04C9 || power_word(5000000) !== 16'hB989 || power_value(16'hB989) != 4999168) begin
+      fail($sformatf("power word: 1225 gives %h, 5000000 gives %h, 0xB989 reads %0d", power_word(1225),
+                     power_word(5000000), power_value(16'hB989)));
+    end
+    if (power_word(POWER_FLOOR) !== 16'(POWER_FLOOR)) begin
+      fail($sformatf("power word: the floor %0d is written as %h", POWER_FLOOR, power_word(POWER_FLOOR)));
+    end
+
+    // A word rounds down by less than its last bit, and a scaled word has the mantissa's top bit set.
+    errors = 0;
+    for (int length = 1; length <= 24; length++) begin
+      exponent = (length > POWER_MANTISSA) ? length - POWER_MANTISSA : 0;
+      repeat (64) begin
+        value = (longint'(1) <<< (length - 1)) | (longint'($urandom()) & ((longint'(1) <<< (length - 1)) - 1));
+        word = power_word(value);
+        decoded = power_value(word);
+        if (word[15:POWER_MANTISSA] != 4'(exponent) || decoded > value || value - decoded >= (longint'(1) <<< exponent)
+            || (exponent > 0 && !word[POWER_MANTISSA-1])) begin
+          errors++;
+        end
+      end
+    end
+    $display("power word: %0d of %0d values from 1 to 24 bits not within the last bit of their word", errors, 24 * 64);
+    if (errors != 0) begin
+      fail($sformatf("power word: %0d values do not round to their word", errors));
+    end
+  endtask
+
+  // P from the floor: after SETTLE_BLOCKS at one level, its mean over the next MEAN_BLOCKS
+  // against the mean pw of those blocks, at every 3 dB from the floor to the top of the rail
+  task automatic check_power_tracking();
+    ocr_model model;
+    params_t set;
+    real magnitude;
+    real sample_mean;
+    real stored_mean;
+    real ratio;
+    int levels;
+    int misses;
+
+    void'($urandom(POWER_SEED));
+    set = power_params();
+    levels = 0;
+    misses = 0;
+    for (int level = 0; level <= 2 * W - 13; level++) begin
+      magnitude = FLOOR_MAGNITUDE * $pow(2.0, real'(level) / 2.0);
+      model = new(set);
+      for (int n = 0; n < SETTLE_BLOCKS; n++) begin
+        void'(power_block(model, set, magnitude));
+      end
+      sample_mean = 0.0;
+      stored_mean = 0.0;
+      for (int n = 0; n < MEAN_BLOCKS; n++) begin
+        sample_mean += power_block(model, set, magnitude) / real'(MEAN_BLOCKS);
+        stored_mean += mean_power(model) / real'(MEAN_BLOCKS);
+      end
+      ratio = stored_mean / sample_mean;
+      $display("power tracking: |R| %6.0f rms, mean pw %10.1f, mean P %10.1f, ratio %.4f", magnitude,
+               sample_mean, stored_mean, ratio);
+      levels++;
+      if (!(ratio >= POWER_RATIO_LOW && ratio <= POWER_RATIO_HIGH)) begin
+        fail($sformatf("power tracking: P settles at %.3f of the mean pw at |R| of %.0f rms, outside %.2f to %.2f",
+                       ratio, magnitude, POWER_RATIO_LOW, POWER_RATIO_HIGH));
+        misses++;
+      end
+    end
+    $display("power tracking: %0d levels from |R| of %.0f to %.0f rms, %0d outside %.2f to %.2f of the mean pw (W = %0d)",
+             levels, FLOOR_MAGNITUDE, magnitude, misses, POWER_RATIO_LOW, POWER_RATIO_HIGH, W);
+  endtask
+
+  // A step of the reference power between two settled levels, measured by the fraction of the
+  // way that the mean P has gone after STEP_BLOCKS
+  task automatic check_power_step(real from_magnitude, real to_magnitude);
+    ocr_model model;
+    params_t set;
+    real start;
+    real after_step;
+    real settled;
+    real fraction;
+
+    set = power_params();
+    model = new(set);
+    for (int n = 0; n < SETTLE_BLOCKS; n++) begin
+      void'(power_block(model, set, from_magnitude));
+    end
+    start = mean_power(model);
+    for (int n = 0; n < STEP_BLOCKS; n++) begin
+      void'(power_block(model, set, to_magnitude));
+    end
+    after_step = mean_power(model);
+    for (int n = STEP_BLOCKS; n < SETTLE_BLOCKS; n++) begin
+      void'(power_block(model, set, to_magnitude));
+    end
+    settled = 0.0;
+    for (int n = 0; n < MEAN_BLOCKS; n++) begin
+      void'(power_block(model, set, to_magnitude));
+      settled += mean_power(model) / real'(MEAN_BLOCKS);
+    end
+
+    // A P that does not move at all must fail here, not divide by zero.
+    if (settled - start > -0.5 && settled - start < 0.5) begin
+      fraction = 0.0;
+    end else begin
+      fraction = (after_step - start) / (settled - start);
+    end
+    $display("power step: |R| %.0f to %.0f rms, mean P %.1f to %.1f, %.3f of the way after %0d blocks",
+             from_magnitude, to_magnitude, start, settled, fraction, STEP_BLOCKS);
+    if (!(fraction >= STEP_FRACTION - STEP_TOLERANCE && fraction <= STEP_FRACTION + STEP_TOLERANCE)) begin
+      fail($sformatf("power step: P goes %.3f of the way from |R| of %.0f to %.0f rms in %0d blocks, outside %.3f +- %.2f",
+                     fraction, from_magnitude, to_magnitude, STEP_BLOCKS, STEP_FRACTION, STEP_TOLERANCE));
+    end
+  endtask
+
   // Saturation levels per rail against the ADC's full scale of 2048: the rms of band-limited noise
   // in both channels, and the amplitude of a single carrier. Noise is limited by whichever clamps it
   // first, the ADC's 12-bit clip or the forward transform, and the stated level names which. The
@@ -505,6 +687,15 @@ module ocr_model_check;
 
       // about -45 dBFS per channel, where the reference of most bins lies below the power floor
       check_learning("weak", 12.0);
+
+      check_power_word();
+      check_power_tracking();
+
+      // 12 dB steps at the floor and at the top of the rail, up and down
+      check_power_step(FLOOR_MAGNITUDE, 4.0 * FLOOR_MAGNITUDE);
+      check_power_step(4.0 * FLOOR_MAGNITUDE, FLOOR_MAGNITUDE);
+      check_power_step(real'(longint'(1) <<< (W - 3)), real'(longint'(1) <<< (W - 1)));
+      check_power_step(real'(longint'(1) <<< (W - 1)), real'(longint'(1) <<< (W - 3)));
       check_noise_level(model);
       check_carrier_level(model);
     end

@@ -8,9 +8,12 @@ package ocr_model_pkg;
   localparam int W = ocr_pkg::RAIL_WIDTH;
   localparam int HIST_LAG = 352;
   localparam int BULK_MAX = 143;
-  // The power word scales as 2^-(2W-17), so a floor of max(1, 2^(28-2W)) stands for the same |R|
-  // at every width.
-  localparam int POWER_FLOOR = (2 * W >= 28) ? 1 : 1 << (28 - 2 * W);
+  // The reference power pw scales as 2^-(2W-24), so a floor of 2^(35-2W) stands for |R|^2 of 2048
+  // at every width. The floor is set here and not taken from ocr_pkg, so that the model does not
+  // follow a change of the RTL.
+  localparam int POWER_SHIFT = 2 * W - 24;
+  localparam longint POWER_FLOOR = longint'(1) <<< (35 - 2 * W);
+  localparam int POWER_MANTISSA = 12;
   localparam int COEF_FRACTION = 14;
 
   // saturation flags of one block, bit i is STATUS bit 6 + i
@@ -246,6 +249,21 @@ package ocr_model_pkg;
     return length;
   endfunction
 
+  // power_ram word {e[3:0], m[11:0]} of the value m 2^e, without a hidden bit
+  function automatic longint power_value(logic [15:0] word);
+    return longint'(word[POWER_MANTISSA-1:0]) <<< word[15:POWER_MANTISSA];
+  endfunction
+
+  // The mantissa is truncated, so a value of more than 12 bits is rounded down.
+  function automatic logic [15:0] power_word(longint value);
+    int exponent;
+    exponent = bit_length(value) - POWER_MANTISSA;
+    if (exponent < 0) begin
+      exponent = 0;
+    end
+    return {4'(exponent), POWER_MANTISSA'(value >>> exponent)};
+  endfunction
+
   function automatic longint round_away(real value);
     if (value >= 0.0) begin
       return longint'($floor(value + 0.5));
@@ -277,9 +295,9 @@ package ocr_model_pkg;
     longint twiddle_cos[256];
     longint twiddle_sin[256];
 
-    // canceller state per bin
+    // canceller state per bin, the power as its power_ram word
     cplx_t coef[256];
-    longint power[256];
+    logic [15:0] power[256];
 
     // samples since the datapath reset
     int x_re[$];
@@ -295,7 +313,8 @@ package ocr_model_pkg;
     // values clamped to W bits by the butterflies and twiddle products (transforms and delay ramp)
     longint engine_clamps;
 
-    // largest smoothed power written back, and largest rail of a received spectrum
+    // largest smoothed power written back (its value, not its word), and largest rail of a
+    // received spectrum
     longint power_peak;
     longint received_peak;
 
@@ -316,7 +335,7 @@ package ocr_model_pkg;
       end
       for (int k = 0; k < 256; k++) begin
         coef[k] = cplx(0, 0);
-        power[k] = POWER_FLOOR;
+        power[k] = power_word(POWER_FLOOR);
       end
       next_block = 0;
       engine_clamps = 0;
@@ -478,6 +497,7 @@ package ocr_model_pkg;
       longint product_re;
       longint product_im;
       cplx_t error;
+      longint power_old;
       longint power_sample;
       longint power_new;
       longint divisor;
@@ -513,11 +533,9 @@ package ocr_model_pkg;
                    cancel_sat(received.im - rnd(product_im, COEF_FRACTION), W));
 
       // smoothed reference power and normalisation
-      power_sample = (reference.re * reference.re + reference.im * reference.im) >>> (2 * W - 17);
-      if (power_sample > 65535) begin
-        power_sample = 65535;
-      end
-      power_new = power[k] + ((power_sample - power[k]) >>> 4);
+      power_old = power_value(power[k]);
+      power_sample = (reference.re * reference.re + reference.im * reference.im) >>> POWER_SHIFT;
+      power_new = power_old + ((power_sample - power_old) >>> 4);
       divisor = power_new;
       if (power_sample > divisor) begin
         divisor = power_sample;
@@ -525,16 +543,16 @@ package ocr_model_pkg;
       if (POWER_FLOOR > divisor) begin
         divisor = POWER_FLOOR;
       end
-      shift = bit_length(divisor) + 2 * W - 23;
+      shift = bit_length(divisor) + 2 * W - 30;
 
       // NLMS update, error times conjugate reference
       gradient_re = error.re * reference.re + error.im * reference.im;
       gradient_im = error.im * reference.re - error.re * reference.im;
       coef[k] = cplx(cancel_sat(coef_old.re + rnd(mu * gradient_re, shift), 16),
                      cancel_sat(coef_old.im + rnd(mu * gradient_im, shift), 16));
-      power[k] = power_new;
-      if (power_new > power_peak) begin
-        power_peak = power_new;
+      power[k] = power_word(power_new);
+      if (power_value(power[k]) > power_peak) begin
+        power_peak = power_value(power[k]);
       end
 
       // gain and delay ramp

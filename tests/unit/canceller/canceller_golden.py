@@ -12,9 +12,21 @@ BINS = 256
 CORNERS = -1
 SPREAD = -2
 
+# power_ram word {e[3:0], m[11:0]} of the value m 2^e
+POWER_MANTISSA = 12
+
 
 def power_floor(width):
-    return 1 << (28 - 2 * width) if 2 * width < 28 else 1
+    return 1 << (35 - 2 * width)
+
+
+def power_value(word):
+    return (word & ((1 << POWER_MANTISSA) - 1)) << (word >> POWER_MANTISSA)
+
+
+def power_word(value):
+    exponent = max(0, value.bit_length() - POWER_MANTISSA)
+    return (exponent << POWER_MANTISSA) | (value >> exponent)
 
 
 def rnd(value, shift):
@@ -81,7 +93,7 @@ def cancel_block(params, x_stream, r_stream, coef, power, width, table, events):
         gain = params["gain%d" % channel]
         delay = params["delay%d" % channel]
         w = coef[k]
-        p_old = power[k]
+        p_old = power_value(power[k])
 
         # error
         wr_re = w[0] * r[0] - w[1] * r[1]
@@ -89,7 +101,7 @@ def cancel_block(params, x_stream, r_stream, coef, power, width, table, events):
         e = (sat(x[0] - rnd(wr_re, 14), width), sat(x[1] - rnd(wr_im, 14), width))
 
         # smoothed power and normaliser
-        pw = min(65535, (r[0] * r[0] + r[1] * r[1]) >> (2 * width - 17))
+        pw = (r[0] * r[0] + r[1] * r[1]) >> (2 * width - 24)
         p_new = p_old + ((pw - p_old) >> 4)
         d = max(p_new, pw, power_floor(width))
         sb = d.bit_length()
@@ -97,14 +109,16 @@ def cancel_block(params, x_stream, r_stream, coef, power, width, table, events):
         # coefficient update
         g_re = e[0] * r[0] + e[1] * r[1]
         g_im = e[1] * r[0] - e[0] * r[1]
-        shift = sb + 2 * width - 23
+        shift = sb + 2 * width - 30
         dw = (rnd(mu * g_re, shift), rnd(mu * g_im, shift))
         coef[k] = (sat(w[0] + dw[0], 16), sat(w[1] + dw[1], 16))
-        power[k] = p_new
+        power[k] = power_word(p_new)
         events["coefficient saturated"] += coef[k] != (w[0] + dw[0], w[1] + dw[1])
         events["error saturated"] += e != (x[0] - rnd(wr_re, 14), x[1] - rnd(wr_im, 14))
         events["power floor"] += d == power_floor(width)
-        events["power above 32767"] += sb == 16
+        events["normaliser of 24 bits"] += sb == 24
+        events["power word scaled"] += power[k] >> POWER_MANTISSA != 0
+        events["power rounded"] += power_value(power[k]) != p_new
 
         # gain and phase ramp
         yg = (sat(rnd(e[0] * gain, 8), width), sat(rnd(e[1] * gain, 8), width))
@@ -235,10 +249,11 @@ def main():
     path = [(rng.randint(-6000, 6000), rng.randint(-6000, 6000)) for _ in range(BINS)]
 
     coef = [(0, 0)] * BINS
-    power = [power_floor(width)] * BINS
+    power = [power_word(power_floor(width))] * BINS
     lines = {"params": [], "x": [], "r": [], "y": [], "coef": [], "power": []}
     events = {name: 0 for name in ["coefficient saturated", "error saturated", "power floor",
-                                   "power above 32767", "gain saturated", "channel 0", "channel 1",
+                                   "normaliser of 24 bits", "power word scaled", "power rounded",
+                                   "gain saturated", "channel 0", "channel 1",
                                    "no channel", "bypass"]}
     for params, ref_level, noise_level in make_blocks(rng, width):
         r_stream = [draw(rng, ref_level, width) for _ in range(BINS)]

@@ -92,9 +92,10 @@ module maewo_ocr_mbist_tb;
   localparam int BYPASS_TOLERANCE = 8;
   localparam int BYPASS_SAMPLES = 160;
 
-  // clearing pass (specification, section Clearing pass)
+  // clearing pass (specification, section Clearing pass), which writes power_ram with the word of
+  // the floor F at 12 bits, 2,048 with e = 0
   localparam int CLEAR_CYCLES = 512;
-  localparam int POWER_FLOOR = 16;
+  localparam int POWER_FLOOR = 2048;
 
   // bench bound on the idle cycles between two sequences, and on a sequence start after a write
   localparam int IDLE_LIMIT = 4;
