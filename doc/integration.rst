@@ -172,9 +172,9 @@ Clocks
      - asynchronous to everything else, 25 MHz in shift mode
    * - rx_clk
      - the ADC's forwarded clock, 32 MHz
-     - both edges carry data. The chip is tested up to 35.2 MHz, where a block comes every
-       836 core cycles. The block spacing of 777 cycles sets a hard limit of 37.9 MHz at a
-       115 MHz core clock.
+     - both edges carry data. Any rate from 32 MHz to 37.9 MHz, the limit that the block
+       spacing of 777 cycles sets at a 115 MHz core clock, and the rate may change while the
+       datapath runs. The testbench runs 32 and 35.2 MHz.
    * - dac_clk
      - made in the chip from rx_clk
      - forwarded with the DAC lanes, edge-aligned with them
@@ -197,7 +197,8 @@ Reset sequencing
 
 1. Ramp VDD and IOVDD with rst_n low and spi_cs_n high.
 2. Start core_clk and rx_clk and hold rst_n low for at least 1 us with both running, so that
-   each domain's reset synchronizer has seen its clock.
+   each domain's reset synchronizer has seen its clock. Every later rst_n pulse also lasts at
+   least 1 us.
 3. Release rst_n while spi_cs_n is still high.
 4. The chip runs its clearing pass for 512 core cycles (4.5 us). STATUS.DP_IN_RESET reads 1
    until it ends. ADC samples are dropped until then, and the DAC data and frame lanes stay 0.
@@ -217,8 +218,8 @@ has ended. The Maewo-OCR interface document, section Resets, gives the port beha
 state.
 
 A datapath or rx reset needs rx_clk running, because the chip waits for the rx side to stop
-and to start again. If rx_clk is missing, the reset sequence waits, STATUS.DP_IN_RESET stays
-1, and only rst_n recovers.
+and to start again. If rx_clk is missing, STATUS.DP_IN_RESET stays 1. Without it the sequence
+waits until rx_clk runs again, or until rst_n.
 
 
 Input level
@@ -378,7 +379,8 @@ through the transmitter, the antennas and the receiver back to the ADC pins. The
 ``BULK_DELAY = D0 + A - 352 - 4``
 
 which starts the window 4 samples before the echo's first arrival to catch its early part. D0 is
-380 samples (23.75 us, measured at the pins by the testbench's bypass run at the
+380 samples, or 380.5 when the DAC's I cycles start one rx_clk cycle later against the ADC's,
+which each reset sets anew (23.75 us, measured at the pins by the testbench's bypass run at the
 line rate). It is the same number of samples at every rx_clk rate. A is measured at
 installation, in samples of 62.5 ns. For example, with A = 40 samples (2.5 us),
 BULK_DELAY = 380 + 40 - 352 - 4 = 64.
@@ -475,7 +477,9 @@ missing or empty. For run 07 the folder holds:
      - extracted parasitics, with the capacitance scaled by 1.12, 1 and 0.88 as sign-off
        scales it. The density fill is not in the extraction, and each file says so.
    * - maewo_ocr_func.sdc, maewo_ocr_shift.sdc
-     - the constraint files of the two modes, exactly as sign-off reads them
+     - the constraint files of the two modes, exactly as sign-off reads them. They propagate
+       clocks only when the Tcl variable ::clock_tree_built is 1, which a timing session on the
+       routed views sets before reading them.
    * - pin_list.txt
      - every pad, signal and supply, with its net, edge, order, cell, direction and centres
    * - chain_report.txt

@@ -148,7 +148,8 @@ complement.
 In the example the lanes are written from lane 5 down to lane 0. The rx side takes a cycle as
 I when adc_frame is 1 at both edges and as Q when it is 0 at both, and a Q cycle right after
 an I cycle makes a sample. A cycle with mixed frame bits breaks the pair, and that sample is
-dropped. While adc_frame stays low, no sample is assembled. The DAC lanes switch on every
+dropped. While adc_frame stays low, no sample is assembled. Such cycles, and a stopped rx_clk,
+may come at any time. The DAC lanes switch on every
 dac_clk edge. dac_frame marks I and Q cycles also while zero samples are sent, and it is 0,
 like the data lanes, only while rst_n, the fence or the rx reset holds the lanes off.
 
@@ -663,8 +664,13 @@ A block starts no earlier than S = 777 core cycles after the one before, so BLOC
 reads less than 777. At the specified rates 128 samples take longer than that (836 cycles at
 35.2 MHz). If the 128 samples of a block come in fewer than S cycles, which needs rx_clk above
 37.9 MHz, the block still starts S cycles after the one before and BLOCK_CYCLES reads 777. The
-output stays correct as long as the next sample comes after that start and playback has not
-started yet. The fast_rate run shows this with block 1, whose samples come at 38.2 MHz.
+output stays correct as long as the next sample is taken in cycle 1 of that block or later and
+playback has not started yet, because T1 reads the word that the next sample overwrites in
+cycle 1. Block 1's samples at 38.0 MHz (about 775 cycles) meet this, with x[256] taken in cycle 3
+or 4. At 38.2 MHz, as in the fast_rate run, x[256] is taken between the cycle before the
+block-start strobe and cycle 2, depending on the clock phases, so the condition holds only at some
+phases. Taken before the strobe, x[256] is read by T1(1) for x[0], and taken in the strobe cycle,
+its write and T1's read of address 0 meet in cycle 1.
 
 With rx_clk above 37.9 MHz for good, blocks start every S cycles and BLOCK_CYCLES reads 777.
 The samples that the blocks cannot take are counted by the sequencer, not held back. The framer

@@ -154,8 +154,8 @@ pointers clear for as long as it sees the fence, so both sides are clear before 
 leaves the hold state. rst_n puts the sequence into the wake state, so after rst_n too the rx
 side stays fenced until the clearing pass is over. The first sample accepted afterwards, x[0],
 is the first whose I cycle starts after the rx side sees the fence drop. A soft reset needs
-rx_clk running to pass the fence and resume states. Without it the sequence waits, and only
-rst_n recovers.
+rx_clk running to pass the fence and resume states. Without it the sequence waits until rx_clk
+runs again, or until rst_n.
 
 The rx reset always includes the datapath reset and its clearing pass. If the rx side
 restarted alone, the DAC would send zeros that the history never recorded, samples cleared
@@ -848,9 +848,10 @@ Cycle figures are core cycles of 8.696 ns.
 The three core rows add up to 375 samples (23.44 us) and follow from the playback rule, so they
 hold in samples at every rate. The port rows are estimates. The bypass run (DELAY = 0, line rate)
 measures 23,750 ns from pin to pin, the same for every compared sample, so the port rows take
-about 0.31 us together and about 0.3 us of margin remains at DELAY = 31 (25.69 us). The FIGURE latency_ns
-lines of the workload and max_delay runs replace the total. In samples, the pin-to-pin latency at
-DELAY = 0 is D0 = 380 samples.
+about 0.31 us together and about 0.3 us of margin remains at DELAY = 31 (25.69 us, or 25.72 us
+at 380.5 samples). The FIGURE latency_ns lines of the workload and max_delay runs replace the
+total. In samples, the pin-to-pin latency at DELAY = 0 is D0 = 380 samples, or 380.5 when the
+DAC's I cycles start one rx_clk cycle later against the ADC's, which each reset sets anew.
 
 
 Parameter changes
@@ -2173,8 +2174,8 @@ Limitations
   from an unknown start keeps dac_clk, dac_data and dac_frame unknown. The four-state runs
   therefore start these registers, and only these, at random two-state values. This is a listed
   exception of the reset check.
-* A datapath or rx reset needs rx_clk running, and only rst_n recovers from a reset started
-  without it.
+* A datapath or rx reset, and a self-test, need rx_clk running. Without it the sequence waits
+  until rx_clk runs again, or until rst_n.
 
 
 Verification
@@ -2200,7 +2201,9 @@ runs are:
      - rx_clk at 35.2 MHz (a block every 836 cycles) plays out with no gap or wrong sample,
        BLOCK_CYCLES read over SPI matches, prints FIGURE block_cycles. Before playback, the
        samples of block 1 come at 38.2 MHz, in about 770 cycles, and BLOCK_CYCLES still reads
-       S = 777
+       S = 777. At that rate the condition of the Maewo-OCR interface, section Samples faster
+       than the block spacing, holds only at some clock phases. At the run's phases x[256] is
+       taken in cycle 2 of block 1, and at others y[128] or y[129] can come out a few LSB off
    * - bypass
      - BYPASS = 1, output within 10 LSB of the input, latency of the plain transform path.
        Then GAIN = 1023 outside bypass, first with a lone carrier in bin 20, which lifts the
