@@ -2203,26 +2203,33 @@ runs are:
        samples of block 1 come at 38.2 MHz, in about 770 cycles, and BLOCK_CYCLES still reads
        S = 777. At that rate the condition of the Maewo-OCR interface, section Samples faster
        than the block spacing, holds only at some clock phases. At the run's phases x[256] is
-       taken in cycle 2 of block 1, and at others y[128] or y[129] can come out a few LSB off
+       taken in cycle 2 of block 1, and at others y[128] or y[129] can come out a few LSB off.
+       At 35.2 MHz, a gap of four sample periods before playback after a datapath reset
+       (adc_frame low) and after rst_n (rx_clk stopped)
    * - bypass
      - BYPASS = 1, output within 10 LSB of the input, latency of the plain transform path.
        Then GAIN = 1023 outside bypass, first with a lone carrier in bin 20, which lifts the
-       smoothed power P of its bin above 32768, then with full-scale noise, which saturates
-       the input of the inverse transform while that P normalises the step of bin 20
+       smoothed power P of its bin above 2^22 (``|R|`` of one rail's full scale), then with
+       full-scale noise, which saturates the input of the inverse transform while that P
+       normalises the step of bin 20
    * - max_delay
      - DELAY = 31 on both channels, latency measured at that maximum
    * - commit_sweep
      - commits at many points of the block schedule, each applied at APPLIED_BLOCK
    * - reset_rst_n
      - rst_n in mid-traffic, a write during rst_n ignored, a write in the first frame after
-       release
+       release, adc_frame low for four sample periods between the starts of block 1 and
+       playback, and once playing a stop of rx_clk and adc_frame low
    * - reset_dp
      - datapath reset in mid-traffic, DAC zeros from the fence on, exact restart. Ends with a
        memory self-test in traffic: BUSY and DP_IN_RESET during it, a second START ignored,
        DONE no sooner than 51,208 core cycles after START and within 8 us more, every result
-       register 0, DAC zeros from the fence on, prints FIGURE mbist_start_ns and mbist_end_ns
+       register 0, DAC zeros from the fence on, prints FIGURE mbist_start_ns and mbist_end_ns.
+       rx_clk stops for four sample periods before playback after the datapath reset, and
+       adc_frame stays low as long after the self-test
    * - reset_rx
-     - rx reset in mid-traffic, same checks but the self-test
+     - rx reset in mid-traffic, same checks but the self-test. adc_frame low before playback
+       after the rx reset, and rx_clk stopped after a self-test under an rx reset
    * - spi
      - register access, reset values, unmapped addresses, W1C, short and long frames, a
        write in the first frame after reset, DAC_UNDERFLOW from missing ADC samples, and
@@ -2233,7 +2240,8 @@ runs are:
      - a channel off air and then back at full level, W stays bounded
    * - phase_sweep
      - several starting phases of rx_clk against core_clk, gapless playback and constant
-       latency. Then core_clk stalls for four sample periods late in a block: zero samples
+       latency, two of them after rst_n with rx_clk stopped or adc_frame low for four sample
+       periods before playback. Then core_clk stalls for four sample periods late in a block: zero samples
        while the DAC FIFO is empty, DAC_UNDERFLOW, and afterwards every sample in order from a
        FIFO that holds five or six
    * - saturation
@@ -2247,6 +2255,18 @@ runs are:
        (stage 6, and stage 4 in a 16-word group other than the first), a clamp of stage 5 in
        such a group alone, and an error just below the rail and one just above it. Its five
        cases run in sequence, each from rst_n
+
+Each gap case checks that the gap fell between x[255] and x[375], compares every sample after it
+with the model, and requires the pin latency less the gap to stay within one rx_clk cycle of the
+run's first reset (D0 or D0 + 0.5 samples), with no DAC_UNDERFLOW before playback.
+
+The run echo_step128 is too long for the sign-off and runs with ``make echo-cancel``, once for
+each echo lag A of 20, 50 and 80 samples. The ADC carries white Gaussian noise of 100 LSB rms per
+rail over the whole band plus an echo of the DAC output, A samples after the DAC pins, through
+taps 0.5+0.1j, 0.2-0.15j and -0.05+0.05j at A, A + 1 and A + 2 samples. One commit sets
+BULK_DELAY = D0 + A - 352 - 4 and STEP 128 on both channels. After 500 blocks the DAC output less
+the model's output for the same input without the echo must lie at least 10 dB below the echo at
+the ADC pins over the last six blocks, on both parts.
 
 From release 1.1 every run compares every STATUS read with the model's clamps of each block,
 inside the cycles in which the interface description lets each bit be set. A unit bench of the
@@ -2272,7 +2292,14 @@ The model check (make model-check) runs the reference model alone. It compares b
 directions with a floating-point DFT and checks bypass within 8 LSB. It runs the learning of a
 feedback path twice, with the two channels at 100 LSB rms each and at 12 LSB (about -45 dBFS),
 where the reference of most bins lies below the power floor, and each must lower the residual by
-more than 6 dB from blocks 4 to 9 to the last six of 44 blocks. It checks the saturation levels
+more than 6 dB from blocks 4 to 9 to the last six of 44 blocks. It checks the power word against
+the examples of section Steps and a round trip of 64 values at every bit length from 1 to 24.
+It drives every bin with a Gaussian reference (X = 0) at levels 3 dB apart from ``|R|`` of 45 LSB
+to 2^(W-1) and requires the mean of P over all bins and 128 blocks, after 100 blocks, to lie
+within 0.92 to 1.02 of the mean pw. The lower bound allows for the floor shift of step 4, which
+leaves P about 7.5 units below the mean, 6% at the floor of W = 14. Steps of 12 dB up and down, at
+the floor and at the top, must go 0.644 +- 0.05 of the way in 16 blocks, a time constant of 13.5
+to 17.7 blocks. It checks the saturation levels
 that it holds as its stated levels for its rail width, those of section Signal level at W = 12
 and those of section Derivative maewo_ocr14 at W = 14. It fails at any other width. It clips
 every sample to 12 bits as the ADC does, and counts the transforms whose input holds a clipped

@@ -207,6 +207,27 @@ module maewo_ocr_tb;
   logic [11:0] drive_i = 12'd0;
   logic [11:0] drive_q = 12'd0;
 
+  // ADC gaps, made by adc_frame low or by rx_clk stopped. A gap that has passed between the ADC
+  // pin of x[j] and the DAC pin of y[j] is taken off the pin latency, so that the latency in
+  // samples is judged. gap_end is the earliest DAC edge that a gap can have delayed.
+  int frame_low_slots = 0;
+  real clock_stop_until = -1.0;
+  int gap_epoch[$];
+  real gap_time[$];
+  real gap_length[$];
+  real gap_end[$];
+  bit gap_clock_stop[$];
+  int gap_first_after[$];
+
+  // echo of the DAC output at the ADC pins, echo_lag samples after the DAC pins, on white noise
+  bit echo_on = 1'b0;
+  int echo_lag = 40;
+  real echo_tap_re[3] = '{0.5, 0.2, -0.05};
+  real echo_tap_im[3] = '{0.1, -0.15, 0.05};
+  real echo_re[$];
+  real echo_im[$];
+  real white_rms = 0.0;
+
   int dac_re[$];
   int dac_im[$];
   real dac_time[$];
@@ -226,6 +247,10 @@ module maewo_ocr_tb;
     if (adc_full_scale) begin
       re = real'($urandom_range(4095)) - 2048.0;
       im = real'($urandom_range(4095)) - 2048.0;
+    end
+    if (white_rms > 0.0) begin
+      re += white_rms * gaussian();
+      im += white_rms * gaussian();
     end
     if (carrier_amplitude > 0.0 && (adc_i.size() - carrier_origin) % carrier_every == carrier_offset) begin
       re += carrier_amplitude * $cos(2.0 * PI * real'((carrier_bin * (adc_i.size() - carrier_origin)) % 256) / 256.0
@@ -253,6 +278,19 @@ module maewo_ocr_tb;
       re += 0.45 * dac_re[tap] + 0.20 * dac_im[tap] + 0.25 * dac_re[tap - 1];
       im += 0.45 * dac_im[tap] - 0.20 * dac_re[tap] + 0.25 * dac_im[tap - 1];
     end
+    part_re = 0.0;
+    part_im = 0.0;
+    tap = dac_re.size() - 1 - echo_lag;
+    if (echo_on && tap >= 2) begin
+      for (int k = 0; k < 3; k++) begin
+        part_re += echo_tap_re[k] * dac_re[tap - k] - echo_tap_im[k] * dac_im[tap - k];
+        part_im += echo_tap_re[k] * dac_im[tap - k] + echo_tap_im[k] * dac_re[tap - k];
+      end
+    end
+    echo_re.push_back(part_re);
+    echo_im.push_back(part_im);
+    re += part_re;
+    im += part_im;
     value_i = round_to_int(re);
     value_q = round_to_int(im);
     if (value_i != saturate12(value_i) || value_q != saturate12(value_q)) begin
@@ -273,9 +311,12 @@ module maewo_ocr_tb;
   always @(posedge rx_clk) begin
     adc_cycle_i = !adc_cycle_i;
     if (adc_cycle_i) begin
-      adc_sending = !adc_broken;
+      adc_sending = !adc_broken && frame_low_slots == 0;
       slot_frames = adc_broken ? broken_frames[broken_slot % 4] : {4{adc_sending}} & 4'b1100;
       broken_slot++;
+      if (frame_low_slots > 0) begin
+        frame_low_slots--;
+      end
       if (adc_sending) begin
         build_adc_sample();
       end else begin
@@ -395,11 +436,12 @@ module maewo_ocr_tb;
     dac_clk_rises++;
   end
 
-  // dac_clk must run and be known whenever the monitor is on
+  // dac_clk must run and be known whenever the monitor is on and rx_clk runs
   initial begin
     forever begin
       #(4.0 * rx_period);
-      if (monitor_on && ($isunknown(dac_clk) || $realtime - dac_edge_time > 4.0 * rx_period)) begin
+      if (monitor_on && $realtime > clock_stop_until
+          && ($isunknown(dac_clk) || $realtime - dac_edge_time > 4.0 * rx_period)) begin
         fail($sformatf("dac_clk is %b and has not toggled since %.3f ns", dac_clk, dac_edge_time));
       end
     end
@@ -604,6 +646,7 @@ module maewo_ocr_tb;
   real latency_low = 1.0e30;
   real latency_high = -1.0;
   real latency_worst = -1.0;
+  real epoch_latency[$];
   event aligned_event;
 
   function automatic void begin_epoch(params_t initial_set);
@@ -614,6 +657,7 @@ module maewo_ocr_tb;
     epoch_by_rst_n.push_back(1'b1);
     epoch_model.push_back(null);
     epoch_align.push_back(-1);
+    epoch_latency.push_back(-1.0);
   endfunction
 
   function automatic ocr_model new_model(int epoch);
@@ -698,7 +742,14 @@ module maewo_ocr_tb;
         end
         candidate.run_block();
         candidate.run_block();
-        for (int j = 0; j < 8; j++) begin
+
+        // eight samples from the first that differs
+        first_output = 0;
+        while (first_output < 248 && dac_re[best_dac + first_output] == candidate.y_re[first_output]
+               && dac_im[best_dac + first_output] == candidate.y_im[first_output]) begin
+          first_output++;
+        end
+        for (int j = first_output; j < first_output + 8; j++) begin
           $display("  y[%0d]: expected (%0d, %0d), DAC sample %0d is (%0d, %0d)", j, candidate.y_re[j], candidate.y_im[j],
                    best_dac + j, dac_re[best_dac + j], dac_im[best_dac + j]);
         end
@@ -751,6 +802,17 @@ module maewo_ocr_tb;
                latency_high - latency_low);
     end
   endtask
+
+  function automatic real gap_delay(real adc_pin, real dac_pin);
+    real delay;
+    delay = 0.0;
+    foreach (gap_time[i]) begin
+      if (gap_time[i] > adc_pin && dac_pin >= gap_end[i]) begin
+        delay += gap_length[i];
+      end
+    end
+    return delay;
+  endfunction
 
   // judge every DAC sample in order
   task automatic judge_output();
@@ -854,9 +916,10 @@ module maewo_ocr_tb;
         latency_low = 1.0e30;
         latency_high = -1.0;
       end else if (t < epoch_request[current]) begin
-        latency = t - adc_time[align_adc + j];
+        latency = t - adc_time[align_adc + j] - gap_delay(adc_time[align_adc + j], t);
         if (latency < latency_low) latency_low = latency;
         if (latency > latency_high) latency_high = latency;
+        epoch_latency[current] = latency_high;
         if (latency_high - latency_low > 0.01) begin
           fail($sformatf("pin latency changed from %.3f to %.3f ns at y[%0d]", latency_low, latency_high, j));
         end
@@ -1312,6 +1375,7 @@ module maewo_ocr_tb;
     epoch_by_rst_n.push_back(1'b0);
     epoch_model.push_back(null);
     epoch_align.push_back(-1);
+    epoch_latency.push_back(-1.0);
   endfunction
 
   // After the release the counters read zero until block 0 starts, 128 samples after the
@@ -1858,6 +1922,162 @@ module maewo_ocr_tb;
     end
   endtask
 
+  // ----------------------------------------------------------------------------
+  // ADC gaps
+
+  // Playback pushes y[j] with the arrival of x[255 + PLAY_LEAD + j] (Maewo-OCR specification,
+  // section Playback), so the first push comes with x[375].
+  localparam int PLAY_LEAD = 120;
+  localparam int GAP_SAMPLES = 4;
+
+  // A gap of GAP_SAMPLES sample periods from now on, by adc_frame low or by rx_clk stopped
+  task automatic adc_gap(bit clock_stop, int epoch);
+    real length;
+    length = real'(GAP_SAMPLES) * 2.0 * rx_period;
+    gap_epoch.push_back(epoch);
+    gap_time.push_back($realtime);
+    gap_length.push_back(length);
+    gap_clock_stop.push_back(clock_stop);
+    gap_first_after.push_back(adc_i.size());
+
+    // The stop begins at the next rising edge, and the frame-low slots with the next I cycle,
+    // which is up to two periods away.
+    if (clock_stop) begin
+      gap_end.push_back($realtime + length);
+      clock_stop_until = $realtime + length + 6.0 * rx_period;
+      rx_stretch = length;
+    end else begin
+      gap_end.push_back($realtime + length + 2.0 * rx_period);
+      frame_low_slots = GAP_SAMPLES;
+    end
+    wait_until($realtime + length + 2.0 * rx_period);
+  endtask
+
+  // A gap in the next epoch, the given number of core cycles after its block 1 starts. x[0] is
+  // taken to be the first sample after the clearing pass, and check_gap_before_playback checks the
+  // placing against the aligned x[0].
+  int armed_epoch = -1;
+  bit armed_stop = 1'b0;
+  real armed_cycles = 0.0;
+  event gap_armed;
+
+  task automatic gap_next_epoch(bit clock_stop, real cycles);
+    armed_epoch = epoch_release.size();
+    armed_stop = clock_stop;
+    armed_cycles = cycles;
+    ->gap_armed;
+  endtask
+
+  initial begin
+    int first;
+    real block_one;
+    forever begin
+      @(gap_armed);
+      while (epoch_release.size() <= armed_epoch) begin
+        #100.0;
+      end
+      wait_until(epoch_release[armed_epoch] + real'(CLEAR_CYCLES) * core_period);
+      first = adc_i.size();
+      while (adc_i.size() <= first + 255) begin
+        @(adc_event);
+      end
+      block_one = adc_time[first + 255] + 1.5 * rx_period + START_CYCLES * core_period;
+      wait_until(block_one + armed_cycles * core_period);
+      adc_gap(armed_stop, armed_epoch);
+    end
+  end
+
+  function automatic string gap_kind(int gap);
+    return gap_clock_stop[gap] ? "rx_clk stopped" : "adc_frame low";
+  endfunction
+
+  // The gap must lie between x[255] and x[255 + PLAY_LEAD], so after block 1 has started and
+  // before the first push. STATUS stays quiet, because the DAC FIFO had not started, and the pin
+  // latency less the gap matches the reference epoch's. A reset can start the DAC's I cycles one
+  // rx_clk cycle later against the ADC's, so that much difference is allowed.
+  task automatic check_gap_before_playback(int epoch, int reference);
+    int gap;
+    int after;
+    real offset;
+    real difference;
+    gap = -1;
+    foreach (gap_epoch[i]) begin
+      if (gap_epoch[i] == epoch) begin
+        gap = i;
+      end
+    end
+    if (gap < 0 || current != epoch || !aligned) begin
+      fail($sformatf("no ADC gap to judge in reset %0d", epoch));
+      return;
+    end
+    after = gap_first_after[gap] - epoch_align[epoch];
+    wait_compared(after + 256);
+    offset = (gap_time[gap] - epoch_block_start(epoch, 1)) / core_period;
+    $display("reset %0d: %s for %0d sample periods from %.0f core cycles after block 1 started, x[%0d] the first sample after it",
+             epoch, gap_kind(gap), GAP_SAMPLES, offset, after);
+    if (after < 256 || after > 255 + PLAY_LEAD) begin
+      fail($sformatf("the gap of reset %0d came before x[%0d], outside x[256] to x[%0d]", epoch, after, 255 + PLAY_LEAD));
+    end
+    difference = epoch_latency[epoch] - epoch_latency[reference];
+    $display("reset %0d: pin latency less the gap %.3f ns, %.3f ns in reset %0d without a gap", epoch,
+             epoch_latency[epoch], epoch_latency[reference], reference);
+    if (epoch_latency[reference] < 0.0 || difference > rx_period + 0.01 || difference < -rx_period - 0.01) begin
+      fail($sformatf("pin latency less the gap %.3f ns in reset %0d, %.3f ns in reset %0d", epoch_latency[epoch], epoch,
+                     epoch_latency[reference], reference));
+    end
+    check_quiet_status($sformatf("after the gap before playback in reset %0d", epoch));
+  endtask
+
+  // With adc_frame low in playback the DAC FIFO runs dry and sends zero samples, DAC_UNDERFLOW is
+  // set, and y[j] then follows in order. The FIFO restarts at its start level, so the latency after
+  // it is that of the epoch's start within one sample period.
+  task automatic gap_in_playback();
+    int zeros;
+    real earlier;
+    logic [15:0] status;
+    wait_compared(compared + 64);
+    earlier = latency_high;
+    zeros = inserted_zeros;
+    underflow_from = $realtime;
+    underflow_until = $realtime + real'(2 * GAP_SAMPLES + 16) * rx_period;
+    adc_gap(1'b0, current);
+    wait_compared(compared + 384);
+    zeros = inserted_zeros - zeros;
+    $display("adc_frame low in playback: %0d zero samples while the DAC FIFO was empty, pin latency less the gap %.3f ns, %.3f ns before",
+             zeros, latency_high, earlier);
+    if (zeros < 1 || zeros > GAP_SAMPLES + 2) begin
+      fail($sformatf("%0d zero samples around a gap of %0d sample periods in playback, 1 to %0d expected", zeros,
+                     GAP_SAMPLES, GAP_SAMPLES + 2));
+    end
+    if (latency_high - earlier > 2.0 * rx_period + 0.01 || earlier - latency_high > 2.0 * rx_period + 0.01) begin
+      fail($sformatf("pin latency less the gap %.3f ns after the DAC FIFO restarted, %.3f ns before", latency_high, earlier));
+    end
+    read_status(status);
+    if (status != 16'h0028) begin
+      fail($sformatf("STATUS 0x%04h after a gap in playback, expected 0x0028 (PLAYING, DAC_UNDERFLOW)", status));
+    end
+    spi_write(REG_STATUS, 16'h0008);
+    wait_compared(compared + 256);
+    check_quiet_status("after the gap in playback");
+  endtask
+
+  // With rx_clk stopped in playback dac_clk stops too and the DAC FIFO is not read, so no zero
+  // sample goes out and the latency less the stop stays as it was
+  task automatic clock_stop_in_playback();
+    int zeros;
+    real earlier;
+    wait_compared(compared + 64);
+    earlier = latency_high;
+    zeros = inserted_zeros;
+    adc_gap(1'b1, current);
+    wait_compared(compared + 384);
+    $display("rx_clk stopped in playback: pin latency less the stop %.3f ns, %.3f ns before", latency_high, earlier);
+    if (inserted_zeros != zeros || latency_high - earlier > 0.01 || earlier - latency_high > 0.01) begin
+      fail($sformatf("pin latency less the stop %.3f ns after rx_clk stopped in playback, %.3f ns before", latency_high, earlier));
+    end
+    check_quiet_status("after rx_clk stopped in playback");
+  endtask
+
   // BLOCK_CYCLES against 128 sample periods in core cycles
   task automatic check_block_cycles(output int largest);
     logic [15:0] cycles;
@@ -1960,7 +2180,7 @@ module maewo_ocr_tb;
   task automatic run_fast_rate();
     int onset;
     int largest;
-    watchdog_ns = 500000.0;
+    watchdog_ns = 700000.0;
     start_traffic();
     check_block_spacing();
     start_feedback(default_params(), onset);
@@ -1975,6 +2195,18 @@ module maewo_ocr_tb;
     measure_latency(0);
     check_quiet_status("at 35.2 MHz");
     $display("FIGURE block_cycles %0d", largest);
+
+    // gaps before playback at 35.2 MHz, where x[375] comes about 784 cycles after block 1 starts
+    gap_next_epoch(1'b0, 730.0);
+    soft_reset(16'h0001, 1000.0, active, 1'b0);
+    wait_aligned(1);
+    wait_compared(128 * 5);
+    check_gap_before_playback(1, 0);
+    gap_next_epoch(1'b1, 650.0);
+    chip_reset(1000.0);
+    wait_aligned(2);
+    wait_compared(128 * 5);
+    check_gap_before_playback(2, 0);
   endtask
 
   // Block 1 gets its 128 new samples at 38.2 MHz, in about 770 core cycles, and must still start S
@@ -2095,8 +2327,9 @@ module maewo_ocr_tb;
     wait_compared(128 * (last_applied + 8));
     $display("gain 1023: largest output rail %0d, largest smoothed power %0d", largest_output(128 * first_gain_block),
              model.power_peak);
-    if (model.power_peak < 32768) begin
-      fail($sformatf("the smoothed power reached only %0d, short of the upper half of its range", model.power_peak));
+    // a power of 2^22 is |R| of 2^(W-1), the full scale of one rail
+    if (model.power_peak < (longint'(1) << 22)) begin
+      fail($sformatf("the smoothed power reached only %0d, short of 2^22", model.power_peak));
     end
   endtask
 
@@ -2232,6 +2465,7 @@ module maewo_ocr_tb;
     request_reset(test_start_edge);
     read_self_test_registers();
     wait_until(test_start_edge + 40000.0);
+    gap_next_epoch(1'b0, 760.0);
     rst_n = 1'b0;
     #(3.0 * rx_period);
     spi_write(REG_SCRATCH, 16'hDEAD);
@@ -2267,6 +2501,11 @@ module maewo_ocr_tb;
     wait_compared(128 * 8);
     check_quiet_status("after rst_n");
     measure_latency(0);
+    check_gap_before_playback(1, 0);
+
+    // gaps once playback runs
+    clock_stop_in_playback();
+    gap_in_playback();
   endtask
 
   task automatic run_soft_reset(logic [15:0] control);
@@ -2286,18 +2525,23 @@ module maewo_ocr_tb;
     pending = active;
     pending.gain1 = 200;
     pending.step0 = 48;
+    // rx_clk stopped before playback after a datapath reset, adc_frame low after an rx reset
+    gap_next_epoch(!control[1], control[1] ? 700.0 : 650.0);
     soft_reset(control, 3000.0, pending, 1'b1);
     wait_aligned(1);
     wait_compared(128 * 8);
     check_quiet_status("after the reset");
     measure_latency(0);
+    check_gap_before_playback(1, 0);
 
-    // memory self-tests in mid-traffic
+    // memory self-tests in mid-traffic, each followed by a gap of the other kind
+    gap_next_epoch(control[1], control[1] ? 600.0 : 830.0);
     if (control[1]) begin
       self_test_under_reset();
       wait_aligned(2);
       wait_compared(128 * 6);
       check_quiet_status("after the self-test under an rx reset");
+      check_gap_before_playback(2, 0);
       self_test_with_control();
       wait_aligned(3);
     end else begin
@@ -2309,6 +2553,9 @@ module maewo_ocr_tb;
     wait_compared(128 * 8);
     check_quiet_status("after the self-test");
     measure_latency(0);
+    if (!control[1]) begin
+      check_gap_before_playback(2, 0);
+    end
   endtask
 
   task automatic run_spi();
@@ -2743,6 +2990,11 @@ module maewo_ocr_tb;
     watchdog_ns = 900000.0;
     start_traffic();
     for (int phase = 0; phase < 4; phase++) begin
+
+      // gaps before playback in the last two phases
+      if (phase >= 2) begin
+        gap_next_epoch(phase == 2, (phase == 2) ? 800.0 : 550.0);
+      end
       if (phase > 0) begin
         epoch_request[phase - 1] = $realtime;
         rst_n = 1'b0;
@@ -2766,6 +3018,9 @@ module maewo_ocr_tb;
       wait_compared(128 * 5);
       check_quiet_status($sformatf("at phase %0d", phase));
       measure_latency(0);
+      if (phase >= 2) begin
+        check_gap_before_playback(phase, 0);
+      end
     end
     check_core_stall();
   endtask
@@ -3437,6 +3692,85 @@ module maewo_ocr_tb;
 
 
   // ----------------------------------------------------------------------------
+  // cancellation of a weak echo
+
+  // White Gaussian noise of 100 LSB rms per rail over the whole band, and an echo of the DAC output
+  // echo_lag samples after the DAC pins. One commit sets BULK_DELAY = D0 + A - 352 - 4 (Maewo-OCR
+  // integration notes, section Bulk delay) and STEP 128 on both channels. After 500 blocks the DAC
+  // output less the model's output for the same input without the echo must lie 10 dB or more
+  // below the echo at the ADC pins, over the last six blocks. The run is too long for the sign-off.
+  localparam int ECHO_BLOCKS = 500;
+  localparam real ECHO_NOISE_RMS = 100.0;
+  localparam real ECHO_RESIDUAL_LIMIT_DB = -10.0;
+
+  task automatic run_echo_step128();
+    params_t set;
+    ocr_model clean;
+    int index;
+    int loop;
+    int last;
+    int sample;
+    int j;
+    real error;
+    real echo_power;
+    real residual_db;
+    void'($value$plusargs("echo_lag=%d", echo_lag));
+    watchdog_ns = real'(ECHO_BLOCKS + 40) * 256.0 * rx_period;
+    lower_channel.level = 0.0;
+    upper_channel.level = 0.0;
+    white_rms = ECHO_NOISE_RMS;
+    start_traffic();
+    wait_aligned(0);
+
+    // D0 in samples as start_feedback counts it
+    index = adc_i.size() - 1;
+    loop = (index - align_adc) - (adc_dac_count[index] - 1 - align_dac);
+    set = default_params();
+    set.step0 = 128;
+    set.step1 = 128;
+    set.bulk_delay = loop + echo_lag - HIST_LAG - 4;
+    $display("echo: D0 %0d samples, echo %0d samples after the DAC pins, BULK_DELAY %0d", loop, echo_lag, set.bulk_delay);
+    if (set.bulk_delay < 0 || set.bulk_delay > BULK_MAX) begin
+      fail($sformatf("an echo %0d samples after the DAC pins needs BULK_DELAY %0d, outside 0 to %0d", echo_lag,
+                     set.bulk_delay, BULK_MAX));
+      return;
+    end
+    commit(set);
+    echo_on = 1'b1;
+    last = last_applied + ECHO_BLOCKS - 1;
+    wait_compared(128 * (last + 1));
+
+    // the same input without the echo
+    clean = new_model(0);
+    sample = align_adc;
+    while (clean.outputs_ready() < 128 * (last + 1)) begin
+      while (!clean.block_ready()) begin
+        clean.push_x(saturate12(round_to_int(wanted_re[sample])), saturate12(round_to_int(wanted_im[sample])));
+        sample++;
+      end
+      clean.run_block();
+    end
+
+    error = 0.0;
+    echo_power = 0.0;
+    for (int n = last - 5; n <= last; n++) begin
+      for (int i = 0; i < 128; i++) begin
+        j = 128 * n + i;
+        error += (dac_re[align_dac + j] - clean.y_re[j]) ** 2 + (dac_im[align_dac + j] - clean.y_im[j]) ** 2;
+        echo_power += echo_re[align_adc + j] ** 2 + echo_im[align_adc + j] ** 2;
+      end
+    end
+    residual_db = decibel(error / echo_power);
+    $display("echo: residual %.1f dB against the echo at the ADC pins in blocks %0d..%0d, %0d blocks after the commit",
+             residual_db, last - 5, last, ECHO_BLOCKS);
+    $display("FIGURE echo_residual_db_lag_%0d %.1f", echo_lag, residual_db);
+    if (residual_db > ECHO_RESIDUAL_LIMIT_DB) begin
+      fail($sformatf("residual echo %.1f dB, not %.0f dB or lower, with the echo %0d samples after the DAC pins", residual_db,
+                     ECHO_RESIDUAL_LIMIT_DB, echo_lag));
+    end
+  endtask
+
+  // ----------------------------------------------------------------------------
   // headroom of a rail wider than 12 bits
 
   // Noise level of band-limited noise in both default channels, rms per rail (Maewo-OCR
@@ -3694,6 +4028,7 @@ module maewo_ocr_tb;
       "over_level": run_over_level();
       "output_clamp": run_output_clamp();
       "high_block_number": run_high_block_number();
+      "echo_step128": run_echo_step128();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

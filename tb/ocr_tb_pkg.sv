@@ -64,6 +64,15 @@ package ocr_tb_pkg;
     endfunction
   endclass
 
+  // Gaussian sample of unit variance (Box-Muller)
+  function automatic real gaussian();
+    real radius;
+    real angle;
+    radius = $sqrt(-2.0 * $ln((real'($urandom()) + 1.0) / 4294967296.0));
+    angle = 2.0 * PI * real'($urandom()) / 4294967296.0;
+    return radius * $cos(angle);
+  endfunction
+
   function automatic int round_to_int(real value);
     if (value >= 0.0) begin
       return int'($floor(value + 0.5));
