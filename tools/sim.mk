@@ -46,6 +46,23 @@ bench: $(BENCH_BUILD)/verilator/V$(BENCH_TOP)
 	  grep '^FIGURE' $(BENCH_BUILD)/verilator/$$run.log | sed "s/^/  /"; \
 	done; exit $$failed
 
+# Cancellation of a weak echo. Its 500 blocks take too long for the budget of the sign-off runs, so
+# it runs here, once for each echo lag in samples, side by side, and each run is judged as in bench.
+ECHO_LAGS ?= 20 50 80
+echo-cancel: $(BENCH_BUILD)/verilator/V$(BENCH_TOP)
+	@for lag in $(ECHO_LAGS); do \
+	  ( start=$$(date +%s.%N); log=$(BENCH_BUILD)/verilator/echo_step128_$$lag.log; \
+	    timeout 600 $< +test=echo_step128 +echo_lag=$$lag +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	    echo "$$? $$(echo "$$(date +%s.%N) - $$start" | bc)" > $$log.status ) & \
+	done; wait; \
+	failed=0; for lag in $(ECHO_LAGS); do \
+	  log=$(BENCH_BUILD)/verilator/echo_step128_$$lag.log; read status seconds < $$log.status; \
+	  last=$$(grep -v -e '^- ' -e '^FIGURE ' $$log | tail -n 1); \
+	  if [ $$status = 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e '%Warning' $$log; then echo "echo_step128 lag $$lag: pass, $$seconds s"; \
+	  else echo "echo_step128 lag $$lag: FAIL, exit $$status, $$seconds s, $$(grep -m 1 -e 'BENCH FAIL' -e '%Error' -e '%Warning' $$log)"; failed=1; fi; \
+	  grep '^FIGURE' $$log | sed "s/^/  /"; \
+	done; exit $$failed
+
 # The team's simulator is four-state, and every register starts unknown except the DAC launch
 # registers (module ddr_out). They have no reset, so they start at random two-state values as in
 # silicon, the exception listed in the Maewo-OCR specification, section Limitations. The fast
@@ -89,4 +106,4 @@ model-check-bad-input: model-check
 	  echo "$$case: both level checks fail"; \
 	done
 
-.PHONY: bench bench-sim model-check model-check-bad-input
+.PHONY: bench bench-sim echo-cancel model-check model-check-bad-input
