@@ -218,6 +218,11 @@ dict for {original muxes} $mux_groups {
     $inst setDoNotTouch 0
     [$inst findITerm A1] connect $core_clock_net
   }
+  # A chain's last buffer drives the test inputs of its muxes, so more than eight copies take
+  # parallel chains of at most eight muxes each, from west to east.
+  set muxes [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $muxes]
+  set chain_count [expr {([llength $muxes] + 7) / 8}]
+  set chain_size [expr {([llength $muxes] + $chain_count - 1) / $chain_count}]
   set stages 0
   while {1} {
     set core_arrival [median_arrival [dict get $clock_pins core_clk]]
@@ -228,17 +233,23 @@ dict for {original muxes} $mux_groups {
     if {$stages > 0 && ($gap < 0.06 || $stages >= 12)} {
       break
     }
-    set loads [lmap inst $muxes {get_full_name [get_pins [$inst getName]/A1]}]
-    set name ${branch}_test_clock_$stages
-    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $loads] -buffer_name $name -net_name $name]
-    [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+      set members [lrange $muxes [expr {$chain * $chain_size}] [expr {($chain + 1) * $chain_size - 1}]]
+      set loads [lmap inst $members {get_full_name [get_pins [$inst getName]/A1]}]
+      set name ${branch}_test_clock_$stages
+      if {$chain > 0} {
+        append name _$chain
+      }
+      set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $loads] -buffer_name $name -net_name $name]
+      [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+    }
     incr stages
     estimate_parasitics -placement
   }
   foreach inst $muxes {
     $inst setDoNotTouch 1
   }
-  puts "clock: [llength $muxes] muxes of $branch take the test clock through $stages buffers"
+  puts "clock: [llength $muxes] muxes of $branch take the test clock through $chain_count chains of $stages buffers"
 }
 set_mode func
 
