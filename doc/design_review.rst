@@ -733,3 +733,79 @@ to 73.1 mW, against 70.30 mW by the sign-off of this layout) and the IR drop (0.
 mutants at 14 bits, a bench run that sets OUT_SAT, the bypass and saturation runs at the new
 levels, hold on the hand-off's fast parasitics, scan shift and four-state reset on this layout, and
 a carrier on top of noise.
+
+Review of the playback and power word repairs
+=============================================
+
+The two repairs of the plan, playback tied to a sample count (Maewo-OCR specification, section
+Playback, PLAY_LEAD = 120) and the power word in floating point (section Steps), were reviewed
+against the requirements and the three documents alone, without the RTL, the testbench or the
+model. The review recomputed the playback bound at every m from 0 to 127 and at every rx_clk rate
+from 32 to 37.9 MHz, the overwrite and copy windows, the latency budget and BULK_DELAY's range,
+and for the power word the encode and decode at every bit length from 1 to 24, the step size
+bound, the shifts at W = 12 to 16, the floors and clearing words, and a simulation of the
+smoothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The documents allowed rx_clk up to 37.9 MHz. Blocks keep up only while 128 samples take
+       at least S = 777 cycles, up to 37.889 MHz. At 37.9 MHz each block start falls 0.22
+       cycles further behind its samples, so T1 reads an overwritten word after about 14
+       blocks and playback reads y[128n+7] early after about 26.
+     - moderate
+     - The integration notes allow 32 to 37.8 MHz, which leaves room for both clocks'
+       tolerance, and the documents give 37.89 MHz as the limit of the block spacing. PLAY_LEAD
+       stays derived at P = 777 / 128.
+     - none (document). The testbench runs 32 and 35.2 MHz.
+   * - G2
+     - A gap of G sample periods delays the output of the samples received in the 375 before
+       it by G periods, since their pushes wait for later arrivals. At DELAY = 31 and
+       D0 + 0.5 a gap of 5 periods gives 26.03 us for those samples. Playback said only that
+       the latency is constant once running.
+     - moderate
+     - Playback and Limitations state the delay and that the 26 us limit holds for gaps of up
+       to 4 sample periods; a longer gap counts as a loss of input. The Verification section
+       states that the gap cases judge each sample's latency less any gap between its arrival
+       and its output.
+     - the gap cases of fast_rate, reset_rst_n, reset_dp, reset_rx and phase_sweep, which
+       hold that latency constant to 0.01 ns
+   * - G3
+     - The playback bound takes arrivals P cycles apart. After a core_clk stall the ADC FIFO's
+       backlog drains at one sample every one or two cycles, and at 37.8 MHz a stall of 4
+       sample periods early in a block moves the later pops 16 to 20 cycles ahead, past the
+       7.8 cycles of margin, so y[128n+7] goes out stale.
+     - minor
+     - Playback states that the margin covers a backlog of 4 samples up to about 37.2 MHz and
+       the full 8 up to about 36.2 MHz, and 148 cycles at the line rate cover either.
+     - phase_sweep, a stall of four sample periods at the line rate only; no case at the
+       higher rates
+   * - G4
+     - The canceller section listed P as 16 bits unsigned, and Normalisation said that step 4
+       moves P only where pw differs from it by 16 units or more, which holds only upward:
+       P = 2,000 with pw = 1,999 gives Pn = 1,999.
+     - minor
+     - P is listed as a power word worth up to 2^24, and Normalisation says that P moves up
+       only by 16 units or more and down by at least one, so it settles up to 16 units below a
+       steady pw.
+     - the model check's tracking case (mean P within 0.92 to 1.02 of the mean pw)
+
+Cases worked and found sound: the maximum of the bound at m = 7 at every rate (173.7, 178.3 and
+181.5 cycles), the bound of 718.5 cycles or 118.4 sample periods (119.0 with 4 cycles of jitter),
+the margin of 5.9 cycles at P = 777 / 128, 64.8 at 35.2 MHz and 147.8 at the line rate, a margin
+that is never negative for any m at P of 6.0703 or more, a word overwritten at least 539 cycles
+after its pop, the history copy ending near cycle 950 before the next T2 read at S + 513, the
+latency rows (375 samples, 23.44 us, 25.69 us at DELAY = 31 and 25.72 us at 380.5 samples), a
+board path of at most 119 samples, the power word's largest value 0xC800 with e never above 12,
+exact round trips, the examples 0x04C9 and 0xB989, the clearing words 0x0800 and 0x0080, step 7's
+shift from 6 at every W, the largest effective step 0.996 at STEP 255, the dead band of 0.78%,
+the Normalisation example (Pn 492,000, sb 23, step 0.458) and the 16-block time constant. Not
+checked by the review: the size of the pop jitter beyond the crossing's 2 cycles, the DAC's I and
+Q phase after an underflow restart, and the cycle in which block 1's x[256] is taken at 38.0 MHz.

@@ -172,9 +172,10 @@ Clocks
      - asynchronous to everything else, 25 MHz in shift mode
    * - rx_clk
      - the ADC's forwarded clock, 32 MHz
-     - both edges carry data. Any rate from 32 MHz to 37.9 MHz, the limit that the block
-       spacing of 777 cycles sets at a 115 MHz core clock, and the rate may change while the
-       datapath runs. The testbench runs 32 and 35.2 MHz.
+     - both edges carry data. Any rate from 32 MHz to 37.8 MHz, and the rate may change
+       while the datapath runs. The block spacing of 777 cycles sets a limit of 37.89 MHz at
+       exactly 115 MHz, and 37.8 MHz leaves room for the tolerance of both clocks. The
+       testbench runs 32 and 35.2 MHz.
    * - dac_clk
      - made in the chip from rx_clk
      - forwarded with the DAC lanes, edge-aligned with them

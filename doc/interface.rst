@@ -578,10 +578,10 @@ after the address.
    * - rx_block_ram
      - write x[i] at i mod 256 on each arrival, read by T1(n) in cycles 1 to 256
      - T1(n) reads the older half first. The sample that overwrites word m of that half,
-       x[128n+128+m], is written m + 1 sample periods (6.5 cycles or more each, less one
+       x[128n+128+m], is written m + 1 sample periods (6.08 cycles or more each, less one
        cycle of crossing) after x[128n+127]. The block starts one cycle after that write,
        so the overwrite lands after the read in cycle m + 1. This holds while 128 samples
-       take at least S cycles (rx_clk up to 37.9 MHz), and the sequencer asserts it. The
+       take at least S cycles (rx_clk up to 37.89 MHz), and the sequencer asserts it. The
        newer half is not written during T1(n).
    * - delay128_ram, delay64_ram
      - written by the engine for the 256 words of each transform from its first marker at the
@@ -661,9 +661,9 @@ Samples faster than the block spacing
 -------------------------------------
 
 A block starts no earlier than S = 777 core cycles after the one before, so BLOCK_CYCLES never
-reads less than 777. At the specified rates 128 samples take longer than that (836 cycles at
-35.2 MHz). If the 128 samples of a block come in fewer than S cycles, which needs rx_clk above
-37.9 MHz, the block still starts S cycles after the one before and BLOCK_CYCLES reads 777. The
+reads less than 777. At the specified rates 128 samples take longer than that (779 cycles at
+37.8 MHz, 836 at 35.2 MHz). If the 128 samples of a block come in fewer than S cycles, which needs
+rx_clk above 37.89 MHz, the block still starts S cycles after the one before and BLOCK_CYCLES reads 777. The
 output stays correct as long as the next sample is taken in cycle 1 of that block or later and
 playback has not started yet, because T1 reads the word that the next sample overwrites in
 cycle 1. Block 1's samples at 38.0 MHz (about 775 cycles) meet this, with x[256] taken in cycle 3
@@ -672,7 +672,7 @@ block-start strobe and cycle 2, depending on the clock phases, so the condition 
 phases. Taken before the strobe, x[256] is read by T1(1) for x[0], and taken in the strobe cycle,
 its write and T1's read of address 0 meet in cycle 1.
 
-With rx_clk above 37.9 MHz for good, blocks start every S cycles and BLOCK_CYCLES reads 777.
+With rx_clk above 37.89 MHz for good, blocks start every S cycles and BLOCK_CYCLES reads 777.
 The samples that the blocks cannot take are counted by the sequencer, not held back. The framer
 writes every sample into rx_block_ram as it arrives, so the ADC FIFO does not fill and
 ADC_OVERFLOW stays 0, and DAC_UNDERFLOW stays 0 because playback follows the ADC samples. The

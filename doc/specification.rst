@@ -418,7 +418,7 @@ stream order p, with bin k = br8(p). For each bin it reads:
 * R, the reference spectrum from T2(n), W bits per rail,
 * X, the received spectrum of block n from spectrum_ram, written there by T1(n) at address p,
 * Wc, the coefficient from coef_ram, 16 bits per rail in Q2.14,
-* P, the smoothed reference power from power_ram, 16 bits unsigned.
+* P, the smoothed reference power from power_ram, a 16-bit power word (below) worth up to 2^24.
 
 Bin classes
 -----------
@@ -474,14 +474,16 @@ almost zero. Because pw scales as ``2^-(2W-24)``, F stands for the same referenc
 14, ``|R|^2`` of 2,048 (``|R|`` of about 45 LSB), and the shift ``sb + 2W - 30`` of step 7 is the
 same at both widths for every ``|R|``, at least 6.
 
-Step 4 moves P only where pw differs from it by 16 units of P's last bit or more, so P follows
-the mean of pw only if it keeps enough bits at every level. pw runs from F to 2^23, 12 bits of
-range at W = 12 and 16 at W = 14, which no 16-bit linear word holds with that precision. With the
-power word's 12-bit mantissa the dead band is 16 units of m, which is at most 0.8% of P from
-P = 2,048 up. Below 2,048 the word holds P exactly and the dead band is 16, which matters only at
-W = 14 between the floor and ``|R|`` of 181 LSB (6% at ``|R|`` of 64, 1.3% at 140). A linear word
-scaled so that it cannot clamp would give such a bin with ``|R|`` of 140 LSB a pw of about 9 and
-hold P near the floor, and D would then be the current block's pw alone.
+Step 4 moves P up only where pw exceeds it by 16 units of P's last bit or more, and the floor
+shifts take it down by at least one unit wherever pw lies below it, so P settles up to 16 units
+below a steady pw and follows the mean of pw only if it keeps enough bits at every level. pw runs
+from F to 2^23, 12 bits of range at W = 12 and 16 at W = 14, which no 16-bit linear word holds
+with that precision. With the power word's 12-bit mantissa the dead band is 16 units of m, which
+is at most 0.8% of P from P = 2,048 up. Below 2,048 the word holds P exactly and the dead band is
+16, which matters only at W = 14 between the floor and ``|R|`` of 181 LSB (6% at ``|R|`` of 64,
+1.3% at 140). A linear word scaled so that it cannot clamp would give such a bin with ``|R|``
+of 140 LSB a pw of about 9 and hold P near the floor, and D would then be the current block's pw
+alone.
 
 For example, at W = 12 let a channel go off air so that P in a bin decays to 12,800, and let it
 return at full level with pw = 7,680,000 (``|R|`` of about 2,770) and STEP = 128 (a step size of
@@ -766,9 +768,12 @@ Playback
 y[j] is pushed into the DAC FIFO one per ADC sample arrival, with x[255 + PLAY_LEAD + j], where
 PLAY_LEAD = 120 samples. Playback therefore starts with the arrival of x[375], in block 1, and
 each word then trails the start of its block by the same number of samples, whatever the ADC
-stream did before. Because the pushes follow the ADC arrivals, the latency is constant once
-running, and a gap in the stream or a change of rate only moves the block starts and the pushes
-together.
+stream did before. Because the pushes follow the ADC arrivals, the latency in samples is
+constant, and a gap in the stream or a change of rate moves the block starts and the pushes
+together. In time, a gap of G sample periods delays the output of the samples received in the
+375 before it by G periods, since their pushes wait for the later arrivals. The latency limit at
+DELAY = 31 therefore holds for gaps of up to 4 sample periods (25.97 us at 380.5 samples), and a
+longer gap counts as a loss of input.
 
 Output word y[128n + m] (m = 0 to 127) is inverse position t = 128 + m of T3(n), which runs in
 block n + 1. Its stream position is p = br8(128 + m) = 2 br7(m) + 1, so the odd positions are
@@ -787,12 +792,18 @@ be written before it is read, so
 
 The maximum is at m = 7 (p = 225), and the bound grows as P shrinks: 173.7 cycles of the maximum
 at the line rate (P = 7.19), 178.3 at 35.2 MHz (P = 6.53) and 181.5 at P = 777 / 128 = 6.07, the
-fastest rate at which blocks keep up with the samples (rx_clk at 37.9 MHz). The count is derived
+fastest rate at which blocks keep up with the samples (rx_clk at 37.89 MHz). The count is derived
 there, so it holds at every rate from the line rate up and across a change of rate. With L = 273
 the bound is 718.5 cycles plus the jitter, or 118.4 sample periods of 6.07 cycles. The design uses
-PLAY_LEAD = 120, about 6 cycles above the bound with its jitter at 37.9 MHz and 148 cycles above it
-at the line rate. The sequencer refuses PLAY_LEAD >= 128 at elaboration, since the count runs in
-block 1. A word is overwritten two blocks later, more than 500 cycles after its push.
+PLAY_LEAD = 120, about 6 cycles above the bound with its jitter at that rate and 148 cycles above
+it at the line rate. The sequencer refuses PLAY_LEAD outside 2 to 127 at elaboration, since the
+count runs in block 1 and arms on the arrival before the first push. A word is overwritten two
+blocks later, more than 500 cycles after its push.
+
+The bound takes arrivals P cycles apart. After core_clk stalls, the ADC FIFO's backlog drains at
+one sample every one or two cycles, and the later pops come early by about P - 1.5 cycles for each
+waiting sample. The margin covers a backlog of 4 samples up to about 37.2 MHz and the FIFO's full
+8 samples up to about 36.2 MHz, and the 148 cycles at the line rate cover either.
 
 The rx side starts reading the DAC FIFO only once it holds at least 2 samples, after every
 reset, and then reads one sample per two rx_clk cycles without a gap. A push can arrive up to
@@ -2176,6 +2187,9 @@ Limitations
   exception of the reset check.
 * A datapath or rx reset, and a self-test, need rx_clk running. Without it the sequence waits
   until rx_clk runs again, or until rst_n.
+* A gap in the ADC stream delays the output of the samples received in the 375 before it by the
+  gap's length, so at DELAY = 31 the latency limit holds for gaps of up to 4 sample periods
+  (section Playback).
 
 
 Verification
@@ -2256,9 +2270,10 @@ runs are:
        such a group alone, and an error just below the rail and one just above it. Its five
        cases run in sequence, each from rst_n
 
-Each gap case checks that the gap fell between x[255] and x[375], compares every sample after it
-with the model, and requires the pin latency less the gap to stay within one rx_clk cycle of the
-run's first reset (D0 or D0 + 0.5 samples), with no DAC_UNDERFLOW before playback.
+Each gap case checks that the gap fell between x[255] and x[375] and compares every sample with
+the model. The pin latency of every sample, less any gap between its arrival and its output, must
+stay constant to 0.01 ns within each reset and within one rx_clk cycle of the run's first reset
+(D0 or D0 + 0.5 samples). DAC_UNDERFLOW must stay clear for a gap before playback.
 
 The run echo_step128 is too long for the sign-off and runs with ``make echo-cancel``, once for
 each echo lag A of 20, 50 and 80 samples. The ADC carries white Gaussian noise of 100 LSB rms per
