@@ -232,6 +232,12 @@ module maewo_ocr_tb;
   int dac_im[$];
   real dac_time[$];
 
+  // rx_clk rising edges so far, and their count at each ADC sample and at each DAC sample, which
+  // gives the pin latency in samples whatever the rate did in between
+  int rx_rises = 0;
+  int adc_rise[$];
+  int dac_rise[$];
+
   function automatic void build_adc_sample();
     real re;
     real im;
@@ -303,12 +309,14 @@ module maewo_ocr_tb;
     adc_i.push_back(value_i);
     adc_q.push_back(value_q);
     adc_time.push_back($realtime);
+    adc_rise.push_back(rx_rises);
     adc_dac_count.push_back(dac_re.size());
     ->adc_event;
   endfunction
 
   // I cycle then Q cycle; rising edge carries bits 11..6, falling edge bits 5..0
   always @(posedge rx_clk) begin
+    rx_rises++;
     adc_cycle_i = !adc_cycle_i;
     if (adc_cycle_i) begin
       adc_sending = !adc_broken && frame_low_slots == 0;
@@ -348,11 +356,13 @@ module maewo_ocr_tb;
   logic [5:0] high_bits = 6'd0;
   logic high_frame = 1'b0;
   real high_time = 0.0;
+  int high_rise = 0;
   bit have_high = 1'b0;
   bit got_i = 1'b0;
   bit frame_synced = 1'b0;
   int held_i = 0;
   real held_i_time = 0.0;
+  int held_i_rise = 0;
   event dac_event;
 
   function automatic bit in_window(real time_ns, real from_time, real to_time);
@@ -392,11 +402,13 @@ module maewo_ocr_tb;
       got_i = 1'b1;
       held_i = value;
       held_i_time = edge_time;
+      held_i_rise = high_rise;
       frame_synced = 1'b1;
     end else if (got_i) begin
       dac_re.push_back(held_i);
       dac_im.push_back(value);
       dac_time.push_back(held_i_time);
+      dac_rise.push_back(held_i_rise);
       got_i = 1'b0;
       ->dac_event;
     end else begin
@@ -417,6 +429,7 @@ module maewo_ocr_tb;
     high_bits = dac_data;
     high_frame = dac_frame;
     high_time = edge_time;
+    high_rise = rx_rises;
     have_high = monitor_on;
   end
 
@@ -633,6 +646,15 @@ module maewo_ocr_tb;
   real rate_change_from = 1.0e30;
   real rate_change_until = -1.0;
 
+  // Pin latency in samples, over every sample judged since the last restart of the count, and over
+  // the samples of one rate, those whose ADC sample came after step_from
+  real samples_low = 1.0e30;
+  real samples_high = -1.0;
+  real step_from = 0.0;
+  int step_count = 0;
+  real step_low = 1.0e30;
+  real step_high = -1.0;
+
   // state of the epoch being judged
   int current = -1;
   ocr_model model;
@@ -814,6 +836,29 @@ module maewo_ocr_tb;
     return delay;
   endfunction
 
+  function automatic void restart_sample_latency(real from_time);
+    samples_low = 1.0e30;
+    samples_high = -1.0;
+    begin_rate_step(from_time);
+  endfunction
+
+  function automatic void begin_rate_step(real from_time);
+    step_from = from_time;
+    step_count = 0;
+    step_low = 1.0e30;
+    step_high = -1.0;
+  endfunction
+
+  function automatic void note_sample_latency(real samples, real adc_pin);
+    if (samples < samples_low) samples_low = samples;
+    if (samples > samples_high) samples_high = samples;
+    if (adc_pin >= step_from) begin
+      if (samples < step_low) step_low = samples;
+      if (samples > step_high) step_high = samples;
+      step_count++;
+    end
+  endfunction
+
   // judge every DAC sample in order
   task automatic judge_output();
     int position;
@@ -841,6 +886,7 @@ module maewo_ocr_tb;
         first_nonzero = -1;
         epoch_first_dac = position;
         inserted_zeros = 0;
+        restart_sample_latency(0.0);
       end
       if (current < 0 || (current == judge_stop_epoch && t >= judge_stop_from)) begin
         position++;
@@ -923,6 +969,9 @@ module maewo_ocr_tb;
         if (latency_high - latency_low > 0.01) begin
           fail($sformatf("pin latency changed from %.3f to %.3f ns at y[%0d]", latency_low, latency_high, j));
         end
+      end
+      if (t < epoch_request[current]) begin
+        note_sample_latency(real'(dac_rise[position] - adc_rise[align_adc + j]) / 2.0, adc_time[align_adc + j]);
       end
       compared++;
       compared_total++;
@@ -2195,6 +2244,7 @@ module maewo_ocr_tb;
     measure_latency(0);
     check_quiet_status("at 35.2 MHz");
     $display("FIGURE block_cycles %0d", largest);
+    rate_steps_in_playback();
 
     // gaps before playback at 35.2 MHz, where x[375] comes about 784 cycles after block 1 starts
     gap_next_epoch(1'b0, 730.0);
@@ -2209,12 +2259,115 @@ module maewo_ocr_tb;
     check_gap_before_playback(2, 0);
   endtask
 
+  // rx_clk steps while playback runs, from 35.2 MHz to 32 MHz, then to 37.8, 35.2 and 32 MHz and
+  // back to 35.2 MHz for the gap cases. Pushes follow the ADC arrivals, and the DAC FIFO is read at
+  // the same rate as it is pushed, so every step must leave the latency in samples, the FIFO level
+  // and the output as they were. No zero sample and no DAC_UNDERFLOW is allowed at a step.
+  //
+  // 37.8 MHz is the fastest rate in steps of 0.1 MHz at which 128 samples (778.9 core cycles) still
+  // take longer than the block spacing. At 37.9 MHz they take 776.8 cycles, so the blocks start
+  // every 777 cycles and fall behind the samples.
+  localparam int RATE_STEPS = 4;
+  real step_mhz[RATE_STEPS] = '{32.0, 37.8, 35.2, 32.0};
+  int step_blocks[RATE_STEPS] = '{4, 9, 4, 4};
+
+  task automatic wait_adc_index(int index);
+    while (adc_i.size() <= index) begin
+      @(adc_event);
+    end
+  endtask
+
+  task automatic rate_steps_in_playback();
+    real start_mhz;
+    real start_ns;
+    real latency;
+    real rate;
+    real expected;
+    int first;
+    int first_compared;
+    int largest;
+    logic [15:0] cycles;
+    void'($value$plusargs("step_mhz=%f", step_mhz[1]));
+    start_mhz = 1000.0 / rx_period;
+    start_ns = latency_high;
+    first_compared = compared;
+
+    // latency in samples at the starting rate
+    restart_sample_latency(0.0);
+    wait_compared(compared + 128);
+    latency = samples_high;
+    $display("rate steps: latency %.1f samples, %.3f ns at the pins at %.1f MHz", latency, start_ns, start_mhz);
+    if (samples_low != samples_high || latency != 380.0 && latency != 380.5) begin
+      fail($sformatf("latency %.1f to %.1f samples at %.1f MHz, 380 or 380.5 expected", samples_low, samples_high,
+                     start_mhz));
+    end
+    if (latency * 2.0 * rx_period - start_ns > 1.0 || start_ns - latency * 2.0 * rx_period > 1.0) begin
+      fail($sformatf("latency of %.1f samples at %.1f MHz disagrees with %.3f ns at the pins", latency, start_mhz,
+                     start_ns));
+    end
+
+    // Each step comes at the rising edge of an I cycle. The last step returns to the starting rate.
+    rate_change_from = $realtime;
+    rate_change_until = 1.0e30;
+    for (int s = 0; s <= RATE_STEPS; s++) begin
+      rate = (s < RATE_STEPS) ? step_mhz[s] : start_mhz;
+      @(adc_event);
+      $display("rx_clk %.1f -> %.1f MHz at %.1f ns, latency %.1f samples before the step", 1000.0 / rx_period, rate,
+               $realtime, step_high);
+      rx_period = 1000.0 / rate;
+      begin_rate_step($realtime);
+      if (s == RATE_STEPS) begin
+        break;
+      end
+      first = adc_i.size();
+
+      // BLOCK_CYCLES follows the new rate from the second block on
+      wait_adc_index(first + 256);
+      if (step_blocks[s] > 6) begin
+        spi_write(REG_BLOCK_CYCLES_MAX, 16'h0000);
+        wait_adc_index(first + 128 * (step_blocks[s] - 2));
+        check_block_cycles(largest);
+      end else begin
+        expected = 256.0 * rx_period / core_period;
+        spi_read(REG_BLOCK_CYCLES, cycles);
+        $display("block cycles: BLOCK_CYCLES %0d, 128 sample periods are %.2f core cycles", cycles, expected);
+        if (real'(cycles) < expected - 1.5 || real'(cycles) > expected + 1.5) begin
+          fail($sformatf("BLOCK_CYCLES %0d at %.1f MHz, %.2f expected", cycles, rate, expected));
+        end
+      end
+
+      wait_adc_index(first + 128 * step_blocks[s]);
+      $display("at %.1f MHz: latency %.1f samples over the %0d samples that arrived and left at this rate", rate,
+               step_high, step_count);
+      if (step_count == 0 || step_low != latency || step_high != latency) begin
+        fail($sformatf("latency %.1f to %.1f samples over %0d samples at %.1f MHz, %.1f before the steps", step_low,
+                       step_high, step_count, rate, latency));
+      end
+    end
+
+    // back at the starting rate, the latency in ns must be as before
+    rate_change_until = $realtime + 30000.0;
+    wait_until(rate_change_until);
+    wait_compared(compared + 64);
+    $display("rate steps: %0d samples compared, latency %.1f to %.1f samples across the steps, %.3f ns at the pins at %.1f MHz again",
+             compared - first_compared, samples_low, samples_high, latency_high, start_mhz);
+    if (samples_low != latency || samples_high != latency) begin
+      fail($sformatf("latency %.1f to %.1f samples across the rx_clk steps, %.1f before them", samples_low, samples_high,
+                     latency));
+    end
+    if (latency_high - start_ns > 0.02 || start_ns - latency_high > 0.02) begin
+      fail($sformatf("pin latency %.3f ns after the rx_clk steps, %.3f ns before them", latency_high, start_ns));
+    end
+    check_quiet_status("after the rx_clk steps");
+  endtask
+
   // Block 1 gets its 128 new samples at 38.2 MHz, in about 770 core cycles, and must still start S
   // cycles after block 0 (Maewo-OCR interface, section Samples faster than the block spacing). This
-  // is done before playback, because a faster rate after its start moves the playback reads ahead
-  // of the block schedule. The ADC frames stay broken through the clearing pass, so that x[0] is
-  // known, and x[256] comes at 20 MHz, after the start of block 1. A sample is written into the
-  // ADC FIFO at the rising edge that starts the next I cycle, so the rate changes at those edges.
+  // is done before playback, because above 37.9 MHz the blocks fall behind the samples and playback
+  // would read words before T3 writes them. The ADC frames stay broken through the clearing pass,
+  // so that x[0] is known, and x[256] comes at 20 MHz, after the start of block 1. A sample is
+  // written into the ADC FIFO at the rising edge that starts the next I cycle, so the rate changes
+  // at those edges.
   localparam real SPACING_TEST_PERIOD = 26.15;
 
   task automatic check_block_spacing();
