@@ -46,6 +46,8 @@ run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) ho
 37    maewo_ocr14 floor (ak)       a2a6240     +0.238     0         +0.056    896       1 track    0      1693.4 sq.  `37 <37-maewo-ocr14-power-floor.rst>`_
 38    maewo_ocr14 freeze (al)      9af8d99     +0.238     0         +0.056    896       1 track    0      1693.4 sq.  `38 <38-maewo-ocr14-freeze.rst>`_
 39    maewo_ocr14 record (am)      c925f19     +0.238     0         +0.056    896       1 track    0      1693.4 sq.  `39 <39-maewo-ocr14-record.rst>`_
+40    maewo_ocr repairs (an)       caa26ad     +0.233     0         +0.062    965       6 tracks   0      1602.7 sq.  `40 <40-maewo-ocr-repairs.rst>`_
+41    maewo_ocr14 repairs (ao)     caa26ad     +0.189     0         +0.039    865       3 tracks   0      1693.4 sq.  `41 <41-maewo-ocr14-repairs.rst>`_
 ===== ============================ =========== ========== ========= ========= ========= ========== ====== =========== ========
 
 (a) core_clk with ideal clocks. The DDR port groups are not judged before the tree.
@@ -127,3 +129,8 @@ run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) ho
     SIGNOFF OPEN, 29 checks passed, only record open.
 (am) ``make LEVEL=maewo_ocr14 signoff SIGNOFF_ARGS=--record``: SIGNOFF PASS with 29 checks, the
     level's figures written to runs/signoff.csv; not a release run.
+(an) maewo_ocr with playback on a sample count and the power word in floating point: a first
+    sign-off failed electrical (fanout 15 on the rx_clk test clock chain), mended in the clock
+    stage; then ``make signoff THREADS=6 SIGNOFF_ARGS=--record``, SIGNOFF PASS with 30 checks.
+(ao) maewo_ocr14 with the same repairs: ``make LEVEL=maewo_ocr14 signoff THREADS=6
+    SIGNOFF_ARGS=--record``, SIGNOFF PASS with 29 checks.
