@@ -2010,48 +2010,58 @@ take 14 by 14 bit products, and the step takes the 8-bit STEP times a 29-bit gra
 
 No pipeline stage is added. TMUL_LATENCY (3), CANCEL_LATENCY (11) and ENGINE_LATENCY (273) are
 the same constants at every W, so S = 777 and PLAY_LEAD = 120 stand, and the block schedule, the
-history copy window and the playback of the 12-bit design apply unchanged. Runs 35 and 37 timed
-it on the layout:
+history copy window and the playback of the 12-bit design apply unchanged. Runs 35, 37 and 41
+timed it on the layout:
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 40 15 15 15 15
 
    * - Setup and hold
      - maewo_ocr14, run 35
      - maewo_ocr14, run 37
-     - maewo_ocr 3.0, run 32
+     - maewo_ocr14, run 41
+     - maewo_ocr, run 40
    * - core_clk setup after placement, slow corner, ideal clocks, scan flops, derates and
        uncertainty in
      - +0.17 ns
      - +0.56 ns
-     -
+     - +0.39 ns
+     - +0.84 ns
    * - setup after the clock tree, slow and fast corner
      - +0.18 ns, +0.70 ns
+     -
      -
      -
    * - setup after routing, slow and fast corner
      - +0.18 ns, +0.69 ns
      - +0.16 ns, +0.71 ns
-     -
+     - +0.05 ns, +0.62 ns
+     - +0.15 ns, +0.67 ns
    * - sign-off, every mode and corner, extracted parasitics, setup and hold
      - +0.265 ns, +0.050 ns
      - +0.238 ns, +0.056 ns
-     - +0.247 ns, +0.061 ns
+     - +0.189 ns, +0.039 ns
+     - +0.233 ns, +0.062 ns
 
 After placement the worst core_clk path of run 35 ends in the canceller's clamp monitor and that
 of run 37, with the power floor per width, in the canceller's twiddle multiplier, 6% of the
-period. After routing and at sign-off the worst paths are the DAC lanes' output budgets, and the
-core_clk register paths have +0.601 ns at sign-off in run 37. The testbench at 14 bits
-measured a block time of 837 cycles and latencies of 22.563 us (workload) and 24.501 us
-(max_delay) in run 35, which equal maewo_ocr's against the limits of 840 cycles and 26 us.
+period. After routing and at sign-off the worst paths are the DAC lanes' output budgets. At
+sign-off the core_clk register paths have +0.601 ns in run 37 and, with the power word, whose
+normaliser spans 24 bits, +0.398 ns in run 41 (+0.429 ns on maewo_ocr in run 40), from the
+normaliser's bit length to the canceller's clamp monitor. The testbench at 14 bits measures a
+block time of 837 cycles and, with playback on a sample count, latencies of 23.751 us (workload)
+and 25.688 us (max_delay) in run 41, which equal maewo_ocr's against the limits of 840 cycles and
+26 us.
 
 Size and outline
 ----------------
 
 Synthesis first gave 45,183 standard cells with 6,412 registers (run 35), against 38,564 and
 5,931 for maewo_ocr, close to the 45,000 planned. The power floor per width (section Steps)
-added 233 cells and 12 registers, to 45,416 and 6,424 (run 37). After the scan swap the cells take
+added 233 cells and 12 registers, to 45,416 and 6,424 (run 37), and the power word and the
+playback count 437 cells and 39 registers more, to 45,853 and 6,463 (run 41). After the scan swap
+in run 37 the cells take
 781,986 um2 and the macros the same 811,107 um2, so at 56%
 
 ``core area = (0.782 + 0.811) / 0.56 = 2.845 mm2``, a square core of 1,687 um, or 447 rows.
