@@ -10,11 +10,54 @@ transforms, the canceller or the output clamped a value (from release 1.1), and 
 a self-test of the nine SRAMs (from release 3.0). The chip is one flat level, `maewo_ocr`, with
 its pad ring, about 39,000 cells and nine SRAMs, and its core clock runs at 115 MHz.
 
-<img src="runs/32-final.png" width="300" alt="final layout of release 3.0, run 32">
+<img src="runs/40-final.png" width="300" alt="final layout of maewo_ocr on main, run 40">
 
-The final layout of release 3.0 (run 32): the nine SRAMs in their four rows, the pad ring with
-the ADC lanes on the west edge and the DAC lanes on the east, where the spine's east macros
+The final layout of maewo_ocr on main (run 40): the nine SRAMs in their four rows, the pad ring
+with the ADC lanes on the west edge and the DAC lanes on the east, where the spine's east macros
 stand back from the edge for the DAC launch row, and the routing.
+
+**Main (figures from commit 1c2476c, runs 40 and 41): both parts signed off, neither released.** Main repairs two
+faults of release 3.0 and of maewo_ocr14 that reach the pins, and both parts were laid out again
+from the repaired RTL:
+
+- Playback now starts on a sample count (PLAY_LEAD = 120 samples after x[255]) instead of a core
+  cycle count after block 1 (commit 4280877). An ADC gap of three sample periods or more between
+  the start of block 1 and the first push, after any reset or a self-test, used to make playback
+  read words 3 and 7 of every block before they were written, until the next reset, with no
+  status bit; a change of rx_clk rate while running did the same. The latency is now fixed in
+  samples at every rate from 32 to 37.8 MHz, and rx_clk may change rate while the datapath runs.
+  It costs 19 samples: 23.751 us at DELAY = 0 and 25.688 us at DELAY = 31 (was 22.563 and
+  24.501 us), against the limit of 26 us, and BULK_DELAY aligns a board path of up to 119
+  samples (was 138).
+- The canceller's smoothed reference power P is stored in floating point, a 4-bit exponent and a
+  12-bit mantissa (commit 9e57b71). As a 16-bit linear word it stuck near its floor on
+  maewo_ocr14, whose weak echo was cancelled by only 3.6 to 4.2 dB (14.1 to 14.7 dB now), and at
+  the bottom of maewo_ocr's range.
+
+The tests that failed before and pass now are ten ADC gap cases in five of the testbench's twelve
+runs, a case of rx_clk rate steps from 32 to 37.8 MHz in fast_rate, the weak-echo run
+(`make echo-cancel`, 500 blocks at STEP 128, at least 10 dB of cancellation required on both
+parts) and the model check's tracking of P from the floor to full scale. The record runs 40
+(maewo_ocr) and 41 (maewo_ocr14) ended SIGNOFF PASS, and the project's scan shift, four-state
+reset, lane table, clock report and floorplan checks passed on both layouts. Neither is a release
+run, and release 3.0 stays the last release of maewo_ocr; `make release-3.0` rebuilds it from
+its own commit.
+
+| Target, record runs 40 and 41 | Limit | maewo_ocr (run 40) | maewo_ocr14 (run 41) | Release 3.0 |
+|---|---|---|---|---|
+| Setup, both modes, three corners | met | +0.233 ns (dac_data[5]; core_clk registers +0.429 ns) | +0.189 ns (dac_data[0]; core_clk registers +0.398 ns) | +0.247 ns |
+| Hold, every mode and corner | met | +0.062 ns | +0.039 ns | +0.061 ns |
+| Block time; latency at DELAY = 0 and 31 | 840 cycles, 26 us | 837 cycles; 23.751 and 25.688 us | the same | 837 cycles; 22.563 and 24.501 us |
+| Power, workload, typical corner, history_ram from its access energies | maewo_ocr's goal at most 67.5 mW | 66.90 mW | 70.38 mW | 66.34 mW |
+| ADC lanes, both corners | 0.8 ns setup and hold, 0.5 ns spread | met; spread 0.243 ns | met; spread 0.217 ns | met; spread 0.175 ns |
+| DAC lanes, each end, both corners (lane table, hand-off parasitics) | inside -0.5 to +1.5 ns | met; 0.174 ns late, 0.171 ns early | met; 0.114 ns late, 0.160 ns early | 0.189 ns late, 0.164 ns early |
+| Clock insertion, core_clk, slow corner | at most 3.5 ns | 2.10 ns | 1.94 ns | 2.06 ns |
+| Skew over all core_clk sinks, macros included (clock report) | at most 0.6 ns | 0.351 ns | 0.356 ns | 0.279 ns |
+| Static IR drop, workload | at most 3% | 0.31% | 0.33% | 0.30% |
+| DRC, LVS | clean | clean | clean | clean |
+| Weak echo after 500 blocks at STEP 128 (`make echo-cancel`, lags 20, 50, 80) | at least 10 dB below the echo | 14.2, 15.0, 14.6 dB | 14.1, 14.5, 14.7 dB | 14.0, 13.3, 12.8 dB; maewo_ocr14 before the repair 4.2, 3.6, 3.9 dB |
+| Coverage; mutants caught | 90% of lines and branches; 85% of 30, 70% of 20 | 99.14%, 99.36%; 27 of 30, 18 of 20 | 99.28%, 99.49%; 27 of 30, 18 of 20 | 99.14%, 99.36%; 27 of 30, 18 of 20 |
+| Cells (sign-off's count), hold buffers | recorded | 39,062; 965 | 45,826; 865 | 38,596; 798 |
 
 **Release 3.0 (commit 5e44887, tag v3.0): signed off.** Release 3.0 adds an at-speed memory
 self-test (MBIST) of the nine SRAMs through their own BIST ports: March C- on a solid and a
@@ -274,7 +317,7 @@ in `build/flow14` for the layout and `build/bench14` for the testbench. The plan
 specification (section Derivative maewo_ocr14) and its review in the design review (rows D1 to
 D5).
 
-<img src="runs/37-final.png" width="300" alt="final layout of maewo_ocr14, run 37">
+<img src="runs/41-final.png" width="300" alt="final layout of maewo_ocr14, run 41">
 
 What the wider rails give, by the reference model (the model check's level table, 200,000
 forward transforms a level, Gaussian noise in both channels):
@@ -287,32 +330,36 @@ forward transforms a level, Gaussian noise in both channels):
 So a carrier gains 12 dB and noise 4 dB, since the ADC's own clip then limits noise. The chip has
 no clip indication, so the integration notes send the board's gain loop to the ADC's over-range
 output on this part (review D1). The review also found that the canceller's power floor of 16
-made weak bins learn up to 16 times slower at 14 bits (D3); the floor now follows the width
-(F = 1 at 14 bits, 16 at 12, where the netlist is unchanged byte for byte).
+made weak bins learn up to 16 times slower at 14 bits (D3); the floor then followed the width.
+The smoothed power itself still stuck near that floor at 14 bits, since its 16-bit linear word
+moved up only in steps of 16, so main stores it in floating point (commit 9e57b71), with the
+floor 2^(35-2W) standing for the same reference at both widths.
 
-Figures of the latest layout, run 37 (commit a2a6240,
-[runs/37-maewo-ocr14-power-floor.rst](runs/37-maewo-ocr14-power-floor.rst)), with run 35 for the
-first pass ([runs/35-maewo-ocr14-first-pass.rst](runs/35-maewo-ocr14-first-pass.rst)):
+Figures of the latest layout, run 41 (commit caa26ad,
+[runs/41-maewo-ocr14-repairs.rst](runs/41-maewo-ocr14-repairs.rst)), with run 37, the layout before
+the repairs of main ([runs/37-maewo-ocr14-power-floor.rst](runs/37-maewo-ocr14-power-floor.rst)),
+and run 35 for the first pass ([runs/35-maewo-ocr14-first-pass.rst](runs/35-maewo-ocr14-first-pass.rst)):
 
-| Figure | Run 35 (first pass) | Run 37 |
-|---|---|---|
-| Cells, registers at synthesis | 45,183, 6,412 | 45,416, 6,424 |
-| Core, die (448 rows, square) | 1693.44 um (2.868 mm2), 2419.20 um (5.853 mm2) | the same |
-| Utilization at start, placed, routed | 55.6%, 57%, 58% | 55.6%, 57%, 58.3% |
-| core_clk setup after placement, slow corner, ideal clocks | +0.17 ns | +0.56 ns |
-| Global route overflow, detailed route violations | 10 tracks, 0 | 1 track, 0 |
-| Routed setup slow/fast, hold slow/fast (flow) | +0.18/+0.69, +0.14/+0.08 ns | +0.16/+0.71, +0.15/+0.08 ns |
-| Sign-off setup, hold, all modes and corners | +0.265, +0.050 ns | +0.238, +0.056 ns |
-| DRC markers | 1 (M2Fil.h) | 0 |
-| Power, workload, typical (history_ram from its access energies) | 70.20 mW | 70.15 mW |
-| Static IR drop | 0.33% | 0.33% |
-| Block time, latency (testbench) | 837 cycles, 22.563 to 24.501 us | the same |
-| core_clk insertion, skew over 6,061 sinks, slow corner | not run | 1.823 to 2.210 ns, 0.387 ns |
+| Figure | Run 35 (first pass) | Run 37 | Run 41 (repairs) |
+|---|---|---|---|
+| Cells, registers at synthesis | 45,183, 6,412 | 45,416, 6,424 | 45,853, 6,463 |
+| Core, die (448 rows, square) | 1693.44 um (2.868 mm2), 2419.20 um (5.853 mm2) | the same | the same |
+| Utilization at start, placed, routed | 55.6%, 57%, 58% | 55.6%, 57%, 58.3% | 56%, 57%, 58.4% |
+| Global route overflow, detailed route violations | 10 tracks, 0 | 1 track, 0 | 3 tracks, 0 |
+| Routed setup slow/fast, hold slow/fast (flow) | +0.18/+0.69, +0.14/+0.08 ns | +0.16/+0.71, +0.15/+0.08 ns | +0.05/+0.62, +0.17/+0.08 ns |
+| Sign-off setup, hold, all modes and corners | +0.265, +0.050 ns | +0.238, +0.056 ns | +0.189, +0.039 ns |
+| DRC markers | 1 (M2Fil.h) | 0 | 0 |
+| Power, workload, typical (history_ram from its access energies) | 70.20 mW | 70.15 mW | 70.38 mW |
+| Static IR drop | 0.33% | 0.33% | 0.33% |
+| Block time, latency (testbench) | 837 cycles, 22.563 to 24.501 us | the same | 837 cycles, 23.751 to 25.688 us |
+| core_clk insertion, skew over all sinks, slow corner | not run | 1.823 to 2.210 ns, 0.387 ns | 1.805 to 2.161 ns, 0.356 ns |
 
-Between the two, run 36 added a half-density channel at power_ram's east end, which took the
-overflow from 10 to 5 tracks, and a finer density fill, which cleared the Metal2 coverage window.
-The project's scan shift, four-state reset, lane table, clock report and floorplan check pass on
-run 37's layout, each failing on its bad input.
+Between runs 35 and 37, run 36 added a half-density channel at power_ram's east end, which took
+the overflow from 10 to 5 tracks, and a finer density fill, which cleared the Metal2 coverage
+window. The routed flow's setup of +0.05 ns in run 41 is that of the DAC lanes' output budget at
+the flow's parasitics, which sign-off reads as +0.189 ns. The project's scan shift, four-state
+reset, lane table, clock report and floorplan check pass on run 41's layout, each failing on its
+bad input.
 
 The testbench runs at both widths against the reference model of each. At 14 bits its ID, bypass
 and saturation cases take the derivative's values, and the saturation run (the sign-off takes at
@@ -328,12 +375,13 @@ and 99.36% of branches, and the mutant draw caught 27 of 30 and 18 of 20, the su
 those of release 3.0. The sign-off ended SIGNOFF OPEN with 29 checks passed and only record
 open.
 
-The record run 39 (`make LEVEL=maewo_ocr14 signoff SIGNOFF_ARGS=--record`, commit c925f19,
-[runs/39-maewo-ocr14-record.rst](runs/39-maewo-ocr14-record.rst)) ended SIGNOFF PASS with 29
-checks passed, wrote the level's figures into runs/signoff.csv, and the project's scan shift,
-reset, lane, clock and floorplan checks passed on the same layout. Nothing stands in `tb/pending`.
-The part is not released: no run with the release bars has been made, and the lock does not yet
-hold its outline, which the RTL freeze below states. Weaknesses:
+The record run 39 (commit c925f19, [runs/39-maewo-ocr14-record.rst](runs/39-maewo-ocr14-record.rst))
+signed off the layout before the repairs. The record run 41 of the repaired RTL
+(`make LEVEL=maewo_ocr14 signoff THREADS=6 SIGNOFF_ARGS=--record`, commit caa26ad) ended SIGNOFF
+PASS with 29 checks passed, wrote the level's figures into runs/signoff.csv, and the project's scan
+shift, reset, lane, clock and floorplan checks passed on the same layout. Nothing stands in
+`tb/pending`. The part is not released: no run with the release bars has been made, and the lock
+does not yet hold its outline, which the RTL freeze below states. Weaknesses:
 
 - The chip records no ADC clip, so no STATUS bit shows the noise limit (review D1, left to a
   later release since the register map stays that of 3.0).
@@ -344,21 +392,46 @@ hold its outline, which the RTL freeze below states. Weaknesses:
   not been timed on them. This holds for maewo_ocr's views too.
 - The model check's noise cases 1 dB either side of the stated level accept a level 0.5 dB off,
   so that precision rests on the level table (review D2).
-- The workload's check of a 5 dB drop of the residual passes at 14 bits by 0.2 dB at the
-  default seed (6.1 to 6.4 dB at seeds 2 to 5).
-- The power word's clamp above 65535 (a reference bin of (-8192, -8192)) is not covered at
-  14 bits.
-- The core unit bench, which `make unit` builds at 12 bits only, fails its bypass tolerance
-  (3 LSB against 2) when built at 14 bits by hand, with the RTL before and after the power floor.
+- The core unit bench, which `make unit` builds at 12 bits only, failed its bypass tolerance
+  (3 LSB against 2) when built at 14 bits by hand, with the RTL before and after the power floor;
+  it has not been built at 14 bits with the repairs.
+- On run 41's layout the lane table, which uses the hand-off's parasitics, gives dac_data[0]'s
+  falling edge 0.114 ns at the late end of its window at the slow corner, where sign-off's own
+  extraction gives 0.189 ns (the D4 difference above).
 
 ## What is signed off and what is open
 
 The sign-off command (`signoff`, installed on the build machine) is the project's sign-off, and
 only its SIGNOFF PASS counts. Releases 1.0 and 1.1 passed their release runs with nothing open.
 Release 2.0 passed its release run 24 and release 3.0 its release run 33, each with nothing
-open. maewo_ocr14 passed its record run 39 and has not been released. Open items go in
+open. On main, with the repairs of playback and of the power word, maewo_ocr passed its record run
+40 and maewo_ocr14 its record run 41; neither has been released. Open items go in
 `tb/pending`, the one list of open items that the sign-off command reads (it refuses a second
 list in `signoff/pending`). It lists nothing today.
+
+Weaknesses of main's repairs (runs 40 and 41), none of which a check of its sign-off fails:
+
+- The latency at DELAY = 31 keeps 0.31 us of margin to 26 us (25.688 us measured, 25.72 us when a
+  reset starts the DAC's I cycles one rx_clk cycle later). An ADC gap delays the output of the
+  375 samples received before it by its length, so a gap of 5 sample periods or more takes those
+  samples over 26 us at DELAY = 31 (design review, G2); the old playback did the same for gaps
+  once playing.
+- After core_clk stalls, the ADC FIFO's backlog moves the later pops ahead. The playback margin
+  covers a backlog of 4 samples up to about 37.2 MHz and of 8 up to about 36.2 MHz, and the
+  testbench stalls core_clk only at the line rate (G3).
+- The rate-step case of fast_rate steps rx_clk at the rising edge of an I cycle, instantly, and
+  only after a reset that came up with the latency of 380.5 samples; other phases of a step and
+  gradual changes of rate are not tested.
+- The weak-echo run covers three lags at one seed. The model check's tracking case fails the old
+  power arithmetic at W = 12 only at the bottom of the range (``|R|`` of 45 to 91), and that trial
+  was made in copies outside the tree, not as a bad input in CI.
+- maewo_ocr's new layout has 965 hold buffers against release 3.0's 798, and its power, 66.90 mW,
+  keeps 0.6 mW to the goal.
+- The testbench's rst_n pulses in reset_rst_n and phase_sweep last 187 ns, shorter than the 1 us
+  that the integration notes now ask of every pulse, so those cases go beyond the documented use.
+- The fast_rate run takes block 1's samples at 38.2 MHz, where the interface's condition on the
+  next sample holds only at some clock phases; at the run's phase x[256] comes in cycle 2 of
+  block 1.
 
 Weaknesses of release 3.0, none of which a check of its sign-off fails:
 
@@ -496,8 +569,10 @@ Known weaknesses of release 1.0, which release 1.1 keeps (release 2.0 keeps all 
 
 ## RTL freeze
 
-maewo_ocr14's RTL is frozen at the sources of commit 6ecb1e4 (the power floor per width), which
-runs 37 to 39 built. Its outline is that of its first floorplan: 448 rows, a square core of
+maewo_ocr14's RTL was frozen at the sources of commit 6ecb1e4 (the power floor per width), which
+runs 37 to 39 built. The repairs of playback and of the power word (commits 4280877 and 9e57b71)
+changed it for two faults that failing tests show, and runs 40 and 41 built both parts from them.
+Its outline is that of its first floorplan: 448 rows, a square core of
 1693.44 um (2.868 mm2) inside a die of 2419.20 um (5.853 mm2), which 55.6% starting utilization
 gave for the 45,183 cells of the first synthesis (56% asked for 447 rows, and 448 make the core
 square on both grids). The floorplan script and the floorplan check hold it. Later RTL changes
@@ -511,7 +586,8 @@ enables and the two-port SRAM wrappers for power (commit d7aa388), from the brea
 and the plan of 2.0, and its second round gated the canceller, the FIFO words and the rarely
 loaded registers and split the delay lines' write buses (commits e3327ff and 57a59fb), from the
 breakdown of run 17; the function is that of release 1.1, and the locked testbench passes
-unedited.
+unedited. Main's repairs change the playback start and the canceller's power word at both
+widths, for the failing tests of runs 40 and 41.
 
 ## Using it
 
@@ -537,8 +613,9 @@ faults (delay64_ram's read window), and the power table's refusal of an instance
 lacks read no level's defines, so they run once, in a third chain. Each level's chain gets 3
 threads and the shared chain 2, while synthesis and placement keep their 6 threads, so that CI
 places the layout that sign-off builds. The long run that reaches block 8,195 (`make
-high-block-number`) is left out, since its build takes about 20 minutes. CI took 760 s from a
-clean clone of commit 4f63a08 with an empty HOME, maewo_ocr14's chain being the longest.
+high-block-number`) is left out, since its build takes about 20 minutes, and so is the weak-echo
+run (`make echo-cancel`). CI took 803 s from a clean clone of commit 1c2476c with an empty HOME,
+maewo_ocr14's chain being the longest (802 s).
 
 | Target | What it does |
 |---|---|
@@ -552,7 +629,8 @@ clean clone of commit 4f63a08 with an empty HOME, maewo_ocr14's chain being the 
 | `make release-1.0`, `make release-1.1`, `make release-2.0`, `make release-3.0` | rebuild an earlier release from its commit in a clone beside this checkout, with its release target |
 | `make schedule`, `make schedule-bad-input` | the workload run with a probe that counts each SRAM port's enables and each clock gate's openings per block against the specification's schedule, and its failure on six faults that change no output, the inverted enable of the self-test's collar gates among them |
 | `make high-block-number` | one long run that commits at block 8,192 and later and checks APPLIED_BLOCK |
-| `make model-check` | the reference model alone against a DFT and a learned feedback path |
+| `make echo-cancel` | the weak-echo run (500 blocks of white noise with an echo at STEP 128) at echo lags of 20, 50 and 80 samples side by side, about a minute, outside CI and the sign-off |
+| `make model-check` | the reference model alone against a DFT, a learned feedback path, the power word and the smoothed power's tracking from the floor to full scale |
 | `make activity` | the workload run with a probe that counts SRAM enables against the accesses needed, the engine's cycles, and register clock events that leave the bit unchanged |
 | `make power-by-unit` | power of the final layout by cell group and by unit from the sign-off's power table, and the hold buffers by the pins their chains reach |
 | `make selftest-size` | cells, registers and area of the memory self-test's controller and nine collars in the final netlist, with the flat-named logic cells shared out as in the power table by unit; it fails on a netlist without the self-test |
