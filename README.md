@@ -16,9 +16,9 @@ The final layout of maewo_ocr on main (run 40): the nine SRAMs in their four row
 with the ADC lanes on the west edge and the DAC lanes on the east, where the spine's east macros
 stand back from the edge for the DAC launch row, and the routing.
 
-**Main (figures from commit 1c2476c, runs 40 and 41): both parts signed off, neither released.** Main repairs two
-faults of release 3.0 and of maewo_ocr14 that reach the pins, and both parts were laid out again
-from the repaired RTL:
+**Main (figures from the record runs 40 and 41 at commit caa26ad): both parts signed off, neither
+released.** Main repairs two faults of release 3.0 and of maewo_ocr14 that reach the pins, and
+both parts were laid out again from the repaired RTL:
 
 - Playback now starts on a sample count (PLAY_LEAD = 120 samples after x[255]) instead of a core
   cycle count after block 1 (commit 4280877). An ADC gap of three sample periods or more between
