@@ -783,10 +783,10 @@ smoothing.
        sample periods early in a block moves the later pops 16 to 20 cycles ahead, past the
        7.8 cycles of margin, so y[128n+7] goes out stale.
      - minor
-     - Playback states that the margin covers a backlog of 4 samples up to about 37.2 MHz and
-       the full 8 up to about 36.2 MHz, and 148 cycles at the line rate cover either.
-     - phase_sweep, a stall of four sample periods at the line rate only; no case at the
-       higher rates
+     - The integration notes (Clocks) state that core_clk must not stop while the datapath
+       runs and that after a stop the host restarts the datapath (CONTROL = 1). Playback takes
+       arrivals P cycles apart, which holds while core_clk runs without a stop.
+     - none: a rule of use. The stall of phase_sweep is a case outside the documented use
    * - G4
      - The canceller section listed P as 16 bits unsigned, and Normalisation said that step 4
        moves P only where pw differs from it by 16 units or more, which holds only upward:

@@ -169,7 +169,8 @@ Clocks
      - Notes
    * - core_clk
      - board oscillator, 115 MHz
-     - asynchronous to everything else, 25 MHz in shift mode
+     - asynchronous to everything else, 25 MHz in shift mode. It must not stop while the
+       datapath runs. After a stop the host restarts the datapath (CONTROL = 1).
    * - rx_clk
      - the ADC's forwarded clock, 32 MHz
      - both edges carry data. Any rate from 32 MHz to 37.8 MHz, and the rate may change

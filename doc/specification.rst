@@ -800,10 +800,7 @@ it at the line rate. The sequencer refuses PLAY_LEAD outside 2 to 127 at elabora
 count runs in block 1 and arms on the arrival before the first push. A word is overwritten two
 blocks later, more than 500 cycles after its push.
 
-The bound takes arrivals P cycles apart. After core_clk stalls, the ADC FIFO's backlog drains at
-one sample every one or two cycles, and the later pops come early by about P - 1.5 cycles for each
-waiting sample. The margin covers a backlog of 4 samples up to about 37.2 MHz and the FIFO's full
-8 samples up to about 36.2 MHz, and the 148 cycles at the line rate cover either.
+The bound takes arrivals P cycles apart, which holds while core_clk runs without a stop.
 
 The rx side starts reading the DAC FIFO only once it holds at least 2 samples, after every
 reset, and then reads one sample per two rx_clk cycles without a gap. A push can arrive up to
@@ -2265,9 +2262,10 @@ runs are:
    * - phase_sweep
      - several starting phases of rx_clk against core_clk, gapless playback and constant
        latency, two of them after rst_n with rx_clk stopped or adc_frame low for four sample
-       periods before playback. Then core_clk stalls for four sample periods late in a block: zero samples
-       while the DAC FIFO is empty, DAC_UNDERFLOW, and afterwards every sample in order from a
-       FIFO that holds five or six
+       periods before playback. Then core_clk stalls for four sample periods late in a block, a
+       case outside the documented use (integration notes, Clocks): zero samples while the DAC
+       FIFO is empty, DAC_UNDERFLOW, and afterwards every sample in order from a FIFO that holds
+       five or six
    * - saturation
      - from release 1.1: a single carrier 0.2 dB under the -24.1 dBFS level (no saturation
        bit set) and 0.2 dB over it (RX_SAT alone, kept after a write of 0, set again after a

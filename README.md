@@ -416,9 +416,11 @@ Weaknesses of main's repairs (runs 40 and 41), none of which a check of its sign
   375 samples received before it by its length, so a gap of 5 sample periods or more takes those
   samples over 26 us at DELAY = 31 (design review, G2); the old playback did the same for gaps
   once playing.
-- After core_clk stalls, the ADC FIFO's backlog moves the later pops ahead. The playback margin
-  covers a backlog of 4 samples up to about 37.2 MHz and of 8 up to about 36.2 MHz, and the
-  testbench stalls core_clk only at the line rate (G3).
+- core_clk must not stop while the datapath runs; after a stop the host restarts the datapath
+  (integration notes, Clocks; design review, G3). A stop's backlog reaches the core one or two
+  cycles apart, which the rx_block_ram ordering and the DAC FIFO's 8 samples do not allow for
+  (interface, Ordering where requests meet; DAC FIFO). The four-period stall of phase_sweep is
+  a case outside the documented use.
 - The rate-step case of fast_rate steps rx_clk at the rising edge of an I cycle, instantly, and
   only after a reset that came up with the latency of 380.5 samples; other phases of a step and
   gradual changes of rate are not tested.
