@@ -103,19 +103,21 @@ print("front fill: %.3f mm2 of free area, %.1f s" % (front_region.area() * dbu *
 # the wires. The small squares stand as close as the rules allow, so that the routed core reaches
 # the 25% that every 800 um window needs. The cover of the large ones follows each layer's own
 # density, to bring it near 48% of the die and keep it under the 60% limit. Fill keeps 0.5 um
-# from drawn metal, and squares 0.5 um from each other. In maewo_ocr14's logic the Metal2 wires
-# stand so close that squares of 1.2 um left an 800 um window at 24.5%, so squares of 0.7 um
-# follow them, which bring it to 26.4%.
+# from drawn metal (filler space to metal, 0.42 um) and squares at least 0.45 um from each other
+# (filler space, 0.42 um). No square is narrower than the filler's minimum width of 1.0 um; the
+# smallest, of 1.0 um on a 1.45 um pitch, fill the gaps between the close Metal2 wires of
+# maewo_ocr14's logic.
 target = 0.48
-pitches = (5.0, 2.5, 1.7, 1.2)
+pitches = (5.0, 2.5, 1.7, 1.45)
+minimum_width = 1.0
 for name, number in (("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)):
     metal = drawn(number, 0)
     present = density(metal)
     free = inside - metal.sized(um(0.5)) - drawn(number, 23) - drawn(160, 0)
     free.merge()
     cover = min(max((target - present) / (free.area() / die_area), 0.25), 0.64)
-    sizes = [(pitches[0], max(1.0, min(pitches[0] - 0.5, round(pitches[0] * math.sqrt(cover), 2))))]
-    sizes += [(pitch, pitch - 0.5) for pitch in pitches[1:]]
+    sizes = [(pitches[0], max(minimum_width, min(pitches[0] - 0.5, round(pitches[0] * math.sqrt(cover), 2))))]
+    sizes += [(pitch, max(minimum_width, pitch - 0.5)) for pitch in pitches[1:]]
     for pitch, side in sizes:
         cell = layout.create_cell("maewo_fill_%s_%d" % (name.lower(), int(round(pitch * 10))))
         margin = (pitch - side) / 2
