@@ -6,10 +6,11 @@ design = "design.json"
 flow = "build/flow"
 level = "maewo_ocr"
 
-# The kit's extra rules run on one core and take hours at this size. They are left out, as a
-# release of a design over 10,000 cells leaves them out.
+# The kit's extra rules, its deck of further rules such as the filler layers' widths and spaces,
+# run with its main rules in every sign-off run of this level. A --release run of over 10,000
+# cells leaves them out, so a release is signed off with them by the record run before it.
 [decks]
-extra_rules = false
+extra_rules = true
 
 # Targets of release 3.0, set before its first layout: the power on the workload run at the
 # typical corner, with history_ram counted as below and the self-test idle. This is the 66.0 mW

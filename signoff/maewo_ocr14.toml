@@ -6,10 +6,11 @@ design = "designs/maewo_ocr14.json"
 flow = "build/flow14"
 level = "maewo_ocr14"
 
-# The kit's extra rules run on one core and take hours at this size. They are left out, as they
-# are for maewo_ocr.
+# The kit's extra rules, its deck of further rules such as the filler layers' widths and spaces,
+# run with its main rules in every sign-off run of this level. A --release run of over 10,000
+# cells leaves them out, so a release is signed off with them by the record run before it.
 [decks]
-extra_rules = false
+extra_rules = true
 
 # history_ram drives A_MEN, A_WEN and A_REN from two nets, and the power check takes the three as
 # independent. Its access energies give 1.11 mW more at 920 cycles a block, as for maewo_ocr (run
