@@ -42,12 +42,14 @@ run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) ho
 33    release run of 3.0 (af)      5e44887     +0.247     0         +0.061    798       4 tracks   0      1602.7 sq.  `33 <33-release-3-0.rst>`_
 34    3.0 self-test power (ag)     c918e97     n/a        n/a       n/a       n/a       n/a        n/a    1602.7 sq.  `34 <34-selftest-power-corrected.rst>`_
 35    maewo_ocr14 first pass (ah)  4f1f5c9     +0.265     0         +0.050    n/a       10 tracks  1 (ai) 1693.4 sq.  `35 <35-maewo-ocr14-first-pass.rst>`_
-36    maewo_ocr14 channel (aj)     aefe4de     +0.263     0         +0.067    875       5 tracks   0      1693.4 sq.  `36 <36-maewo-ocr14-channel-fill.rst>`_
-37    maewo_ocr14 floor (ak)       a2a6240     +0.238     0         +0.056    896       1 track    0      1693.4 sq.  `37 <37-maewo-ocr14-power-floor.rst>`_
-38    maewo_ocr14 freeze (al)      9af8d99     +0.238     0         +0.056    896       1 track    0      1693.4 sq.  `38 <38-maewo-ocr14-freeze.rst>`_
-39    maewo_ocr14 record (am)      c925f19     +0.238     0         +0.056    896       1 track    0      1693.4 sq.  `39 <39-maewo-ocr14-record.rst>`_
-40    maewo_ocr repairs (an)       caa26ad     +0.233     0         +0.062    965       6 tracks   0      1602.7 sq.  `40 <40-maewo-ocr-repairs.rst>`_
-41    maewo_ocr14 repairs (ao)     caa26ad     +0.189     0         +0.039    865       3 tracks   0      1693.4 sq.  `41 <41-maewo-ocr14-repairs.rst>`_
+36    maewo_ocr14 channel (aj)     aefe4de     +0.263     0         +0.067    875       5 tracks   0 (ap) 1693.4 sq.  `36 <36-maewo-ocr14-channel-fill.rst>`_
+37    maewo_ocr14 floor (ak)       a2a6240     +0.238     0         +0.056    896       1 track    0 (ap) 1693.4 sq.  `37 <37-maewo-ocr14-power-floor.rst>`_
+38    maewo_ocr14 freeze (al)      9af8d99     +0.238     0         +0.056    896       1 track    0 (ap) 1693.4 sq.  `38 <38-maewo-ocr14-freeze.rst>`_
+39    maewo_ocr14 record (am)      c925f19     +0.238     0         +0.056    896       1 track    0 (ap) 1693.4 sq.  `39 <39-maewo-ocr14-record.rst>`_
+40    maewo_ocr repairs (an)       caa26ad     +0.233     0         +0.062    965       6 tracks   0 (ap) 1602.7 sq.  `40 <40-maewo-ocr-repairs.rst>`_
+41    maewo_ocr14 repairs (ao)     caa26ad     +0.189     0         +0.039    865       3 tracks   0 (ap) 1693.4 sq.  `41 <41-maewo-ocr14-repairs.rst>`_
+42    maewo_ocr fill (aq)          d6a39bc     +0.233     0         +0.062    965       6 tracks   0      1602.7 sq.  `42 <42-fill-widths.rst>`_
+43    maewo_ocr14 fill (ar)        d6a39bc     +0.189     0         +0.039    865       3 tracks   0      1693.4 sq.  `43 <42-fill-widths.rst>`_
 ===== ============================ =========== ========== ========= ========= ========= ========== ====== =========== ========
 
 (a) core_clk with ideal clocks. The DDR port groups are not judged before the tree.
@@ -134,3 +136,10 @@ run   stage reached                commit      WNS (ns)   TNS (ns)  hold (ns) ho
     stage; then ``make signoff THREADS=6 SIGNOFF_ARGS=--record``, SIGNOFF PASS with 30 checks.
 (ao) maewo_ocr14 with the same repairs: ``make LEVEL=maewo_ocr14 signoff THREADS=6
     SIGNOFF_ARGS=--record``, SIGNOFF PASS with 29 checks.
+(ap) main, density and the router's rules only: the kit's extra rules were not run, and the GDS
+    broke M1Fil.a1 to M5Fil.a1 with 0.7 um fill squares (run record 42).
+(aq) the fill's smallest square 1.0 um and the kit's extra rules in every sign-off run: ``make
+    signoff THREADS=6 SIGNOFF_ARGS=--record`` on the layout of run 40, SIGNOFF PASS with 30
+    checks, every figure as in run 40.
+(ar) the same for maewo_ocr14 on the layout of run 41: ``make LEVEL=maewo_ocr14 signoff
+    THREADS=6 SIGNOFF_ARGS=--record``, SIGNOFF PASS with 29 checks, every figure as in run 41.
