@@ -16,9 +16,10 @@ The final layout of maewo_ocr on main (run 40): the nine SRAMs in their four row
 with the ADC lanes on the west edge and the DAC lanes on the east, where the spine's east macros
 stand back from the edge for the DAC launch row, and the routing.
 
-**Main (figures from the record runs 40 and 41 at commit caa26ad): both parts signed off, neither
-released.** Main repairs two faults of release 3.0 and of maewo_ocr14 that reach the pins, and
-both parts were laid out again from the repaired RTL:
+**Main (figures from the record runs 42 and 43 at commit d6a39bc, on the layouts of runs 40 and
+41): both parts signed off, neither released.** Main repairs two faults of release 3.0 and of
+maewo_ocr14 that reach the pins, and both parts were laid out again from the repaired RTL; it
+also repairs the density fill of both parts' GDS:
 
 - Playback now starts on a sample count (PLAY_LEAD = 120 samples after x[255]) instead of a core
   cycle count after block 1 (commit 4280877). An ADC gap of three sample periods or more between
@@ -33,17 +34,24 @@ both parts were laid out again from the repaired RTL:
   12-bit mantissa (commit 9e57b71). As a 16-bit linear word it stuck near its floor on
   maewo_ocr14, whose weak echo was cancelled by only 3.6 to 4.2 dB (14.1 to 14.7 dB now), and at
   the bottom of maewo_ocr's range.
+- The density fill's smallest metal square is 1.0 um, the kit's minimum width of metal filler
+  (commit 329317a). From run 36 to run 41 the fill ended with squares of 0.7 um, which broke
+  M1Fil.a1 to M5Fil.a1 of the kit's extra DRC rules on both parts; both levels' sign-off
+  configurations had left those rules out, and they now run them in every run (commit 985f2f9,
+  [runs/42-fill-widths.rst](runs/42-fill-widths.rst)). The layouts and every other figure are
+  those of runs 40 and 41.
 
 The tests that failed before and pass now are ten ADC gap cases in five of the testbench's twelve
 runs, a case of rx_clk rate steps from 32 to 37.8 MHz in fast_rate, the weak-echo run
 (`make echo-cancel`, 500 blocks at STEP 128, at least 10 dB of cancellation required on both
-parts) and the model check's tracking of P from the floor to full scale. The record runs 40
-(maewo_ocr) and 41 (maewo_ocr14) ended SIGNOFF PASS, and the project's scan shift, four-state
-reset, lane table, clock report and floorplan checks passed on both layouts. Neither is a release
+parts) and the model check's tracking of P from the floor to full scale. The record runs 42
+(maewo_ocr) and 43 (maewo_ocr14), on the layouts of runs 40 and 41 with the new fill and the
+kit's extra DRC rules, ended SIGNOFF PASS, and the project's scan shift, four-state reset, lane
+table, clock report and floorplan checks passed on both layouts. Neither is a release
 run, and release 3.0 stays the last release of maewo_ocr; `make release-3.0` rebuilds it from
 its own commit.
 
-| Target, record runs 40 and 41 | Limit | maewo_ocr (run 40) | maewo_ocr14 (run 41) | Release 3.0 |
+| Target, record runs 42 and 43 | Limit | maewo_ocr (run 42) | maewo_ocr14 (run 43) | Release 3.0 |
 |---|---|---|---|---|
 | Setup, both modes, three corners | met | +0.233 ns (dac_data[5]; core_clk registers +0.429 ns) | +0.189 ns (dac_data[0]; core_clk registers +0.398 ns) | +0.247 ns |
 | Hold, every mode and corner | met | +0.062 ns | +0.039 ns | +0.061 ns |
@@ -54,7 +62,7 @@ its own commit.
 | Clock insertion, core_clk, slow corner | at most 3.5 ns | 2.10 ns | 1.94 ns | 2.06 ns |
 | Skew over all core_clk sinks, macros included (clock report) | at most 0.6 ns | 0.351 ns | 0.356 ns | 0.279 ns |
 | Static IR drop, workload | at most 3% | 0.31% | 0.33% | 0.30% |
-| DRC, LVS | clean | clean | clean | clean |
+| DRC, LVS | clean | clean, the kit's extra rules included | clean, the kit's extra rules included | clean; the extra rules in run 29 |
 | Weak echo after 500 blocks at STEP 128 (`make echo-cancel`, lags 20, 50, 80) | at least 10 dB below the echo | 14.2, 15.0, 14.6 dB | 14.1, 14.5, 14.7 dB | 14.0, 13.3, 12.8 dB; maewo_ocr14 before the repair 4.2, 3.6, 3.9 dB |
 | Coverage; mutants caught | 90% of lines and branches; 85% of 30, 70% of 20 | 99.14%, 99.36%; 27 of 30, 18 of 20 | 99.28%, 99.49%; 27 of 30, 18 of 20 | 99.14%, 99.36%; 27 of 30, 18 of 20 |
 | Cells (sign-off's count), hold buffers | recorded | 39,062; 965 | 45,826; 865 | 38,596; 798 |
@@ -348,7 +356,7 @@ and run 35 for the first pass ([runs/35-maewo-ocr14-first-pass.rst](runs/35-maew
 | Global route overflow, detailed route violations | 10 tracks, 0 | 1 track, 0 | 3 tracks, 0 |
 | Routed setup slow/fast, hold slow/fast (flow) | +0.18/+0.69, +0.14/+0.08 ns | +0.16/+0.71, +0.15/+0.08 ns | +0.05/+0.62, +0.17/+0.08 ns |
 | Sign-off setup, hold, all modes and corners | +0.265, +0.050 ns | +0.238, +0.056 ns | +0.189, +0.039 ns |
-| DRC markers | 1 (M2Fil.h) | 0 | 0 |
+| DRC markers (main and density rules; the kit's extra rules were not run) | 1 (M2Fil.h) | 0 | 0 |
 | Power, workload, typical (history_ram from its access energies) | 70.20 mW | 70.15 mW | 70.38 mW |
 | Static IR drop | 0.33% | 0.33% | 0.33% |
 | Block time, latency (testbench) | 837 cycles, 22.563 to 24.501 us | the same | 837 cycles, 23.751 to 25.688 us |
@@ -356,10 +364,12 @@ and run 35 for the first pass ([runs/35-maewo-ocr14-first-pass.rst](runs/35-maew
 
 Between runs 35 and 37, run 36 added a half-density channel at power_ram's east end, which took
 the overflow from 10 to 5 tracks, and a finer density fill, which cleared the Metal2 coverage
-window. The routed flow's setup of +0.05 ns in run 41 is that of the DAC lanes' output budget at
-the flow's parasitics, which sign-off reads as +0.189 ns. The project's scan shift, four-state
-reset, lane table, clock report and floorplan check pass on run 41's layout, each failing on its
-bad input.
+window with squares of 0.7 um. Those broke the kit's minimum filler width of 1.0 um, which the
+sign-off of runs 36 to 41 did not check; the fill's smallest square is now 1.0 um, and the
+window holds 26.1% of Metal2 against the 25% minimum (run record 42). The routed flow's setup of
++0.05 ns in run 41 is that of the DAC lanes' output budget at the flow's parasitics, which
+sign-off reads as +0.189 ns. The project's scan shift, four-state reset, lane table, clock report
+and floorplan check pass on run 41's layout, each failing on its bad input.
 
 The testbench runs at both widths against the reference model of each. At 14 bits its ID, bypass
 and saturation cases take the derivative's values, and the saturation run (the sign-off takes at
@@ -379,9 +389,11 @@ The record run 39 (commit c925f19, [runs/39-maewo-ocr14-record.rst](runs/39-maew
 signed off the layout before the repairs. The record run 41 of the repaired RTL
 (`make LEVEL=maewo_ocr14 signoff THREADS=6 SIGNOFF_ARGS=--record`, commit caa26ad) ended SIGNOFF
 PASS with 29 checks passed, wrote the level's figures into runs/signoff.csv, and the project's scan
-shift, reset, lane, clock and floorplan checks passed on the same layout. Nothing stands in
-`tb/pending`. The part is not released: no run with the release bars has been made, and the lock
-does not yet hold its outline, which the RTL freeze below states. Weaknesses:
+shift, reset, lane, clock and floorplan checks passed on the same layout. The record run 43
+(commit d6a39bc) signed off the same layout with the 1.0 um fill and the kit's extra DRC rules,
+with the figures of run 41 (run record 42). Nothing stands in `tb/pending`. The part is not
+released: no run with the release bars has been made, and the lock does not yet hold its outline,
+which the RTL freeze below states. Weaknesses:
 
 - The chip records no ADC clip, so no STATUS bit shows the noise limit (review D1, left to a
   later release since the register map stays that of 3.0).
@@ -405,7 +417,10 @@ The sign-off command (`signoff`, installed on the build machine) is the project'
 only its SIGNOFF PASS counts. Releases 1.0 and 1.1 passed their release runs with nothing open.
 Release 2.0 passed its release run 24 and release 3.0 its release run 33, each with nothing
 open. On main, with the repairs of playback and of the power word, maewo_ocr passed its record run
-40 and maewo_ocr14 its record run 41; neither has been released. Open items go in
+42 and maewo_ocr14 its record run 43, on the layouts of runs 40 and 41 with the fill repaired and
+the kit's extra DRC rules run; neither has been released. A run with the sign-off command's
+release bars leaves the extra rules out for a design of over 10,000 cells, so a release of either
+part would be checked against them by its record run alone. Open items go in
 `tb/pending`, the one list of open items that the sign-off command reads (it refuses a second
 list in `signoff/pending`). It lists nothing today.
 
@@ -616,13 +631,13 @@ lacks read no level's defines, so they run once, in a third chain. Each level's 
 threads and the shared chain 2, while synthesis and placement keep their 6 threads, so that CI
 places the layout that sign-off builds. The long run that reaches block 8,195 (`make
 high-block-number`) is left out, since its build takes about 20 minutes, and so is the weak-echo
-run (`make echo-cancel`). CI took 1,234 s from a clean clone of commit 2d5e07a with an empty HOME,
+run (`make echo-cancel`). CI took 824 s from a clean clone of commit 7ae3434 with an empty HOME,
 maewo_ocr14's chain being the longest.
 
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place`, `clock`, `global_route`, `route`, `eco`, `final` | one stage each, from the database of the stage before; a stage reruns only when the content of its inputs changes |
-| `make signoff`, `make LEVEL=maewo_ocr14 signoff` | every stage of the level to the filled GDS, the hand-off views, the sign-off command with every check (into `build/signoff-full` or `build/signoff-full14`), then the scan shift, reset, lane, clock and floorplan scripts on the final layout, each followed by its bad input (about 25 minutes from an empty build). Synthesis and the layout stages always run at six threads (`LAYOUT_THREADS`), since the layout repeats exactly only at a fixed thread count, and no stage is rebuilt while a sign-off run reads the build folder |
+| `make signoff`, `make LEVEL=maewo_ocr14 signoff` | every stage of the level to the filled GDS, the hand-off views, the sign-off command with every check (into `build/signoff-full` or `build/signoff-full14`), then the scan shift, reset, lane, clock and floorplan scripts on the final layout, each followed by its bad input (about 55 minutes from an empty build: with the layout built, the record runs 42 and 43 took 50 and 43 minutes, the drc check with the kit's extra rules being the longest). Synthesis and the layout stages always run at six threads (`LAYOUT_THREADS`), since the layout repeats exactly only at a fixed thread count, and no stage is rebuilt while a sign-off run reads the build folder |
 | `make signoff-release` | the same with the sign-off command's release bars |
 | `make handoff` | GDS, LEF, Liberty and SPEF of each corner, netlist, SDC of both modes, pin list, chain report and lane table, in one folder, checked for missing or empty views |
 | `make handoff-docs` | copies the pin list and the lane table into `doc/`, where the sign-off compares them with the built ones |
@@ -652,7 +667,7 @@ empty `build/`.
 | tb/ | top-level testbench and the bit-accurate reference model, and the list of open items |
 | constraints/ | SDC for the functional and shift modes, read alike by synthesis, the flow, sign-off and the hand-off |
 | flow/ | the Tcl flow library: setup, floorplan, scan, power grid, placement, clock tree, routing, ECO, final layout, hand-off |
-| scripts/ | floorplan check, lane table, clock report, pin list, hand-off check, scan shift and reset simulations |
+| scripts/ | floorplan check, lane table, clock report, pin list, hand-off check, scan shift and reset simulations; a window cut out of a GDS (`cut_gds.py`), a DRC report's markers listed by rule (`drc_report.py`) and a picture of a few layers (`layer_picture.py`), for looking at one place of the layout |
 | signoff/ | the sign-off configuration and the locked limits |
 | doc/ | specification, interface, integration notes, design review table, the plans of releases 1.1 and 2.0, the targets of release 3.0, and the generated pin list and lane table |
 | runs/ | run table, records and the sign-off figures |
