@@ -47,4 +47,4 @@ The self-test runs at speed on core_clk in the func mode's constraints, and none
 gets a timing exception of its own. The kit's full DRC deck with its extra rules ran once on the
 3.0 layout from a configuration of its own (run record 29), since the release configuration
 leaves those rules out at this size. On main each level's sign-off configuration runs them in
-every run, and that configuration of its own is gone.
+every run.

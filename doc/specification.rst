@@ -1716,9 +1716,9 @@ W = 14 wherever it says W. The ID register reads 0x4F4E on maewo_ocr14 and 0x4F4
 
 The figures of the layout below come from the first full pass of maewo_ocr14 (run record 35)
 and from its later layouts with the power_ram channel and the finer fill (run record 36) and the
-power floor per width (run record 37). The fill's smallest metal square has since gone from
-0.7 um to the kit's minimum filler width of 1.0 um; the record runs of both parts on the new fill
-gave the figures of their layouts unchanged (run record 42). None is a release.
+power floor per width (run record 37). The fill's smallest metal square is the kit's minimum
+filler width of 1.0 um; the record runs of both parts with it gave the figures of their layouts
+unchanged (run record 42). None is a release.
 
 Headroom at 14 bits
 -------------------

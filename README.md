@@ -35,9 +35,8 @@ also repairs the density fill of both parts' GDS:
   maewo_ocr14, whose weak echo was cancelled by only 3.6 to 4.2 dB (14.1 to 14.7 dB now), and at
   the bottom of maewo_ocr's range.
 - The density fill's smallest metal square is 1.0 um, the kit's minimum width of metal filler
-  (commit 329317a). From run 36 to run 41 the fill ended with squares of 0.7 um, which broke
-  M1Fil.a1 to M5Fil.a1 of the kit's extra DRC rules on both parts; both levels' sign-off
-  configurations had left those rules out, and they now run them in every run (commit 985f2f9,
+  (commit 329317a), and both levels' sign-off runs the kit's extra DRC rules, which hold the
+  filler widths, in every run (commit 985f2f9,
   [runs/42-fill-widths.rst](runs/42-fill-widths.rst)). The layouts and every other figure are
   those of runs 40 and 41.
 
@@ -364,8 +363,7 @@ and run 35 for the first pass ([runs/35-maewo-ocr14-first-pass.rst](runs/35-maew
 
 Between runs 35 and 37, run 36 added a half-density channel at power_ram's east end, which took
 the overflow from 10 to 5 tracks, and a finer density fill, which cleared the Metal2 coverage
-window with squares of 0.7 um. Those broke the kit's minimum filler width of 1.0 um, which the
-sign-off of runs 36 to 41 did not check; the fill's smallest square is now 1.0 um, and the
+window. The fill's smallest square is now the kit's minimum filler width of 1.0 um, and that
 window holds 26.1% of Metal2 against the 25% minimum (run record 42). The routed flow's setup of
 +0.05 ns in run 41 is that of the DAC lanes' output budget at the flow's parasitics, which
 sign-off reads as +0.189 ns. The project's scan shift, four-state reset, lane table, clock report
